@@ -16,6 +16,9 @@ TOP_FILES := $(shell python3 flow/design_files.py designs/chasm_frx.json)
 LANE := build/lane
 TOP := build/top
 
+# The top is built on the routed lane's views; CI takes the placed lane's
+LANE_VIEWS ?= $(LANE)/views
+
 PIN := taskset -c $(CPUS)
 YOSYS := TMPDIR=/tmp $(PIN) yosys -q
 OPENROAD := $(PIN) openroad -no_init -no_splash -threads $(THREADS) -exit
@@ -28,7 +31,7 @@ define stamp
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-.PHONY: all lane lane-synth lane-floorplan lane-place lane-views top top-synth top-floorplan top-place \
+.PHONY: all lane lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-views lane-early-views top top-synth top-floorplan top-place top-cts top-route top-final \
         cells bench model ci floorplan-check utilization clean FORCE
 
 all: lane top
@@ -68,19 +71,72 @@ $(LANE)/place.odb: $(LANE)/place.stamp $(LANE)/floorplan.odb
 
 lane-place: $(LANE)/place.odb
 
-# Lane abstract and timing views, one corner a session
-$(LANE)/views.stamp: $(LANE)/place.odb FORCE
-	@$(call stamp,$(LANE)/place.odb flow/views.tcl constraints/frx_lane.func.sdc,)
+# Lane clock tree
+$(LANE)/cts.stamp: $(LANE)/place.odb FORCE
+	@$(call stamp,$(LANE)/place.odb flow/cts.tcl flow/checks.tcl constraints/frx_lane.func.sdc,$(PLACE_VT))
 
-$(LANE)/views/frx_lane.lef: $(LANE)/views.stamp $(LANE)/place.odb
-	@echo "lane: views"
+$(LANE)/cts.odb: $(LANE)/cts.stamp $(LANE)/place.odb
+	@echo "lane: clock tree"
+	OUT=$(LANE) SDC=constraints/frx_lane.func.sdc FLOW_VT="$(PLACE_VT)" MACROS="" \
+	  $(OPENROAD) flow/cts.tcl > $(LANE)/cts.log 2>&1
+	grep -E "^(tns|wns|worst slack)|Design area|supplies:" $(LANE)/cts.log
+
+lane-cts: $(LANE)/cts.odb
+
+# Lane routing on M2 to M5
+$(LANE)/route.stamp: $(LANE)/cts.odb FORCE
+	@$(call stamp,$(LANE)/cts.odb flow/route.tcl constraints/frx_lane.func.sdc,$(PLACE_VT) $(LANE_MAX_LAYER))
+
+$(LANE)/route.odb: $(LANE)/route.stamp $(LANE)/cts.odb
+	@echo "lane: routing"
+	OUT=$(LANE) SDC=constraints/frx_lane.func.sdc FLOW_VT="$(PLACE_VT)" MACROS="" MAX_LAYER=$(LANE_MAX_LAYER) \
+	  $(OPENROAD) flow/route.tcl > $(LANE)/route.log 2>&1
+	grep -E "^(tns|wns|worst slack)|Total wire length|violations" $(LANE)/route.log | tail -n 8
+
+lane-route: $(LANE)/route.odb
+
+# Lane fill, extraction and GDS
+$(LANE)/final.stamp: $(LANE)/route.odb FORCE
+	@$(call stamp,$(LANE)/route.odb flow/finish.tcl flow/gds.sh constraints/frx_lane.func.sdc,$(PLACE_VT))
+
+$(LANE)/final.gds: $(LANE)/final.stamp $(LANE)/route.odb
+	@echo "lane: fill and extraction"
+	OUT=$(LANE) SDC=constraints/frx_lane.func.sdc FLOW_VT="$(PLACE_VT)" MACROS="" \
+	  $(OPENROAD) flow/finish.tcl > $(LANE)/finish.log 2>&1
+	grep -E "^(tns|wns|worst slack)|finish:" $(LANE)/finish.log
+	flow/gds.sh $(LANE) frx_lane > $(LANE)/gds.log 2>&1
+	tail -n 1 $(LANE)/gds.log
+
+lane-final: $(LANE)/final.gds
+
+# Lane abstract and timing views of the routed lane, one corner a session
+$(LANE)/views.stamp: $(LANE)/final.gds FORCE
+	@$(call stamp,$(LANE)/final.odb $(LANE)/final.spef flow/views.tcl constraints/frx_lane.func.sdc,)
+
+$(LANE)/views/frx_lane.lef: $(LANE)/views.stamp $(LANE)/final.gds
+	@echo "lane: views of the routed lane"
 	mkdir -p $(@D)
 	for corner in SS TT FF; do
-	  OUT=$(LANE) CORNER=$$corner FRX_VIEW=1 SDC=constraints/frx_lane.func.sdc FLOW_VT="$(PLACE_VT)" \
+	  DB=$(LANE)/final.odb SPEF=$(LANE)/final.spef VIEWS=$(@D) CORNER=$$corner FRX_VIEW=1 \
+	    SDC=constraints/frx_lane.func.sdc FLOW_VT="$(PLACE_VT)" \
 	    $(OPENROAD) flow/views.tcl > $(LANE)/views_$$corner.log 2>&1
 	done
 
 lane-views: $(LANE)/views/frx_lane.lef
+
+# Early views of the placed lane, for the top's floorplan in CI
+$(LANE)/early_views.stamp: $(LANE)/place.odb FORCE
+	@$(call stamp,$(LANE)/place.odb flow/views.tcl constraints/frx_lane.func.sdc,)
+
+$(LANE)/early_views/frx_lane.lef: $(LANE)/early_views.stamp $(LANE)/place.odb
+	@echo "lane: early views of the placed lane"
+	mkdir -p $(@D)
+	for corner in SS TT FF; do
+	  DB=$(LANE)/place.odb VIEWS=$(@D) CORNER=$$corner FRX_VIEW=1 SDC=constraints/frx_lane.func.sdc FLOW_VT="$(PLACE_VT)" \
+	    $(OPENROAD) flow/views.tcl > $(LANE)/early_views_$$corner.log 2>&1
+	done
+
+lane-early-views: $(LANE)/early_views/frx_lane.lef
 
 lane: lane-views
 
@@ -97,12 +153,12 @@ $(TOP)/synth/synth.v: $(TOP)/synth/inputs.stamp
 top-synth: $(TOP)/synth/synth.v
 
 # Top floorplan
-$(TOP)/floorplan.stamp: $(TOP)/synth/synth.v $(LANE)/views/frx_lane.lef FORCE
-	@$(call stamp,$(TOP)/synth/synth.v $(LANE)/views/frx_lane.lef flow/top_floorplan.tcl flow/platform.tcl,$(TOP_WIDTH) $(TOP_HEIGHT) $(TOP_STRIP) $(TOP_LANE_CHANNEL) $(TOP_CENTRE_WIDTH) $(TOP_SRAM_CHANNEL) $(TOP_KEEPOUT_WIDTH) $(TOP_KEEPOUT_HEIGHT) $(LANE_WIDTH) $(LANE_HEIGHT))
+$(TOP)/floorplan.stamp: $(TOP)/synth/synth.v $(LANE_VIEWS)/frx_lane.lef FORCE
+	@$(call stamp,$(TOP)/synth/synth.v $(LANE_VIEWS)/frx_lane.lef $(LANE_VIEWS)/frx_lane_SS.lib flow/top_floorplan.tcl flow/platform.tcl,$(TOP_WIDTH) $(TOP_HEIGHT) $(TOP_STRIP) $(TOP_LANE_CHANNEL) $(TOP_CENTRE_WIDTH) $(TOP_SRAM_CHANNEL) $(TOP_KEEPOUT_WIDTH) $(TOP_KEEPOUT_HEIGHT) $(LANE_WIDTH) $(LANE_HEIGHT))
 
-$(TOP)/floorplan.odb: $(TOP)/floorplan.stamp $(TOP)/synth/synth.v $(LANE)/views/frx_lane.lef
+$(TOP)/floorplan.odb: $(TOP)/floorplan.stamp $(TOP)/synth/synth.v $(LANE_VIEWS)/frx_lane.lef
 	@echo "top: floorplan"
-	OUT=$(TOP) LANE_VIEWS=$(LANE)/views MACROS="fakeram_256x128 frx_lane" \
+	OUT=$(TOP) LANE_VIEWS=$(LANE_VIEWS) MACROS="fakeram_256x128 frx_lane" \
 	  TOP_WIDTH=$(TOP_WIDTH) TOP_HEIGHT=$(TOP_HEIGHT) TOP_STRIP=$(TOP_STRIP) TOP_LANE_CHANNEL=$(TOP_LANE_CHANNEL) \
 	  TOP_CENTRE_WIDTH=$(TOP_CENTRE_WIDTH) TOP_SRAM_CHANNEL=$(TOP_SRAM_CHANNEL) TOP_KEEPOUT_WIDTH=$(TOP_KEEPOUT_WIDTH) \
 	  TOP_KEEPOUT_HEIGHT=$(TOP_KEEPOUT_HEIGHT) LANE_WIDTH=$(LANE_WIDTH) LANE_HEIGHT=$(LANE_HEIGHT) \
@@ -117,13 +173,55 @@ $(TOP)/place.stamp: $(TOP)/floorplan.odb FORCE
 $(TOP)/place.odb: $(TOP)/place.stamp $(TOP)/floorplan.odb
 	@echo "top: placement"
 	OUT=$(TOP) SDC=constraints/chasm_frx.func.sdc PLACE_DENSITY=$(TOP_PLACE_DENSITY) FLOW_VT="$(PLACE_VT)" \
-	  MACROS="fakeram_256x128 frx_lane" LANE_VIEWS=$(LANE)/views \
+	  MACROS="fakeram_256x128 frx_lane" LANE_VIEWS=$(LANE_VIEWS) \
 	  $(OPENROAD) flow/place.tcl > $(TOP)/place.log 2>&1
 	grep -E "^(tns|wns|worst slack)|Design area|constraints:|supplies:|macros:" $(TOP)/place.log
 
 top-place: $(TOP)/place.odb
 
-top: top-place
+# Top clock tree, the SRAM clocks hung on the clk_lane register tree
+TOP_MACROS := MACROS="fakeram_256x128 frx_lane" LANE_VIEWS=$(LANE_VIEWS)
+
+$(TOP)/cts.stamp: $(TOP)/place.odb FORCE
+	@$(call stamp,$(TOP)/place.odb flow/cts.tcl flow/checks.tcl constraints/chasm_frx.func.sdc $(LANE_VIEWS)/frx_lane_SS.lib $(LANE_VIEWS)/frx_lane_FF.lib,$(PLACE_VT))
+
+$(TOP)/cts.odb: $(TOP)/cts.stamp $(TOP)/place.odb
+	@echo "top: clock tree"
+	OUT=$(TOP) SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) \
+	  $(OPENROAD) flow/cts.tcl > $(TOP)/cts.log 2>&1
+	grep -E "^(tns|wns|worst slack)|Design area|supplies:" $(TOP)/cts.log
+
+top-cts: $(TOP)/cts.odb
+
+# Top routing on M2 to M7, over the lanes
+$(TOP)/route.stamp: $(TOP)/cts.odb FORCE
+	@$(call stamp,$(TOP)/cts.odb flow/route.tcl constraints/chasm_frx.func.sdc,$(PLACE_VT) $(TOP_MAX_LAYER))
+
+$(TOP)/route.odb: $(TOP)/route.stamp $(TOP)/cts.odb
+	@echo "top: routing"
+	OUT=$(TOP) SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) MAX_LAYER=$(TOP_MAX_LAYER) \
+	  $(OPENROAD) flow/route.tcl > $(TOP)/route.log 2>&1
+	grep -E "^(tns|wns|worst slack)|Total wire length|violations" $(TOP)/route.log | tail -n 8
+
+top-route: $(TOP)/route.odb
+
+# Top fill, extraction and GDS with the lane's layout
+$(TOP)/final.stamp: $(TOP)/route.odb $(LANE)/final.gds FORCE
+	@$(call stamp,$(TOP)/route.odb $(LANE)/final.gds flow/finish.tcl flow/gds.sh constraints/chasm_frx.func.sdc,$(PLACE_VT))
+
+$(TOP)/final.gds: $(TOP)/final.stamp $(TOP)/route.odb
+	@echo "top: fill and extraction"
+	OUT=$(TOP) SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) \
+	  $(OPENROAD) flow/finish.tcl > $(TOP)/finish.log 2>&1
+	grep -E "^(tns|wns|worst slack)|finish:" $(TOP)/finish.log
+	MACRO_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(LANE_VIEWS)/frx_lane.lef" MACRO_GDS="$(LANE)/final.gds" \
+	  flow/gds.sh $(TOP) chasm_frx > $(TOP)/gds.log 2>&1
+	tail -n 1 $(TOP)/gds.log
+
+top-final: $(TOP)/final.gds
+
+top: top-final
+
 
 # Cell counts per unit
 cells: $(LANE)/synth/synth.v

@@ -39,9 +39,16 @@ set_timing_derate -late 1.05 -net_delay
 
 # PHY lane and strap inputs
 set lane_clock [at_mean_arrival clk_lane]
-set phy_inputs [get_ports {pipe_rx_data* pipe_rx_valid pipe_rx_start_block pipe_rx_ordered_set lane_index*}]
+set phy_inputs [get_ports {pipe_rx_data* pipe_rx_valid pipe_rx_start_block pipe_rx_ordered_set}]
 set_input_delay {*}$lane_clock -max 500 $phy_inputs
 set_input_delay {*}$lane_clock -min 0 $phy_inputs
+
+# Lane index strap
+# The top ties the strap to a constant for each instance, so it never switches
+# in operation. A short budget keeps its paths timed without holding the
+# descrambler seed and CRC mask to the PHY's arrival.
+set_input_delay {*}$lane_clock -max 100 [get_ports lane_index*]
+set_input_delay {*}$lane_clock -min 0 [get_ports lane_index*]
 
 # Deskew loop and resets from the top
 set top_inputs [get_ports {deskew_start rst_lane rst_flit}]

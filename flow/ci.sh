@@ -32,8 +32,8 @@ make lane-place THREADS="$THREADS"
 step "lane: early sign-off on the placed database"
 signoff run signoff/frx_lane.toml --early build/lane/place.odb -j "$THREADS"
 
-step "lane: views for the top"
-make lane-views THREADS="$THREADS"
+step "lane: early views of the placed lane for the top"
+make lane-early-views THREADS="$THREADS"
 
 step "top: synthesis"
 make top-synth THREADS="$THREADS"
@@ -42,10 +42,10 @@ step "top: early sign-off on the synthesized netlist"
 signoff run signoff/chasm_frx.toml --early build/top/synth/synth.v -j "$THREADS"
 
 step "top: floorplan"
-make top-floorplan THREADS="$THREADS"
+make top-floorplan THREADS="$THREADS" LANE_VIEWS=build/lane/early_views
 
 step "floorplan check"
-make floorplan-check THREADS="$THREADS"
+make floorplan-check THREADS="$THREADS" LANE_VIEWS=build/lane/early_views
 
 step "cell counts"
 make cells

@@ -62,3 +62,16 @@ proc macro_views {corner} {
   }
   return $views
 }
+
+# Read the cell and macro timing views of several corners, for repair at each
+proc read_corners {corners} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [corner_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+    foreach {name lef lib} [macro_views $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}

@@ -24,7 +24,7 @@ input_ns = [0.0, 0.50]
 [[timing.port]]
 name = "lane_index*"
 modes = ["func"]
-input_ns = [0.0, 0.50]
+input_ns = [0.0, 0.10]
 
 [[timing.port]]
 name = "lane_skp_seen"

@@ -2,7 +2,7 @@
 package frx_lane_pkg;
 
   // deskew FIFO sizing
-  localparam int DESKEW_DEPTH = 16;
+  localparam int DESKEW_DEPTH = 24;
   localparam int DESKEW_PAIRS = DESKEW_DEPTH / 2;
   localparam int PAIR_BITS = $clog2(DESKEW_PAIRS);
 

@@ -48,7 +48,6 @@ module frx_flit_assembly
 
   localparam logic [511:0] LANE_FACTORS = lane_factors();
   localparam logic [63:0] HALF_FACTOR = gf_multiply_matrix(gf_alpha_pow(144));
-  localparam logic [4095:0] LANE_SHIFT = crc_shift_matrix(8);
   localparam logic [4095:0] HALF_SHIFT = crc_shift_matrix(1024);
 
   // Sum the class partials of one code over the lanes, P1 weighted by alpha^L
@@ -66,13 +65,18 @@ module frx_flit_assembly
     return {sum1, sum0};
   endfunction
 
-  // Chain the lane CRC partials, lane 0 first
-  function automatic logic [63:0] lane_chain(input logic [511:0] partials);
-    logic [63:0] chain;
-    chain = partials[63:0];
-    for (int lane = 1; lane < 8; lane++)
-      chain = crc_matrix_apply(LANE_SHIFT, chain) ^ partials[64 * lane +: 64];
-    return chain;
+  // Gather one remainder bit's taps over all eight lane partials
+  // Lane L is weighted by x^(8 * (7 - L)) in one step, so that each bit is a
+  // single XOR tree and not a chain of seven multiplications.
+  function automatic logic [511:0] lane_chain_row(input int bit_index);
+    logic [511:0] row;
+    logic [4095:0] matrix;
+    for (int lane = 0; lane < 8; lane++) begin
+      matrix = crc_shift_matrix(8 * (7 - lane));
+      for (int b = 0; b < 64; b++)
+        row[64 * lane + b] = matrix[64 * b + bit_index];
+    end
+    return row;
   endfunction
 
   logic [1023:0]     boundary_lane_data;
@@ -129,7 +133,10 @@ module frx_flit_assembly
   end
 
   // Combine the lane CRC partials
-  assign boundary_remainder = lane_chain(boundary_crc);
+  for (genvar index = 0; index < 64; index++) begin : g_remainder
+    localparam logic [511:0] ROW = lane_chain_row(index);
+    assign boundary_remainder[index] = ^(boundary_crc & ROW);
+  end
 
   // Register the first half of each clk_dec period
   always_ff @(posedge clk_flit) begin

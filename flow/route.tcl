@@ -1,0 +1,51 @@
+# Routing
+source flow/platform.tcl
+source flow/checks.tcl
+read_corners {SS FF}
+read_db $::env(OUT)/cts.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set top_layer $::env(MAX_LAYER)
+
+# Keep signals and clocks between M2 and the level's top layer
+set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
+
+# Leave room on the crowded lower layers
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4-$top_layer 0.2
+set_macro_extension 2
+
+# Route globally
+global_route -congestion_iterations 100 -congestion_report_file $::env(OUT)/congestion.rpt -verbose
+
+# Repair timing on global-route parasitics
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 0 -max_passes 2000 -repair_tns 100
+repair_timing -hold -hold_margin 5 -max_buffer_percent 30
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $::env(OUT)/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+write_db $::env(OUT)/global_route.odb
+
+# Check antennas; the kit has no antenna rules, so this must find nothing
+repair_antennas
+check_antennas
+
+# Route in detail
+set_thread_count [ord::thread_count]
+detailed_route -output_drc $::env(OUT)/route_drc.rpt \
+  -droute_end_iter 64 -verbose 1
+write_db $::env(OUT)/route.odb
