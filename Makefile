@@ -61,11 +61,11 @@ lane-floorplan: $(LANE)/floorplan.odb
 
 # Lane placement
 $(LANE)/place.stamp: $(LANE)/floorplan.odb FORCE
-	@$(call stamp,$(LANE)/floorplan.odb flow/place.tcl flow/checks.tcl constraints/frx_lane.func.sdc,$(LANE_PLACE_DENSITY) $(PLACE_VT))
+	@$(call stamp,$(LANE)/floorplan.odb flow/place.tcl flow/checks.tcl constraints/frx_lane.func.sdc flow/spares.tcl flow/scan.tcl,$(LANE_PLACE_DENSITY) $(PLACE_VT) $(LANE_SPARES))
 
 $(LANE)/place.odb: $(LANE)/place.stamp $(LANE)/floorplan.odb
 	@echo "lane: placement"
-	OUT=$(LANE) SDC=constraints/frx_lane.func.sdc PLACE_DENSITY=$(LANE_PLACE_DENSITY) FLOW_VT="$(PLACE_VT)" MACROS="" \
+	OUT=$(LANE) SDC=constraints/frx_lane.func.sdc PLACE_DENSITY=$(LANE_PLACE_DENSITY) FLOW_VT="$(PLACE_VT)" MACROS="" SPARES="$(LANE_SPARES)" \
 	  $(OPENROAD) flow/place.tcl > $(LANE)/place.log 2>&1
 	grep -E "^(tns|wns|worst slack)|Design area|constraints:|supplies:|macros:" $(LANE)/place.log
 
@@ -167,12 +167,13 @@ $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp $(TOP)/synth/synth.v $(LANE_VIEWS)/
 top-floorplan: $(TOP)/floorplan.odb
 
 # Top placement
-$(TOP)/place.stamp: $(TOP)/floorplan.odb FORCE
-	@$(call stamp,$(TOP)/floorplan.odb flow/place.tcl flow/checks.tcl constraints/chasm_frx.func.sdc,$(TOP_PLACE_DENSITY) $(PLACE_VT))
+$(TOP)/place.stamp: $(TOP)/floorplan.odb $(LANE)/place.odb FORCE
+	@$(call stamp,$(TOP)/floorplan.odb flow/place.tcl flow/checks.tcl constraints/chasm_frx.func.sdc flow/spares.tcl flow/scan.tcl $(LANE)/scan_chains.txt,$(TOP_PLACE_DENSITY) $(PLACE_VT) $(TOP_SPARES))
 
 $(TOP)/place.odb: $(TOP)/place.stamp $(TOP)/floorplan.odb
 	@echo "top: placement"
-	OUT=$(TOP) SDC=constraints/chasm_frx.func.sdc PLACE_DENSITY=$(TOP_PLACE_DENSITY) FLOW_VT="$(PLACE_VT)" \
+	OUT=$(TOP) SDC=constraints/chasm_frx.func.sdc PLACE_DENSITY=$(TOP_PLACE_DENSITY) FLOW_VT="$(PLACE_VT)" SPARES="$(TOP_SPARES)" \
+	  SCAN_LANE_CHAINS=$(LANE)/scan_chains.txt \
 	  MACROS="fakeram_256x128 frx_lane" LANE_VIEWS=$(LANE_VIEWS) \
 	  $(OPENROAD) flow/place.tcl > $(TOP)/place.log 2>&1
 	grep -E "^(tns|wns|worst slack)|Design area|constraints:|supplies:|macros:" $(TOP)/place.log

@@ -78,13 +78,15 @@ set_output_delay {*}$lane_clock -max 600 [get_ports scan_out*]
 set_output_delay {*}$lane_clock -min 0 [get_ports scan_out*]
 
 # Ring crossings
-# clk_ring is asynchronous to clk_lane. Every crossing is a two-flop
+# clk_ring is asynchronous to the datapath clocks. Every crossing is a two-flop
 # synchronizer or a bus held stable by the four-phase handshake, so each path
-# is bounded to one clk_lane period and its hold check is dropped.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_lane]
-# Bound the clk_lane to clk_ring crossings the same way, for the same reason.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_lane] -to [get_clocks clk_ring]
-# Drop hold into clk_lane because the handshake holds the bus for two synchronizer cycles.
-set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_lane]
+# is bounded to one clk_lane period and its hold check is dropped. The scan
+# chain's lockup from clk_ring into clk_flit flops is bounded the same way.
+set datapath_clocks [get_clocks {clk_lane clk_flit}]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_ring] -to $datapath_clocks
+# Bound the datapath to clk_ring crossings the same way, for the same reason.
+set_max_delay 1000 -ignore_clock_latency -from $datapath_clocks -to [get_clocks clk_ring]
+# Drop hold into the datapath because the handshake holds the bus for two synchronizer cycles.
+set_false_path -hold -from [get_clocks clk_ring] -to $datapath_clocks
 # Drop hold into clk_ring because the handshake holds the bus for two synchronizer cycles.
-set_false_path -hold -from [get_clocks clk_lane] -to [get_clocks clk_ring]
+set_false_path -hold -from $datapath_clocks -to [get_clocks clk_ring]

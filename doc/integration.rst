@@ -40,15 +40,23 @@ Test
 
 In scan shift, set ``test_mode`` and ``scan_en`` to 1 and clock ``clk_lane``
 and ``clk_ring`` at 100 MHz. The dividers are bypassed and the SRAMs are
-disabled. Chains 2L and 2L+1 pass through lane L, chains 16 to 23 through the
-top. Scan is not stitched yet in this version, and ``scan_out`` is driven low.
+disabled. Chains 2L and 2L+1 start in lane L and continue through about 160
+top flip-flops to ``scan_out[2L]`` and ``scan_out[2L+1]``. Chains 16 to 23 hold
+top flip-flops only. Every chain holds at most 1,500 flip-flops. Each scan flop
+(SDFHx1) has only an inverting output, so a bit that enters a chain leaves it
+inverted once for each flip-flop it passes. The stitch writes each chain's
+length, ends and clock changes to ``scan_chains.txt`` beside the placed
+database. A lockup latch (DLLx1) sits at every change
+of clock along a chain.
 
 Views
 -----
 
-``make lane-views`` writes the lane's LEF abstract and one Liberty view for
-each corner (SS, TT, FF), each from a session with that corner alone and from
-an SDC without a driving cell on the clock ports. The top's views, GDS, SPEF
-and final netlist come from routing, which is not run yet. The SRAMs have a
+``make lane-views`` writes the routed lane's LEF abstract, netlist, SDC and
+one Liberty view for each corner (SS, TT, FF), each from a session with that
+corner alone, with the extracted parasitics, and from an SDC without a
+driving cell on the clock ports. ``make lane-final`` and ``make top-final``
+write each level's GDS, DEF, final netlist and SPEF in ``build/lane`` and
+``build/top``. The SRAMs have a
 typical timing view only, so every timing figure that involves them is an
 estimate.

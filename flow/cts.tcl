@@ -4,6 +4,7 @@ source flow/checks.tcl
 read_corners {SS FF}
 read_db $::env(OUT)/place.odb
 read_constraints $::env(SDC)
+free_scan_enable
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 
@@ -18,6 +19,25 @@ foreach inst [$block getInsts] {
   if {![string match fakeram* [[$inst getMaster] getName]]} continue
   set iterm [$inst findITerm clk]
   lappend sram_clocks $iterm [$iterm getNet]
+  $iterm disconnect
+}
+
+# Take the dividers' clock inputs off the tree, to feed them from the clk_lane root
+# The divided clocks then start where the clk_lane tree starts, so that their
+# own trees can be balanced against it.
+set divider_clocks {}
+set lane_root ""
+set clock_port [$block findBTerm clk_lane]
+if {$clock_port ne "NULL"} {
+  set lane_root [$clock_port getNet]
+  foreach iterm [$lane_root getITerms] {
+    if {[string match u_clock_divider* [[$iterm getInst] getName]]} {
+      lappend divider_clocks $iterm
+    }
+  }
+}
+foreach iterm $divider_clocks {
+  puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] fed from the clk_lane root"
   $iterm disconnect
 }
 
@@ -62,9 +82,56 @@ foreach {iterm root} $sram_clocks {
   puts "cts: [$inst getName]/clk on [$best getName], [expr {$best_distance / 1000.0}] um away"
 }
 
+foreach iterm $divider_clocks {
+  $iterm connect $lane_root
+}
+
+# Balance the three related clocks at the slow corner, one buffer at a time
+# ahead of the earliest tree, until their mean register arrivals agree
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set roots {}
+if {[llength $divider_clocks]} {
+  set loads {}
+  foreach iterm [$lane_root getITerms] {
+    if {[$iterm isInputSignal] && $iterm ni $divider_clocks} {
+      lappend loads [get_full_name [sta::db_to_sta_pin $iterm]]
+    }
+  }
+  dict set roots clk_lane [list [$lane_root getName] $loads]
+  foreach clock {clk_flit clk_dec} mux {u_flit_mux u_dec_mux} {
+    set driver [get_pins u_clock_divider.$mux.u_mux/Y]
+    set net [get_nets -of_objects $driver]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    dict set roots $clock [list [get_full_name $net] [get_full_name $loads]]
+  }
+}
+for {set round 0} {[dict size $roots] && $round < 16} {incr round} {
+  set means {}
+  foreach clock {clk_lane clk_flit clk_dec} {
+    dict set means $clock [mean_clock_arrival $clock SS]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set earliest [lindex [lsort -real -stride 2 -index 1 $means] 0]
+  puts "cts: round $round, mean arrivals $means"
+  if {$latest - [dict get $means $earliest] < 15} break
+  lassign [dict get $roots $earliest] net loads
+  set name balance_${earliest}_$round
+  lassign [[sta::sta_to_db_pin [lindex [get_pins [lindex $loads 0]] 0]] getAvgXY] found x y
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets $net] -load_pins [get_pins $loads] \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name ${name}_net
+  set new_net [get_nets -of_objects [get_pins $name/Y]]
+  dict set roots $earliest [list [get_full_name $new_net] $loads]
+  estimate_parasitics -placement
+}
+
+write_db $::env(OUT)/cts_tree.odb
+
 # Time the trees with the budgets taken from the mean register arrival
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
+free_scan_enable
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency -include_internal_latency

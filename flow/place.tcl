@@ -1,9 +1,14 @@
 # Placement
 source flow/platform.tcl
 source flow/checks.tcl
+source flow/scan.tcl
 read_libs SS [macro_views SS]
 read_db $::env(OUT)/floorplan.odb
+
+# Swap the flops for scan flops, so that placement sees their size
+scan_swap
 read_constraints $::env(SDC)
+free_scan_enable
 source $platform_dir/setRC.tcl
 
 # Estimate clock wires on M5, as the tree will be routed
@@ -11,6 +16,26 @@ set_wire_rc -clock -layer M5
 
 # Spread the cells
 global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+# Put the clock dividers at the clk_lane pin, where the clock enters
+# The divided clocks then leave from the root of the clk_lane tree and the
+# three trees can be balanced from one point.
+set block [ord::get_db_block]
+set clock_port [$block findBTerm clk_lane]
+foreach inst [$block getInsts] {
+  if {![string match u_clock_divider* [$inst getName]] || $clock_port eq "NULL"} continue
+  set pin_box [$clock_port getBBox]
+  $inst setLocation [$pin_box xMin] [expr {[[$block getCoreArea] yMin] + 540}]
+  $inst setPlacementStatus PLACED
+}
+
+# Spread spare cells over the level's logic area
+source flow/spares.tcl
+lassign $::env(SPARES) columns rows x0 y0 x1 y1
+place_spares $columns $rows [list $x0 $y0 $x1 $y1]
+
+# Stitch the chains by location, ending on clk_lane flops
+scan_stitch $::env(OUT)/scan_chains.txt clk_lane
 estimate_parasitics -placement
 report_design_area
 puts "global placement: wns [sta::format_time [sta::worst_slack_cmd max] 1] ps"

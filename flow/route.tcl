@@ -5,6 +5,7 @@ read_corners {SS FF}
 read_db $::env(OUT)/cts.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
+free_scan_enable
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]

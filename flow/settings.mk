@@ -32,7 +32,13 @@ LANE_PLACE_DENSITY = 0.62
 TOP_PLACE_DENSITY = 0.60
 PLACE_VT = R L
 
+# Spare cells: columns, rows and the box (um) they spread over
+LANE_SPARES = 1 4 1.0 2.0 20.6 170.8
+TOP_SPARES = 2 4 165.0 25.0 225.0 175.0
+
 # Scan
 SCAN_CHAINS_LANE = 2
-SCAN_CHAINS_TOP = 8
+# The top's eight own chains, and the sixteen lane chains that continue
+# through top flip-flops to their ports
+SCAN_CHAINS_TOP = 24
 SCAN_MAX_LENGTH = 1500

@@ -220,15 +220,31 @@ set longest [setting SCAN_MAX_LENGTH]
 if {!$scan_flops} {
   puts "note scan not inserted yet: $chains chains of at most $longest flip-flops not checked"
 } else {
-  set scan_ports [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] scan_in*]]
-  if {$scan_ports != $chains} {
-    miss "$scan_ports scan inputs, wanted $chains chains"
-  }
-  set length [expr {int(ceil(double($scan_flops) / $chains))}]
-  if {$length > $longest} {
-    miss "chains of about $length flip-flops, over $longest"
+  # Read the stitch's chain report beside the database
+  set report [file join [file dirname $::env(DB)] scan_chains.txt]
+  if {![file exists $report]} {
+    miss "scan flops exist but no chain report $report"
   } else {
-    pass "$chains chains of about $length flip-flops"
+    set file [open $report]
+    set lengths {}
+    foreach line [split [read $file] "\n"] {
+      if {[regexp {^chain (\d+) .* length (\d+) } $line -> index length]} {
+        lappend lengths $length
+      } elseif {[string trim $line] ne "" && ![string match "#*" $line]} {
+        miss "unread line in the chain report: $line"
+      }
+    }
+    close $file
+    set ports [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] scan_in*]]
+    if {[llength $lengths] != $chains || $ports != $chains} {
+      miss "[llength $lengths] chains on $ports scan inputs, wanted $chains"
+    }
+    set worst [tcl::mathfunc::max 0 {*}$lengths]
+    if {$worst > $longest} {
+      miss "longest chain $worst flip-flops, over $longest"
+    } else {
+      pass "[llength $lengths] chains, longest $worst flip-flops"
+    }
   }
 }
 

@@ -67,6 +67,12 @@ lef = "build/lane/views/frx_lane.lef"
 gds = "build/lane/final.gds"
 lib = { slow = "build/lane/views/frx_lane_SS.lib", typical = "build/lane/views/frx_lane_TT.lib", fast = "build/lane/views/frx_lane_FF.lib" }
 
+# Scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock, transparent while the earlier clock is low"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

@@ -93,6 +93,12 @@ load_ff = 5.0
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.v"]
 
+# Scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock, transparent while the earlier clock is low"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

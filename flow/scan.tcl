@@ -1,0 +1,498 @@
+# Scan insertion
+
+# Return the driving iterm of a net, or an empty string
+proc scan_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Return the net at the root of a clock, through buffers and clock gates
+proc scan_clock_root {net} {
+  while {1} {
+    set driver [scan_driver $net]
+    if {$driver eq ""} {
+      return $net
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[string match BUF* $master] || [string match HB* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return $net
+    }
+  }
+}
+
+# Swap flops for scan flops
+# dbInst swapMaster refuses masters with more pins, so each flop is destroyed
+# and created again under its own name. SI takes the flop's own D net, which
+# keeps the design correct until the chains are stitched.
+proc scan_swap {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set enable_port [$block findBTerm scan_en]
+  if {$enable_port eq "NULL"} {
+    error "scan swap: no scan_en port"
+  }
+  set enable [$enable_port getNet]
+  set count 0
+  set area 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {![string match DFF* $name]} continue
+    if {![string match DFFHQNx1_* $name]} {
+      error "scan swap: [$inst getName] is a $name, which has no scan twin"
+    }
+    set scan_name [string map {DFFHQNx1 SDFHx1} $name]
+    set scan_master [$db findMaster $scan_name]
+    if {$scan_master eq "NULL"} {
+      error "scan swap: no master $scan_name"
+    }
+
+    set inst_name [$inst getName]
+    set clock [[$inst findITerm CLK] getNet]
+    set data [[$inst findITerm D] getNet]
+    set output [[$inst findITerm QN] getNet]
+    set location [$inst getLocation]
+    set orient [$inst getOrient]
+    set status [$inst getPlacementStatus]
+    odb::dbInst_destroy $inst
+
+    set scan [odb::dbInst_create $block $scan_master $inst_name]
+    [$scan findITerm CLK] connect $clock
+    [$scan findITerm D] connect $data
+    [$scan findITerm SI] connect $data
+    [$scan findITerm SE] connect $enable
+    if {$output ne "NULL"} {
+      [$scan findITerm QN] connect $output
+    }
+    $scan setOrient $orient
+    $scan setLocation {*}$location
+    $scan setPlacementStatus $status
+
+    incr count
+    set area [expr {$area + [$scan_master getWidth] * [$scan_master getHeight] - [$master getWidth] * [$master getHeight]}]
+  }
+  global_connect
+  set dbu [$block getDbUnitsPerMicron]
+  puts [format "scan swap: %d flip-flops swapped for scan flops, %.1f um2 added" $count [expr {double($area) / $dbu / $dbu}]]
+}
+
+# Drive a scan output port from a net
+# The RTL ties the port low, through a buffer or not. A buffer is kept and
+# moved onto the chain, and a tie that is left without loads is removed.
+proc scan_drive_port {bterm net name} {
+  set block [ord::get_db_block]
+  set port_net [$bterm getNet]
+  set driver [scan_driver $port_net]
+  if {$driver ne ""} {
+    set inst [$driver getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set input [$inst findITerm A]
+      set old [$input getNet]
+      $input disconnect
+      $input connect $net
+      if {$old ne "NULL" && ![llength [$old getBTerms]]} {
+        set loads [lsearch -all -exact [lmap iterm [$old getITerms] {$iterm getIoType}] INPUT]
+        set old_driver [scan_driver $old]
+        if {![llength $loads] && $old_driver ne "" && [string match TIE* [[[$old_driver getInst] getMaster] getName]]} {
+          odb::dbInst_destroy [$old_driver getInst]
+          odb::dbNet_destroy $old
+        }
+      }
+      return
+    }
+    $driver disconnect
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+
+  # Buffer the port
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  set source [[scan_driver $net] getInst]
+  $buffer setLocation {*}[$source getLocation]
+  $buffer setPlacementStatus [$source getPlacementStatus]
+}
+
+# Return the centre of a port's pin, or an empty list while it is unplaced
+proc scan_pin_centre {bterm} {
+  foreach bpin [$bterm getBPins] {
+    if {[$bpin getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} continue
+    set box [$bpin getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return {}
+}
+
+# Stitch the scan chains by location
+# Each chain ends on the clock of end_port where it has such flops, because
+# the scan ports are timed on that clock. A scan_out port that a hardened
+# block drives continues the block's chain, and SCAN_LANE_CHAINS names the
+# block's chain report.
+proc scan_stitch {report end_port} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+
+  # Collect the scan flops and the root of each one's clock
+  set flops {}
+  set clock_of [dict create]
+  set count_of [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    lappend flops $inst
+    set clock [[scan_clock_root [[$inst findITerm CLK] getNet]] getName]
+    dict set clock_of $inst $clock
+    dict incr count_of $clock
+  }
+  if {![llength $flops]} {
+    error "scan stitch: no scan flops, run scan_swap first"
+  }
+  foreach flop $flops {
+    if {[[$flop findITerm SI] getNet] ne [[$flop findITerm D] getNet]} {
+      error "scan stitch: [$flop getName] is stitched already"
+    }
+  }
+  set end_clock [[scan_clock_root [[$block findBTerm $end_port] getNet]] getName]
+  set lockup_master [$db findMaster [string map {SDFHx1 DLLx1} [[[lindex $flops 0] getMaster] getName]]]
+
+  # Mark every net with the clocks whose flops reach it through logic
+  set bit_of [dict create]
+  set reach [dict create]
+  set queue {}
+  foreach flop $flops {
+    set clock [dict get $clock_of $flop]
+    if {![dict exists $bit_of $clock]} {
+      dict set bit_of $clock [expr {1 << [dict size $bit_of]}]
+    }
+    set net [[$flop findITerm QN] getNet]
+    if {$net eq "NULL"} continue
+    if {![dict exists $reach $net]} {
+      dict set reach $net 0
+      lappend queue $net
+    }
+    dict set reach $net [expr {[dict get $reach $net] | [dict get $bit_of $clock]}]
+  }
+  for {set position 0} {$position < [llength $queue]} {incr position} {
+    set net [lindex $queue $position]
+    set mask [dict get $reach $net]
+    foreach sink [$net getITerms] {
+      if {[$sink getIoType] ne "INPUT"} continue
+      set inst [$sink getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [regexp {^(DFF|SDF|DLL|DHL|ICG)} [$master getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output getIoType] ne "OUTPUT" || [$output getNet] eq "NULL"} continue
+        set next [$output getNet]
+        set old [expr {[dict exists $reach $next] ? [dict get $reach $next] : 0}]
+        if {($old | $mask) != $old} {
+          dict set reach $next [expr {$old | $mask}]
+          lappend queue $next
+        }
+      }
+    }
+  }
+
+  # Find the crossing stages: synchronizer first stages, and flops whose data
+  # comes from another clock's flops
+  # The crossings check fails a first stage that feeds anything but the next
+  # stage, so none may end a chain or feed a lockup latch.
+  set stages [dict create]
+  foreach flop $flops {
+    set own [dict get $bit_of [dict get $clock_of $flop]]
+    set data [[$flop findITerm D] getNet]
+    set mask [expr {[dict exists $reach $data] ? [dict get $reach $data] : 0}]
+    if {[string match *stage1* [$flop getName]] || ($mask & ~$own)} {
+      dict set stages $flop 1
+    }
+  }
+  puts "scan stitch: [llength $flops] scan flops on [dict size $count_of] clocks, [dict size $stages] crossing stages kept off chain ends"
+  dict for {clock count} $count_of {
+    puts "scan stitch:   $clock $count"
+  }
+
+  # Read the chains of the hardened blocks
+  set block_chains [dict create]
+  if {[info exists ::env(SCAN_LANE_CHAINS)]} {
+    set file [open $::env(SCAN_LANE_CHAINS)]
+    foreach line [split [read $file] "\n"] {
+      if {$line eq "" || [string index $line 0] eq "#"} continue
+      dict set block_chains [dict get $line scan_out] $line
+    }
+    close $file
+  }
+
+  # Find the chains from the scan ports, own chains first
+  set own {}
+  set continued {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} continue
+    set in [$block findBTerm "scan_in\[$index\]"]
+    if {$in eq "NULL"} {
+      error "scan stitch: scan_out\[$index\] has no scan_in\[$index\]"
+    }
+    set driver [scan_driver [$bterm getNet]]
+    set chain [dict create index $index in $in out $bterm start [$in getNet] clock "" clock_net "" offset 0 driver ""]
+    if {$driver ne "" && [[[$driver getInst] getMaster] isBlock]} {
+      set pin [[$driver getMTerm] getName]
+      if {![dict exists $block_chains $pin]} {
+        error "scan stitch: no chain report for $pin of [[$driver getInst] getName] (set SCAN_LANE_CHAINS)"
+      }
+      set entry [dict get $block_chains $pin]
+      set clock_net [[[$driver getInst] findITerm [dict get $entry last_clock]] getNet]
+      dict set chain offset [dict get $entry length]
+      dict set chain driver $driver
+      dict set chain clock_net $clock_net
+      dict set chain clock [[scan_clock_root $clock_net] getName]
+      lappend continued [list $index $chain]
+    } else {
+      lappend own [list $index $chain]
+    }
+  }
+  set chains {}
+  foreach item [concat [lsort -integer -index 0 $own] [lsort -integer -index 0 $continued]] {
+    lappend chains [lindex $item 1]
+  }
+
+  # Balance the chains: fill the shortest up to one common length
+  set total [llength $flops]
+  set offsets [lmap chain $chains {dict get $chain offset}]
+  set low 0
+  set high [expr {$total + [tcl::mathfunc::max {*}$offsets]}]
+  while {$low < $high} {
+    set middle [expr {($low + $high) / 2}]
+    set filled 0
+    foreach offset $offsets {
+      incr filled [expr {max(0, $middle - $offset)}]
+    }
+    if {$filled >= $total} {
+      set high $middle
+    } else {
+      set low [expr {$middle + 1}]
+    }
+  }
+  set shares [lmap offset $offsets {expr {max(0, $low - $offset)}}]
+  set excess [expr {[tcl::mathop::+ {*}$shares] - $total}]
+  for {set position [expr {[llength $shares] - 1}]} {$excess > 0} {incr position -1} {
+    if {[lindex $shares $position] > 0} {
+      lset shares $position [expr {[lindex $shares $position] - 1}]
+      incr excess -1
+    }
+  }
+
+  # Order the clocks smallest first and the end clock last, so that the
+  # continued chains, cut last, stay on the clock that the blocks end on
+  set order {}
+  foreach {clock count} [lsort -stride 2 -index 1 -integer $count_of] {
+    if {$clock ne $end_clock} {
+      lappend order $clock
+    }
+  }
+  if {[dict exists $count_of $end_clock]} {
+    lappend order $end_clock
+  }
+
+  # Order each clock's flops along a serpentine of horizontal bands,
+  # sweeping down and up in turn from the first scan input
+  set core [$block getCoreArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set first_pin [scan_pin_centre [dict get [lindex $chains 0] in]]
+  set upward [expr {![llength $first_pin] || [lindex $first_pin 1] < ([$core yMin] + [$core yMax]) / 2}]
+  set sequence {}
+  foreach clock $order {
+    set count [dict get $count_of $clock]
+    set band [expr {max($row_height, 2 * sqrt(double([$core dx]) * [$core dy] / $count))}]
+    set bands [expr {int(ceil([$core dy] / $band))}]
+    set keyed {}
+    foreach flop $flops {
+      if {[dict get $clock_of $flop] ne $clock} continue
+      set box [$flop getBBox]
+      set row [expr {int((([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $band)}]
+      if {!$upward} {
+        set row [expr {$bands - 1 - $row}]
+      }
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {$row % 2} {
+        set x [expr {-$x}]
+      }
+      lappend keyed [list $row $x $flop]
+    }
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+      lappend sequence [lindex $item 2]
+    }
+    set upward [expr {!$upward}]
+  }
+
+  # Give every clock change inside a chain a plain flop before it
+  # Where a chain holds only crossing stages of a clock, the last of them
+  # trades places with the nearest plain flop of that clock in another chain.
+  set cut 0
+  foreach share $shares {
+    set last [expr {$cut + $share - 1}]
+    set run_start $cut
+    for {set position $cut} {$position < $last} {incr position} {
+      set clock [dict get $clock_of [lindex $sequence $position]]
+      if {[dict get $clock_of [lindex $sequence $position+1]] eq $clock} continue
+      set plain 0
+      for {set member $run_start} {$member <= $position} {incr member} {
+        if {![dict exists $stages [lindex $sequence $member]]} {
+          set plain 1
+        }
+      }
+      set run_start [expr {$position + 1}]
+      if {$plain} continue
+      set best -1
+      for {set other 0} {$other < [llength $sequence]} {incr other} {
+        if {$other >= $cut && $other <= $last} continue
+        set candidate [lindex $sequence $other]
+        if {[dict get $clock_of $candidate] ne $clock || [dict exists $stages $candidate]} continue
+        if {$best < 0 || abs($other - $position) < abs($best - $position)} {
+          set best $other
+        }
+      }
+      if {$best < 0} {
+        error "scan stitch: no plain flop on $clock to trade into chain ending at $last"
+      }
+      set flop [lindex $sequence $position]
+      lset sequence $position [lindex $sequence $best]
+      lset sequence $best $flop
+      puts "scan stitch: traded crossing stage [$flop getName] for a plain flop on $clock"
+    }
+    set cut [expr {$last + 1}]
+  }
+
+  # Cut the sequence into the chains
+  set report_file [open $report w]
+  puts $report_file "# scan chains of [$block getName]"
+  set start 0
+  set all_lockups 0
+  foreach chain $chains share $shares {
+    set index [dict get $chain index]
+    set members [lrange $sequence $start [expr {$start + $share - 1}]]
+    incr start $share
+
+    # End on the flop nearest the scan_out pin, off crossing stages
+    if {[llength $members]} {
+      set target [dict get $clock_of [lindex $members end]]
+      if {[lsearch -exact [lmap flop $members {dict get $clock_of $flop}] $end_clock] >= 0} {
+        set target $end_clock
+      }
+      set pin [scan_pin_centre [dict get $chain out]]
+      set found -1
+      set nearest ""
+      for {set position [expr {[llength $members] - 1}]} {$position >= 0} {incr position -1} {
+        set flop [lindex $members $position]
+        if {[dict exists $stages $flop] || [dict get $clock_of $flop] ne $target} continue
+        if {![llength $pin]} {
+          set found $position
+          break
+        }
+        lassign [$flop getLocation] x y
+        set distance [expr {abs($x - [lindex $pin 0]) + abs($y - [lindex $pin 1])}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+          set found $position
+        }
+      }
+      if {$found < 0} {
+        error "scan stitch: chain $index has no flop on $target to end on"
+      }
+      set flop [lindex $members $found]
+      set members [lreplace $members $found $found]
+      lappend members $flop
+
+      # Swap crossing stages ahead of a lockup latch with an earlier flop
+      for {set position 0} {$position < [llength $members] - 1} {incr position} {
+        set flop [lindex $members $position]
+        set clock [dict get $clock_of $flop]
+        if {![dict exists $stages $flop] || [dict get $clock_of [lindex $members $position+1]] eq $clock} continue
+        set earlier [expr {$position - 1}]
+        while {$earlier >= 0 && [dict get $clock_of [lindex $members $earlier]] eq $clock &&
+               [dict exists $stages [lindex $members $earlier]]} {
+          incr earlier -1
+        }
+        if {$earlier < 0 || [dict get $clock_of [lindex $members $earlier]] ne $clock} {
+          error "scan stitch: chain $index has no flop on $clock to leave $clock on"
+        }
+        lset members $position [lindex $members $earlier]
+        lset members $earlier $flop
+      }
+    }
+
+    # Continue a hardened block's chain on a net of its own
+    set previous_net [dict get $chain start]
+    set previous_clock [dict get $chain clock]
+    set previous_clock_net [dict get $chain clock_net]
+    set previous_inst ""
+    set driver [dict get $chain driver]
+    if {$driver ne "" && [llength $members]} {
+      set previous_inst [$driver getInst]
+      set previous_net [odb::dbNet_create $block "scan_[[$driver getInst] getName]_out$index"]
+      $driver disconnect
+      $driver connect $previous_net
+    }
+
+    # Connect scan inputs, with a lockup latch at each change of clock
+    # The latch takes the clock of the flop before it and opens while that
+    # clock is low, so the next flop still captures the old bit.
+    set changes 0
+    foreach flop $members {
+      set clock [dict get $clock_of $flop]
+      set clock_net [[$flop findITerm CLK] getNet]
+      if {$previous_clock ne "" && $clock ne $previous_clock} {
+        incr changes
+        set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${index}_$changes"]
+        set latch_net [odb::dbNet_create $block "scan_lockup_${index}_${changes}_q"]
+        [$latch findITerm D] connect $previous_net
+        [$latch findITerm CLK] connect $previous_clock_net
+        [$latch findITerm Q] connect $latch_net
+        set place_at [expr {$previous_inst eq "" || [[$previous_inst getMaster] isBlock] ? $flop : $previous_inst}]
+        $latch setLocation {*}[$place_at getLocation]
+        $latch setPlacementStatus [expr {[$flop isPlaced] ? "PLACED" : "NONE"}]
+        set previous_net $latch_net
+      }
+      set input [$flop findITerm SI]
+      $input disconnect
+      $input connect $previous_net
+      set output [$flop findITerm QN]
+      if {[$output getNet] eq "NULL"} {
+        $output connect [odb::dbNet_create $block "scan_[$flop getName]_qn"]
+      }
+      set previous_net [$output getNet]
+      set previous_clock $clock
+      set previous_clock_net $clock_net
+      set previous_inst $flop
+    }
+    incr all_lockups $changes
+
+    # Drive the scan output
+    if {[llength $members]} {
+      scan_drive_port [dict get $chain out] $previous_net "scan_out_buffer_$index"
+    }
+
+    set length [expr {[dict get $chain offset] + [llength $members]}]
+    if {[llength $members]} {
+      set first [[lindex $members 0] getName]
+      set last [[lindex $members end] getName]
+      set last_clock [dict get $clock_of [lindex $members end]]
+    } else {
+      set first -
+      set last -
+      set last_clock [dict get $chain clock]
+    }
+    puts "scan chain $index: $length flip-flops ([llength $members] at this level), $changes clock changes, $changes lockups, first $first, last $last on $last_clock"
+    puts $report_file [list chain $index scan_in "scan_in\[$index\]" scan_out "scan_out\[$index\]" length $length \
+                         flops [llength $members] changes $changes lockups $changes first $first last $last last_clock $last_clock]
+  }
+  close $report_file
+  puts "scan stitch: [llength $chains] chains, $all_lockups lockup latches, report in $report"
+}
