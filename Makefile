@@ -32,7 +32,7 @@ define stamp
 endef
 
 .PHONY: all lane lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-views lane-early-views top top-synth top-floorplan top-place top-cts top-route top-final \
-        cells bench model ci floorplan-check utilization clean FORCE
+        cells bench model ci floorplan-check utilization scan-shift own-checks own-checks-self-test signoff clean FORCE
 
 all: lane top
 
@@ -168,12 +168,12 @@ top-floorplan: $(TOP)/floorplan.odb
 
 # Top placement
 $(TOP)/place.stamp: $(TOP)/floorplan.odb $(LANE)/place.odb FORCE
-	@$(call stamp,$(TOP)/floorplan.odb flow/place.tcl flow/checks.tcl constraints/chasm_frx.func.sdc flow/spares.tcl flow/scan.tcl $(LANE)/scan_chains.txt,$(TOP_PLACE_DENSITY) $(PLACE_VT) $(TOP_SPARES))
+	@$(call stamp,$(TOP)/floorplan.odb flow/place.tcl flow/checks.tcl constraints/chasm_frx.func.sdc flow/spares.tcl flow/scan.tcl $(LANE)/scan_chains.txt,$(TOP_PLACE_DENSITY) $(PLACE_VT) $(TOP_SPARES) $(TOP_SCAN_ENABLE_GROUP))
 
 $(TOP)/place.odb: $(TOP)/place.stamp $(TOP)/floorplan.odb
 	@echo "top: placement"
 	OUT=$(TOP) SDC=constraints/chasm_frx.func.sdc PLACE_DENSITY=$(TOP_PLACE_DENSITY) FLOW_VT="$(PLACE_VT)" SPARES="$(TOP_SPARES)" \
-	  SCAN_LANE_CHAINS=$(LANE)/scan_chains.txt \
+	  SCAN_LANE_CHAINS=$(LANE)/scan_chains.txt SCAN_ENABLE_GROUP=$(TOP_SCAN_ENABLE_GROUP) \
 	  MACROS="fakeram_256x128 frx_lane" LANE_VIEWS=$(LANE_VIEWS) \
 	  $(OPENROAD) flow/place.tcl > $(TOP)/place.log 2>&1
 	grep -E "^(tns|wns|worst slack)|Design area|constraints:|supplies:|macros:" $(TOP)/place.log
@@ -251,6 +251,55 @@ utilization: $(LANE)/place.odb
 	for db in $(wildcard $(LANE)/place.odb $(TOP)/place.odb); do
 	  echo "$$db"; MEASURE=1 DB=$$db $(OPENROAD) scripts/floorplan_measure.tcl
 	done
+
+# Scan shift simulation through every chain of the final netlists
+scan-shift: $(LANE)/final.gds $(TOP)/final.gds
+	SCAN_SHIFT_BUILD=build/checks/scan_shift_lane $(PIN) scripts/scan_shift.sh --self-test $(LANE)/final.v
+	SCAN_SHIFT_BUILD=build/checks/scan_shift_top $(PIN) scripts/scan_shift.sh $(TOP)/final.v $(LANE)/final.v
+
+# Own sign-off checks on the signed-off runs of both levels
+OWN_LANE_RUN ?= build/signoff/frx_lane
+OWN_TOP_RUN ?= build/signoff/chasm_frx
+
+own-checks:
+	status=0
+	echo "own checks: flat timing, clock trees and crossings"
+	THREADS=$(THREADS) LANE_RUN=$(OWN_LANE_RUN) TOP_RUN=$(OWN_TOP_RUN) OUT=build/checks/flat \
+	  $(PIN) scripts/flat_checks.sh || status=1
+	echo "own checks: SLVT share"
+	LANE_NETLIST=$(OWN_LANE_RUN)/layout/final.v TOP_NETLIST=$(OWN_TOP_RUN)/layout/final.v \
+	  python3 scripts/slvt_share.py || status=1
+	echo "own checks: utilization and channels"
+	for db in $(LANE)/final.odb $(TOP)/final.odb; do
+	  DB=$$db $(OPENROAD) scripts/utilization_check.tcl || status=1
+	done
+	echo "own checks: decision latency"
+	BENCH_LOG=$(OWN_TOP_RUN)/bench/run.test=workload.log scripts/decision_latency.sh || status=1
+	echo "own checks: four-state reset"
+	scripts/check_reset_x.sh --self-test || status=1
+	exit $$status
+
+# Each own check must fail on its bad input
+own-checks-self-test:
+	THREADS=$(THREADS) LANE_RUN=$(OWN_LANE_RUN) TOP_RUN=$(OWN_TOP_RUN) OUT=build/checks/flat_self_test \
+	  $(PIN) scripts/flat_checks.sh --self-test
+	python3 scripts/slvt_share.py --self-test
+	scripts/decision_latency.sh --self-test
+	for db in $(wildcard $(LANE)/place.odb $(TOP)/place.odb); do
+	  if DB=$$db BAD=tests/cases/floorplan_bad_edits.tcl $(OPENROAD) scripts/utilization_check.tcl; then
+	    echo "utilization check passed the bad edits on $$db"
+	    exit 1
+	  fi
+	  echo "utilization check: bad edits on $$db failed as expected"
+	done
+
+# Whole sign-off: both levels to GDS, the command on each, then the own checks
+signoff: lane-views top-final
+	status=0
+	signoff run signoff/frx_lane.toml -j $(THREADS) || status=1
+	signoff run signoff/chasm_frx.toml -j $(THREADS) || status=1
+	$(MAKE) scan-shift own-checks-self-test own-checks || status=1
+	exit $$status
 
 # Testbench on the RTL
 bench:

@@ -137,10 +137,11 @@ proc check_macros {} {
 }
 
 # Time the scan enable as a clk_lane input in the flow, so that shift paths
-# get hold repair and the enable net gets buffers; the sign-off modes hold it
-# by case analysis
+# get hold repair and the enable net gets buffers. It changes only between
+# shifts, so it is given the whole clk_lane period; the sign-off modes hold
+# it by case analysis.
 proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
-  set_input_delay -clock clk_lane -max 400 [get_ports scan_en]
+  set_input_delay -clock clk_lane -max 0 [get_ports scan_en]
   set_input_delay -clock clk_lane -min 0 [get_ports scan_en]
 }

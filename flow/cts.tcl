@@ -86,6 +86,8 @@ foreach iterm $divider_clocks {
   $iterm connect $lane_root
 }
 
+write_db $::env(OUT)/cts_raw.odb
+
 # Balance the three related clocks at the slow corner, one buffer at a time
 # ahead of the earliest tree, until their mean register arrivals agree
 set ::clock_tree_built 1
@@ -96,7 +98,7 @@ if {[llength $divider_clocks]} {
   set loads {}
   foreach iterm [$lane_root getITerms] {
     if {[$iterm isInputSignal] && $iterm ni $divider_clocks} {
-      lappend loads [get_full_name [sta::db_to_sta_pin $iterm]]
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
   }
   dict set roots clk_lane [list [$lane_root getName] $loads]
@@ -104,7 +106,7 @@ if {[llength $divider_clocks]} {
     set driver [get_pins u_clock_divider.$mux.u_mux/Y]
     set net [get_nets -of_objects $driver]
     set loads [get_pins -of_objects $net -filter "direction == input"]
-    dict set roots $clock [list [get_full_name $net] [get_full_name $loads]]
+    dict set roots $clock [list [get_full_name $net] [lmap pin $loads {get_full_name $pin}]]
   }
 }
 for {set round 0} {[dict size $roots] && $round < 16} {incr round} {

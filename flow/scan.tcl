@@ -370,6 +370,14 @@ proc scan_stitch {report end_port} {
     set cut [expr {$last + 1}]
   }
 
+  # Scan enable groups, off unless SCAN_ENABLE_GROUP is set
+  set group_size 0
+  if {[info exists ::env(SCAN_ENABLE_GROUP)]} {
+    set group_size $::env(SCAN_ENABLE_GROUP)
+  }
+  set enable_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set enable_net [[$block findBTerm scan_en] getNet]
+
   # Cut the sequence into the chains
   set report_file [open $report w]
   puts $report_file "# scan chains of [$block getName]"
@@ -473,6 +481,26 @@ proc scan_stitch {report end_port} {
       set previous_inst $flop
     }
     incr all_lockups $changes
+
+    # Drive the scan enable of each run of group_size chain neighbours from a
+    # buffer of its own, since repair stalls on a net of thousands of loads
+    if {$group_size > 0} {
+      for {set first_member 0} {$first_member < [llength $members]} {incr first_member $group_size} {
+        set group [lrange $members $first_member [expr {$first_member + $group_size - 1}]]
+        set name "scan_enable_${index}_[expr {$first_member / $group_size}]"
+        set buffer [odb::dbInst_create $block $enable_master $name]
+        set group_net [odb::dbNet_create $block ${name}_net]
+        [$buffer findITerm A] connect $enable_net
+        [$buffer findITerm Y] connect $group_net
+        foreach flop $group {
+          set enable [$flop findITerm SE]
+          $enable disconnect
+          $enable connect $group_net
+        }
+        $buffer setLocation {*}[[lindex $group [expr {[llength $group] / 2}]] getLocation]
+        $buffer setPlacementStatus PLACED
+      }
+    }
 
     # Drive the scan output
     if {[llength $members]} {

@@ -42,3 +42,6 @@ SCAN_CHAINS_LANE = 2
 # through top flip-flops to their ports
 SCAN_CHAINS_TOP = 24
 SCAN_MAX_LENGTH = 1500
+# Flops a scan enable buffer drives at the top, where repair stalls on the
+# 12,825-load enable net; the lane's net is left to repair
+TOP_SCAN_ENABLE_GROUP = 40
