@@ -89,7 +89,8 @@ foreach iterm $divider_clocks {
 write_db $::env(OUT)/cts_raw.odb
 
 # Balance the three related clocks at the slow corner, one buffer at a time
-# ahead of the earliest tree, until their mean register arrivals agree
+# ahead of each earlier tree, until its mean register arrival is within 20 ps
+# of the latest one
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -109,23 +110,26 @@ if {[llength $divider_clocks]} {
     dict set roots $clock [list [get_full_name $net] [lmap pin $loads {get_full_name $pin}]]
   }
 }
-for {set round 0} {[dict size $roots] && $round < 16} {incr round} {
-  set means {}
+set target 0
+if {[dict size $roots]} {
   foreach clock {clk_lane clk_flit clk_dec} {
-    dict set means $clock [mean_clock_arrival $clock SS]
+    set target [expr {max($target, [mean_clock_arrival $clock SS])}]
   }
-  set latest [tcl::mathfunc::max {*}[dict values $means]]
-  set earliest [lindex [lsort -real -stride 2 -index 1 $means] 0]
-  puts "cts: round $round, mean arrivals $means"
-  if {$latest - [dict get $means $earliest] < 15} break
-  lassign [dict get $roots $earliest] net loads
-  set name balance_${earliest}_$round
-  lassign [[sta::sta_to_db_pin [lindex [get_pins [lindex $loads 0]] 0]] getAvgXY] found x y
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets $net] -load_pins [get_pins $loads] \
-    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name ${name}_net
-  set new_net [get_nets -of_objects [get_pins $name/Y]]
-  dict set roots $earliest [list [get_full_name $new_net] $loads]
-  estimate_parasitics -placement
+}
+dict for {clock root} $roots {
+  for {set round 0} {$round < 12} {incr round} {
+    set mean [mean_clock_arrival $clock SS]
+    puts "cts: $clock mean arrival [format %.1f $mean] ps, target [format %.1f $target] ps"
+    if {$target - $mean < 20} break
+    lassign [dict get $roots $clock] net loads
+    set name balance_${clock}_$round
+    lassign [[sta::sta_to_db_pin [lindex [get_pins [lindex $loads 0]] 0]] getAvgXY] found x y
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets $net] -load_pins [get_pins $loads] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name ${name}_net
+    set new_net [get_nets -of_objects [get_pins [lindex $loads 0]]]
+    dict set roots $clock [list [get_full_name $new_net] $loads]
+    estimate_parasitics -placement
+  }
 }
 
 write_db $::env(OUT)/cts_tree.odb

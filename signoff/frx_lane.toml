@@ -1,6 +1,9 @@
 include = "signoff/frx_lane.limits.toml"
 design = "designs/frx_lane.json"
 
+# clk_flit is clk_lane divided by 2 at the top, so the two keep a fixed phase
+related_clocks = [["clk_flit", "clk_lane"]]
+
 [files]
 synth = "build/lane/synth/synth.v"
 odb = "build/lane/final.odb"
@@ -93,6 +96,12 @@ load_ff = 5.0
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.v"]
 
+# Test mode
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "declared with the scan ports so that the lane's pins match the top's test interface; the lane has no clock multiplexer or test point for it to select"
+
 # Scan lockup latches
 [[allow]]
 what = "latch"
@@ -105,6 +114,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement; the RTL ties scan_out low"
+
+# Lane index strap
+[[crossing]]
+scheme = "static"
+from = ["lane_index"]
+reason = "strap tied to a constant for each instance at the top; it never changes in operation"
 
 # Ring crossings
 [[crossing]]
@@ -121,5 +136,5 @@ reason = "bus held stable from the request until the acknowledge falls, captured
 [[crossing]]
 scheme = "synchroniser"
 to = ["u_registers.u_status_sync.stage1"]
-from = ["rst_lane", "u_registers.descramble_disable", "u_registers.overflow", "u_registers.aligned"]
+from = ["rst_lane", "u_registers.descramble_disable", "u_deskew_fifo.overflow", "u_input.aligned"]
 reason = "single status bits and the lane reset into clk_ring"

@@ -150,6 +150,8 @@ module chasm_frx_tb;
   real tx_explicit_chance;
   real tx_progress_time;
   real tx_replay_timeout_ns;
+  real tx_timer_time;
+  int idle_words;
   int tx_timer_fires;
   int replay_queue [$];
   real replay_ready [$];
@@ -157,11 +159,15 @@ module chasm_frx_tb;
   int nak_ignore [int];
   bit go_back_for [int];
   int go_back_count;
+  bit replay_implied;
+  bit tx_replay_run;
+  bit ack_lost;
   bit need_skp;
   bit data_since_skp;
   int flits_since_skp;
   int skp_interval;
   int os_request;
+  int os_burst;
   int os_cut;
   bit [7:0] skp_corrupt_lanes;
   bit count_skp;
@@ -209,6 +215,7 @@ module chasm_frx_tb;
   int m_held;
   int m_missing_count;
   real m_old_discards [$];
+  bit m_unnumbered_at [128];
 
   // ack/NAK monitor
   int last_ack;
@@ -236,6 +243,7 @@ module chasm_frx_tb;
   real watch_times [$];
   int message_log_number [$];
   bit message_log_nak [$];
+  real message_log_time [$];
   bit message_log_on;
   bit trace_messages;
 
@@ -273,10 +281,14 @@ module chasm_frx_tb;
     nak_delay_for.delete();
     nak_ignore.delete();
     go_back_for.delete();
+    replay_implied = 0;
+    tx_replay_run = 0;
+    ack_lost = 0;
     need_skp = 1;
     data_since_skp = 0;
     flits_since_skp = 0;
     os_request = 0;
+    os_burst = 0;
     os_cut = 0;
     skp_corrupt_lanes = 0;
     scramble_off = 0;
@@ -508,6 +520,7 @@ module chasm_frx_tb;
     end
     if (command != 0 && !m_known) begin
       exp_unnumbered++;
+      m_unnumbered_at[true_number % 128] = 1;
       return;
     end
     if (command == 0) begin
@@ -619,6 +632,7 @@ module chasm_frx_tb;
     if (tx_acked < tx_next - 1 && replay_queue.size() == 0 &&
         $realtime - tx_progress_time > tx_replay_timeout_ns) begin
       tx_timer_fires++;
+      tx_timer_time = $realtime;
       note($sformatf("link partner replay timer: go-back replay from %0d", tx_acked + 1));
       tx_go_back(tx_acked + 1);
       tx_progress_time = $realtime;
@@ -659,6 +673,8 @@ module chasm_frx_tb;
     block_left = 1;
     block_pos = 0;
     if (data_since_skp) need_skp = 1;
+    tx_replay_run = 0;
+    idle_words++;
   endfunction
 
   function automatic void make_skp();
@@ -727,7 +743,10 @@ module chasm_frx_tb;
     if (!payload_of.exists(number)) payload_of[number] = random_payload(number);
     command = 0;
     field = number & 1023;
-    if (!replay && number == tx_last_sent + 1) begin
+    if (replay && replay_implied && tx_replay_run && number == tx_last_sent + 1) begin
+      command = rand_range(1, 3);
+      field = rand_range(0, 1023);
+    end else if (!replay && number == tx_last_sent + 1) begin
       if (command_override.exists(number)) begin
         command = command_override[number] >> 10;
         field = command_override[number] & 1023;
@@ -783,6 +802,7 @@ module chasm_frx_tb;
                      pass ? "intact" : "failing"));
     model_decide(number, command, field, pass, start);
     tx_last_sent = number;
+    tx_replay_run = replay;
 
     // Stripe and scramble
     for (int lane = 0; lane < 8; lane++) begin
@@ -820,6 +840,15 @@ module chasm_frx_tb;
       make_skp();
       count_skp = 1;
       need_skp = 1;
+      return;
+    end
+    if (os_burst > 0 && rst_lane_n) begin
+      if (need_skp) begin
+        make_skp();
+      end else begin
+        os_burst--;
+        make_other_os();
+      end
       return;
     end
     if (!tx_enable || !rst_lane_n) begin
@@ -932,6 +961,12 @@ module chasm_frx_tb;
           else m_old_discards.delete(found);
         end
         acks_taken++;
+        if (!ack_lost) tx_on_ack(last_ack);
+        if (message_log_on) begin
+          message_log_number.push_back(last_ack);
+          message_log_nak.push_back(0);
+          message_log_time.push_back(launch);
+        end
         return;
       end
       while (m_old_discards.size() > 0 && m_old_discards[0] < launch - 40.0) void'(m_old_discards.pop_front());
@@ -950,13 +985,15 @@ module chasm_frx_tb;
         fail($sformatf("ack of %0d covers a flit not accepted in order (expected below %0d)", number, m_E));
       acks_taken++;
       ack_deadline_number.push_back(number);
-      ack_deadline_time.push_back(launch + 100.0 + 4.0 * real'(number - rel_next + 1));
+      // Count from the take, as rel_next is sampled then and releases go on while the ack waits
+      ack_deadline_time.push_back($realtime + 100.0 + 4.0 * real'(number - rel_next + 1));
       last_ack = number;
-      tx_on_ack(number);
+      if (!ack_lost) tx_on_ack(number);
       resolve_samples(0, number, launch, last_nak_launch);
       if (message_log_on) begin
         message_log_number.push_back(number);
         message_log_nak.push_back(0);
+        message_log_time.push_back(launch);
       end
     end else if (data[15:14] == 2'b01) begin
       d = (int'(data[9:0]) - last_ack) & 1023;
@@ -979,6 +1016,7 @@ module chasm_frx_tb;
       if (message_log_on) begin
         message_log_number.push_back(number);
         message_log_nak.push_back(1);
+        message_log_time.push_back(launch);
       end
     end else begin
       fail($sformatf("ack/NAK message 0x%04h has an unused type", data));
@@ -1063,6 +1101,7 @@ module chasm_frx_tb;
           bytes = {bytes, $sformatf(" %0d:%02h/%02h", p, get_byte(f, p), get_byte(version_first[rel_next], p))};
       fail($sformatf("released flit %0d differs from the flit sent (byte:seen/sent)%s", rel_next, bytes));
     end
+    if (trace_messages) note($sformatf("release %0d", rel_next));
     release_at[rel_next] = half0_time;
     version_first.delete(rel_next);
     if (version_second.exists(rel_next)) version_second.delete(rel_next);
@@ -1390,6 +1429,25 @@ module chasm_frx_tb;
     note($sformatf("latency measured on %0d flits, worst %0.2f ns", latency_count, worst_latency));
   endtask
 
+  // Close random traffic with intact explicit flits inside the window. A good
+  // implied flit after a failure, or a flit beyond the window, is NAKed only
+  // once a later numbered flit in the window passes it.
+  task automatic send_clean_tail(input int count);
+    int weights [11];
+    real explicit_chance;
+    int limit;
+    weights = recipe_weight;
+    explicit_chance = tx_explicit_chance;
+    limit = tx_outstanding_limit;
+    set_weights(1, 0, 0, 0, 0, 0, 0, 0, 0);
+    tx_explicit_chance = 1.0;
+    tx_outstanding_limit = 128;
+    send_flits(count);
+    recipe_weight = weights;
+    tx_explicit_chance = explicit_chance;
+    tx_outstanding_limit = limit;
+  endtask
+
   task automatic expect_no_timer();
     if (tx_timer_fires != 0)
       fail($sformatf("link partner replay timer fired %0d times: a lost flit was never NAKed", tx_timer_fires));
@@ -1481,6 +1539,176 @@ module chasm_frx_tb;
       end
     end
     note($sformatf("%0d known-answer vectors checked against the bench encoder, %0d mismatches", records, mismatches));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Cases from the counterexamples of the protocol models
+
+  function automatic void start_message_log();
+    message_log_number.delete();
+    message_log_nak.delete();
+    message_log_time.delete();
+    message_log_on = 1;
+  endfunction
+
+  // Arrivals at the cap find a slot only through the allocator fallback
+  task automatic case_cap_fallback();
+    int found;
+    int peak;
+    int polls;
+    int idle_before;
+    int skp_before;
+    real ack_launch;
+    bit polling;
+    bit [15:0] value;
+    note("cap with the allocator fallback: flit 0 fails, 1 to 123 held, its replay and 124 on back to back");
+    lane_reset(16.0 * lane_period);
+    skp_interval = 200;
+    tx_explicit_chance = 0.0;
+    set_weights(50, 40, 10, 0, 0, 0, 0, 0, 0);
+    plan_copy(0, 0, ERR_BAD_CRC);
+    command_override[1] = 1;
+    nak_delay_for[0] = 1.0e6;
+    watch_number = 124;
+    watch_times.delete();
+    start_message_log();
+    tx_budget = 124;
+    start_link();
+    while (tx_budget > 0) @(negedge clk_lane);
+
+    // Release the replay of 0 right behind flit 123, then 124 to 139
+    found = -1;
+    foreach (replay_queue[k])
+      if (replay_queue[k] == 0) found = k;
+    if (found < 0) begin
+      fail("flit 0 was not NAKed before flit 123 was sent");
+      return;
+    end
+    replay_ready[found] = $realtime;
+    idle_before = idle_words;
+    skp_before = exp_skp[0];
+    tx_budget = 16;
+    peak = 0;
+    polls = 0;
+    polling = 1;
+    fork
+      begin
+        while (tx_budget > 0) @(negedge clk_lane);
+        if (idle_words != idle_before || exp_skp[0] != skp_before)
+          fail("bench: idle words or a SKP between the replay of 0 and flit 139");
+        drain(6000.0, "cap with the allocator fallback");
+        polling = 0;
+      end
+      begin
+        while (polling) begin
+          ring_read(8, 'h05, value);
+          polls++;
+          if (int'(value[7:0]) > peak) peak = int'(value[7:0]);
+        end
+      end
+    join
+    message_log_on = 0;
+    watch_number = -1;
+
+    // Check occupancy, counters and the cap discards of 124 and 125
+    note($sformatf("OCCUPANCY peak %0d over %0d reads", peak, polls));
+    if (peak > LIMIT) fail($sformatf("OCCUPANCY read %0d, above %0d", peak, LIMIT));
+    if (peak < LIMIT - 2) fail($sformatf("OCCUPANCY peaked at %0d, so the cap was not reached", peak));
+    want(8, 'h10, 'hFFFF, 140, "FLITS_ACCEPTED after the cap case");
+    want(8, 'h15, 'hFFFF, 2, "CAP_DISCARDS after the cap case");
+    want(8, 'h13, 'hFFFF, 1, "CRC_FAILS after the cap case");
+    want(8, 'h14, 'hFFFF, 0, "DUPLICATES after the cap case");
+    want(8, 'h05, 'h00FF, 0, "OCCUPANCY after the cap case");
+    want(8, 'h03, 'h0FFF, 140 | (1 << 10), "DECISION_STATUS after the cap case");
+    run_checks();
+
+    // 124 is missing but not due after its cap discard, so only the re-NAK sends it
+    ack_launch = -1.0;
+    foreach (message_log_number[k])
+      if (!message_log_nak[k] && message_log_number[k] == 123 && ack_launch < 0.0) ack_launch = message_log_time[k];
+    if (ack_launch < 0.0) fail("no ack of 123 after the replay of 0");
+    else if (watch_times.size() == 0) fail("124 was never NAKed after its cap discard");
+    else if (watch_times[0] < ack_launch + 4.0 * 256.0 - 12.0)
+      fail($sformatf("124 was NAKed %0.1f ns after the ack of 123, before the re-NAK timeout of 256 cycles",
+                     watch_times[0] - ack_launch));
+    else
+      note($sformatf("124 NAKed %0.1f ns after the ack of 123", watch_times[0] - ack_launch));
+  endtask
+
+  // Good implied flits after a failure are recovered only by the partner's timer
+  task automatic case_implied_after_failure();
+    int fires;
+    real nak_launch;
+    real ack_launch;
+    int final_ack;
+    note("flit 10 fails, 11 and 12 good with implied numbers, nothing after them");
+    lane_reset(16.0 * lane_period);
+    replay_implied = 1;
+    plan_copy(10, 0, ERR_BAD_CRC);
+    command_override[11] = (1 << 10) | 300;
+    command_override[12] = (3 << 10) | 12;
+    fires = tx_timer_fires;
+    start_message_log();
+    tx_budget = 13;
+    start_link();
+    while (tx_budget > 0) @(negedge clk_lane);
+    drain(6000.0, "implied flits after a failure");
+    message_log_on = 0;
+
+    // NAK of 10, ack of 10 after its replay, then the timer, never a NAK of 11 or 12
+    if (tx_timer_fires != fires + 1)
+      fail($sformatf("link partner replay timer fired %0d times, expected once", tx_timer_fires - fires));
+    nak_launch = -1.0;
+    ack_launch = -1.0;
+    final_ack = -1;
+    foreach (message_log_number[k]) begin
+      if (message_log_nak[k] && message_log_number[k] == 10 && nak_launch < 0.0) nak_launch = message_log_time[k];
+      if (message_log_nak[k] && message_log_number[k] > 10)
+        fail($sformatf("NAK of %0d, whose number the receiver could not know", message_log_number[k]));
+      if (!message_log_nak[k] && message_log_number[k] == 10) ack_launch = message_log_time[k];
+      if (!message_log_nak[k]) final_ack = message_log_number[k];
+    end
+    if (nak_launch < 0.0) fail("failed flit 10 was not NAKed");
+    if (ack_launch < nak_launch) fail("no ack of 10 after the NAK of 10");
+    else if (ack_launch > tx_timer_time) fail("the ack of 10 came only after the link partner's replay timer");
+    if (final_ack != 12) fail($sformatf("last ack is %0d, expected 12", final_ack));
+    if (exp_unnumbered != 2) fail($sformatf("bench: %0d unnumbered flits, expected 2", exp_unnumbered));
+    check_counters("implied flits after a failure", 1);
+  endtask
+
+  // A lost final ack is answered by acks of the duplicates
+  task automatic case_lost_ack();
+    int fires;
+    real deadline;
+    bit repeated;
+    note("flits 0 to 4, every ack up to the ack of 4 lost on its way to the link partner");
+    lane_reset(16.0 * lane_period);
+    replay_implied = 1;
+    ack_lost = 1;
+    fires = tx_timer_fires;
+    start_message_log();
+    tx_budget = 5;
+    start_link();
+    deadline = $realtime + 500.0;
+    while (last_ack != 4 && $realtime < deadline) @(negedge clk_dec_out);
+    ack_lost = 0;
+    if (last_ack != 4) fail("no ack of 4 for flits 0 to 4");
+    drain(6000.0, "lost ack");
+    message_log_on = 0;
+
+    // The replays of 0 to 4 are duplicates, each repeats the ack of 4, none is released
+    if (tx_timer_fires != fires + 1)
+      fail($sformatf("link partner replay timer fired %0d times, expected once", tx_timer_fires - fires));
+    repeated = 0;
+    foreach (message_log_number[k]) begin
+      if (message_log_nak[k]) fail($sformatf("NAK of %0d without a failed flit", message_log_number[k]));
+      else if (message_log_time[k] > tx_timer_time && message_log_number[k] == 4) repeated = 1;
+      else if (message_log_time[k] > tx_timer_time) fail($sformatf("ack of %0d after the replay timer", message_log_number[k]));
+    end
+    if (!repeated) fail("the ack of 4 was not sent again for the duplicates");
+    if (exp_dup != 5) fail($sformatf("bench: %0d duplicates, expected 5", exp_dup));
+    if (rel_next != 5) fail($sformatf("%0d flits released, expected 5", rel_next));
+    check_counters("lost ack", 1);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1591,6 +1819,27 @@ module chasm_frx_tb;
     drain(3000.0, "consecutive failures");
     if (exp_unnumbered == 0) fail("bench: no unnumbered flit was produced");
 
+    // Hold back the replay of a failed flit while about 65 implied flits pass
+    // unnumbered, three times, so that some run covers every position of the
+    // window. The first explicit flit after the replay must make each missing.
+    note("runs of unnumbered flits over every position of the window");
+    for (int k = 0; k < 128; k++) m_unnumbered_at[k] = 0;
+    latency_enforce = 0;
+    tx_explicit_chance = 0.0;
+    for (int start = 0; start < 128; start += 48) begin
+      count = (start - 1 - tx_next) % 128;
+      if (count < 0) count += 128;
+      plan_copy(tx_next + count, 0, ERR_UNCORRECTABLE);
+      nak_delay_for[tx_next + count] = 240.0;
+      send_flits(count + 90);
+      drain(3000.0, "unnumbered run");
+    end
+    tx_explicit_chance = 0.3;
+    latency_enforce = 1;
+    count = 0;
+    for (int k = 0; k < 128; k++) count += m_unnumbered_at[k];
+    if (count != 128) fail($sformatf("bench: unnumbered flits covered %0d of 128 window positions", count));
+
     // A failed flit with nothing after it
     note("failed flit with nothing after it");
     plan_copy(tx_next + 9, 0, ERR_UNCORRECTABLE);
@@ -1603,6 +1852,9 @@ module chasm_frx_tb;
     print_latency();
     expect_no_timer();
     check_counters("errors", 1);
+
+    case_implied_after_failure();
+    case_lost_ack();
   endtask
 
   task automatic test_replay();
@@ -1687,12 +1939,16 @@ module chasm_frx_tb;
     #(700.0);
     expect_register(8, 'h05, 'h00FF, LIMIT - 1, "OCCUPANCY at the cap");
     while (tx_budget > 0) @(negedge clk_lane);
+
+    send_clean_tail(20);
     drain(8000.0, "cap");
     ring_read(8, 'h15, value);
     if (value == 0) fail("CAP_DISCARDS is 0 after the hold buffer reached its cap");
     note($sformatf("CAP_DISCARDS %0d", value));
     expect_no_timer();
     check_counters("replay", 1);
+
+    case_cap_fallback();
   endtask
 
   task automatic test_skew();
@@ -1751,8 +2007,11 @@ module chasm_frx_tb;
         note($sformatf("FIFO_OVERFLOWS lane %0d: %0d", lane, value - overflows[lane]));
       end
 
-      note("skew restored, recovery at the next SKP");
-      pause_stream(100.0);
+      // Refill the FIFOs and pause for less time than they take to drain, so that
+      // only the flush at the next SKP realigns the lanes
+      note("skew restored after a pause of 4 ns in traffic, recovery at the next SKP");
+      send_flits(20);
+      pause_stream(4.0);
       set_skews(0, 3, 0);
       unknown_phase = 0;
       send_flits(60);
@@ -2105,6 +2364,60 @@ module chasm_frx_tb;
     print_latency();
   endtask
 
+  // Follow a control write by a second one, one ring cycle later each time,
+  // until the second is served. The crossing is busy until its acknowledge has
+  // fallen at the source, and a write served before that would be lost.
+  task automatic sweep_second_write(input int node, input int address, input int mask,
+                                    input bit [15:0] first, input bit [15:0] second);
+    bit done;
+    bit lost;
+    bit served;
+    bit [15:0] value;
+    int gap;
+    served = 0;
+    for (gap = 0; gap < 24 && !served; gap++) begin
+      @(negedge clk_ring);
+      ring_send(1, node, address, first);
+      repeat (gap) @(negedge clk_ring);
+      ring_send(1, node, address, second);
+      ring_collect(1, node, address, done, value, lost);
+      if (lost || !done) fail($sformatf("node %0d: first write of a pair was not served", node));
+      ring_collect(1, node, address, done, value, lost);
+      if (lost) fail($sformatf("node %0d: second write of a pair was lost", node));
+      served = done;
+      repeat (24) @(negedge clk_ring);
+      expect_register(node, address, mask, served ? second : first, "control after a pair of writes");
+    end
+    if (!served) fail($sformatf("node %0d: second write refused at every gap up to 24 ring cycles", node));
+    else if (trace_messages) note($sformatf("node %0d: second write first served %0d ring cycles after the first", node, gap - 1));
+  endtask
+
+  // Read a control back 0 to 5 ring cycles after writing it, while the write
+  // still crosses. The read must return the written value.
+  task automatic sweep_read_after_write(input int node, input int address, input int mask,
+                                        input bit [15:0] first, input bit [15:0] second);
+    bit done;
+    bit lost;
+    bit [15:0] value;
+    bit [15:0] written;
+    for (int gap = 0; gap < 6; gap++) begin
+      written = gap % 2 == 0 ? first : second;
+      @(negedge clk_ring);
+      ring_send(1, node, address, written);
+      repeat (gap) @(negedge clk_ring);
+      ring_send(0, node, address, 0);
+      ring_collect(1, node, address, done, value, lost);
+      if (lost || !done) fail($sformatf("node %0d: write before a read-back was not served", node));
+      ring_collect(0, node, address, done, value, lost);
+      if (lost || !done) fail($sformatf("node %0d: read-back was not served", node));
+      else if ((int'(value) & mask) != (int'(written) & mask))
+        fail($sformatf("node %0d: read %0d ring cycles after a write of 0x%04h returns 0x%04h",
+                       node, gap, written & mask, value & mask));
+      repeat (24) @(negedge clk_ring);
+      expect_register(node, address, mask, written, "control after a read-back");
+    end
+  endtask
+
   task automatic test_ring();
     bit [15:0] value;
     bit [15:0] previous;
@@ -2114,6 +2427,8 @@ module chasm_frx_tb;
     bit lost;
     int accepted_low;
     real issued;
+    int unlisted_lane [6] = '{'h09, 'h0B, 'h11, 'h21, 'h41, 'h81};
+    int unlisted_top [6] = '{'h06, 'h07, 'h08, 'h20, 'h40, 'h80};
     skp_interval = 16;
     tx_explicit_chance = 0.3;
     set_weights(30, 40, 20, 5, 5, 0, 0, 0, 0);
@@ -2129,6 +2444,13 @@ module chasm_frx_tb;
     expect_register(8, 'h02, 'h00FF, 'h0A, "DESKEW_TIMEOUT reset value");
     expect_register(8, 'h3F, 'hFFFF, 0, "unlisted top address");
     expect_register(5, 'h20, 'hFFFF, 0, "unlisted lane address");
+
+    // Each of these differs from a register that reads nonzero in one address bit
+    foreach (unlisted_lane[k])
+      for (int lane = 0; lane < 8; lane++)
+        expect_register(lane, unlisted_lane[k], 'hFFFF, 0, "unlisted lane address");
+    foreach (unlisted_top[k])
+      expect_register(8, unlisted_top[k], 'hFFFF, 0, "unlisted top address");
     ring_access(1, 8, 'h00, 16'h1234, done, value, lost);
     if (lost || !done) fail("write to read-only TOP_ID did not come back with done set");
     expect_register(8, 'h00, 'hFFFF, 'hF6C0, "TOP_ID after a write");
@@ -2196,6 +2518,21 @@ module chasm_frx_tb;
       expect_register(lane, 'h02, 'h0001, 0, "LANE_CONTROL cleared");
     end
 
+    note("control read back while its write crosses, on every node");
+    for (int node = 0; node < 9; node++) begin
+      if (node < 8) sweep_read_after_write(node, 'h02, 'h0001, 16'h0001, 16'h0000);
+      else sweep_read_after_write(node, 'h01, 'hFFFF, 16'h1357, 16'h2468);
+    end
+
+    note("second control write at rising gaps after the first, on every node");
+    for (int node = 0; node < 9; node++) begin
+      if (node < 8) sweep_second_write(node, 'h02, 'h0001, 16'h0001, 16'h0000);
+      else sweep_second_write(node, 'h01, 'hFFFF, 16'h1234, 16'h4321);
+      ring_write(node, node < 8 ? 'h02 : 'h01, node < 8 ? 16'h0000 : 16'hFFFF);
+      expect_register(node, node < 8 ? 'h02 : 'h01, node < 8 ? 'h0001 : 'hFFFF, node < 8 ? 0 : 'hFFFF,
+                      "control written after the gap sweep");
+    end
+
     // Disable descrambling on each half of the lanes in turn
     for (int round = 0; round < 2; round++) begin
       scramble_off = round == 0 ? 8'hA5 : 8'h5A;
@@ -2213,6 +2550,14 @@ module chasm_frx_tb;
     send_flits(100);
     drain(3000.0, "descrambler on");
     if (naks_taken != 0) fail("NAKs while switching the descrambler with the transmitter");
+
+    // Take OS_DROPPED and SKP_COUNT past bit 14
+    note("16,400 dropped ordered sets, each followed by a SKP, on every lane");
+    pause_stream(20.0);
+    os_burst = 16400;
+    while (os_burst > 0) @(negedge clk_lane);
+    send_flits(20);
+    drain(3000.0, "after the ordered sets");
     print_latency();
     check_counters("ring", 1);
   endtask
@@ -2315,6 +2660,7 @@ module chasm_frx_tb;
     number = m_E - 1;
     message_log_number.delete();
     message_log_nak.delete();
+    message_log_time.delete();
     message_log_on = 1;
     ready_mode = 0;
     repeat (4) @(negedge clk_dec_out);
@@ -2339,6 +2685,7 @@ module chasm_frx_tb;
     #(400.0);
     message_log_number.delete();
     message_log_nak.delete();
+    message_log_time.delete();
     message_log_on = 1;
     ready_mode = 0;
     repeat (8) @(negedge clk_dec_out);
@@ -2369,6 +2716,7 @@ module chasm_frx_tb;
     ready_mode = 2;
     ready_chance = 0.3;
     send_flits(800);
+    send_clean_tail(4);
     ready_mode = 0;
     drain(6000.0, "random ready");
     check_counters("backpressure", 1);
@@ -2400,6 +2748,7 @@ module chasm_frx_tb;
         set_skews(0, rand_range(0, 8), chance(0.5));
       end
     end
+    send_clean_tail(4);
     ready_mode = 0;
     drain(10000.0, "random");
     check_counters("random", 1);
@@ -2433,6 +2782,8 @@ module chasm_frx_tb;
     tx_explicit_chance = 0.3;
     tx_replay_timeout_ns = 3000.0;
     tx_timer_fires = 0;
+    tx_timer_time = 0.0;
+    idle_words = 0;
     go_back_count = 0;
     skp_interval = 64;
     count_skp = 1;
