@@ -66,9 +66,11 @@ First review
        and a lane with a corrupted SKP holds the others forever.
      - serious
      - Loop at clk_lane with one register each way, at most six cycles.
-       Valid depths 16 to 24. ``DESKEW_TIMEOUT`` forces a start and reports
-       the silent lanes.
-     - Bench run ``skew`` (skew at 8 ns, beyond it, corrupted SKP).
+       Valid depths 16 to 24, and ``DESKEW_DEPTH`` is 24, the one nearest
+       the lane's planned size. ``DESKEW_TIMEOUT`` forces a start and
+       reports the silent lanes.
+     - Bench run ``skew`` at a depth of 24 (skew of 8 ns each way, 26 ns
+       overflowing the FIFOs, corrupted SKP).
    * - R6
      - Per-code partials from identical lanes cannot be combined, because
        a byte's code changes with lane and half.
@@ -86,34 +88,40 @@ First review
    * - R8
      - The top holds about 35,000 cells, not 17,000.
      - serious
-     - Top counted from its content; slot table written through per-entry
-       clock gates; stated regions; scan chains of at most about 1,500
+     - Top counted from its content. Slot table written through per-entry
+       clock gates, stated regions, and scan chains of at most about 1,500
        flip-flops.
-     - First synthesis: 46,242 cells at the top, 9,088 in the lane
-       (``runs/cells.csv``).
+     - Synthesis at a depth of 24 gives 11,245 cells in the lane, 6,794 of
+       them in ``u_deskew_fifo``, and 48,510 at the top, led by
+       ``u_slot_table`` (13,925), ``u_flit_assembly`` (10,409) and
+       ``u_flit_check`` (9,295) (``runs/cells.csv``). The scan stitch makes
+       lane chains of 1,119 and top chains of at most 1,281 flip-flops.
    * - R9
      - The first outline gives about 40% utilization, and 2.5:1 with 168 um
        SRAM stacks needs at least 178 um of height.
      - serious
-     - Outline sized from both levels' first synthesis with the height set
-       by the stacks.
-     - ``scripts/floorplan_measure.tcl``: lane 56.9% placed, top 51.2% at
-       floorplan. The outline is 1.84:1, short of 2.5:1, and is listed as
-       open.
+     - Outline sized from both levels' synthesis, scan flops counted, with
+       the height set by the stacks.
+     - The flow's own reports on the lane give 56% placed, 57% after the
+       clock tree and 58% routed and filled. The top is sized for 52%, and
+       its placed and routed figures are not in yet. The outline is 2.19:1,
+       short of 2.5:1, and is listed as open.
    * - R10
      - Widths did not add up to the outline.
      - minor
-     - Widths add up exactly.
-     - ``make floorplan-check`` in CI (``doc/floorplan.rst``).
+     - Widths add up exactly, 2 x 5.376 + 8 x 21.6 + 8 x 6.048 + 158.592 =
+       390.528 um (:doc:`floorplan`).
+     - ``make floorplan-check`` in CI.
    * - R11
      - The SRAM clock offset doubles from FF to SS, and in scan shift the
        bypass removes the divider delay so write bits need more hold
        buffers.
      - minor
-     - Offset stated at SS, at most 60 ps. ``ce_in`` held low in scan shift,
-       SRAM inputs excluded from hold in that mode only.
-     - Flat timing at FF in both modes and the crossing-arrival script
-       (planned).
+     - Offset stated at SS, at most 60 ps. SRAM clock pins hung on the leaf
+       of the nearest ungated clk_lane register. ``ce_in`` held low in scan
+       shift, SRAM inputs excluded from hold in that mode only.
+     - Flat timing at FF in both modes, and the crossing-arrival script for
+       the offset at SS, once the top is routed (not run yet).
    * - R12
      - A 16-bit control synchronized bit by bit is seen torn, and counting
        in clk_ring loses events.
@@ -164,7 +172,8 @@ Second review
      - serious
      - Each lane's workload power is drawn at its M5 pins in the top's
        analysis, which fails on a lane without load.
-     - Top IR-drop run (planned, with routing).
+     - Top IR-drop run (planned, with routing). The lane's first whole
+       sign-off run gives 4.81 mW for one lane at the workload.
    * - S5
      - Output data is not timed against the forwarded clocks that its
        receivers use.

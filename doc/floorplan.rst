@@ -1,20 +1,23 @@
 Floorplan
 =========
 
-The floorplan is sized from the first synthesis of both levels
-(``runs/cells.csv``) and the utilization targets of the specification: 54% in
-the lane and 52% at the top. Utilization is counted by
-``scripts/floorplan_measure.tcl``. In the lane it is standard-cell area
-(without taps, end caps, fill and decap) over the core. At the top it is the
-top's standard-cell area plus the SRAM area, over the core less the lane
-footprints and the keep-out. All sizes are in ``flow/settings.mk``, and
-``make floorplan-check`` holds the placed design to them.
+The floorplan is sized from the synthesis of both levels at a
+``DESKEW_DEPTH`` of 24 (``runs/cells.csv``), with the scan flops counted, and
+from the utilization targets of the specification: 54% in the lane and 52% at
+the top. Utilization is counted by ``scripts/floorplan_measure.tcl``. In the
+lane it is standard-cell area (without taps, end caps, fill and decap) over
+the core. At the top it is the top's standard-cell area plus the SRAM area,
+over the core less the lane footprints and the keep-out. You set all sizes
+in ``flow/settings.mk``, and ``make floorplan-check`` holds the placed design
+to them.
 
 Lane
 ----
 
 The lane's height follows the top, whose height is set by the SRAM stacks.
-Its width follows from its area.
+Its width follows from its area. Every flip-flop is replaced by the larger
+scan flop before placement, and placement adds buffers, so both are counted
+before the width is taken.
 
 .. list-table::
    :header-rows: 1
@@ -23,20 +26,42 @@ Its width follows from its area.
      - Value
      - Derivation
    * - synthesized cell area
-     - 1,333 um2 (9,088 cells)
+     - 1,636.8 um2 (11,245 cells)
      - lane synthesis (``runs/cells.csv``)
+   * - scan flops
+     - 163 um2
+     - area added by replacing 2,238 flip-flops with SDFHx1
+   * - placement growth
+     - about 6%
+     - allowance for buffers and repair
    * - height
      - 172.8 um (640 rows)
      - top height 178.2 um less the 5.376 um south strip, on the row grid
    * - core
-     - 14.47 x 171.72 um = 2,485 um2
+     - 20.52 x 171.72 um = 3,523.7 um2
      - 0.54 um core margin on each side
    * - width
-     - 15.552 um
-     - 1,333 / 0.54 / 171.72 = 14.38 um of core, rounded up to the 0.048 um grid
-   * - utilization at placement
-     - 56.9%
-     - placed lane (``runs/lane_place.rst``)
+     - 21.6 um
+     - (1,636.8 + 163) x 1.06 / 0.54 / 171.72 = 20.57 um of core, or 21.65 um
+       with the margins, rounded to 21.6 um
+
+At 21.6 um the synthesized and scan cells (1,800 um2) fill 51.1% of the core,
+and 54% leaves them 5.7% to grow in placement. The flow's own reports give
+the lane at each stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Utilization
+   * - placed
+     - 56% (1,962 um2 of cells)
+   * - after the clock tree
+     - 57%
+   * - routed and filled
+     - 58% (2,026 um2 of cells)
+
+The router reports no violations on the lane.
 
 The PHY inputs and ``lane_index`` are on the south edge, in bit order. The
 outputs, the deskew loop, clocks and resets are on the inner (east) edge, and
@@ -57,45 +82,66 @@ The width is the sum of the columns, west to east:
    * - port-buffer strip
      - 5.376
    * - lanes 0 to 3 (R0) and their four channels
-     - 4 x 15.552 + 4 x 6.048 = 86.4
+     - 4 x 21.6 + 4 x 6.048 = 110.592
    * - centre column
-     - 144.768
+     - 158.592
    * - lanes 4 to 7 (MY) and their four channels
-     - 86.4
+     - 110.592
    * - port-buffer strip
      - 5.376
    * - total
-     - 328.32
+     - 390.528
 
-The height is 178.2 um: two stacked SRAMs (2 x 84 um) with 1.62 um below,
-between and above them, and the 5.376 um north strip of the centre column.
+The height is 178.2 um (660 rows). The lower pair of each stack sits 1.62 um
+above the south edge and the upper pair 1.62 um above the lower, so the
+stacks end at 2 x 1.62 + 2 x 84 = 171.24 um. The 6.96 um above them hold the
+5.376 um north strip of the centre column.
+
 The centre column holds two stacks of two facing pairs of SRAMs, west and
 east of the keep-out. In each pair the left SRAM is MY and the right one R0,
 so both face a 10 um logic channel with their M4 pins. Each stack is
-2 x 16.72 + 10 = 43.44 um wide, which leaves 55.68 um between the stacks for
-the 30 x 20 um keep-out and the logic above it.
+2 x 16.72 + 10 = 43.44 um wide and is placed 1.08 um inside the column, which
+leaves 158.592 - 2 x (1.08 + 43.44) = 69.552 um between the stacks for the
+30 x 20 um keep-out and the logic above it.
 
-The centre column was chosen so that the top's own area meets 52%:
+The centre column is sized so that the top's own area meets 52% with the
+top's synthesized cells (7,783 um2, ``runs/cells.csv``), its scan flops
+(935 um2, as the scan swap reports) and the eight SRAMs:
 
-   own area = (7,405 + 8 x 16.72 x 84) / 0.52 = 35,850 um2
+   own area = (7,783 + 935 + 8 x 16.72 x 84) / 0.52 = 38,373 um2
 
-   width = (own area + 8 x 15.552 x 172.8 + 600) / 178.2 = 325 um
+   width = (own area + 8 x 21.6 x 172.8 + 30 x 20) / 178.2 = 386.3 um
 
-which is rounded to 328.32 um. The floorplan check measures 51.3% on the top
-floorplan with the synthesized cells (top synthesis, 7,396 um2), and 53.2% on
-the placed top (``runs/top_place.rst``).
+The outline is 390.528 um wide, with the centre column at 158.592 um. Its own
+area is then 39,132 um2, of which the synthesized and scan cells and the
+SRAMs fill 51.0%, so the top's cells can grow by about 4.5% in placement
+before they reach 52%. The top's placed and routed utilization on this
+outline is not in yet.
 
-The outline is 1.84:1, not the 2.5:1 of the specification. At 2.5:1 and this
-height the top's own area would be 57,300 um2, or 33% utilization, because the
-lane synthesizes to 9,088 cells where the requirements estimated 24,000. This
+The outline is 2.19:1, not the 2.5:1 of the specification. The height of
+178.2 um is set by the stacks, and 2.5:1 at this height would need 445.5 um
+of width. The top's own area would then be 48,928 um2, which its cells and
+SRAMs would fill to about 41%, because every valid deskew depth gives a lane
+far smaller than the 24,000 cells that the requirements estimated. This
 stands in ``signoff/pending`` under ``floorplan_aspect``.
 
 The keep-out is a placement blockage and routing obstructions on M1 to M7 at
 the middle of the south edge. The rows under it are cut with a 1 um halo, so
 that it holds no tap or end cap. The rows start 0.27 um above the south die
-edge, because pdngen drops the vias of a rail that lies on the die edge. ``clk_lane`` and ``rst_lane_n`` enter just west
-of it, the ``flit_*`` ports leave on the north edge of the centre column, the
-``acknak_*`` ports on the east edge, and the ring, scan and test ports on the
-west edge. The grid has M5 straps over the top's own area, M6 and M7 over the
-whole die, M5 straps over each SRAM joined to its M4 rails, and M5 to M6 vias
-onto the lanes' straps.
+edge, because pdngen drops the vias of a rail that lies on the die edge.
+``clk_lane`` and ``rst_lane_n`` enter just west of it, the ``flit_*`` ports
+leave on the north edge of the centre column, the ``acknak_*`` ports on the
+east edge, and the ring, scan and test ports on the west edge. The grid has
+M5 straps over the top's own area, M6 and M7 over the whole die, M5 straps
+over each SRAM joined to its M4 rails, and M5 to M6 vias onto the lanes'
+straps.
+
+Spare cells
+-----------
+
+Spare cells are placed for metal-only changes, 24 in the lane and 48 at the
+top. Each group of six (NAND2, NOR2, INV, BUF, AO22 and OAI21) shares one
+tie-low cell for its inputs and leaves its outputs open. The lane has four
+groups in one column over its core. The top has eight, in two columns of four
+between the SRAM stacks above the keep-out. The spares are marked
+``dont_touch``, so that repair leaves them alone.

@@ -40,9 +40,9 @@ Test
 
 In scan shift, set ``test_mode`` and ``scan_en`` to 1 and clock ``clk_lane``
 and ``clk_ring`` at 100 MHz. The dividers are bypassed and the SRAMs are
-disabled. Chains 2L and 2L+1 start in lane L and continue through about 160
+disabled. Chains 2L and 2L+1 start in lane L and continue through about 161
 top flip-flops to ``scan_out[2L]`` and ``scan_out[2L+1]``. Chains 16 to 23 hold
-top flip-flops only. Every chain holds at most 1,500 flip-flops. Each scan flop
+top flip-flops only. Every chain holds at most 1,281 flip-flops. Each scan flop
 (SDFHx1) has only an inverting output, so a bit that enters a chain leaves it
 inverted once for each flip-flop it passes. The stitch writes each chain's
 length, ends and clock changes to ``scan_chains.txt`` beside the placed

@@ -43,7 +43,7 @@ Files
    * - ``rtl/lane/frx_lane_pkg.sv``
      - ``frx_lane_pkg``
      -
-     - ``DESKEW_DEPTH``, seeds, SKP pattern
+     - ``DESKEW_DEPTH`` (24), seeds, SKP pattern
    * - ``rtl/lane/frx_lane.sv``
      - ``frx_lane``
      - all
@@ -180,14 +180,14 @@ reads a pair at a clk_flit edge into the read register, and the partials are
 registered into the output registers at the next clk_flit edge.
 
 The FIFO is read in aligned pairs of entries, so the read multiplexer selects
-one of ``DESKEW_DEPTH / 2`` pairs. At each SKP the write pointer moves on to
-the next even entry (the skipped entry is written without a marker), so every
-marker opens a pair even after a dropped word. The reader compares its pair
-pointer directly with the write pointer, since clk_flit and clk_lane are
-timed as synchronous. To empty the FIFO after an overflow, the writer records
-the marker position and toggles a flush flag at the SKP. The reader moves its
-pointer there at its next clk_flit edge, and until then the writer treats the
-FIFO as empty.
+one of ``DESKEW_DEPTH / 2`` pairs (12 at a depth of 24). At each SKP the
+write pointer moves on to the next even entry (the skipped entry is written
+without a marker), so every marker opens a pair even after a dropped word.
+The reader compares its pair pointer directly with the write pointer, since
+clk_flit and clk_lane are timed as synchronous. To empty the FIFO after an
+overflow, the writer records the marker position and toggles a flush flag at
+the SKP. The reader moves its pointer there at its next clk_flit edge, and
+until then the writer treats the FIFO as empty.
 
 Counters ``SKP_COUNT``, ``OS_DROPPED`` and ``FIFO_OVERFLOWS`` count at
 clk_lane and are copied to the ring domain by one ``frx_handshake`` of 48
@@ -242,6 +242,24 @@ reset. A control write crosses by its own ``frx_handshake``. Until a copy
 taken after the write arrives, a read of the control returns the written
 value.
 
+Clock trees
+~~~~~~~~~~~
+
+The trees are built by ``clock_tree_synthesis``, and in the lane nothing more
+is done. At the top the divider is placed at the clk_lane pin, and its clock
+inputs are fed from the clk_lane root, so that the divided clocks start where
+the clk_lane tree starts. Each SRAM clock pin is taken off the tree and hung
+on the leaf net of the nearest ungated clk_lane register. Left to itself, the
+tree builder gives the macros a tree of their own, which clocked them well
+ahead of the registers that launch their write data. Then clk_lane, clk_flit
+and clk_dec are balanced at SS by buffers inserted ahead of the earlier
+trees, until the mean register arrival of each is within 20 ps of the latest.
+
+On a trial placement of the top the mean arrivals came to 649 ps (clk_lane),
+675 ps (clk_flit) and 651 ps (clk_dec). The divided clocks pass the clock gate
+and the test multiplexer before their own trees, so they set the target, and
+clk_lane misses the specification's 600 ps insertion limit.
+
 Slot allocation
 ~~~~~~~~~~~~~~~
 
@@ -272,6 +290,15 @@ low 8), ``result_command[1:0]`` and ``result_sequence[9:0]``. ``frx_decision``
 decides at f8 (stage D3), writes the slot table, and the port registers at
 f10 (stage D4).
 
+Each bit of a half's CRC remainder is one XOR tree over the 512 bits of
+``boundary_crc``. Its taps are the columns of ``x^(8(7-L)) mod G`` for lane L,
+gathered at elaboration, so every lane is weighted in one step. Half 1's trees
+feed ``combined_remainder`` together with half 0's registered remainder times
+``x^1024``. That path launches on clk_flit and is captured at the next clk_dec
+edge, 2 ns later. Written as a Horner chain of seven multiply-by-x^8 steps,
+the path was a 30-level XOR chain and missed clk_dec by 67.5 ps on the placed
+top. With the trees, the worst setup slack of the placed top was -9.0 ps.
+
 Release
 ~~~~~~~
 
@@ -292,3 +319,41 @@ At an odd clk_lane edge they are loaded with the write of the half now in the
 boundary register (performed at the next even edge). At an even edge they
 are loaded with a pending read (performed at the next odd edge). ``ce_in`` is
 low in cycles without an access and whenever ``scan_en`` is high.
+
+Scan
+----
+
+Every flip-flop (DFFHQNx1) is replaced by the scan flop SDFHx1 before
+placement, so that placement sees its size. The chains are stitched by
+location after global placement. The flops of each clock are taken in a
+serpentine of horizontal bands, and a lockup latch (DLLx1) is inserted at
+every change of clock along a chain. No chain ends on the first stage of a
+crossing, and no such stage feeds a lockup latch, because the crossing check
+fails a first stage that feeds anything but its second stage. A chain that
+holds clk_lane flops ends on one, since the scan ports are timed on clk_lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Scan ports
+     - Flip-flops per chain
+   * - lane
+     - 2
+     - ``scan_in[1:0]``, ``scan_out[1:0]``
+     - 1,119 (2,238 in all, with 2 lockup latches)
+   * - top, own chains
+     - 8
+     - bits 16 to 23
+     - 1,281
+   * - top, through the lanes
+     - 16
+     - bits 0 to 15
+     - 1,119 in the lane and about 161 at the top
+
+The top has 12,825 flip-flops. In eight chains of its own they would be 1,604
+long, over the target of 1,500, so each of the sixteen lane chains also takes
+about 161 top flip-flops on its way to ``scan_out[15:0]``. At the top every 40
+chain neighbours share a scan-enable buffer, because repair stalls on a
+``scan_en`` net with 12,825 loads.

@@ -219,12 +219,14 @@ coefficient of x^63 in bit 63.
 Combination at the top
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The top forms, by a Horner chain over the lanes,
+The top weights each lane's partial by its distance from lane 7 and adds the
+eight products:
 
-   ``R(h) = sum over L of Q(L,h) x^(8(7-L)) mod G``  (``acc = acc x^8 + Q(L,h)``, L from 0 to 7)
+   ``R(h) = sum over L of Q(L,h) x^(8(7-L)) mod G``
 
-and then ``R = R(0) x^1024 + R(1) mod G``. R equals ``R' x^48 mod G``, so R is
-zero exactly when R' is.
+This is the Horner chain ``acc = acc x^8 + Q(L,h)`` over L from 0 to 7, written
+as one sum. The top then forms ``R = R(0) x^1024 + R(1) mod G``. R equals
+``R' x^48 mod G``, so R is zero exactly when R' is.
 
 Correction and check
 ~~~~~~~~~~~~~~~~~~~~
@@ -338,7 +340,9 @@ plus this loop plus two entries:
 
    ``DESKEW_DEPTH >= 8 + 6 + 2 = 16``
 
-The depth is even, between 16 and 24. A write to a full FIFO is dropped,
+The depth is even, between 16 and 24. ``DESKEW_DEPTH`` is 24, the valid depth
+that brings the lane nearest its planned 24,000 cells, although every valid
+depth gives far fewer (:doc:`floorplan`). A write to a full FIFO is dropped,
 counted in ``FIFO_OVERFLOWS`` and sets the sticky status bit ``overflow``. A
 lane with ``overflow`` set empties its FIFO at its next SKP, before writing the
 marker. Skew beyond 8 ns can overflow the earliest lane's FIFO; the flits

@@ -1,12 +1,13 @@
 # Flow checks
 
-# Stop on any object query that matches nothing while a constraint file is read
+# Stop on any object query that matches nothing while a constraint file is
+# read, unless the query says -quiet
 proc read_constraints {files} {
   foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     rename ::$command ::frx_plain_$command
     proc ::$command {args} [string map [list NAME $command] {
       set found [::frx_plain_NAME {*}$args]
-      if {![llength $found]} {
+      if {![llength $found] && "-quiet" ni $args} {
         error "constraint matches nothing: NAME $args"
       }
       return $found

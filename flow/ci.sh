@@ -20,14 +20,22 @@ python3 -m pytest -q model/tests
 step "four-state reset check"
 scripts/check_reset_x.sh --self-test
 
-step "top: design, bench and mutants"
-signoff run signoff/chasm_frx.toml --only lock,design,bench,mutants -j "$SIGNOFF_THREADS" --out build/signoff/ci_chasm_frx
+step "top: design, bench, coverage and mutants"
+signoff run signoff/chasm_frx.toml --only lock,design,bench,coverage,mutants -j "$SIGNOFF_THREADS" --out build/signoff/ci_chasm_frx
 
-step "lane: design, bench and mutants"
-signoff run signoff/frx_lane.toml --only lock,design,bench,mutants -j "$SIGNOFF_THREADS" --out build/signoff/ci_frx_lane
+step "lane: design, bench, coverage and mutants"
+signoff run signoff/frx_lane.toml --only lock,design,bench,coverage,mutants -j "$SIGNOFF_THREADS" --out build/signoff/ci_frx_lane
 
 step "lane: synthesis, floorplan and placement"
 make lane-place THREADS="$THREADS"
+
+step "lane: scan shift simulation on the placed netlist"
+SCAN_SHIFT_BUILD=build/checks/ci_scan_shift scripts/scan_shift.sh --self-test build/lane/place.v
+
+step "own checks: self-tests of SLVT share and decision latency"
+python3 scripts/slvt_share.py --self-test
+scripts/decision_latency.sh --self-test
+BENCH_LOG=build/signoff/ci_chasm_frx/bench/run.test=workload.log scripts/decision_latency.sh
 
 step "lane: early sign-off on the placed database"
 signoff run signoff/frx_lane.toml --early build/lane/place.odb -j "$THREADS"
