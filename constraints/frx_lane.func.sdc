@@ -91,12 +91,3 @@ set_false_path -hold -from [get_clocks clk_ring] -to $datapath_clocks
 # Drop hold into clk_ring because the handshake holds the bus for two synchronizer cycles.
 set_false_path -hold -from $datapath_clocks -to [get_clocks clk_ring]
 
-# Scan inputs
-# scan_en is 0 in this mode, so no flip-flop takes SI and the chains' setup
-# paths, lockup latches among them, are not functional. Shift timing is
-# checked in the scan_shift mode at its own period; SI hold stays checked
-# here, so that the flow repairs it. Netlists before scan insertion have none.
-set scan_flops [get_cells -quiet -filter "ref_name =~ SDF*" *]
-if {[llength $scan_flops]} {
-  set_false_path -setup -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == SI"]
-}

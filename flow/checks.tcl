@@ -137,12 +137,13 @@ proc check_macros {} {
   puts "macros: [expr {[llength $boxes] / 2}] placed legally"
 }
 
-# Time the scan enable as a clk_lane input in the flow, so that shift paths
-# get hold repair and the enable net gets buffers. It changes only between
-# shifts, so it is given the whole clk_lane period; the sign-off modes hold
-# it by case analysis.
+# Time the scan enable as a clk_lane input in the flow, so that its net gets
+# buffers. It is held constant in both sign-off modes and changes only while
+# the clocks are slow, so it is given the whole clk_lane period and no hold
+# check, which would otherwise pad every scan flop's SE pin.
 proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
   set_input_delay -clock clk_lane -max 0 [get_ports scan_en]
   set_input_delay -clock clk_lane -min 0 [get_ports scan_en]
+  set_false_path -hold -from [get_ports scan_en]
 }

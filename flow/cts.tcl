@@ -22,16 +22,19 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 
-# Take the dividers' clock inputs off the tree, to feed them from the clk_lane root
-# The divided clocks then start where the clk_lane tree starts, so that their
-# own trees can be balanced against it.
+# Take the dividers' clock gates and test multiplexers off the tree, to feed
+# them from the clk_lane root. The divided clocks then start where the
+# clk_lane tree starts, so that their own trees can be balanced against it.
+# The divider's registers stay on the tree with the logic that feeds them.
 set divider_clocks {}
 set lane_root ""
 set clock_port [$block findBTerm clk_lane]
 if {$clock_port ne "NULL"} {
   set lane_root [$clock_port getNet]
   foreach iterm [$lane_root getITerms] {
-    if {[string match u_clock_divider* [[$iterm getInst] getName]]} {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match u_clock_divider* [$inst getName]] && ![string match *DF* $master]} {
       lappend divider_clocks $iterm
     }
   }

@@ -1,0 +1,93 @@
+Lane to GDS and its whole sign-off run
+======================================
+
+The lane was taken through scan insertion, clock tree, routing on M2 to M5,
+fill and GDS with ``make lane-views`` and then judged by ``signoff run
+signoff/frx_lane.toml``, every check, at SS, TT and FF in both modes.
+
+Flow
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Utilization
+     - WNS (ps)
+     - Worst hold (ps)
+     - Notes
+   * - placement with scan
+     - 56%
+     - -4.9
+     - +52.9
+     - 2,238 SDFHx1, 2 chains of 1,119, 2 lockups, 24 spare cells
+   * - clock tree
+     - 57%
+     - -3.4
+     - +10.2
+     - insertion about 150 to 200 ps, skew about 40 ps (flow estimate)
+   * - global route, repaired
+     - 57%
+     - +0.6
+     - +5.9
+     - no overflow
+   * - detailed route and fill
+     - 58%
+     - +124 (flow's extraction)
+     - +1.1
+     - 75,287 um of wire, 0 router violations
+
+The figures above are the flow's own reports (``build/lane/*.log``). The
+flow's extraction reads 124 ps of setup slack where sign-off reads 30 ps,
+because sign-off adds its own corners, derates and clock arrivals.
+
+Whole sign-off run
+------------------
+
+The first whole run failed only on rows of ``signoff/pending`` that no longer
+had a failure under them, and on four real items. Three were listings: the
+lane-index strap (static), the status synchronizers (renamed registers) and
+the related clk_flit and clk_lane, and ``test_mode``, which the lane declares
+for the test interface but does not read. After those were listed the run
+gave::
+
+  SIGNOFF OPEN frx_lane (not signed off): 24 passed; open: slack, electrical
+  fail hold/scan_shift/FF: -0.001017 ns, u_registers.u_control_crossing.request$_SDFFE_PP0P_/QN
+       to u_registers.u_control_crossing.u_request_sync.stage1$_DFF_P_/D
+  fail slew/func/SS: 10 pins over; worst _16776_/A 0.3443 ns (at most 0.32)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, func, SS
+     - +30.3 ps
+   * - hold slack, func, FF
+     - +2.7 ps
+   * - hold slack, scan_shift, FF
+     - -1.0 ps
+   * - clock latency (clk_lane, SS), skew
+     - 194 ps, 20 ps
+   * - mean arrival clk_lane and clk_flit at SS
+     - 194 ps and 149 ps
+   * - power at the workload
+     - 4.81 mW
+   * - static IR drop
+     - 0.36% (limit 1.5%)
+   * - DRC
+     - 0 (8,538 markers in rules that stock blocks break too)
+   * - coverage, mutants
+     - 100% of lines and branches, 96.7% and 95% caught
+
+Both misses stand in ``signoff/pending``. The hold miss is a shift-mode path
+that the flow does not see, because it repairs hold with the functional SDC
+only, where the ring crossing has no hold check. The slew misses are ten pins
+that the flow's own extraction puts under the limit. Both call for an ECO
+stage on the routed lane that reads sign-off's parasitics and both modes;
+it is not written yet.
+
+After this run the flow's scan-enable budget was changed (the enable now has
+the whole clk_lane period), which changes the lane's placement, so the lane
+was built again and judged again; ``runs/signoff.csv`` holds the figures of
+the last run.
