@@ -184,12 +184,15 @@ top-place: $(TOP)/place.odb
 TOP_MACROS := MACROS="fakeram_256x128 frx_lane" LANE_VIEWS=$(LANE_VIEWS)
 
 $(TOP)/cts.stamp: $(TOP)/place.odb FORCE
-	@$(call stamp,$(TOP)/place.odb flow/cts.tcl flow/checks.tcl constraints/chasm_frx.func.sdc $(LANE_VIEWS)/frx_lane_SS.lib $(LANE_VIEWS)/frx_lane_FF.lib,$(PLACE_VT))
+	@$(call stamp,$(TOP)/place.odb flow/cts.tcl flow/hold.tcl flow/checks.tcl constraints/chasm_frx.func.sdc $(LANE_VIEWS)/frx_lane_SS.lib $(LANE_VIEWS)/frx_lane_FF.lib,$(PLACE_VT))
 
 $(TOP)/cts.odb: $(TOP)/cts.stamp $(TOP)/place.odb
 	@echo "top: clock tree"
-	OUT=$(TOP) SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) \
+	OUT=$(TOP) SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) HOLD_SESSION=1 \
 	  $(OPENROAD) flow/cts.tcl > $(TOP)/cts.log 2>&1
+	OUT=$(TOP) SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) \
+	  $(OPENROAD) flow/hold.tcl > $(TOP)/hold.log 2>&1
+	grep -E "^worst slack min|Design area" $(TOP)/hold.log
 	grep -E "^(tns|wns|worst slack)|Design area|supplies:" $(TOP)/cts.log
 
 top-cts: $(TOP)/cts.odb
@@ -200,7 +203,7 @@ $(TOP)/route.stamp: $(TOP)/cts.odb FORCE
 
 $(TOP)/route.odb: $(TOP)/route.stamp $(TOP)/cts.odb
 	@echo "top: routing"
-	OUT=$(TOP) SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) MAX_LAYER=$(TOP_MAX_LAYER) \
+	OUT=$(TOP) SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) MAX_LAYER=$(TOP_MAX_LAYER) HOLD_SESSION=1 \
 	  $(OPENROAD) flow/route.tcl > $(TOP)/route.log 2>&1
 	grep -E "^(tns|wns|worst slack)|Total wire length|violations" $(TOP)/route.log | tail -n 8
 

@@ -1,7 +1,15 @@
 # Clock tree
 source flow/platform.tcl
 source flow/checks.tcl
-read_corners {SS FF}
+
+# Repair hold here at both corners, or at FF in a session of its own where a
+# divided clock would take the slow corner's latency to its divider at FF too
+set hold_session [expr {[info exists ::env(HOLD_SESSION)] && $::env(HOLD_SESSION)}]
+if {$hold_session} {
+  read_corners {SS}
+} else {
+  read_corners {SS FF}
+}
 read_db $::env(OUT)/place.odb
 read_constraints $::env(SDC)
 free_scan_enable
@@ -149,7 +157,9 @@ report_clock_skew
 # Repair slew, setup and hold, hold at both corners
 repair_design
 repair_timing -setup -setup_margin 0 -max_passes 4000 -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+if {!$hold_session} {
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+}
 detailed_placement
 check_placement -verbose
 global_connect

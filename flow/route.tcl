@@ -1,7 +1,12 @@
 # Routing
 source flow/platform.tcl
 source flow/checks.tcl
-read_corners {SS FF}
+set hold_session [expr {[info exists ::env(HOLD_SESSION)] && $::env(HOLD_SESSION)}]
+if {$hold_session} {
+  read_corners {SS}
+} else {
+  read_corners {SS FF}
+}
 read_db $::env(OUT)/cts.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
@@ -28,7 +33,9 @@ global_route -congestion_iterations 100 -congestion_report_file $::env(OUT)/cong
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 0 -max_passes 2000 -repair_tns 100
-repair_timing -hold -hold_margin 5 -max_buffer_percent 30
+if {!$hold_session} {
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 30
+}
 detailed_placement
 check_placement -verbose
 global_connect

@@ -87,7 +87,46 @@ that the flow's own extraction puts under the limit. Both call for an ECO
 stage on the routed lane that reads sign-off's parasitics and both modes;
 it is not written yet.
 
-After this run the flow's scan-enable budget was changed (the enable now has
-the whole clk_lane period), which changes the lane's placement, so the lane
-was built again and judged again; ``runs/signoff.csv`` holds the figures of
-the last run.
+After this run the flow's scan-enable budget was changed: the enable gets the
+whole clk_lane period and no hold check, since it is constant in both
+sign-off modes. The first version had padded its SE pins with hold buffers.
+The lane was built again (``make lane-views``) and judged again with
+``--record``::
+
+  SIGNOFF OPEN frx_lane (not signed off): 25 passed; open: electrical
+  fail slew/func/SS: 68 pins over; worst load_slew844/A 0.3836 ns (at most 0.32),
+       u_deskew_fifo.entry_data[7][14]$_DFFE_PP_/SE 0.3835 ns (at most 0.32)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run
+     - Last run
+   * - setup slack (worst mode and corner)
+     - +30.3 ps
+     - +24.0 ps
+   * - hold slack (worst mode and corner)
+     - -1.0 ps
+     - +0.6 ps
+   * - cell area
+     - 1,989 um2
+     - 1,974 um2
+   * - clock latency, skew (clk_lane, SS)
+     - 194 ps, 20 ps
+     - 196 ps, 31 ps
+   * - mean arrival clk_lane, clk_flit (SS)
+     - 194 ps, 149 ps
+     - 196 ps, 153 ps
+   * - slew pins over 320 ps (SS)
+     - 10
+     - 68
+   * - power, IR drop
+     - 4.81 mW, 0.36%
+     - 4.80 mW, 0.36%
+
+Without the hold buffers the scan-enable nets of the deskew FIFO are slower,
+and most of the 68 slew misses are their SE pins. The flow's estimate puts
+them under the limit, so the fix is an ECO that repairs slew on sign-off's
+parasitics, which is the next work on the lane. ``runs/signoff.csv`` holds
+the last run's figures.

@@ -2,3 +2,9 @@ run,stage,WNS_ps,TNS_ps,hold_ps,overflow,DRC,area_um2
 lane_place_1,lane placement (32.4 x 172.8 um trial),-4.76,-56.8,48.2,,,1449
 lane_place_2,lane placement (15.552 x 172.8 um),-5.75,-30.2,48.6,,,1450
 top_place_1,top placement (lanes and SRAMs as macros),-9.42,-20.3,48.1,,,41327
+lane_place_3,lane placement with scan (21.6 x 172.8 um),-0.70,-0.8,29.9,,,1952
+lane_cts_1,lane clock tree,-6.25,-25.8,10.0,,,2013
+lane_final_1,lane routed and filled (flow's extraction),124.41,0.0,1.09,0,0,2014
+lane_signoff_2,lane whole sign-off run (SIGNOFF OPEN),24.0,0.0,0.6,0,0,1974
+top_place_2,top placement with scan and routed lane views,-94.32,-690.5,49.0,,,51189
+top_cts_5,top clock tree at SS only (flow's estimate),-347.08,-4873.9,-245.3,,,51602

@@ -8,29 +8,36 @@ per clk_flit cycle, corrects one byte in each of three interleaved codes,
 checks the CRC-64, decides accept, discard or selective NAK, holds every flit
 in eight 256 x 128 SRAMs and releases good flits in sequence order.
 
-![placed top: eight lanes, two SRAM stacks, keep-out at the south edge](runs/top_placed.png)
+![top after the clock tree: eight lanes, two SRAM stacks, keep-out at the south edge](runs/top_cts.png)
 
-The design is not signed off. It has reached placement at both levels; clock
-trees, routing, GDS and the whole sign-off run are the next work
-(`signoff/pending` lists every open item).
+The design is not signed off. The lane partition has been taken to GDS and
+through a whole sign-off run, which is open on slew only. The top has its
+clock tree built and is not yet routed; its clock domains are balanced at SS
+but not at FF (`runs/top_cts.rst`). RTL freeze is not declared yet.
+`signoff/pending` lists every open item with its figure.
 
 ## Targets and results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput | 64 GB/s | 64.00 GB/s | bench run `workload` under `signoff run --only bench`, commit of this README |
+| Throughput | 64 GB/s | 64.00 GB/s | bench run `workload`, lane sign-off run in `runs/signoff.csv` |
 | Decision latency | 36 ns | 28 ns (workload), 31 ns worst over all runs | same |
-| Lane cells | 24,000 estimated | 9,088 (DESKEW_DEPTH 16) | `runs/cells.csv`, `make lane-synth` |
-| Top cells | 17,000 estimated, 35,000 planned | 46,242 | `runs/cells.csv`, `make top-synth` |
-| Lane utilization | 54% | 56.9% placed | `runs/lane_place.rst` |
-| Top utilization | 52% | 53.2% placed | `runs/top_place.rst` |
-| Outline | about 2.5:1 | 328.32 x 178.2 um, 1.84:1 (missed) | `doc/floorplan.rst` |
-| Lane setup at SS, placed, ideal clocks | 0 | clk_lane -5.75 ps, clk_flit +7.85 ps | `runs/lane_place.rst` |
-| Top setup at SS, placed, ideal clocks | 0 | clk_lane +7.4 ps, clk_flit +119 ps, clk_dec -9.4 ps | `runs/top_place.rst` |
-| Hold at placement, ideal clocks | 0 | +48 ps at both levels (SS only) | `runs/runs.csv` |
-| SLVT share | 28% at most | 0% (RVT flops, LVT logic) | `flow/settings.mk` |
-| Clock skew, insertion, crossing arrivals | 100 ps, 600/720 ps, 80 ps | not measured, no clock tree yet | |
-| Static IR drop | 1.5% per level | not measured, not routed yet | |
+| Lane cells | 24,000 estimated | 11,245 (DESKEW_DEPTH 24) | `runs/cells.csv`, `make lane-synth` |
+| Top cells | 17,000 estimated, 35,000 planned | 48,510 at synthesis | `runs/cells.csv`, `make top-synth` |
+| Lane utilization | 54% | 56.0% routed and filled | `scripts/utilization_check.tcl` on `build/lane/final.odb` |
+| Top utilization | 52% | 53.3% placed, 54.4% after the clock tree | same, on the top's databases |
+| Channels between lanes | 12 um at most | 6.048 um | same |
+| Outline | about 2.5:1 | 390.528 x 178.2 um, 2.19:1 (missed) | `doc/floorplan.rst` |
+| Lane setup and hold, signed off | 0 | see `runs/lane_signoff.rst` | lane sign-off run |
+| Lane slew | 320 ps | 68 pins over, worst 384 ps (open) | lane sign-off run |
+| Lane static IR drop | 1.5% | 0.36% | lane sign-off run |
+| Lane DRC, LVS | clean | 0 violations, LVS passed | lane sign-off run |
+| Top setup and hold after the clock tree | 0 | WNS -347 ps, hold -245 ps at SS (flow's estimate) | `runs/top_cts.rst` |
+| Clock insertion | 600 ps clk_lane, 720 ps divided | lane 194 ps; top about 790 ps for every domain at SS (missed) | `runs/lane_signoff.rst`, `runs/top_cts.rst` |
+| Skew, crossing arrivals | 100 ps, 80 ps | lane 20 ps skew, 45 ps between clk_lane and clk_flit; top not measured on a routed layout | same |
+| SLVT share | 28% at most | 0% (RVT flops, LVT logic) | `scripts/slvt_share.py` |
+| Coverage | 90% lines and branches | 100% and 100% at both levels | lane sign-off run |
+| Scan chains | 1,500 flip-flops at most | lane 2 x 1,119; top 24 chains, at most 1,281 | `scan_chains.txt` of each placed level |
 
 ## Using the repository
 
@@ -47,9 +54,11 @@ results between checkouts.
 
 | Target | What it does |
 |---|---|
-| `make ci` | lock check, design, bench and mutants of the top, lane synthesis to placement, early sign-off of both levels, floorplan check, cell counts |
-| `make lane-place`, `make lane-views` | lane synthesis, floorplan, placement, LEF and Liberty views |
-| `make top-synth`, `make top-floorplan`, `make top-place` | the top with the lane's views and the SRAMs |
+| `make ci` | lock check, design, bench, coverage and mutants at both levels, lane synthesis to placement, scan shift self-test, early sign-off of both levels, floorplan check, cell counts |
+| `make lane-place`, `make lane-final`, `make lane-views` | lane synthesis, floorplan, placement with scan, clock tree, routing, fill, GDS, and the routed lane's LEF, Liberty, netlist and SDC |
+| `make top-place`, `make top-final` | the top with the lane's views and the SRAMs, through clock tree, routing and GDS |
+| `make signoff` | both levels to GDS, `signoff run` on each, the scan shift simulation and the own checks (outside CI, hours) |
+| `make own-checks`, `make own-checks-self-test` | flat timing, skew, insertion and crossing arrivals in sta, SLVT share, utilization and channels, decision latency |
 | `make bench` | the testbench runs |
 | `make model` | the Murphi models of the replay rules (outside CI) |
 | `python3 -m pytest model/tests` | the Python reference model |
