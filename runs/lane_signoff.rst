@@ -130,3 +130,22 @@ and most of the 68 slew misses are their SE pins. The flow's estimate puts
 them under the limit, so the fix is an ECO that repairs slew on sign-off's
 parasitics, which is the next work on the lane. ``runs/signoff.csv`` holds
 the last run's figures.
+
+Own checks on the routed lane
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift, ``scripts/scan_shift.sh --self-test build/lane/final.v``
+     - PASS, 2 chains of 1,119 flip-flops, each inverting; the broken chain
+       and the stuck enable of ``tests/cases`` failed as they should
+   * - SLVT share, ``scripts/slvt_share.py`` on sign-off's final netlist
+     - 0.0% of 12,525 cells (9,072 LVT, 3,453 RVT)
+   * - utilization, ``scripts/utilization_check.tcl`` on ``build/lane/final.odb``
+     - 56.0% (target 54%)
+
+Flat timing, skew and insertion across the hierarchy, and crossing arrivals
+per lane instance, need the routed top and were not run.

@@ -86,3 +86,19 @@ What failed or went unchecked
   delay in wire rather than in buffers.
 - The crossing-arrival, flat-timing and skew scripts have not been run on a
   routed top.
+
+First routing attempt
+---------------------
+
+Global routing of the top after attempt 5, on M2 to M7 with the layer
+adjustments of ``flow/route.tcl``, did not converge. The router entered its
+extra iterations to remove overflow and had run 12 of 100 after 11 minutes,
+so the run was stopped; no routed database, GDS or whole sign-off run of the
+top exists yet. The router's congestion map was not read. The likely cause
+is the centre column: about 10,500 um2 of the top's cells after the clock
+tree (51,602 um2 of design area less the lanes and SRAMs) sit mostly in the
+69.6 um logic column between the SRAM stacks, about 11,800 um2 free once the
+keep-out is taken out, while the lane channels and the SRAM channels hold
+little. Widening the centre column towards the 2.5:1 outline (445.5 um wide)
+would give the logic room and meet the aspect target; the utilization of the
+top's own area, as the plan counts it, would then fall to about 44%.
