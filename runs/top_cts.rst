@@ -94,11 +94,21 @@ Global routing of the top after attempt 5, on M2 to M7 with the layer
 adjustments of ``flow/route.tcl``, did not converge. The router entered its
 extra iterations to remove overflow and had run 12 of 100 after 11 minutes,
 so the run was stopped; no routed database, GDS or whole sign-off run of the
-top exists yet. The router's congestion map was not read. The likely cause
-is the centre column: about 10,500 um2 of the top's cells after the clock
-tree (51,602 um2 of design area less the lanes and SRAMs) sit mostly in the
-69.6 um logic column between the SRAM stacks, about 11,800 um2 free once the
-keep-out is taken out, while the lane channels and the SRAM channels hold
-little. Widening the centre column towards the 2.5:1 outline (445.5 um wide)
-would give the logic room and meet the aspect target; the utilization of the
-top's own area, as the plan counts it, would then fall to about 44%.
+top exists yet. The router's congestion map was not read. Cell area by
+column after the clock tree (``build/top/cts.odb``, taps left out)::
+
+  lanes_west           1329.3 um2 in  116.0 um of width
+  column_west_stack     741.1 um2 in   44.5 um of width
+  logic_column         6035.8 um2 in   69.6 um of width
+  column_east_stack     671.4 um2 in   44.5 um of width
+  lanes_east           1214.7 um2 in  116.0 um of width
+
+The logic column between the SRAM stacks is about 51% full once the
+keep-out is taken out, which is not dense enough on its own to explain the
+overflow. More likely causes, to be checked on the congestion map, are the
+10 um channels into which each facing SRAM pair turns its M4 pins (over 500
+pins a channel) and the 1,920 lane output bits that cross the lanes nearer
+the centre on M6 and M7. A wider centre column towards the 2.5:1 outline
+(445.5 um) would widen those channels and meet the aspect target; the
+utilization of the top's own area, as the plan counts it, would then fall to
+about 44%.
