@@ -105,10 +105,26 @@ column after the clock tree (``build/top/cts.odb``, taps left out)::
 
 The logic column between the SRAM stacks is about 51% full once the
 keep-out is taken out, which is not dense enough on its own to explain the
-overflow. More likely causes, to be checked on the congestion map, are the
-10 um channels into which each facing SRAM pair turns its M4 pins (over 500
-pins a channel) and the 1,920 lane output bits that cross the lanes nearer
-the centre on M6 and M7. A wider centre column towards the 2.5:1 outline
-(445.5 um) would widen those channels and meet the aspect target; the
-utilization of the top's own area, as the plan counts it, would then fall to
-about 44%.
+overflow. A diagnostic global route on the same database, with five
+congestion iterations and congestion allowed (8 minutes), gave the
+congestion map::
+
+  Layer   Resource   Demand   Usage   Max H / Max V / Total Overflow
+  M2        485320   177848   36.65%   3 / 0 /   852
+  M3        605941   448419   74.00%   1 / 1 /     4
+  M4        679883   286190   42.09%   3 / 0 /  6618
+  M5        732707   435000   59.37%   2 / 2 /    26
+  M6        911255   542543   59.54%   4 / 0 / 27296
+  M7       1284531   202553   15.77%   1 / 1 /    90
+  Total    4699637  2092553   44.53%  14 / 4 / 34886
+
+Four fifths of the overflow is horizontal on M6, the only horizontal layer
+that the top has over the lanes. That is where the 1,920 lane output bits
+and the top's other east-west nets cross lanes 0 to 2 and 5 to 7 towards
+the centre, as the requirements' known risks foresaw. The M4 overflow is
+next, near the SRAMs, whose pins are on M4. The fixes to weigh next are
+repeaters and pin orders that spread the lane buses over the full height of
+M6, keeping other top nets off M6 over the lanes, and a wider centre column
+towards the 2.5:1 outline (445.5 um), which also meets the aspect target
+and would bring the top's own utilization, as the plan counts it, to about
+44%.
