@@ -31,7 +31,7 @@ define stamp
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-.PHONY: all lane lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-views lane-early-views top top-synth top-floorplan top-place top-cts top-route top-final \
+.PHONY: all lane lane-synth lane-floorplan lane-place lane-cts lane-route lane-eco lane-final lane-views lane-early-views top top-synth top-floorplan top-place top-cts top-route top-eco top-final \
         cells bench model ci floorplan-check utilization scan-shift own-checks own-checks-self-test signoff clean FORCE
 
 all: lane top
@@ -61,11 +61,11 @@ lane-floorplan: $(LANE)/floorplan.odb
 
 # Lane placement
 $(LANE)/place.stamp: $(LANE)/floorplan.odb FORCE
-	@$(call stamp,$(LANE)/floorplan.odb flow/place.tcl flow/checks.tcl constraints/frx_lane.func.sdc flow/spares.tcl flow/scan.tcl,$(LANE_PLACE_DENSITY) $(PLACE_VT) $(LANE_SPARES))
+	@$(call stamp,$(LANE)/floorplan.odb flow/place.tcl flow/checks.tcl constraints/frx_lane.func.sdc flow/spares.tcl flow/scan.tcl,$(LANE_PLACE_DENSITY) $(PLACE_VT) $(LANE_SPARES) $(LANE_SCAN_ENABLE_GROUP))
 
 $(LANE)/place.odb: $(LANE)/place.stamp $(LANE)/floorplan.odb
 	@echo "lane: placement"
-	OUT=$(LANE) SDC=constraints/frx_lane.func.sdc PLACE_DENSITY=$(LANE_PLACE_DENSITY) FLOW_VT="$(PLACE_VT)" MACROS="" SPARES="$(LANE_SPARES)" \
+	OUT=$(LANE) SDC=constraints/frx_lane.func.sdc PLACE_DENSITY=$(LANE_PLACE_DENSITY) FLOW_VT="$(PLACE_VT)" MACROS="" SPARES="$(LANE_SPARES)" SCAN_ENABLE_GROUP=$(LANE_SCAN_ENABLE_GROUP) \
 	  $(OPENROAD) flow/place.tcl > $(LANE)/place.log 2>&1
 	grep -E "^(tns|wns|worst slack)|Design area|constraints:|supplies:|macros:" $(LANE)/place.log
 
@@ -95,11 +95,23 @@ $(LANE)/route.odb: $(LANE)/route.stamp $(LANE)/cts.odb
 
 lane-route: $(LANE)/route.odb
 
-# Lane fill, extraction and GDS
-$(LANE)/final.stamp: $(LANE)/route.odb FORCE
-	@$(call stamp,$(LANE)/route.odb flow/finish.tcl flow/gds.sh constraints/frx_lane.func.sdc,$(PLACE_VT))
+# Lane timing ECO on the extracted routed database
+$(LANE)/eco.stamp: $(LANE)/route.odb FORCE
+	@$(call stamp,$(LANE)/route.odb flow/eco.tcl flow/checks.tcl constraints/frx_lane.func.sdc,$(PLACE_VT) $(LANE_ECO_HOLD_MARGIN))
 
-$(LANE)/final.gds: $(LANE)/final.stamp $(LANE)/route.odb
+$(LANE)/eco.odb: $(LANE)/eco.stamp $(LANE)/route.odb
+	@echo "lane: timing ECO"
+	OUT=$(LANE) SDC=constraints/frx_lane.func.sdc FLOW_VT="$(PLACE_VT)" MACROS="" ECO_CORNERS="SS FF" ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) \
+	  $(OPENROAD) flow/eco.tcl > $(LANE)/eco.log 2>&1
+	grep -E "^eco:|violations =" $(LANE)/eco.log | tail -n 6
+
+lane-eco: $(LANE)/eco.odb
+
+# Lane fill, extraction and GDS
+$(LANE)/final.stamp: $(LANE)/eco.odb FORCE
+	@$(call stamp,$(LANE)/eco.odb flow/finish.tcl flow/gds.sh constraints/frx_lane.func.sdc,$(PLACE_VT))
+
+$(LANE)/final.gds: $(LANE)/final.stamp $(LANE)/eco.odb
 	@echo "lane: fill and extraction"
 	OUT=$(LANE) SDC=constraints/frx_lane.func.sdc FLOW_VT="$(PLACE_VT)" MACROS="" \
 	  $(OPENROAD) flow/finish.tcl > $(LANE)/finish.log 2>&1
@@ -203,17 +215,32 @@ $(TOP)/route.stamp: $(TOP)/cts.odb FORCE
 
 $(TOP)/route.odb: $(TOP)/route.stamp $(TOP)/cts.odb
 	@echo "top: routing"
-	OUT=$(TOP) SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) MAX_LAYER=$(TOP_MAX_LAYER) HOLD_SESSION=1 \
+	OUT=$(TOP) SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) MAX_LAYER=$(TOP_MAX_LAYER) HOLD_SESSION=1 ROUTE_ALLOW_CONGESTION=1 \
 	  $(OPENROAD) flow/route.tcl > $(TOP)/route.log 2>&1
 	grep -E "^(tns|wns|worst slack)|Total wire length|violations" $(TOP)/route.log | tail -n 8
 
 top-route: $(TOP)/route.odb
 
-# Top fill, extraction and GDS with the lane's layout
-$(TOP)/final.stamp: $(TOP)/route.odb $(LANE)/final.gds FORCE
-	@$(call stamp,$(TOP)/route.odb $(LANE)/final.gds flow/finish.tcl flow/gds.sh constraints/chasm_frx.func.sdc,$(PLACE_VT))
+# Top timing ECO on the extracted routed database, slew at SS and hold at FF,
+# each corner in a session of its own
+$(TOP)/eco.stamp: $(TOP)/route.odb FORCE
+	@$(call stamp,$(TOP)/route.odb flow/eco.tcl flow/checks.tcl constraints/chasm_frx.func.sdc $(LANE_VIEWS)/frx_lane_SS.lib $(LANE_VIEWS)/frx_lane_FF.lib,$(PLACE_VT) $(TOP_ECO_HOLD_MARGIN))
 
-$(TOP)/final.gds: $(TOP)/final.stamp $(TOP)/route.odb
+$(TOP)/eco.odb: $(TOP)/eco.stamp $(TOP)/route.odb
+	@echo "top: timing ECO"
+	OUT=$(TOP) IN=route SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) ECO_CORNERS=SS ECO_HOLD_MARGIN=-1e9 ROUTE_ALLOW_CONGESTION=1 \
+	  $(OPENROAD) flow/eco.tcl > $(TOP)/eco_SS.log 2>&1
+	OUT=$(TOP) IN=eco SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) ECO_CORNERS=FF ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ROUTE_ALLOW_CONGESTION=1 \
+	  $(OPENROAD) flow/eco.tcl > $(TOP)/eco_FF.log 2>&1
+	grep -E "^eco:|violations =" $(TOP)/eco_SS.log $(TOP)/eco_FF.log | tail -n 10
+
+top-eco: $(TOP)/eco.odb
+
+# Top fill, extraction and GDS with the lane's layout
+$(TOP)/final.stamp: $(TOP)/eco.odb $(LANE)/final.gds FORCE
+	@$(call stamp,$(TOP)/eco.odb $(LANE)/final.gds flow/finish.tcl flow/gds.sh constraints/chasm_frx.func.sdc,$(PLACE_VT))
+
+$(TOP)/final.gds: $(TOP)/final.stamp $(TOP)/eco.odb
 	@echo "top: fill and extraction"
 	OUT=$(TOP) SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) \
 	  $(OPENROAD) flow/finish.tcl > $(TOP)/finish.log 2>&1

@@ -147,3 +147,36 @@ proc free_scan_enable {} {
   set_input_delay -clock clk_lane -min 0 [get_ports scan_en]
   set_false_path -hold -from [get_ports scan_en]
 }
+
+# Clock pins of the edge-triggered registers that a clock alone reaches
+# all_registers -clock also returns the registers of clocks generated from
+# it, behind the dividers; their pins carry only the generated clock.
+proc clock_register_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set clocks [lmap found [get_property $pin clocks] {get_name $found}]
+    if {$clocks eq [list $clock]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Mean clock arrival (ps) at the registers of a clock, at the slowest corner
+# loaded
+proc mean_clock_arrival {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [clock_register_pins $clock] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      error "mean_clock_arrival: no arrival at [get_full_name $pin]"
+    }
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  if {!$count} {
+    error "mean_clock_arrival: no registers on $clock"
+  }
+  return [expr {$sum / $count}]
+}

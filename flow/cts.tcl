@@ -30,14 +30,32 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 
+# At the top, give the dividers' clock gates the strongest plain drive; the
+# ICGx1 gates took 160 to 190 ps into their multiplexers at SS
+set clock_port [$block findBTerm clk_lane]
+set dividers {}
+foreach inst [$block getInsts] {
+  if {[string match u_clock_divider* [$inst getName]]} {
+    lappend dividers $inst
+  }
+}
+if {$clock_port ne "NULL" && [llength $dividers]} {
+  set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_R]
+  foreach inst $dividers {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      $inst swapMaster $gate_master
+      puts "cts: [$inst getName] sized to [$gate_master getName]"
+    }
+  }
+}
+
 # Take the dividers' clock gates and test multiplexers off the tree, to feed
 # them from the clk_lane root. The divided clocks then start where the
 # clk_lane tree starts, so that their own trees can be balanced against it.
 # The divider's registers stay on the tree with the logic that feeds them.
 set divider_clocks {}
 set lane_root ""
-set clock_port [$block findBTerm clk_lane]
-if {$clock_port ne "NULL"} {
+if {$clock_port ne "NULL" && [llength $dividers]} {
   set lane_root [$clock_port getNet]
   foreach iterm [$lane_root getITerms] {
     set inst [$iterm getInst]
@@ -53,48 +71,82 @@ foreach iterm $divider_clocks {
 }
 
 # Build the trees
-set buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
-clock_tree_synthesis -buf_list $buffers -root_buf BUFx16f_ASAP7_75t_R -sink_clustering_enable \
+# LVT buffers: at the top's 12,000 sinks, RVT buffers gave about 8 levels of
+# 35 to 45 ps each at SS
+set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+clock_tree_synthesis -buf_list $buffers -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_enable \
   -sink_clustering_size 20 -sink_clustering_max_diameter 40 -balance_levels
 
-# Hang each SRAM clock pin on the leaf net of the nearest ungated clk_lane register
+# Clock each SRAM from a buffer of its own, beside the leaf buffer of the
+# nearest ungated clk_lane register and fed from the same net, so that the
+# SRAM's clock arrives with those registers' and its pin does not load a leaf
 set leaves {}
-foreach pin [all_registers -clock clk_lane -edge_triggered -clock_pins] {
+foreach pin [clock_register_pins clk_lane] {
   set iterm [sta::sta_to_db_pin $pin]
   if {$iterm eq "NULL" || ![string match *DF* [[[$iterm getInst] getMaster] getName]]} continue
   set net [$iterm getNet]
-  set gated 0
-  foreach driver [$net getITerms] {
-    if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
-      set gated 1
+  set driver ""
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal]} {
+      set driver [$candidate getInst]
     }
   }
-  if {$gated} continue
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
   lassign [$iterm getAvgXY] found x y
-  lappend leaves [list $x $y $net]
+  lappend leaves [list $x $y $driver]
 }
+set sram_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 foreach {iterm root} $sram_clocks {
   set inst [$iterm getInst]
-  lassign [$inst getLocation] sram_x sram_y
+  lassign [$iterm getAvgXY] found sram_x sram_y
   set best ""
   set best_distance 1e18
   foreach leaf $leaves {
-    lassign $leaf x y net
+    lassign $leaf x y driver
     set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
     if {$distance < $best_distance} {
       set best_distance $distance
-      set best $net
+      set best $driver
     }
   }
   if {$best eq ""} {
-    error "no ungated clk_lane register found for [$inst getName]"
+    error "no buffered ungated clk_lane register found for [$inst getName]"
   }
-  $iterm connect $best
-  puts "cts: [$inst getName]/clk on [$best getName], [expr {$best_distance / 1000.0}] um away"
+  set feed [[$best findITerm A] getNet]
+  set name "sram_clock_buffer_[regsub -all {[^0-9]} [$inst getName] {}]"
+  set buffer [odb::dbInst_create $block $sram_buffer_master $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation [expr {round($sram_x)}] [expr {round($sram_y)}]
+  $buffer setPlacementStatus PLACED
+  puts "cts: [$inst getName]/clk from $name, fed beside [$best getName], [expr {$best_distance / 1000.0}] um away"
 }
 
 foreach iterm $divider_clocks {
   $iterm connect $lane_root
+}
+
+# Drive the clk_lane port's loads, the tree's root and the dividers, from one
+# strong buffer beside the port. The port's own driver (BUFx2 in the
+# constraints) took 90 ps into 30 fF. The tree builder skips a net that
+# already has a clock buffer, so this comes after the tree.
+if {[llength $divider_clocks]} {
+  set loads [get_pins -of_objects [get_nets [$lane_root getName]] -filter "direction == input"]
+  set pin_box [$clock_port getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2000.0}]
+  set y [expr {[[$block getCoreArea] yMin] / 1000.0 + 1.0}]
+  insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [get_nets [$lane_root getName]] -load_pins $loads \
+    -location [list $x $y] -buffer_name clk_lane_port_buffer -net_name clk_lane_port
+  set port_loads [$lane_root getITerms]
+  if {[llength $port_loads] != 1} {
+    error "clk_lane port still drives [llength $port_loads] pins"
+  }
+  set port_buffer [[lindex $port_loads 0] getInst]
+  set lane_root [[$port_buffer findITerm Y] getNet]
+  puts "cts: clk_lane port drives [$port_buffer getName] alone"
 }
 
 write_db $::env(OUT)/cts_raw.odb
@@ -108,9 +160,9 @@ estimate_parasitics -placement
 set roots {}
 if {[llength $divider_clocks]} {
   set loads {}
-  foreach iterm [$lane_root getITerms] {
-    if {[$iterm isInputSignal] && $iterm ni $divider_clocks} {
-      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  foreach pin [get_pins -of_objects [get_nets [$lane_root getName]] -filter "direction == input"] {
+    if {[sta::sta_to_db_pin $pin] ni $divider_clocks} {
+      lappend loads $pin
     }
   }
   dict set roots clk_lane [list [$lane_root getName] $loads]
@@ -118,26 +170,26 @@ if {[llength $divider_clocks]} {
     set driver [get_pins u_clock_divider.$mux.u_mux/Y]
     set net [get_nets -of_objects $driver]
     set loads [get_pins -of_objects $net -filter "direction == input"]
-    dict set roots $clock [list [get_full_name $net] [lmap pin $loads {get_full_name $pin}]]
+    dict set roots $clock [list [get_full_name $net] $loads]
   }
 }
 set target 0
 if {[dict size $roots]} {
   foreach clock {clk_lane clk_flit clk_dec} {
-    set target [expr {max($target, [mean_clock_arrival $clock SS])}]
+    set target [expr {max($target, [mean_clock_arrival $clock])}]
   }
 }
 dict for {clock root} $roots {
   for {set round 0} {$round < 12} {incr round} {
-    set mean [mean_clock_arrival $clock SS]
+    set mean [mean_clock_arrival $clock]
     puts "cts: $clock mean arrival [format %.1f $mean] ps, target [format %.1f $target] ps"
     if {$target - $mean < 20} break
     lassign [dict get $roots $clock] net loads
     set name balance_${clock}_$round
-    lassign [[sta::sta_to_db_pin [lindex [get_pins [lindex $loads 0]] 0]] getAvgXY] found x y
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets $net] -load_pins [get_pins $loads] \
+    lassign [[sta::sta_to_db_pin [lindex $loads 0]] getAvgXY] found x y
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets $net] -load_pins $loads \
       -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name ${name}_net
-    set new_net [get_nets -of_objects [get_pins [lindex $loads 0]]]
+    set new_net [get_nets -of_objects [lindex $loads 0]]
     dict set roots $clock [list [get_full_name $new_net] $loads]
     estimate_parasitics -placement
   }
@@ -155,10 +207,10 @@ report_clock_latency -include_internal_latency
 report_clock_skew
 
 # Repair slew, setup and hold, hold at both corners
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -max_passes 4000 -repair_tns 100
 if {!$hold_session} {
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+  repair_timing -hold -hold_margin 15 -max_buffer_percent 30
 }
 detailed_placement
 check_placement -verbose

@@ -2,7 +2,7 @@
 source flow/platform.tcl
 source flow/checks.tcl
 read_corners {SS FF}
-read_db $::env(OUT)/route.odb
+read_db $::env(OUT)/eco.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]

@@ -25,10 +25,32 @@ foreach port $south {
 }
 set_io_pin_constraint -group -order -pin_names [lsort -dictionary $south_names]
 
-# Place outputs, the deskew loop, clocks and resets on the inner (east) edge
-set east [get_ports {lane_data[*] lane_syndrome[*] lane_crc[*] lane_valid lane_half lane_skp_seen deskew_start
-                     clk_lane clk_flit clk_ring rst_lane rst_flit rst_ring}]
-set_io_pin_constraint -pin_names $east -region right:*
+# Spread the outputs over the whole inner (east) edge, in name and bit order,
+# with the deskew loop, clocks and resets in the middle. The top carries these
+# buses over the lanes nearer the centre on M6, its only horizontal layer
+# there, and a bus gathered into part of the edge overflows it.
+set outputs {}
+foreach port [get_ports {lane_data[*] lane_syndrome[*] lane_crc[*] lane_valid lane_half}] {
+  lappend outputs [get_full_name $port]
+}
+set outputs [lsort -dictionary $outputs]
+set middle [expr {[llength $outputs] / 2}]
+set east [concat [lrange $outputs 0 [expr {$middle - 1}]] \
+                 {lane_skp_seen deskew_start clk_lane clk_flit clk_ring rst_lane rst_flit rst_ring} \
+                 [lrange $outputs $middle end]]
+# M4 tracks start at 0.012 um with a 0.048 um pitch
+set track_pitch 0.048
+set track_offset 0.012
+set first_track [expr {int(ceil((2.0 - $track_offset) / $track_pitch))}]
+set last_track [expr {int(floor(($height - 2.0 - $track_offset) / $track_pitch))}]
+set step [expr {($last_track - $first_track) / ([llength $east] - 1)}]
+set pin_depth 0.084
+foreach name $east {
+  set y [expr {$track_offset + $first_track * $track_pitch}]
+  place_pin -pin_name $name -layer M4 -location [list [expr {$width - $pin_depth / 2}] $y] \
+    -pin_size [list $pin_depth 0.024] -force_to_die_boundary
+  incr first_track $step
+}
 
 # Place the ring, scan and test ports on the north edge
 set north [get_ports {ring_in_data[*] ring_in_valid ring_out_data[*] ring_out_valid scan_in[*] scan_out[*] scan_en test_mode}]

@@ -23,24 +23,37 @@ set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
 # Leave room on the crowded lower layers
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.4
-set_global_routing_layer_adjustment M4-$top_layer 0.2
+set_global_routing_layer_adjustment M4-M5 0.2
+# Above M5 the top carries the lane buses over the lanes; its wide pitch and
+# the power straps, which the router counts, leave less to reserve
+if {$top_layer ne "M5"} {
+  set_global_routing_layer_adjustment M6-$top_layer 0.1
+}
 set_macro_extension 2
 
-# Route globally
-global_route -congestion_iterations 100 -congestion_report_file $::env(OUT)/congestion.rpt -verbose
+# Route globally. Over a hardened block the global router keeps about a
+# third of M6's tracks (the top's M6 resources rose from 1,244,483 to
+# 1,652,963 with the lanes taken out), while the lanes leave M6 empty. The
+# top therefore lets global routing end with overflow over the lanes and
+# leaves it to the detailed router, which sees every track.
+set congestion_args {}
+if {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION)} {
+  set congestion_args -allow_congestion
+}
+global_route -congestion_iterations 30 -congestion_report_file $::env(OUT)/congestion.rpt -verbose {*}$congestion_args
 
 # Repair timing on global-route parasitics
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -max_passes 2000 -repair_tns 100
 if {!$hold_session} {
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 30
+  repair_timing -hold -hold_margin 15 -max_buffer_percent 30
 }
 detailed_placement
 check_placement -verbose
 global_connect
 global_route -start_incremental
-global_route -end_incremental -congestion_report_file $::env(OUT)/congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $::env(OUT)/congestion_repair.rpt {*}$congestion_args
 estimate_parasitics -global_routing
 report_tns
 report_wns

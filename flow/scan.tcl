@@ -289,10 +289,11 @@ proc scan_stitch {report end_port} {
     }
   }
 
-  # Order the clocks smallest first and the end clock last, so that the
-  # continued chains, cut last, stay on the clock that the blocks end on
+  # Order the clocks largest first and the end clock last, so that the
+  # continued chains, cut last, stay on the clock that the blocks end on,
+  # and no chain starts on the few flops of the asynchronous ring clock
   set order {}
-  foreach {clock count} [lsort -stride 2 -index 1 -integer $count_of] {
+  foreach {clock count} [lsort -stride 2 -index 1 -integer -decreasing $count_of] {
     if {$clock ne $end_clock} {
       lappend order $clock
     }
@@ -367,6 +368,57 @@ proc scan_stitch {report end_port} {
       lset sequence $best $flop
       puts "scan stitch: traded crossing stage [$flop getName] for a plain flop on $clock"
     }
+    set cut [expr {$last + 1}]
+  }
+
+  # Start every chain that begins at a scan input port on the port's clock
+  # The ports are timed on end_clock. Where a chain begins on another clock,
+  # the plain end_clock flop of the chain nearest the port moves to its head,
+  # from a run that keeps another plain flop.
+  set cut 0
+  foreach chain $chains share $shares {
+    set last [expr {$cut + $share - 1}]
+    set head [lindex $sequence $cut]
+    if {[dict get $chain driver] ne "" || $share < 3 || [dict get $clock_of $head] eq $end_clock} {
+      set cut [expr {$last + 1}]
+      continue
+    }
+    set port [scan_pin_centre [dict get $chain in]]
+    set best -1
+    set best_distance 0
+    for {set position [expr {$cut + 1}]} {$position < $last} {incr position} {
+      set flop [lindex $sequence $position]
+      if {[dict get $clock_of $flop] ne $end_clock || [dict exists $stages $flop]} continue
+      set plain 0
+      for {set member [expr {$position - 1}]} {$member >= $cut && [dict get $clock_of [lindex $sequence $member]] eq $end_clock} {incr member -1} {
+        if {![dict exists $stages [lindex $sequence $member]]} {
+          set plain 1
+        }
+      }
+      for {set member [expr {$position + 1}]} {$member <= $last && [dict get $clock_of [lindex $sequence $member]] eq $end_clock} {incr member} {
+        if {![dict exists $stages [lindex $sequence $member]]} {
+          set plain 1
+        }
+      }
+      if {!$plain} continue
+      set box [$flop getBBox]
+      set distance 0
+      if {[llength $port]} {
+        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - [lindex $port 0]) + abs(([$box yMin] + [$box yMax]) / 2 - [lindex $port 1])}]
+      }
+      if {$best < 0 || $distance < $best_distance} {
+        set best $position
+        set best_distance $distance
+      }
+    }
+    if {$best < 0} {
+      puts "scan stitch: chain [dict get $chain index] holds no plain $end_clock flop and starts on [dict get $clock_of $head]"
+      set cut [expr {$last + 1}]
+      continue
+    }
+    set flop [lindex $sequence $best]
+    set sequence [linsert [lreplace $sequence $best $best] $cut $flop]
+    puts "scan stitch: chain [dict get $chain index] starts on $end_clock at [$flop getName]"
     set cut [expr {$last + 1}]
   }
 

@@ -42,6 +42,13 @@ SCAN_CHAINS_LANE = 2
 # through top flip-flops to their ports
 SCAN_CHAINS_TOP = 24
 SCAN_MAX_LENGTH = 1500
-# Flops a scan enable buffer drives at the top, where repair stalls on the
-# 12,825-load enable net; the lane's net is left to repair
+# Flops a scan enable buffer drives. At the top, repair stalled on the
+# 12,825-load enable net; in the lane, the repaired net still left 68 SE pins
+# over the slew limit at sign-off.
 TOP_SCAN_ENABLE_GROUP = 40
+LANE_SCAN_ENABLE_GROUP = 40
+
+# Timing ECO on the routed database: hold margin (ps) on extracted parasitics.
+# Flat timing read hold inside a block a few picoseconds worse than alone.
+LANE_ECO_HOLD_MARGIN = 8
+TOP_ECO_HOLD_MARGIN = 2

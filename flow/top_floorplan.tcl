@@ -44,6 +44,36 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Keep the global placer's cells out of the strips and the channels between
+# lanes. Logic placed there sends its nets over the lanes on M6, the top's
+# only horizontal layer there, which the lane buses already load. The
+# blockages are soft, so that repair buffers may still be legalized in them.
+set lane_columns {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "frx_lane"} continue
+  set box [$inst getBBox]
+  lappend lane_columns [list [$box xMin] [$box xMax]]
+}
+set lane_columns [lsort -integer -index 0 $lane_columns]
+set edges [list 0]
+foreach column $lane_columns {
+  lappend edges {*}$column
+}
+lappend edges [expr {round($width * $dbu)}]
+set centre_west_dbu [expr {round($centre_west * $dbu)}]
+set centre_east_dbu [expr {round($centre_east * $dbu)}]
+set soft_count 0
+foreach {gap_x0 gap_x1} $edges {
+  # Each gap between lane columns, less the centre column
+  foreach {x0 x1} [list $gap_x0 [expr {min($gap_x1, $centre_west_dbu)}] [expr {max($gap_x0, $centre_east_dbu)}] $gap_x1] {
+    if {$x1 <= $x0} continue
+    set blockage [odb::dbBlockage_create $block $x0 0 $x1 [expr {round($height * $dbu)}]]
+    $blockage setSoft
+    incr soft_count
+  }
+}
+puts "floorplan: $soft_count soft blockages over the strips and lane channels"
+
 # Stack the SRAMs in facing pairs, upright, pins towards a shared channel
 # SRAM k holds lane k's data: 0 to 3 west of the keep-out, 4 to 7 east of it.
 set sram_width 16.72

@@ -49,10 +49,12 @@ proc area_by_kind {} {
   return [list $cells $srams $blocks]
 }
 
-# Placement blockages and their area
+# Hard placement blockages (the keep-out) and their area
+# Soft blockages only steer the global placer and take no area.
 proc keepouts {} {
   set boxes {}
   foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage isSoft]} continue
     lappend boxes [$blockage getBBox]
   }
   return $boxes

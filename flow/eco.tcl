@@ -1,0 +1,98 @@
+# Timing ECO on the routed database
+# Extracts the routed wires, repairs slew and hold where the extracted
+# parasitics miss the margins, and routes the touched nets again. Cells that
+# the repair leaves alone stay where they are.
+source flow/platform.tcl
+source flow/checks.tcl
+# The top runs one corner a session (slew at SS, hold at FF), because with
+# several corners loaded a divided clock takes the slow corner's latency to
+# its divider at the fast one too
+read_corners $::env(ECO_CORNERS)
+set input [expr {[info exists ::env(IN)] ? $::env(IN) : "route"}]
+read_db $::env(OUT)/$input.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+free_scan_enable
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set hold_margin $::env(ECO_HOLD_MARGIN)
+
+proc eco_extract {} {
+  global platform_dir
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+}
+
+proc eco_report {label} {
+  puts "eco: $label setup [format %.2f [sta::worst_slack_cmd max]] ps, hold [format %.2f [sta::worst_slack_cmd min]] ps"
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+eco_extract
+eco_report "before"
+set hold [sta::worst_slack_cmd min]
+with_output_to_variable slew_text {
+  report_check_types -max_slew -max_capacitance -violators
+}
+set slew_clean [expr {[string trim $slew_text] eq ""}]
+if {$hold >= $hold_margin && $slew_clean} {
+  puts "eco: nothing to repair"
+  write_db $::env(OUT)/eco.odb
+  return
+}
+
+# Note every cell's place, so that only new and moved cells' nets are routed again
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getLocation]
+}
+
+# Repair on the extracted parasitics, with the router told which nets change
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+
+# Legalize the new cells, with the others held in place
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# Take the wires off every net of a new or moved cell and route them again
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets routed again"
+set congestion_args {}
+if {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION)} {
+  set congestion_args -allow_congestion
+}
+global_route -end_incremental {*}$congestion_args
+set_thread_count [ord::thread_count]
+detailed_route -output_drc $::env(OUT)/eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+eco_extract
+eco_report "after"
+write_db $::env(OUT)/eco.odb
