@@ -85,11 +85,11 @@ lane-cts: $(LANE)/cts.odb
 
 # Lane routing on M2 to M5
 $(LANE)/route.stamp: $(LANE)/cts.odb FORCE
-	@$(call stamp,$(LANE)/cts.odb flow/route.tcl constraints/frx_lane.func.sdc,$(PLACE_VT) $(LANE_MAX_LAYER))
+	@$(call stamp,$(LANE)/cts.odb flow/route.tcl constraints/frx_lane.func.sdc,$(PLACE_VT) $(LANE_MAX_LAYER) $(LANE_ROUTE_HOLD_MARGIN))
 
 $(LANE)/route.odb: $(LANE)/route.stamp $(LANE)/cts.odb
 	@echo "lane: routing"
-	OUT=$(LANE) SDC=constraints/frx_lane.func.sdc FLOW_VT="$(PLACE_VT)" MACROS="" MAX_LAYER=$(LANE_MAX_LAYER) \
+	OUT=$(LANE) SDC=constraints/frx_lane.func.sdc FLOW_VT="$(PLACE_VT)" MACROS="" MAX_LAYER=$(LANE_MAX_LAYER) ROUTE_HOLD_MARGIN=$(LANE_ROUTE_HOLD_MARGIN) \
 	  $(OPENROAD) flow/route.tcl > $(LANE)/route.log 2>&1
 	grep -E "^(tns|wns|worst slack)|Total wire length|violations" $(LANE)/route.log | tail -n 8
 
@@ -211,11 +211,16 @@ top-cts: $(TOP)/cts.odb
 
 # Top routing on M2 to M7, over the lanes
 $(TOP)/route.stamp: $(TOP)/cts.odb FORCE
-	@$(call stamp,$(TOP)/cts.odb flow/route.tcl constraints/chasm_frx.func.sdc,$(PLACE_VT) $(TOP_MAX_LAYER))
+	@$(call stamp,$(TOP)/cts.odb flow/route.tcl flow/route_hold.tcl flow/checks.tcl constraints/chasm_frx.func.sdc $(LANE_VIEWS)/frx_lane_SS.lib $(LANE_VIEWS)/frx_lane_FF.lib,$(PLACE_VT) $(TOP_MAX_LAYER) $(TOP_ROUTE_HOLD_MARGIN))
 
 $(TOP)/route.odb: $(TOP)/route.stamp $(TOP)/cts.odb
 	@echo "top: routing"
-	OUT=$(TOP) SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) MAX_LAYER=$(TOP_MAX_LAYER) HOLD_SESSION=1 ROUTE_ALLOW_CONGESTION=1 \
+	OUT=$(TOP) SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) MAX_LAYER=$(TOP_MAX_LAYER) HOLD_SESSION=1 ROUTE_ALLOW_CONGESTION=1 ROUTE_PHASE=global \
+	  $(OPENROAD) flow/route.tcl > $(TOP)/global_route.log 2>&1
+	OUT=$(TOP) SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) MAX_LAYER=$(TOP_MAX_LAYER) ROUTE_HOLD_MARGIN=$(TOP_ROUTE_HOLD_MARGIN) \
+	  $(OPENROAD) flow/route_hold.tcl > $(TOP)/route_hold.log 2>&1
+	grep -E "^worst slack min|Design area" $(TOP)/route_hold.log
+	OUT=$(TOP) SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) MAX_LAYER=$(TOP_MAX_LAYER) HOLD_SESSION=1 ROUTE_ALLOW_CONGESTION=1 ROUTE_PHASE=detail \
 	  $(OPENROAD) flow/route.tcl > $(TOP)/route.log 2>&1
 	grep -E "^(tns|wns|worst slack)|Total wire length|violations" $(TOP)/route.log | tail -n 8
 

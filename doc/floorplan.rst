@@ -66,6 +66,15 @@ The router reports no violations on the lane.
 The PHY inputs and ``lane_index`` are on the south edge, in bit order. The
 outputs, the deskew loop, clocks and resets are on the inner (east) edge, and
 the ring, scan and test ports on the north edge. Signals route on M2 to M5.
+
+The 250 pins of the inner edge are spread over its whole height, one every
+0.672 um (14 M4 tracks) from 2 um above the south edge, the outputs in name
+and bit order with the deskew loop, clocks and resets in the middle. The top
+carries each lane's buses over the lanes nearer the centre on M6, its only
+horizontal layer there. With the pins left to the pin placer, all outputs
+sat between 60 and 100 um, so up to 735 bus bits crossed one lane in a 40 um
+band, and a global route of the top overflowed by 34,886, 27,296 of it on M6
+(``runs/top_cts.rst``).
 The grid has M1 and M2 followpins and M5 straps at a 5.4 um pitch, which are
 the lane's power pins.
 
@@ -135,6 +144,19 @@ east edge, and the ring, scan and test ports on the west edge. The grid has
 M5 straps over the top's own area, M6 and M7 over the whole die, M5 straps
 over each SRAM joined to its M4 rails, and M5 to M6 vias onto the lanes'
 straps.
+
+Soft placement blockages cover the two strips and every channel beside a
+lane, so that the global placer keeps the top's logic in the centre column.
+Logic placed there sent its nets over the lanes on M6: on the first placement
+with scan, 527 nets crossed lane 0, the outermost, of which only 14 had a
+lane pin. Repair buffers may still be legalized in the channels. The
+utilization counts only hard blockages (the keep-out).
+
+Over a hardened block the global router keeps about a third of M6's
+tracks: the top's M6 resources rise from 1,244,483 to 1,652,963 when the
+lanes are taken out of the placed database, although the lanes leave M6
+empty. The top's global routing therefore may end with overflow over the
+lanes, which the detailed router, seeing every track, resolves.
 
 Spare cells
 -----------

@@ -245,20 +245,33 @@ value.
 Clock trees
 ~~~~~~~~~~~
 
-The trees are built by ``clock_tree_synthesis``, and in the lane nothing more
-is done. At the top the divider is placed at the clk_lane pin, and its clock
-inputs are fed from the clk_lane root, so that the divided clocks start where
-the clk_lane tree starts. Each SRAM clock pin is taken off the tree and hung
-on the leaf net of the nearest ungated clk_lane register. Left to itself, the
-tree builder gives the macros a tree of their own, which clocked them well
-ahead of the registers that launch their write data. Then clk_lane, clk_flit
-and clk_dec are balanced at SS by buffers inserted ahead of the earlier
-trees, until the mean register arrival of each is within 20 ps of the latest.
+The trees are built by ``clock_tree_synthesis`` with LVT buffers, and in the
+lane nothing more is done. At the top (``flow/cts.tcl``):
 
-On a trial placement of the top the mean arrivals came to 649 ps (clk_lane),
-675 ps (clk_flit) and 651 ps (clk_dec). The divided clocks pass the clock gate
-and the test multiplexer before their own trees, so they set the target, and
-clk_lane misses the specification's 600 ps insertion limit.
+- The divider is placed at the clk_lane pin. Its two clock gates are sized
+  from ICGx1 to ICGx5: at SS the ICGx1 gates took 160 to 190 ps into their
+  test multiplexers, with 300 to 390 ps of slew.
+- The divider's clock gates and test multiplexers are taken off the tree and
+  fed from the clk_lane root, so that the divided clocks start where the
+  clk_lane tree starts. The divider's registers stay on the tree.
+- After the tree, one BUFx16f beside the clk_lane port drives the root: the
+  port's driver in the constraints (BUFx2) took 90 ps into 30 fF.
+- Each SRAM clock pin is taken off the tree before it is built, and clocked
+  by a buffer of its own fed from the net that feeds the leaf buffer of the
+  nearest clk_lane register. Left to itself, the tree builder gives the
+  macros a tree of their own, which clocked them well ahead of the registers
+  that launch their write data.
+- clk_lane, clk_flit and clk_dec are balanced at SS by buffers inserted
+  ahead of the earlier trees, until the mean register arrival of each is
+  within 20 ps of the latest. A clock's registers are those whose clock pin
+  carries that clock alone: ``all_registers -clock clk_lane`` also returns
+  the registers behind the dividers.
+
+With the ICGx1 gates, RVT buffers and no port buffer, the divided clocks'
+mean arrival at SS was about 790 ps on the first trial placement with scan,
+and clk_lane was padded to match, over the specification's 600 ps limit. On
+the trial placement of this pass the divided clocks arrived at 573 ps
+(clk_dec) and clk_lane was padded from 320 to 561 ps.
 
 Slot allocation
 ~~~~~~~~~~~~~~~

@@ -23,14 +23,19 @@ proc eco_extract {} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 }
 
+# Worst slack in ps (the command answers in seconds)
+proc eco_slack {kind} {
+  return [expr {[sta::worst_slack_cmd $kind] * 1e12}]
+}
+
 proc eco_report {label} {
-  puts "eco: $label setup [format %.2f [sta::worst_slack_cmd max]] ps, hold [format %.2f [sta::worst_slack_cmd min]] ps"
+  puts "eco: $label setup [format %.2f [eco_slack max]] ps, hold [format %.2f [eco_slack min]] ps"
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
 eco_extract
 eco_report "before"
-set hold [sta::worst_slack_cmd min]
+set hold [eco_slack min]
 with_output_to_variable slew_text {
   report_check_types -max_slew -max_capacitance -violators
 }
@@ -38,13 +43,21 @@ set slew_clean [expr {[string trim $slew_text] eq ""}]
 if {$hold >= $hold_margin && $slew_clean} {
   puts "eco: nothing to repair"
   write_db $::env(OUT)/eco.odb
-  return
+  exit
 }
 
-# Note every cell's place, so that only new and moved cells' nets are routed again
+# Note every cell's place and every pin's net, so that only the nets of new
+# and moved cells and of changed connections are routed again
 set before [dict create]
+set pin_nets [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set pin_nets [$iterm getId] [$net getName]
+    }
+  }
 }
 
 # Repair on the extracted parasitics, with the router told which nets change
@@ -71,11 +84,23 @@ global_connect
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} continue
+  set moved [expr {![dict exists $before $name] || [dict get $before $name] ne [$inst getLocation]}]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
+    set old ""
+    if {[dict exists $pin_nets [$iterm getId]]} {
+      set old [dict get $pin_nets [$iterm getId]]
+    }
+    if {$old ne "" && ($net eq "NULL" || [$net getName] ne $old)} {
+      set old_net [$block findNet $old]
+      if {$old_net ne "NULL"} {
+        dict set touched $old $old_net
+      }
+    }
     if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set touched [$net getName] $net
+    if {$moved || [$net getName] ne $old} {
+      dict set touched [$net getName] $net
+    }
   }
 }
 dict for {name net} $touched {

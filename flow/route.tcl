@@ -7,7 +7,11 @@ if {$hold_session} {
 } else {
   read_corners {SS FF}
 }
-read_db $::env(OUT)/cts.odb
+# Phases: all in one session (the lane), or global routing with its repair,
+# then detailed routing in a later session (the top, whose hold is repaired
+# at FF alone in between, flow/route_hold.tcl)
+set phase [expr {[info exists ::env(ROUTE_PHASE)] ? $::env(ROUTE_PHASE) : "all"}]
+read_db $::env(OUT)/[expr {$phase eq "detail" ? "global_route" : "cts"}].odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 free_scan_enable
@@ -17,49 +21,59 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set top_layer $::env(MAX_LAYER)
 
-# Keep signals and clocks between M2 and the level's top layer
-set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
+if {$phase in {all global}} {
+  # Keep signals and clocks between M2 and the level's top layer
+  set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
 
-# Leave room on the crowded lower layers
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.4
-set_global_routing_layer_adjustment M4-M5 0.2
-# Above M5 the top carries the lane buses over the lanes; its wide pitch and
-# the power straps, which the router counts, leave less to reserve
-if {$top_layer ne "M5"} {
-  set_global_routing_layer_adjustment M6-$top_layer 0.1
-}
-set_macro_extension 2
+  # Leave room on the crowded lower layers
+  set_global_routing_layer_adjustment M2 0.5
+  set_global_routing_layer_adjustment M3 0.4
+  set_global_routing_layer_adjustment M4-M5 0.2
+  # Above M5 the top carries the lane buses over the lanes; its wide pitch and
+  # the power straps, which the router counts, leave less to reserve
+  if {$top_layer ne "M5"} {
+    set_global_routing_layer_adjustment M6-$top_layer 0.1
+  }
+  set_macro_extension 2
 
-# Route globally. Over a hardened block the global router keeps about a
-# third of M6's tracks (the top's M6 resources rose from 1,244,483 to
-# 1,652,963 with the lanes taken out), while the lanes leave M6 empty. The
-# top therefore lets global routing end with overflow over the lanes and
-# leaves it to the detailed router, which sees every track.
-set congestion_args {}
-if {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION)} {
-  set congestion_args -allow_congestion
-}
-global_route -congestion_iterations 30 -congestion_report_file $::env(OUT)/congestion.rpt -verbose {*}$congestion_args
+  # Route globally. Over a hardened block the global router keeps about a
+  # third of M6's tracks (the top's M6 resources rose from 1,244,483 to
+  # 1,652,963 with the lanes taken out), while the lanes leave M6 empty. The
+  # top therefore lets global routing end with overflow over the lanes and
+  # leaves it to the detailed router, which sees every track.
+  set congestion_args {}
+  if {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION)} {
+    set congestion_args -allow_congestion
+  }
+  global_route -congestion_iterations 10 -congestion_report_file $::env(OUT)/congestion.rpt -verbose {*}$congestion_args
 
-# Repair timing on global-route parasitics
-estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -max_passes 2000 -repair_tns 100
-if {!$hold_session} {
-  repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+  # Repair timing on global-route parasitics, with the router told which nets change
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0 -max_passes 2000 -repair_tns 100
+  if {!$hold_session} {
+    repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_buffer_percent 30
+  }
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  global_route -end_incremental -congestion_report_file $::env(OUT)/congestion_repair.rpt {*}$congestion_args
+  estimate_parasitics -global_routing
+  report_tns
+  report_wns
+  report_worst_slack -max
+  report_worst_slack -min
+  write_db $::env(OUT)/global_route.odb
+  write_guides $::env(OUT)/global_route.guide
 }
-detailed_placement
-check_placement -verbose
-global_connect
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file $::env(OUT)/congestion_repair.rpt {*}$congestion_args
-estimate_parasitics -global_routing
-report_tns
-report_wns
-report_worst_slack -max
-report_worst_slack -min
-write_db $::env(OUT)/global_route.odb
+if {$phase eq "global"} {
+  exit
+}
+if {$phase eq "detail"} {
+  set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
+  read_guides $::env(OUT)/global_route.guide
+}
 
 # Check antennas; the kit has no antenna rules, so this must find nothing
 repair_antennas

@@ -48,7 +48,14 @@ SCAN_MAX_LENGTH = 1500
 TOP_SCAN_ENABLE_GROUP = 40
 LANE_SCAN_ENABLE_GROUP = 40
 
-# Timing ECO on the routed database: hold margin (ps) on extracted parasitics.
-# Flat timing read hold inside a block a few picoseconds worse than alone.
-LANE_ECO_HOLD_MARGIN = 8
+# Hold margin (ps) of the lane's repair on global-route parasitics. With
+# 15 ps, one scan path read -0.99 ps at FF once extracted; flat timing reads
+# hold inside a block a few picoseconds worse than alone.
+LANE_ROUTE_HOLD_MARGIN = 25
+
+# Hold margin (ps) of the top's repair at FF on global-route parasitics
+TOP_ROUTE_HOLD_MARGIN = 10
+
+# Timing ECO on the routed database: hold margin (ps) on extracted parasitics
+LANE_ECO_HOLD_MARGIN = 0
 TOP_ECO_HOLD_MARGIN = 2
