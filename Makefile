@@ -101,6 +101,8 @@ $(LANE)/eco.stamp: $(LANE)/route.odb FORCE
 
 $(LANE)/eco.odb: $(LANE)/eco.stamp $(LANE)/route.odb
 	@echo "lane: timing ECO"
+	OUT=$(LANE) SDC=constraints/frx_lane.func.sdc FLOW_VT="$(PLACE_VT)" MACROS="" ECO_CORNERS="SS FF" ECO_PHASE=extract \
+	  $(OPENROAD) flow/eco.tcl > $(LANE)/eco_extract.log 2>&1
 	OUT=$(LANE) SDC=constraints/frx_lane.func.sdc FLOW_VT="$(PLACE_VT)" MACROS="" ECO_CORNERS="SS FF" ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) \
 	  $(OPENROAD) flow/eco.tcl > $(LANE)/eco.log 2>&1
 	grep -E "^eco:|violations =" $(LANE)/eco.log | tail -n 6
@@ -233,8 +235,12 @@ $(TOP)/eco.stamp: $(TOP)/route.odb FORCE
 
 $(TOP)/eco.odb: $(TOP)/eco.stamp $(TOP)/route.odb
 	@echo "top: timing ECO"
+	OUT=$(TOP) IN=route SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) ECO_CORNERS=SS ECO_PHASE=extract \
+	  $(OPENROAD) flow/eco.tcl > $(TOP)/eco_extract_SS.log 2>&1
 	OUT=$(TOP) IN=route SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) ECO_CORNERS=SS ECO_HOLD_MARGIN=-1e9 ROUTE_ALLOW_CONGESTION=1 \
 	  $(OPENROAD) flow/eco.tcl > $(TOP)/eco_SS.log 2>&1
+	OUT=$(TOP) IN=eco SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) ECO_CORNERS=FF ECO_PHASE=extract \
+	  $(OPENROAD) flow/eco.tcl > $(TOP)/eco_extract_FF.log 2>&1
 	OUT=$(TOP) IN=eco SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) ECO_CORNERS=FF ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ROUTE_ALLOW_CONGESTION=1 \
 	  $(OPENROAD) flow/eco.tcl > $(TOP)/eco_FF.log 2>&1
 	grep -E "^eco:|violations =" $(TOP)/eco_SS.log $(TOP)/eco_FF.log | tail -n 10

@@ -15,12 +15,19 @@ read_constraints $::env(SDC)
 free_scan_enable
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-set hold_margin $::env(ECO_HOLD_MARGIN)
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
 
-proc eco_extract {} {
-  global platform_dir
+# Extraction drops the router's patches from the database, so it runs in a
+# session of its own that writes only the SPEF (ECO_PHASE=extract), and the
+# repair session reads that SPEF
+if {[info exists ::env(ECO_PHASE)] && $::env(ECO_PHASE) eq "extract"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $::env(OUT)/$input.spef
+  exit
+}
+foreach corner $::env(ECO_CORNERS) {
+  read_spef -corner $corner $::env(OUT)/$input.spef
 }
 
 # Worst slack in ps (the command answers in seconds)
@@ -33,7 +40,6 @@ proc eco_report {label} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-eco_extract
 eco_report "before"
 set hold [eco_slack min]
 with_output_to_variable slew_text {
@@ -51,7 +57,7 @@ if {$hold >= $hold_margin && $slew_clean} {
 set before [dict create]
 set pin_nets [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [$inst getLocation]
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -65,26 +71,18 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 
-# Legalize the new cells, with the others held in place
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
+# Legalize the new and resized cells; their neighbours move as little as
+# the legalizer needs (held in place, a resized cell found no room)
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 check_placement -verbose
 global_connect
 
-# Take the wires off every net of a new or moved cell and route them again
+# Take the wires off every net of a new, moved or resized cell and of every
+# changed connection, and route them again
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set moved [expr {![dict exists $before $name] || [dict get $before $name] ne [$inst getLocation]}]
+  set moved [expr {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]}]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     set old ""
@@ -118,6 +116,5 @@ global_route -end_incremental {*}$congestion_args
 set_thread_count [ord::thread_count]
 detailed_route -output_drc $::env(OUT)/eco_drc.rpt -droute_end_iter 64 -verbose 1
 
-eco_extract
-eco_report "after"
 write_db $::env(OUT)/eco.odb
+puts "eco: repaired nets routed again; the next extraction times them"
