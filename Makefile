@@ -217,7 +217,7 @@ $(TOP)/route.stamp: $(TOP)/cts.odb FORCE
 
 $(TOP)/route.odb: $(TOP)/route.stamp $(TOP)/cts.odb
 	@echo "top: routing"
-	OUT=$(TOP) SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) MAX_LAYER=$(TOP_MAX_LAYER) HOLD_SESSION=1 ROUTE_ALLOW_CONGESTION=1 ROUTE_PHASE=global \
+	OUT=$(TOP) SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) MAX_LAYER=$(TOP_MAX_LAYER) HOLD_SESSION=1 ROUTE_ALLOW_CONGESTION=1 ROUTE_CLOCK_NDR=0 ROUTE_PHASE=global \
 	  $(OPENROAD) flow/route.tcl > $(TOP)/global_route.log 2>&1
 	OUT=$(TOP) SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) MAX_LAYER=$(TOP_MAX_LAYER) ROUTE_HOLD_MARGIN=$(TOP_ROUTE_HOLD_MARGIN) \
 	  $(OPENROAD) flow/route_hold.tcl > $(TOP)/route_hold.log 2>&1

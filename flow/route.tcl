@@ -36,6 +36,21 @@ if {$phase in {all global}} {
   }
   set_macro_extension 2
 
+  # At the top, route the clock nets without the tree's non-default rule.
+  # With it, the global router spent a round of congestion iterations on
+  # each clock root net in turn, dropping the rule from one net a round, and
+  # the top has 130 of them (121 behind the slot table's clock gates).
+  if {[info exists ::env(ROUTE_CLOCK_NDR)] && !$::env(ROUTE_CLOCK_NDR)} {
+    set cleared 0
+    foreach net [$block getNets] {
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr cleared
+      }
+    }
+    puts "route: non-default rule taken off $cleared clock nets"
+  }
+
   # Route globally. Over a hardened block the global router keeps about a
   # third of M6's tracks (the top's M6 resources rose from 1,244,483 to
   # 1,652,963 with the lanes taken out), while the lanes leave M6 empty. The
