@@ -213,31 +213,28 @@ top-cts: $(TOP)/cts.odb
 
 # Top routing on M2 to M7, over the lanes
 $(TOP)/route.stamp: $(TOP)/cts.odb FORCE
-	@$(call stamp,$(TOP)/cts.odb flow/route.tcl flow/route_hold.tcl flow/checks.tcl constraints/chasm_frx.func.sdc $(LANE_VIEWS)/frx_lane_SS.lib $(LANE_VIEWS)/frx_lane_FF.lib,$(PLACE_VT) $(TOP_MAX_LAYER) $(TOP_ROUTE_HOLD_MARGIN))
+	@$(call stamp,$(TOP)/cts.odb flow/route.tcl flow/checks.tcl constraints/chasm_frx.func.sdc $(LANE_VIEWS)/frx_lane_SS.lib,$(PLACE_VT) $(TOP_MAX_LAYER))
 
 $(TOP)/route.odb: $(TOP)/route.stamp $(TOP)/cts.odb
 	@echo "top: routing"
 	OUT=$(TOP) SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) MAX_LAYER=$(TOP_MAX_LAYER) HOLD_SESSION=1 ROUTE_ALLOW_CONGESTION=1 ROUTE_CLOCK_NDR=0 ROUTE_PHASE=global \
 	  $(OPENROAD) flow/route.tcl > $(TOP)/global_route.log 2>&1
-	OUT=$(TOP) SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) MAX_LAYER=$(TOP_MAX_LAYER) ROUTE_HOLD_MARGIN=$(TOP_ROUTE_HOLD_MARGIN) \
-	  $(OPENROAD) flow/route_hold.tcl > $(TOP)/route_hold.log 2>&1
-	grep -E "^worst slack min|Design area" $(TOP)/route_hold.log
 	OUT=$(TOP) SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) MAX_LAYER=$(TOP_MAX_LAYER) HOLD_SESSION=1 ROUTE_ALLOW_CONGESTION=1 ROUTE_PHASE=detail \
 	  $(OPENROAD) flow/route.tcl > $(TOP)/route.log 2>&1
 	grep -E "^(tns|wns|worst slack)|Total wire length|violations" $(TOP)/route.log | tail -n 8
 
 top-route: $(TOP)/route.odb
 
-# Top timing ECO on the extracted routed database, slew at SS and hold at FF,
-# each corner in a session of its own
+# Top timing ECO on the extracted routed database, slew and hold at SS, then
+# hold at FF, each corner in a session of its own
 $(TOP)/eco.stamp: $(TOP)/route.odb FORCE
-	@$(call stamp,$(TOP)/route.odb flow/eco.tcl flow/checks.tcl constraints/chasm_frx.func.sdc $(LANE_VIEWS)/frx_lane_SS.lib $(LANE_VIEWS)/frx_lane_FF.lib,$(PLACE_VT) $(TOP_ECO_HOLD_MARGIN))
+	@$(call stamp,$(TOP)/route.odb flow/eco.tcl flow/balance.tcl flow/checks.tcl constraints/chasm_frx.func.sdc $(LANE_VIEWS)/frx_lane_SS.lib $(LANE_VIEWS)/frx_lane_FF.lib,$(PLACE_VT) $(TOP_ECO_HOLD_MARGIN))
 
 $(TOP)/eco.odb: $(TOP)/eco.stamp $(TOP)/route.odb
 	@echo "top: timing ECO"
 	OUT=$(TOP) IN=route SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) ECO_CORNERS=SS ECO_PHASE=extract \
 	  $(OPENROAD) flow/eco.tcl > $(TOP)/eco_extract_SS.log 2>&1
-	OUT=$(TOP) IN=route SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) ECO_CORNERS=SS ECO_HOLD_MARGIN=-1e9 ROUTE_ALLOW_CONGESTION=1 \
+	OUT=$(TOP) IN=route SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) ECO_CORNERS=SS ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_BALANCE=1 ROUTE_ALLOW_CONGESTION=1 \
 	  $(OPENROAD) flow/eco.tcl > $(TOP)/eco_SS.log 2>&1
 	OUT=$(TOP) IN=eco SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) ECO_CORNERS=FF ECO_PHASE=extract \
 	  $(OPENROAD) flow/eco.tcl > $(TOP)/eco_extract_FF.log 2>&1

@@ -4,6 +4,7 @@
 # the repair leaves alone stay where they are.
 source flow/platform.tcl
 source flow/checks.tcl
+source flow/balance.tcl
 # The top runs one corner a session (slew at SS, hold at FF), because with
 # several corners loaded a divided clock takes the slow corner's latency to
 # its divider at the fast one too
@@ -41,19 +42,8 @@ proc eco_report {label} {
 }
 
 eco_report "before"
-set hold [eco_slack min]
-with_output_to_variable slew_text {
-  report_check_types -max_slew -max_capacitance -violators
-}
-set slew_clean [expr {[string trim $slew_text] eq ""}]
-if {$hold >= $hold_margin && $slew_clean} {
-  puts "eco: nothing to repair"
-  write_db $::env(OUT)/eco.odb
-  exit
-}
-
-# Note every cell's place and every pin's net, so that only the nets of new
-# and moved cells and of changed connections are routed again
+# Note every cell's place and every pin's net, so that only the nets of new,
+# moved and resized cells and of changed connections are routed again
 set before [dict create]
 set pin_nets [dict create]
 foreach inst [$block getInsts] {
@@ -64,6 +54,48 @@ foreach inst [$block getInsts] {
       dict set pin_nets [$iterm getId] [$net getName]
     }
   }
+}
+
+# Rebalance the related clocks at the top on the extracted parasitics
+# The clock stage balanced them on placement estimates, with chains of
+# BUFx4 ahead of the earlier trees; routed, the trees came out faster than
+# estimated and the chains, being cells, did not. Each chain is shortened or
+# lengthened by whole buffers so that the mean register arrivals meet the
+# latest floor that a chain can reach.
+set balanced 0
+if {[info exists ::env(ECO_BALANCE)] && $::env(ECO_BALANCE)} {
+  set step 32.0
+  set chains [dict create]
+  foreach clock {clk_lane clk_flit clk_dec} {
+    dict set chains $clock [balance_chain $clock]
+  }
+  set floor -1e9
+  dict for {clock chain} $chains {
+    set mean [mean_clock_arrival $clock]
+    dict set means $clock $mean
+    set floor [expr {max($floor, $mean - [llength $chain] * $step)}]
+    puts "eco: $clock mean arrival [format %.1f $mean] ps, [llength $chain] balance buffers"
+  }
+  dict for {clock chain} $chains {
+    set remove [expr {int(round(([dict get $means $clock] - $floor) / $step))}]
+    set remove [expr {min($remove, [llength $chain])}]
+    if {$remove > 0} {
+      balance_shorten $chain $remove
+      incr balanced $remove
+      puts "eco: $clock chain shortened by $remove buffers, to about [format %.1f [expr {[dict get $means $clock] - $remove * $step}]] ps"
+    }
+  }
+}
+
+set hold [eco_slack min]
+with_output_to_variable slew_text {
+  report_check_types -max_slew -max_capacitance -violators
+}
+set slew_clean [expr {[string trim $slew_text] eq ""}]
+if {$hold >= $hold_margin && $slew_clean && !$balanced} {
+  puts "eco: nothing to repair"
+  write_db $::env(OUT)/eco.odb
+  exit
 }
 
 # Repair on the extracted parasitics, with the router told which nets change

@@ -8,8 +8,7 @@ if {$hold_session} {
   read_corners {SS FF}
 }
 # Phases: all in one session (the lane), or global routing with its repair,
-# then detailed routing in a later session (the top, whose hold is repaired
-# at FF alone in between, flow/route_hold.tcl)
+# then detailed routing in a later session (the top)
 set phase [expr {[info exists ::env(ROUTE_PHASE)] ? $::env(ROUTE_PHASE) : "all"}]
 read_db $::env(OUT)/[expr {$phase eq "detail" ? "global_route" : "cts"}].odb
 set ::clock_tree_built 1
@@ -62,9 +61,18 @@ if {$phase in {all global}} {
   }
   global_route -congestion_iterations 10 -congestion_report_file $::env(OUT)/congestion.rpt -verbose {*}$congestion_args
 
-  # Repair timing on global-route parasitics, with the router told which nets change
-  estimate_parasitics -global_routing
-  global_route -start_incremental
+  # Repair timing on global-route parasitics. In the lane the router is told
+  # which nets change and routes them again. At the top, whose global route
+  # ends with overflow, every repeater's estimate on global-route parasitics
+  # rerouted the congested region (repair_design had placed none after 20
+  # minutes), so the top repairs on placement parasitics and is routed
+  # globally again after its repairs.
+  if {$congestion_args eq ""} {
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+  } else {
+    estimate_parasitics -placement
+  }
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0 -max_passes 2000 -repair_tns 100
   if {!$hold_session} {
@@ -73,7 +81,11 @@ if {$phase in {all global}} {
   detailed_placement
   check_placement -verbose
   global_connect
-  global_route -end_incremental -congestion_report_file $::env(OUT)/congestion_repair.rpt {*}$congestion_args
+  if {$congestion_args eq ""} {
+    global_route -end_incremental -congestion_report_file $::env(OUT)/congestion_repair.rpt
+  } else {
+    global_route -congestion_iterations 10 -congestion_report_file $::env(OUT)/congestion_repair.rpt -verbose {*}$congestion_args
+  }
   estimate_parasitics -global_routing
   report_tns
   report_wns

@@ -53,9 +53,6 @@ LANE_SCAN_ENABLE_GROUP = 40
 # hold inside a block a few picoseconds worse than alone.
 LANE_ROUTE_HOLD_MARGIN = 25
 
-# Hold margin (ps) of the top's repair at FF on global-route parasitics
-TOP_ROUTE_HOLD_MARGIN = 10
-
 # Timing ECO on the routed database: hold margin (ps) on extracted parasitics
 LANE_ECO_HOLD_MARGIN = 0
 TOP_ECO_HOLD_MARGIN = 2

@@ -131,6 +131,72 @@ them under the limit, so the fix is an ECO that repairs slew on sign-off's
 parasitics, which is the next work on the lane. ``runs/signoff.csv`` holds
 the last run's figures.
 
+Third build: signed off
+-----------------------
+
+The lane was built again (``make lane-views``, eight threads) with these
+changes, each from a report above or from the top:
+
+- Its 250 inner-edge pins are spread over the whole edge, one every
+  0.672 um, for the top's M6 crossing (``doc/floorplan.rst``).
+- Every 40 scan flops share a scan-enable buffer, as at the top.
+- The clock trees use LVT buffers; the scan chains start on the scan port's
+  clock.
+- Repair on global-route parasitics keeps a 25 ps hold margin. With 15 ps,
+  one scan path read -0.99 ps at FF in the flow's extraction.
+- A timing ECO stage reads the extracted routed database. It found four slew
+  misses, resized or buffered them and routed 12 nets again, with no router
+  violation.
+
+The first ECO database was written in the session that had extracted it,
+and extraction drops the router's patches: sign-off's DRC then failed with
+7,678 V1 enclosure and 365 M3 corner-spacing markers, and routing noted "no
+wire has a patch". The extraction now runs in a session of its own.
+
+The whole run with ``--record`` gave::
+
+  SIGNOFF PASS frx_lane: 26 passed; not applicable: frozen, macros, antenna,
+  rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second run
+     - This run
+   * - setup slack (worst mode and corner)
+     - +24.0 ps
+     - +1.5 ps, ``lane_crc[14]`` against its output budget, func, SS
+   * - hold slack (worst mode and corner)
+     - +0.6 ps
+     - +5.7 ps, the control crossing's request, scan shift, FF
+   * - cell area
+     - 1,974 um2
+     - 2,064 um2
+   * - clock latency, skew (clk_lane, SS)
+     - 196 ps, 31 ps
+     - 151 ps, 22 ps
+   * - mean arrival clk_lane, clk_flit, clk_ring (SS)
+     - 196 ps, 153 ps, not read
+     - 151 ps, 127 ps, 123 ps
+   * - slew pins over 320 ps (SS)
+     - 68
+     - 0
+   * - power, IR drop
+     - 4.80 mW, 0.36%
+     - 5.00 mW, 0.43%
+   * - wire length
+     - 74,275 um
+     - 81,085 um
+   * - mutants caught, all and control
+     - 96.7%, 95%
+     - 96.7%, 95%
+
+Setup slack fell from 24 ps to 1.5 ps at the lane's output ports, whose
+budget counts the lane's own clock arrival. Hold inside a block reads a few
+picoseconds worse in flat timing than alone, so the 5.7 ps of hold is the
+margin that the top's flat timing has to keep.
+
 Own checks on the routed lane
 -----------------------------
 
@@ -147,5 +213,6 @@ Own checks on the routed lane
    * - utilization, ``scripts/utilization_check.tcl`` on ``build/lane/final.odb``
      - 56.0% (target 54%)
 
-Flat timing, skew and insertion across the hierarchy, and crossing arrivals
-per lane instance, need the routed top and were not run.
+These three were run on the second build; on the third, see the records of
+the top. Flat timing, skew and insertion across the hierarchy, and crossing
+arrivals per lane instance, need the routed top.

@@ -8,3 +8,8 @@ lane_final_1,lane routed and filled (flow's extraction),124.41,0.0,1.09,0,0,2014
 lane_signoff_2,lane whole sign-off run (SIGNOFF OPEN),24.0,0.0,0.6,0,0,1974
 top_place_2,top placement with scan and routed lane views,-94.32,-690.5,49.0,,,51189
 top_cts_5,top clock tree at SS only (flow's estimate),-347.08,-4873.9,-245.3,,,51602
+lane_place_4,lane placement with spread pins and SE groups,-5.70,-27.1,57.5,,,1948
+lane_final_3,lane routed with ECO and filled (flow's extraction),127.79,0.0,14.19,0,0,2064
+lane_signoff_3,lane whole sign-off run (SIGNOFF PASS),1.5,0.0,5.7,0,0,2064
+top_place_3,top placement with spread lane pins and soft blockages,0.00,0.0,59.4,,,51191
+top_cts_7,top clock tree (SS session) and hold repair (FF session),-12.63,-152.1,10.0,,,52189

@@ -1,0 +1,86 @@
+Top placement, clock tree and routing, second pass
+==================================================
+
+The top was placed, clocked and routed on the third build of the lane
+(``runs/lane_signoff.rst``) with ``make top-final``, eight threads. Figures
+are the flow's own reports (``build/top/*.log``) unless a line names the
+sign-off run. They rest on the lane's abstract and timing views and on the
+SRAM's typical-only view.
+
+What changed since the first pass
+---------------------------------
+
+Each change answers a figure of ``runs/top_cts.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding of the first pass
+     - Change
+     - Result
+   * - all 243 lane outputs sat between 60 and 100 um of the lane's
+       172.8 um inner edge, and the diagnostic global route overflowed by
+       34,886, 27,296 of it on M6 over the lanes
+     - lane pins spread over the whole edge; soft blockages keep the top's
+       cells out of the strips and lane channels (``doc/floorplan.rst``)
+     - the same diagnostic global route on the new placement (five
+       iterations, congestion allowed): 7,892 overflow, M6 2,354, M4 4,218,
+       M2 1,294; now mostly over lanes 3 and 4, beside the centre column
+   * - the divided clocks' mean arrival was about 790 ps at SS: the
+       clk_lane port (BUFx2 in the SDC) took 90 ps into 30 fF, the ICGx1
+       divider gates 160 to 190 ps, eight levels of RVT BUFx16f about
+       400 ps
+     - BUFx16f beside the port after the tree, ICGx5 divider gates, LVT tree
+       buffers (``doc/microarchitecture.rst``)
+     - mean register arrival at SS after balancing: clk_lane 561 ps,
+       clk_flit 576 ps, clk_dec 572 ps
+   * - hold repair at FF alone needed 9,596 buffers, worst -263 ps at an
+       SRAM's write data, and failed to legalize
+     - ``all_registers -clock clk_lane`` also returned the registers behind
+       the dividers, so SRAM clocks had been hung on divided-clock leaves;
+       SRAMs now get their own buffer beside a clk_lane leaf buffer
+     - hold at FF before repair -77 ps (5,049 endpoints), 5,313 buffers,
+       legal, +1.1% area
+   * - worst setup path ``scan_in[14]`` into lane 7's first flip-flop on
+       clk_ring, -347 ps under the 1 ns ring bound
+     - chains start on the scan port's clock where they hold one of its
+       flip-flops, and no chain starts on the ring clock
+     - setup after the tree -12.6 ps at SS (flow's estimate)
+
+Global routing
+--------------
+
+The global router keeps about a third of M6's tracks over a hardened block:
+the placed top's M6 resources are 1,244,483 with the lanes and 1,652,963
+with them taken out, though the lanes leave M6 empty. The top's global route
+therefore ends with overflow allowed, and the detailed router, which sees
+every track, is left to resolve it.
+
+Three global-routing attempts were stopped:
+
+- With the tree's non-default rule on the 302 clock nets, the router spent a
+  round of ten congestion iterations on each clock root net in turn,
+  dropping the rule from one net a round; after 17 rounds in 41 minutes the
+  run was stopped. The rule is now taken off the top's clock nets before
+  global routing.
+- Repair on global-route parasitics inside the router's incremental mode
+  placed no repeater in 12 minutes: each estimate rerouted the congested
+  region (``grt::FastRouteCore::getCongestionNets`` under
+  ``rsz::Resizer::resizeToTargetSlew`` in a stack sample).
+- Outside incremental mode the estimate still rerouted dirty nets
+  (``grt::GlobalRouter::updateDirtyRoutes`` under
+  ``est::EstimateParasitics::updateParasitics``), and after 20 minutes no
+  repeater was placed. The top now repairs on placement parasitics after
+  the first global route and is routed globally again.
+
+The first completed global route, congestion allowed, ten iterations,
+5 minutes 27 seconds::
+
+  Layer   Resource   Demand   Usage   Max H / Max V / Total Overflow
+  M2        493731   144743   29.32%   2 / 0 /  649
+  M3        616853   354788   57.52%   1 / 0 /    1
+  M4        691263   258408   37.38%   3 / 0 / 2276
+  M5        743030   392536   52.83%   1 / 5 /   22
+  M6       1010335   464196   45.94%   3 / 0 / 2658
+  M7       1467103   192132   13.10%   1 / 1 /   11
+  Total    5022315  1806803   35.98%  11 / 6 / 5617
