@@ -117,8 +117,9 @@ First review
        bypass removes the divider delay so write bits need more hold
        buffers.
      - minor
-     - Offset stated at SS, at most 60 ps. SRAM clock pins hung on the leaf
-       of the nearest ungated clk_lane register. ``ce_in`` held low in scan
+     - Offset stated at SS, at most 60 ps. Each SRAM clock pin driven by a
+       buffer of its own, fed beside the leaf buffer of the nearest ungated
+       clk_lane register (``flow/cts.tcl``). ``ce_in`` held low in scan
        shift, SRAM inputs excluded from hold in that mode only.
      - Flat timing at FF in both modes, and the crossing-arrival script for
        the offset at SS, once the top is routed (not run yet).

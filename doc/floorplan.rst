@@ -101,10 +101,18 @@ The width is the sum of the columns, west to east:
    * - total
      - 390.528
 
-The height is 178.2 um (660 rows). The lower pair of each stack sits 1.62 um
-above the south edge and the upper pair 1.62 um above the lower, so the
-stacks end at 2 x 1.62 + 2 x 84 = 171.24 um. The 6.96 um above them hold the
-5.376 um north strip of the centre column.
+The height is 178.2 um (660 rows). The lower pair of each stack sits about
+1.62 um above the south edge and the upper pair as far above the lower, so
+the stacks end near 2 x 1.62 + 2 x 84 = 171.24 um. The 6.96 um above them
+hold the 5.376 um north strip of the centre column.
+
+Each SRAM is then moved up and right to the next position that puts its pin
+centres on the M4 and M5 tracks (the lower pairs at 1.632 um, the upper at
+87.264 um; ``flow/top_floorplan.tcl``). The pins are 24 nm tall on M4 at one
+edge, with centres at 0.060 um plus multiples of 0.048 um, and the tracks
+run at 0.012 um plus multiples of 0.048 um. At 1.62 um no M4 track crossed
+a pin, and the detailed router found no path into any pin of the four R0
+SRAMs (DRT-0255, ``runs/top_route.rst``).
 
 The centre column holds two stacks of two facing pairs of SRAMs, west and
 east of the keep-out. In each pair the left SRAM is MY and the right one R0,

@@ -82,15 +82,27 @@ set sram_channel $::env(TOP_SRAM_CHANNEL)
 set stack_width [expr {2 * $sram_width + $sram_channel}]
 set margin 1.08
 set row_gap 1.62
+
+# Put the SRAM pins on the routing tracks. The pins lie on M4 at the left
+# edge (x 0 to 0.024 um), their centres at 0.060 um plus multiples of
+# 0.048 um. M4 tracks run at 0.012 um plus multiples of 0.048 um, and M5
+# tracks likewise in x. Off these tracks the detailed router found no path
+# into the pins of the R0 SRAMs (DRT-0255).
+proc snap_up {value pitch residue} {
+  return [expr {$residue + ceil(($value - $residue) / $pitch - 1e-6) * $pitch}]
+}
+set track_pitch 0.048
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
   regexp {g_sram.?\[(\d+)} [$inst getName] -> index
   set stack_x [expr {$index < 4 ? $centre_west + $margin : $centre_east - $margin - $stack_width}]
-  set y [expr {$row_gap + (($index % 4) / 2) * ($sram_height + $row_gap)}]
+  set level [expr {($index % 4) / 2}]
+  set y [snap_up [expr {$row_gap + $level * ($sram_height + $row_gap)}] $track_pitch 0.0]
   if {$index % 2 == 0} {
-    place_at $inst $stack_x $y MY
+    # Mirrored: the pins' centres sit at x + 16.708 um
+    place_at $inst [snap_up $stack_x $track_pitch 0.008] $y MY
   } else {
-    place_at $inst [expr {$stack_x + $sram_width + $sram_channel}] $y R0
+    place_at $inst [snap_up [expr {$stack_x + $sram_width + $sram_channel}] $track_pitch 0.0] $y R0
   }
 }
 

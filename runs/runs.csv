@@ -13,3 +13,7 @@ lane_final_3,lane routed with ECO and filled (flow's extraction),127.79,0.0,14.1
 lane_signoff_3,lane whole sign-off run (SIGNOFF PASS),1.5,0.0,5.7,0,0,2064
 top_place_3,top placement with spread lane pins and soft blockages,0.00,0.0,59.4,,,51191
 top_cts_7,top clock tree (SS session) and hold repair (FF session),-12.63,-152.1,10.0,,,52189
+top_groute_1,top global route after repair on placement parasitics (congestion allowed),-90.90,-7235.3,-198.5,5721,,
+top_droute_1,top detailed route stopped at 20% of the first pass (DRT-0255 at the R0 SRAM pins),,,,,,
+top_place_4,top placement with the SRAMs on the routing tracks (14 threads),-5.32,-34.9,59.2,,,51186
+top_cts_8,top clock tree (SS session) and hold repair (FF session),-5.44,-10.7,10.0,,,52190

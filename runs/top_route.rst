@@ -84,3 +84,19 @@ The first completed global route, congestion allowed, ten iterations,
   M6       1010335   464196   45.94%   3 / 0 / 2658
   M7       1467103   192132   13.10%   1 / 1 /   11
   Total    5022315  1806803   35.98%  11 / 6 / 5617
+
+The first detailed route stopped after 20% of its first pass::
+
+  [WARNING DRT-0419] No routing tracks pass through the center of Term
+    u_hold_buffer.g_sram\[0\].u_sram.u_macro/rd_out[0]
+  Failed to find a path between pin u_hold_buffer.g_sram\[1\].u_sram.u_macro/rd_out[1] and source aps
+  [ERROR DRT-0255] Maze Route cannot find path of net u_hold_buffer.g_sram\[1\].u_sram.read_data[1]
+    in worker of routeBox ( 143640 0 ) ( 147630 3990 ).
+
+All 44 failures lay on the pin edges of the four R0 SRAMs (x = 143.64 and
+255.36 um). The SRAMs sat 1.62 um above the die edge, which puts their 24 nm
+M4 pins between two M4 tracks; on the R0 SRAMs an M5 track crossed the pin
+0.004 um inside the macro, where a via's landing would reach into the
+macro's M4 obstruction. The floorplan now moves every SRAM to the next
+position that centres its pins on the M4 and M5 tracks, and the top was
+placed, clocked and routed again from the floorplan.
