@@ -102,10 +102,11 @@ First review
      - serious
      - Outline sized from both levels' synthesis, scan flops counted, with
        the height set by the stacks.
-     - The flow's own reports on the lane give 56% placed, 57% after the
-       clock tree and 58% routed and filled. The top is sized for 52%, and
-       its placed and routed figures are not in yet. The outline is 2.19:1,
-       short of 2.5:1, and is listed as open.
+     - ``scripts/utilization_check.tcl`` on the routed and filled lane:
+       58.6%, over the 54% target's window (listed as open). The flow's
+       measure on the top: 53.3% placed and 55.9% after the clock tree and
+       hold repair (``runs/top_route.rst``); the routed top's figure is not
+       in yet. The outline is 2.19:1, short of 2.5:1, and is listed as open.
    * - R10
      - Widths did not add up to the outline.
      - minor

@@ -132,8 +132,15 @@ top's synthesized cells (7,783 um2, ``runs/cells.csv``), its scan flops
 The outline is 390.528 um wide, with the centre column at 158.592 um. Its own
 area is then 39,132 um2, of which the synthesized and scan cells and the
 SRAMs fill 51.0%, so the top's cells can grow by about 4.5% in placement
-before they reach 52%. The top's placed and routed utilization on this
-outline is not in yet.
+before they reach 52%. The flow's measure on the top reads 53.3% placed and
+55.9% after the clock tree and its 5,332 hold buffers (``runs/top_route.rst``);
+the routed figure is not in yet.
+
+A mirrored lane's north and south pins are vertical, on M5, and land on the
+M5 tracks only when the lane's origin sits 0.024 um off the track phase
+that an upright lane needs. The lanes east of the centre are not placed so
+yet: the detailed router warned that 440 of their pins lie off the grid
+(DRT-0418).
 
 The outline is 2.19:1, not the 2.5:1 of the specification. The height of
 178.2 um is set by the stacks, and 2.5:1 at this height would need 445.5 um

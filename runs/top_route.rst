@@ -100,3 +100,41 @@ M4 pins between two M4 tracks; on the R0 SRAMs an M5 track crossed the pin
 macro's M4 obstruction. The floorplan now moves every SRAM to the next
 position that centres its pins on the M4 and M5 tracks, and the top was
 placed, clocked and routed again from the floorplan.
+
+Second pass, SRAMs on the tracks
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Flow's figures
+   * - placement (14 threads)
+     - WNS -5.3 ps, TNS -34.9 ps at SS; 53.3% of the top's own area
+   * - clock tree, SS session
+     - mean register arrival at SS after balancing: clk_lane 565.9 ps,
+       clk_flit 567.0 ps, clk_dec 565.1 ps (placement estimate); WNS -5.4 ps
+   * - hold repair, FF session
+     - 4,927 endpoints, worst -94.7 ps; 5,332 buffers; +10.0 ps after;
+       55.9% of the own area
+   * - global route, repair on placement parasitics, global route again
+     - 5,844 then 5,845 overflow (M6 2,914, M4 2,314, M2 576); on
+       global-route parasitics WNS -78.7 ps, TNS -793.7 ps, hold -128.0 ps
+       at SS
+   * - detailed route, 14 threads
+     - no DRT-0255; violations after each pass 33,953, 9,557, 8,996, 3,503,
+       3,246, 3,186, 3,151, 3,119, 3,092, 3,061, 3,051, 3,045, 3,045
+
+The detailed router settled near 3,045 violations and was stopped after its
+thirteenth pass (about 45 minutes), since each further pass removed only a
+few. Its pin access reported no macro pin without an access point, but
+warned on every north and south pin of the four mirrored lanes::
+
+  [WARNING DRT-0418] Term u_lane4/lane_index[0] has no pins on routing grid
+
+(110 pins a lane, 440 in all). A mirrored lane's vertical M5 pins land on
+the tracks only when its origin sits 0.024 um off the M5 track phase, which
+the floorplan does not do yet. The lane abstract's M4 obstruction also
+covers the whole inner edge, pins included (``write_abstract_lef
+-bloat_occupied_layers``). Both are the next changes; the ECO stage, fill,
+GDS and the top's sign-off run have not run on this pass.

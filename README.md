@@ -8,36 +8,41 @@ per clk_flit cycle, corrects one byte in each of three interleaved codes,
 checks the CRC-64, decides accept, discard or selective NAK, holds every flit
 in eight 256 x 128 SRAMs and releases good flits in sequence order.
 
-![top after the clock tree: eight lanes, two SRAM stacks, keep-out at the south edge](runs/top_cts.png)
+![routed lane partition, 21.6 x 172.8 um, PHY inputs on the south edge, outputs spread over the east edge](runs/lane_routed.png)
 
-The design is not signed off. The lane partition has been taken to GDS and
-through a whole sign-off run, which is open on slew only. The top has its
-clock tree built and is not yet routed; its clock domains are balanced at SS
-but not at FF (`runs/top_cts.rst`). RTL freeze is not declared yet.
-`signoff/pending` lists every open item with its figure.
+The lane partition is signed off: its whole sign-off run reads SIGNOFF PASS
+(26 checks, `runs/signoff.csv`, `runs/lane_signoff.rst`). The top is not: it
+has been placed, clocked and routed globally on the signed-off lane, and its
+detailed routing does not finish clean (`runs/top_route.rst`), so it has no
+final database, GDS or sign-off run yet. RTL freeze is not declared, because
+no gate-level simulation of the top netlist has run. `signoff/pending` lists
+every open item with its figure.
 
 ## Targets and results
 
+Figures name their run. "Flow" figures are the flow's own estimates in
+`build/*/` logs, not sign-off's.
+
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput | 64 GB/s | 64.00 GB/s | bench run `workload`, lane sign-off run in `runs/signoff.csv` |
+| Throughput | 64 GB/s | 64.00 GB/s | bench run `workload` in the lane sign-off run, `runs/signoff.csv` |
 | Decision latency | 36 ns | 28 ns (workload), 31 ns worst over all runs | same |
-| Lane cells | 24,000 estimated | 11,245 (DESKEW_DEPTH 24) | `runs/cells.csv`, `make lane-synth` |
+| Lane cells | 24,000 estimated | 11,245 at synthesis (DESKEW_DEPTH 24) | `runs/cells.csv`, `make lane-synth` |
 | Top cells | 17,000 estimated, 35,000 planned | 48,510 at synthesis | `runs/cells.csv`, `make top-synth` |
-| Lane utilization | 54% | 56.0% routed and filled | `scripts/utilization_check.tcl` on `build/lane/final.odb` |
-| Top utilization | 52% | 53.3% placed, 54.4% after the clock tree | same, on the top's databases |
+| Lane utilization | 54% | 58.6% routed and filled (missed); the flow reads 55% placed | `scripts/utilization_check.tcl` on `build/lane/final.odb` |
+| Top utilization | 52% | 53.3% placed, 55.9% after the clock tree and hold repair | `scripts/floorplan_measure.tcl` on the top's databases |
 | Channels between lanes | 12 um at most | 6.048 um | same |
 | Outline | about 2.5:1 | 390.528 x 178.2 um, 2.19:1 (missed) | `doc/floorplan.rst` |
-| Lane setup and hold, signed off | 0 | see `runs/lane_signoff.rst` | lane sign-off run |
-| Lane slew | 320 ps | 68 pins over, worst 384 ps (open) | lane sign-off run |
-| Lane static IR drop | 1.5% | 0.36% | lane sign-off run |
-| Lane DRC, LVS | clean | 0 violations, LVS passed | lane sign-off run |
-| Top setup and hold after the clock tree | 0 | WNS -347 ps, hold -245 ps at SS (flow's estimate) | `runs/top_cts.rst` |
-| Clock insertion | 600 ps clk_lane, 720 ps divided | lane 194 ps; top about 790 ps for every domain at SS (missed) | `runs/lane_signoff.rst`, `runs/top_cts.rst` |
-| Skew, crossing arrivals | 100 ps, 80 ps | lane 20 ps skew, 45 ps between clk_lane and clk_flit; top not measured on a routed layout | same |
-| SLVT share | 28% at most | 0% (RVT flops, LVT logic) | `scripts/slvt_share.py` |
-| Coverage | 90% lines and branches | 100% and 100% at both levels | lane sign-off run |
-| Scan chains | 1,500 flip-flops at most | lane 2 x 1,119; top 24 chains, at most 1,281 | `scan_chains.txt` of each placed level |
+| Lane setup and hold | 0 | +1.5 ps setup (output budget, SS), +5.7 ps hold (scan shift, FF) | lane sign-off run |
+| Lane slew, capacitance | Liberty and 320 ps | no pin over | lane sign-off run |
+| Lane static IR drop | 1.5% | 0.43% | lane sign-off run |
+| Lane DRC, LVS | clean | clean, LVS passed | lane sign-off run |
+| Top setup and hold | 0 | flow, after the clock tree: -5.4 ps setup at SS, hold repaired at FF to +10 ps; global-route parasitics: -78.7 ps setup, -128 ps hold at SS | `runs/top_route.rst` |
+| Clock insertion | 600 ps clk_lane, 720 ps divided | lane 151 ps (clk_lane, SS); top mean register arrival 566 ps for each related clock at SS on the flow's placement estimate, not measured on a routed top | lane sign-off run, `build/top/cts.log` |
+| Skew, crossing arrivals | 100 ps, 80 ps | lane 22 ps skew; top not measured on a routed layout | same |
+| SLVT share | 28% at most | lane 0% (13,442 cells, LVT and RVT) | `scripts/slvt_share.py` on the lane sign-off run's netlist |
+| Coverage | 90% lines and branches | 100% and 100% at both levels | lane sign-off run, CI |
+| Scan chains | 1,500 flip-flops at most | lane 2 x 1,119; top 24 chains, at most 1,281 | `scan_chains.txt` of each placed level; lane shift simulation passed on its final netlist |
 
 ## Using the repository
 
