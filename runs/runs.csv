@@ -17,3 +17,6 @@ top_groute_1,top global route after repair on placement parasitics (congestion a
 top_droute_1,top detailed route stopped at 20% of the first pass (DRT-0255 at the R0 SRAM pins),,,,,,
 top_place_4,top placement with the SRAMs on the routing tracks (14 threads),-5.32,-34.9,59.2,,,51186
 top_cts_8,top clock tree (SS session) and hold repair (FF session),-5.44,-10.7,10.0,,,52190
+top_groute_2,top global route after repair on placement parasitics (congestion allowed),-78.70,-793.7,-128.0,5845,,
+top_droute_2,top detailed route stopped after 13 passes (14 threads),,,,,3045,
+top_droute_diag,top detailed route of four passes from the same global route (12 threads),,,,,3246,

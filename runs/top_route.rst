@@ -136,5 +136,30 @@ warned on every north and south pin of the four mirrored lanes::
 the tracks only when its origin sits 0.024 um off the M5 track phase, which
 the floorplan does not do yet. The lane abstract's M4 obstruction also
 covers the whole inner edge, pins included (``write_abstract_lef
--bloat_occupied_layers``). Both are the next changes; the ECO stage, fill,
-GDS and the top's sign-off run have not run on this pass.
+-bloat_occupied_layers``).
+
+To see where the violations lie, the same detailed route was run again from
+the same global route with four passes (12 threads, ``build/top_diag3``);
+its passes gave the same counts, ending at 3,246, and its report classes
+them::
+
+  1,629  Lef58EolKeepOut  M6       554  Short         M6
+    376  Lef58CutSpacingTable V6   214  Metal Spacing M6
+    123  Lef58SpacingEndOfLine M6  105  Lef58EolKeepOut M7
+     66  Short M7, 48 Cut Short V6, 36 Short M5, 21 Metal Spacing M5,
+     27 on M3 and M4
+
+  over lane 0 to 3:  161, 224, 150, 263
+  over lane 4 to 7:  609, 494, 725, 501
+  centre column:     119
+
+Nine tenths of them are on M6, V6 and M7 over the lanes, where the top
+carries the lane buses on M6 between its M6 power straps and their V6 and
+M5 to M6 via arrays; the mirrored lanes east of the centre carry two
+thirds. The pins are not the cause: only 15 violations lie on M3 and M4.
+The global router's third of M6 over a lane was closer to what the power
+grid's end-of-line and cut rules leave than its overflow suggested. The
+next pass therefore has to give the buses more of M6 and M7 over the lanes
+(straps and via arrays there, and the mirrored lanes' straps on the same
+track phase as the upright ones), not only spread them. The ECO stage,
+fill, GDS and the top's sign-off run have not run on this pass.
