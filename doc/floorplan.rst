@@ -67,6 +67,18 @@ The PHY inputs and ``lane_index`` are on the south edge, in bit order. The
 outputs, the deskew loop, clocks and resets are on the inner (east) edge, and
 the ring, scan and test ports on the north edge. Signals route on M2 to M5.
 
+The north and south pins are spread over the whole edge on M5 tracks clear
+of the straps, 70 on the south edge and 40 on the north edge, each 0.5 um
+deep, with each ring input beside the ring output of the same bit. The lanes
+reach the die's north edge, so the top reaches their north pins only by a
+via from M6 over the lane. Left to the pin placer, the pins stood two M5
+tracks apart in the middle third of each edge and 0.084 um deep, so that
+every via of a row fell on one M6 track; the top's detailed routing then
+ended with about 3,000 markers, and in a four-pass diagnostic run 3,196 of
+its 3,246 markers lay on the M6 tracks at the lanes' north and south edges
+(y 5.4 and 178.1 um), on the ring, scan and PHY input nets
+(``runs/top_route.rst``).
+
 The 250 pins of the inner edge are spread over its whole height, one every
 0.672 um (14 M4 tracks) from 2 um above the south edge, the outputs in name
 and bit order with the deskew loop, clocks and resets in the middle. The top
@@ -138,9 +150,10 @@ the routed figure is not in yet.
 
 A mirrored lane's north and south pins are vertical, on M5, and land on the
 M5 tracks only when the lane's origin sits 0.024 um off the track phase
-that an upright lane needs. The lanes east of the centre are not placed so
-yet: the detailed router warned that 440 of their pins lie off the grid
-(DRT-0418).
+that an upright lane needs, so the lanes east of the centre sit 0.024 um
+west of the column grid: the channel between the centre column and lane 4
+is 6.024 um and the east strip 5.4 um. Placed on the grid, 440 of their pins
+lay off the tracks (DRT-0418).
 
 The outline is 2.19:1, not the 2.5:1 of the specification. The height of
 178.2 um is set by the stacks, and 2.5:1 at this height would need 445.5 um

@@ -41,6 +41,71 @@ proc eco_report {label} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
+# repair_design judges slew on its own wire estimates (EST-0027), and on the
+# lane it once left a pin 10 ps over the limit that it reported repaired.
+# Check again on the extracted parasitics, which stay on every net whose
+# wires are unchanged, against a share of each pin's limit, and give each
+# driver of a pin still over it the next larger drive of its family and Vt.
+proc next_drive {master} {
+  if {![regexp {^(.*?)x[0-9p]+f?_ASAP7_75t_(\w+)$} $master -> base vt]} {
+    return ""
+  }
+  set area [get_property [lindex [get_lib_cells */$master] 0] area]
+  set best ""
+  foreach cell [get_lib_cells */${base}x*_ASAP7_75t_$vt] {
+    set name [get_name $cell]
+    if {![regexp "^${base}x\[0-9\]+f?_ASAP7_75t_$vt\$" $name]} continue
+    set cell_area [get_property $cell area]
+    if {$cell_area > $area && ($best eq "" || $cell_area < [lindex $best 1])} {
+      set best [list $name $cell_area]
+    }
+  }
+  return [lindex $best 0]
+}
+
+proc upsize_slew_drivers {share} {
+  # The kit's Liberty limits every pin to 320 ps of transition
+  set limit [expr {320.0 * $share}]
+  set_max_transition $limit [current_design]
+  for {set round 1} {$round <= 3} {incr round} {
+    with_output_to_variable text {
+      report_check_types -max_slew -violators
+    }
+    set drivers [dict create]
+    foreach line [split $text "\n"] {
+      if {![string match "*VIOLATED*" $line]} continue
+      if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)\s*$} $line -> name]} {
+        error "eco: slew report line not understood: $line"
+      }
+      set pin [get_pins $name]
+      set net [get_nets -of_objects $pin]
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1} {
+        puts "eco: $name over [format %.0f $limit] ps, driven by no single cell pin"
+        continue
+      }
+      set inst [get_cells -of_objects $driver]
+      dict set drivers [get_full_name $inst] [list $inst $name]
+    }
+    if {[dict size $drivers] == 0} {
+      puts "eco: every pin within [format %.0f $limit] ps of transition on the extracted parasitics"
+      return
+    }
+    dict for {name entry} $drivers {
+      lassign $entry inst pin
+      set master [get_property $inst ref_name]
+      set bigger [next_drive $master]
+      if {$bigger eq ""} {
+        puts "eco: $pin over [format %.0f $limit] ps; its driver $name ($master) has no larger drive"
+        continue
+      }
+      replace_cell $inst [lindex [get_lib_cells */$bigger] 0]
+      puts "eco: round $round, $name from $master to $bigger for $pin"
+    }
+  }
+  puts "eco: pins still over [format %.0f $limit] ps after three rounds"
+}
+
 eco_report "before"
 # Note every cell's place and every pin's net, so that only the nets of new,
 # moved and resized cells and of changed connections are routed again
@@ -101,6 +166,7 @@ if {$hold >= $hold_margin && $slew_clean && !$balanced} {
 # Repair on the extracted parasitics, with the router told which nets change
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
+upsize_slew_drivers 0.9
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 
 # Legalize the new and resized cells; their neighbours move as little as

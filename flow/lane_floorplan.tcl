@@ -16,15 +16,6 @@ source $platform_dir/openRoad/make_tracks.tcl
 # Keep signals on M1 to M5
 set_routing_layers -signal M2-M5 -clock M2-M5
 
-# Place the PHY inputs and the strap on the south edge, in bit order
-set south [get_ports {pipe_rx_data[*] pipe_rx_valid pipe_rx_start_block pipe_rx_ordered_set lane_index[*]}]
-set_io_pin_constraint -pin_names $south -region bottom:*
-set south_names {}
-foreach port $south {
-  lappend south_names [get_full_name $port]
-}
-set_io_pin_constraint -group -order -pin_names [lsort -dictionary $south_names]
-
 # Spread the outputs over the whole inner (east) edge, in name and bit order,
 # with the deskew loop, clocks and resets in the middle. The top carries these
 # buses over the lanes nearer the centre on M6, its only horizontal layer
@@ -52,11 +43,67 @@ foreach name $east {
   incr first_track $step
 }
 
-# Place the ring, scan and test ports on the north edge
-set north [get_ports {ring_in_data[*] ring_in_valid ring_out_data[*] ring_out_valid scan_in[*] scan_out[*] scan_en test_mode}]
-set_io_pin_constraint -pin_names $north -region top:*
+# Spread the north and south ports over the whole edge, on M5 tracks clear
+# of the M5 straps. The top reaches the north pins only from M6 above the lane
+# (the lanes reach the die's north edge), so each pin is 0.5 um deep, which
+# lets the top's router land its vias on one of several M6 tracks. Packed at
+# two tracks apart, every via of a row fell on the same M6 track, and the
+# top's detailed routing ended with about 3,000 markers there.
+set strap_offset 1.5
+set strap_pitch 5.4
+set pin_depth 0.5
+proc edge_tracks {width margin strap_first strap_pitch clearance} {
+  # M5 tracks start at 0.012 um with a 0.048 um pitch. A strap pair covers
+  # 0.06 um west of its first strap's centre to 0.252 um east of it.
+  set tracks {}
+  for {set x 0.012} {$x < $width - $margin} {set x [expr {$x + 0.048}]} {
+    if {$x < $margin} continue
+    set clear 1
+    for {set c $strap_first} {$c < $width} {set c [expr {$c + $strap_pitch}]} {
+      if {$x > $c - 0.06 - $clearance && $x < $c + 0.252 + $clearance} {
+        set clear 0
+      }
+    }
+    if {$clear} {
+      lappend tracks [format %.3f $x]
+    }
+  }
+  return $tracks
+}
+proc spread_pins {names tracks y depth} {
+  set count [llength $names]
+  set free [llength $tracks]
+  if {$count > $free} {
+    error "floorplan: $count pins for $free free M5 tracks"
+  }
+  set index 0
+  foreach name $names {
+    set x [lindex $tracks [expr {int(($index + 0.5) * $free / $count)}]]
+    place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size [list 0.024 $depth] \
+      -force_to_die_boundary
+    incr index
+  }
+}
+set tracks [edge_tracks $width $margin [expr {$margin + $strap_offset}] $strap_pitch 0.1]
 
-place_pins -hor_layers M4 -ver_layers M5
+# South: the PHY inputs and the lane index strap, in bit order
+set south [lsort -dictionary [concat \
+  [lmap port [get_ports {pipe_rx_data[*] lane_index[*]}] {get_full_name $port}] \
+  {pipe_rx_valid pipe_rx_start_block pipe_rx_ordered_set}]]
+spread_pins $south $tracks [expr {$pin_depth / 2}] $pin_depth
+
+# North: each ring input beside the ring output of the same bit, so that a
+# hop between neighbouring lanes crosses about one lane width whether the
+# lanes are upright or mirrored; then the scan and test ports
+set north {}
+for {set bit 0} {$bit < 16} {incr bit} {
+  lappend north "ring_in_data\[$bit\]" "ring_out_data\[$bit\]"
+}
+lappend north ring_in_valid ring_out_valid scan_in\[0\] scan_out\[0\] scan_in\[1\] scan_out\[1\] scan_en test_mode
+if {[llength $north] != [llength [get_ports {ring_* scan_* test_mode}]]} {
+  error "floorplan: north edge list does not match the ports"
+}
+spread_pins $north $tracks [expr {$height - $pin_depth / 2}] $pin_depth
 
 # Insert taps and end caps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
@@ -69,7 +116,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name lane -voltage_domains CORE -pins M5
 add_pdn_stripe -grid lane -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid lane -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
+add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid lane -layers {M1 M2}
 add_pdn_connect -grid lane -layers {M2 M5}
 pdngen

@@ -53,6 +53,8 @@ LANE_SCAN_ENABLE_GROUP = 40
 # hold inside a block a few picoseconds worse than alone.
 LANE_ROUTE_HOLD_MARGIN = 25
 
-# Timing ECO on the routed database: hold margin (ps) on extracted parasitics
-LANE_ECO_HOLD_MARGIN = 0
+# Timing ECO on the routed database: hold margin (ps) on extracted parasitics.
+# The lane keeps 6 ps, since hold inside a partition reads a few ps worse in
+# flat timing across the hierarchy than on the partition alone.
+LANE_ECO_HOLD_MARGIN = 6
 TOP_ECO_HOLD_MARGIN = 2

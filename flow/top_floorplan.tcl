@@ -33,14 +33,20 @@ proc place_at {inst x y orient} {
 }
 
 # Place lanes 0 to 3 upright west of the centre and 4 to 7 mirrored east of it,
-# so that every lane's inner edge faces the centre column
+# so that every lane's inner edge faces the centre column. The lane's M5 pins
+# sit on its tracks at 0.012 um plus multiples of 0.048 um, and its width is
+# a whole number of tracks, so a mirrored lane puts them on the top's tracks
+# only from an origin 0.024 um off the upright lanes' phase: the mirrored
+# lanes sit that much west of the column grid (440 pins off the tracks,
+# DRT-0418, before).
+set mirror_shift 0.024
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "frx_lane"} continue
   regexp {(\d+)$} [$inst getName] -> lane
   if {$lane < 4} {
     place_at $inst [expr {$strip + $lane * ($lane_width + $channel)}] $strip R0
   } else {
-    place_at $inst [expr {$centre_east + $channel + ($lane - 4) * ($lane_width + $channel)}] $strip MY
+    place_at $inst [expr {$centre_east + $channel + ($lane - 4) * ($lane_width + $channel) - $mirror_shift}] $strip MY
   }
 }
 

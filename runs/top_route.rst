@@ -153,13 +153,18 @@ them::
   over lane 4 to 7:  609, 494, 725, 501
   centre column:     119
 
-Nine tenths of them are on M6, V6 and M7 over the lanes, where the top
-carries the lane buses on M6 between its M6 power straps and their V6 and
-M5 to M6 via arrays; the mirrored lanes east of the centre carry two
-thirds. The pins are not the cause: only 15 violations lie on M3 and M4.
-The global router's third of M6 over a lane was closer to what the power
-grid's end-of-line and cut rules leave than its overflow suggested. The
-next pass therefore has to give the buses more of M6 and M7 over the lanes
-(straps and via arrays there, and the mirrored lanes' straps on the same
-track phase as the upright ones), not only spread them. The ECO stage,
-fill, GDS and the top's sign-off run have not run on this pass.
+Nine tenths of them are on M6, V6 and M7 over the lanes, and a first reading
+put them on the lane buses between the top's M6 straps. Binned by place in
+the same report, they are not: 3,196 of the 3,246 lie on two M6 tracks, at
+y 5.4 um (1,515, the lanes' south edge) and y 178.1 um (1,681, their north
+edge), on the PHY input nets from the port buffers and on the ring and scan
+nets; 50 lie elsewhere. The lane's north and south pins had been left to
+the pin placer, which put them two M5 tracks (0.096 um) apart in the middle
+third of each edge, each 0.084 um deep. The top reaches such a pin only by
+a via from M6 inside the lane's outline (the lanes reach the die's north
+edge, and the abstract obstructs M5 over the lane), and a pin 0.084 um deep
+crosses one M6 track, so every via of a row had to land on that one track,
+0.096 um from the next. The next pass spreads the north and south pins over
+the whole edge, 0.5 um deep, and puts the mirrored lanes on the M5 track
+phase. The ECO stage, fill, GDS and the top's sign-off run have not run on
+this pass.
