@@ -197,6 +197,67 @@ budget counts the lane's own clock arrival. Hold inside a block reads a few
 picoseconds worse in flat timing than alone, so the 5.7 ps of hold is the
 margin that the top's flat timing has to keep.
 
+Fourth build: pins for the top, slew checked on the SPEF
+--------------------------------------------------------
+
+The lane was built again (``make lane-views``, eight threads, then six for
+the ECO onwards) with its north and south pins spread over the whole edge,
+0.5 um deep (``doc/floorplan.rst``), for the top's detailed routing. Its
+first whole run failed one item of ``electrical``::
+
+  fail slew/func/SS: 1 pins over; worst _16369_/A 0.3305 ns (at most 0.32)
+
+The ECO's ``repair_design`` had reported that pin repaired: it judges slew
+on its own wire estimates (EST-0027), not on the extracted SPEF. The ECO
+now checks every pin again on the extracted parasitics against 90% of the
+limit and gives the driver of each pin over it the next larger drive of its
+family and Vt (``flow/eco.tcl``, ``upsize_slew_drivers``): six output flops
+of ``u_partials`` went from SDFHx1 to SDFHx2 and one inverter from x1 to x2,
+and 67 nets were routed again with no router violation. The lane's ECO
+hold margin was raised from 0 to 6 ps for flat timing; the flow's hold on
+the extracted parasitics was already 21.8 ps, so no hold buffer was added.
+
+The whole run with ``--record`` gave::
+
+  SIGNOFF PASS frx_lane: 26 passed; not applicable: frozen, macros, antenna,
+  rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Third build
+     - This build
+   * - setup slack (worst mode and corner)
+     - +1.5 ps
+     - +4.0 ps, ``lane_crc[7]`` against its output budget, func, SS
+   * - hold slack (worst mode and corner)
+     - +5.7 ps
+     - +0.7 ps, the control crossing's acknowledge into its synchronizer,
+       scan shift, FF
+   * - worst slew (SS)
+     - under 320 ps
+     - 286.8 ps
+   * - mean arrival clk_lane, clk_flit, clk_ring (SS); port skew clk_lane
+     - 151, 127, 123 ps; 22 ps
+     - 151, 123, 125 ps; 9 ps
+   * - power, IR drop (VDD)
+     - 5.00 mW, 0.43%
+     - 5.01 mW, 0.29%
+   * - cell area, wire length
+     - 2,064 um2, 81,085 um
+     - 2,064 um2, 80,617 um
+   * - mutants caught, all and control; coverage
+     - 96.7%, 95%; 100/100
+     - 96.7%, 95%; 100/100
+
+The worst hold is a path that the functional mode does not time: in scan
+shift the ring clock and the lane clock are one, and the acknowledge flop of
+the clk_ring side reaches the D pin of the clk_lane synchronizer's first
+stage. The ECO repairs hold in the functional mode with the scan enable
+free, so it does not see this path; 0.7 ps is all the margin it has for the
+top's flat timing.
+
 Own checks on the routed lane
 -----------------------------
 
