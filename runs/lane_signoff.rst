@@ -252,9 +252,9 @@ The whole run with ``--record`` gave::
      - 96.7%, 95%; 100/100
 
 The worst hold is a path that the functional mode does not time: in scan
-shift the ring clock and the lane clock are one, and the acknowledge flop of
-the clk_ring side reaches the D pin of the clk_lane synchronizer's first
-stage. The ECO repairs hold in the functional mode with the scan enable
+shift the crossing's two clocks are timed as one, and the counter
+crossing's acknowledge flop reaches the D pin of its synchronizer's first
+stage (``u_registers.u_counter_crossing``). The ECO repairs hold in the functional mode with the scan enable
 free, so it does not see this path; 0.7 ps is all the margin it has for the
 top's flat timing.
 
