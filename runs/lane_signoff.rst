@@ -274,6 +274,9 @@ Own checks on the routed lane
    * - utilization, ``scripts/utilization_check.tcl`` on ``build/lane/final.odb``
      - 56.0% (target 54%)
 
-These three were run on the second build; on the third, see the records of
-the top. Flat timing, skew and insertion across the hierarchy, and crossing
+These three were run on the second build. On the fourth build they read:
+scan shift PASS, 2 chains of 1,119 flip-flops (3 and 0 lockup latches),
+both bad cases failing as they should; SLVT 0.0% of 13,431 cells (9,097
+LVT, 4,334 RVT); utilization 58.6% on ``build/lane/final.odb``, over the
+window of 44 to 57% (a listed miss, ``lane_utilization_pct``). Flat timing, skew and insertion across the hierarchy, and crossing
 arrivals per lane instance, need the routed top.
