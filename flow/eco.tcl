@@ -212,7 +212,10 @@ if {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION
 }
 global_route -end_incremental {*}$congestion_args
 set_thread_count [ord::thread_count]
-detailed_route -output_drc $::env(OUT)/eco_drc.rpt -droute_end_iter 64 -verbose 1
+# The top caps the passes: its last markers after routing took several
+# minutes a pass
+set passes [expr {[info exists ::env(ECO_DROUTE_PASSES)] ? $::env(ECO_DROUTE_PASSES) : 64}]
+detailed_route -output_drc $::env(OUT)/eco_drc.rpt -droute_end_iter $passes -verbose 1
 
 write_db $::env(OUT)/eco.odb
 puts "eco: repaired nets routed again; the next extraction times them"

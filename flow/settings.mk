@@ -58,3 +58,5 @@ LANE_ROUTE_HOLD_MARGIN = 25
 # flat timing across the hierarchy than on the partition alone.
 LANE_ECO_HOLD_MARGIN = 6
 TOP_ECO_HOLD_MARGIN = 2
+# Detailed-routing passes of each top ECO session
+TOP_ECO_DROUTE_PASSES = 16

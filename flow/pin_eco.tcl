@@ -1,0 +1,134 @@
+# Pin ECO on the routed top: move each port pin that touches a power strap
+# of its own layer to the nearest free track, and route its net again.
+# The pin placer runs before the grid is built, and at the top it put 14 of
+# the flit_data pins on the north edge over the ends of M5 straps (shorts
+# and spacing markers that no routing pass can remove).
+source flow/platform.tcl
+read_db $::env(OUT)/$::env(IN).odb
+set block [ord::get_db_block]
+set tech [$block getTech]
+set dbu [$block getDbUnitsPerMicron]
+
+# Clearance between a pin and a strap or another pin: the layer's minimum
+# spacing; the track pitch of the layers that carry pins (M4 and M5)
+set pitch [expr {round(0.048 * $dbu)}]
+
+proc touches {a b gap} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 + $gap && $bx0 < $ax1 + $gap && $ay0 < $by1 + $gap && $by0 < $ay1 + $gap}]
+}
+
+# Power shapes by layer
+set straps [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} continue
+      dict lappend straps [[$sbox getTechLayer] getName] \
+        [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+    }
+  }
+}
+
+# Signal pin boxes by layer
+set pins [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      dict lappend pins [[$box getTechLayer] getName] \
+        [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$bterm getName]]
+    }
+  }
+}
+
+proc clear_of {box layer name} {
+  global straps pins tech
+  set clearance [[$tech findLayer $layer] getSpacing]
+  if {[dict exists $straps $layer]} {
+    foreach strap [dict get $straps $layer] {
+      if {[touches $box $strap $clearance]} {
+        return 0
+      }
+    }
+  }
+  foreach pin [dict get $pins $layer] {
+    if {[lindex $pin 4] eq $name} continue
+    if {[touches $box [lrange $pin 0 3] $clearance]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The router notes the nets whose pins and wires change from here on
+global_route -start_incremental
+set die [$block getDieArea]
+set moved 0
+set failed 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} continue
+  set name [$bterm getName]
+  foreach bpin [$bterm getBPins] {
+    set boxes [$bpin getBoxes]
+    if {[llength $boxes] != 1} continue
+    set box [lindex $boxes 0]
+    set layer [[$box getTechLayer] getName]
+    set shape [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[clear_of $shape $layer $name]} continue
+    # Step along the edge the pin sits on, one track at a time, both ways
+    set vertical_edge [expr {[$box xMin] <= [$die xMin] || [$box xMax] >= [$die xMax]}]
+    set new ""
+    for {set step 1} {$step <= 20 && $new eq ""} {incr step} {
+      foreach sign {1 -1} {
+        set d [expr {$sign * $step * $pitch}]
+        if {$vertical_edge} {
+          set candidate [list [lindex $shape 0] [expr {[lindex $shape 1] + $d}] [lindex $shape 2] [expr {[lindex $shape 3] + $d}]]
+        } else {
+          set candidate [list [expr {[lindex $shape 0] + $d}] [lindex $shape 1] [expr {[lindex $shape 2] + $d}] [lindex $shape 3]]
+        }
+        if {[clear_of $candidate $layer $name]} {
+          set new $candidate
+          break
+        }
+      }
+    }
+    if {$new eq ""} {
+      puts "pin_eco: no free track within 20 of $name on $layer"
+      incr failed
+      continue
+    }
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] {*}$new
+    $bpin setPlacementStatus $status
+    # Keep the moved pin in the list, so that the next one keeps clear of it
+    set kept {}
+    foreach pin [dict get $pins $layer] {
+      if {[lindex $pin 4] ne $name} {
+        lappend kept $pin
+      }
+    }
+    lappend kept [concat $new [list $name]]
+    dict set pins $layer $kept
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "pin_eco: $name on $layer moved by [format %.3f [expr {double([lindex $new 0] - [lindex $shape 0] + [lindex $new 1] - [lindex $shape 1]) / $dbu}]] um"
+    incr moved
+  }
+}
+puts "pin_eco: $moved pins moved, $failed without a free track"
+if {$failed > 0} {
+  error "pin_eco: pins left on power shapes"
+}
+global_route -end_incremental -allow_congestion
+if {$moved > 0} {
+  set_thread_count [ord::thread_count]
+  detailed_route -output_drc $::env(OUT)/pin_eco_drc.rpt -droute_end_iter $::env(ECO_DROUTE_PASSES) -verbose 1
+}
+write_db $::env(OUT)/pins.odb
