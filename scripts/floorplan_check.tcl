@@ -58,9 +58,11 @@ if {$level eq "TOP"} {
   }
   foreach gap [channel_widths] {
     lassign $gap left right gap_width
-    # The centre column lies between lanes 3 and 4
+    # The centre column lies between lanes 3 and 4. The mirrored lanes sit
+    # 0.024 um west of the column grid, which puts their M5 pins on the
+    # tracks (Floorplan, mirrored lanes), so the gap is that much narrower.
     if {$left eq "u_lane3" && $right eq "u_lane4"} {
-      if {abs($gap_width - 2 * $channel - $centre) > 0.001} {
+      if {abs($gap_width - 2 * $channel - $centre + 0.024) > 0.001} {
         miss [format "centre column and its channels are %.3f um" $gap_width]
       }
       continue
