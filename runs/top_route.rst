@@ -168,3 +168,44 @@ crosses one M6 track, so every via of a row had to land on that one track,
 the whole edge, 0.5 um deep, and puts the mirrored lanes on the M5 track
 phase. The ECO stage, fill, GDS and the top's sign-off run have not run on
 this pass.
+
+Third pass: lane pins spread, routed in detail
+----------------------------------------------
+
+The lane was built again with its north and south pins spread over the
+whole edge, 0.5 um deep (``runs/lane_signoff.rst``, fourth build), and the
+mirrored lanes were placed 0.024 um west of the column grid, on the M5
+track phase. The top was then built from its floorplan (``make top-route``,
+ten threads, ``build/top``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - placement
+     - WNS -2.2 ps, 51,183 um2 (74% of the rows outside the lanes and
+       SRAMs, the flow's measure)
+   * - clock tree, hold at FF
+     - WNS -8.1 ps; hold -81 ps repaired to +10 ps, 52,208 um2
+   * - global route
+     - 4,847 overflow (M6 2,351, M4 1,930, M2 547, M7 16, M5 3); on
+       global-route parasitics WNS -96.3 ps, hold -144.7 ps at SS
+   * - detailed route
+     - 64 passes in 2 h 3 min, no DRT-0418; violations 29,767, 5,497,
+       5,260, 336, 110, 92, then between 14 and 93, ending at 14
+
+Against the second pass (33,953, 9,557, 8,996, 3,503, then a plateau near
+3,045), the spread pins took the fourth pass from 3,503 to 336 markers. The
+last 14 markers are all on M5 at the die's north edge (12 shorts and 2
+spacing markers between ``VDD`` and a ``flit_data`` pin): the pin placer
+runs before the grid is built and put those pins over the ends of M5
+straps, where no routing pass can clear them. A pin ECO stage
+(``flow/pin_eco.tcl``, ``make`` target ``build/top/pins.odb``) moves every
+port pin that lies within the layer's spacing of a power shape to the
+nearest free track and routes its net again; on this database it moved 33
+``flit_data`` pins by 0.048 to 0.144 um.
+
+The last passes each took several minutes for a handful of markers, so the
+ECO sessions' detailed routing is capped at 16 passes
+(``TOP_ECO_DROUTE_PASSES``).
