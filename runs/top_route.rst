@@ -209,3 +209,28 @@ nearest free track and routes its net again; on this database it moved 33
 The last passes each took several minutes for a handful of markers, so the
 ECO sessions' detailed routing is capped at 16 passes
 (``TOP_ECO_DROUTE_PASSES``).
+
+Timing ECO on the routed top: stopped
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timing ECO's slow-corner session (``build/top/eco_SS.log``) read the
+extracted route at SS: setup -138.5 ps, hold -124.5 ps, and 644 pins over
+the slew limit, the worst 2.5 ns on ``test_mode`` (a port net that reaches
+every lane and the clock dividers' test muxes with no buffer, since port
+buffering skips inputs under case analysis) and up to 0.9 ns on long
+``u_flit_assembly`` nets that the repairs on placement parasitics had
+judged short. The related clocks' mean register arrivals read 584.8,
+606.0 and 605.5 ps (clk_lane, clk_flit, clk_dec), within 21 ps of each
+other and under the insertion limits. ``repair_design`` resized 231 cells
+and added 19 buffers, the check on the SPEF upsized 267 drivers in three
+rounds and left some at their largest drive, and hold repair added 132
+buffers for 170 endpoints. Legalizing them moved neighbours at 74% density,
+so 6,932 nets lost their wires, and the incremental global route of those
+nets with congestion allowed had not ended after 40 minutes; the session
+was stopped, with no ECO database.
+
+What the next ECO needs, read from this session: legalization with the
+unchanged cells locked, so that only new and resized cells move; a buffer
+after the ``test_mode`` port; setup repair as well as hold and slew; and
+repairs on global-route rather than placement parasitics for the long
+flit-assembly nets before detailed routing.
