@@ -45,11 +45,15 @@ foreach bterm [$block getBTerms] {
 }
 
 proc clear_of {box layer name} {
-  global straps pins tech
+  global straps pins tech dbu
   set clearance [[$tech findLayer $layer] getSpacing]
+  # A strap is wider than 0.025 um, and the kit's spacing table asks
+  # 0.072 um beside such a wire on M4 and M5; the layer's minimum spacing
+  # alone left 24 spacing markers beside the moved pins
+  set strap_clearance [expr {max($clearance, round(0.072 * $dbu))}]
   if {[dict exists $straps $layer]} {
     foreach strap [dict get $straps $layer] {
-      if {[touches $box $strap $clearance]} {
+      if {[touches $box $strap $strap_clearance]} {
         return 0
       }
     }

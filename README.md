@@ -11,12 +11,13 @@ in eight 256 x 128 SRAMs and releases good flits in sequence order.
 ![routed lane partition, 21.6 x 172.8 um, PHY inputs on the south edge, outputs spread over the east edge](runs/lane_routed.png)
 
 The lane partition is signed off: its whole sign-off run reads SIGNOFF PASS
-(26 checks, `runs/signoff.csv`, `runs/lane_signoff.rst`). The top is not: it
-has been placed, clocked and routed globally on the signed-off lane, and its
-detailed routing does not finish clean (`runs/top_route.rst`), so it has no
-final database, GDS or sign-off run yet. RTL freeze is not declared, because
-no gate-level simulation of the top netlist has run. `signoff/pending` lists
-every open item with its figure.
+(26 checks, `runs/signoff.csv`, `runs/lane_signoff.rst`, fourth build). The
+top is not: it is placed, clocked and routed in detail on the signed-off
+lane (64 passes, 14 markers, then 24 after the pin ECO), but its timing ECO
+did not complete, so it has no signed-off database and no sign-off run
+(`runs/top_route.rst`). RTL freeze is not declared, because no gate-level
+simulation of the top netlist has run. `signoff/pending` lists every open
+item with its figure.
 
 ## Targets and results
 
@@ -33,11 +34,11 @@ Figures name their run. "Flow" figures are the flow's own estimates in
 | Top utilization | 52% | 53.3% placed, 55.9% after the clock tree and hold repair | `scripts/floorplan_measure.tcl` on the top's databases |
 | Channels between lanes | 12 um at most | 6.048 um | same |
 | Outline | about 2.5:1 | 390.528 x 178.2 um, 2.19:1 (missed) | `doc/floorplan.rst` |
-| Lane setup and hold | 0 | +1.5 ps setup (output budget, SS), +5.7 ps hold (scan shift, FF) | lane sign-off run |
+| Lane setup and hold | 0 | +4.0 ps setup (output budget, SS), +0.7 ps hold (scan shift, FF) | lane sign-off run, fourth build |
 | Lane slew, capacitance | Liberty and 320 ps | no pin over | lane sign-off run |
-| Lane static IR drop | 1.5% | 0.43% | lane sign-off run |
+| Lane static IR drop | 1.5% | 0.29% | lane sign-off run, fourth build |
 | Lane DRC, LVS | clean | clean, LVS passed | lane sign-off run |
-| Top setup and hold | 0 | flow, after the clock tree: -5.4 ps setup at SS, hold repaired at FF to +10 ps; global-route parasitics: -78.7 ps setup, -128 ps hold at SS | `runs/top_route.rst` |
+| Top setup and hold | 0 | flow, third pass: -8.1 ps setup after the clock tree; on the extracted detailed route at SS -138.5 ps setup, -124.5 ps hold, before the timing ECO (not completed) | `runs/top_route.rst` |
 | Clock insertion | 600 ps clk_lane, 720 ps divided | lane 151 ps (clk_lane, SS); top mean register arrival 566 ps for each related clock at SS on the flow's placement estimate, not measured on a routed top | lane sign-off run, `build/top/cts.log` |
 | Skew, crossing arrivals | 100 ps, 80 ps | lane 22 ps skew; top not measured on a routed layout | same |
 | SLVT share | 28% at most | lane 0% (13,442 cells, LVT and RVT) | `scripts/slvt_share.py` on the lane sign-off run's netlist |
