@@ -234,3 +234,16 @@ unchanged cells locked, so that only new and resized cells move; a buffer
 after the ``test_mode`` port; setup repair as well as hold and slew; and
 repairs on global-route rather than placement parasitics for the long
 flit-assembly nets before detailed routing.
+
+Pin ECO on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Without a timing ECO database, the pin ECO ran on the routed database
+itself (``build/top_b``, ten threads, 16 passes): it moved 33 ``flit_data``
+pins and ended with 24 markers, all M5 spacing between ``VDD`` straps and
+moved pins 0.024 to 0.048 um away. The kit's spacing table asks 0.072 um
+beside metal wider than 0.025 um, and the script had kept only the layer's
+minimum spacing; it now keeps 0.072 um from straps, which has not run yet.
+Fill, extraction and GDS of that database were written
+(``build/top_b/final.gds``); the top's sign-off run on it was started and
+stopped at the end of the session, after its first check.
