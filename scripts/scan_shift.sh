@@ -68,9 +68,11 @@ run_case() {
 
   # Map every Vt flavour onto the RVT models and give the scan flops a delay
   local sources=()
-  local file
+  # The copies are numbered, since both levels' final netlists are final.v
+  local file index=0
   for file in "$design" $lane; do
-    local copy=$folder/$(basename "$file" .v)_sim.v
+    index=$((index + 1))
+    local copy=$folder/${index}_$(basename "$file" .v)_sim.v
     sed -E -e 's/\b([A-Za-z0-9]+)_ASAP7_75t_(L|SL)\b/\1_ASAP7_75t_R/g' \
            -e 's/\bSDFH(x[1-4])_ASAP7_75t_R\b/scan_shift_flop_\1/g' "$file" > "$copy"
     sources+=("$copy")

@@ -73,6 +73,13 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain changes clock, transparent while the earlier clock is low"
 
+# Ack/NAK message: type in bits 15:14 (ack 00, NAK 01), bits 13:10 reserved
+# and sent as zero, sequence number in bits 9:0
+[[allow]]
+what = "constant_output"
+names = ["acknak_data[15]", "acknak_data[13]", "acknak_data[12]", "acknak_data[11]", "acknak_data[10]"]
+reason = "bit 15 is zero in both message types and bits 13:10 are the message's reserved field, sent as zero"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
@@ -87,11 +94,27 @@ from = ["rst_lane_n", "rst_ring_n"]
 modes = ["func"]
 reason = "asynchronous reset ports, each synchronized by two flip-flops in frx_reset_control"
 
+# Distributed resets
+# Synthesis merges the equal distribution registers rst_lane, rst_flit and
+# rst_dec of frx_reset_control into one, which keeps the name rst_dec
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_control.rst_dec"]
+to = ["u_top_registers.u_reset_sync.stage1"]
+reason = "the datapath resets enter clk_ring through the top registers' two-flip-flop synchronizer"
+
 [[crossing]]
 scheme = "other"
-from = ["rst_lane_n", "rst_ring_n"]
-modes = ["scan_shift"]
-reason = "test mode bypasses the reset synchronizers, and the tester drives both resets on the shift clock"
+from = ["u_reset_control.rst_dec"]
+to = ["u_lane*.rst_lane"]
+reason = "each lane's reset is registered on clk_lane at the top and enters the lane's clk_ring logic through the lane's own two-flip-flop synchronizer (u_registers.u_status_sync), which the lane's own run checks"
+
+# Scan outputs
+[[crossing]]
+scheme = "other"
+from = ["u_top_registers.u_node.ring_out_data[6]", "u_top_registers.u_dec_snapshot.acknowledge"]
+to = ["scan_out"]
+reason = "the last flip-flop of a scan chain drives its scan_out port, which carries data only while the chains shift on one shift clock in scan_shift"
 
 # Ring crossings
 [[crossing]]
