@@ -72,5 +72,6 @@ set_output_delay {*}$ring_clock -min 0 $ring_outputs
 # SRAM inputs
 # ce_in is held low while scan_en is high, so the macros ignore their address,
 # data and write enable during shift, and those pins need no hold check here.
+# formal/sram_idle.sh proves that ce_in is 0 whenever scan_en is 1.
 set srams [get_cells -filter "ref_name == fakeram_256x128" *]
 set_false_path -hold -to [get_pins -of_objects $srams -filter "direction == input && name != clk"]

@@ -20,6 +20,9 @@ python3 -m pytest -q model/tests
 step "four-state reset check"
 scripts/check_reset_x.sh --self-test
 
+step "proof: SRAM macros idle in scan shift"
+formal/sram_idle.sh
+
 step "top: design, bench, coverage and mutants"
 signoff run signoff/chasm_frx.toml --only lock,design,bench,coverage,mutants -j "$SIGNOFF_THREADS" --out build/signoff/ci_chasm_frx
 
