@@ -225,43 +225,34 @@ $(TOP)/route.odb: $(TOP)/route.stamp $(TOP)/cts.odb
 
 top-route: $(TOP)/route.odb
 
-# Top timing ECO on the extracted routed database, slew and hold at SS, then
-# hold at FF, each corner in a session of its own
+# Top timing ECO on the extracted routed database, slew, setup and hold at
+# SS, then hold at FF, each corner in a session of its own. The FF session
+# also moves the port pins that the pin placer put on power straps.
+TOP_ECO_ROUTE := ROUTE_ALLOW_CONGESTION=1 ECO_DROUTE_PASSES=$(TOP_ECO_DROUTE_PASSES) ECO_CONGESTION_ITERATIONS=$(TOP_ECO_CONGESTION_ITERATIONS)
 $(TOP)/eco.stamp: $(TOP)/route.odb FORCE
-	@$(call stamp,$(TOP)/route.odb flow/eco.tcl flow/balance.tcl flow/checks.tcl constraints/chasm_frx.func.sdc $(LANE_VIEWS)/frx_lane_SS.lib $(LANE_VIEWS)/frx_lane_FF.lib,$(PLACE_VT) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_DROUTE_PASSES))
+	@$(call stamp,$(TOP)/route.odb flow/eco.tcl flow/balance.tcl flow/checks.tcl flow/pin_moves.tcl constraints/chasm_frx.func.sdc $(LANE_VIEWS)/frx_lane_SS.lib $(LANE_VIEWS)/frx_lane_FF.lib,$(PLACE_VT) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_DROUTE_PASSES) $(TOP_ECO_CONGESTION_ITERATIONS))
 
 $(TOP)/eco.odb: $(TOP)/eco.stamp $(TOP)/route.odb
 	@echo "top: timing ECO"
 	OUT=$(TOP) IN=route SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) ECO_CORNERS=SS ECO_PHASE=extract \
 	  $(OPENROAD) flow/eco.tcl > $(TOP)/eco_extract_SS.log 2>&1
-	OUT=$(TOP) IN=route SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) ECO_CORNERS=SS ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_BALANCE=1 ROUTE_ALLOW_CONGESTION=1 ECO_DROUTE_PASSES=$(TOP_ECO_DROUTE_PASSES) \
+	OUT=$(TOP) IN=route SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) ECO_CORNERS=SS ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_BALANCE=1 ECO_SETUP=1 $(TOP_ECO_ROUTE) \
 	  $(OPENROAD) flow/eco.tcl > $(TOP)/eco_SS.log 2>&1
 	OUT=$(TOP) IN=eco SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) ECO_CORNERS=FF ECO_PHASE=extract \
 	  $(OPENROAD) flow/eco.tcl > $(TOP)/eco_extract_FF.log 2>&1
-	OUT=$(TOP) IN=eco SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) ECO_CORNERS=FF ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ROUTE_ALLOW_CONGESTION=1 ECO_DROUTE_PASSES=$(TOP_ECO_DROUTE_PASSES) \
+	OUT=$(TOP) IN=eco SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) ECO_CORNERS=FF ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_PINS=1 $(TOP_ECO_ROUTE) \
 	  $(OPENROAD) flow/eco.tcl > $(TOP)/eco_FF.log 2>&1
 	grep -E "^eco:|violations =" $(TOP)/eco_SS.log $(TOP)/eco_FF.log | tail -n 10
 
 top-eco: $(TOP)/eco.odb
 
-# Top pin ECO: port pins that the pin placer put on power straps move to
-# the nearest free track, and their nets are routed again
-$(TOP)/pins.stamp: $(TOP)/eco.odb FORCE
-	@$(call stamp,$(TOP)/eco.odb flow/pin_eco.tcl,$(TOP_ECO_DROUTE_PASSES))
-
-$(TOP)/pins.odb: $(TOP)/pins.stamp $(TOP)/eco.odb
-	@echo "top: pin ECO"
-	OUT=$(TOP) IN=eco $(TOP_MACROS) FLOW_VT="$(PLACE_VT)" ECO_DROUTE_PASSES=$(TOP_ECO_DROUTE_PASSES) \
-	  $(OPENROAD) flow/pin_eco.tcl > $(TOP)/pin_eco.log 2>&1
-	grep -E "^pin_eco:|violations =" $(TOP)/pin_eco.log | tail -n 4
-
 # Top fill, extraction and GDS with the lane's layout
-$(TOP)/final.stamp: $(TOP)/pins.odb $(LANE)/final.gds FORCE
-	@$(call stamp,$(TOP)/pins.odb $(LANE)/final.gds flow/finish.tcl flow/gds.sh constraints/chasm_frx.func.sdc,$(PLACE_VT))
+$(TOP)/final.stamp: $(TOP)/eco.odb $(LANE)/final.gds FORCE
+	@$(call stamp,$(TOP)/eco.odb $(LANE)/final.gds flow/finish.tcl flow/gds.sh constraints/chasm_frx.func.sdc,$(PLACE_VT))
 
-$(TOP)/final.gds: $(TOP)/final.stamp $(TOP)/pins.odb
+$(TOP)/final.gds: $(TOP)/final.stamp $(TOP)/eco.odb
 	@echo "top: fill and extraction"
-	OUT=$(TOP) SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) FINISH_IN=pins \
+	OUT=$(TOP) SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) \
 	  $(OPENROAD) flow/finish.tcl > $(TOP)/finish.log 2>&1
 	grep -E "^(tns|wns|worst slack)|finish:" $(TOP)/finish.log
 	MACRO_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(LANE_VIEWS)/frx_lane.lef" MACRO_GDS="$(LANE)/final.gds" \
@@ -358,6 +349,7 @@ bench:
 model:
 	cd model && python3 -m pytest -q tests
 	bash formal/run.sh
+	bash formal/sram_idle.sh
 
 ci:
 	bash flow/ci.sh

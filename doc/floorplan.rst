@@ -195,3 +195,37 @@ tie-low cell for its inputs and leaves its outputs open. The lane has four
 groups in one column over its core. The top has eight, in two columns of four
 between the SRAM stacks above the keep-out. The spares are marked
 ``dont_touch``, so that repair leaves them alone.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``34f96b3`` ("Set DESKEW_DEPTH 24 and resize
+the outline"), the last commit that changed ``rtl/`` or ``models/``. The
+first full pass of both levels to GDS and the whole sign-off runs on it
+asked for no RTL change: their misses are in the layout and the clock
+trees (``runs/top_route.rst``, ``signoff/pending``). Gate-level simulation
+of the bench passes on both levels' final netlists (the ``gatesim`` check
+of the lane's whole run and of the top's whole runs on its routed
+databases), and CI runs coverage of both levels from here on.
+
+From the freeze on, the outline is fixed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die width
+     - Die height
+     - Set by
+   * - ``chasm_frx``
+     - 390.528 um
+     - 178.2 um
+     - the SRAM stacks (height), the lanes, channels and the top's own area
+       at 52% (width)
+   * - ``frx_lane``
+     - 21.6 um
+     - 172.8 um
+     - the top's height (height), the placed scan cells at 54% (width)
+
+A later RTL change needs a reason from a report, a review finding or a
+failing test, named in its commit.

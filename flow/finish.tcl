@@ -2,8 +2,7 @@
 source flow/platform.tcl
 source flow/checks.tcl
 read_corners {SS FF}
-# The top finishes its pin ECO's database, the lane its timing ECO's
-read_db $::env(OUT)/[expr {[info exists ::env(FINISH_IN)] ? $::env(FINISH_IN) : "eco"}].odb
+read_db $::env(OUT)/eco.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]

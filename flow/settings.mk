@@ -60,3 +60,6 @@ LANE_ECO_HOLD_MARGIN = 6
 TOP_ECO_HOLD_MARGIN = 2
 # Detailed-routing passes of each top ECO session
 TOP_ECO_DROUTE_PASSES = 16
+# Global-route iterations of each top ECO session: the routed top keeps the
+# overflow of its first global route, which more iterations do not remove
+TOP_ECO_CONGESTION_ITERATIONS = 5

@@ -20,3 +20,9 @@ top_cts_8,top clock tree (SS session) and hold repair (FF session),-5.44,-10.7,1
 top_groute_2,top global route after repair on placement parasitics (congestion allowed),-78.70,-793.7,-128.0,5845,,
 top_droute_2,top detailed route stopped after 13 passes (14 threads),,,,,3045,
 top_droute_diag,top detailed route of four passes from the same global route (12 threads),,,,,3246,
+top_place_5,top placement on the lane with spread north and south pins (third pass),-2.22,-14.6,58.4,,,51183
+top_cts_9,top clock tree (SS session) and hold repair (FF session),-8.12,-131.4,10.0,,,52208
+top_groute_3,top global route after repair on placement parasitics (congestion allowed),-96.33,-7797.2,-144.7,4847,,
+top_droute_3,top detailed route of 64 passes (10 threads),,,,,14,
+top_pins_1,pin ECO on the detailed route (layer minimum spacing; build/top_b),,,,,24,
+top_signoff_1,top whole sign-off run on the pin-ECO database (SS setup; FF hold),-138.47,-14500,-148.1,,24,

@@ -243,7 +243,113 @@ itself (``build/top_b``, ten threads, 16 passes): it moved 33 ``flit_data``
 pins and ended with 24 markers, all M5 spacing between ``VDD`` straps and
 moved pins 0.024 to 0.048 um away. The kit's spacing table asks 0.072 um
 beside metal wider than 0.025 um, and the script had kept only the layer's
-minimum spacing; it now keeps 0.072 um from straps, which has not run yet.
-Fill, extraction and GDS of that database were written
-(``build/top_b/final.gds``); the top's sign-off run on it was started and
-stopped at the end of the session, after its first check.
+minimum spacing; it now keeps 0.072 um from straps. Fill, extraction and
+GDS of that database were written (``build/top_b/final.gds``).
+
+The pin moves are now a procedure (``flow/pin_moves.tcl``) that the top's
+last timing ECO session calls before its incremental global route, so that
+one detailed routing serves both; the separate pin ECO stage is gone.
+
+First whole sign-off run of the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. image:: top_routed.png
+   :alt: the routed and filled top, 390.528 x 178.2 um: four lanes on each
+         side, the SRAM stacks beside the centre column, the keep-out at the
+         middle of the south edge
+
+The picture is the routed and filled top of this run (``build/top_b``,
+``flow/picture.py`` on its DEF).
+
+``signoff run signoff/chasm_frx.toml -j 7`` on the pin-ECO database
+(``build/top_b``: routed, pins moved, no timing ECO) took 45 minutes.
+It reads SIGNOFF FAIL. Nine checks pass outright (lock, size, design,
+bench, coverage, mutants, exceptions, constrained, sdc), and fourteen fail
+only on pending rows that no longer fail: gatesim, equiv, rtl, placement,
+macros, grid, antenna, power (106.4 mW), drc, lvs, corners, parasitics,
+levels and goals. The misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Miss
+   * - structure
+     - five constant ``acknak_data`` outputs (the reserved field and bit 15)
+       not listed
+   * - crossings
+     - the merged reset register ``u_reset_control.rst_dec`` into the lanes'
+       ``rst_lane`` and the ring reset synchronizer, and two scan chains'
+       last flip-flops into ``scan_out``, not listed; the scan_shift reset
+       entry matched nothing
+   * - slack
+     - setup -138.5 ps at SS (``rst_dec`` to ``u_dec_snapshot.held_data``,
+       through the reset's fan-out tree, with clk_lane launching 160 ps
+       after clk_dec captures), 197 endpoints; hold -124.5 ps at SS,
+       -148.1 ps at FF (1,346 endpoints), worst on scan paths inside the
+       slot table between entries clocked 246 ps apart; output hold
+       -24.9 ps at FF on ``acknak_data``
+   * - electrical
+     - 1,088 pins over the slew limit at SS, worst 2.5 ns on the
+       ``test_mode`` net; 3 pins over the capacitance limit
+   * - clocks
+     - clock slew at TT: 340 of 12,844 clock pins over 60 ps, worst 180 ps
+   * - ir
+     - VDD 1.71% and VSS 1.54% against 1.5%, at lanes 6 and 3, fed at the
+       36 and 37 M7 pin shapes
+   * - routing
+     - the 24 M5 spacing markers of the pin ECO
+   * - record
+     - no row for the top in ``runs/signoff.csv``
+
+With entries for the constant outputs and the crossings
+(``signoff/chasm_frx.toml``), structure and crossings pass on the same
+layout (``--only crossings,structure``). The run also named the
+scan_shift SDC's false hold paths to the SRAM inputs as needing a proof;
+``formal/sram_idle.sh`` now gives it.
+
+The project's own checks on this run (``make own-checks``, with the lane's
+whole run of its fourth build):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - Limit
+   * - flat timing, func: setup / hold
+     - -138.5 / -124.5 ps
+     - +39.9 / -148.1 ps
+     - 0
+   * - flat timing, scan_shift: setup / hold
+     - +3,864 / -119.4 ps
+     - +4,270 / -126.6 ps
+     - 0
+   * - skew clk_lane / clk_flit / clk_dec / clk_ring
+     - 119.5 / 181.3 / 233.9 / 73.2 ps
+     - 97.4 / 161.9 / 200.6 / 40.6 ps
+     - 100 ps
+   * - insertion clk_lane / clk_flit / clk_dec
+     - 691.3 / 768.0 / 812.4 ps
+     - 426.1 / 486.8 / 528.5 ps
+     - 600, 720, 720 ps
+   * - crossing arrivals, top / worst lane
+     - 154.5 / 111.1 ps
+     - 145.5 / 95.0 ps
+     - 80 ps
+
+SLVT share is 0% at both levels, the channels are 6.048 um (12 um at
+most), the decision latency 28 ns (36 ns), and the four-state reset check
+passes. Utilization reads 58.6% in the lane and 55.9% at the top, each over
+its window. The scan shift simulation of the top's final netlist with the
+lane's passes: 24 chains of at most 1,281 flip-flops (16 of them through the
+lanes), 1,345 shift cycles, every bit as shifted in.
+
+The skew, insertion and crossing misses come from the top's trees. Within
+clk_dec, the slot table's entries, each behind its own clock gate, are
+clocked from 565 ps (``g_entry[76]``) to 812 ps (``g_entry[126]``) at SS.
+The trees were built and balanced on placement estimates; routed, their
+latest registers are reached at 691 to 812 ps at SS, where the mean
+register arrivals read 585 to 606 ps. They need the trees built again, not
+an ECO.

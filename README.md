@@ -12,12 +12,19 @@ in eight 256 x 128 SRAMs and releases good flits in sequence order.
 
 The lane partition is signed off: its whole sign-off run reads SIGNOFF PASS
 (26 checks, `runs/signoff.csv`, `runs/lane_signoff.rst`, fourth build). The
-top is not: it is placed, clocked and routed in detail on the signed-off
-lane (64 passes, 14 markers, then 24 after the pin ECO), but its timing ECO
-did not complete, so it has no signed-off database and no sign-off run
-(`runs/top_route.rst`). RTL freeze is not declared, because no gate-level
-simulation of the top netlist has run. `signoff/pending` lists every open
-item with its figure.
+top is not. It is placed, clocked, routed in detail and streamed to GDS on
+the signed-off lane, and its first whole sign-off run (on the routed top
+with its pins moved, before any timing ECO) reads SIGNOFF FAIL: setup
+-138.5 ps and hold -148.1 ps, slew on the `test_mode` net, clock slew, IR
+drop 1.71% against 1.5%, and 24 M5 spacing markers (`runs/top_route.rst`).
+The own checks across the hierarchy miss skew, insertion and crossing
+arrivals, because the top's trees were balanced on placement estimates.
+`signoff/pending` lists every open item with its figure.
+
+RTL freeze is declared at commit `34f96b3`, with the outline 390.528 x
+178.2 um (top) and 21.6 x 172.8 um (lane), fixed from here on
+(`doc/floorplan.rst`, section RTL freeze). Gate-level simulation passes
+on both levels' final netlists.
 
 ## Targets and results
 
@@ -31,19 +38,22 @@ Figures name their run. "Flow" figures are the flow's own estimates in
 | Lane cells | 24,000 estimated | 11,245 at synthesis (DESKEW_DEPTH 24) | `runs/cells.csv`, `make lane-synth` |
 | Top cells | 17,000 estimated, 35,000 planned | 48,510 at synthesis | `runs/cells.csv`, `make top-synth` |
 | Lane utilization | 54% | 58.6% routed and filled (missed); the flow reads 55% placed | `scripts/utilization_check.tcl` on `build/lane/final.odb` |
-| Top utilization | 52% | 53.3% placed, 55.9% after the clock tree and hold repair | `scripts/floorplan_measure.tcl` on the top's databases |
+| Top utilization | 52% | 55.9% routed and filled (missed); the flow reads 53.3% placed | `scripts/utilization_check.tcl` on the routed top |
 | Channels between lanes | 12 um at most | 6.048 um | same |
 | Outline | about 2.5:1 | 390.528 x 178.2 um, 2.19:1 (missed) | `doc/floorplan.rst` |
 | Lane setup and hold | 0 | +4.0 ps setup (output budget, SS), +0.7 ps hold (scan shift, FF) | lane sign-off run, fourth build |
 | Lane slew, capacitance | Liberty and 320 ps | no pin over | lane sign-off run |
 | Lane static IR drop | 1.5% | 0.29% | lane sign-off run, fourth build |
 | Lane DRC, LVS | clean | clean, LVS passed | lane sign-off run |
-| Top setup and hold | 0 | flow, third pass: -8.1 ps setup after the clock tree; on the extracted detailed route at SS -138.5 ps setup, -124.5 ps hold, before the timing ECO (not completed) | `runs/top_route.rst` |
-| Clock insertion | 600 ps clk_lane, 720 ps divided | lane 151 ps (clk_lane, SS); top mean register arrival 566 ps for each related clock at SS on the flow's placement estimate, not measured on a routed top | lane sign-off run, `build/top/cts.log` |
-| Skew, crossing arrivals | 100 ps, 80 ps | lane 22 ps skew; top not measured on a routed layout | same |
-| SLVT share | 28% at most | lane 0% (13,442 cells, LVT and RVT) | `scripts/slvt_share.py` on the lane sign-off run's netlist |
+| Top static IR drop | 1.5% | VDD 1.71%, VSS 1.54% (missed) | top sign-off run, first whole run |
+| Top DRC, LVS, routing | clean | DRC and LVS pass; 24 M5 spacing markers at moved pins | same |
+| Top power | | 106.4 mW at the workload | same |
+| Top setup and hold | 0 | first whole run, no timing ECO: setup -138.5 ps (SS), hold -124.5 ps (SS) and -148.1 ps (FF) | top sign-off run, `runs/top_route.rst` |
+| Clock insertion | 600 ps clk_lane, 720 ps divided | lane 151 ps (clk_lane, SS); top, latest register at SS: clk_lane 691 ps, clk_flit 768 ps, clk_dec 812 ps (missed; FF 426, 487, 529 ps) | lane sign-off run; `scripts/flat_checks.sh` on the top's first whole run |
+| Skew, crossing arrivals | 100 ps, 80 ps | lane 22 ps skew; top skew at SS clk_lane 120, clk_flit 181, clk_dec 234, clk_ring 73 ps, crossing arrivals 155 ps at the top and 111 ps at the lanes (missed) | same |
+| SLVT share | 28% at most | 0% at both levels (lane 13,442 cells, LVT and RVT) | `scripts/slvt_share.py` on both whole runs' netlists |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | lane sign-off run, CI |
-| Scan chains | 1,500 flip-flops at most | lane 2 x 1,119; top 24 chains, at most 1,281 | `scan_chains.txt` of each placed level; lane shift simulation passed on its final netlist |
+| Scan chains | 1,500 flip-flops at most | lane 2 x 1,119; top 24 chains, at most 1,281 | shift simulation passed on both levels' final netlists (`scripts/scan_shift.sh`) |
 
 ## Using the repository
 
@@ -60,13 +70,13 @@ results between checkouts.
 
 | Target | What it does |
 |---|---|
-| `make ci` | lock check, design, bench, coverage and mutants at both levels, lane synthesis to placement, scan shift self-test, early sign-off of both levels, floorplan check, cell counts |
+| `make ci` | lock check, SRAM scan-idle proof, design, bench, coverage and mutants at both levels, lane synthesis to placement, scan shift self-test, early sign-off of both levels, floorplan check, cell counts |
 | `make lane-place`, `make lane-final`, `make lane-views` | lane synthesis, floorplan, placement with scan, clock tree, routing, fill, GDS, and the routed lane's LEF, Liberty, netlist and SDC |
 | `make top-place`, `make top-final` | the top with the lane's views and the SRAMs, through clock tree, routing and GDS |
 | `make signoff` | both levels to GDS, `signoff run` on each, the scan shift simulation and the own checks (outside CI, hours) |
 | `make own-checks`, `make own-checks-self-test` | flat timing, skew, insertion and crossing arrivals in sta, SLVT share, utilization and channels, decision latency |
 | `make bench` | the testbench runs |
-| `make model` | the Murphi models of the replay rules (outside CI) |
+| `make model` | the Murphi models of the replay rules (outside CI) and the SRAM scan-idle proof (also in CI) |
 | `python3 -m pytest model/tests` | the Python reference model |
 | `scripts/check_reset_x.sh --self-test` | four-state reset check |
 
