@@ -225,24 +225,22 @@ $(TOP)/route.odb: $(TOP)/route.stamp $(TOP)/cts.odb
 
 top-route: $(TOP)/route.odb
 
-# Top timing ECO on the extracted routed database, slew, setup and hold at
-# SS, then hold at FF, each corner in a session of its own. The FF session
-# also moves the port pins that the pin placer put on power straps.
+# Top timing ECO on the extracted routed database: slew, setup and hold at
+# SS in one session, with the hold margin covering FF, and the port pins
+# that the pin placer put on power straps moved. One corner a session,
+# because with several corners loaded a divided clock takes the slow
+# corner's latency to its divider at the fast one too.
 TOP_ECO_ROUTE := ROUTE_ALLOW_CONGESTION=1 ECO_DROUTE_PASSES=$(TOP_ECO_DROUTE_PASSES) ECO_CONGESTION_ITERATIONS=$(TOP_ECO_CONGESTION_ITERATIONS)
 $(TOP)/eco.stamp: $(TOP)/route.odb FORCE
-	@$(call stamp,$(TOP)/route.odb flow/eco.tcl flow/balance.tcl flow/checks.tcl flow/pin_moves.tcl constraints/chasm_frx.func.sdc $(LANE_VIEWS)/frx_lane_SS.lib $(LANE_VIEWS)/frx_lane_FF.lib,$(PLACE_VT) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_DROUTE_PASSES) $(TOP_ECO_CONGESTION_ITERATIONS))
+	@$(call stamp,$(TOP)/route.odb flow/eco.tcl flow/balance.tcl flow/checks.tcl flow/pin_moves.tcl constraints/chasm_frx.func.sdc $(LANE_VIEWS)/frx_lane_SS.lib,$(PLACE_VT) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_DROUTE_PASSES) $(TOP_ECO_CONGESTION_ITERATIONS))
 
 $(TOP)/eco.odb: $(TOP)/eco.stamp $(TOP)/route.odb
 	@echo "top: timing ECO"
 	OUT=$(TOP) IN=route SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) ECO_CORNERS=SS ECO_PHASE=extract \
 	  $(OPENROAD) flow/eco.tcl > $(TOP)/eco_extract_SS.log 2>&1
-	OUT=$(TOP) IN=route SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) ECO_CORNERS=SS ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_BALANCE=1 ECO_SETUP=1 $(TOP_ECO_ROUTE) \
+	OUT=$(TOP) IN=route SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) ECO_CORNERS=SS ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_BALANCE=1 ECO_SETUP=1 ECO_PINS=1 $(TOP_ECO_ROUTE) \
 	  $(OPENROAD) flow/eco.tcl > $(TOP)/eco_SS.log 2>&1
-	OUT=$(TOP) IN=eco SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) ECO_CORNERS=FF ECO_PHASE=extract \
-	  $(OPENROAD) flow/eco.tcl > $(TOP)/eco_extract_FF.log 2>&1
-	OUT=$(TOP) IN=eco SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) ECO_CORNERS=FF ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_PINS=1 $(TOP_ECO_ROUTE) \
-	  $(OPENROAD) flow/eco.tcl > $(TOP)/eco_FF.log 2>&1
-	grep -E "^eco:|violations =" $(TOP)/eco_SS.log $(TOP)/eco_FF.log | tail -n 10
+	grep -E "^(eco|pin_eco):|violations =" $(TOP)/eco_SS.log | tail -n 10
 
 top-eco: $(TOP)/eco.odb
 

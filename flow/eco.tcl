@@ -324,7 +324,32 @@ set_thread_count [ord::thread_count]
 # The top caps the passes: its last markers after routing took several
 # minutes a pass
 set passes [expr {[info exists ::env(ECO_DROUTE_PASSES)] ? $::env(ECO_DROUTE_PASSES) : 64}]
-detailed_route -output_drc $::env(OUT)/eco_drc.rpt -droute_end_iter $passes -verbose 1
+# The router can stop on a pin that has lost its access point beside a new
+# or resized cell (DRT-1231), on a net whose wires were kept. Each such
+# net's wires are taken off and the routing runs again, up to three times.
+for {set attempt 1} {1} {incr attempt} {
+  set failed [catch {
+    tee -variable route_log [list detailed_route -output_drc $::env(OUT)/eco_drc.rpt \
+      -droute_end_iter $passes -verbose 1]
+  } message]
+  if {!$failed} break
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {$attempt == 3 || ![string match "*DRT-1231*" $message] || ![llength $pins]} {
+    error $message
+  }
+  foreach {match pin} $pins {
+    set pin [string map {"\\" ""} $pin]
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: DRT-1231 names $pin, which has no net"
+    }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "eco: $pin has no access point; the wires of [[$iterm getNet] getName] are taken off and routing runs again"
+  }
+}
 
 write_db $::env(OUT)/eco.odb
 puts "eco: repaired nets routed again; the next extraction times them"

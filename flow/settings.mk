@@ -57,9 +57,12 @@ LANE_ROUTE_HOLD_MARGIN = 25
 # The lane keeps 6 ps, since hold inside a partition reads a few ps worse in
 # flat timing across the hierarchy than on the partition alone.
 LANE_ECO_HOLD_MARGIN = 6
-TOP_ECO_HOLD_MARGIN = 2
-# Detailed-routing passes of each top ECO session
+# The top's one ECO session repairs hold at SS with a margin that covers FF:
+# in its first whole run, hold on the same paths read 24 ps worse at FF
+# (-148.1 ps) than at SS (-124.5 ps)
+TOP_ECO_HOLD_MARGIN = 30
+# Detailed-routing passes of the top's ECO session
 TOP_ECO_DROUTE_PASSES = 16
-# Global-route iterations of each top ECO session: the routed top keeps the
+# Global-route iterations of the top's ECO session: the routed top keeps the
 # overflow of its first global route, which more iterations do not remove
 TOP_ECO_CONGESTION_ITERATIONS = 5
