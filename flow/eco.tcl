@@ -338,8 +338,18 @@ for {set attempt 1} {1} {incr attempt} {
     error $message
   }
   foreach {match pin} $pins {
-    set pin [string map {"\\" ""} $pin]
-    set iterm [$block findITerm $pin]
+    # The router prints the instance name as the database holds it, with
+    # its brackets escaped or not
+    set split [string last "/" $pin]
+    set inst_name [string range $pin 0 [expr {$split - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {"\\" ""} $inst_name]]
+    }
+    set iterm NULL
+    if {$inst ne "NULL"} {
+      set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+    }
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       error "eco: DRT-1231 names $pin, which has no net"
     }

@@ -61,8 +61,10 @@ LANE_ECO_HOLD_MARGIN = 6
 # in its first whole run, hold on the same paths read 24 ps worse at FF
 # (-148.1 ps) than at SS (-124.5 ps)
 TOP_ECO_HOLD_MARGIN = 30
-# Detailed-routing passes of the top's ECO session
-TOP_ECO_DROUTE_PASSES = 16
+# Detailed-routing passes of the top's ECO session. The router redoes the
+# whole die in each ECO, about 35 minutes for the first three passes, and
+# the passes after the tenth each took minutes for a handful of markers.
+TOP_ECO_DROUTE_PASSES = 10
 # Global-route iterations of the top's ECO session: the routed top keeps the
 # overflow of its first global route, which more iterations do not remove
 TOP_ECO_CONGESTION_ITERATIONS = 5

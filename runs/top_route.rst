@@ -247,8 +247,45 @@ minimum spacing; it now keeps 0.072 um from straps. Fill, extraction and
 GDS of that database were written (``build/top_b/final.gds``).
 
 The pin moves are now a procedure (``flow/pin_moves.tcl``) that the top's
-last timing ECO session calls before its incremental global route, so that
-one detailed routing serves both; the separate pin ECO stage is gone.
+timing ECO session calls before its incremental global route, so that one
+detailed routing serves both; the separate pin ECO stage is gone.
+
+Timing ECO on the routed top, second and third sessions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both sessions read ``build/top/route.odb`` and its SS extraction, ten and
+eight threads. The ECO now buffers each net whose driver cannot be sized
+where a pin of it is over 90% of the slew limit: 249 nets, the
+``test_mode`` port net, ``clk_ring``, lane outputs and tie cells, each with
+a BUFx6f at its driver. ``repair_design`` then had wire values for the new
+nets (the platform's ``setRC.tcl``; without them it stopped with RSZ-0089)
+and found 973 slew violations, resized 388 cells and added 720 buffers in
+938 nets; the SPEF check upsized 30 drivers. Setup repair at SS took setup
+from -138.5 to -49.9 ps (118 endpoints, RSZ-0062: not all repaired), on
+wire-load values for the changed nets. With every unchanged cell locked
+(64,400), legalization moved only the new and resized cells, up to 41 um.
+
+The second session repaired hold with a 2 ps margin (148 endpoints, 120
+buffers), took the wires off 3,021 nets and routed them globally in about
+20 minutes (five congestion iterations). Detailed routing redid the whole
+die: its first pass ended with 34,135 markers and its second with 1,572,
+and in the third the router stopped with DRT-1231 on
+``u_slot_table.g_entry[15].entry_correction[35]$_DFF_P_/D``, a pin without
+an access point on a net whose wires had been kept. No database was
+written. The ECO now takes the wires off each net that the router names
+so and routes again, up to three times.
+
+The third session is the top's only ECO session (``make`` target
+``build/top/eco.odb``): hold at SS with 30 ps of margin, since in the first
+whole run hold on the same paths read 24 ps worse at FF than at SS, and the
+pin moves. It repaired 702 hold endpoints with 421 buffers (hold +30.1 ps
+at SS on wire-load values for the changed nets), moved 52 ``flit_data``
+pins off M5 straps by 0.048 to 0.240 um, took the wires off 3,615 nets,
+and routed them globally in about 17 minutes. Detailed routing ended its
+first pass with 35,681 markers and stopped in its third with DRT-1231 again,
+on ``u_hold_buffer.sram_address[6]$_DFF_P_/SI``; the ECO's retry looked the
+pin up without the escapes that the router prints and the database keeps,
+found no net and stopped. The lookup now takes the name as printed.
 
 First whole sign-off run of the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
