@@ -26,3 +26,6 @@ top_groute_3,top global route after repair on placement parasitics (congestion a
 top_droute_3,top detailed route of 64 passes (10 threads),,,,,14,
 top_pins_1,pin ECO on the detailed route (layer minimum spacing; build/top_b),,,,,24,
 top_signoff_1,top whole sign-off run on the pin-ECO database (SS setup; FF hold),-138.47,-14500,-148.1,,24,
+top_eco_2,top timing ECO on the detailed route (SS; margin 2 ps): stopped by DRT-1231 in the third routing pass,,,,,,
+top_eco_3,top timing ECO (SS; hold margin 30 ps; pin moves): stopped by DRT-1231 in the third routing pass,,,,,,
+top_eco_4,top timing ECO (SS; hold margin 30 ps; pin moves; one retry after DRT-1231; 10 passes; build/top_eco),-1730.4,-40860,-485.2,,1645,52341

@@ -287,6 +287,55 @@ on ``u_hold_buffer.sram_address[6]$_DFF_P_/SI``; the ECO's retry looked the
 pin up without the escapes that the router prints and the database keeps,
 found no net and stopped. The lookup now takes the name as printed.
 
+The fourth session (``build/top_eco``, ten threads, 10 passes) repeated the
+third up to the same DRT-1231, took the wires off that pin's net and routed
+again. The second routing ended its passes with 37,321, 3,492, 2,797, 1,752,
+1,668 and then stayed near 1,650 markers, ending at 1,645: 519 shorts, 511
+end-of-line keep-outs, 237 cut spacing and 186 metal spacing markers, most
+on M2 to M4 in the centre column between x 160 and 240 um, where the ECO's
+1,390 new cells went in at 75% density. Fill, extraction and GDS were
+written, and the whole sign-off run on it was stopped after its first
+checks, which read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ECO database
+     - Before the ECO (``build/top_b``)
+   * - setup at SS
+     - -1,730 ps (``scan_in[10]`` to ``u_lane5/scan_in[0]``), 227
+       endpoints; flit outputs -1,227 ps
+     - -138.5 ps, 197 endpoints
+   * - hold at SS
+     - -485 ps, 1,245 endpoints
+     - -124.5 ps, 152 endpoints
+   * - slew at SS
+     - 1,332 pins, worst 8.98 ns on the ``test_mode`` net; 178 pins over
+       the capacitance limit
+     - 1,088 pins, worst 2.5 ns; 3 pins
+   * - gatesim
+     - 11 of 22: every bench run on the final netlist fails with the ring
+       returning frame 0x1869 where 0xa001 is expected
+     - passes
+   * - equiv, structure, crossings, lvs, power
+     - pass
+     - pass
+
+The ECO made the top worse, and ``build/top_b`` stays the best routed
+database; the sign-off record is of that database. What this session shows:
+the repairs judged every new net on wire-load values, with no wire at all
+(the routed database has extracted parasitics only for the nets it had), so
+the buffers at ``test_mode`` and the lane outputs, and the hold buffers,
+were sized for nets with no wire, and their extracted wires then broke
+slew, capacitance, setup and hold. The gate-level failure is not
+diagnosed: equivalence with the synthesized netlist holds with scan_en at
+0, so a race in the zero-delay simulation from the buffer added on the
+``clk_ring`` port net is a likely cause, which has not been checked. A
+timing ECO on this top needs parasitics for its new nets (estimated after
+the edits, or a second extraction and repair round before routing), and
+room in the centre column for its cells.
+
 First whole sign-off run of the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -19,6 +19,12 @@ with its pins moved, before any timing ECO) reads SIGNOFF FAIL: setup
 drop 1.71% against 1.5%, and 24 M5 spacing markers (`runs/top_route.rst`).
 The own checks across the hierarchy miss skew, insertion and crossing
 arrivals, because the top's trees were balanced on placement estimates.
+A timing ECO on the routed top (`make top-eco`) made it worse: its
+repairs sized every new net without wire, and its routing ended with 1,645
+markers (`runs/top_route.rst`, fourth session). The sign-off record is of
+the routed top before that ECO, with its pins moved by the pin ECO stage
+of commit `1aa2498` and filled (`build/top_b`), which `make top-final`
+does not rebuild while the ECO stage stands.
 `signoff/pending` lists every open item with its figure.
 
 RTL freeze is declared at commit `34f96b3`, with the outline 390.528 x
