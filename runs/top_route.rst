@@ -293,7 +293,10 @@ again. The second routing ended its passes with 37,321, 3,492, 2,797, 1,752,
 1,668 and then stayed near 1,650 markers, ending at 1,645: 519 shorts, 511
 end-of-line keep-outs, 237 cut spacing and 186 metal spacing markers, most
 on M2 to M4 in the centre column between x 160 and 240 um, where the ECO's
-1,390 new cells went in at 75% density. Fill, extraction and GDS were
+1,390 new cells went in at 75% density; 118 lie at the north edge on
+``flit_data`` nets, 41 of them between a ``flit_data`` net and ``VDD`` or
+``VSS``, so the moved pins' wires did not clear the straps there either
+(not looked into further). Fill, extraction and GDS were
 written, and the whole sign-off run on it was stopped after its first
 checks, which read:
 
@@ -393,6 +396,13 @@ With entries for the constant outputs and the crossings
 layout (``--only crossings,structure``). The run also named the
 scan_shift SDC's false hold paths to the SRAM inputs as needing a proof;
 ``formal/sram_idle.sh`` now gives it.
+
+With those entries and the stale pending rows removed, the same database
+was run again in full with ``--record`` (``-j 14``, 22 minutes): SIGNOFF
+FAIL with 24 checks passed (DRC, LVS, gatesim, equiv and rtl among them;
+antenna not applicable, since the kit has no antenna rules), and slack,
+electrical, clocks, ir and routing open with the figures above. Its
+figures are the top's rows in ``runs/signoff.csv``.
 
 The project's own checks on this run (``make own-checks``, with the lane's
 whole run of its fourth build):

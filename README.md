@@ -14,7 +14,8 @@ The lane partition is signed off: its whole sign-off run reads SIGNOFF PASS
 (26 checks, `runs/signoff.csv`, `runs/lane_signoff.rst`, fourth build). The
 top is not. It is placed, clocked, routed in detail and streamed to GDS on
 the signed-off lane, and its first whole sign-off run (on the routed top
-with its pins moved, before any timing ECO) reads SIGNOFF FAIL: setup
+with its pins moved, before any timing ECO) reads SIGNOFF FAIL, 24 checks
+passed and five open (recorded in `runs/signoff.csv`): setup
 -138.5 ps and hold -148.1 ps, slew on the `test_mode` net, clock slew, IR
 drop 1.71% against 1.5%, and 24 M5 spacing markers (`runs/top_route.rst`).
 The own checks across the hierarchy miss skew, insertion and crossing
