@@ -67,7 +67,7 @@ lane-floorplan: $(LANE)/floorplan.odb
 
 # Lane placement
 $(LANE)/place.stamp: $(LANE)/floorplan.odb FORCE
-	@$(call stamp,$(LANE)/floorplan.odb flow/place.tcl flow/checks.tcl constraints/frx_lane.func.sdc flow/spares.tcl flow/scan.tcl,$(LANE_PLACE_DENSITY) $(PLACE_VT) $(LANE_SPARES) $(LANE_SCAN_ENABLE_GROUP))
+	@$(call stamp,$(LANE)/floorplan.odb flow/place.tcl flow/checks.tcl constraints/frx_lane.func.sdc constraints/frx_lane.loads.sdc flow/spares.tcl flow/scan.tcl,$(LANE_PLACE_DENSITY) $(PLACE_VT) $(LANE_SPARES) $(LANE_SCAN_ENABLE_GROUP))
 
 $(LANE)/place.odb: $(LANE)/place.stamp
 	@echo "lane: placement"
@@ -79,7 +79,7 @@ lane-place: $(LANE)/place.odb
 
 # Lane clock tree
 $(LANE)/cts.stamp: $(LANE)/place.odb FORCE
-	@$(call stamp,$(LANE)/place.odb flow/cts.tcl flow/checks.tcl constraints/frx_lane.func.sdc,$(PLACE_VT) $(LANE_CTS_TREE_ARGS))
+	@$(call stamp,$(LANE)/place.odb flow/cts.tcl flow/checks.tcl constraints/frx_lane.func.sdc constraints/frx_lane.loads.sdc,$(PLACE_VT) $(LANE_CTS_TREE_ARGS))
 
 $(LANE)/cts.odb: $(LANE)/cts.stamp
 	@echo "lane: clock tree"
@@ -91,7 +91,7 @@ lane-cts: $(LANE)/cts.odb
 
 # Lane routing on M2 to M5
 $(LANE)/route.stamp: $(LANE)/cts.odb FORCE
-	@$(call stamp,$(LANE)/cts.odb flow/route.tcl constraints/frx_lane.func.sdc,$(PLACE_VT) $(LANE_MAX_LAYER) $(LANE_CLOCK_LAYERS) $(LANE_ROUTE_HOLD_MARGIN) $(LANE_ROUTE_THREADS))
+	@$(call stamp,$(LANE)/cts.odb flow/route.tcl constraints/frx_lane.func.sdc constraints/frx_lane.loads.sdc,$(PLACE_VT) $(LANE_MAX_LAYER) $(LANE_CLOCK_LAYERS) $(LANE_ROUTE_HOLD_MARGIN) $(LANE_ROUTE_THREADS))
 
 $(LANE)/route.odb: $(LANE)/route.stamp
 	@echo "lane: routing"
@@ -103,7 +103,7 @@ lane-route: $(LANE)/route.odb
 
 # Lane timing ECO on the extracted routed database
 $(LANE)/eco.stamp: $(LANE)/route.odb FORCE
-	@$(call stamp,$(LANE)/route.odb flow/eco.tcl flow/checks.tcl constraints/frx_lane.func.sdc,$(PLACE_VT) $(LANE_ECO_HOLD_MARGIN) $(LANE_ECO_THREADS))
+	@$(call stamp,$(LANE)/route.odb flow/eco.tcl flow/checks.tcl constraints/frx_lane.func.sdc constraints/frx_lane.loads.sdc,$(PLACE_VT) $(LANE_ECO_HOLD_MARGIN) $(LANE_ECO_THREADS))
 
 $(LANE)/eco.odb: $(LANE)/eco.stamp
 	@echo "lane: timing ECO"
@@ -117,7 +117,7 @@ lane-eco: $(LANE)/eco.odb
 
 # Lane fill, extraction and GDS
 $(LANE)/final.stamp: $(LANE)/eco.odb FORCE
-	@$(call stamp,$(LANE)/eco.odb flow/finish.tcl flow/gds.sh constraints/frx_lane.func.sdc,$(PLACE_VT))
+	@$(call stamp,$(LANE)/eco.odb flow/finish.tcl flow/gds.sh constraints/frx_lane.func.sdc constraints/frx_lane.loads.sdc,$(PLACE_VT))
 
 $(LANE)/final.gds: $(LANE)/final.stamp
 	@echo "lane: fill and extraction"
@@ -131,7 +131,7 @@ lane-final: $(LANE)/final.gds
 
 # Lane abstract and timing views of the routed lane, one corner a session
 $(LANE)/views.stamp: $(LANE)/final.gds FORCE
-	@$(call stamp,$(LANE)/final.odb $(LANE)/final.spef flow/views.tcl constraints/frx_lane.func.sdc,)
+	@$(call stamp,$(LANE)/final.odb $(LANE)/final.spef flow/views.tcl constraints/frx_lane.func.sdc constraints/frx_lane.loads.sdc,)
 
 $(LANE)/views/frx_lane.lef: $(LANE)/views.stamp
 	@echo "lane: views of the routed lane"
@@ -146,7 +146,7 @@ lane-views: $(LANE)/views/frx_lane.lef
 
 # Early views of the placed lane, for the top's floorplan in CI
 $(LANE)/early_views.stamp: $(LANE)/place.odb FORCE
-	@$(call stamp,$(LANE)/place.odb flow/views.tcl constraints/frx_lane.func.sdc,)
+	@$(call stamp,$(LANE)/place.odb flow/views.tcl constraints/frx_lane.func.sdc constraints/frx_lane.loads.sdc,)
 
 $(LANE)/early_views/frx_lane.lef: $(LANE)/early_views.stamp
 	@echo "lane: early views of the placed lane"

@@ -21,7 +21,10 @@ set_case_analysis 1 [get_ports scan_en]
 if {![info exists ::env(FRX_VIEW)]} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
-set_load 5 [all_outputs]
+# Each output carries the load of its routed net at the top, so that its
+# driver is sized for the wire to the centre column (lane 0 and lane 7 lie
+# about 110 um away), not for a default load.
+source [file join [file dirname [info script]] frx_lane.loads.sdc]
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay

@@ -190,3 +190,67 @@ Second review
        clocks at every corner; output hold at FF on ``acknak_data``
        against ``clk_dec_out`` -24.9 ps on the first and -9.3 ps on the
        fourth pass (listed as open).
+
+Review of the closure change
+----------------------------
+
+After the first full pass the plan changed in three places: the outline was
+fixed at 432 x 172.8 um with 24.0 x 167.4 um lanes, the cell counts were
+corrected, and the divided clocks came to be made by clock gates at the end
+of one clk_lane tree, with each divided domain's reset launched in its own
+domain. This change was reviewed in the same way. The review recomputed the
+outline, the lane core (54.1%), the top's own area (about 52%), the column
+widths and the realignment interval, and found them sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A gate drives each lane's ``clk_flit`` pin while ``clk_lane`` comes
+       straight off the branch. The lane was closed with both pins aligned,
+       so a clk_lane to clk_flit path inside it with +5 ps of hold at FF
+       reads about -10 ps in all eight instances, and the lane's 50 ps
+       crossing figure grows to about 90 ps at SS. Neither level's own run
+       sees this, because the lane's timing model keeps only its port arcs.
+     - serious
+     - Each lane's ``clk_lane`` and ``clk_flit`` pins are driven by two gates
+       of the same cell on one branch. Every register of the three clocks
+       sits behind a gate, and the clk_lane gates are enabled by a register
+       held high, never by a constant.
+     - Planned: flat timing at SS and FF in both modes over all eight lane
+       instances, crossing arrivals per lane instance at both corners, and
+       the arrivals at each lane's two clock pins reported side by side,
+       on the top rebuilt with this clock distribution.
+   * - C2
+     - The hold buffer's read crossing, from the SRAM clock (clk_lane) to
+       the ``flit_data`` output registers (clk_flit), splits in the trunk,
+       because the two stacks and the north port registers hang on
+       different branches. With the SRAM pins at 550 ps and the port
+       registers at 660 ps at SS it reads 110 ps, although skew and
+       insertion delay still pass.
+     - serious
+     - Every crossing among the three related clocks lies within one
+       region, and a register stage is added where its ends would lie
+       apart. Each stack's read data is captured by clk_flit registers in
+       its own logic channel on its SRAMs' branch, and reaches correction
+       and the output registers one clk_flit cycle later, after the
+       decision.
+     - Planned: the crossing-arrival script at SS and FF listing the read
+       and write crossings of each stack, and the bench workload with its
+       release order unchanged by the extra stage.
+   * - C3
+     - The north port-buffer strip cannot run over the SRAM stacks, which
+       end about 1.5 um below the north edge of a 172.8 um die.
+     - minor
+     - The strip covers only the span beside and between the stacks, and
+       the flit pins stand over that span.
+     - ``scripts/floorplan_check.tcl`` holds every north pin and its port
+       cells off the stacks. It fails on the first pass's placed top (264
+       flit pins over the stacks) and on the self-test's pins moved over a
+       stack. Planned: its pass on the top placed at the fixed outline.

@@ -1,23 +1,28 @@
 Floorplan
 =========
 
-The floorplan is sized from the synthesis of both levels at a
-``DESKEW_DEPTH`` of 24 (``runs/cells.csv``), with the scan flops counted, and
-from the utilization targets of the specification: 54% in the lane and 52% at
-the top. Utilization is counted by ``scripts/floorplan_measure.tcl``. In the
-lane it is standard-cell area (without taps, end caps, fill and decap) over
-the core. At the top it is the top's standard-cell area plus the SRAM area,
-over the core less the lane footprints and the keep-out. You set all sizes
-in ``flow/settings.mk``, and ``make floorplan-check`` holds the placed design
-to them.
+The die is 432 x 172.8 um (2.5:1), with its long side on the PHY (south)
+edge, and each lane partition is 24.0 x 167.4 um. Both outlines are fixed
+from RTL freeze on, and each level's locked limits hold its die area to a
+goal 2% either way of the outline: 73,150 to 76,150 um2 for the top and
+3,935 to 4,100 um2 for the lane. The outline is sized from the routed cell
+areas of the first full pass at the utilization targets of the
+specification, 54% in the lane and 52% at the top. You set every size in
+``flow/settings.mk``.
+
+Utilization is counted on the routed database by
+``scripts/utilization_check.tcl``. In the lane it is standard-cell area
+(without taps, end caps, fill and decap) over the core. At the top it is the
+top's standard-cell area plus the SRAM area, over the top's own area, which
+is the core less the lane footprints and the keep-out. A target is met when
+the routed figure lies within 2 points of it.
 
 Lane
 ----
 
-The lane's height follows the top, whose height is set by the SRAM stacks.
-Its width follows from its area. Every flip-flop is replaced by the larger
-scan flop before placement, and placement adds buffers, so both are counted
-before the width is taken.
+The lane's height is the die height less the 5.4 um port-buffer strip under
+it. Its width follows from the routed cell area of the first full pass, which
+includes the scan flops, clock tree, repair and hold buffers.
 
 .. list-table::
    :header-rows: 1
@@ -25,43 +30,44 @@ before the width is taken.
    * - Quantity
      - Value
      - Derivation
-   * - synthesized cell area
-     - 1,636.8 um2 (11,245 cells)
-     - lane synthesis (``runs/cells.csv``)
-   * - scan flops
-     - 163 um2
-     - area added by replacing 2,238 flip-flops with SDFHx1
-   * - placement growth
-     - about 6%
-     - allowance for buffers and repair
+   * - routed cell area
+     - 2,064 um2
+     - routed and filled lane of the first full pass
+   * - core needed
+     - 3,822 um2
+     - 2,064 / 0.54
    * - height
-     - 172.8 um (640 rows)
-     - top height 178.2 um less the 5.376 um south strip, on the row grid
+     - 167.4 um
+     - 172.8 um less the 5.4 um south strip
    * - core
-     - 20.52 x 171.72 um = 3,523.7 um2
-     - 0.54 um core margin on each side
+     - 22.92 x 166.32 um = 3,812 um2
+     - 0.54 um core margin on each side, 616 rows
    * - width
-     - 21.6 um
-     - (1,636.8 + 163) x 1.06 / 0.54 / 171.72 = 20.57 um of core, or 21.65 um
-       with the margins, rounded to 21.6 um
+     - 24.0 um
+     - 3,822 / 166.32 = 22.98 um of core, 24.06 um with the margins,
+       rounded to 24.0 um, a whole number of M5 tracks
 
-At 21.6 um the synthesized and scan cells (1,800 um2) fill 51.1% of the core,
-and 54% leaves them 5.7% to grow in placement. The flow's own reports give
-the lane at each stage:
+The first pass's routed cells fill 54.1% of this core. The floorplan puts
+the core on the site grid at 22.896 um, so the placed core is 3,808 um2.
+The lane rebuilt at this outline reads:
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Utilization
-   * - placed
-     - 56% (1,962 um2 of cells)
-   * - after the clock tree
-     - 57%
-   * - routed and filled
-     - 58% (2,026 um2 of cells)
+     - Measured by
+   * - placed with scan
+     - 49.8%
+     - ``scripts/floorplan_measure.tcl``
+   * - routed, before the timing ECO and fill
+     - 53.5%
+     - ``scripts/utilization_check.tcl``
 
-The router reports no violations on the lane.
+The routed and filled lane of the rebuild is not in yet. On the first pass's
+21.6 x 172.8 um lane, placement read 56% and the routed and filled lane 58.6%, over
+the target's window.
+
 
 The PHY inputs and ``lane_index`` are on the south edge, in bit order. The
 outputs, the deskew loop, clocks and resets are on the inner (east) edge, and
@@ -70,13 +76,13 @@ the ring, scan and test ports on the north edge. Signals route on M2 to M5.
 The north and south pins are spread over the whole edge on M5 tracks clear
 of the straps, 70 on the south edge and 40 on the north edge, each 0.5 um
 deep, with each ring input beside the ring output of the same bit. The lanes
-reach the die's north edge, so the top reaches their north pins only by a
-via from M6 over the lane. Left to the pin placer, the pins stood two M5
-tracks apart in the middle third of each edge and 0.084 um deep, so that
-every via of a row fell on one M6 track; the top's detailed routing then
-ended with about 3,000 markers, and in a four-pass diagnostic run 3,196 of
-its 3,246 markers lay on the M6 tracks at the lanes' north and south edges
-(y 5.4 and 178.1 um), on the ring, scan and PHY input nets
+reach to within 0.024 um of the die's north edge, so the top reaches their
+north pins only by a via from M6 over the lane. Left to the pin placer, the
+pins stood two M5 tracks apart in the middle third of each edge and 0.084 um
+deep, so that every via of a row fell on one M6 track. On the first pass the
+top's detailed routing then ended with about 3,000 markers, and in a
+four-pass diagnostic run 3,196 of its 3,246 markers lay on the M6 tracks at
+the lanes' north and south edges, on the ring, scan and PHY input nets
 (``runs/top_route.rst``).
 
 The 250 pins of the inner edge are spread over its whole height, one every
@@ -85,13 +91,23 @@ and bit order with the deskew loop, clocks and resets in the middle. The top
 carries each lane's buses over the lanes nearer the centre on M6, its only
 horizontal layer there. With the pins left to the pin placer, all outputs
 sat between 60 and 100 um, so up to 735 bus bits crossed one lane in a 40 um
-band, and a global route of the top overflowed by 34,886, 27,296 of it on M6
-(``runs/top_cts.rst``).
+band, and a global route of the first pass's top overflowed by 34,886,
+27,296 of it on M6 (``runs/top_cts.rst``).
+
 The grid has M1 and M2 followpins and M5 straps at a 5.4 um pitch, which are
 the lane's power pins.
 
 Top
 ---
+
+The top's own area is sized from the first full pass: its routed standard
+cells (10,498 um2) and the eight SRAMs (8 x 16.72 x 84 = 11,236 um2) at 52%
+need about 41,800 um2. With the eight lane footprints
+(8 x 24.0 x 167.4 = 32,141 um2) and the 30 x 20 um keep-out, the die needs
+about 74,650 um2, which at 2.5:1 is 432 x 172.8 um (640 rows). The rows start
+0.27 um above the south edge, so the core is 432 x 172.53 um and the top's own
+area is 74,533 - 32,141 - 600 = 41,792 um2, which the first pass's routed
+cells and SRAMs fill to 52.0%.
 
 The width is the sum of the columns, west to east:
 
@@ -103,50 +119,45 @@ The width is the sum of the columns, west to east:
    * - port-buffer strip
      - 5.376
    * - lanes 0 to 3 (R0) and their four channels
-     - 4 x 21.6 + 4 x 6.048 = 110.592
+     - 4 x 24.0 + 4 x 6.048 = 120.192
    * - centre column
-     - 158.592
+     - 180.864
    * - lanes 4 to 7 (MY) and their four channels
-     - 110.592
+     - 120.192
    * - port-buffer strip
      - 5.376
    * - total
-     - 390.528
+     - 432.0
 
-The height is 178.2 um (660 rows). The lower pair of each stack sits about
+The lanes sit on the south strip, 5.376 um above the south edge, and end
+0.024 um below the north edge. The lower pair of each stack sits about
 1.62 um above the south edge and the upper pair as far above the lower, so
-the stacks end near 2 x 1.62 + 2 x 84 = 171.24 um. The 6.96 um above them
-hold the 5.376 um north strip of the centre column.
+the stacks end near 2 x 1.62 + 2 x 84 = 171.24 um and leave about 1.5 um at
+the north edge. That is too little for port buffers, so the north
+port-buffer strip covers only the span of the centre column beside and
+between the stacks, and the ``flit_*`` and ``clk_flit_out`` pins stand over
+the span between the stacks.
 
 Each SRAM is then moved up and right to the next position that puts its pin
 centres on the M4 and M5 tracks (the lower pairs at 1.632 um, the upper at
-87.264 um; ``flow/top_floorplan.tcl``). The pins are 24 nm tall on M4 at one
-edge, with centres at 0.060 um plus multiples of 0.048 um, and the tracks
-run at 0.012 um plus multiples of 0.048 um. At 1.62 um no M4 track crossed
-a pin, and the detailed router found no path into any pin of the four R0
-SRAMs (DRT-0255, ``runs/top_route.rst``).
+87.264 um, so the stacks end at 171.264 um; ``flow/top_floorplan.tcl``). The
+pins are 24 nm tall on M4 at one edge, with centres at 0.060 um plus
+multiples of 0.048 um, and the tracks run at 0.012 um plus multiples of
+0.048 um. At 1.62 um no M4 track crossed a pin, and the detailed router found
+no path into any pin of the four R0 SRAMs (DRT-0255, ``runs/top_route.rst``).
 
 The centre column holds two stacks of two facing pairs of SRAMs, west and
 east of the keep-out. In each pair the left SRAM is MY and the right one R0,
 so both face a 10 um logic channel with their M4 pins. Each stack is
 2 x 16.72 + 10 = 43.44 um wide and is placed 1.08 um inside the column, which
-leaves 158.592 - 2 x (1.08 + 43.44) = 69.552 um between the stacks for the
-30 x 20 um keep-out and the logic above it.
+leaves 180.864 - 2 x (1.08 + 43.44) = 91.824 um between the stacks for the
+30 x 20 um keep-out, the logic above it and the flit pins.
 
-The centre column is sized so that the top's own area meets 52% with the
-top's synthesized cells (7,783 um2, ``runs/cells.csv``), its scan flops
-(935 um2, as the scan swap reports) and the eight SRAMs:
-
-   own area = (7,783 + 935 + 8 x 16.72 x 84) / 0.52 = 38,373 um2
-
-   width = (own area + 8 x 21.6 x 172.8 + 30 x 20) / 178.2 = 386.3 um
-
-The outline is 390.528 um wide, with the centre column at 158.592 um. Its own
-area is then 39,132 um2, of which the synthesized and scan cells and the
-SRAMs fill 51.0%, so the top's cells can grow by about 4.5% in placement
-before they reach 52%. The flow's measure on the top reads 53.3% placed and
-55.9% after the clock tree and its 5,332 hold buffers (``runs/top_route.rst``);
-the routed figure is not in yet.
+The first pass had a 390.528 x 178.2 um die (2.19:1) with 21.6 x 172.8 um
+lanes and a 158.592 um centre column, sized from synthesis before the
+clock tree and hold buffers were known. Its top read 53.3% placed and 55.7%
+routed and filled (``runs/top_route.rst``). The top has not been routed at
+the fixed outline yet.
 
 A mirrored lane's north and south pins are vertical, on M5, and land on the
 M5 tracks only when the lane's origin sits 0.024 um off the track phase
@@ -154,13 +165,6 @@ that an upright lane needs, so the lanes east of the centre sit 0.024 um
 west of the column grid: the channel between the centre column and lane 4
 is 6.024 um and the east strip 5.4 um. Placed on the grid, 440 of their pins
 lay off the tracks (DRT-0418).
-
-The outline is 2.19:1, not the 2.5:1 of the specification. The height of
-178.2 um is set by the stacks, and 2.5:1 at this height would need 445.5 um
-of width. The top's own area would then be 48,928 um2, which its cells and
-SRAMs would fill to about 41%, because every valid deskew depth gives a lane
-far smaller than the 24,000 cells that the requirements estimated. This
-stands in ``signoff/pending`` under ``floorplan_aspect``.
 
 The keep-out is a placement blockage and routing obstructions on M1 to M7 at
 the middle of the south edge. The rows under it are cut with a 1 um halo, so
@@ -171,12 +175,12 @@ leave on the north edge of the centre column, the ``acknak_*`` ports on the
 east edge, and the ring, scan and test ports on the west edge. The pin
 placer runs before the grid is built, so the floorplan then moves each port
 pin that lies within 0.072 um of a strap on its own layer to the nearest free
-track (52 of the ``flit_data`` pins on M5). The grid has M5 straps over the
+track (52 of the ``flit_data`` pins on M5 on the first pass). The grid has M5 straps over the
 top's own area, M6 and M7 over the whole die, M5 straps over each SRAM joined
 to its M4 rails, and M5 to M6 vias onto the lanes' straps. M6 and M7 share
-the 5.4 um pitch of M5. With M7 at 10.8 um, the first whole sign-off run
-read 1.71% of static drop at the lanes, whose current enters through their
-own M5 straps, against the top's 1.5% share.
+the 5.4 um pitch of M5. With M7 at 10.8 um, the first pass's first whole
+sign-off run read 1.71% of static drop at the lanes, whose current enters
+through their own M5 straps, against the top's 1.5% share.
 
 Soft placement blockages cover the two strips and every channel beside a
 lane, so that the global placer keeps the top's logic in the centre column.
@@ -201,6 +205,50 @@ groups in one column over its core. The top has eight, in two columns of four
 between the SRAM stacks above the keep-out. The spares are marked
 ``dont_touch``, so that repair leaves them alone.
 
+Checks
+------
+
+Two scripts hold the design to this floorplan. ``make floorplan-check`` runs
+``scripts/floorplan_check.tcl`` in CI on the placed lane and on the top's
+placed or floorplanned database, with the settings. ``make own-checks`` runs
+``scripts/utilization_check.tcl`` on both levels' routed and filled
+databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Held on
+   * - die area within its level's goal (both levels)
+     - the settings and the database
+   * - top aspect ratio 2.45 to 2.55
+     - the settings and the top's database
+   * - die equal to the settings
+     - the database
+   * - strips, lanes, channels and centre column add up to the top's width
+     - the settings
+   * - channels between partitions at most 12 um
+     - the settings and the top's database
+   * - a lane fits between the south strip and the north edge
+     - the settings
+   * - utilization within 2 points of 54% (lane) and 52% (top)
+     - the routed database (a placed database only to the upper bound, since
+       later stages add cells)
+   * - north pins and their port cells beside or between the SRAM stacks,
+       never over them
+     - the top's database
+   * - pin sides, pin layers, macro orientation R0 or MY, the keep-out, scan
+       chains
+     - the database
+
+A placed lane can pass while its routed figure misses, so the utilization
+target is closed only by the routed run. The self-test inputs that each
+check must fail on are in ``tests/cases/``: ``floorplan_bad_settings.mk``
+(wrong sizes, layers and target), ``floorplan_bad_aspect.mk`` (a 2.19:1 top
+whose area and columns are right), ``floorplan_bad_north_pin.tcl`` (flit
+pins moved over a stack) and ``floorplan_bad_edits.tcl`` (an overfilled
+core and a wide channel).
+
 RTL freeze
 ----------
 
@@ -213,7 +261,9 @@ of the bench passes on both levels' final netlists (the ``gatesim`` check
 of the lane's whole run and of the top's whole runs on its routed
 databases), and CI runs coverage of both levels from here on.
 
-From the freeze on, the outline is fixed:
+After the first full pass the outline was resized from its routed areas, as
+derived above, and joined the locked limits as a die-area goal for each
+level. It is fixed from then on:
 
 .. list-table::
    :header-rows: 1
@@ -223,14 +273,15 @@ From the freeze on, the outline is fixed:
      - Die height
      - Set by
    * - ``chasm_frx``
-     - 390.528 um
-     - 178.2 um
-     - the SRAM stacks (height), the lanes, channels and the top's own area
-       at 52% (width)
-   * - ``frx_lane``
-     - 21.6 um
+     - 432.0 um
      - 172.8 um
-     - the top's height (height), the placed scan cells at 54% (width)
+     - the routed cells and SRAMs at 52% of the top's own area, with the
+       lanes and the keep-out, at 2.5:1
+   * - ``frx_lane``
+     - 24.0 um
+     - 167.4 um
+     - the top's height less the south strip (height), the routed cells at
+       54% (width)
 
 A later RTL change needs a reason from a report, a review finding or a
 failing test, named in its commit.

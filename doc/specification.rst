@@ -44,6 +44,33 @@ The lane is instantiated without parameter overrides. Its only per-instance
 input is the static strap ``lane_index[2:0]``, tied at the top. The sizing
 parameter ``DESKEW_DEPTH`` lives in the package ``frx_lane_pkg``.
 
+The planned sizes are the cell counts of the first synthesis at a
+``DESKEW_DEPTH`` of 24 (``runs/cells.csv``), which replace the requirements'
+estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned cells at synthesis
+     - Requirements' estimate
+     - ``cells`` in the locked limits
+   * - ``frx_lane``
+     - 11,245 each
+     - 24,000 each
+     - 48,000
+   * - ``chasm_frx``
+     - 48,510
+     - 17,000
+     - 34,000
+
+The lane is about half its estimate even at the largest valid depth,
+because its function needs no more. The top is larger, mostly in the slot
+table (13,925 cells) and the flit assembly (10,409). Neither level is padded
+or cut to reach an estimate. The ``cells`` entry of a locked limits file is
+the ceiling of the sign-off size check, which allows at most 1.5 times it at
+synthesis, and is set at twice the level's estimate. It is not a size target.
+
 Flit format
 -----------
 
@@ -341,8 +368,8 @@ plus this loop plus two entries:
    ``DESKEW_DEPTH >= 8 + 6 + 2 = 16``
 
 The depth is even, between 16 and 24. ``DESKEW_DEPTH`` is 24, the valid depth
-that brings the lane nearest its planned 24,000 cells, although every valid
-depth gives far fewer (:doc:`floorplan`). A write to a full FIFO is dropped,
+that brings the lane nearest the requirements' estimate of 24,000 cells,
+although every valid depth gives far fewer (see Levels). A write to a full FIFO is dropped,
 counted in ``FIFO_OVERFLOWS`` and sets the sticky status bit ``overflow``. A
 lane with ``overflow`` set empties its FIFO at its next SKP, before writing the
 marker. Skew beyond 8 ns can overflow the earliest lane's FIFO; the flits

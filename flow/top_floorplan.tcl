@@ -173,8 +173,12 @@ foreach inst [$block getInsts] {
 set keepout_west [expr {($width - $keepout_width) / 2}]
 set_io_pin_constraint -pin_names {clk_lane rst_lane_n} -region bottom:[expr {$keepout_west - 6}]-[expr {$keepout_west - 1}]
 
-# Flit data north over the centre column, ack/NAK east, ring and test west
-set_io_pin_constraint -pin_names [get_ports {flit_* clk_flit_out}] -region top:$centre_west-$centre_east
+# Flit data north between the SRAM stacks, ack/NAK east, ring and test west
+# The stacks reach to about 1.5 um from the north edge, which leaves no room
+# for port buffers above them.
+set flit_west [expr {$centre_west + $margin + $stack_width + 1.0}]
+set flit_east [expr {$centre_east - $margin - $stack_width - 1.0}]
+set_io_pin_constraint -pin_names [get_ports {flit_* clk_flit_out}] -region top:$flit_west-$flit_east
 set_io_pin_constraint -pin_names [get_ports {acknak_* clk_dec_out}] -region right:*
 set_io_pin_constraint -pin_names [get_ports {ring_* clk_ring rst_ring_n test_mode scan_en scan_in* scan_out*}] -region left:*
 place_pins -hor_layers M4 -ver_layers M5

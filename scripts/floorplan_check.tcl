@@ -26,7 +26,115 @@ proc setting {key} {
   return [dict get $settings $key]
 }
 
+# Read the die-area goal of a design from its locked limits
+proc die_area_goal {design} {
+  set path signoff/$design.limits.toml
+  if {![file exists $path]} {
+    miss "no limits file $path"
+    return {}
+  }
+  set file [open $path]
+  set goals {}
+  set goal {}
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*\[} $line]} {
+      lappend goals $goal
+      set goal {}
+    } elseif {[regexp {^\s*(figure|min|max)\s*=\s*"?([^"]*)"?\s*$} $line -> key value]} {
+      dict set goal $key $value
+    }
+  }
+  close $file
+  lappend goals $goal
+  foreach goal $goals {
+    if {[dict exists $goal figure] && [dict get $goal figure] eq "die_area_um2"} {
+      if {![dict exists $goal min] || ![dict exists $goal max]} {
+        miss "die_area_um2 goal in $path has no min and max"
+        return {}
+      }
+      return [list [dict get $goal min] [dict get $goal max]]
+    }
+  }
+  miss "no die_area_um2 goal in $path"
+  return {}
+}
+
+# Hold an outline to its die-area goal
+proc check_die_area {what design width height} {
+  set goal [die_area_goal $design]
+  if {![llength $goal]} return
+  lassign $goal low high
+  set area [expr {$width * $height}]
+  if {$area < $low || $area > $high} {
+    miss [format "%s area %.0f um2, goal %.0f to %.0f" $what $area $low $high]
+  } else {
+    pass [format "%s area %.0f um2 (goal %.0f to %.0f)" $what $area $low $high]
+  }
+}
+
+# Hold the top's outline to 2.5:1 within 0.05
+proc check_aspect {what width height} {
+  set aspect [expr {$width / $height}]
+  if {$aspect < 2.45 || $aspect > 2.55} {
+    miss [format "%s aspect %.2f:1, wanted 2.45 to 2.55" $what $aspect]
+  } else {
+    pass [format "%s aspect %.2f:1" $what $aspect]
+  }
+}
+
 puts "floorplan check of [$block getName] ([file tail $::env(DB)]) against [file tail $::env(SETTINGS)]"
+
+# Apply the self-test's bad edits
+if {[info exists ::env(BAD)] && $::env(BAD) ne ""} {
+  puts "bad edits from $::env(BAD)"
+  source $::env(BAD)
+}
+
+# Check both levels' outlines in the settings
+set lane_width [setting LANE_WIDTH]
+set lane_height [setting LANE_HEIGHT]
+set top_width [setting TOP_WIDTH]
+set top_height [setting TOP_HEIGHT]
+check_die_area "settings: lane" frx_lane $lane_width $lane_height
+check_die_area "settings: top" chasm_frx $top_width $top_height
+check_aspect "settings: top" $top_width $top_height
+
+# Check that the top's columns add up to its width exactly
+set strip [setting TOP_STRIP]
+set channel [setting TOP_LANE_CHANNEL]
+set centre [setting TOP_CENTRE_WIDTH]
+set sum [expr {2 * ($strip + 4 * $lane_width + 4 * $channel) + $centre}]
+if {abs($sum - $top_width) > 0.001} {
+  miss [format "settings: strips, lanes, channels and centre add up to %.3f um, not %s" $sum $top_width]
+} else {
+  pass [format "settings: strips, lanes, channels and centre add up to %.3f um" $sum]
+}
+if {$channel > 12.0} {
+  miss "settings: lane channel $channel um is over 12 um"
+} else {
+  pass "settings: lane channel $channel um"
+}
+
+# Check that a lane fits between the south strip and the north edge
+if {$lane_height + $strip > $top_height + 0.001} {
+  miss "settings: lane height $lane_height um above the $strip um strip exceeds the top's $top_height um"
+} else {
+  pass "settings: lane height $lane_height um above the $strip um strip"
+}
+
+# Check the utilization targets and layers of both levels
+foreach {name target allowed} {LANE 54 M5 TOP 52 M7} {
+  set value [setting ${name}_UTILIZATION]
+  if {$value != $target} {
+    miss "settings: ${name}_UTILIZATION is $value, the target is $target%"
+  }
+  set max_layer [setting ${name}_MAX_LAYER]
+  if {$max_layer ne $allowed} {
+    miss "settings: ${name}_MAX_LAYER is $max_layer, the floorplan allows $allowed"
+  } else {
+    pass "settings: [string tolower $name] signal layers up to $max_layer"
+  }
+}
 
 # Check the outline against the settings
 set die [$block getDieArea]
@@ -40,22 +148,13 @@ foreach {name value} [list WIDTH $width HEIGHT $height] {
     pass "die [string tolower $name] $value um"
   }
 }
-
-# Check that the top's columns add up to its width exactly
+check_die_area "die" [$block getName] $width $height
 if {$level eq "TOP"} {
-  set strip [setting TOP_STRIP]
-  set lane [setting LANE_WIDTH]
-  set channel [setting TOP_LANE_CHANNEL]
-  set centre [setting TOP_CENTRE_WIDTH]
-  set sum [expr {2 * ($strip + 4 * $lane + 4 * $channel) + $centre}]
-  if {abs($sum - [setting TOP_WIDTH]) > 0.001} {
-    miss "strips, lanes, channels and centre add up to $sum um, not [setting TOP_WIDTH]"
-  } else {
-    pass "strips, lanes, channels and centre add up to $sum um"
-  }
-  if {$channel > 12.0} {
-    miss "lane channel $channel um is over 12 um"
-  }
+  check_aspect "die" $width $height
+}
+
+# Check the channels between partitions at the top
+if {$level eq "TOP"} {
   foreach gap [channel_widths] {
     lassign $gap left right gap_width
     # The centre column lies between lanes 3 and 4. The mirrored lanes sit
@@ -74,22 +173,33 @@ if {$level eq "TOP"} {
 }
 
 # Check utilization against its target
-set target [setting ${level}_UTILIZATION]
+# The target holds on the routed database. Placement figures only rise
+# through the clock tree, repair and routing, so a placed design is held
+# only to the upper bound.
+set target [dict get {LANE 54 TOP 52} $level]
 set measured [utilization]
-if {abs($measured - $target) > 5.0} {
-  miss [format "utilization %.1f%%, target %s%% within 5 points" $measured $target]
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  if {abs($measured - $target) > 2.0} {
+    miss [format "routed utilization %.1f%%, target %d%% within 2 points" $measured $target]
+  } else {
+    pass [format "routed utilization %.1f%% (target %d%%)" $measured $target]
+  }
+} elseif {$measured > $target + 2.0} {
+  miss [format "placed utilization %.1f%%, over the %d%% target's upper bound %d%%" $measured $target [expr {$target + 2}]]
 } else {
-  pass [format "utilization %.1f%% (target %s%%)" $measured $target]
+  pass [format "placed utilization %.1f%%, under %d%%" $measured [expr {$target + 2}]]
+  puts "note the routed figure is held to $target% within 2 points on the routed database"
 }
 
-# Check routing layers: the partition stops at M5, the top at M7
-set max_layer [setting ${level}_MAX_LAYER]
+# Check pin layers: the partition stops at M5, the top at M7
 set allowed [expr {$level eq "LANE" ? "M5" : "M7"}]
-if {$max_layer ne $allowed} {
-  miss "${level}_MAX_LAYER is $max_layer, the floorplan allows $allowed"
-} else {
-  pass "signal layers up to $max_layer"
-}
 set top_level [[[$block getTech] findLayer $allowed] getRoutingLevel]
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
@@ -163,6 +273,64 @@ if {!$wrong && !$unplaced} {
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [$inst getOrient] ni {R0 MY}} {
     miss "macro [$inst getName] in [$inst getOrient], allowed R0 and MY"
+  }
+}
+
+# Check that the north ports and their buffers stay off the SRAM stacks
+# The stacks end about 1.5 um below the north edge, which leaves no room
+# for the port-buffer strip above them.
+if {$level eq "TOP"} {
+  set srams {}
+  foreach inst [$block getInsts] {
+    if {[string match fakeram* [[$inst getMaster] getName]]} {
+      lappend srams [$inst getBBox]
+    }
+  }
+  if {![llength $srams]} {
+    miss "no SRAM placed, north strip not checked"
+  } else {
+    set stack_top [tcl::mathfunc::max {*}[lmap box $srams {$box yMax}]]
+    puts [format "note SRAM stacks end %.3f um below the north edge" [expr {$height - [microns $stack_top]}]]
+    set north_pins 0
+    set pins_over 0
+    set cells_over 0
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] in {POWER GROUND} || ![llength [$bterm getBPins]] || [side_of $bterm] ne "north"} continue
+      incr north_pins
+      set pin [[lindex [$bterm getBPins] 0] getBBox]
+      foreach box $srams {
+        if {[$pin xMin] < [$box xMax] && [$pin xMax] > [$box xMin]} {
+          incr pins_over
+          if {$pins_over <= 5} {
+            miss "north pin [$bterm getName] stands over an SRAM stack"
+          }
+          break
+        }
+      }
+      set net [$bterm getNet]
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        set cell [$iterm getInst]
+        if {[[$cell getMaster] isBlock]} continue
+        set cell_box [$cell getBBox]
+        foreach box $srams {
+          if {[$cell_box xMin] < [$box xMax] && [$cell_box xMax] > [$box xMin] && [$cell_box yMin] >= [$box yMax]} {
+            incr cells_over
+            if {$cells_over <= 5} {
+              miss "port cell [$cell getName] of [$bterm getName] lies above an SRAM stack"
+            }
+            break
+          }
+        }
+      }
+    }
+    if {!$north_pins} {
+      miss "no north pins placed"
+    } elseif {!$pins_over && !$cells_over} {
+      pass "$north_pins north pins and their port cells beside or between the SRAM stacks"
+    } else {
+      miss "$pins_over north pins and $cells_over port cells over the SRAM stacks in all"
+    }
   }
 }
 

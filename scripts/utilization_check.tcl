@@ -14,12 +14,12 @@ if {[info exists ::env(BAD)] && $::env(BAD) ne ""} {
 }
 
 # Judge utilization against its target
-# The design should sit near the target, so a figure up to 3 points over it
-# or 10 points under it passes.
+# The figure is meant for the routed database, where the target is met
+# within 2 points either way.
 set target [dict get {lane 54 top 52} $level]
 set measured [utilization]
-set low [expr {$target - 10}]
-set high [expr {$target + 3}]
+set low [expr {$target - 2}]
+set high [expr {$target + 2}]
 set verdict ok
 if {$measured < $low || $measured > $high} {
   set verdict MISS

@@ -1,0 +1,27 @@
+# Chasm-FRX flow settings with a 2.19:1 top
+
+# Lane floorplan (um)
+LANE_WIDTH = 24.0
+LANE_HEIGHT = 167.4
+LANE_CORE_MARGIN = 0.54
+LANE_UTILIZATION = 54
+LANE_MIN_LAYER = M1
+LANE_MAX_LAYER = M5
+
+# Top floorplan (um)
+# The die area and the column sum are right, and only the aspect is not.
+TOP_WIDTH = 404.352
+TOP_HEIGHT = 184.68
+TOP_STRIP = 5.376
+TOP_LANE_CHANNEL = 6.048
+TOP_CENTRE_WIDTH = 153.216
+TOP_SRAM_CHANNEL = 10.0
+TOP_KEEPOUT_WIDTH = 30.0
+TOP_KEEPOUT_HEIGHT = 20.0
+TOP_UTILIZATION = 52
+TOP_MAX_LAYER = M7
+
+# Scan
+SCAN_CHAINS_LANE = 2
+SCAN_CHAINS_TOP = 24
+SCAN_MAX_LENGTH = 1500
