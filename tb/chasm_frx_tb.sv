@@ -257,6 +257,10 @@ module chasm_frx_tb;
   // clock monitor
   real last_flit_rise;
   real last_dec_rise_check;
+  real flit_rises [$];
+  real dec_rises [$];
+  int dec_rises_in_reset;
+  bit reset_fall_checked;
 
   // ring
   int ring_frames_header [$];
@@ -375,6 +379,8 @@ module chasm_frx_tb;
       fail($sformatf("clk_flit_out rise-to-rise interval %0.3f ns is shorter than nominal",
                      $realtime - last_flit_rise));
     last_flit_rise = $realtime;
+    flit_rises.push_back($realtime);
+    if (flit_rises.size() > 64) void'(flit_rises.pop_front());
   end
 
   always @(posedge clk_dec_out) begin
@@ -384,9 +390,72 @@ module chasm_frx_tb;
                      $realtime - last_dec_rise_check));
     last_dec_rise_check = $realtime;
     last_dec_rise = $realtime;
+    dec_rises.push_back($realtime);
+    if (dec_rises.size() > 64) void'(dec_rises.pop_front());
+    if (!rst_lane_n) dec_rises_in_reset++;
     #(lane_period / 8.0);
     if (clock_checks_on && (last_flit_rise != last_dec_rise || clk_flit_out !== 1'b1))
       fail($sformatf("clk_dec_out rose without clk_flit_out rising on the same edge (flit rise %0.3f, dec rise %0.3f, clk_flit_out %b)", last_flit_rise, last_dec_rise, clk_flit_out));
+  end
+
+  // Count clk_dec rises while rst_lane_n is asserted
+  always @(negedge rst_lane_n) begin
+    dec_rises_in_reset = 0;
+    reset_fall_checked = clock_checks_on && !test_mode;
+  end
+
+  // Check the divided clocks across every release of rst_lane_n. They keep
+  // running while it is asserted, and at release both are held low for
+  // DIVIDER_HOLD_CYCLES clk_lane cycles and then rise together. The
+  // specification does not say whether the low cycle that clk_flit has anyway
+  // counts among the held ones, so any gap of at least that length passes.
+  always @(posedge rst_lane_n) begin
+    real rise;
+    real held_ns;
+    real window_end;
+    real length_ns;
+    real previous;
+    int gaps;
+    real gap_end;
+    real dec_before;
+    bit common;
+    rise = $realtime;
+    length_ns = rise - lane_fall_time;
+    if (reset_fall_checked && clock_checks_on && !test_mode &&
+        dec_rises_in_reset < int'(length_ns / (4.0 * lane_period)) - 1)
+      fail($sformatf("clk_dec_out rose %0d times during a %0.1f ns rst_lane_n, so the dividers stopped",
+                     dec_rises_in_reset, length_ns));
+    window_end = rise + real'(LANE_START_CYCLE) * lane_period;
+    #(window_end - rise + lane_period / 4.0);
+    if (clock_checks_on && !test_mode && lane_rise_time == rise) begin
+      held_ns = real'(DIVIDER_HOLD_CYCLES + 1) * lane_period - 0.001;
+      gaps = 0;
+      gap_end = -1.0;
+      previous = -1.0;
+      foreach (flit_rises[k]) begin
+        if (flit_rises[k] > window_end) break;
+        if (flit_rises[k] > rise && previous >= 0.0 && flit_rises[k] - previous >= held_ns) begin
+          gaps++;
+          if (gap_end < 0.0) gap_end = flit_rises[k];
+        end
+        previous = flit_rises[k];
+      end
+      if (gaps != 1) begin
+        fail($sformatf("%0d clk_flit_out gaps of %0d clk_lane cycles within %0d cycles after rst_lane_n rose, expected one",
+                       gaps, DIVIDER_HOLD_CYCLES + 1, LANE_START_CYCLE));
+      end else begin
+        common = 0;
+        dec_before = -1.0;
+        foreach (dec_rises[k]) begin
+          if (dec_rises[k] == gap_end) common = 1;
+          else if (dec_rises[k] < gap_end) dec_before = dec_rises[k];
+        end
+        if (!common)
+          fail($sformatf("clk_flit_out rose at %0.3f ns after its realignment gap without clk_dec_out", gap_end));
+        else if (dec_before >= 0.0 && gap_end - dec_before < held_ns)
+          fail($sformatf("clk_dec_out was not held low before its common rise at %0.3f ns", gap_end));
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -910,12 +979,12 @@ module chasm_frx_tb;
   // Ack/NAK port monitor and link-partner receiver
 
   function automatic bit in_lane_guard();
-    return $realtime >= lane_fall_time && $realtime < lane_rise_time + 20.0 * lane_period;
+    return $realtime >= lane_fall_time && $realtime < lane_rise_time + real'(LANE_START_CYCLE) * lane_period;
   endfunction
 
   function automatic bit in_lane_quiet_window();
-    return $realtime >= lane_fall_time + 12.0 * lane_period &&
-           $realtime < lane_rise_time + 20.0 * lane_period;
+    return $realtime >= lane_fall_time + real'(LANE_RESET_ENTRY_CYCLES) * lane_period &&
+           $realtime < lane_rise_time + real'(LANE_START_CYCLE) * lane_period;
   endfunction
 
   function automatic void resolve_samples(bit nak, int number, real launch, real previous_nak);
@@ -1137,7 +1206,8 @@ module chasm_frx_tb;
   // Register ring master
 
   always @(negedge clk_ring) begin
-    if ($realtime >= ring_fall_time + 4.0 * ring_period && $realtime < ring_rise_time && ring_out_valid)
+    if ($realtime >= ring_fall_time + real'(RING_RESET_ENTRY_CYCLES) * ring_period &&
+        $realtime < ring_rise_time && ring_out_valid)
       fail("ring_out_valid is high while rst_ring_n is asserted");
     if (ring_out_valid) begin
       if (!ring_word_pending) begin
@@ -1388,11 +1458,22 @@ module chasm_frx_tb;
       note($sformatf("%s: %0d flits released and acked", label, tx_next));
   endtask
 
-  // Enable the transmitter so that its first word is taken in the 24th clk_lane cycle
+  // Enable the transmitter so that its first word is taken in the first clk_lane cycle allowed
   task automatic start_link();
-    while (cycles_since_rise < 23) @(posedge clk_lane);
+    while (cycles_since_rise < LANE_START_CYCLE - 1) begin
+      @(posedge clk_lane);
+      #(lane_period / 10.0);
+    end
     tx_enable = 1;
   endtask
+
+  function automatic real lane_reset_min_ns();
+    return real'(LANE_RESET_MIN_CYCLES) * lane_period;
+  endfunction
+
+  function automatic real ring_reset_min_ns();
+    return real'(RING_RESET_MIN_CYCLES) * ring_period;
+  endfunction
 
   task automatic lane_reset(input real length_ns);
     rst_lane_n = 0;
@@ -1562,7 +1643,7 @@ module chasm_frx_tb;
     bit polling;
     bit [15:0] value;
     note("cap with the allocator fallback: flit 0 fails, 1 to 123 held, its replay and 124 on back to back");
-    lane_reset(16.0 * lane_period);
+    lane_reset(lane_reset_min_ns());
     skp_interval = 200;
     tx_explicit_chance = 0.0;
     set_weights(50, 40, 10, 0, 0, 0, 0, 0, 0);
@@ -1642,7 +1723,7 @@ module chasm_frx_tb;
     real ack_launch;
     int final_ack;
     note("flit 10 fails, 11 and 12 good with implied numbers, nothing after them");
-    lane_reset(16.0 * lane_period);
+    lane_reset(lane_reset_min_ns());
     replay_implied = 1;
     plan_copy(10, 0, ERR_BAD_CRC);
     command_override[11] = (1 << 10) | 300;
@@ -1682,7 +1763,7 @@ module chasm_frx_tb;
     real deadline;
     bit repeated;
     note("flits 0 to 4, every ack up to the ack of 4 lost on its way to the link partner");
-    lane_reset(16.0 * lane_period);
+    lane_reset(lane_reset_min_ns());
     replay_implied = 1;
     ack_lost = 1;
     fires = tx_timer_fires;
@@ -2087,32 +2168,37 @@ module chasm_frx_tb;
     drain(4000.0, "skew final");
   endtask
 
-  // Write RENAK_TIMEOUT and hit the write with a reset at a chosen offset
-  task automatic reset_during_write(input bit lane_side, input real offset, input int index);
+  // Write a control and hit the write with a reset at a chosen offset
+  task automatic reset_during_write(input bit lane_side, input int node, input int address, input int mask,
+                                    input bit [15:0] reset_value, input bit [15:0] old_value,
+                                    input bit [15:0] new_value, input real offset);
     bit done;
     bit lost;
     bit [15:0] data;
     bit [15:0] value;
-    bit [15:0] old_value;
-    bit [15:0] new_value;
     real reset_at;
     real returned_at;
-    old_value = lane_side ? 16'h0100 : 16'h2000 + 16'(index);
-    new_value = 16'h4000 + 16'(index);
-    if (!lane_side) set_renak(old_value);
+    real served_at;
+    real refused_ns;
+    string name;
+    name = $sformatf("node %0d address 0x%02h", node, address);
+    if (!lane_side) begin
+      ring_write(node, address, old_value);
+      expect_register(node, address, mask, old_value, name);
+    end
     @(negedge clk_ring);
     reset_at = $realtime + offset;
     ring_tolerate = 1;
     fork
       begin
-        ring_send(1, 8, 'h01, new_value);
-        ring_collect(1, 8, 'h01, done, data, lost);
+        ring_send(1, node, address, new_value);
+        ring_collect(1, node, address, done, data, lost);
         returned_at = ring_returned_at;
       end
       begin
         #(offset);
-        if (lane_side) lane_reset(16.0 * lane_period);
-        else ring_reset(8.0 * ring_period);
+        if (lane_side) lane_reset(lane_reset_min_ns());
+        else ring_reset(ring_reset_min_ns());
       end
     join
     repeat (12) @(negedge clk_ring);
@@ -2120,40 +2206,357 @@ module chasm_frx_tb;
     ring_frames_header.delete();
     ring_frames_data.delete();
     ring_frames_time.delete();
-    ring_read(8, 'h01, value);
+    ring_read(node, address, value);
+    value = value & 16'(mask);
+    reset_value = reset_value & 16'(mask);
+    old_value = old_value & 16'(mask);
+    new_value = new_value & 16'(mask);
+    // Remove the ring registers between the node and the top from the return time
+    served_at = returned_at - real'(8 - node) * ring_period;
+    refused_ns = lane_reset_min_ns() + real'(LANE_START_CYCLE) * lane_period +
+                 real'(CONTROL_REFUSED_RING_CYCLES) * ring_period;
     if ($test$plusargs("sweep_table"))
-      note($sformatf("sweep %s offset %0.1f: reset %0.1f ns before the frame returned, done %0d lost %0d, reads 0x%04h",
-                     lane_side ? "lane" : "ring", offset, returned_at - reset_at, done, lost, value));
+      note($sformatf("sweep %s %s offset %0.1f: reset %0.1f ns before the frame returned, done %0d lost %0d, reads 0x%04h",
+                     lane_side ? "lane" : "ring", name, offset, served_at - reset_at, done, lost, value));
+
+    // The specification does not say when a write counts as taken, so a write
+    // whose frame returns within 30 ns after the reset may go either way.
     if (lane_side) begin
-      // A write taken before the reset is applied after it, one applied earlier is cleared
       if (lost)
-        fail($sformatf("lane reset at +%0.1f ns: ring frame lost", offset));
-      else if (!done && value != 16'h0100)
-        fail($sformatf("lane reset at +%0.1f ns: refused write 0x%04h was applied (reads 0x%04h)", offset, new_value, value));
-      else if (value != 16'h0100 && value != new_value)
-        fail($sformatf("lane reset at +%0.1f ns: RENAK_TIMEOUT reads 0x%04h", offset, value));
-      else if (done && reset_at < returned_at - 30.0 && value != new_value)
-        fail($sformatf("lane reset at +%0.1f ns: write 0x%04h taken before the reset was not applied (reads 0x%04h)",
-                       offset, new_value, value));
-      else if (done && reset_at > returned_at + 10.0 * ring_period && value != 16'h0100)
-        fail($sformatf("lane reset at +%0.1f ns: RENAK_TIMEOUT 0x%04h survived rst_lane_n", offset, value));
+        fail($sformatf("lane reset at +%0.1f ns: ring frame to %s lost", offset, name));
+      else if (!done && value != reset_value)
+        fail($sformatf("lane reset at +%0.1f ns: refused write 0x%04h to %s was applied (reads 0x%04h)",
+                       offset, new_value, name, value));
+      else if (value != reset_value && value != new_value)
+        fail($sformatf("lane reset at +%0.1f ns: %s reads 0x%04h", offset, name, value));
+      else if (done && reset_at < served_at - 30.0 && value != new_value)
+        fail($sformatf("lane reset at +%0.1f ns: write 0x%04h to %s taken before the reset was not applied (reads 0x%04h)",
+                       offset, new_value, name, value));
+      else if (done && reset_at > served_at + 10.0 * ring_period && value != reset_value)
+        fail($sformatf("lane reset at +%0.1f ns: %s 0x%04h survived rst_lane_n", offset, name, value));
+      else if (done && served_at - reset_at >= 5.0 * ring_period && served_at - reset_at <= refused_ns)
+        fail($sformatf("lane reset at +%0.1f ns: write to %s served %0.1f ns after rst_lane_n fell, inside the refusal",
+                       offset, name, served_at - reset_at));
     end else begin
       if (!lost && done && value != new_value)
-        fail($sformatf("ring reset at +%0.1f ns: served write 0x%04h was not applied (reads 0x%04h)", offset, new_value, value));
+        fail($sformatf("ring reset at +%0.1f ns: served write 0x%04h to %s was not applied (reads 0x%04h)",
+                       offset, new_value, name, value));
       else if (!lost && !done && value != old_value)
-        fail($sformatf("ring reset at +%0.1f ns: refused write 0x%04h was applied (reads 0x%04h)", offset, new_value, value));
+        fail($sformatf("ring reset at +%0.1f ns: refused write 0x%04h to %s was applied (reads 0x%04h)",
+                       offset, new_value, name, value));
       else if (value != old_value && value != new_value)
-        fail($sformatf("ring reset at +%0.1f ns: RENAK_TIMEOUT reads 0x%04h, neither old nor written", offset, value));
+        fail($sformatf("ring reset at +%0.1f ns: %s reads 0x%04h, neither old nor written", offset, name, value));
     end
 
-    // The crossing must still work afterwards
-    set_renak(16'h6000 + 16'(index));
+    // Check that the crossing still works
+    ring_write(node, address, old_value ^ 16'(mask));
+    expect_register(node, address, mask, old_value ^ 16'(mask), name);
+  endtask
+
+  // Wait for the clk_lane edge that takes the first PIPE word after rst_lane_n rose at rise_time
+  task automatic wait_lane_start(input real rise_time);
+    while ($realtime < rise_time + (real'(LANE_START_CYCLE) - 0.5) * lane_period) @(posedge clk_lane);
+  endtask
+
+  // Read the first PIPE word on every lane back through SKP_COUNT and the deskew counters
+  task automatic check_first_skp(input string label);
+    want(8, 'h17, 'hFFFF, 0, $sformatf("DESKEW_TIMEOUTS %s", label));
+    want(8, 'h04, 'h00FF, 0, $sformatf("DESKEW_MISSING %s", label));
+    for (int lane = 0; lane < 8; lane++) begin
+      want(lane, 'h01, 'h0003, 1, $sformatf("LANE_STATUS %s", label));
+      want(lane, 'h03, 'hFFFF, exp_skp[lane], $sformatf("SKP_COUNT %s", label));
+    end
+    if (m_exact) begin
+      want(8, 'h10, 'hFFFF, exp_accepted, $sformatf("FLITS_ACCEPTED %s", label));
+      want(8, 'h03, 'h0FFF, (m_E & 1023) | (1 << 10), $sformatf("DECISION_STATUS %s", label));
+    end
+    repeat (20) @(negedge clk_ring);
+    run_checks();
+  endtask
+
+  // Assert rst_lane_n in each clk_lane cycle of a clk_dec period, with flits
+  // being released, and release it in each cycle too. Every lane has zero skew,
+  // so every lane's first SKP word is taken in the first cycle allowed.
+  task automatic case_reset_phases();
+    int length;
+    pause_stream(60.0);
+    skp_interval = 32;
+    tx_explicit_chance = 0.3;
+    set_weights(50, 30, 10, 5, 5, 0, 0, 0, 0);
+    set_skews(0, 0, 0);
+    latency_enforce = 1;
+    for (int fall = 0; fall < 4; fall++)
+      for (int extra = 0; extra < 4; extra++) begin
+        length = LANE_RESET_MIN_CYCLES + extra;
+        note($sformatf("rst_lane_n for %0d cycles from clk_lane cycle %0d of a clk_dec period, acknak_ready %0d",
+                       length, fall, 1 - extra % 2));
+
+        // Start traffic and wait for a release in flight
+        tx_budget = 1000;
+        tx_enable = 1;
+        @(negedge clk_flit_out);
+        while (!flit_valid) @(negedge clk_flit_out);
+        if (extra % 2) ready_mode = 1;
+        @(posedge clk_dec_out);
+        repeat (fall) @(posedge clk_lane);
+        #(0.3 * lane_period);
+        lane_reset(real'(length) * lane_period);
+        ready_mode = 0;
+
+        // Restart from flit 0 in the first cycle allowed
+        tx_budget = 40;
+        start_link();
+        while (tx_budget > 0) @(negedge clk_lane);
+        drain(2000.0, $sformatf("after rst_lane_n from cycle %0d for %0d cycles", fall, length));
+        check_first_skp($sformatf("after rst_lane_n from cycle %0d for %0d cycles", fall, length));
+      end
+  endtask
+
+  // Ring accesses during rst_lane_n, and the first ones allowed after each reset
+  task automatic case_first_accesses();
+    bit done [2];
+    bit lost [2];
+    bit [15:0] data [2];
+    int lane;
+    real rise;
+
+    // Set every control away from its reset value
+    note("ring reads and control writes while rst_lane_n is asserted");
+    pause_stream(60.0);
+    set_renak(16'h1357);
+    ring_write(8, 'h02, 16'h0033);
+    ring_write(2, 'h02, 16'h0001);
+    expect_register(2, 'h02, 'h0001, 1, "LANE_CONTROL before rst_lane_n");
+
+    // Hold rst_lane_n long enough for a few frames to cross the ring
+    fork
+      lane_reset(150.0 * ring_period);
+    join_none
+    repeat (20) @(negedge clk_ring);
+    expect_register(8, 'h01, 'hFFFF, 'h0100, "RENAK_TIMEOUT during rst_lane_n");
+    expect_register(8, 'h02, 'h00FF, 'h0A, "DESKEW_TIMEOUT during rst_lane_n");
+    expect_register(2, 'h02, 'h0001, 0, "LANE_CONTROL during rst_lane_n");
+    expect_register(2, 'h01, 'h0003, 0, "LANE_STATUS during rst_lane_n");
+    // The register table gives DECISION_STATUS a reset value of 0, while the
+    // decision state resets with known set, so bit 10 is not checked here
+    expect_register(8, 'h03, 'h0BFF, 0, "DECISION_STATUS during rst_lane_n");
+    expect_register(8, 'h10, 'hFFFF, 0, "FLITS_ACCEPTED during rst_lane_n");
+    ring_access(1, 8, 'h01, 16'h2468, done[0], data[0], lost[0]);
+    if (lost[0] || done[0]) fail("RENAK_TIMEOUT write during rst_lane_n did not come back with done clear");
+    ring_access(1, 4, 'h02, 16'h0001, done[0], data[0], lost[0]);
+    if (lost[0] || done[0]) fail("LANE_CONTROL write during rst_lane_n did not come back with done clear");
+    expect_register(8, 'h01, 'hFFFF, 'h0100, "RENAK_TIMEOUT after a refused write");
+    expect_register(4, 'h02, 'h0001, 0, "LANE_CONTROL after a refused write");
+    wait (rst_lane_n == 1);
+
+    // Write two nodes back to back in the first ring cycle allowed after
+    // rst_lane_n at its minimum length. Traffic starts only once the writes
+    // are read back, so that the link partner can follow LANE_CONTROL.
+    for (int round = 0; round < 2; round++) begin
+      lane = round == 0 ? 3 : 6;
+      if (round == 0) note("first control writes after rst_lane_n at its minimum length, top first");
+      else note("first control writes after rst_lane_n at its minimum length, lane first");
+      tx_budget = 1000;
+      start_link();
+      repeat (100) @(negedge clk_lane);
+      #(0.45 * lane_period);
+      lane_reset(lane_reset_min_ns());
+      rise = $realtime;
+      wait_lane_start(rise);
+      wait_ring_cycles_after_rise(CONTROL_REFUSED_RING_CYCLES);
+      ring_tolerate = 0;
+      if (round == 0) begin
+        ring_send(1, 8, 'h01, 16'h0ACE);
+        ring_send(1, lane, 'h02, 16'h0001);
+        ring_collect(1, 8, 'h01, done[0], data[0], lost[0]);
+        ring_collect(1, lane, 'h02, done[1], data[1], lost[1]);
+      end else begin
+        ring_send(1, lane, 'h02, 16'h0001);
+        ring_send(1, 8, 'h02, 16'h0027);
+        ring_collect(1, lane, 'h02, done[0], data[0], lost[0]);
+        ring_collect(1, 8, 'h02, done[1], data[1], lost[1]);
+      end
+      for (int k = 0; k < 2; k++)
+        if (lost[k] || !done[k])
+          fail($sformatf("control write %0d in the first ring cycle allowed after rst_lane_n was %s", k,
+                         lost[k] ? "lost" : "refused"));
+      if (round == 0) expect_register(8, 'h01, 'hFFFF, 'h0ACE, "RENAK_TIMEOUT written first after rst_lane_n");
+      else expect_register(8, 'h02, 'h00FF, 'h27, "DESKEW_TIMEOUT written first after rst_lane_n");
+      expect_register(lane, 'h02, 'h0001, 1, "LANE_CONTROL written first after rst_lane_n");
+
+      // Let traffic show that the lane's descrambler is off
+      scramble_off[lane] = 1;
+      tx_budget = 60;
+      tx_enable = 1;
+      while (tx_budget > 0) @(negedge clk_lane);
+      drain(2000.0, "after the first control writes");
+      check_first_skp("after the first control writes");
+    end
+
+    // A control write in the first ring cycle allowed after rst_ring_n alone
+    note("control write in the first ring cycle allowed after rst_ring_n at its minimum length");
+    @(negedge clk_ring);
+    #(3.1);
+    ring_reset(ring_reset_min_ns());
+    wait_ring_cycles_after_rise(RING_DROP_CYCLES);
+    ring_send(1, 8, 'h01, 16'h0BAD);
+    ring_send(0, 5, 'h00, 0);
+    ring_collect(1, 8, 'h01, done[0], data[0], lost[0]);
+    ring_collect(0, 5, 'h00, done[1], data[1], lost[1]);
+    if (lost[0] || !done[0]) fail("RENAK_TIMEOUT write in the 5th ring cycle after rst_ring_n was not served");
+    if (lost[1] || !done[1] || data[1][2:0] != 3'd5) fail("LANE_ID read right after that write was not served");
+    expect_register(8, 'h01, 'hFFFF, 'h0BAD, "RENAK_TIMEOUT written first after rst_ring_n");
+    expect_register(lane, 'h02, 'h0001, 1, "LANE_CONTROL after rst_ring_n");
+
+    // Both together: the ring is released last, so its first cycle allows a control write
+    note("control write in the first ring cycle allowed after both resets at their minimum lengths");
+    tx_budget = 1000;
+    tx_enable = 1;
+    repeat (150) @(negedge clk_lane);
+    #(0.83 * lane_period);
+    fork
+      lane_reset(lane_reset_min_ns());
+      ring_reset(ring_reset_min_ns());
+    join
+    tx_budget = 40;
+    start_link();
+    wait_ring_cycles_after_rise(RING_DROP_CYCLES);
+    ring_send(1, 8, 'h02, 16'h0031);
+    ring_send(1, 7, 'h02, 16'h0000);
+    ring_collect(1, 8, 'h02, done[0], data[0], lost[0]);
+    ring_collect(1, 7, 'h02, done[1], data[1], lost[1]);
+    if (lost[0] || !done[0]) fail("DESKEW_TIMEOUT write in the 5th ring cycle after both resets was not served");
+    if (lost[1] || !done[1]) fail("LANE_CONTROL write in the 5th ring cycle after both resets was not served");
+    expect_register(8, 'h02, 'h00FF, 'h31, "DESKEW_TIMEOUT written first after both resets");
+    expect_register(8, 'h01, 'hFFFF, 'h0100, "RENAK_TIMEOUT after both resets");
+    while (tx_budget > 0) @(negedge clk_lane);
+    drain(2000.0, "after both resets");
+    check_first_skp("after both resets");
+  endtask
+
+  // Randomize the controls, leave a deskew timeout on record, run random
+  // traffic and cut it with each reset at a random time
+  task automatic case_random_controls();
+    bit [15:0] renak;
+    bit [15:0] deskew;
+    bit [7:0] lanes_off;
+    bit [15:0] value;
+    string which;
+    for (int round = 0; round < 3; round++) begin
+      which = round == 0 ? "rst_lane_n" : round == 1 ? "rst_ring_n" : "rst_lane_n and rst_ring_n";
+      note($sformatf("%s from random controls and random traffic", which));
+
+      // Randomize the controls while the stream is paused
+      pause_stream(60.0);
+      renak = 16'(rand_range('h0400, 'hFFFF));
+      deskew = 16'(rand_range(12, round == 1 ? 255 : 20));
+      lanes_off = 8'(rand32());
+      set_renak(renak);
+      ring_write(8, 'h02, deskew);
+      for (int lane = 0; lane < 8; lane++) ring_write(lane, 'h02, 16'(lanes_off[lane]));
+      scramble_off = lanes_off;
+
+      // Put a deskew timeout on record before a datapath reset
+      if (round != 1) begin
+        for (int lane = 0; lane < 8; lane++) lane_skew[lane] = 0;
+        lane_skew[7] = 24;
+        max_skew = 24;
+        unknown_phase = 1;
+        send_flits(30);
+        #(300.0);
+        ring_read(8, 'h17, value);
+        if (value == 0) fail("no deskew timeout on record before the reset");
+        pause_stream(100.0);
+        unknown_phase = 0;
+      end
+
+      // Cut random traffic at a random time
+      latency_enforce = 0;
+      set_weights(40, 30, 10, 5, 5, 5, 3, 1, 1);
+      ready_mode = 2;
+      ready_chance = 0.6;
+      tx_explicit_chance = 0.5;
+      set_skews(0, 8, 0);
+      tx_budget = 1000;
+      tx_enable = 1;
+      #(real'(rand_range(300, 900)) + real'(rand_range(0, 999)) / 1000.0);
+      case (round)
+        0: lane_reset(lane_reset_min_ns());
+        1: ring_reset(ring_reset_min_ns());
+        default: fork
+          lane_reset(lane_reset_min_ns());
+          ring_reset(ring_reset_min_ns());
+        join
+      endcase
+      wait (rst_ring_n == 1);
+
+      // Wait for the counter copies, which may be 16 ring cycles old
+      repeat (20) @(negedge clk_ring);
+
+      // A datapath reset restores every control, a ring reset keeps them
+      if (round == 1) begin
+        want(8, 'h01, 'hFFFF, renak, "RENAK_TIMEOUT after rst_ring_n");
+        want(8, 'h02, 'h00FF, deskew, "DESKEW_TIMEOUT after rst_ring_n");
+        for (int lane = 0; lane < 8; lane++)
+          want(lane, 'h02, 'h0001, lanes_off[lane], "LANE_CONTROL after rst_ring_n");
+      end else begin
+        want(8, 'h01, 'hFFFF, 'h0100, $sformatf("RENAK_TIMEOUT after %s", which));
+        want(8, 'h02, 'h00FF, 'h0A, $sformatf("DESKEW_TIMEOUT after %s", which));
+        want(8, 'h04, 'h00FF, 0, $sformatf("DESKEW_MISSING after %s", which));
+        want(8, 'h17, 'hFFFF, 0, $sformatf("DESKEW_TIMEOUTS after %s", which));
+        for (int lane = 0; lane < 8; lane++) begin
+          want(lane, 'h02, 'h0001, 0, $sformatf("LANE_CONTROL after %s", which));
+          want(lane, 'h05, 'hFFFF, 0, $sformatf("FIFO_OVERFLOWS after %s", which));
+        end
+      end
+      run_checks();
+
+      // Close the traffic and compare every counter
+      ready_mode = 0;
+      if (round == 1) begin
+        tx_budget = 0;
+        send_clean_tail(4);
+        drain(10000.0, $sformatf("after %s from random controls", which));
+      end else begin
+        set_weights(50, 30, 10, 5, 5, 0, 0, 0, 0);
+        tx_budget = 100;
+        start_link();
+        while (tx_budget > 0) @(negedge clk_lane);
+        drain(3000.0, $sformatf("after %s from random controls", which));
+      end
+      check_counters($sformatf("after %s from random controls", which), 1);
+    end
+  endtask
+
+  // Sweep both resets across writes of the clk_lane controls
+  task automatic case_clk_lane_write_sweeps();
+    real offset;
+    int count;
+    note("rst_lane_n in each cycle of a DESKEW_TIMEOUT and a LANE_CONTROL write");
+    count = 0;
+    for (offset = 40.0; offset < 160.0; offset += 2.9 * lane_period) begin
+      reset_during_write(1, 8, 'h02, 'h00FF, 16'h000A, 16'h000A, 16'h0040 + 16'(count % 64), offset);
+      reset_during_write(1, 5, 'h02, 'h0001, 16'h0000, 16'h0000, 16'h0001, offset - 29.3);
+      count++;
+    end
+    note($sformatf("%0d lane resets placed across each write", count));
+    note("rst_ring_n in each cycle of a DESKEW_TIMEOUT and a LANE_CONTROL write");
+    count = 0;
+    for (offset = 40.0; offset < 150.0; offset += 0.53 * ring_period) begin
+      reset_during_write(0, 8, 'h02, 'h00FF, 16'h000A, 16'h0080 + 16'(count % 32), 16'h0020 + 16'(count % 32), offset);
+      reset_during_write(0, 5, 'h02, 'h0001, 16'h0000, 16'h0000, 16'h0001, offset - 26.9);
+      count++;
+    end
+    ring_write(5, 'h02, 16'h0000);
+    ring_write(8, 'h02, 16'h000A);
+    note($sformatf("%0d ring resets placed across each write", count));
   endtask
 
   task automatic test_resets();
     bit [15:0] value;
     real offset;
     int count;
+    watchdog_ns = 900000.0;
     skp_interval = 48;
     tx_explicit_chance = 0.3;
     set_weights(50, 30, 10, 5, 5, 0, 0, 0, 0);
@@ -2173,7 +2576,7 @@ module chasm_frx_tb;
     while (!(flit_valid && acknak_valid)) @(negedge clk_flit_out);
     #(0.37 * lane_period);
     fork
-      lane_reset(16.0 * lane_period);
+      lane_reset(lane_reset_min_ns());
       begin
         // Send a SKP while the reset is asserted, which must be dropped
         #(6.0 * lane_period);
@@ -2198,8 +2601,8 @@ module chasm_frx_tb;
     ring_send(0, 8, 'h10, 0);
     repeat (3) @(negedge clk_ring);
     #(1.7);
-    ring_reset(8.0 * ring_period);
-    wait_ring_cycles_after_rise(4);
+    ring_reset(ring_reset_min_ns());
+    wait_ring_cycles_after_rise(RING_DROP_CYCLES);
     ring_frames_header.delete();
     ring_frames_data.delete();
     ring_frames_time.delete();
@@ -2224,14 +2627,14 @@ module chasm_frx_tb;
     repeat (200) @(negedge clk_lane);
     #(0.61 * lane_period);
     fork
-      lane_reset(16.0 * lane_period);
-      ring_reset(8.0 * ring_period);
+      lane_reset(lane_reset_min_ns());
+      ring_reset(ring_reset_min_ns());
     join_none
-    #(16.0 * lane_period + 0.01);
+    #(lane_reset_min_ns() + 0.01);
     tx_budget = 200;
     start_link();
     wait (rst_ring_n == 1);
-    wait_ring_cycles_after_rise(4);
+    wait_ring_cycles_after_rise(RING_DROP_CYCLES);
     begin
       bit done;
       bit lost;
@@ -2258,11 +2661,11 @@ module chasm_frx_tb;
       #(real'(rand_range(300, 900)) + real'(rand_range(0, 999)) / 1000.0);
       if (round == 2) begin
         fork
-          lane_reset(16.0 * lane_period);
-          ring_reset(8.0 * ring_period);
+          lane_reset(lane_reset_min_ns());
+          ring_reset(ring_reset_min_ns());
         join
       end else begin
-        lane_reset(16.0 * lane_period);
+        lane_reset(lane_reset_min_ns());
       end
       ready_mode = 0;
       latency_enforce = 1;
@@ -2292,7 +2695,7 @@ module chasm_frx_tb;
         end
         begin
           #(real'(rand_range(0, 300)) + 0.13 * real'(round));
-          ring_reset(8.0 * ring_period);
+          ring_reset(ring_reset_min_ns());
         end
       join
       repeat (40) @(negedge clk_ring);
@@ -2309,17 +2712,23 @@ module chasm_frx_tb;
     latency_enforce = 0;
     count = 0;
     for (offset = 40.0; offset < 160.0; offset += 1.3 * lane_period) begin
-      reset_during_write(1, offset, count);
+      reset_during_write(1, 8, 'h01, 'hFFFF, 16'h0100, 16'h0100, 16'h4000 + 16'(count), offset);
       count++;
     end
     note($sformatf("%0d lane resets placed across the write", count));
     note("rst_ring_n in each cycle of a RENAK_TIMEOUT write");
     count = 0;
     for (offset = 40.0; offset < 150.0; offset += 0.37 * ring_period) begin
-      reset_during_write(0, offset, count);
+      reset_during_write(0, 8, 'h01, 'hFFFF, 16'h0100, 16'h2000 + 16'(count), 16'h4000 + 16'(count), offset);
       count++;
     end
     note($sformatf("%0d ring resets placed across the write", count));
+
+    // Reset phases, first accesses, random controls and clk_lane control writes
+    case_reset_phases();
+    case_first_accesses();
+    case_random_controls();
+    case_clk_lane_write_sweeps();
 
     // Bypass the dividers in test mode while rst_lane_n holds the datapath
     note("test_mode: clk_flit_out and clk_dec_out follow clk_lane");
@@ -2355,7 +2764,7 @@ module chasm_frx_tb;
     repeat (40) @(negedge clk_ring);
 
     // Traffic still works after all of that
-    lane_reset(16.0 * lane_period);
+    lane_reset(lane_reset_min_ns());
     latency_enforce = 1;
     tx_budget = 100;
     start_link();
@@ -2625,7 +3034,7 @@ module chasm_frx_tb;
     end
 
     note("first flit after rst_lane_n");
-    lane_reset(16.0 * lane_period);
+    lane_reset(lane_reset_min_ns());
     payload_override[0] = ~random_payload(-1);
     tx_budget = 40;
     start_link();
@@ -2829,14 +3238,31 @@ module chasm_frx_tb;
     note($sformatf("test %s, seed %0d, clk_lane %0.3f ns, clk_ring %0.3f ns", test_name, seed, lane_period, ring_period));
     if (!check_crc_reference()) fail("bench CRC-64 does not give the ECMA-182 check value");
 
-    // Power-on reset of both domains
-    #(12.0 * ring_period);
-    rst_ring_n = 1;
-    ring_rise_time = $realtime;
-    clock_checks_on = 1;
-    #(30.0 * lane_period);
-    rst_lane_n = 1;
-    lane_rise_time = $realtime;
+    // Power-on reset of both domains, at the minimum lengths in the resets run,
+    // where it starts from the simulator's random register state
+    if (test_name == "resets") begin
+      fork
+        begin
+          #(lane_reset_min_ns() + 0.3);
+          rst_lane_n = 1;
+          lane_rise_time = $realtime;
+        end
+        begin
+          #(3.3 + ring_reset_min_ns());
+          rst_ring_n = 1;
+          ring_rise_time = $realtime;
+        end
+      join
+      clock_checks_on = 1;
+    end else begin
+      #(12.0 * ring_period);
+      rst_ring_n = 1;
+      ring_rise_time = $realtime;
+      clock_checks_on = 1;
+      #(30.0 * lane_period);
+      rst_lane_n = 1;
+      lane_rise_time = $realtime;
+    end
     wait_ring_cycles_after_rise(2);
     ring_tolerate = 0;
 

@@ -17,6 +17,21 @@ package frx_tb_pkg;
   localparam bit [63:0] SKP_LAST_WORD = 64'hE199_9999_9999_9999;
   localparam int LIMIT = 124;
 
+  // Reset timing from the specification, section Resets. A change of the
+  // clock distribution moves these and nothing else in the bench.
+  localparam int LANE_RESET_MIN_CYCLES = 16;
+  localparam int RING_RESET_MIN_CYCLES = 8;
+  localparam int LANE_START_CYCLE = 24;
+  localparam int RING_DROP_CYCLES = 4;
+  localparam int CONTROL_REFUSED_RING_CYCLES = 4;
+  localparam int DIVIDER_HOLD_CYCLES = 4;
+
+  // The specification gives no delay from a reset port falling to its outputs
+  // going low, so the bench allows the synchronizer and distribution stages
+  // plus margin before it checks them.
+  localparam int LANE_RESET_ENTRY_CYCLES = 12;
+  localparam int RING_RESET_ENTRY_CYCLES = 4;
+
   bit [7:0] gf_exp [512];
   int gf_log [256];
   int locator_of [256];
