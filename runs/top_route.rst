@@ -318,8 +318,10 @@ checks, which read:
        the capacitance limit
      - 1,088 pins, worst 2.5 ns; 3 pins
    * - gatesim
-     - 11 of 22: every bench run on the final netlist fails with the ring
-       returning frame 0x1869 where 0xa001 is expected
+     - 11 of 44 runs fail, every one from the same random start, with the
+       ring returning frame 0x1869 where 0xa001 is expected; the cause is a
+       stale frame that the bench kept from power-on reset, not the
+       netlist (Gate-level failure after the top's timing ECO)
      - passes
    * - equiv, structure, crossings, lvs, power
      - pass

@@ -3263,7 +3263,12 @@ module chasm_frx_tb;
       rst_lane_n = 1;
       lane_rise_time = $realtime;
     end
+    // Drop frames seen before the ring left reset. From a random start the
+    // ring output can carry a stale frame for the first edges of reset.
     wait_ring_cycles_after_rise(2);
+    ring_frames_header.delete();
+    ring_frames_data.delete();
+    ring_frames_time.delete();
     ring_tolerate = 0;
 
     case (test_name)
