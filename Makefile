@@ -67,7 +67,7 @@ lane-floorplan: $(LANE)/floorplan.odb
 
 # Lane placement
 $(LANE)/place.stamp: $(LANE)/floorplan.odb FORCE
-	@$(call stamp,$(LANE)/floorplan.odb flow/place.tcl flow/checks.tcl constraints/frx_lane.func.sdc constraints/frx_lane.loads.sdc flow/spares.tcl flow/scan.tcl,$(LANE_PLACE_DENSITY) $(PLACE_VT) $(LANE_SPARES) $(LANE_SCAN_ENABLE_GROUP))
+	@$(call stamp,$(LANE)/floorplan.odb flow/place.tcl flow/clock_regions.tcl flow/checks.tcl constraints/frx_lane.func.sdc constraints/frx_lane.loads.sdc flow/spares.tcl flow/scan.tcl,$(LANE_PLACE_DENSITY) $(PLACE_VT) $(LANE_SPARES) $(LANE_SCAN_ENABLE_GROUP))
 
 $(LANE)/place.odb: $(LANE)/place.stamp
 	@echo "lane: placement"
@@ -79,7 +79,7 @@ lane-place: $(LANE)/place.odb
 
 # Lane clock tree
 $(LANE)/cts.stamp: $(LANE)/place.odb FORCE
-	@$(call stamp,$(LANE)/place.odb flow/cts.tcl flow/checks.tcl constraints/frx_lane.func.sdc constraints/frx_lane.loads.sdc,$(PLACE_VT) $(LANE_CTS_TREE_ARGS))
+	@$(call stamp,$(LANE)/place.odb flow/cts.tcl flow/clock_trunk.tcl flow/checks.tcl constraints/frx_lane.func.sdc constraints/frx_lane.loads.sdc,$(PLACE_VT) $(LANE_CTS_TREE_ARGS))
 
 $(LANE)/cts.odb: $(LANE)/cts.stamp
 	@echo "lane: clock tree"
@@ -188,11 +188,11 @@ top-floorplan: $(TOP)/floorplan.odb
 
 # Top placement
 $(TOP)/place.stamp: $(TOP)/floorplan.odb $(LANE)/place.odb FORCE
-	@$(call stamp,$(TOP)/floorplan.odb flow/place.tcl flow/checks.tcl constraints/chasm_frx.func.sdc flow/spares.tcl flow/scan.tcl $(LANE)/scan_chains.txt $(LANE_VIEWS)/frx_lane_SS.lib,$(TOP_PLACE_DENSITY) $(PLACE_VT) $(TOP_SPARES) $(TOP_SCAN_ENABLE_GROUP))
+	@$(call stamp,$(TOP)/floorplan.odb flow/place.tcl flow/clock_regions.tcl flow/checks.tcl constraints/chasm_frx.func.sdc flow/spares.tcl flow/scan.tcl $(LANE)/scan_chains.txt $(LANE_VIEWS)/frx_lane_SS.lib,$(TOP_PLACE_DENSITY) $(PLACE_VT) $(TOP_SPARES) $(TOP_SCAN_ENABLE_GROUP))
 
 $(TOP)/place.odb: $(TOP)/place.stamp
 	@echo "top: placement"
-	OUT=$(TOP) SDC=constraints/chasm_frx.func.sdc PLACE_DENSITY=$(TOP_PLACE_DENSITY) FLOW_VT="$(PLACE_VT)" SPARES="$(TOP_SPARES)" \
+	OUT=$(TOP) SDC=constraints/chasm_frx.func.sdc PLACE_DENSITY=$(TOP_PLACE_DENSITY) FLOW_VT="$(PLACE_VT)" SPARES="$(TOP_SPARES)" TOP_STRIP=$(TOP_STRIP) \
 	  SCAN_LANE_CHAINS=$(LANE)/scan_chains.txt SCAN_ENABLE_GROUP=$(TOP_SCAN_ENABLE_GROUP) \
 	  MACROS="fakeram_256x128 frx_lane" LANE_VIEWS=$(LANE_VIEWS) \
 	  $(OPENROAD) flow/place.tcl > $(TOP)/place.log 2>&1
@@ -204,7 +204,7 @@ top-place: $(TOP)/place.odb
 TOP_MACROS := MACROS="fakeram_256x128 frx_lane" LANE_VIEWS=$(LANE_VIEWS)
 
 $(TOP)/cts.stamp: $(TOP)/place.odb FORCE
-	@$(call stamp,$(TOP)/place.odb flow/cts.tcl flow/hold.tcl flow/checks.tcl constraints/chasm_frx.func.sdc $(LANE_VIEWS)/frx_lane_SS.lib $(LANE_VIEWS)/frx_lane_FF.lib,$(PLACE_VT) $(TOP_CTS_TREE_ARGS))
+	@$(call stamp,$(TOP)/place.odb flow/cts.tcl flow/clock_trunk.tcl flow/hold.tcl flow/checks.tcl constraints/chasm_frx.func.sdc $(LANE_VIEWS)/frx_lane_SS.lib $(LANE_VIEWS)/frx_lane_FF.lib,$(PLACE_VT) $(TOP_CTS_TREE_ARGS))
 
 $(TOP)/cts.odb: $(TOP)/cts.stamp
 	@echo "top: clock tree"
@@ -293,6 +293,19 @@ floorplan-check: $(LANE)/place.odb
 	  echo "floorplan check passed bad settings"; exit 1
 	fi
 	echo "floorplan check: bad settings failed as expected"
+	echo "floorplan check: a 2.19:1 outline must fail"
+	if DB=$(LANE)/place.odb SETTINGS=tests/cases/floorplan_bad_aspect.mk $(OPENROAD) scripts/floorplan_check.tcl; then
+	  echo "floorplan check passed a 2.19:1 outline"; exit 1
+	fi
+	echo "floorplan check: the 2.19:1 outline failed as expected"
+	top_db=$(firstword $(wildcard $(TOP)/place.odb $(TOP)/floorplan.odb))
+	if [ -n "$$top_db" ]; then
+	  echo "floorplan check: flit pins over an SRAM stack must fail"
+	  if DB=$$top_db SETTINGS=flow/settings.mk BAD=tests/cases/floorplan_bad_north_pin.tcl $(OPENROAD) scripts/floorplan_check.tcl; then
+	    echo "floorplan check passed flit pins over an SRAM stack"; exit 1
+	  fi
+	  echo "floorplan check: flit pins over an SRAM stack failed as expected"
+	fi
 
 # Utilization and channel widths of the placed levels
 utilization: $(LANE)/place.odb
@@ -341,7 +354,7 @@ own-checks-self-test:
 	fi
 	echo "clock groups: an SRAM offset limit of 0 ps failed as expected"
 	scripts/decision_latency.sh --self-test
-	for db in $(wildcard $(LANE)/place.odb $(TOP)/place.odb); do
+	for db in $(wildcard $(LANE)/final.odb $(TOP)/final.odb); do
 	  if DB=$$db BAD=tests/cases/floorplan_bad_edits.tcl $(OPENROAD) scripts/utilization_check.tcl; then
 	    echo "utilization check passed the bad edits on $$db"
 	    exit 1
@@ -372,3 +385,4 @@ ci:
 
 clean:
 	rm -rf $(LANE) $(TOP)
+include flow/handoff.mk

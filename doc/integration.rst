@@ -1,62 +1,378 @@
 Integration notes
 =================
 
-This page is for you if you place Chasm-FRX in a controller. The ports are
-listed in :doc:`interface` and the floorplan in :doc:`floorplan`.
+Chasm-FRX sits between the PHY of one x8 port and the controller's
+transaction layer and transmit side. It is a hard block with its long side
+on the PHY (south) edge and a 30 x 20 um keep-out at the middle of that edge
+for the PHY's common block. It contains eight copies of the hardened lane
+partition ``frx_lane``. This page gives what you need to place it, connect
+it and time it from its hand-off views. The ports are listed in
+:doc:`interface` and the floorplan in :doc:`floorplan`.
+
+The block is not signed off yet. Every open item is listed at the end of
+this page.
 
 Clocks
 ------
 
-Drive ``clk_lane`` from the PHY's PLL at 1.0 GHz, beside the keep-out on the
-south edge. The block makes clk_flit and clk_dec itself by gating clk_lane,
-so both are high for 0.5 ns and their rising edges coincide with clk_lane
-edges. Logic outside the block that exchanges data with the flit output or
-the ack/NAK port must be clocked by ``clk_flit_out`` and ``clk_dec_out``,
-which the SDC defines as generated clocks on those ports. The output budgets
-(1.0 ns for ``flit_*``, 2.2 ns for ``acknak_*``) count from those clocks.
-``clk_ring`` is asynchronous to everything else.
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Frequency
+     - Phase and duty cycle
+   * - clk_lane
+     - ``clk_lane`` in, south edge beside the keep-out
+     - 1.0 GHz from the PHY's PLL
+     - reference, 50%
+   * - clk_flit
+     - ``clk_flit_out`` out, north edge
+     - 500 MHz
+     - rises with every second clk_lane rising edge, high for one clk_lane
+       high phase (0.5 ns, 25%)
+   * - clk_dec
+     - ``clk_dec_out`` out, east edge
+     - 250 MHz
+     - rises with every fourth clk_lane rising edge, high for one clk_lane
+       high phase (0.5 ns, 12.5%)
+   * - clk_ring
+     - ``clk_ring`` in, west edge
+     - 100 MHz
+     - asynchronous to the others
+
+The block divides clk_lane itself. The divided clocks are made by clock
+gates on clk_lane, so their rising edges always coincide with a clk_lane
+rising edge and they are high only while clk_lane is high. The phase and
+duty cycle above hold for the forwarded clocks too. They are not a property
+of where the gates sit in the tree, which is being moved to the end of the
+clk_lane tree. Logic outside the block that takes ``flit_*`` must be clocked
+by ``clk_flit_out``, and logic that exchanges ``acknak_*`` by
+``clk_dec_out``. After ``rst_lane_n`` rises, both divided clocks stay low
+for four clk_lane cycles and then restart together, and no period is ever
+shorter than nominal.
+
+Port budgets
+------------
+
+The budgets are set in the block's SDC. Each counts from the mean arrival of
+its clock at the block's own registers, so the hand-off SDC names one
+register whose clock pin is the reference of each budget. Setup is met at
+SS (0.63 V, 100 C) and hold, with a minimum delay of 0, at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Edge
+     - Clock
+     - Input delay
+     - Output delay
+   * - PHY lanes
+     - ``pipe_rx_data``, ``pipe_rx_valid``, ``pipe_rx_start_block``,
+       ``pipe_rx_ordered_set``
+     - south, in lane order
+     - clk_lane
+     - 450 ps
+     -
+   * - transaction layer
+     - ``flit_data``, ``flit_valid``, ``flit_half``
+     - north
+     - clk_flit and ``clk_flit_out``
+     -
+     - 1.0 ns
+   * - transmit side
+     - ``acknak_data``, ``acknak_valid``, ``acknak_ready``
+     - east
+     - clk_dec and ``clk_dec_out``
+     - 2.2 ns
+     - 2.2 ns
+   * - register ring
+     - ``ring_in_*``, ``ring_out_*``
+     - west
+     - clk_ring
+     - 4 ns
+     - 4 ns
+   * - scan, functional mode
+     - ``scan_in``, ``scan_out``
+     - west
+     - clk_lane
+     - 200 ps
+     - 200 ps
+   * - scan, scan shift
+     - ``scan_in``, ``scan_out`` and every functional port
+     - 
+     - clk_lane at 100 MHz
+     - 4 ns
+     - 4 ns
+
+The reset ports are asynchronous. Each enters a two-flop synchronizer, with
+a maximum delay of one clk_lane period and no hold check.
+
+Inside the top, the lane partition has these budgets. You need them only if
+you time a lane on its own views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``pipe_rx_*``
+     - clk_lane
+     - 500 ps
+     -
+   * - ``lane_index`` (static strap)
+     - clk_lane
+     - 100 ps
+     -
+   * - ``deskew_start``, ``rst_lane``, ``rst_flit``
+     - clk_lane
+     - 400 ps
+     -
+   * - ``lane_skp_seen``
+     - clk_lane
+     -
+     - 600 ps
+   * - ``lane_data``, ``lane_syndrome``, ``lane_crc``, ``lane_valid``,
+       ``lane_half``
+     - clk_flit
+     -
+     - 1.5 ns
+   * - ``ring_*``, ``rst_ring``
+     - clk_ring
+     - 4 ns
+     - 4 ns
+   * - ``scan_in``, ``scan_out``
+     - clk_lane
+     - 400 ps
+     - 600 ps
 
 Resets
 ------
 
-Hold ``rst_lane_n`` low for at least 16 clk_lane cycles and ``rst_ring_n`` for
-at least 8 clk_ring cycles. Both are synchronized inside. After
-``rst_lane_n`` rises, the divided clocks pause low for four clk_lane cycles and
-restart together; no period is shorter than nominal. The block takes PIPE data
-from the 24th clk_lane cycle after release. Ring frames are served from the
-5th clk_ring cycle after ``rst_ring_n`` rises.
+Both reset ports are active low and asynchronous, and each is synchronized
+inside the block. Either can be asserted alone, in the middle of traffic.
 
-Link partner
-------------
+.. list-table::
+   :header-rows: 1
 
-The transmitter at the far end must follow the rules in the specification,
-section Flit format: an explicit sequence number on the first flit of every
-replay and after every jump, at most 128 unacknowledged flits, and a replay
-timer. The ack/NAK port never drops a message. A NAK of a number that the
-transmit side has not sent yet must be ignored there.
+   * - Reset
+     - Resets
+     - Minimum low time
+     - First transfer after release
+   * - ``rst_lane_n``
+     - clk_lane, clk_flit and clk_dec logic
+     - 16 clk_lane cycles
+     - PIPE data is taken from the 24th clk_lane cycle
+   * - ``rst_ring_n``
+     - the register ring
+     - 8 clk_ring cycles
+     - ring frames are served from the 5th clk_ring cycle
+
+While ``rst_lane_n`` is low, ``flit_valid`` and ``acknak_valid`` are low,
+PIPE words are dropped and the ring refuses writes to datapath controls.
+Frames on the ring are still passed on. After release, each lane waits for
+its first SKP ordered set before it delivers data.
 
 Test
 ----
 
-In scan shift, set ``test_mode`` and ``scan_en`` to 1 and clock ``clk_lane``
-and ``clk_ring`` at 100 MHz. The dividers are bypassed and the SRAMs are
-disabled. Chains 2L and 2L+1 start in lane L and continue through about 161
-top flip-flops to ``scan_out[2L]`` and ``scan_out[2L+1]``. Chains 16 to 23 hold
-top flip-flops only. Every chain holds at most 1,281 flip-flops. Each scan flop
-(SDFHx1) has only an inverting output, so a bit that enters a chain leaves it
-inverted once for each flip-flop it passes. The stitch writes each chain's
-length, ends and clock changes to ``scan_chains.txt`` beside the placed
-database. A lockup latch (DLLx1) sits at every change
-of clock along a chain.
+In scan shift, set ``test_mode`` and ``scan_en`` to 1 and clock
+``clk_lane`` and ``clk_ring`` from one source at 100 MHz. The dividers and
+the reset synchronizers are bypassed, and the SRAMs are disabled. There are
+24 chains from ``scan_in[n]`` to ``scan_out[n]``. Chains 2L and 2L+1 start
+in lane L and continue through about 161 top flip-flops. Chains 16 to 23
+hold top flip-flops only. In the fourth pass of the top every chain held
+1,280 or 1,281 flip-flops, against a limit of 1,500. A lockup latch (DLLx1)
+sits at every change of clock along a chain. The scan flop (SDFHx1) has only
+an inverting output, so a bit leaves a chain inverted once for each
+flip-flop that it passes. The stitch writes each chain's length, ends and
+clock changes to ``scan_chains.txt`` beside the placed database.
 
-Views
+Power
 -----
 
-``make lane-views`` writes the routed lane's LEF abstract, netlist, SDC and
-one Liberty view for each corner (SS, TT, FF), each from a session with that
-corner alone, with the extracted parasitics, and from an SDC without a
-driving cell on the clock ports. ``make lane-final`` and ``make top-final``
-write each level's GDS, DEF, final netlist and SPEF in ``build/lane`` and
-``build/top``. The SRAMs have a
-typical timing view only, so every timing figure that involves them is an
-estimate.
+``VDD`` and ``VSS`` are on the top's M6 and M7 straps over the whole die, at
+a 5.4 um pitch. The lanes have M5 straps, which the top joins from M6, and
+the SRAMs draw 4 mW each.
+
+The static drop limit of 3% of the supply is shared between the levels,
+1.5% within the lane and 1.5% in the top's grid, so the block takes up to
+3% of the chip's budget below its M7 pins. The last sign-off figures are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Static drop
+     - Run
+   * - ``frx_lane``
+     - 1.5%
+     - 0.29% (VDD)
+     - the lane's whole sign-off run of its fourth build (Lane to GDS and
+       its whole sign-off run, section Fourth build)
+   * - ``chasm_frx``
+     - 1.5%
+     - VDD 1.42%, VSS 1.23%
+     - the top's whole sign-off run of its fourth pass (Top placement,
+       clock tree and routing, section Whole sign-off run of the fourth
+       pass)
+
+A lane draws 5.01 mW under the sustained workload, at SS, in the same run
+of the lane. The whole block draws 106.4 mW in the top's run.
+
+SRAM timing
+-----------
+
+The hold buffer's eight SRAMs have a typical timing view only, which the SDC
+derates by a further 10% either way at every corner. Every figure on a path
+into or out of an SRAM is therefore an estimate. In the top's fourth pass,
+the worst of them was a hold of -131.9 ps at SS into an SRAM's ``wd_in``
+(the flow's own report after fill), and the SRAM clock pins arrived 48.3 ps
+before the clk_flit launch registers at SS, against 60 ps planned.
+
+Keep-out and layers
+-------------------
+
+The keep-out is 30 um wide and 20 um deep at the middle of the south edge.
+It holds no cell and no shape on M1 to M7, and the abstract marks it so.
+The PHY's common block (PLL and reference clock buffers) goes there.
+
+The lane uses M1 to M5 (signals on M2 to M5). Its north and south pins are
+on M5 and its inner-edge pins on M4. The top uses M1 to M7 and crosses the
+lanes on M6 and M7. Its north and south pins are on M5 and its east and west
+pins on M4. Everything above M7 is free for the chip's routing.
+
+Hand-off views
+--------------
+
+Build the views of both levels from their final routed databases with::
+
+  make handoff
+
+which runs ``flow/handoff.mk``. The routed levels are taken from
+``HANDOFF_LANE_IN`` and ``HANDOFF_TOP_IN`` (by default ``build/lane`` and
+``build/top``), and the views are written under ``HANDOFF_OUT`` (by default
+``build/handoff``), one folder a level. Each corner is written in an
+OpenROAD session that has that corner alone loaded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``<level>.gds``
+     - the final layout (the top's includes the lanes)
+   * - ``<level>.lef``
+     - abstract, with the occupied layers blocked
+   * - ``<level>_SS.lib``, ``<level>_FF.lib``
+     - timing model of the routed level at that corner
+   * - ``<level>.v``
+     - final netlist
+   * - ``<level>_SS.spef``, ``<level>_FF.spef``
+     - parasitics extracted with the flow's rules in that corner's session
+   * - ``<level>.func.sdc``, ``<level>.scan_shift.sdc``
+     - each mode's constraints as read, written out by OpenSTA, with every
+       budget resolved to its reference register
+   * - ``pin_order_<level>.csv``
+     - the pin order (below)
+   * - ``manifest.sha256``
+     - checksums of the files above
+
+Note these points when you use the views:
+
+- The timing models have no port driving cell, because it would count into
+  every input arc. The SDC of each mode keeps its driving cell.
+- The models hold no divided clocks. A model has arcs only to clocks on its
+  own pins, so clk_flit and clk_dec are left out while it is written. Every
+  arc of a ``flit_*`` or ``acknak_*`` port, and of ``clk_flit_out`` and
+  ``clk_dec_out``, counts from ``clk_lane`` and includes the gate of its
+  divided clock. Capture ``flit_*`` on ``clk_flit_out`` and ``acknak_*`` on
+  ``clk_dec_out``, defined as generated clocks of ``clk_lane`` with the
+  phases above.
+- Time the models with propagated clocks. With an ideal clock, OpenSTA
+  subtracts the model's clock tree path from its clock-to-output arcs.
+- The ASAP7 extraction rules have one process corner, so the SS and FF SPEF
+  files hold the same wires.
+- The SRAM's Liberty is typical at every corner, as above.
+
+Read-back check
+~~~~~~~~~~~~~~~
+
+``make handoff-check`` reads the top's models back in OpenSTA
+(``scripts/handoff_check.tcl``) on a wrapper of their own ports and compares
+every arc with the same arc timed on the top's routed netlist with its SPEF,
+at SS and at FF. The differences are written to
+``build/handoff/check/differences_<corner>.csv``. The check fails on a
+difference over 10 ps or an arc that one side lacks, and it must fail on the
+swapped corners of ``tests/cases/handoff_bad_swapped_corner.tcl``, which
+the same target runs.
+
+Run on the views of the lane of the previous outline (``build/lane_v4``),
+the check passes at both corners: the input arcs agree to 0.001 ps and the
+clock-to-output arcs to 5.53 ps at SS and 2.42 ps at FF. With the corners
+swapped, 919 of the 920 arcs differ by up to 304 ps, and it fails. Run on
+the views of the top's fourth pass, it fails with the correct models. Of
+4,478 arcs, 314 clock-to-output arcs at SS and 19 at FF differ by more than
+10 ps (up to 33.4 ps and 13.9 ps, both at ``flit_data[856]``). OpenSTA
+builds each output's table from its driver's cell table, so a long output
+wire's own delay is likely what the model misses, but this is not
+confirmed. The four arcs of ``clk_flit_out`` and ``clk_dec_out`` are on the
+model's side only, because the check does not yet read the forwarded
+clocks' arrivals on the routed netlist. Both stand as open items below.
+With the top's corners swapped, 4,458 of the 4,478 arcs differ by more than
+10 ps (up to 538 ps).
+
+Pin order
+---------
+
+``doc/pin_order_frx_lane.csv`` and ``doc/pin_order_chasm_frx.csv`` give each
+signal pin's name, edge, layer and centre in um, in order along each edge:
+south and north from west to east, east and west from south to north. They
+are written by ``scripts/pin_order.tcl`` from the routed databases with
+``make pin-order``, and the first line of each names the database it came
+from. The files now in ``doc/`` come from the lane of the previous outline
+and the top's fourth pass, and will be written again from the final
+databases.
+
+Open items
+----------
+
+These stand in ``signoff/pending`` with their figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - State
+   * - ``frx_lane_cells_limit``
+     - the locked cell limit is 48,000 where the lane synthesizes to 11,245
+   * - ``floorplan_aspect``
+     - the outline built so far is 2.19:1, short of 2.5:1
+   * - ``lane_utilization_pct``, ``top_utilization_pct``
+     - 58.6% in the lane and 55.7% at the top, over their windows
+   * - ``chasm_frx:slack``, ``flat_timing``
+     - setup -189.0 ps at SS on the clk_dec reset tree, hold misses at SS
+       and FF in both modes
+   * - ``forwarded_clock_budgets``
+     - output hold -9.3 ps at FF on ``acknak_data[6]`` against
+       ``clk_dec_out``
+   * - ``chasm_frx:electrical``, ``chasm_frx:clocks``
+     - 1,083 pins over the slew limit, 2 port buffers over capacitance,
+       196 clock pins over the clock slew limit at TT
+   * - ``clock_skew``, ``clock_insertion``, ``crossing_arrival``
+     - clk_flit skew 209.7 ps, clk_lane insertion 644.0 ps, and 201.7 ps
+       between launch and capture clocks at the top, all at SS
+   * - ``top_timing_eco``
+     - the top has no timing ECO, so its hold misses stand unrepaired
+
+The hand-off itself has these open items:
+
+- The views have been built and read back only on the lane of the previous
+  outline and the top's fourth pass, not on the final databases.
+- The top's read-back fails on its output arcs and forwarded clocks, as
+  described under Read-back check.
