@@ -97,7 +97,7 @@ if [ "$mode" = --self-test ]; then
   run_session SS func "flat_timing clock_tree crossing_arrival" tests/cases/flat_bad_edits.tcl
   [ $? -eq 2 ] && give_up "the self-test session did not finish"
   check_bad_edits "$OUT/SS_func_bad.log" \
-    flat_timing_setup_ss_func_ps flat_timing_hold_ss_func_ps \
+    flat_split_nets_ss_func_count flat_timing_setup_ss_func_ps flat_timing_hold_ss_func_ps \
     clock_skew_clk_lane_ss_ps clock_skew_clk_flit_ss_ps clock_skew_clk_dec_ss_ps clock_skew_clk_ring_ss_ps \
     clock_insertion_clk_lane_ss_ps clock_insertion_clk_flit_ss_ps clock_insertion_clk_dec_ss_ps \
     crossing_arrival_ss_ps || give_up "a bad edit was not caught"
@@ -120,7 +120,7 @@ done
 # Summarize the figures and notes
 logs=("$OUT"/SS_func.log "$OUT"/SS_scan_shift.log "$OUT"/FF_func.log "$OUT"/FF_scan_shift.log)
 echo "flat: figures"
-cat "${logs[@]}" 2> /dev/null | grep -E "^[a-z0-9_]+_ps " | sed "s/^/  /"
+cat "${logs[@]}" 2> /dev/null | grep -E "^[a-z0-9_]+_(ps|count) " | sed "s/^/  /"
 cat "${logs[@]}" 2> /dev/null | grep "^note" | sort -u | sed "s/^/  /"
 misses=$(cat "${logs[@]}" 2> /dev/null | grep -c " MISS")
 if [ $result -eq 2 ]; then

@@ -78,21 +78,25 @@ if {[llength $unknown]} {
 }
 puts "flat: [llength [get_cells -hierarchical *]] cells and instances linked"
 
-# Read each lane's parasitics under its instance, then the top's
+# Read the top's parasitics, then each lane's under its instance
+# A net that crosses a lane's edge is joined at the lane pin, because sta
+# adds the lane's part to the network that the top's SPEF made for the net.
+# Reading the top's SPEF after the lanes' would replace each such network
+# with the top's part alone, so it is read first and only once.
 set lane_spef $::env(LANE_SPEF)
 set top_spef $::env(TOP_SPEF)
 set estimates {}
+if {$top_spef eq "none"} {
+  lappend estimates top
+} else {
+  read_spef $top_spef
+}
 if {$lane_spef eq "none"} {
   lappend estimates lane
 } else {
   foreach lane $lanes {
     read_spef -path $lane $lane_spef
   }
-}
-if {$top_spef eq "none"} {
-  lappend estimates top
-} else {
-  read_spef $top_spef
 }
 foreach level $estimates {
   puts "note no parasitics for the $level at $corner: its wires are not counted"
@@ -105,15 +109,10 @@ set ::clock_tree_built 1
 read_sdc constraints/chasm_frx.$mode.sdc
 set_propagated_clock [all_clocks]
 
-# Read the top's parasitics again, because loads that the SDC sets after a
-# SPEF are not timed until it is read once more
-if {$top_spef ne "none"} {
-  read_spef $top_spef
-}
+# Recompute every delay with the port loads that the SDC sets
+sta::delays_invalid
 
 # Count the drivers that the parasitics leave out
-# A net that crosses a lane's edge keeps only the RC of its driver's level,
-# because sta files each SPEF's part under that level's own net.
 with_output_to_variable annotation {
   report_parasitic_annotation
 }
@@ -149,6 +148,36 @@ proc level_of {pin} {
   global lanes
   set first [lindex [split [get_full_name $pin] /] 0]
   return [expr {$first in $lanes ? $first : "top"}]
+}
+
+# Count the drivers across a lane's edge whose net lacks some loads
+# The report names pins and ports alike, so levels are taken from the names.
+proc split_nets {} {
+  global lanes
+  with_output_to_variable annotation {
+    report_parasitic_annotation -report_unannotated
+  }
+  set partial [string first "partially unannotated" $annotation]
+  if {$partial < 0} {
+    error "parasitic annotation report not understood: $annotation"
+  }
+  set count 0
+  set driver_level ""
+  foreach line [lrange [split [string range $annotation $partial end] "\n"] 1 end] {
+    if {[regexp {^ (\S+)$} $line -> name]} {
+      set driver_level [lsearch -inline -exact $lanes [lindex [split $name /] 0]]
+      set counted 0
+    } elseif {[regexp {^  (\S+)$} $line -> name]} {
+      set level [lsearch -inline -exact $lanes [lindex [split $name /] 0]]
+      if {!$counted && $level ne $driver_level} {
+        incr count
+        set counted 1
+      }
+    } elseif {[string trim $line] ne ""} {
+      error "parasitic annotation line not understood: $line"
+    }
+  }
+  return $count
 }
 
 # Run the checks

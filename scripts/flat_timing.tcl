@@ -1,5 +1,12 @@
 # Flat setup and hold
 
+# Check that every net across a lane's edge has both levels' parts
+if {[llength $estimates]} {
+  puts "note nets across the lane edges not checked at $corner: a level has no parasitics"
+} else {
+  judge flat_split_nets_${tag}_count [split_nets] <= 0
+}
+
 foreach {check side} {setup max hold min} {
   set worst [sta::worst_slack_cmd $side]
   if {abs($worst) > 1e-3} {

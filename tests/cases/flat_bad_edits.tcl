@@ -1,5 +1,9 @@
 # Bad timing and clock arrivals for the flat checks
 
+# Read the top's parasitics over the joined nets
+# Each net across a lane's edge is then left with the top's part alone.
+read_spef $top_spef
+
 # Widen the uncertainty past every period
 set_clock_uncertainty -setup 20000 [all_clocks]
 set_clock_uncertainty -hold 20000 [all_clocks]
