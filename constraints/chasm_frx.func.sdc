@@ -9,21 +9,25 @@ set_clock_uncertainty -setup 30 [get_clocks clk_lane]
 set_clock_uncertainty -hold 8 [get_clocks clk_lane]
 
 # clk_flit and clk_dec
-# Each divided clock is defined on its test multiplexer, the cell after the
-# divider's clock gate. The gate passes one clk_lane high phase, so clk_flit
-# rises with every second clk_lane edge and clk_dec with every fourth.
-set flit_root [get_pins *u_flit_mux.u_mux/Y]
-set dec_root [get_pins *u_dec_mux.u_mux/Y]
-create_generated_clock -name clk_flit -source [get_ports clk_lane] -edges {1 2 5} $flit_root
-create_generated_clock -name clk_dec -source [get_ports clk_lane] -edges {1 2 9} $dec_root
+# Each divided clock is defined on the outputs of all its region gates, with
+# the phase it has at the clock entry. A gate passes one clk_lane high phase
+# when its enable is set, so clk_flit rises with every second clk_lane edge
+# and clk_dec with every fourth. clk_lane itself needs no definition behind
+# its gates, whose enables are held high.
+set flit_gates [get_pins {*u_flit_gate.u_icg/GCLK *u_flit_out_gate.u_icg/GCLK}]
+set dec_gates [get_pins {*u_dec_gate.u_icg/GCLK *u_dec_out_gate.u_icg/GCLK}]
+create_generated_clock -name clk_flit -source [get_ports clk_lane] -edges {1 2 5} $flit_gates
+create_generated_clock -name clk_dec -source [get_ports clk_lane] -edges {1 2 9} $dec_gates
 set_clock_uncertainty -setup 60 [get_clocks clk_flit]
 set_clock_uncertainty -hold 8 [get_clocks clk_flit]
 set_clock_uncertainty -setup 120 [get_clocks clk_dec]
 set_clock_uncertainty -hold 8 [get_clocks clk_dec]
 
-# Forwarded clocks
-create_generated_clock -name clk_flit_out -source $flit_root -divide_by 1 [get_ports clk_flit_out]
-create_generated_clock -name clk_dec_out -source $dec_root -divide_by 1 [get_ports clk_dec_out]
+# Forwarded clocks, each from a gate of its own beside its port registers
+set flit_out_gate [get_pins *u_clock_flit_output.u_flit_out_gate.u_icg/GCLK]
+set dec_out_gate [get_pins *u_clock_acknak.u_dec_out_gate.u_icg/GCLK]
+create_generated_clock -name clk_flit_out -source $flit_out_gate -divide_by 1 [get_ports clk_flit_out]
+create_generated_clock -name clk_dec_out -source $dec_out_gate -divide_by 1 [get_ports clk_dec_out]
 set_clock_uncertainty -setup 60 [get_clocks clk_flit_out]
 set_clock_uncertainty -hold 8 [get_clocks clk_flit_out]
 set_clock_uncertainty -setup 120 [get_clocks clk_dec_out]
@@ -105,7 +109,8 @@ set_input_delay -clock clk_ring 0 [get_ports rst_ring_n]
 
 # rst_lane_n and rst_ring_n are asynchronous and each enters a two-flop
 # synchronizer, so the path is bounded to one clk_lane period and has no hold
-# check.
+# check. rst_lane_n also reaches the test inputs of the clk_lane gates, where
+# it only matters while the held-high enables may still be 0.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_lane_n rst_ring_n}]
 # Drop hold on the reset ports because they are asynchronous and synchronized.
 set_false_path -hold -from [get_ports {rst_lane_n rst_ring_n}]

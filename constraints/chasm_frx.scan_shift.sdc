@@ -9,26 +9,35 @@ source /opt/signoff/sdc.tcl
 create_clock -name clk_lane -period 10000 -waveform {0 5000} [get_ports clk_lane]
 create_clock -name clk_ring -period 10000 -waveform {0 5000} [get_ports clk_ring]
 
-# Bypassed dividers
-# In test mode each divider's multiplexer passes clk_lane, so clk_flit and
-# clk_dec are clk_lane under their own names.
-set flit_root [get_pins *u_flit_mux.u_mux/Y]
-set dec_root [get_pins *u_dec_mux.u_mux/Y]
-create_generated_clock -name clk_flit -source [get_ports clk_lane] -divide_by 1 $flit_root
-create_generated_clock -name clk_dec -source [get_ports clk_lane] -divide_by 1 $dec_root
+# Gated clocks
+# In test mode every region gate passes clk_lane through its test input, so
+# clk_flit and clk_dec are clk_lane under their own names. test_mode and
+# scan_en are left free at the gates: with a constant 1 on a gate's test input
+# the timer drops the gate's clock arc, and every register behind it and the
+# latency of these clocks would go untimed. clk_lane thus passes each gate as
+# a gated clock, as in func.
+set flit_gates [get_pins {*u_flit_gate.u_icg/GCLK *u_flit_out_gate.u_icg/GCLK}]
+set dec_gates [get_pins {*u_dec_gate.u_icg/GCLK *u_dec_out_gate.u_icg/GCLK}]
+create_generated_clock -name clk_flit -source [get_ports clk_lane] -divide_by 1 $flit_gates
+create_generated_clock -name clk_dec -source [get_ports clk_lane] -divide_by 1 $dec_gates
 
 # Forwarded clocks
-create_generated_clock -name clk_flit_out -source $flit_root -divide_by 1 [get_ports clk_flit_out]
-create_generated_clock -name clk_dec_out -source $dec_root -divide_by 1 [get_ports clk_dec_out]
+set flit_out_gate [get_pins *u_clock_flit_output.u_flit_out_gate.u_icg/GCLK]
+set dec_out_gate [get_pins *u_clock_acknak.u_dec_out_gate.u_icg/GCLK]
+create_generated_clock -name clk_flit_out -source $flit_out_gate -divide_by 1 [get_ports clk_flit_out]
+create_generated_clock -name clk_dec_out -source $dec_out_gate -divide_by 1 [get_ports clk_dec_out]
 
 set shift_clocks [get_clocks {clk_lane clk_ring clk_flit clk_dec clk_flit_out clk_dec_out}]
 set_clock_uncertainty -setup 300 $shift_clocks
 set_clock_uncertainty -hold 8 $shift_clocks
 
 # Select scan shift
-# The scan enable and test mode are static while the chains shift.
-set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
+# The scan enable and test mode are static while the chains shift. Their
+# values are set only where the mode depends on them: the reset synchronizer
+# bypass, which hands the reset ports straight to the sequencer, and the SRAM
+# chip enables, which the wrapper holds low.
+set_case_analysis 1 [get_pins *u_reset_control.u_test_buffer/Y]
+set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128" *] -filter "name == ce_in"]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -52,8 +61,8 @@ set_input_delay {*}$lane_clock -min 0 [get_ports scan_in*]
 set_output_delay {*}$lane_clock -max 4000 [get_ports scan_out*]
 set_output_delay {*}$lane_clock -min 0 [get_ports scan_out*]
 
-# Functional inputs and resets, held by the tester on the shift clock
-set lane_inputs [get_ports {pipe_rx_* rst_lane_n acknak_ready}]
+# Functional inputs, resets and mode controls, held by the tester on the shift clock
+set lane_inputs [get_ports {pipe_rx_* rst_lane_n acknak_ready test_mode scan_en}]
 set_input_delay {*}$lane_clock -max 4000 $lane_inputs
 set_input_delay {*}$lane_clock -min 0 $lane_inputs
 set functional_outputs [get_ports {flit_* acknak_data* acknak_valid}]

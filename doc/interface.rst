@@ -130,7 +130,8 @@ Top ports
      - 1
      - static
      - west
-     - bypasses dividers and reset synchronizers, disables the SRAMs
+     - makes every clock gate pass clk_lane, bypasses the reset
+       synchronizers, disables the SRAMs
    * - ``scan_en``
      - in
      - 1
@@ -148,7 +149,9 @@ Flit output
 ~~~~~~~~~~~
 
 A released flit appears as two consecutive clk_flit cycles with
-``flit_valid`` high, ``flit_half`` 0 then 1. Flits appear in sequence order,
+``flit_valid`` high, ``flit_half`` 0 then 1. Half 0 is
+registered at the fourth clk_flit edge after the clk_dec edge at which the
+flit is released. Flits appear in sequence order,
 each exactly once, with every correctable byte corrected. Between flits
 ``flit_valid`` is low, and ``flit_data`` is then not defined.
 
@@ -209,7 +212,7 @@ Lane partition ports
    * - ``rst_lane``, ``rst_flit``, ``rst_ring``
      - in
      - 1 each
-     - clk_lane, clk_flit phase, clk_ring
+     - clk_lane, clk_flit, clk_ring
      - east
    * - ``ring_in_data``, ``ring_in_valid``, ``ring_out_data``, ``ring_out_valid``
      - in, out
@@ -227,8 +230,11 @@ Lane partition ports
      - static
      - north
 
-``rst_flit`` is driven from clk_lane registers at the top and changes only
-in the clk_lane cycle that ends at a clk_flit rising edge. Lane outputs are
+``rst_lane`` and ``rst_flit`` of lane k are driven by registers at the
+lane's site on the same gates as the lane's ``clk_lane`` and ``clk_flit``
+pins, so ``rst_flit`` is a clk_flit register output and changes only in a
+cycle that begins at a clk_flit rising edge. Both fall at the same edge,
+and ``deskew_start`` comes from a clk_lane register at the same site. Lane outputs are
 registered; ``lane_skp_seen`` is a one-cycle pulse.
 
 Registers

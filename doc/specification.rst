@@ -18,8 +18,8 @@ Levels
 ------
 
 The block has two levels. The lane partition ``frx_lane`` is hardened once and
-placed eight times. The top ``chasm_frx`` holds the clock dividers, reset
-sequencing, deskew control, flit assembly, FEC decode, CRC check, the
+placed eight times. The top ``chasm_frx`` holds the clock entry and region
+gates, reset sequencing, deskew control, flit assembly, FEC decode, CRC check, the
 decision logic, the hold buffer with its eight SRAMs and slot table, the
 output register, the ack/NAK port and a register ring node.
 
@@ -580,10 +580,11 @@ Release
 ~~~~~~~
 
 Accepted flits before E are released in number order, one flit per clk_dec
-cycle, half 0 then half 1 in consecutive clk_flit cycles. The correction is
-applied on the way from the read capture register to the output register
-``flit_data[1023:0]`` with ``flit_valid`` and ``flit_half``. The output has no
-backpressure. Releasing frees the slot.
+cycle, half 0 then half 1 in consecutive clk_flit cycles. Each SRAM stack
+captures its read data beside the SRAMs, and the halves of both stacks meet
+one clk_flit cycle later in the capture register beside the output. The
+correction is applied on the way from that register to the output register
+``flit_data[1023:0]`` with ``flit_valid`` and ``flit_half``. The output has no backpressure. Releasing frees the slot.
 
 SRAM model
 ~~~~~~~~~~
@@ -670,16 +671,20 @@ Clocks
      - 10.0 ns
      - register ring, asynchronous to the others
 
-Both divided clocks come from one 2-bit counter at clk_lane. Each has an
-enable register that drives a clock gate on clk_lane, so their rising edges
-always coincide with one clk_lane edge. clk_flit rises on every second
-clk_lane edge and clk_dec on every fourth, and each stays high for the high
-phase of clk_lane (0.5 ns). A divided clock taken from a register output
-would rise one simulation step after clk_lane, so its flip-flops would see
-the new values of clk_lane flip-flops in simulation and the old ones in
-silicon. The gated clocks behave the same in both. The generated clocks are
-defined on the test multiplexer cell after each clock gate. Every path among clk_lane, clk_flit and clk_dec is timed as
-synchronous. The top forwards clk_flit on ``clk_flit_out`` and clk_dec on
+Both divided clocks come from one 2-bit counter at clk_lane beside the
+clock entry. Registered copies of its clk_flit and clk_dec enables travel to
+fourteen clock regions, each two register stages from the counter, and in
+each region clock gates on clk_lane pass one clk_lane high phase when their
+enable is set. The rising edges of both divided clocks therefore always
+coincide with one clk_lane edge in every region. clk_flit rises on every
+second clk_lane edge and clk_dec on every fourth, and each stays high for
+the high phase of clk_lane (0.5 ns). A divided clock taken from a register
+output would rise one simulation step after clk_lane, so its flip-flops
+would see the new values of clk_lane flip-flops in simulation and the old
+ones in silicon. The gated clocks behave the same in both. Every clk_lane
+register also sits behind a gate, whose enable is a register held high.
+The generated clocks are defined on the outputs of the gates. Every path
+among clk_lane, clk_flit and clk_dec is timed as synchronous. The top forwards clk_flit on ``clk_flit_out`` and clk_dec on
 ``clk_dec_out``, and the output budgets are also checked against those
 forwarded clocks.
 
@@ -704,8 +709,8 @@ Modes
      - clk_lane and clk_ring at 10 ns; clk_flit and clk_dec are clk_lane
      - ``test_mode`` 1, ``scan_en`` 1
 
-In test mode the dividers are bypassed, the reset synchronizers are bypassed
-by the reset ports, and the SRAMs are disabled.
+In test mode every clock gate passes clk_lane, the reset synchronizers are
+bypassed by the reset ports, and the SRAMs are disabled.
 
 Resets
 ------
@@ -719,18 +724,23 @@ an asynchronous reset.
 rst_lane_n
 ~~~~~~~~~~
 
-``rst_lane_n`` resets the three related domains. The dividers keep running
-while it is asserted, so that every synchronous-reset flip-flop on clk_flit
-and clk_dec is reset. When it is released, the divider is realigned: both
-divided clocks are held low for four clk_lane cycles and then rise together.
-No rise-to-rise interval is ever shorter than nominal. The clk_flit and clk_dec resets are held for two
-more clk_dec rising edges after the common rising edge, and all three resets
-are released together.
+``rst_lane_n`` resets the three related domains. The divided clocks keep
+running while it is asserted, so that every synchronous-reset flip-flop on
+clk_flit and clk_dec is reset. When it is released, both divided clocks are
+realigned: they are held low for four clk_lane cycles and then rise
+together. A realignment that has started always runs its four cycles, even
+when ``rst_lane_n`` falls again, so no rise-to-rise interval is ever shorter
+than nominal. The resets are held for four more clk_dec rising edges after
+the common rising edge and are released together at the fourth, each by a
+register of its own clock near its loads. The clk_lane, clk_flit and
+clk_dec logic is therefore first clocked out of reset at the next clk_lane,
+clk_flit and clk_dec edge after it.
 
 It must be held low for at least 16 clk_lane cycles. This covers the two
-synchronizer stages, the two distribution stages, two running clk_dec edges
-and margin. The block takes PIPE data from the 24th clk_lane cycle after
-``rst_lane_n`` rises; each lane then waits for its first SKP.
+synchronizer stages, the realignment, the two copy stages and the launch
+registers of every clock, and the handshakes to the ring. The block takes
+PIPE data from the 29th clk_lane cycle after ``rst_lane_n`` rises; each lane
+then waits for its first SKP.
 
 A reset of the clk_lane domains alone (``rst_lane_n`` with the ring running)
 empties the FIFOs, clears deskew, the decision state (E = 0, N = 0, known set,

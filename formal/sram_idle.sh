@@ -11,7 +11,7 @@
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
-work=build/formal/sram_idle
+work=${SRAM_IDLE_BUILD:-build/formal/sram_idle}
 mkdir -p "$work"
 command -v yosys > /dev/null || { echo "sram_idle: FAIL (yosys not found)"; exit 1; }
 

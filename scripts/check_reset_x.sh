@@ -11,7 +11,7 @@ esac
 
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
-build=build/checks/reset_x
+build=${RESET_X_BUILD:-build/checks/reset_x}
 mkdir -p "$build"
 
 # Stop with a failure
@@ -27,7 +27,6 @@ done
 
 cell_files=(
   "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v"
-  "$cells/asap7sc7p5t_AO_RVT_TT_201020.v"
   "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
 )
 for file in "${cell_files[@]}"; do
@@ -35,8 +34,8 @@ for file in "${cell_files[@]}"; do
 done
 
 # Compile the bench with the RTL, the SRAM model and the kit's cells
-# The kit's files are read as libraries, so only the ICG, AO22 and inverter are
-# taken from them. Icarus reports their specify blocks as unsupported, which
+# The kit's files are read as libraries, so only the ICG, the held-high
+# flip-flop and the test-mode buffer are taken from them. Icarus reports their specify blocks as unsupported, which
 # costs nothing here because the bench uses no cell delays.
 rtl_files=$(python3 flow/design_files.py designs/chasm_frx.json) || give_up "no file list"
 echo "reset_x: compiling with $(iverilog -V 2>&1 | head -n 1) into $build"

@@ -95,19 +95,19 @@ modes = ["func"]
 reason = "asynchronous reset ports, each synchronized by two flip-flops in frx_reset_control"
 
 # Distributed resets
-# Synthesis merges the equal distribution registers rst_lane, rst_flit and
-# rst_dec of frx_reset_control into one, which keeps the name rst_dec
+# Each region launches its resets in its own domains; the decision region's
+# clk_lane and clk_dec resets also feed the top registers' ring side
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reset_control.rst_dec"]
+from = ["u_clock_decision.rst_dec", "u_clock_decision.rst_lane"]
 to = ["u_top_registers.u_reset_sync.stage1"]
 reason = "the datapath resets enter clk_ring through the top registers' two-flip-flop synchronizer"
 
 [[crossing]]
 scheme = "other"
-from = ["u_reset_control.rst_dec"]
+from = ["u_clock_lane*.rst_lane"]
 to = ["u_lane*.rst_lane"]
-reason = "each lane's reset is registered on clk_lane at the top and enters the lane's clk_ring logic through the lane's own two-flip-flop synchronizer (u_registers.u_status_sync), which the lane's own run checks"
+reason = "each lane's reset is registered on its site's clk_lane gate at the top and enters the lane's clk_ring logic through the lane's own two-flip-flop synchronizer (u_registers.u_status_sync), which the lane's own run checks"
 
 # Scan outputs
 [[crossing]]

@@ -21,7 +21,7 @@ package frx_tb_pkg;
   // clock distribution moves these and nothing else in the bench.
   localparam int LANE_RESET_MIN_CYCLES = 16;
   localparam int RING_RESET_MIN_CYCLES = 8;
-  localparam int LANE_START_CYCLE = 24;
+  localparam int LANE_START_CYCLE = 29;
   localparam int RING_DROP_CYCLES = 4;
   localparam int CONTROL_REFUSED_RING_CYCLES = 4;
   localparam int DIVIDER_HOLD_CYCLES = 4;

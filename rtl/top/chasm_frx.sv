@@ -31,14 +31,61 @@ module chasm_frx (
   output logic [23:0]   scan_out
 );
 
-  logic                 clk_flit;
-  logic                 clk_dec;
-  logic [1:0]           phase;
-  logic                 realign;
-  logic [8:0]           rst_lane;
-  logic [8:0]           rst_flit;
-  logic                 rst_dec;
-  logic [8:0]           rst_ring;
+  localparam int REGIONS = 14;
+  localparam int WEST_STACK = 8;
+  localparam int EAST_STACK = 9;
+  localparam int ASSEMBLY = 10;
+  localparam int DECISION = 11;
+  localparam int FLIT_OUTPUT = 12;
+  localparam int ACKNAK = 13;
+
+  logic [REGIONS-1:0][4:0] clock_copy;
+  logic                 ring_request;
+
+  logic [7:0]           site_clk_lane;
+  logic [7:0]           site_clk_flit;
+  logic [7:0]           site_rst_lane;
+  logic [7:0]           site_rst_flit;
+  logic [7:0]           site_rst_ring;
+
+  logic                 west_clk_lane;
+  logic                 west_clk_flit;
+  logic                 west_clk_dec;
+  logic                 west_rst_lane;
+  logic                 west_rst_flit;
+  logic                 west_rst_dec;
+  logic [1:0]           west_phase;
+
+  logic                 east_clk_lane;
+  logic                 east_clk_flit;
+  logic                 east_clk_dec;
+  logic                 east_rst_lane;
+  logic                 east_rst_flit;
+  logic                 east_rst_dec;
+  logic [1:0]           east_phase;
+
+  logic                 assembly_clk_flit;
+  logic                 assembly_clk_dec;
+  logic                 assembly_rst_flit;
+  logic                 assembly_rst_dec;
+
+  logic                 decision_clk_lane;
+  logic                 decision_clk_flit;
+  logic                 decision_clk_dec;
+  logic                 decision_rst_lane;
+  logic                 decision_rst_flit;
+  logic                 decision_rst_dec;
+  logic                 decision_rst_ring;
+  logic [1:0]           decision_phase;
+
+  logic                 output_clk_flit;
+  logic                 output_clk_dec;
+  logic                 output_rst_flit;
+  logic                 output_rst_dec;
+  logic [1:0]           output_phase;
+
+  logic                 acknak_clk_dec;
+  logic                 acknak_rst_dec;
 
   logic [1023:0]        lane_data;
   logic [383:0]         lane_syndrome;
@@ -46,7 +93,7 @@ module chasm_frx (
   logic [7:0]           lane_valid;
   logic [7:0]           lane_half;
   logic [7:0]           lane_skp_seen;
-  logic                 deskew_start;
+  logic [7:0]           deskew_start;
   logic [7:0][15:0]     ring_lane_data;
   logic [7:0]           ring_lane_valid;
 
@@ -55,9 +102,9 @@ module chasm_frx (
   logic [15:0]          deskew_timeouts;
 
   logic [6:0]           alloc_slot;
-  logic                 arrive;
+  logic [6:0]           alloc_next_taken;
+  logic [6:0]           alloc_next_kept;
   logic [1023:0]        boundary_data;
-  logic                 boundary_valid;
   logic                 combined_valid;
   logic [23:0]          combined_syndrome0;
   logic [23:0]          combined_syndrome1;
@@ -84,6 +131,7 @@ module chasm_frx (
   logic [7:0]           lookup_number;
   logic [6:0]           lookup_slot;
   logic [44:0]          lookup_correction;
+  logic                 release_next;
   logic                 release_valid;
   logic [6:0]           release_slot;
   logic [44:0]          release_correction;
@@ -105,31 +153,283 @@ module chasm_frx (
   logic [15:0]          unnumbered;
   logic [15:0]          naks_sent;
 
-  // Clocks and resets
-  frx_clock_divider u_clock_divider (
-    .clk_lane  (clk_lane),
-    .test_mode (test_mode),
-    .realign   (realign),
-    .clk_flit  (clk_flit),
-    .clk_dec   (clk_dec),
-    .phase     (phase)
+  // Clock entry and reset sequencing
+  frx_clock_entry #(.REGIONS(REGIONS)) u_clock_entry (
+    .clk_lane     (clk_lane),
+    .clk_ring     (clk_ring),
+    .rst_lane_n   (rst_lane_n),
+    .rst_ring_n   (rst_ring_n),
+    .test_mode    (test_mode),
+    .copy         (clock_copy),
+    .ring_request (ring_request)
   );
 
-  assign clk_flit_out = clk_flit;
-  assign clk_dec_out = clk_dec;
+  // Lane sites, one region beside each lane's clock pins
+  frx_clock_region u_clock_lane0 (
+    .clk_lane       (clk_lane),
+    .clk_ring       (clk_ring),
+    .rst_lane_n     (rst_lane_n),
+    .test_mode      (test_mode),
+    .copy           (clock_copy[0]),
+    .ring_request   (ring_request),
+    .lane_clock     (site_clk_lane[0]),
+    .flit_clock     (site_clk_flit[0]),
+    .dec_clock      (),
+    .flit_out_clock (),
+    .dec_out_clock  (),
+    .phase          (),
+    .rst_lane       (site_rst_lane[0]),
+    .rst_flit       (site_rst_flit[0]),
+    .rst_dec        (),
+    .rst_ring       (site_rst_ring[0])
+  );
 
-  frx_reset_control u_reset_control (
-    .clk_lane   (clk_lane),
-    .clk_ring   (clk_ring),
-    .rst_lane_n (rst_lane_n),
-    .rst_ring_n (rst_ring_n),
-    .test_mode  (test_mode),
-    .phase      (phase),
-    .realign    (realign),
-    .rst_lane   (rst_lane),
-    .rst_flit   (rst_flit),
-    .rst_dec    (rst_dec),
-    .rst_ring   (rst_ring)
+  frx_clock_region u_clock_lane1 (
+    .clk_lane       (clk_lane),
+    .clk_ring       (clk_ring),
+    .rst_lane_n     (rst_lane_n),
+    .test_mode      (test_mode),
+    .copy           (clock_copy[1]),
+    .ring_request   (ring_request),
+    .lane_clock     (site_clk_lane[1]),
+    .flit_clock     (site_clk_flit[1]),
+    .dec_clock      (),
+    .flit_out_clock (),
+    .dec_out_clock  (),
+    .phase          (),
+    .rst_lane       (site_rst_lane[1]),
+    .rst_flit       (site_rst_flit[1]),
+    .rst_dec        (),
+    .rst_ring       (site_rst_ring[1])
+  );
+
+  frx_clock_region u_clock_lane2 (
+    .clk_lane       (clk_lane),
+    .clk_ring       (clk_ring),
+    .rst_lane_n     (rst_lane_n),
+    .test_mode      (test_mode),
+    .copy           (clock_copy[2]),
+    .ring_request   (ring_request),
+    .lane_clock     (site_clk_lane[2]),
+    .flit_clock     (site_clk_flit[2]),
+    .dec_clock      (),
+    .flit_out_clock (),
+    .dec_out_clock  (),
+    .phase          (),
+    .rst_lane       (site_rst_lane[2]),
+    .rst_flit       (site_rst_flit[2]),
+    .rst_dec        (),
+    .rst_ring       (site_rst_ring[2])
+  );
+
+  frx_clock_region u_clock_lane3 (
+    .clk_lane       (clk_lane),
+    .clk_ring       (clk_ring),
+    .rst_lane_n     (rst_lane_n),
+    .test_mode      (test_mode),
+    .copy           (clock_copy[3]),
+    .ring_request   (ring_request),
+    .lane_clock     (site_clk_lane[3]),
+    .flit_clock     (site_clk_flit[3]),
+    .dec_clock      (),
+    .flit_out_clock (),
+    .dec_out_clock  (),
+    .phase          (),
+    .rst_lane       (site_rst_lane[3]),
+    .rst_flit       (site_rst_flit[3]),
+    .rst_dec        (),
+    .rst_ring       (site_rst_ring[3])
+  );
+
+  frx_clock_region u_clock_lane4 (
+    .clk_lane       (clk_lane),
+    .clk_ring       (clk_ring),
+    .rst_lane_n     (rst_lane_n),
+    .test_mode      (test_mode),
+    .copy           (clock_copy[4]),
+    .ring_request   (ring_request),
+    .lane_clock     (site_clk_lane[4]),
+    .flit_clock     (site_clk_flit[4]),
+    .dec_clock      (),
+    .flit_out_clock (),
+    .dec_out_clock  (),
+    .phase          (),
+    .rst_lane       (site_rst_lane[4]),
+    .rst_flit       (site_rst_flit[4]),
+    .rst_dec        (),
+    .rst_ring       (site_rst_ring[4])
+  );
+
+  frx_clock_region u_clock_lane5 (
+    .clk_lane       (clk_lane),
+    .clk_ring       (clk_ring),
+    .rst_lane_n     (rst_lane_n),
+    .test_mode      (test_mode),
+    .copy           (clock_copy[5]),
+    .ring_request   (ring_request),
+    .lane_clock     (site_clk_lane[5]),
+    .flit_clock     (site_clk_flit[5]),
+    .dec_clock      (),
+    .flit_out_clock (),
+    .dec_out_clock  (),
+    .phase          (),
+    .rst_lane       (site_rst_lane[5]),
+    .rst_flit       (site_rst_flit[5]),
+    .rst_dec        (),
+    .rst_ring       (site_rst_ring[5])
+  );
+
+  frx_clock_region u_clock_lane6 (
+    .clk_lane       (clk_lane),
+    .clk_ring       (clk_ring),
+    .rst_lane_n     (rst_lane_n),
+    .test_mode      (test_mode),
+    .copy           (clock_copy[6]),
+    .ring_request   (ring_request),
+    .lane_clock     (site_clk_lane[6]),
+    .flit_clock     (site_clk_flit[6]),
+    .dec_clock      (),
+    .flit_out_clock (),
+    .dec_out_clock  (),
+    .phase          (),
+    .rst_lane       (site_rst_lane[6]),
+    .rst_flit       (site_rst_flit[6]),
+    .rst_dec        (),
+    .rst_ring       (site_rst_ring[6])
+  );
+
+  frx_clock_region u_clock_lane7 (
+    .clk_lane       (clk_lane),
+    .clk_ring       (clk_ring),
+    .rst_lane_n     (rst_lane_n),
+    .test_mode      (test_mode),
+    .copy           (clock_copy[7]),
+    .ring_request   (ring_request),
+    .lane_clock     (site_clk_lane[7]),
+    .flit_clock     (site_clk_flit[7]),
+    .dec_clock      (),
+    .flit_out_clock (),
+    .dec_out_clock  (),
+    .phase          (),
+    .rst_lane       (site_rst_lane[7]),
+    .rst_flit       (site_rst_flit[7]),
+    .rst_dec        (),
+    .rst_ring       (site_rst_ring[7])
+  );
+
+  // Regions of the centre column, the stacks and the east strip
+  frx_clock_region u_clock_west_stack (
+    .clk_lane       (clk_lane),
+    .clk_ring       (clk_ring),
+    .rst_lane_n     (rst_lane_n),
+    .test_mode      (test_mode),
+    .copy           (clock_copy[WEST_STACK]),
+    .ring_request   (ring_request),
+    .lane_clock     (west_clk_lane),
+    .flit_clock     (west_clk_flit),
+    .dec_clock      (west_clk_dec),
+    .flit_out_clock (),
+    .dec_out_clock  (),
+    .phase          (west_phase),
+    .rst_lane       (west_rst_lane),
+    .rst_flit       (west_rst_flit),
+    .rst_dec        (west_rst_dec),
+    .rst_ring       ()
+  );
+
+  frx_clock_region u_clock_east_stack (
+    .clk_lane       (clk_lane),
+    .clk_ring       (clk_ring),
+    .rst_lane_n     (rst_lane_n),
+    .test_mode      (test_mode),
+    .copy           (clock_copy[EAST_STACK]),
+    .ring_request   (ring_request),
+    .lane_clock     (east_clk_lane),
+    .flit_clock     (east_clk_flit),
+    .dec_clock      (east_clk_dec),
+    .flit_out_clock (),
+    .dec_out_clock  (),
+    .phase          (east_phase),
+    .rst_lane       (east_rst_lane),
+    .rst_flit       (east_rst_flit),
+    .rst_dec        (east_rst_dec),
+    .rst_ring       ()
+  );
+
+  frx_clock_region u_clock_assembly (
+    .clk_lane       (clk_lane),
+    .clk_ring       (clk_ring),
+    .rst_lane_n     (rst_lane_n),
+    .test_mode      (test_mode),
+    .copy           (clock_copy[ASSEMBLY]),
+    .ring_request   (ring_request),
+    .lane_clock     (),
+    .flit_clock     (assembly_clk_flit),
+    .dec_clock      (assembly_clk_dec),
+    .flit_out_clock (),
+    .dec_out_clock  (),
+    .phase          (),
+    .rst_lane       (),
+    .rst_flit       (assembly_rst_flit),
+    .rst_dec        (assembly_rst_dec),
+    .rst_ring       ()
+  );
+
+  frx_clock_region u_clock_decision (
+    .clk_lane       (clk_lane),
+    .clk_ring       (clk_ring),
+    .rst_lane_n     (rst_lane_n),
+    .test_mode      (test_mode),
+    .copy           (clock_copy[DECISION]),
+    .ring_request   (ring_request),
+    .lane_clock     (decision_clk_lane),
+    .flit_clock     (decision_clk_flit),
+    .dec_clock      (decision_clk_dec),
+    .flit_out_clock (),
+    .dec_out_clock  (),
+    .phase          (decision_phase),
+    .rst_lane       (decision_rst_lane),
+    .rst_flit       (decision_rst_flit),
+    .rst_dec        (decision_rst_dec),
+    .rst_ring       (decision_rst_ring)
+  );
+
+  frx_clock_region u_clock_flit_output (
+    .clk_lane       (clk_lane),
+    .clk_ring       (clk_ring),
+    .rst_lane_n     (rst_lane_n),
+    .test_mode      (test_mode),
+    .copy           (clock_copy[FLIT_OUTPUT]),
+    .ring_request   (ring_request),
+    .lane_clock     (),
+    .flit_clock     (output_clk_flit),
+    .dec_clock      (output_clk_dec),
+    .flit_out_clock (clk_flit_out),
+    .dec_out_clock  (),
+    .phase          (output_phase),
+    .rst_lane       (),
+    .rst_flit       (output_rst_flit),
+    .rst_dec        (output_rst_dec),
+    .rst_ring       ()
+  );
+
+  frx_clock_region u_clock_acknak (
+    .clk_lane       (clk_lane),
+    .clk_ring       (clk_ring),
+    .rst_lane_n     (rst_lane_n),
+    .test_mode      (test_mode),
+    .copy           (clock_copy[ACKNAK]),
+    .ring_request   (ring_request),
+    .lane_clock     (),
+    .flit_clock     (),
+    .dec_clock      (acknak_clk_dec),
+    .flit_out_clock (),
+    .dec_out_clock  (clk_dec_out),
+    .phase          (),
+    .rst_lane       (),
+    .rst_flit       (),
+    .rst_dec        (acknak_rst_dec),
+    .rst_ring       ()
   );
 
   // Lanes, chained on the ring from west to east
@@ -145,13 +445,13 @@ module chasm_frx (
     .lane_valid          (lane_valid[0]),
     .lane_half           (lane_half[0]),
     .lane_skp_seen       (lane_skp_seen[0]),
-    .deskew_start        (deskew_start),
-    .clk_lane            (clk_lane),
-    .clk_flit            (clk_flit),
+    .deskew_start        (deskew_start[0]),
+    .clk_lane            (site_clk_lane[0]),
+    .clk_flit            (site_clk_flit[0]),
     .clk_ring            (clk_ring),
-    .rst_lane            (rst_lane[0]),
-    .rst_flit            (rst_flit[0]),
-    .rst_ring            (rst_ring[0]),
+    .rst_lane            (site_rst_lane[0]),
+    .rst_flit            (site_rst_flit[0]),
+    .rst_ring            (site_rst_ring[0]),
     .ring_in_data        (ring_in_data),
     .ring_in_valid       (ring_in_valid),
     .ring_out_data       (ring_lane_data[0]),
@@ -174,13 +474,13 @@ module chasm_frx (
     .lane_valid          (lane_valid[1]),
     .lane_half           (lane_half[1]),
     .lane_skp_seen       (lane_skp_seen[1]),
-    .deskew_start        (deskew_start),
-    .clk_lane            (clk_lane),
-    .clk_flit            (clk_flit),
+    .deskew_start        (deskew_start[1]),
+    .clk_lane            (site_clk_lane[1]),
+    .clk_flit            (site_clk_flit[1]),
     .clk_ring            (clk_ring),
-    .rst_lane            (rst_lane[1]),
-    .rst_flit            (rst_flit[1]),
-    .rst_ring            (rst_ring[1]),
+    .rst_lane            (site_rst_lane[1]),
+    .rst_flit            (site_rst_flit[1]),
+    .rst_ring            (site_rst_ring[1]),
     .ring_in_data        (ring_lane_data[0]),
     .ring_in_valid       (ring_lane_valid[0]),
     .ring_out_data       (ring_lane_data[1]),
@@ -203,13 +503,13 @@ module chasm_frx (
     .lane_valid          (lane_valid[2]),
     .lane_half           (lane_half[2]),
     .lane_skp_seen       (lane_skp_seen[2]),
-    .deskew_start        (deskew_start),
-    .clk_lane            (clk_lane),
-    .clk_flit            (clk_flit),
+    .deskew_start        (deskew_start[2]),
+    .clk_lane            (site_clk_lane[2]),
+    .clk_flit            (site_clk_flit[2]),
     .clk_ring            (clk_ring),
-    .rst_lane            (rst_lane[2]),
-    .rst_flit            (rst_flit[2]),
-    .rst_ring            (rst_ring[2]),
+    .rst_lane            (site_rst_lane[2]),
+    .rst_flit            (site_rst_flit[2]),
+    .rst_ring            (site_rst_ring[2]),
     .ring_in_data        (ring_lane_data[1]),
     .ring_in_valid       (ring_lane_valid[1]),
     .ring_out_data       (ring_lane_data[2]),
@@ -232,13 +532,13 @@ module chasm_frx (
     .lane_valid          (lane_valid[3]),
     .lane_half           (lane_half[3]),
     .lane_skp_seen       (lane_skp_seen[3]),
-    .deskew_start        (deskew_start),
-    .clk_lane            (clk_lane),
-    .clk_flit            (clk_flit),
+    .deskew_start        (deskew_start[3]),
+    .clk_lane            (site_clk_lane[3]),
+    .clk_flit            (site_clk_flit[3]),
     .clk_ring            (clk_ring),
-    .rst_lane            (rst_lane[3]),
-    .rst_flit            (rst_flit[3]),
-    .rst_ring            (rst_ring[3]),
+    .rst_lane            (site_rst_lane[3]),
+    .rst_flit            (site_rst_flit[3]),
+    .rst_ring            (site_rst_ring[3]),
     .ring_in_data        (ring_lane_data[2]),
     .ring_in_valid       (ring_lane_valid[2]),
     .ring_out_data       (ring_lane_data[3]),
@@ -261,13 +561,13 @@ module chasm_frx (
     .lane_valid          (lane_valid[4]),
     .lane_half           (lane_half[4]),
     .lane_skp_seen       (lane_skp_seen[4]),
-    .deskew_start        (deskew_start),
-    .clk_lane            (clk_lane),
-    .clk_flit            (clk_flit),
+    .deskew_start        (deskew_start[4]),
+    .clk_lane            (site_clk_lane[4]),
+    .clk_flit            (site_clk_flit[4]),
     .clk_ring            (clk_ring),
-    .rst_lane            (rst_lane[4]),
-    .rst_flit            (rst_flit[4]),
-    .rst_ring            (rst_ring[4]),
+    .rst_lane            (site_rst_lane[4]),
+    .rst_flit            (site_rst_flit[4]),
+    .rst_ring            (site_rst_ring[4]),
     .ring_in_data        (ring_lane_data[3]),
     .ring_in_valid       (ring_lane_valid[3]),
     .ring_out_data       (ring_lane_data[4]),
@@ -290,13 +590,13 @@ module chasm_frx (
     .lane_valid          (lane_valid[5]),
     .lane_half           (lane_half[5]),
     .lane_skp_seen       (lane_skp_seen[5]),
-    .deskew_start        (deskew_start),
-    .clk_lane            (clk_lane),
-    .clk_flit            (clk_flit),
+    .deskew_start        (deskew_start[5]),
+    .clk_lane            (site_clk_lane[5]),
+    .clk_flit            (site_clk_flit[5]),
     .clk_ring            (clk_ring),
-    .rst_lane            (rst_lane[5]),
-    .rst_flit            (rst_flit[5]),
-    .rst_ring            (rst_ring[5]),
+    .rst_lane            (site_rst_lane[5]),
+    .rst_flit            (site_rst_flit[5]),
+    .rst_ring            (site_rst_ring[5]),
     .ring_in_data        (ring_lane_data[4]),
     .ring_in_valid       (ring_lane_valid[4]),
     .ring_out_data       (ring_lane_data[5]),
@@ -319,13 +619,13 @@ module chasm_frx (
     .lane_valid          (lane_valid[6]),
     .lane_half           (lane_half[6]),
     .lane_skp_seen       (lane_skp_seen[6]),
-    .deskew_start        (deskew_start),
-    .clk_lane            (clk_lane),
-    .clk_flit            (clk_flit),
+    .deskew_start        (deskew_start[6]),
+    .clk_lane            (site_clk_lane[6]),
+    .clk_flit            (site_clk_flit[6]),
     .clk_ring            (clk_ring),
-    .rst_lane            (rst_lane[6]),
-    .rst_flit            (rst_flit[6]),
-    .rst_ring            (rst_ring[6]),
+    .rst_lane            (site_rst_lane[6]),
+    .rst_flit            (site_rst_flit[6]),
+    .rst_ring            (site_rst_ring[6]),
     .ring_in_data        (ring_lane_data[5]),
     .ring_in_valid       (ring_lane_valid[5]),
     .ring_out_data       (ring_lane_data[6]),
@@ -348,13 +648,13 @@ module chasm_frx (
     .lane_valid          (lane_valid[7]),
     .lane_half           (lane_half[7]),
     .lane_skp_seen       (lane_skp_seen[7]),
-    .deskew_start        (deskew_start),
-    .clk_lane            (clk_lane),
-    .clk_flit            (clk_flit),
+    .deskew_start        (deskew_start[7]),
+    .clk_lane            (site_clk_lane[7]),
+    .clk_flit            (site_clk_flit[7]),
     .clk_ring            (clk_ring),
-    .rst_lane            (rst_lane[7]),
-    .rst_flit            (rst_flit[7]),
-    .rst_ring            (rst_ring[7]),
+    .rst_lane            (site_rst_lane[7]),
+    .rst_flit            (site_rst_flit[7]),
+    .rst_ring            (site_rst_ring[7]),
     .ring_in_data        (ring_lane_data[6]),
     .ring_in_valid       (ring_lane_valid[6]),
     .ring_out_data       (ring_lane_data[7]),
@@ -370,31 +670,31 @@ module chasm_frx (
 
   // Deskew loop
   frx_deskew_control u_deskew_control (
-    .clk_lane        (clk_lane),
-    .rst_lane        (rst_lane[8]),
-    .phase           (phase),
-    .lane_skp_seen   (lane_skp_seen),
-    .deskew_timeout  (deskew_timeout),
-    .deskew_start    (deskew_start),
-    .deskew_missing  (deskew_missing),
-    .deskew_timeouts (deskew_timeouts)
+    .clk_lane          (decision_clk_lane),
+    .rst_lane          (decision_rst_lane),
+    .phase             (decision_phase),
+    .site_clk_lane     (site_clk_lane),
+    .site_rst_lane     (site_rst_lane),
+    .lane_skp_seen     (lane_skp_seen),
+    .deskew_timeout    (deskew_timeout),
+    .deskew_start_lane (deskew_start),
+    .deskew_missing    (deskew_missing),
+    .deskew_timeouts   (deskew_timeouts)
   );
 
   // Assembly and check
   frx_flit_assembly u_flit_assembly (
-    .clk_flit           (clk_flit),
-    .clk_dec            (clk_dec),
-    .rst_flit           (rst_flit[8]),
-    .rst_dec            (rst_dec),
+    .clk_flit           (assembly_clk_flit),
+    .clk_dec            (assembly_clk_dec),
+    .rst_flit           (assembly_rst_flit),
+    .rst_dec            (assembly_rst_dec),
     .lane_data          (lane_data),
     .lane_syndrome      (lane_syndrome),
     .lane_crc           (lane_crc),
     .lane_valid         (lane_valid),
     .lane_half          (lane_half),
     .alloc_slot         (alloc_slot),
-    .arrive             (arrive),
     .boundary_data      (boundary_data),
-    .boundary_valid     (boundary_valid),
     .combined_valid     (combined_valid),
     .combined_syndrome0 (combined_syndrome0),
     .combined_syndrome1 (combined_syndrome1),
@@ -406,8 +706,8 @@ module chasm_frx (
   );
 
   frx_flit_check u_flit_check (
-    .clk_dec            (clk_dec),
-    .rst_dec            (rst_dec),
+    .clk_dec            (decision_clk_dec),
+    .rst_dec            (decision_rst_dec),
     .combined_valid     (combined_valid),
     .combined_syndrome0 (combined_syndrome0),
     .combined_syndrome1 (combined_syndrome1),
@@ -430,8 +730,8 @@ module chasm_frx (
 
   // Decision, slot table and ack/NAK port
   frx_decision u_decision (
-    .clk_dec            (clk_dec),
-    .rst_dec            (rst_dec),
+    .clk_dec            (decision_clk_dec),
+    .rst_dec            (decision_rst_dec),
     .result_valid       (result_valid),
     .result_pass        (result_pass),
     .result_fec_fail    (result_fec_fail),
@@ -446,6 +746,7 @@ module chasm_frx (
     .lookup_number      (lookup_number),
     .lookup_slot        (lookup_slot),
     .lookup_correction  (lookup_correction),
+    .release_next       (release_next),
     .release_valid      (release_valid),
     .release_slot       (release_slot),
     .release_correction (release_correction),
@@ -468,11 +769,15 @@ module chasm_frx (
   );
 
   frx_slot_table u_slot_table (
-    .clk_dec           (clk_dec),
-    .rst_dec           (rst_dec),
+    .clk_flit          (decision_clk_flit),
+    .rst_flit          (decision_rst_flit),
+    .clk_dec           (decision_clk_dec),
+    .rst_dec           (decision_rst_dec),
     .scan_en           (scan_en),
-    .arrive            (arrive),
+    .lane_valid        (lane_valid[0]),
     .alloc_slot        (alloc_slot),
+    .alloc_next_taken  (alloc_next_taken),
+    .alloc_next_kept   (alloc_next_kept),
     .result_valid      (result_valid),
     .result_slot       (result_slot),
     .result_correction (result_correction),
@@ -486,8 +791,8 @@ module chasm_frx (
   );
 
   frx_acknak_port u_acknak_port (
-    .clk_dec          (clk_dec),
-    .rst_dec          (rst_dec),
+    .clk_dec          (acknak_clk_dec),
+    .rst_dec          (acknak_rst_dec),
     .nak_request      (nak_request),
     .nak_number       (nak_number),
     .nak_taken        (nak_taken),
@@ -501,18 +806,32 @@ module chasm_frx (
 
   // Hold buffer and flit output
   frx_hold_buffer u_hold_buffer (
-    .clk_lane           (clk_lane),
-    .clk_flit           (clk_flit),
-    .clk_dec            (clk_dec),
-    .rst_lane           (rst_lane[8]),
-    .rst_flit           (rst_flit[8]),
+    .west_clk_lane      (west_clk_lane),
+    .west_clk_flit      (west_clk_flit),
+    .west_clk_dec       (west_clk_dec),
+    .west_rst_lane      (west_rst_lane),
+    .west_rst_flit      (west_rst_flit),
+    .west_rst_dec       (west_rst_dec),
+    .west_phase         (west_phase),
+    .east_clk_lane      (east_clk_lane),
+    .east_clk_flit      (east_clk_flit),
+    .east_clk_dec       (east_clk_dec),
+    .east_rst_lane      (east_rst_lane),
+    .east_rst_flit      (east_rst_flit),
+    .east_rst_dec       (east_rst_dec),
+    .east_phase         (east_phase),
+    .output_clk_flit    (output_clk_flit),
+    .output_clk_dec     (output_clk_dec),
+    .output_rst_flit    (output_rst_flit),
+    .output_rst_dec     (output_rst_dec),
+    .output_phase       (output_phase),
     .scan_en            (scan_en),
-    .phase              (phase),
+    .lane_valid         (lane_valid[0]),
     .boundary_data      (boundary_data),
-    .boundary_valid     (boundary_valid),
-    .alloc_slot         (alloc_slot),
-    .release_valid      (release_valid),
-    .release_slot       (release_slot),
+    .alloc_next_taken   (alloc_next_taken),
+    .alloc_next_kept    (alloc_next_kept),
+    .release_next       (release_next),
+    .release_slot_next  (lookup_slot),
     .release_correction (release_correction),
     .flit_data          (flit_data),
     .flit_valid         (flit_valid),
@@ -522,13 +841,13 @@ module chasm_frx (
   // Top register node
   frx_top_registers u_top_registers (
     .clk_ring        (clk_ring),
-    .rst_ring        (rst_ring[8]),
+    .rst_ring        (decision_rst_ring),
     .ring_in_data    (ring_lane_data[7]),
     .ring_in_valid   (ring_lane_valid[7]),
     .ring_out_data   (ring_out_data),
     .ring_out_valid  (ring_out_valid),
-    .clk_dec         (clk_dec),
-    .rst_dec         (rst_dec),
+    .clk_dec         (decision_clk_dec),
+    .rst_dec         (decision_rst_dec),
     .renak_timeout   (renak_timeout),
     .decision_status ({missing_any, known, expected}),
     .occupancy       (occupancy),
@@ -541,8 +860,8 @@ module chasm_frx (
     .naks_sent       (naks_sent),
     .unnumbered      (unnumbered),
     .framing_errors  (framing_errors),
-    .clk_lane        (clk_lane),
-    .rst_lane        (rst_lane[8]),
+    .clk_lane        (decision_clk_lane),
+    .rst_lane        (decision_rst_lane),
     .deskew_timeout  (deskew_timeout),
     .deskew_missing  (deskew_missing),
     .deskew_timeouts (deskew_timeouts)

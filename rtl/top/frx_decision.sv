@@ -22,6 +22,7 @@ module frx_decision
   output logic [7:0]  lookup_number,
   input  logic [6:0]  lookup_slot,
   input  logic [44:0] lookup_correction,
+  output logic        release_next,
   output logic        release_valid,
   output logic [6:0]  release_slot,
   output logic [44:0] release_correction,
@@ -168,6 +169,8 @@ module frx_decision
 
   logic         release_now;
 
+  logic         reset_seen = 1'b0;
+
   // Place the window on E
   assign expected_index = expected[6:0];
   assign expected_mask = at_or_above(expected_index);
@@ -278,6 +281,7 @@ module frx_decision
 
   // Release accepted flits before E
   assign release_now = release_number != expected;
+  assign release_next = release_now;
   assign lookup_number = release_number[7:0];
 
   // Count the occupancy down at the release
@@ -320,9 +324,13 @@ module frx_decision
     end
   end
 
-  // Check the occupancy limit
+  // Check the occupancy limit once the state has been reset
+  // reset_seen is initialized in its declaration, so that no random start
+  // enables the checks before rst_dec has acted.
   always @(posedge clk_dec) begin
-    if (~rst_dec)
+    if (rst_dec)
+      reset_seen <= 1'b1;
+    else if (reset_seen)
       assert (occupancy <= LIMIT);
   end
 

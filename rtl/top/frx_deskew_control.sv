@@ -3,9 +3,11 @@ module frx_deskew_control (
   input  logic        clk_lane,
   input  logic        rst_lane,
   input  logic [1:0]  phase,
+  input  logic [7:0]  site_clk_lane,
+  input  logic [7:0]  site_rst_lane,
   input  logic [7:0]  lane_skp_seen,
   input  logic [7:0]  deskew_timeout,
-  output logic        deskew_start,
+  output logic [7:0]  deskew_start_lane,
   output logic [7:0]  deskew_missing,
   output logic [15:0] deskew_timeouts
 );
@@ -23,6 +25,8 @@ module frx_deskew_control (
   logic       pending;
   logic       request;
   logic       start_window;
+  logic       start_next;
+  logic       deskew_start;
 
   // Capture the lane pulses at the boundary
   always_ff @(posedge clk_lane) begin
@@ -71,6 +75,7 @@ module frx_deskew_control (
   // request comes too late for phase 2, and falls at the clk_dec edge.
   assign request = ready | pending;
   assign start_window = (phase == 2'd1) | (phase == 2'd2);
+  assign start_next = (request & start_window) | (deskew_start & (phase == 2'd2));
 
   always_ff @(posedge clk_lane) begin
     if (rst_lane) begin
@@ -78,8 +83,24 @@ module frx_deskew_control (
       deskew_start <= 1'b0;
     end else begin
       pending <= request & ~start_window;
-      deskew_start <= (request & start_window) | (deskew_start & (phase == 2'd2));
+      deskew_start <= start_next;
     end
+  end
+
+  // Drive each lane from a copy at its site
+  // The lanes read the start at clk_flit, so each copy sits in the lane's
+  // own clock region and is loaded from the same next value.
+  for (genvar k = 0; k < 8; k++) begin : g_lane
+    logic start_copy;
+
+    always_ff @(posedge site_clk_lane[k]) begin
+      if (site_rst_lane[k])
+        start_copy <= 1'b0;
+      else
+        start_copy <= start_next;
+    end
+
+    assign deskew_start_lane[k] = start_copy;
   end
 
 endmodule

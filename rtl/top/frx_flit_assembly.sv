@@ -14,10 +14,8 @@ module frx_flit_assembly
   input  logic [7:0]    lane_half,
 
   input  logic [6:0]    alloc_slot,
-  output logic          arrive,
 
   output logic [1023:0] boundary_data,
-  output logic          boundary_valid,
 
   output logic          combined_valid,
   output logic [23:0]   combined_syndrome0,
@@ -99,6 +97,8 @@ module frx_flit_assembly
   logic [63:0]       half0_remainder;
   logic              half0_taken;
   logic              half0_bad;
+  logic              boundary_valid;
+  logic              arrive;
 
   // Capture every lane at the boundary
   always_ff @(posedge clk_flit) begin
@@ -154,8 +154,7 @@ module frx_flit_assembly
   assign second_taken = boundary_valid;
   assign second_bad = boundary_disagree | (second_taken & ~boundary_half[0]);
 
-  // Report a flit to the slot table
-  // The slot table samples this at clk_dec edges only, when it equals the next combined_valid.
+  // Note a flit taken in either clk_flit cycle of the clk_dec period
   assign arrive = half0_taken | second_taken;
 
   // Combine the flit at the clk_dec edge

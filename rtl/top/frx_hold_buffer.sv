@@ -1,19 +1,36 @@
 // Hold buffer
 module frx_hold_buffer (
-  input  logic          clk_lane,
-  input  logic          clk_flit,
-  input  logic          clk_dec,
-  input  logic          rst_lane,
-  input  logic          rst_flit,
+  input  logic          west_clk_lane,
+  input  logic          west_clk_flit,
+  input  logic          west_clk_dec,
+  input  logic          west_rst_lane,
+  input  logic          west_rst_flit,
+  input  logic          west_rst_dec,
+  input  logic [1:0]    west_phase,
+
+  input  logic          east_clk_lane,
+  input  logic          east_clk_flit,
+  input  logic          east_clk_dec,
+  input  logic          east_rst_lane,
+  input  logic          east_rst_flit,
+  input  logic          east_rst_dec,
+  input  logic [1:0]    east_phase,
+
+  input  logic          output_clk_flit,
+  input  logic          output_clk_dec,
+  input  logic          output_rst_flit,
+  input  logic          output_rst_dec,
+  input  logic [1:0]    output_phase,
+
   input  logic          scan_en,
-  input  logic [1:0]    phase,
 
+  input  logic          lane_valid,
   input  logic [1023:0] boundary_data,
-  input  logic          boundary_valid,
-  input  logic [6:0]    alloc_slot,
+  input  logic [6:0]    alloc_next_taken,
+  input  logic [6:0]    alloc_next_kept,
 
-  input  logic          release_valid,
-  input  logic [6:0]    release_slot,
+  input  logic          release_next,
+  input  logic [6:0]    release_slot_next,
   input  logic [44:0]   release_correction,
 
   output logic [1023:0] flit_data,
@@ -21,13 +38,13 @@ module frx_hold_buffer (
   output logic          flit_half
 );
 
-  logic                 sram_enable;
-  logic                 sram_write;
-  logic [7:0]           sram_address;
-  logic [1023:0]        sram_read_data;
+  logic [1023:0]        read_data;
 
+  logic                 release_valid_copy;
   logic                 read_valid;
   logic                 read_half;
+  logic                 transfer_valid;
+  logic                 transfer_half;
   logic                 capture_valid;
   logic                 capture_half;
   logic [1023:0]        capture_data;
@@ -38,76 +55,97 @@ module frx_hold_buffer (
   logic [23:0]          class_magnitude;
   logic [1023:0]        corrected_data;
 
-  // Load the SRAM controls at clk_lane
-  // phase is sampled before it advances, so odd values mark the clk_flit edges.
-  // The write of the boundary half is loaded at the odd edges and performed at
-  // the next clk_flit edge; a pending read is loaded at the clk_flit edges and
-  // performed at the odd edge after. phase[1] gives the half in both cases.
-  always_ff @(posedge clk_lane) begin
-    if (rst_lane)
-      sram_enable <= 1'b0;
-    else if (phase[0])
-      sram_enable <= release_valid;
-    else
-      sram_enable <= boundary_valid;
-    sram_write <= ~phase[0];
-    sram_address <= {phase[0] ? release_slot : alloc_slot, phase[1]};
-  end
+  // SRAM stacks, lanes 0 to 3 west and 4 to 7 east
+  frx_hold_channel #(.FIRST_SRAM(0)) u_west_channel (
+    .clk_lane          (west_clk_lane),
+    .clk_flit          (west_clk_flit),
+    .clk_dec           (west_clk_dec),
+    .rst_lane          (west_rst_lane),
+    .rst_flit          (west_rst_flit),
+    .rst_dec           (west_rst_dec),
+    .phase             (west_phase),
+    .scan_en           (scan_en),
+    .lane_valid        (lane_valid),
+    .boundary_data     (boundary_data[511:0]),
+    .alloc_next_taken  (alloc_next_taken),
+    .alloc_next_kept   (alloc_next_kept),
+    .release_next      (release_next),
+    .release_slot_next (release_slot_next),
+    .read_data         (read_data[511:0])
+  );
 
-  // Store SRAM k with lane k
-  for (genvar k = 0; k < 8; k++) begin : g_sram
-    frx_sram_256x128 u_sram (
-      .clk          (clk_lane),
-      .scan_en      (scan_en),
-      .chip_enable  (sram_enable),
-      .write_enable (sram_write),
-      .address      (sram_address),
-      .write_data   (boundary_data[128 * k +: 128]),
-      .read_data    (sram_read_data[128 * k +: 128])
-    );
+  frx_hold_channel #(.FIRST_SRAM(4)) u_east_channel (
+    .clk_lane          (east_clk_lane),
+    .clk_flit          (east_clk_flit),
+    .clk_dec           (east_clk_dec),
+    .rst_lane          (east_rst_lane),
+    .rst_flit          (east_rst_flit),
+    .rst_dec           (east_rst_dec),
+    .phase             (east_phase),
+    .scan_en           (scan_en),
+    .lane_valid        (lane_valid),
+    .boundary_data     (boundary_data[1023:512]),
+    .alloc_next_taken  (alloc_next_taken),
+    .alloc_next_kept   (alloc_next_kept),
+    .release_next      (release_next),
+    .release_slot_next (release_slot_next),
+    .read_data         (read_data[1023:512])
+  );
+
+  // Copy the release beside the output
+  always_ff @(posedge output_clk_dec) begin
+    if (output_rst_dec)
+      release_valid_copy <= 1'b0;
+    else
+      release_valid_copy <= release_next;
   end
 
   // Track each read to the output
-  always_ff @(posedge clk_flit) begin
-    if (rst_flit) begin
+  always_ff @(posedge output_clk_flit) begin
+    if (output_rst_flit) begin
       read_valid <= 1'b0;
+      transfer_valid <= 1'b0;
       capture_valid <= 1'b0;
       flit_valid <= 1'b0;
     end else begin
-      read_valid <= release_valid;
-      capture_valid <= read_valid;
+      read_valid <= release_valid_copy;
+      transfer_valid <= read_valid;
+      capture_valid <= transfer_valid;
       flit_valid <= capture_valid;
     end
-    read_half <= phase[1];
-    capture_half <= read_half;
+    read_half <= output_phase[1];
+    transfer_half <= read_half;
+    capture_half <= transfer_half;
     flit_half <= capture_half;
   end
 
-  // Capture the read data
-  // The read data is valid for one clk_lane cycle only, so this register stays plain.
-  always_ff @(posedge clk_flit) begin
-    capture_data <= sram_read_data;
+  // Bring both channels' read data to the output
+  always_ff @(posedge output_clk_flit) begin
+    capture_data <= read_data;
   end
 
   // Hold the released correction for both halves of its flit
-  // The register is loaded at the clk_dec edge after the release and serves the
-  // correction of half 0 and half 1 in the two clk_flit cycles that follow.
+  // The register is loaded at the clk_dec edge after the release, and both
+  // halves take their codes from it on their way into capture_data.
   for (genvar c = 0; c < 3; c++) begin : g_code
-    always_ff @(posedge clk_dec) begin
+    always_ff @(posedge output_clk_dec) begin
       correction_byte[8 * c +: 8] <= 8'(3 * release_correction[15 * c + 8 +: 7] + c);
       correction_magnitude[8 * c +: 8] <= release_correction[15 * c +: 8];
     end
   end
 
-  // Select the code of each byte class in the half being read
+  // Select the code of each byte class for the half entering capture_data
   // Byte q of half h belongs to code (q + 2h) mod 3, so the class q mod 3 names
-  // one code in each half.
+  // one code in each half. Half 1 enters at a clk_dec edge and still samples
+  // the correction of its own flit.
   for (genvar r = 0; r < 3; r++) begin : g_class
     localparam int HALF0_CODE = r;
     localparam int HALF1_CODE = (r + 2) % 3;
 
-    assign class_byte[8 * r +: 8] = capture_half ? correction_byte[8 * HALF1_CODE +: 8] : correction_byte[8 * HALF0_CODE +: 8];
-    assign class_magnitude[8 * r +: 8] = capture_half ? correction_magnitude[8 * HALF1_CODE +: 8] : correction_magnitude[8 * HALF0_CODE +: 8];
+    always_ff @(posedge output_clk_flit) begin
+      class_byte[8 * r +: 8] <= transfer_half ? correction_byte[8 * HALF1_CODE +: 8] : correction_byte[8 * HALF0_CODE +: 8];
+      class_magnitude[8 * r +: 8] <= transfer_half ? correction_magnitude[8 * HALF1_CODE +: 8] : correction_magnitude[8 * HALF0_CODE +: 8];
+    end
   end
 
   // Correct on the way to the output
@@ -120,7 +158,7 @@ module frx_hold_buffer (
   end
 
   // Register the flit output
-  always_ff @(posedge clk_flit) begin
+  always_ff @(posedge output_clk_flit) begin
     flit_data <= corrected_data;
   end
 

@@ -1,27 +1,24 @@
 // Reset synchronizers and sequencing
 module frx_reset_control (
-  input  logic       clk_lane,
-  input  logic       clk_ring,
-  input  logic       rst_lane_n,
-  input  logic       rst_ring_n,
-  input  logic       test_mode,
-  input  logic [1:0] phase,
-  output logic       realign,
-  output logic [8:0] rst_lane,
-  output logic [8:0] rst_flit,
-  output logic       rst_dec,
-  output logic [8:0] rst_ring
+  input  logic clk_lane,
+  input  logic clk_ring,
+  input  logic rst_lane_n,
+  input  logic rst_ring_n,
+  input  logic test_mode,
+  output logic realign,
+  output logic hold,
+  output logic ring_request
 );
 
   localparam int REALIGN_CYCLES = 4;
-  localparam int RELEASE_CYCLES = 16;
+  localparam int RELEASE_CYCLES = 21;
 
+  logic       bypass;
   logic       lane_synced_n;
   logic       ring_synced_n;
   logic       lane_request;
-  logic       ring_request;
+  logic       realigning;
   logic [4:0] release_count;
-  logic       hold;
 
   // Synchronize the reset ports
   frx_sync #(.WIDTH(1)) u_lane_sync (
@@ -37,42 +34,40 @@ module frx_reset_control (
   );
 
   // Bypass the synchronizers in test mode
-  assign lane_request = test_mode ? ~rst_lane_n : ~lane_synced_n;
-  assign ring_request = test_mode ? ~rst_ring_n : ~ring_synced_n;
+  // test_mode passes a named buffer, so that the scan_shift constraints can
+  // set the bypass at its output and leave the clock gates' test inputs free.
+  BUFx2_ASAP7_75t_R u_test_buffer (
+    .Y (bypass),
+    .A (test_mode)
+  );
+
+  assign lane_request = bypass ? ~rst_lane_n : ~lane_synced_n;
+  assign ring_request = bypass ? ~rst_ring_n : ~ring_synced_n;
+
+  // Note a realignment in progress
+  // An unknown count in four-state simulation matches no item, so that a
+  // known request clears it.
+  always_comb begin
+    case (release_count)
+      5'd1, 5'd2, 5'd3: realigning = 1'b1;
+      default:          realigning = 1'b0;
+    endcase
+  end
 
   // Sequence the release
-  // The divider is realigned for four cycles after the request falls. The
-  // resets stay asserted until two more clk_dec edges after the common rising
-  // edge and are released at an edge that starts the last cycle of a clk_dec
-  // period. Assertion waits for an odd phase while the divider runs, so that
-  // the distributed resets change only in a cycle that ends at a clk_flit edge.
-  // At power-up the phase is unknown in simulation and takes the else branch,
-  // so the resets are known while the divider still waits for its realignment.
+  // A realignment that has started runs its four cycles even if the request
+  // rises again, so that no divided-clock interval is cut short.
   always_ff @(posedge clk_lane) begin
-    if (lane_request) begin
-      release_count <= '0;
+    if (lane_request & ~realigning) begin
+      release_count <= 5'd0;
       realign <= 1'b0;
-      if (!phase[0])
-        hold <= hold;
-      else
-        hold <= 1'b1;
+      hold <= 1'b1;
     end else begin
       if (release_count != 5'(RELEASE_CYCLES))
         release_count <= release_count + 5'd1;
       realign <= (release_count < 5'(REALIGN_CYCLES));
       hold <= (release_count < 5'(RELEASE_CYCLES));
     end
-  end
-
-  // Distribute one register to each lane and one to the top
-  always_ff @(posedge clk_lane) begin
-    rst_lane <= {9{hold}};
-    rst_flit <= {9{hold}};
-    rst_dec <= hold;
-  end
-
-  always_ff @(posedge clk_ring) begin
-    rst_ring <= {9{ring_request}};
   end
 
 endmodule

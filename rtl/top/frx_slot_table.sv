@@ -2,12 +2,16 @@
 module frx_slot_table
   import frx_pkg::*;
 (
+  input  logic        clk_flit,
+  input  logic        rst_flit,
   input  logic        clk_dec,
   input  logic        rst_dec,
   input  logic        scan_en,
 
-  input  logic        arrive,
+  input  logic        lane_valid,
   output logic [6:0]  alloc_slot,
+  output logic [6:0]  alloc_next_taken,
+  output logic [6:0]  alloc_next_kept,
 
   input  logic        result_valid,
   input  logic [6:0]  result_slot,
@@ -59,6 +63,10 @@ module frx_slot_table
     return index;
   endfunction
 
+  logic               arrive_second;
+  logic               arrive_first;
+  logic               arrive;
+
   logic [127:0]       write_enable;
   logic [127:0]       arrive_hit;
   logic [127:0]       result_hit;
@@ -70,9 +78,27 @@ module frx_slot_table
   logic [127:0][44:0] correction;
 
   logic [127:0]       free;
-  logic [127:0]       candidates;
-  logic [7:0]         lowest;
+  logic [7:0]         lowest_taken;
+  logic [7:0]         lowest_kept;
   logic [127:0]       match;
+
+  logic               reset_seen = 1'b0;
+
+  // Copy the arrivals at clk_flit
+  // arrive_second follows boundary_valid and arrive_first half0_taken of the
+  // flit assembly, from the same lane_valid[0], so that the clk_dec loads
+  // below capture a clk_flit register of their own region.
+  always_ff @(posedge clk_flit) begin
+    if (rst_flit) begin
+      arrive_second <= 1'b0;
+      arrive_first <= 1'b0;
+    end else begin
+      arrive_second <= lane_valid;
+      arrive_first <= arrive_second;
+    end
+  end
+
+  assign arrive = arrive_first | arrive_second;
 
   // Decode the writes of this cycle
   // A released slot is freed at the clk_dec edge after its release, so that
@@ -118,23 +144,24 @@ module frx_slot_table
     assign correction[i] = entry_correction;
   end
 
-  // Pick the next free slot
+  // Pick the next free slot, with and without the current one taken
   // With the buffer at its limit, the only slot left can be the one a release
   // frees or the one this decision discards at this edge, and the hold buffer
-  // reads a released slot before the next flit is written there.
+  // reads a released slot before the next flit is written there. The hold
+  // buffer's channels select between the two with arrive copies of their own.
   assign free = ~undecided & ~accepted;
-  assign candidates = free & ~arrive_hit;
-  assign lowest = first_set(candidates);
+  assign lowest_taken = first_set(free & ~decode(alloc_slot));
+  assign lowest_kept = first_set(free);
+  assign alloc_next_taken = lowest_taken[7] ? lowest_taken[6:0] : (release_valid ? release_slot : result_slot);
+  assign alloc_next_kept = lowest_kept[7] ? lowest_kept[6:0] : (release_valid ? release_slot : result_slot);
 
   always_ff @(posedge clk_dec) begin
     if (rst_dec)
       alloc_slot <= 7'd0;
-    else if (lowest[7])
-      alloc_slot <= lowest[6:0];
-    else if (release_valid)
-      alloc_slot <= release_slot;
+    else if (arrive)
+      alloc_slot <= alloc_next_taken;
     else
-      alloc_slot <= result_slot;
+      alloc_slot <= alloc_next_kept;
   end
 
   // Look up a number for release
@@ -151,10 +178,14 @@ module frx_slot_table
       lookup_correction = lookup_correction | ({45{match[i]}} & correction[i]);
   end
 
-  // Check the allocator and the lookup
+  // Check the allocator and the lookup once the table has been reset
+  // reset_seen is initialized in its declaration, so that no random start
+  // enables the checks before rst_dec has acted.
   always @(posedge clk_dec) begin
-    if (~rst_dec) begin
-      assert (~arrive | lowest[7] | release_valid | (result_valid & ~accept));
+    if (rst_dec) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
+      assert (~arrive | lowest_taken[7] | release_valid | (result_valid & ~accept));
       assert ((match & (match - 128'd1)) == 128'd0);
     end
   end

@@ -131,12 +131,12 @@ module reset_x_tb;
     rst_lane_n = 1'b1;
     $display("reset_x: %0.3f ns: rst_lane_n released", $realtime);
     lane_after = 0;
-    while (lane_after < 24) begin
+    while (lane_after < 29) begin
       @(posedge clk_lane);
       lane_after++;
     end
     lane_settled = 1'b1;
-    $display("reset_x: %0.3f ns: clk_lane outputs checked from the 24th clk_lane edge", $realtime);
+    $display("reset_x: %0.3f ns: clk_lane outputs checked from the 29th clk_lane edge", $realtime);
   end
 
   // Release rst_ring_n the same way
