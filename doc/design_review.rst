@@ -254,3 +254,89 @@ widths and the realignment interval, and found them sound.
        cells off the stacks. It fails on the first pass's placed top (264
        flit pins over the stacks) and on the self-test's pins moved over a
        stack. Planned: its pass on the top placed at the fixed outline.
+
+Review of the clock distribution's detailed design
+--------------------------------------------------
+
+Before its RTL was written, the detailed design of the clock distribution
+(regions, enable stages, gate placement and reset launch, in the
+microarchitecture's Clocks and resets and Clock regions sections) was
+reviewed by one reviewer who saw only the requirements, the specification
+and the change, and who reported only faults shown on a concrete case. The
+timing cases were worked in OpenSTA on small netlists of the kit's ICGx1 and
+DFFHQNx1 at SS and FF, and the reset cases on a cycle model. Power-up from
+an unknown or all-zero state, a reset in each clk_lane cycle of a clk_dec
+period, scan exit, each crossing at the cycle level, slot reuse with the
+added stage, the deskew loop and the generated clocks in func were worked
+and found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - In scan shift, ``test_mode`` and ``scan_en`` held at 1 on the ports
+       reach the test inputs of every gate. OpenSTA then disables each
+       ICG's CLK to GCLK arc, so every register behind the clk_lane gates
+       and the slot table's entry registers is untimed in that mode, and
+       the divided clocks lose their source latency.
+     - serious
+     - The scan_shift constraints set no case on the two ports. The
+       synchronizer bypass takes its case value on ``u_test_buffer/Y`` and
+       every SRAM ``ce_in`` is held at 0, so clk_lane passes the gates as a
+       gated clock in both modes.
+     - The early sign-off run on the synthesized top: no unconstrained
+       endpoint and no constraint that matches nothing in either mode.
+   * - D2
+     - ``write_slot_copy`` (clk_dec, in each stack's channel) was loaded
+       from the next value of ``alloc_slot``, which depends on the
+       decision region's clk_flit ``arrive`` registers: a crossing with its
+       ends in two regions.
+     - serious
+     - Each channel keeps its own clk_flit ``arrive`` copies, and the
+       decision region sends two clk_dec candidates (the lowest free slot
+       with the current slot taken, and without), between which each
+       channel selects.
+     - Bench, 11 runs on the RTL; the crossing-arrival script on the
+       rebuilt top (open).
+   * - D3
+     - In the decision region ``arrive`` is captured both at the clk_dec
+       leaves and one entry gate deeper at the entry registers, about
+       135 ps later at SS with ICGx1 gates, against the 80 ps limit.
+     - serious
+     - The region's clk_flit tree is balanced to the middle of the
+       arrivals behind the clk_dec gate, and the entry gates are ICGx3.
+     - ``flow/clock_trunk.tcl`` and the crossing-arrival script on the
+       rebuilt top (open).
+   * - D4
+     - The specification still gave the 24th cycle for the first PIPE
+       word, two clk_dec edges after the common rising edge, and a
+       ``rst_flit`` that changes in a cycle ending at a clk_flit edge, none
+       of which holds with the new sequence.
+     - serious
+     - The specification and the interface give the 29th cycle, four
+       edges, and ``rst_flit`` as a clk_flit register output.
+     - Bench with ``LANE_START_CYCLE`` 29, every reset case; the
+       four-state reset check from the 29th edge.
+   * - D5
+     - ``realign`` cleared as soon as the reset request rose again, so a
+       ``rst_lane_n`` high for one or two cycles between two pulses gave a
+       clk_dec interval of two or three cycles.
+     - minor
+     - Once started, the realignment runs its four cycles.
+     - Open: no bench case pulses ``rst_lane_n`` high for one or two cycles
+       during a realignment.
+   * - D6
+     - With the branches matched only within the skew limit and the local
+       trees balanced only within each region, clk_dec registers of the
+       decision and ack/NAK regions can lie more than 100 ps apart, with a
+       hold hazard at FF on the paths between them.
+     - serious
+     - Every region's trees are balanced to one insertion target at SS.
+     - ``flow/clock_trunk.tcl``; skew and insertion across the hierarchy
+       on the rebuilt top (open).
