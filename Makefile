@@ -67,11 +67,11 @@ lane-floorplan: $(LANE)/floorplan.odb
 
 # Lane placement
 $(LANE)/place.stamp: $(LANE)/floorplan.odb FORCE
-	@$(call stamp,$(LANE)/floorplan.odb flow/place.tcl flow/clock_regions.tcl flow/checks.tcl constraints/frx_lane.func.sdc constraints/frx_lane.loads.sdc flow/spares.tcl flow/scan.tcl,$(LANE_PLACE_DENSITY) $(PLACE_VT) $(LANE_SPARES) $(LANE_SCAN_ENABLE_GROUP))
+	@$(call stamp,$(LANE)/floorplan.odb flow/place.tcl flow/checks.tcl constraints/frx_lane.func.sdc constraints/frx_lane.loads.sdc flow/spares.tcl flow/scan.tcl,$(LANE_PLACE_DENSITY) $(PLACE_VT) $(LANE_SPARES) $(LANE_SCAN_ENABLE_GROUP) $(LANE_MAX_WIRE_UM))
 
 $(LANE)/place.odb: $(LANE)/place.stamp
 	@echo "lane: placement"
-	OUT=$(LANE) SDC=constraints/frx_lane.func.sdc PLACE_DENSITY=$(LANE_PLACE_DENSITY) FLOW_VT="$(PLACE_VT)" MACROS="" SPARES="$(LANE_SPARES)" SCAN_ENABLE_GROUP=$(LANE_SCAN_ENABLE_GROUP) \
+	OUT=$(LANE) SDC=constraints/frx_lane.func.sdc MAX_WIRE_UM=$(LANE_MAX_WIRE_UM) PLACE_DENSITY=$(LANE_PLACE_DENSITY) FLOW_VT="$(PLACE_VT)" MACROS="" SPARES="$(LANE_SPARES)" SCAN_ENABLE_GROUP=$(LANE_SCAN_ENABLE_GROUP) \
 	  $(OPENROAD) flow/place.tcl > $(LANE)/place.log 2>&1
 	grep -E "^(tns|wns|worst slack)|Design area|constraints:|supplies:|macros:" $(LANE)/place.log
 
@@ -79,11 +79,11 @@ lane-place: $(LANE)/place.odb
 
 # Lane clock tree
 $(LANE)/cts.stamp: $(LANE)/place.odb FORCE
-	@$(call stamp,$(LANE)/place.odb flow/cts.tcl flow/clock_trunk.tcl flow/checks.tcl constraints/frx_lane.func.sdc constraints/frx_lane.loads.sdc,$(PLACE_VT) $(LANE_CTS_TREE_ARGS))
+	@$(call stamp,$(LANE)/place.odb flow/cts.tcl flow/checks.tcl constraints/frx_lane.func.sdc constraints/frx_lane.loads.sdc,$(PLACE_VT) $(LANE_CTS_TREE_ARGS) $(LANE_MAX_WIRE_UM))
 
 $(LANE)/cts.odb: $(LANE)/cts.stamp
 	@echo "lane: clock tree"
-	OUT=$(LANE) SDC=constraints/frx_lane.func.sdc FLOW_VT="$(PLACE_VT)" MACROS="" CTS_TREE_ARGS="$(LANE_CTS_TREE_ARGS)" \
+	OUT=$(LANE) SDC=constraints/frx_lane.func.sdc MAX_WIRE_UM=$(LANE_MAX_WIRE_UM) FLOW_VT="$(PLACE_VT)" MACROS="" CTS_TREE_ARGS="$(LANE_CTS_TREE_ARGS)" \
 	  $(OPENROAD) flow/cts.tcl > $(LANE)/cts.log 2>&1
 	grep -E "^(tns|wns|worst slack)|Design area|supplies:" $(LANE)/cts.log
 
@@ -103,7 +103,7 @@ lane-route: $(LANE)/route.odb
 
 # Lane timing ECO on the extracted routed database
 $(LANE)/eco.stamp: $(LANE)/route.odb FORCE
-	@$(call stamp,$(LANE)/route.odb flow/eco.tcl flow/checks.tcl constraints/frx_lane.func.sdc constraints/frx_lane.loads.sdc,$(PLACE_VT) $(LANE_ECO_HOLD_MARGIN) $(LANE_ECO_THREADS))
+	@$(call stamp,$(LANE)/route.odb flow/eco.tcl flow/checks.tcl constraints/frx_lane.func.sdc constraints/frx_lane.scan_shift.sdc constraints/frx_lane.loads.sdc,$(PLACE_VT) $(LANE_ECO_HOLD_MARGIN) $(LANE_ECO_THREADS))
 
 $(LANE)/eco.odb: $(LANE)/eco.stamp
 	@echo "lane: timing ECO"
@@ -112,6 +112,12 @@ $(LANE)/eco.odb: $(LANE)/eco.stamp
 	OUT=$(LANE) SDC=constraints/frx_lane.func.sdc FLOW_VT="$(PLACE_VT)" MACROS="" ECO_CORNERS="SS FF" ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) \
 	  $(call OPENROAD_AT,$(LANE_ECO_THREADS)) flow/eco.tcl > $(LANE)/eco.log 2>&1
 	grep -E "^eco:|violations =" $(LANE)/eco.log | tail -n 6
+	@echo "lane: hold ECO in scan shift"
+	OUT=$(LANE) SDC=constraints/frx_lane.scan_shift.sdc FLOW_VT="$(PLACE_VT)" MACROS="" ECO_CORNERS="SS FF" ECO_PHASE=extract IN=eco \
+	  $(OPENROAD) flow/eco.tcl > $(LANE)/eco_scan_extract.log 2>&1
+	OUT=$(LANE) SDC=constraints/frx_lane.scan_shift.sdc FLOW_VT="$(PLACE_VT)" MACROS="" ECO_CORNERS="SS FF" ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) IN=eco \
+	  $(call OPENROAD_AT,$(LANE_ECO_THREADS)) flow/eco.tcl > $(LANE)/eco_scan.log 2>&1
+	grep -E "^eco:|violations =" $(LANE)/eco_scan.log | tail -n 6
 
 lane-eco: $(LANE)/eco.odb
 
@@ -188,11 +194,11 @@ top-floorplan: $(TOP)/floorplan.odb
 
 # Top placement
 $(TOP)/place.stamp: $(TOP)/floorplan.odb $(LANE)/place.odb FORCE
-	@$(call stamp,$(TOP)/floorplan.odb flow/place.tcl flow/clock_regions.tcl flow/checks.tcl constraints/chasm_frx.func.sdc flow/spares.tcl flow/scan.tcl $(LANE)/scan_chains.txt $(LANE_VIEWS)/frx_lane_SS.lib,$(TOP_PLACE_DENSITY) $(PLACE_VT) $(TOP_SPARES) $(TOP_SCAN_ENABLE_GROUP))
+	@$(call stamp,$(TOP)/floorplan.odb flow/place.tcl flow/clock_regions.tcl flow/checks.tcl constraints/chasm_frx.func.sdc flow/spares.tcl flow/scan.tcl $(LANE)/scan_chains.txt $(LANE_VIEWS)/frx_lane_SS.lib,$(TOP_PLACE_DENSITY) $(PLACE_VT) $(TOP_SPARES) $(TOP_SCAN_ENABLE_GROUP) $(TOP_MAX_WIRE_UM))
 
 $(TOP)/place.odb: $(TOP)/place.stamp
 	@echo "top: placement"
-	OUT=$(TOP) SDC=constraints/chasm_frx.func.sdc PLACE_DENSITY=$(TOP_PLACE_DENSITY) FLOW_VT="$(PLACE_VT)" SPARES="$(TOP_SPARES)" TOP_STRIP=$(TOP_STRIP) \
+	OUT=$(TOP) SDC=constraints/chasm_frx.func.sdc MAX_WIRE_UM=$(TOP_MAX_WIRE_UM) CLOCK_REGIONS=1 PLACE_DENSITY=$(TOP_PLACE_DENSITY) FLOW_VT="$(PLACE_VT)" SPARES="$(TOP_SPARES)" TOP_STRIP=$(TOP_STRIP) \
 	  SCAN_LANE_CHAINS=$(LANE)/scan_chains.txt SCAN_ENABLE_GROUP=$(TOP_SCAN_ENABLE_GROUP) \
 	  MACROS="fakeram_256x128 frx_lane" LANE_VIEWS=$(LANE_VIEWS) \
 	  $(OPENROAD) flow/place.tcl > $(TOP)/place.log 2>&1
@@ -204,11 +210,11 @@ top-place: $(TOP)/place.odb
 TOP_MACROS := MACROS="fakeram_256x128 frx_lane" LANE_VIEWS=$(LANE_VIEWS)
 
 $(TOP)/cts.stamp: $(TOP)/place.odb FORCE
-	@$(call stamp,$(TOP)/place.odb flow/cts.tcl flow/clock_trunk.tcl flow/hold.tcl flow/checks.tcl constraints/chasm_frx.func.sdc $(LANE_VIEWS)/frx_lane_SS.lib $(LANE_VIEWS)/frx_lane_FF.lib,$(PLACE_VT) $(TOP_CTS_TREE_ARGS))
+	@$(call stamp,$(TOP)/place.odb flow/cts.tcl flow/clock_trunk.tcl flow/hold.tcl flow/checks.tcl constraints/chasm_frx.func.sdc $(LANE_VIEWS)/frx_lane_SS.lib $(LANE_VIEWS)/frx_lane_FF.lib,$(PLACE_VT) $(TOP_CTS_TREE_ARGS) $(TOP_MAX_WIRE_UM))
 
 $(TOP)/cts.odb: $(TOP)/cts.stamp
 	@echo "top: clock tree"
-	OUT=$(TOP) SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) HOLD_SESSION=1 CTS_TREE_ARGS="$(TOP_CTS_TREE_ARGS)" \
+	OUT=$(TOP) SDC=constraints/chasm_frx.func.sdc MAX_WIRE_UM=$(TOP_MAX_WIRE_UM) CLOCK_REGIONS=1 FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) HOLD_SESSION=1 CTS_TREE_ARGS="$(TOP_CTS_TREE_ARGS)" \
 	  $(OPENROAD) flow/cts.tcl > $(TOP)/cts.log 2>&1
 	OUT=$(TOP) SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) \
 	  $(OPENROAD) flow/hold.tcl > $(TOP)/hold.log 2>&1

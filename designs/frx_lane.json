@@ -51,9 +51,11 @@
     "top": "chasm_frx_tb",
     "files": [
       "rtl/common/frx_clock_gate.sv",
-      "rtl/common/frx_clock_mux.sv",
-      "rtl/top/frx_clock_divider.sv",
+      "rtl/common/frx_clock_hold.sv",
+      "rtl/top/frx_clock_copy.sv",
       "rtl/top/frx_reset_control.sv",
+      "rtl/top/frx_clock_entry.sv",
+      "rtl/top/frx_clock_region.sv",
       "rtl/top/frx_deskew_control.sv",
       "rtl/top/frx_fec_decode.sv",
       "rtl/top/frx_correction_crc.sv",
@@ -63,6 +65,7 @@
       "rtl/top/frx_slot_table.sv",
       "rtl/top/frx_acknak_port.sv",
       "rtl/top/frx_sram_256x128.sv",
+      "rtl/top/frx_hold_channel.sv",
       "rtl/top/frx_hold_buffer.sv",
       "rtl/top/frx_top_registers.sv",
       "rtl/top/chasm_frx.sv",

@@ -17,16 +17,11 @@ set_wire_rc -clock -layer M5
 # Spread the cells
 global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
-# Put the clock dividers at the clk_lane pin, where the clock enters
-# The divided clocks then leave from the root of the clk_lane tree and the
-# three trees can be balanced from one point.
-set block [ord::get_db_block]
-set clock_port [$block findBTerm clk_lane]
-foreach inst [$block getInsts] {
-  if {![string match u_clock_divider* [$inst getName]] || $clock_port eq "NULL"} continue
-  set pin_box [$clock_port getBBox]
-  $inst setLocation [$pin_box xMin] [expr {[[$block getCoreArea] yMin] + 540}]
-  $inst setPlacementStatus PLACED
+# Place the top's clock regions that lie in channels and strips
+if {[info exists ::env(CLOCK_REGIONS)] && $::env(CLOCK_REGIONS)} {
+  source flow/clock_regions.tcl
+  place_clock_regions
+  place_stack_channels
 }
 
 # Spread spare cells over the level's logic area
@@ -40,9 +35,10 @@ estimate_parasitics -placement
 report_design_area
 puts "global placement: wns [sta::format_time [sta::worst_slack_cmd max] 1] ps"
 
-# Buffer ports and repair slew, capacitance and fanout
+# Buffer ports and repair slew, capacitance and fanout, with repeaters on
+# long wires
 buffer_ports
-repair_design
+repair_design -max_wire_length $::env(MAX_WIRE_UM)
 
 # Repair setup with ideal clocks
 repair_timing -setup -setup_margin 0 -max_passes 4000 -repair_tns 100

@@ -75,7 +75,10 @@ if {$phase in {all global}} {
     estimate_parasitics -placement
   }
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 0 -max_passes 2000 -repair_tns 100
+  # Keep the buffers that earlier stages placed: on the lane at the fixed
+  # outline, a removal during incremental global routing stopped the router
+  # with GRT-0228 (an edge usage of 65535)
+  repair_timing -setup -setup_margin 0 -max_passes 2000 -repair_tns 100 -skip_buffer_removal
   if {!$hold_session} {
     repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_buffer_percent 30
   }

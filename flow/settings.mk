@@ -32,6 +32,13 @@ LANE_PLACE_DENSITY = 0.62
 TOP_PLACE_DENSITY = 0.60
 PLACE_VT = R L
 
+# Longest wire (um) that repair leaves without a repeater. In the lane, a
+# deskew FIFO write select of 61 loads routed to 0.60 ns of slew at
+# extraction, which repair on placement estimates had passed; at the top, the
+# lane buses cross up to 110 um of lanes to the centre column.
+LANE_MAX_WIRE_UM = 60
+TOP_MAX_WIRE_UM = 100
+
 # Clock trees
 # At the top, clusters of 20 sinks within 40 um left the H-tree's last level
 # driving 14 leaf buffers over 66 by 32 um (92 ps of wire, 305 ps of slew),

@@ -181,7 +181,18 @@ set flit_east [expr {$centre_east - $margin - $stack_width - 1.0}]
 set_io_pin_constraint -pin_names [get_ports {flit_* clk_flit_out}] -region top:$flit_west-$flit_east
 set_io_pin_constraint -pin_names [get_ports {acknak_* clk_dec_out}] -region right:*
 set_io_pin_constraint -pin_names [get_ports {ring_* clk_ring rst_ring_n test_mode scan_en scan_in* scan_out*}] -region left:*
-place_pins -hor_layers M4 -ver_layers M5
+# Allow pins on neighbouring tracks, and keep the flit pins off the M5 strap
+# pairs. The 1,027 flit pins between the stacks (about 90 um) found 935 slots
+# at the default two tracks apart, and packed that densely, a pin placed on a
+# strap found no free track to move to once the grid was built.
+set strap_pitch 5.4
+set strap_offset 0.3
+set excludes {}
+for {set x $strap_offset} {$x < $width} {set x [expr {$x + $strap_pitch}]} {
+  if {$x + 0.5 < $flit_west || $x - 0.5 > $flit_east} continue
+  lappend excludes -exclude top:[format %.3f [expr {$x - 0.144}]]-[format %.3f [expr {$x + 0.336}]]
+}
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks {*}$excludes
 
 # Build the grid: M5 over the top's own area, M6 and M7 over the whole die
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
@@ -191,7 +202,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 # M7 at half the M5 and M6 pitch over the whole die. At 10.8 um the lanes,
 # whose current enters through their own M5 straps, dropped 1.71% against

@@ -1,0 +1,156 @@
+# Clock region placement
+
+# The cells of one clock region, by instance name expressions. The names
+# keep the escapes of their brackets (g_lane\[0\]).
+proc region_cells {patterns} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    foreach pattern $patterns {
+      if {[regexp $pattern $name]} {
+        lappend cells $inst
+        break
+      }
+    }
+  }
+  return $cells
+}
+
+# Stack cells in a column at x (um), centred on y (um), alternately above and
+# below it; the legalizer then puts each on the nearest free site
+proc stack_cells {cells x y} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set step [expr {round(0.27 * $dbu)}]
+  set index 0
+  foreach inst $cells {
+    set offset [expr {(($index + 1) / 2) * $step * ($index % 2 ? 1 : -1)}]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu) + $offset}]
+    $inst setPlacementStatus PLACED
+    incr index
+  }
+}
+
+# Move each lane site into the channel beside its lane's clock pins, the clock
+# entry to the clk_lane pin and the ack/NAK port into the east strip. The
+# global placer keeps out of the channels and strips, whose soft blockages
+# keep the lane buses' M6 tracks free, so these regions are placed by name.
+proc place_clock_regions {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set moved 0
+
+  # Put each lane site at its lane's clk_lane pin, 0.5 um into the channel
+  foreach lane_inst [$block getInsts] {
+    if {[[$lane_inst getMaster] getName] ne "frx_lane"} continue
+    regexp {(\d+)$} [$lane_inst getName] -> lane
+    lassign [[$lane_inst findITerm clk_lane] getAvgXY] found pin_x pin_y
+    set box [$lane_inst getBBox]
+    set cells [region_cells [list "^u_clock_lane${lane}\\." "^u_deskew_control\\.g_lane\\\\?\\\[${lane}\\\\?\\\]\\."]]
+    if {![llength $cells]} {
+      error "clock regions: no cells of lane site $lane"
+    }
+    if {[$lane_inst getOrient] eq "R0"} {
+      set x [expr {[$box xMax] / double($dbu) + 0.5}]
+    } else {
+      set x [expr {[$box xMin] / double($dbu) - 2.5}]
+    }
+    stack_cells $cells $x [expr {$pin_y / double($dbu)}]
+    incr moved [llength $cells]
+    puts "clock regions: lane site $lane, [llength $cells] cells at x [format %.2f $x] um"
+  }
+
+  # Put the clock entry at the clk_lane pin
+  set clock_port [$block findBTerm clk_lane]
+  set cells [region_cells {{^u_clock_entry\.}}]
+  if {$clock_port ne "NULL" && [llength $cells]} {
+    set pin_box [$clock_port getBBox]
+    set x [expr {[$pin_box xMin] / double($dbu) - 4.0}]
+    set y [expr {[$core yMin] / double($dbu) + 8.0}]
+    stack_cells $cells $x $y
+    incr moved [llength $cells]
+    puts "clock regions: clock entry, [llength $cells] cells"
+  }
+
+  # Put the ack/NAK port in the east strip beside its pins
+  set sum 0.0
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {![string match acknak_* [$bterm getName]] && [$bterm getName] ne "clk_dec_out"} continue
+    set pin_box [$bterm getBBox]
+    set sum [expr {$sum + ([$pin_box yMin] + [$pin_box yMax]) / 2.0}]
+    incr count
+  }
+  set cells [region_cells {{^u_acknak_port\.} {^u_clock_acknak\.}}]
+  if {$count && [llength $cells]} {
+    set x [expr {[$core xMax] / double($dbu) - $::env(TOP_STRIP) + 0.5}]
+    stack_cells $cells $x [expr {$sum / $count / $dbu}]
+    incr moved [llength $cells]
+    puts "clock regions: ack/NAK port, [llength $cells] cells at x [format %.2f $x] um"
+  }
+  puts "clock regions: $moved cells moved"
+}
+
+# Move each SRAM stack's channel logic into the channel between its facing
+# pairs, so that the stack's read capture, write staging and SRAM control sit
+# on the branch of its SRAM clock pins. The placer otherwise pulls them
+# towards the assembly in the centre column. The cells are spread over the
+# channel's height in the order of their placed heights, and the legalizer
+# puts them on its rows. A fence served neither placer: global placement
+# diverged with it (GPL-0307), and the legalizer found no site in it for
+# the channel's registers (DPL-0017) at 39% of its rows' area.
+proc place_stack_channels {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set halo [expr {round(1.0 * $dbu)}]
+  foreach side {west east} first {0 4} {
+    set mirrored_x1 0
+    set upright_x0 [[$block getDieArea] xMax]
+    set y0 [[$block getDieArea] yMax]
+    set y1 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+      if {![regexp {g_sram\\?\[(\d+)} [$inst getName] -> index]} continue
+      if {$index < $first || $index >= $first + 4} continue
+      set box [$inst getBBox]
+      if {[$inst getOrient] eq "MY"} {
+        set mirrored_x1 [expr {max($mirrored_x1, [$box xMax])}]
+      } else {
+        set upright_x0 [expr {min($upright_x0, [$box xMin])}]
+      }
+      set y0 [expr {min($y0, [$box yMin])}]
+      set y1 [expr {max($y1, [$box yMax])}]
+    }
+    set cells {}
+    foreach inst [region_cells [list "^u_hold_buffer\\.u_${side}_channel\\." "^u_clock_${side}_stack\\."]] {
+      if {![[$inst getMaster] isBlock]} {
+        lappend cells $inst
+      }
+    }
+    if {![llength $cells] || $upright_x0 - $mirrored_x1 < 2 * $halo} {
+      error "clock regions: no channel or no cells for the $side stack"
+    }
+    # Spread the cells over the channel's height in the order of their
+    # heights, four to a row of the spread
+    set x0 [expr {$mirrored_x1 + $halo}]
+    set x1 [expr {$upright_x0 - $halo - round(1.5 * $dbu)}]
+    set order {}
+    set area 0
+    foreach inst $cells {
+      lappend order [list [lindex [$inst getLocation] 1] $inst]
+      set master [$inst getMaster]
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+    set index 0
+    set count [llength $order]
+    foreach entry [lsort -integer -index 0 $order] {
+      set inst [lindex $entry 1]
+      set x [expr {$x0 + ($index % 4) * ($x1 - $x0) / 4}]
+      set y [expr {$y0 + ($index * ($y1 - $y0 - round(0.54 * $dbu))) / $count}]
+      $inst setLocation $x $y
+      incr index
+    }
+    set box_area [expr {double($upright_x0 - $mirrored_x1 - 2 * $halo) * ($y1 - $y0)}]
+    puts "clock regions: $side stack channel, [llength $cells] cells in [format %.2f [expr {($upright_x0 - $mirrored_x1 - 2 * $halo) / double($dbu)}]] um, [format %.0f [expr {100.0 * $area / $box_area}]]% of its area"
+  }
+}

@@ -1,0 +1,340 @@
+# clk_lane trunk and region balance
+
+# Clock gates of each region, as a dict of region name to gate instances.
+# A region is one frx_clock_region instance or the clock entry; its gates are
+# the ICGs named u_clock_<region>.*gate*.
+proc region_gates {} {
+  set regions [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {![regexp {^u_clock_([a-z_0-9]+)\.u_[a-z_]*gate\.} [$inst getName] -> region]} continue
+    dict lappend regions $region $inst
+  }
+  return $regions
+}
+
+# Centre of a list of instances, in DBU
+proc centre_of {insts} {
+  set x 0.0
+  set y 0.0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  return [list [expr {round($x / [llength $insts])}] [expr {round($y / [llength $insts])}]]
+}
+
+# Make a buffer at x, y (DBU) driving a new net, its input on the net given
+proc trunk_buffer {name master input x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+# Carry a trunk net from x0, y0 to x1, y1 (DBU), up first and then across,
+# with a repeater every pitch (um) of the way; returns the last net
+proc repeat_wire {name input x0 y0 x1 y1 pitch} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set length [expr {abs($y1 - $y0) + abs($x1 - $x0)}]
+  set count [expr {int($length / ($pitch * $dbu))}]
+  set net $input
+  for {set index 1} {$index <= $count} {incr index} {
+    set travel [expr {$index * $length / ($count + 1)}]
+    if {$travel <= abs($y1 - $y0)} {
+      set x $x0
+      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * $travel}]
+    } else {
+      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($travel - abs($y1 - $y0))}]
+      set y $y1
+    }
+    set net [trunk_buffer ${name}_repeater$index BUFx12_ASAP7_75t_L $net [expr {round($x)}] [expr {round($y)}]]
+  }
+  return $net
+}
+
+# Sinks that a clock net reaches through buffers, inverters and clock gates:
+# register and macro clock pins
+proc clock_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|ICG|HB)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+# Clock tree latency (ps) inside the lane behind each of its clock pins, from
+# the lane's Liberty view, the mean of the rising min and max tree paths
+proc lane_pin_latency {lib_file} {
+  set latency [dict create]
+  set pin ""
+  set type ""
+  set values {}
+  set in [open $lib_file]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\s*pin\("?([a-z_]+)"?\)} $line -> name]} {
+      set pin $name
+    } elseif {[regexp {timing_type\s*:\s*(min|max)_clock_tree_path} $line -> kind]} {
+      set type $kind
+    } elseif {$type ne "" && [regexp {cell_rise.*} $line]} {
+      gets $in line
+      regexp {"([0-9.]+)"} $line -> value
+      dict lappend latency $pin $value
+      set type ""
+    }
+  }
+  close $in
+  set result [dict create]
+  dict for {pin list} $latency {
+    if {[llength $list] != 2} {
+      error "clock trunk: lane pin $pin has [llength $list] tree path values"
+    }
+    dict set result $pin [expr {([lindex $list 0] + [lindex $list 1]) / 2.0}]
+  }
+  return $result
+}
+
+# Earliest and latest clock arrival (ps) at the sinks behind one gate, with
+# the lane's own tree added at a lane's clock pin
+proc gate_arrivals {gate lane_latency} {
+  set earliest ""
+  set latest ""
+  foreach iterm [clock_sinks [[$gate findITerm GCLK] getNet]] {
+    set inst [$iterm getInst]
+    set pin_name [[$iterm getMTerm] getName]
+    set arrival [get_property [get_pins "[$inst getName]/$pin_name"] arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      error "clock trunk: no clock arrival at [$inst getName]/$pin_name"
+    }
+    if {[[$inst getMaster] getName] eq "frx_lane"} {
+      set arrival [expr {$arrival + [dict get $lane_latency $pin_name]}]
+    }
+    if {$earliest eq "" || $arrival < $earliest} {
+      set earliest $arrival
+    }
+    if {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  return [list $earliest $latest]
+}
+
+# Delay the top's own registers at each lane site to the lane's registers
+# behind the same gate, one buffer a round, since the lane's tree adds its
+# latency behind the pin
+proc balance_lane_sites {regions lane_latency master step rounds} {
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set padded 0
+    dict for {region gates} $regions {
+      if {![string match lane* $region]} continue
+      foreach gate $gates {
+        set lane_arrival ""
+        set registers {}
+        set register_arrival ""
+        foreach iterm [clock_sinks [[$gate findITerm GCLK] getNet]] {
+          set inst [$iterm getInst]
+          set pin_name [[$iterm getMTerm] getName]
+          set pin [get_pins "[$inst getName]/$pin_name"]
+          set arrival [get_property $pin arrival_max_rise]
+          if {[[$inst getMaster] getName] eq "frx_lane"} {
+            set lane_arrival [expr {$arrival + [dict get $lane_latency $pin_name]}]
+          } else {
+            lappend registers $pin
+            if {$register_arrival eq "" || $arrival > $register_arrival} {
+              set register_arrival $arrival
+            }
+          }
+        }
+        if {$lane_arrival eq "" || ![llength $registers]} continue
+        if {$lane_arrival - $register_arrival < $step} continue
+        set net [get_nets -of_objects [lindex $registers 0]]
+        lassign [[sta::sta_to_db_pin [lindex $registers 0]] getAvgXY] found x y
+        set name "clock_pad_[incr ::clock_pad_count]"
+        insert_buffer -buffer_cell $master -net $net -load_pins $registers \
+          -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name ${name}_net
+        incr padded
+      }
+    }
+    puts "clock trunk: lane site round $round, $padded register groups padded"
+    if {!$padded} break
+  }
+}
+
+# Build the trunk: one strong buffer at the clk_lane port, one per side of
+# the die (west lanes, centre column, east lanes and the ack/NAK strip) and
+# one branch buffer at each region's gates, which stand together there, with
+# repeaters every 80 um between them
+proc build_trunk {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set clock_port [$block findBTerm clk_lane]
+  set root [$clock_port getNet]
+  set regions [region_gates]
+  if {[dict size $regions] < 2} {
+    error "clock trunk: found [dict size $regions] clock regions"
+  }
+
+  # Size the gates: every region gate ICGx4, so that both gates at a lane
+  # site stay one cell, and the slot table's entry gates ICGx3, because an
+  # ICGx1 entry stage took 135 ps at SS into its 55 registers
+  set region_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+  set entry_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_R]
+  set gate_count 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[regexp {^u_clock_} [$inst getName]]} {
+      $inst swapMaster $region_master
+    } else {
+      $inst swapMaster $entry_master
+    }
+    incr gate_count
+  }
+  puts "clock trunk: $gate_count clock gates sized"
+
+  # Gather each region's gates at their centre
+  set points [dict create]
+  dict for {region gates} $regions {
+    lassign [centre_of $gates] x y
+    set index 0
+    foreach gate $gates {
+      $gate setLocation [expr {$x + $index * round(1.5 * $dbu)}] $y
+      $gate setPlacementStatus PLACED
+      incr index
+    }
+    dict set points $region [list $x $y]
+  }
+
+  # Drive the trunk from the port
+  set pin_box [$clock_port getBBox]
+  set port_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set port_y [expr {[[$block getCoreArea] yMin] + round(1.0 * $dbu)}]
+  set root_loads [$root getITerms]
+  set trunk [trunk_buffer clock_trunk_root BUFx16f_ASAP7_75t_L $root $port_x $port_y]
+  foreach iterm $root_loads {
+    $iterm disconnect
+  }
+
+  # Split the regions by side: west of the centre column, east of it, or in it
+  set centre_west 0
+  set centre_east [[$block getDieArea] xMax]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "frx_lane"} continue
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "R0"} {
+      set centre_west [expr {max($centre_west, [$box xMax])}]
+    } else {
+      set centre_east [expr {min($centre_east, [$box xMin])}]
+    }
+  }
+  set sides [dict create]
+  dict for {region point} $points {
+    lassign $point x y
+    if {$x < $centre_west} {
+      dict lappend sides west $region
+    } elseif {$x > $centre_east} {
+      dict lappend sides east $region
+    } else {
+      dict lappend sides centre $region
+    }
+  }
+
+  # Put each side's buffer at the mean of its regions, and a branch buffer at
+  # each region's gates
+  dict for {side members} $sides {
+    set x 0
+    set y 0
+    foreach region $members {
+      lassign [dict get $points $region] px py
+      incr x $px
+      incr y $py
+    }
+    set x [expr {$x / [llength $members]}]
+    set y [expr {$y / [llength $members]}]
+    set feed [repeat_wire clock_trunk_$side $trunk $port_x $port_y $x $y 80.0]
+    set side_net [trunk_buffer clock_trunk_$side BUFx16f_ASAP7_75t_L $feed $x $y]
+    foreach region $members {
+      lassign [dict get $points $region] px py
+      set feed [repeat_wire clock_branch_$region $side_net $x $y $px $py 80.0]
+      set branch [trunk_buffer clock_branch_$region BUFx12_ASAP7_75t_L $feed $px [expr {$py - round(0.27 * $dbu)}]]
+      foreach gate [dict get $regions $region] {
+        set iterm [$gate findITerm CLK]
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      puts "clock trunk: $side branch to $region, [llength [dict get $regions $region]] gates at [format %.1f [expr {$px / double($dbu)}]] [format %.1f [expr {$py / double($dbu)}]] um"
+    }
+  }
+
+  # Nothing but the trunk may hang on the port
+  if {[llength [$root getITerms]] != 1} {
+    error "clock trunk: clk_lane port still drives [llength [$root getITerms]] pins"
+  }
+  return $regions
+}
+
+# Pad each gate's input until the middle of its sinks' arrivals is within
+# the step of the latest such middle of any gate, so that every region's
+# trees meet one insertion target. The middle serves the slot table, whose
+# entry registers sit one entry gate below the region's clk_dec leaves and
+# are captured from the same clk_flit registers as those leaves. Each round
+# puts one delay buffer ahead of every gate that is early by one step.
+proc balance_gates {regions lane_latency master step rounds} {
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set latencies [dict create]
+    set target 0.0
+    dict for {region gates} $regions {
+      foreach gate $gates {
+        lassign [gate_arrivals $gate $lane_latency] earliest latest
+        if {$earliest eq ""} continue
+        set latency [expr {($earliest + $latest) / 2.0}]
+        dict set latencies $gate $latency
+        set target [expr {max($target, $latency)}]
+      }
+    }
+    set padded 0
+    dict for {gate latency} $latencies {
+      if {$target - $latency < $step} continue
+      set pin [get_pins "[$gate getName]/CLK"]
+      set net [get_nets -of_objects $pin]
+      lassign [[$gate findITerm CLK] getAvgXY] found x y
+      set name "clock_pad_[incr ::clock_pad_count]"
+      insert_buffer -buffer_cell $master -net $net -load_pins $pin \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name ${name}_net
+      incr padded
+    }
+    puts "clock trunk: balance round $round, latest [format %.1f $target] ps, $padded gates padded"
+    if {!$padded} break
+  }
+  estimate_parasitics -placement
+  dict for {region gates} $regions {
+    foreach gate $gates {
+      lassign [gate_arrivals $gate $lane_latency] earliest latest
+      if {$earliest eq ""} continue
+      puts "clock trunk: [$gate getName] sinks [format %.1f $earliest] to [format %.1f $latest] ps"
+    }
+  }
+}
