@@ -25,31 +25,7 @@ set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP
 set regions {}
 if {[info exists ::env(CLOCK_REGIONS)] && $::env(CLOCK_REGIONS)} {
   source flow/clock_trunk.tcl
-  set regions [build_trunk]
-
-  # Build a tree behind every clock gate, the slot table's entry gates too.
-  # Listed nets alone get a tree, so the trunk keeps its buffers.
-  # The tree builder finds no net whose name holds escaped brackets, so each
-  # gate's net takes a plain name after its gate.
-  set gate_nets {}
-  foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm GCLK] getNet]
-    if {$net eq "NULL"} continue
-    set name "gated_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]"
-    $net rename $name
-    lappend gate_nets $name
-  }
-  puts "cts: local trees behind [llength $gate_nets] clock gates"
-  clock_tree_synthesis -buf_list $buffers -clk_nets $gate_nets {*}$::env(CTS_TREE_ARGS)
-  write_db $::env(OUT)/cts_raw.odb
-
-  # Balance the gates at the slow corner, the lanes' own trees counted
-  set ::clock_tree_built 1
-  set_propagated_clock [all_clocks]
-  set lane_latency [lane_pin_latency $::env(LANE_VIEWS)/frx_lane_SS.lib]
-  balance_lane_sites $regions $lane_latency BUFx2_ASAP7_75t_L 12 20
-  balance_gates $regions $lane_latency BUFx2_ASAP7_75t_L 12 30
+  set regions [build_top_clock $buffers]
 } else {
   # Build the trees
   # LVT buffers: at the top's 12,000 sinks, RVT buffers gave about 8 levels
