@@ -198,3 +198,87 @@ Coverage before the new tests, with these fixes, and after them:
 
 Both coverage checks report their pending row in ``signoff/pending`` as
 failing, because nothing fails under it.
+
+Survivors 93 and 107, and lane survivor 13
+------------------------------------------
+
+The top run on the present RTL left two survivors, and the lane's last run
+left survivor 13:
+
+::
+
+  survivor 93 (control): rtl/top/frx_flit_assembly.sv:147: 'boundary_valid & boundary_half[0]'
+    stuck at 0 in 'boundary_disagree | (boundary_valid & boundary_half[0])', in the logic of u_flit_assembly.half0_bad
+  survivor 107 (control): rtl/common/frx_handshake.sv:55:
+    u_lane2.u_registers.u_control_crossing.acknowledge_synced stuck at 0 in 'request | acknowledge_synced'
+  survivor 13 (all): rtl/common/frx_handshake.sv:64: u_registers.u_counter_crossing.acknowledge
+    inverted in '~acknowledge', in the logic of u_registers.u_counter_crossing.capture
+
+Mutant 13 makes the ring side of a lane's counter crossing take each copy
+one clk_ring cycle later. After ``rst_ring_n`` the ring side holds no copy
+until the first one arrives, and on the present RTL that copy reaches lane
+0's node exactly in time for a read in the first cycle that Resets, section
+rst_ring_n, requires to be served. The ``resets`` run now reads every lane's
+``SKP_COUNT`` in that cycle after a ring reset, with the release at two
+phases of clk_ring, and expects the count that the lane kept. With the
+mutant applied by hand to a copy of the RTL, the run failed on lane 0 in both
+rounds:
+
+::
+
+  ERROR at 330484.374 ns: SKP_COUNT of lane 0 reads 0 in the 5th ring cycle after rst_ring_n rose, expected the kept count 5
+  ERROR at 333937.446 ns: SKP_COUNT of lane 0 reads 0 in the 5th ring cycle after rst_ring_n rose, expected the kept count 5
+
+The present RTL reads 5 on every lane. Lanes 1 to 7 pass with the mutant too,
+because the frame reaches their nodes later.
+
+Mutants 93 and 107 have no effect at the ports that the specification fixes,
+and no test was added for them. The term of mutant 93 matters only when lane
+0 presents half 1 in both clk_flit cycles of one clk_dec period, which the
+lane's reader never does, since it alternates its halves and starts at half 0
+after a SKP. Mutant 107 lets lane 2 take a second ``LANE_CONTROL`` write once
+the request has fallen instead of once the acknowledge has fallen at the ring
+side. With ``+trace_messages`` the ``ring`` run's gap sweep showed the second
+write served 4 ring cycles after the first on lane 2 and 6 on the other
+lanes, and the write was applied in both. The acknowledge falls about 3 ns
+after the request, and the specification gives no number of ring cycles for
+which a crossing stays busy. Every run of the bench passed with each of the
+two mutants applied by hand.
+
+The same run also got a case for the rule of Resets, section rst_lane_n,
+that a realignment runs its four cycles even when ``rst_lane_n`` falls again:
+releases of 1 to 5 clk_lane cycles between two pulses of 16 cycles, from each
+clk_lane cycle of a clk_dec period. A copy of the RTL whose realignment
+restarts at every request failed it with ``clk_dec_out rise-to-rise interval
+2.000 ns is shorter than nominal`` (and 3.000 ns twice). The present RTL
+passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Before
+     - After
+   * - 13 (lane level)
+     - survived
+     - caught by ``resets`` in the copy of the RTL, not run through
+       ``signoff`` at the lane level
+   * - 93 (top)
+     - survived
+     - survived, no port effect
+   * - 107 (top)
+     - survived
+     - survived, no port effect
+
+The top was run as
+``signoff run signoff/chasm_frx.toml --only lock,design,bench,mutants -j 4``:
+
+::
+
+  PASS  bench        15 of 15 items passed, 99 s
+  PASS  mutants      2 of 2 items passed, 500 s
+  100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+  90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+
+The eleven runs took 17.0 s together in that check. The lane's
+configuration, coverage and the netlist runs were not run with these cases.

@@ -2552,6 +2552,60 @@ module chasm_frx_tb;
     note($sformatf("%0d ring resets placed across each write", count));
   endtask
 
+  // Release rst_lane_n for one to five clk_lane cycles between two pulses of
+  // the minimum length, from each clk_lane cycle of a clk_dec period, so the
+  // second pulse falls in each cycle of a realignment. The clock monitors check
+  // every rise-to-rise interval on the way.
+  task automatic case_short_release();
+    for (int fall = 0; fall < 4; fall++)
+      for (int gap = 1; gap <= 5; gap++) begin
+        note($sformatf("rst_lane_n released for %0d clk_lane cycles between two pulses, from clk_lane cycle %0d of a clk_dec period",
+                       gap, fall));
+        @(posedge clk_dec_out);
+        repeat (fall) @(posedge clk_lane);
+        #(0.3 * lane_period);
+        lane_reset(lane_reset_min_ns());
+        #(real'(gap) * lane_period);
+        lane_reset(lane_reset_min_ns());
+        repeat (LANE_START_CYCLE + 8) @(negedge clk_lane);
+      end
+  endtask
+
+  // Read each lane's SKP_COUNT in the first ring cycle allowed after rst_ring_n.
+  // The counts were taken long before, so the kept value must come back, not
+  // the ring side's reset value.
+  task automatic case_counters_after_ring_reset();
+    bit [15:0] value;
+    bit done;
+    bit lost;
+    real phase;
+    note("lane counters read in the first ring cycle allowed after rst_ring_n");
+
+    // Count a few SKPs on every lane, then stop the stream
+    skp_interval = 8;
+    send_flits(40);
+    drain(3000.0, "before the counter reads");
+    pause_stream(60.0);
+    repeat (20) @(negedge clk_ring);
+
+    // Reset the ring with its release at two phases of clk_ring, then read at once
+    for (int round = 0; round < 2; round++)
+      for (int lane = 0; lane < 8; lane++) begin
+        phase = round == 0 ? 0.0 : 0.45 * ring_period;
+        #(phase);
+        ring_reset(ring_reset_min_ns());
+        wait_ring_cycles_after_rise(RING_DROP_CYCLES);
+        ring_send(0, lane, 'h03, 0);
+        ring_collect(0, lane, 'h03, done, value, lost);
+        if (lost || !done)
+          fail($sformatf("SKP_COUNT read of lane %0d in the 5th ring cycle after rst_ring_n rose was not served", lane));
+        else if (int'(value) != exp_skp[lane])
+          fail($sformatf("SKP_COUNT of lane %0d reads %0d in the 5th ring cycle after rst_ring_n rose, expected the kept count %0d",
+                         lane, value, exp_skp[lane]));
+        repeat (20) @(negedge clk_ring);
+      end
+  endtask
+
   task automatic test_resets();
     bit [15:0] value;
     real offset;
@@ -2729,6 +2783,8 @@ module chasm_frx_tb;
     case_first_accesses();
     case_random_controls();
     case_clk_lane_write_sweeps();
+    case_counters_after_ring_reset();
+    case_short_release();
 
     // Bypass the dividers in test mode while rst_lane_n holds the datapath
     note("test_mode: clk_flit_out and clk_dec_out follow clk_lane");
