@@ -116,6 +116,16 @@ proc lane_pin_latency {lib_file} {
   return $result
 }
 
+# Time the clocks again after the tree has changed. The divided clocks'
+# source latency up to their gates is found only when the generated clocks
+# are updated, and without it the balance read the clk_flit and clk_dec
+# trees about 140 ps early.
+proc update_clock_arrivals {} {
+  estimate_parasitics -placement
+  sta::update_generated_clks
+  sta::arrivals_invalid
+}
+
 # Earliest and latest clock arrival (ps) at the sinks behind one gate, with
 # the lane's own tree added at a lane's clock pin
 proc gate_arrivals {gate lane_latency} {
@@ -146,7 +156,7 @@ proc gate_arrivals {gate lane_latency} {
 # latency behind the pin
 proc balance_lane_sites {regions lane_latency master step rounds} {
   for {set round 0} {$round < $rounds} {incr round} {
-    estimate_parasitics -placement
+    update_clock_arrivals
     set padded 0
     dict for {region gates} $regions {
       if {![string match lane* $region]} continue
@@ -170,11 +180,17 @@ proc balance_lane_sites {regions lane_latency master step rounds} {
         }
         if {$lane_arrival eq "" || ![llength $registers]} continue
         if {$lane_arrival - $register_arrival < $step} continue
-        set net [get_nets -of_objects [lindex $registers 0]]
-        lassign [[sta::sta_to_db_pin [lindex $registers 0]] getAvgXY] found x y
-        set name "clock_pad_[incr ::clock_pad_count]"
-        insert_buffer -buffer_cell $master -net $net -load_pins $registers \
-          -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name ${name}_net
+        # Pad the registers of each leaf net on its own
+        set leaves [dict create]
+        foreach pin $registers {
+          dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+        }
+        dict for {net pins} $leaves {
+          lassign [[sta::sta_to_db_pin [lindex $pins 0]] getAvgXY] found x y
+          set name "clock_pad_[incr ::clock_pad_count]"
+          insert_buffer -buffer_cell $master -net [get_nets $net] -load_pins $pins \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name ${name}_net
+        }
         incr padded
       }
     }
@@ -302,18 +318,25 @@ proc build_trunk {} {
 # are captured from the same clk_flit registers as those leaves. Each round
 # puts one delay buffer ahead of every gate that is early by one step.
 proc balance_gates {regions lane_latency master step rounds} {
+  set target ""
   for {set round 0} {$round < $rounds} {incr round} {
-    estimate_parasitics -placement
+    update_clock_arrivals
     set latencies [dict create]
-    set target 0.0
+    set latest 0.0
     dict for {region gates} $regions {
       foreach gate $gates {
-        lassign [gate_arrivals $gate $lane_latency] earliest latest
-        if {$earliest eq ""} continue
-        set latency [expr {($earliest + $latest) / 2.0}]
+        lassign [gate_arrivals $gate $lane_latency] first last
+        if {$first eq ""} continue
+        set latency [expr {($first + $last) / 2.0}]
         dict set latencies $gate $latency
-        set target [expr {max($target, $latency)}]
+        set latest [expr {max($latest, $latency)}]
       }
+    }
+    # Hold the target at the first round's latest middle: a pad that
+    # overshoots would otherwise raise it round by round (from 518 to 656 ps
+    # in 30 rounds, when the target followed the latest gate)
+    if {$target eq ""} {
+      set target $latest
     }
     set padded 0
     dict for {gate latency} $latencies {
@@ -326,10 +349,10 @@ proc balance_gates {regions lane_latency master step rounds} {
         -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name ${name}_net
       incr padded
     }
-    puts "clock trunk: balance round $round, latest [format %.1f $target] ps, $padded gates padded"
+    puts "clock trunk: balance round $round, target [format %.1f $target] ps, latest [format %.1f $latest] ps, $padded gates padded"
     if {!$padded} break
   }
-  estimate_parasitics -placement
+  update_clock_arrivals
   dict for {region gates} $regions {
     foreach gate $gates {
       lassign [gate_arrivals $gate $lane_latency] earliest latest
@@ -364,7 +387,7 @@ proc build_top_clock {buffers} {
   set ::clock_tree_built 1
   set_propagated_clock [all_clocks]
   set lane_latency [lane_pin_latency $::env(LANE_VIEWS)/frx_lane_SS.lib]
-  balance_lane_sites $regions $lane_latency BUFx2_ASAP7_75t_L 12 20
-  balance_gates $regions $lane_latency BUFx2_ASAP7_75t_L 12 30
+  balance_lane_sites $regions $lane_latency BUFx2_ASAP7_75t_L 16 20
+  balance_gates $regions $lane_latency BUFx2_ASAP7_75t_L 16 30
   return $regions
 }
