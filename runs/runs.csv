@@ -41,3 +41,7 @@ top_cts_6,top clock tree of the fourth pass (SS; hold repaired at FF in its own 
 top_gr_6,top global route of the fourth pass with clocks on M4 to M7 (SS; global-route parasitics),-116.85,-12134.71,-103.97,5504,,
 top_route_6,top detailed route of the fourth pass (14 threads; fill and extraction; flow's report at SS),19.01,0.00,-131.85,,0,
 top_signoff_6,top whole sign-off run of the fourth pass (SS setup; FF hold),-188.96,-29220,-139.3,,0,
+lane_place_5,lane placement at the fixed outline 24.0 x 167.4 um with routed-top output loads and 60 um repeaters,-12.34,-123.04,60.57,,,1942
+lane_signoff_5a,lane whole sign-off run of the first build at the fixed outline (SIGNOFF FAIL: slew on a FIFO select; scan-shift hold -5.1 ps at FF; load under 5 fF),14.2,0.0,-5.1,0,0,2036
+lane_route_5,lane routed at the fixed outline (global-route parasitics; buffers kept),-6.21,,24.42,,0,
+lane_signoff_5,lane whole sign-off run of the fifth build (SIGNOFF PASS; 27 checks),16.2,0.0,6.2,0,0,2046
