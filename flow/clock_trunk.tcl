@@ -380,7 +380,11 @@ proc build_top_clock {buffers} {
     $net rename $name
     lappend gate_nets $name
   }
-  puts "cts: local trees behind [llength $gate_nets] clock gates"
+  # Give clk_ring, which no gate drives, a tree of its own: left out of the
+  # list, its registers lay 71 to 656 ps behind the port at SS
+  set ring_net [[$block findBTerm clk_ring] getNet]
+  lappend gate_nets [$ring_net getName]
+  puts "cts: local trees behind [expr {[llength $gate_nets] - 1}] clock gates and on clk_ring"
   clock_tree_synthesis -buf_list $buffers -clk_nets $gate_nets {*}$::env(CTS_TREE_ARGS)
   write_db $::env(OUT)/cts_raw.odb
 
