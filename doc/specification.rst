@@ -60,16 +60,22 @@ estimates:
      - 24,000 each
      - 48,000
    * - ``chasm_frx``
-     - 48,510
+     - 48,510 (53,802 with the clock regions)
      - 17,000
      - 34,000
 
 The lane is about half its estimate even at the largest valid depth,
 because its function needs no more. The top is larger, mostly in the slot
-table (13,925 cells) and the flit assembly (10,409). Neither level is padded
+table (14,346 cells) and the flit assembly (10,399). Neither level is padded
 or cut to reach an estimate. The ``cells`` entry of a locked limits file is
 the ceiling of the sign-off size check, which allows at most 1.5 times it at
 synthesis, and is set at twice the level's estimate. It is not a size target.
+
+The clock regions added 5,292 cells to the top, nearly all in the hold
+buffer (5,635 to 9,919), whose SRAM stacks now stage their write data and
+capture their read data in their own channels (2,048 registers and their
+drivers). That puts the top at 52,465 cells, buffers and ties aside, over
+the size check's ceiling of 51,000.
 
 Flit format
 -----------
