@@ -45,3 +45,6 @@ lane_place_5,lane placement at the fixed outline 24.0 x 167.4 um with routed-top
 lane_signoff_5a,lane whole sign-off run of the first build at the fixed outline (SIGNOFF FAIL: slew on a FIFO select; scan-shift hold -5.1 ps at FF; load under 5 fF),14.2,0.0,-5.1,0,0,2036
 lane_route_5,lane routed at the fixed outline (global-route parasitics; buffers kept),-6.21,,24.42,,0,
 lane_signoff_5,lane whole sign-off run of the fifth build (SIGNOFF PASS; 27 checks),16.2,0.0,6.2,0,0,2046
+top_place_8,top placement at the fixed outline 432 x 172.8 um with the clock regions placed by name (SS; ideal clocks),-16.08,-1582.79,42.57,,,54482
+top_cts_8,top clock tree of the designed distribution: script-built clk_lane trunk to 14 regions and local trees behind 164 gates and on clk_ring (SS; hold repaired at FF in its own session to +10.0 ps with 6088 buffers),-14.50,-14.50,10.0,,,55612
+top_gr_8,top global route with clocks on M4 to M7 (SS; global-route parasitics),-66.61,-214.61,-29.57,11255,,

@@ -80,3 +80,39 @@ With these, every gate's sinks lie within 466 to 549 ps at SS on placement
 estimates (a balance run on the same clock tree; the clk_lane gates 492 to
 526 ps, the divided gates 466 to 549 ps, the lane sites with the lanes'
 own trees 493 to 527 ps).
+
+Placement, clock tree and global route
+--------------------------------------
+
+The run ``make top-final`` from the floorplan, with the lane of the fifth
+build, gave these figures at SS (``runs/runs.csv``, rows ``top_place_8``,
+``top_cts_8`` and ``top_gr_8``, against the fourth pass's rows):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Fourth pass
+     - Designed distribution
+   * - Placement, setup WNS and TNS (ideal clocks)
+     - -12.0 ps, -299 ps
+     - -16.1 ps, -1,583 ps
+   * - Clock tree, setup WNS
+     - -21.6 ps
+     - -14.5 ps
+   * - Hold buffers at FF after the tree
+     - 5,094
+     - 6,088
+   * - Global route, setup WNS and TNS
+     - -116.9 ps, -12,135 ps
+     - -66.6 ps, -215 ps
+   * - Global route overflow
+     - 5,504
+     - 11,255
+
+The overflow lies over lane 3 and lane 4 and the channels between them and
+the centre column (x 90 to 125 um and 300 to 336 um hold 9,300 of the
+10,500 reported gcells' overflow): every bus of the outer lanes crosses
+those lanes on M6, and the lanes' inner-edge pins on M4 sit in gcells that
+the lanes otherwise block. The fourth pass showed the same pattern at half
+the count and routed to no marker, so detailed routing was started.

@@ -8,32 +8,27 @@ per clk_flit cycle, corrects one byte in each of three interleaved codes,
 checks the CRC-64, decides accept, discard or selective NAK, holds every flit
 in eight 256 x 128 SRAMs and releases good flits in sequence order.
 
-![routed lane partition, 21.6 x 172.8 um, PHY inputs on the south edge, outputs spread over the east edge](runs/lane_routed.png)
+![routed top, 432 x 172.8 um: lanes 0 to 3 west and 4 to 7 east, SRAM stacks beside the keep-out at the middle of the south edge](runs/top_routed.png)
 
-The lane partition is signed off: its whole sign-off run reads SIGNOFF PASS
-(26 checks, `runs/signoff.csv`, `runs/lane_signoff.rst`, fourth build), and
-`make lane-final` rebuilds exactly that database (`runs/lane_signoff.rst`,
-rebuild of the fourth build). The top is not. It was built again in a
-fourth pass (`runs/top_route.rst`, fourth pass) with M7 straps at 5.4 um,
-port pins moved off the straps at the floorplan, clock trees clustered by
-the tool with long clock wires buffered, the divided clocks driven by a
-BUFx16f, `test_mode` buffered, clocks routed on M4 to M7, and no timing
-ECO (`TOP_ECO_REPAIR`, since the last ECO session made the top worse).
-`make top-final` builds that database. Its whole sign-off run reads
-SIGNOFF FAIL with 23 checks passed, DRC, LVS, IR drop and routing among
-them. Open are setup -189.0 ps at SS from the merged reset register, hold
--102.8 ps (SS) and -139.3 ps (FF), 1,083 slew pins, clock slew at TT on
-196 pins, and crossings, which failed on two chains' new end flip-flops
-and pass on the same layout since the configuration lists any chain end
-into `scan_out`. Across the hierarchy, insertion now meets its limits
-except clk_lane at SS (644 ps), while skew in clk_flit and clk_dec and
-the crossing arrivals still miss. `signoff/pending` lists every open item
-with its figure.
+The outline is fixed at 432 x 172.8 um (2.5:1) with lanes of 24.0 x 167.4 um,
+held by a die-area goal in each level's locked limits (`doc/floorplan.rst`).
+The lane partition is signed off at that outline: its whole sign-off run
+reads SIGNOFF PASS with 27 checks, the die-area goal among them
+(`runs/lane_signoff.rst`, fixed outline, fifth build; `runs/signoff.csv`),
+and `make lane` rebuilds that database. Its outputs are sized for the loads
+of the top's routed nets (`constraints/frx_lane.loads.sdc`, generated).
 
-RTL freeze is declared at commit `34f96b3`, with the outline 390.528 x
-178.2 um (top) and 21.6 x 172.8 um (lane), fixed from here on
-(`doc/floorplan.rst`, section RTL freeze). Gate-level simulation passes
-on both levels' final netlists.
+The top is not signed off. Its divided clocks now come from clock gates at
+the end of one clk_lane tree, one counter's enables reaching 14 clock
+regions through the same number of stages, every crossing among the three
+related clocks within one region and each divided domain's reset launched
+in its own domain (`doc/microarchitecture.rst`, Clocks and resets and Clock
+regions; its review is in `doc/design_review.rst`). The trunk is built by
+`flow/clock_trunk.tcl`, which balances every gate to one target (every
+region's sinks within 466 to 549 ps at SS on placement estimates,
+`runs/top_clock.rst`). TOP_STATUS
+
+`signoff/pending` lists every open item with its figure and cause.
 
 ## Targets and results
 
