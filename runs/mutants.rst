@@ -282,3 +282,105 @@ The top was run as
 
 The eleven runs took 17.0 s together in that check. The lane's
 configuration, coverage and the netlist runs were not run with these cases.
+
+Lane survivors 28 and 102
+-------------------------
+
+The lane's last sign-off run, at its fixed outline, left two survivors:
+
+::
+
+  survivor 28 (all): rtl/lane/frx_deskew_fifo.sv:90: u_deskew_fifo.flush_wrap inverted
+  survivor 102 (control): rtl/lane/frx_lane_registers.sv:164: '!control_busy' inverted,
+    in the logic of u_registers.control_pending
+
+Mutant 28 gives the reader the wrong wrap bit when it moves to the marker
+position after an overflow, so from then on the FIFO reads as full when it is
+empty and as empty when it is full. In the ``skew`` run no flushed lane ran
+empty at a SKP, and the stale entries that the flushed lanes read later fell
+in phases where the bench expects failed flits, so nothing failed. The
+``skew`` run now ends with a flush followed by clean traffic. Lanes 0 to 6
+overflow with lane 7 26 ns late, the next SKP flushes them with lane 0 the
+latest lane by 6 ns, and clean flits follow with a SKP every 8 flits, then
+an idle gap of 200 ns and 100 more flits. The failure counters, every lane's ``FIFO_OVERFLOWS`` and the
+NAK count must not change from a point where every flit sent before the flush
+has been acked, and every lane must read ``LANE_STATUS`` 1 at the end. With
+the mutant, lane 0 runs empty at each SKP, reads a stale pair and drops its
+marker word, which sets ``overflow`` again, so every following SKP repeats
+the flush with the same wrong wrap bit. The other flushed lanes read stale
+entries in the idle gap.
+
+Mutant 102 clears the read-back of a ``LANE_CONTROL`` write one ring cycle
+after its crossing starts. The lane has applied the value and its
+synchronized copy has reached the ring by then, so reads differ only for a
+write that the lane does not apply before its own reset begins. A scratch
+copy of the bench swept the fall of ``rst_lane_n`` in 2 ns steps across a
+write of 1 to lane 2, with ``rst_lane_n`` held through three reads and
+twelve back-to-back reads after its release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fall of ``rst_lane_n`` after the header enters the ring
+     - Present RTL
+     - Mutant 102
+   * - 18 to 30 ns (write served, not applied before the reset)
+     - 1 during the reset and after
+     - 0 during the reset and in the first read after the release, then 1
+   * - 32 to 44 ns (write applied before the reset)
+     - 0 during the reset and after
+     - 0 during the reset and after
+
+Resets, section rst_lane_n, says that reads return the values as reset while
+``rst_lane_n`` is asserted, and gives no time after the release by which a
+write applied then must read back. The mutant meets both, and the present
+RTL does not meet the first in the 18 to 30 ns window, where it returns the
+written value. No test was added. The specification has to say what such a
+read returns before either behaviour can be required.
+
+Both mutants were applied by hand to copies of ``rtl/`` in the build folder
+(``read_wrap <= !flush_wrap`` for 28, ``control_busy_last && control_busy``
+for 102) and built with Verilator 5.046 as ``tb/bad_design.sh`` builds them,
+mutant 28 with the bench and mutant 102 with the scratch copy above. The
+``skew`` run passed on the present RTL with seeds 1 to 4 and failed on
+mutant 28 with each of them. With seed 1:
+
+::
+
+  ERROR at 40576.896 ns: FEC_FAILS went from 309 to 384 in clean traffic after a FIFO flush
+  ERROR at 40576.896 ns: CRC_FAILS went from 10 to 11 in clean traffic after a FIFO flush
+  ERROR at 40576.896 ns: FRAMING_ERRORS went from 66 to 78 in clean traffic after a FIFO flush
+  ERROR at 40576.896 ns: FIFO_OVERFLOWS of lane 0 went from 76 to 82 in clean traffic after a FIFO flush
+  ERROR at 40576.896 ns: 101 NAKs in clean traffic after a FIFO flush
+
+The lane was then run as
+``signoff run signoff/frx_lane.toml --only lock,design,bench,mutants -j 3``:
+
+::
+
+  PASS  bench        16 of 16 items passed, 111 s
+  PASS  mutants      2 of 2 items passed, 257 s
+  100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+  95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Before
+     - After
+   * - 28 (lane, drawn)
+     - survived
+     - caught by ``skew``, by hand and in ``signoff``
+   * - 102 (lane, control)
+     - survived
+     - survived, no behaviour that the specification fixes
+   * - lane totals
+     - 29 of 30 drawn, 19 of 20 control
+     - 30 of 30 drawn, 19 of 20 control
+
+Mutant 104 still counts as caught because it hangs the ``skew`` run, as it
+did before, in the overflow recovery that precedes the new case. The ``skew``
+run now simulates 37 us instead of 29 us and takes about 0.3 s more. The
+top's configuration, coverage and the netlist runs were not run with the new
+case.

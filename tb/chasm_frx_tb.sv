@@ -2032,6 +2032,93 @@ module chasm_frx_tb;
     case_cap_fallback();
   endtask
 
+  // Read the flit failure counters and every lane's FIFO_OVERFLOWS
+  task automatic read_failure_counts(output bit [15:0] counts [11]);
+    ring_read(8, 'h12, counts[0]);
+    ring_read(8, 'h13, counts[1]);
+    ring_read(8, 'h18, counts[2]);
+    for (int lane = 0; lane < 8; lane++) ring_read(lane, 'h05, counts[3 + lane]);
+  endtask
+
+  // Overflow lanes 0 to 6 and flush them at the next SKP, then run clean
+  // traffic through many SKPs and an idle gap in which every FIFO runs empty.
+  // Lane 0 is the latest lane after the flush, so its FIFO holds the fewest entries.
+  task automatic case_flush_recovery();
+    bit [15:0] counts_before [11];
+    bit [15:0] counts_after [11];
+    string names [11] = '{"FEC_FAILS", "CRC_FAILS", "FRAMING_ERRORS", "FIFO_OVERFLOWS of lane 0",
+                          "FIFO_OVERFLOWS of lane 1", "FIFO_OVERFLOWS of lane 2", "FIFO_OVERFLOWS of lane 3",
+                          "FIFO_OVERFLOWS of lane 4", "FIFO_OVERFLOWS of lane 5", "FIFO_OVERFLOWS of lane 6",
+                          "FIFO_OVERFLOWS of lane 7"};
+    int naks_before;
+    int sent_before;
+
+    // Re-NAK every 64 clk_dec cycles, so that flits lost in the overflow are
+    // replayed soon after the flush and not by the link partner's timer
+    note("FIFO flush: lanes 0 to 6 overflow with lane 7 26 ns late");
+    pause_stream(60.0);
+    set_renak('h0040);
+    tx_outstanding_limit = 128;
+    ring_write(8, 'h02, 16'h0090);
+    for (int lane = 0; lane < 8; lane++) lane_skew[lane] = 0;
+    lane_skew[7] = 26;
+    max_skew = 26;
+    unknown_phase = 1;
+    send_flits(40);
+
+    // Hold replays back until the flush, since each one would start with a SKP
+    pause_stream(300.0);
+    for (int lane = 0; lane < 7; lane++)
+      expect_register(lane, 'h01, 'h0003, 3, "LANE_STATUS before the flush");
+
+    // Flush at the first SKP after the pause, with lane 0 now the latest
+    note("FIFO flush at the next SKP, lane 0 latest by 6 ns, clean traffic with a SKP every 8 flits");
+    ring_write(8, 'h02, 16'h000A);
+    for (int lane = 1; lane < 7; lane++) lane_skew[lane] = rand_range(0, 5);
+    lane_skew[0] = 6;
+    lane_skew[7] = 0;
+    max_skew = 6;
+    unknown_phase = 0;
+    skp_interval = 8;
+    tx_explicit_chance = 1.0;
+    set_weights(1, 0, 0, 0, 0, 0, 0, 0, 0);
+
+    // Settle and take the counts while the stream runs, so that no FIFO runs empty first
+    sent_before = tx_next;
+    tx_budget += 2000;
+    tx_enable = 1;
+    while ((tx_next - sent_before < 150 || tx_acked < sent_before || replay_queue.size() > 0) &&
+           tx_next - sent_before < 1500)
+      @(negedge clk_lane);
+    if (tx_acked < sent_before)
+      fail($sformatf("flits lost in the overflow were not acked after the flush (acked up to %0d of %0d)",
+                     tx_acked, sent_before - 1));
+    note("failure counts and NAKs from here on must not change");
+    naks_before = naks_taken;
+    read_failure_counts(counts_before);
+    if (tx_budget == 0) fail("bench: the stream stopped while the failure counts were read");
+    tx_budget = 0;
+    drain(3000.0, "clean traffic after the flush");
+
+    // Idle until every FIFO is empty, then resume at a SKP
+    note("idle gap of 200 ns after the flush, then traffic again");
+    pause_stream(200.0);
+    send_flits(100);
+    drain(3000.0, "traffic after the idle gap");
+    repeat (40) @(negedge clk_ring);
+    read_failure_counts(counts_after);
+    foreach (names[k])
+      if (counts_after[k] != counts_before[k])
+        fail($sformatf("%s went from %0d to %0d in clean traffic after a FIFO flush", names[k], counts_before[k], counts_after[k]));
+    if (naks_taken != naks_before)
+      fail($sformatf("%0d NAKs in clean traffic after a FIFO flush", naks_taken - naks_before));
+    for (int lane = 0; lane < 8; lane++)
+      expect_register(lane, 'h01, 'h0003, 1, "LANE_STATUS after clean traffic that followed a FIFO flush");
+    skp_interval = 64;
+    tx_outstanding_limit = 200;
+    set_renak('hFFFF);
+  endtask
+
   task automatic test_skew();
     bit [15:0] value;
     bit [15:0] overflows [8];
@@ -2166,6 +2253,8 @@ module chasm_frx_tb;
     set_skews(0, 8, 1);
     send_flits(100);
     drain(4000.0, "skew final");
+
+    case_flush_recovery();
   endtask
 
   // Write a control and hit the write with a reset at a chosen offset
