@@ -195,6 +195,26 @@ lanes are taken out of the placed database, although the lanes leave M6
 empty. The top's global routing therefore may end with overflow over the
 lanes, which the detailed router, seeing every track, resolves.
 
+Clock regions
+-------------
+
+The clock regions of the top (microarchitecture, Clock regions) are placed
+where the clock trunk ends, by ``flow/clock_regions.tcl`` after global
+placement. Each lane site (the two gates of the lane's clock pins, the
+held-high register, the enable copy, the reset launch registers and the
+lane's ``deskew_start`` copy) stands in the channel at its lane's inner edge,
+beside the lane's clock pins at mid-height. The clock entry stands at the
+``clk_lane`` pin west of the keep-out, and the ack/NAK port in the east strip
+beside its pins. The SRAM stacks' channel logic (write staging, read
+capture, SRAM control and their clock gates, 1,070 cells a stack) is moved
+into the channel between each stack's facing pairs, spread over its height,
+where it fills about 39% of the channel's rows. The soft blockages keep the
+global placer out of the lane channels and strips, so these cells are moved
+by name, and the legalizer puts them on the nearest free sites. The other
+regions (assembly, decision and flit output) are where the placer puts their
+logic in the centre column. ``flow/clock_trunk.tcl`` then gathers each
+region's gates at their centre and builds the trunk to them.
+
 Spare cells
 -----------
 
