@@ -48,3 +48,5 @@ lane_signoff_5,lane whole sign-off run of the fifth build (SIGNOFF PASS; 27 chec
 top_place_8,top placement at the fixed outline 432 x 172.8 um with the clock regions placed by name (SS; ideal clocks),-16.08,-1582.79,42.57,,,54482
 top_cts_8,top clock tree of the designed distribution: script-built clk_lane trunk to 14 regions and local trees behind 164 gates and on clk_ring (SS; hold repaired at FF in its own session to +10.0 ps with 6088 buffers),-14.50,-14.50,10.0,,,55612
 top_gr_8,top global route with clocks on M4 to M7 (SS; global-route parasitics),-66.61,-214.61,-29.57,11255,,
+top_route_8,top detailed route of the fifth pass (14 threads; fill and extraction; flow's report at SS setup and FF hold),105.10,0.00,-215.79,,0,
+top_signoff_8,top whole sign-off run of the fifth pass (SS setup; FF hold; SIGNOFF FAIL with 23 passed),-60.68,-283.2,-113.95,,0,

@@ -1,20 +1,20 @@
 name,figure,value
 chasm_frx,bench_cycles,8324
-chasm_frx,bench_decision_latency_ns,28
+chasm_frx,bench_decision_latency_ns,26
 chasm_frx,bench_throughput_gbyte_s,64
-chasm_frx,cell_area_um2,10498.3
-chasm_frx,core_area_um2,69486.6
-chasm_frx,die_area_um2,69592.1
-chasm_frx,excepted_endpoints,1624
+chasm_frx,cell_area_um2,11725.2
+chasm_frx,core_area_um2,74533
+chasm_frx,die_area_um2,74649.6
+chasm_frx,excepted_endpoints,1646
 chasm_frx,exceptions,11
-chasm_frx,hold_slack_ns,-0.150408
+chasm_frx,hold_slack_ns,-0.113949
 chasm_frx,max_delays_ns,1
 chasm_frx,period_ns,1
-chasm_frx,power_mw,106.366
-chasm_frx,setup_slack_ns,-0.188955
-chasm_frx,synth_cells,48490
-chasm_frx,timed_endpoints,57398
-chasm_frx,wire_length_um,1.03222e+06
+chasm_frx,power_mw,110.999
+chasm_frx,setup_slack_ns,-0.060677
+chasm_frx,synth_cells,53593
+chasm_frx,timed_endpoints,81899
+chasm_frx,wire_length_um,1.14073e+06
 frx_lane,bench_cycles,8324
 frx_lane,bench_decision_latency_ns,26
 frx_lane,bench_throughput_gbyte_s,64

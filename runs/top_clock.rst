@@ -116,3 +116,69 @@ the centre column (x 90 to 125 um and 300 to 336 um hold 9,300 of the
 those lanes on M6, and the lanes' inner-edge pins on M4 sit in gcells that
 the lanes otherwise block. The fourth pass showed the same pattern at half
 the count and routed to no marker, so detailed routing was started.
+
+Detailed routing and the whole sign-off run
+-------------------------------------------
+
+Detailed routing at 14 threads went from 34,336 markers after its first
+pass (28,948 on the fourth pass) to 4,120, 121, 8 and none, in about an hour,
+on the same database as above. The fill, extraction and GDS followed, with
+no timing ECO (``TOP_ECO_REPAIR`` = 0). The layout picture is
+``runs/top_routed.png``.
+
+The whole sign-off run (``signoff run signoff/chasm_frx.toml --record``)
+reads SIGNOFF FAIL with 23 checks passed, among them DRC, LVS, routing,
+equivalence, the RTL check, gatesim on the final netlist (22 runs), the
+bench, coverage, mutants (100% of the draw caught), power and the die-area
+goal:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.060677 ns (at least 0), scan_in[15] to u_lane7/scan_in[1]; 8 of 32239 endpoints miss
+   fail hold/func/FF: -0.11395 ns (at least 0), u_flit_check.d1_remainder[12]$_DFF_P_/QN to
+        u_flit_assembly.half0_remainder[29]$_DFF_P_/SI; 821 of 32208 endpoints miss
+   fail slew/func/SS: 915 pins over; worst u_flit_assembly.boundary_syndrome[203]$_DFF_P_/D 0.8685 ns
+   fail slew/func/TT: 215.95 ps (at most 60), u_flit_assembly.boundary_lane_data[954]$_DFF_P_/CLK; 50 of 15125 pins over
+   fail port_skew/func/SS/clk_flit: 0.11538 ns (at most 0.1), u_flit_assembly.half0_remainder[42]$_DFF_P_/CLK
+   fail drop/VSS: 1.6481 % (at most 1.5), 11.5 mV at u_lane7 (416.46, 89.076)
+   fail reset/rst_lane_n: rst_lane_n reaches u_clock_acknak.u_lane_gate.u_icg.SE, which is no flip-flop
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Fourth pass
+     - Fifth pass
+   * - Setup at SS
+     - -189.0 ps, 373 endpoints (the reset fan-out)
+     - -60.7 ps, 8 endpoints (a scan input port)
+   * - Hold at SS / FF (func)
+     - -102.8 / -139.3 ps
+     - -32.1 / -114.0 ps
+   * - Slew pins at SS
+     - 1,083
+     - 915
+   * - Clock pins over 60 ps at TT
+     - 196
+     - 50
+   * - Static IR drop VDD / VSS
+     - 1.42% / 1.23%
+     - 1.54% / 1.65%
+   * - Power at the workload
+     - 106.4 mW
+     - 111.0 mW
+   * - Die
+     - 390.528 x 178.2 um
+     - 432.0 x 172.8 um (goal met)
+
+The reset fan-out is gone: each domain's reset now launches beside its
+loads, and setup misses only on the scan input of lane 7, whose wire
+crosses the die from the west ports. The crossings check failed on the
+clk_lane gates' test inputs, which ``rst_lane_n`` drives by design so that
+the held-high registers load 1 from any start. The configuration now lists
+that crossing with its reason, and drops the chain-end entry that no longer
+matches anything; the crossings check alone then passes on the same layout
+(``--only crossings``). The IR drop rose with the shorter die, whose lanes
+draw their current through M7 straps of the same pitch over a lower height.
+Hold, slew and capacitance were not repaired on the routed database,
+because the top has no timing ECO yet.

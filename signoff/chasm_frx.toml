@@ -88,6 +88,14 @@ stage = "layout"
 reason = "the chains are stitched after placement; the RTL ties scan_out low"
 
 # Reset inputs
+# rst_lane_n opens the clk_lane gates
+[[crossing]]
+scheme = "other"
+from = ["rst_lane_n"]
+to = ["u_clock_*.u_lane_gate.u_icg"]
+modes = ["func"]
+reason = "while rst_lane_n is low, each region's clk_lane gate passes clk_lane through its test input, so that the held-high register behind it loads 1 from any start state; the gate's enable is already 1 when rst_lane_n rises, so its release changes no clock edge (microarchitecture, Clocks and resets)"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_lane_n", "rst_ring_n"]
@@ -108,13 +116,6 @@ scheme = "other"
 from = ["u_clock_lane*.rst_lane"]
 to = ["u_lane*.rst_lane"]
 reason = "each lane's reset is registered on its site's clk_lane gate at the top and enters the lane's clk_ring logic through the lane's own two-flip-flop synchronizer (u_registers.u_status_sync), which the lane's own run checks"
-
-# Scan outputs
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out"]
-reason = "the last flip-flop of a scan chain drives its scan_out port, which carries data only while the chains shift on one shift clock in scan_shift; the chains are stitched by location, so the flip-flop that ends a chain changes with each placement"
 
 # Ring crossings
 [[crossing]]

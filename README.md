@@ -26,7 +26,17 @@ in its own domain (`doc/microarchitecture.rst`, Clocks and resets and Clock
 regions; its review is in `doc/design_review.rst`). The trunk is built by
 `flow/clock_trunk.tcl`, which balances every gate to one target (every
 region's sinks within 466 to 549 ps at SS on placement estimates,
-`runs/top_clock.rst`). TOP_STATUS
+`runs/top_clock.rst`). `make top-final` builds that
+top to GDS with no timing ECO (`runs/top_clock.rst`). Its whole sign-off run
+reads SIGNOFF FAIL with 23 checks passed, DRC, LVS, routing, gatesim,
+equivalence and the die-area goal among them. Setup misses by 60.7 ps at SS
+on 8 endpoints of one scan input, where the fourth pass missed by 189.0 ps
+on the reset fan-out. Open are hold (-32.1 ps at SS, -114.0 ps at FF, never
+repaired on the routed database), 915 slew pins, clock slew at TT on 50
+pins, one clk_flit port register 115 ps off the mean, static IR drop of
+1.54% and 1.65% against 1.5%, and the size check (52,465 cells against
+51,000 after the SRAM channels' staging). The crossings check failed on the
+clk_lane gates' test inputs and passes with the crossing listed.
 
 `signoff/pending` lists every open item with its figure and cause.
 
@@ -37,27 +47,27 @@ Figures name their run. "Flow" figures are the flow's own estimates in
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput | 64 GB/s | 64.00 GB/s | bench run `workload` in the lane sign-off run, `runs/signoff.csv` |
-| Decision latency | 36 ns | 28 ns (workload), 31 ns worst over all runs | same |
+| Throughput | 64 GB/s | 64.00 GB/s | bench run `workload` in the lane sign-off run, fifth build, `runs/signoff.csv` |
+| Decision latency | 36 ns | 26 ns (workload), 28 ns worst over all runs | bench runs in the lane sign-off run, fifth build |
 | Lane cells | 24,000 estimated | 11,245 at synthesis (DESKEW_DEPTH 24) | `runs/cells.csv`, `make lane-synth` |
-| Top cells | 17,000 estimated, 35,000 planned | 48,510 at synthesis | `runs/cells.csv`, `make top-synth` |
-| Lane utilization | 54% | 58.6% routed and filled (missed); the flow reads 55% placed | `scripts/utilization_check.tcl` on `build/lane/final.odb` |
-| Top utilization | 52% | 55.7% routed and filled (missed) | `scripts/utilization_check.tcl` on the routed top, fourth pass |
+| Top cells | 17,000 estimated; size check at most 51,000 | 53,802 at synthesis, 52,465 without buffers and ties (over the size check) | `runs/cells.csv`; top sign-off run, fifth pass |
+| Lane utilization | 54% within 2 points | 53.7% routed and filled | `scripts/utilization_check.tcl` on `build/lane/final.odb`, fifth build |
+| Top utilization | 52% within 2 points | 54.9% routed and filled (missed) | `scripts/utilization_check.tcl` on the routed top, fifth pass |
 | Channels between lanes | 12 um at most | 6.048 um | same |
-| Outline | about 2.5:1 | 390.528 x 178.2 um, 2.19:1 (missed) | `doc/floorplan.rst` |
-| Lane setup and hold | 0 | +4.0 ps setup (output budget, SS), +0.7 ps hold (scan shift, FF) | lane sign-off run, fourth build |
+| Outline | 432 x 172.8 um and 24.0 x 167.4 um, 2% | 432.0 x 172.8 um (74,650 um2), lane 24.0 x 167.4 um (4,017.6 um2); both die-area goals met | sign-off runs of both levels (goals) |
+| Lane setup and hold | 0 | +16.2 ps setup (SS), +6.2 ps hold (scan shift, FF) | lane sign-off run, fifth build |
 | Lane slew, capacitance | Liberty and 320 ps | no pin over | lane sign-off run |
-| Lane static IR drop | 1.5% | 0.29% | lane sign-off run, fourth build |
+| Lane static IR drop | 1.5% | 0.46% | lane sign-off run, fifth build |
 | Lane DRC, LVS | clean | clean, LVS passed | lane sign-off run |
-| Top static IR drop | 1.5% | VDD 1.42%, VSS 1.23% | top sign-off run, fourth pass |
+| Top static IR drop | 1.5% | VDD 1.54%, VSS 1.65% (missed) | top sign-off run, fifth pass |
 | Top DRC, LVS, routing | clean | clean | same |
-| Top power | | 106.4 mW at the workload | same |
-| Top setup and hold | 0 | no timing ECO: setup -189.0 ps (SS), hold -102.8 ps (SS) and -139.3 ps (FF) | top sign-off run, fourth pass, `runs/top_route.rst` |
+| Top power | | 111.0 mW at the workload | same |
+| Top setup and hold | 0 | no timing ECO: setup -60.7 ps (SS, 8 endpoints), hold -32.1 ps (SS) and -114.0 ps (FF) | top sign-off run, fifth pass, `runs/top_clock.rst` |
 | Clock insertion | 600 ps clk_lane, 720 ps divided | lane 151 ps (clk_lane, SS); top, latest register at SS: clk_lane 644 ps (missed), clk_flit 702 ps, clk_dec 632 ps; all met at FF | lane sign-off run; `scripts/flat_checks.sh` on the fourth pass |
 | Skew, crossing arrivals | 100 ps, 80 ps | lane 22 ps skew; top skew at SS clk_lane 73, clk_flit 210, clk_dec 125, clk_ring 86 ps; crossing arrivals 202 ps at the top and 120 ps at the lanes at SS (missed) | same |
 | SLVT share | 28% at most | 0% at both levels (LVT and RVT) | `scripts/slvt_share.py` on both whole runs' netlists |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | lane sign-off run, CI |
-| SRAM clock offset | 60 ps at SS | 48.3 ps (top, fourth pass) | `scripts/clock_groups.tcl` in `make own-checks` |
+| SRAM clock offset | 60 ps at SS | 27.7 ps (top, fifth pass, flow's SPEF) | `scripts/clock_groups.tcl` |
 | Scan chains | 1,500 flip-flops at most | lane 2 x 1,119; top 24 chains, at most 1,281 | shift simulation passed on both levels' final netlists (`scripts/scan_shift.sh`) |
 
 ## Using the repository
