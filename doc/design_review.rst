@@ -253,7 +253,7 @@ widths and the realignment interval, and found them sound.
      - ``scripts/floorplan_check.tcl`` holds every north pin and its port
        cells off the stacks. It fails on the first pass's placed top (264
        flit pins over the stacks) and on the self-test's pins moved over a
-       stack. Planned: its pass on the top placed at the fixed outline.
+       stack. On the fifth pass's routed top at the fixed outline it passes this rule (1,027 north pins and their port cells between the stacks).
 
 Review of the clock distribution's detailed design
 --------------------------------------------------
