@@ -42,8 +42,10 @@ clk_lane gates' test inputs and passes with the crossing listed.
 
 ## Targets and results
 
-Figures name their run. "Flow" figures are the flow's own estimates in
-`build/*/` logs, not sign-off's.
+Figures name their run. The lane's fifth build and its sign-off run come
+from the flow and RTL of commit `b770ed6`, and the top's fifth pass from
+commit `2bad90b` (the top's whole run read the bench of `ca22004`). "Flow"
+figures are the flow's own estimates in `build/*/` logs, not sign-off's.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -63,12 +65,12 @@ Figures name their run. "Flow" figures are the flow's own estimates in
 | Top DRC, LVS, routing | clean | clean | same |
 | Top power | | 111.0 mW at the workload | same |
 | Top setup and hold | 0 | no timing ECO: setup -60.7 ps (SS, 8 endpoints), hold -32.1 ps (SS) and -114.0 ps (FF) | top sign-off run, fifth pass, `runs/top_clock.rst` |
-| Clock insertion | 600 ps clk_lane, 720 ps divided | lane 151 ps (clk_lane, SS); top, latest register at SS: clk_lane 644 ps (missed), clk_flit 702 ps, clk_dec 632 ps; all met at FF | lane sign-off run; `scripts/flat_checks.sh` on the fourth pass |
-| Skew, crossing arrivals | 100 ps, 80 ps | lane 22 ps skew; top skew at SS clk_lane 73, clk_flit 210, clk_dec 125, clk_ring 86 ps; crossing arrivals 202 ps at the top and 120 ps at the lanes at SS (missed) | same |
-| SLVT share | 28% at most | 0% at both levels (LVT and RVT) | `scripts/slvt_share.py` on both whole runs' netlists |
-| Coverage | 90% lines and branches | 100% and 100% at both levels | lane sign-off run, CI |
+| Clock insertion | 600 ps clk_lane, 720 ps divided | lane 154 ps (clk_lane, SS); across the hierarchy at SS clk_lane 645.8 ps (missed), clk_flit 683.8 ps, clk_dec 644.3 ps; all met at FF | lane sign-off run, fifth build; `scripts/flat_checks.sh` on the fifth pass |
+| Skew, crossing arrivals | 100 ps, 80 ps | lane 21 ps skew; across the hierarchy at SS clk_lane 130, clk_flit 180, clk_dec 123, clk_ring 197 ps; crossing arrivals 128.8 ps at the top (a scan path between regions) and 29.9 to 48.9 ps inside the lanes at SS (top missed) | same |
+| SLVT share | 28% at most | 0% at both levels (LVT and RVT) | `scripts/slvt_share.py` on both whole runs' netlists, fifth pass |
+| Coverage | 90% lines and branches | lane 100% and 100%; top 100% and 98.9% | sign-off runs of both levels |
 | SRAM clock offset | 60 ps at SS | 27.7 ps (top, fifth pass, flow's SPEF) | `scripts/clock_groups.tcl` |
-| Scan chains | 1,500 flip-flops at most | lane 2 x 1,119; top 24 chains, at most 1,281 | shift simulation passed on both levels' final netlists (`scripts/scan_shift.sh`) |
+| Scan chains | 1,500 flip-flops at most | lane 2 x 1,119; top 24 chains, at most 1,377 | shift simulation passed through every chain of both levels' final netlists (`scripts/scan_shift.sh`, fifth pass) |
 
 ## Using the repository
 
