@@ -226,7 +226,9 @@ widths and the realignment interval, and found them sound.
      - Planned: flat timing at SS and FF in both modes over all eight lane
        instances, crossing arrivals per lane instance at both corners, and
        the arrivals at each lane's two clock pins reported side by side,
-       on the top rebuilt with this clock distribution.
+       on the top rebuilt with this clock distribution. On the fifth pass
+       the flat run read the lanes' own clk_lane to clk_flit crossings at
+       29.9 to 48.9 ps at SS; the side-by-side pin report is open.
    * - C2
      - The hold buffer's read crossing, from the SRAM clock (clk_lane) to
        the ``flit_data`` output registers (clk_flit), splits in the trunk,

@@ -182,3 +182,58 @@ matches anything; the crossings check alone then passes on the same layout
 draw their current through M7 straps of the same pitch over a lower height.
 Hold, slew and capacitance were not repaired on the routed database,
 because the top has no timing ECO yet.
+
+Own checks
+----------
+
+``make scan-shift own-checks-self-test own-checks`` on the two whole runs:
+every self-test caught its bad input, and the scan shift simulation passed
+through all 24 chains of the top (at most 1,377 flip-flops) and both chains
+of the lane. SLVT is 0% at both levels, the lane's routed utilization is
+53.7% and the SRAM clock offset 27.7 ps against 60 ps. The rest miss
+(``scripts/flat_checks.sh``, figures at SS unless named):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fourth pass
+     - Fifth pass
+   * - Flat setup (func)
+     - -189.0 ps
+     - -175.9 ps (scan_in[16] into u_top_registers)
+   * - Flat hold, SS / FF (func)
+     - -121.0 / -164.3 ps
+     - -40.2 / -113.9 ps
+   * - Skew clk_lane, clk_flit, clk_dec, clk_ring
+     - 73.0, 209.7, 125.1, 86.1 ps
+     - 130.4, 179.9, 122.6, 197.1 ps
+   * - Insertion clk_lane, clk_flit, clk_dec
+     - 644.0, 702.2, 631.7 ps
+     - 645.8, 683.8, 644.3 ps
+   * - Crossing arrival, top SS / FF
+     - 201.7 / 154.3 ps
+     - 128.8 / 140.8 ps
+   * - Crossing arrival inside the lanes
+     - up to 121.4 ps
+     - 29.9 to 48.9 ps
+   * - Top utilization
+     - 55.7%
+     - 54.9%
+
+The gates met one target within 466 to 549 ps on placement estimates, but
+the routed trees did not keep it: the assembly's 2,050 clk_flit sinks
+spread over 501 to 684 ps, the ack/NAK region in the east strip reads
+643 ps, and the east lane sites 600 to 616 ps. The worst crossing and most
+hold misses are scan paths between flip-flops of different gates, such as
+``u_flit_check.d1_remainder`` (decision region, clk_dec) into
+``u_flit_assembly.half0_remainder`` (assembly region, clk_flit): the
+chains are stitched by location, so they hop between regions and clocks.
+
+Next steps, each from the figures above: stitch the chains within one gate's
+registers (by region and clock) so that no scan path crosses regions;
+rebalance the gates on global-route and extracted parasitics as a scripted
+ECO stage, with bounded clusters for the assembly's clk_flit tree; repair
+hold, slew and capacitance on the routed database with estimated wire
+values for the new nets; widen the M7 straps over the lanes for the IR
+drop; and bring the size check's count under 51,000.
