@@ -44,9 +44,9 @@ Clocks
 The block divides clk_lane itself. The divided clocks are made by clock
 gates on clk_lane, so their rising edges always coincide with a clk_lane
 rising edge and they are high only while clk_lane is high. The phase and
-duty cycle above hold for the forwarded clocks too. They are not a property
-of where the gates sit in the tree, which is being moved to the end of the
-clk_lane tree. Logic outside the block that takes ``flit_*`` must be clocked
+duty cycle above hold for the forwarded clocks too, which leave gates of
+their own beside their ports' registers at the end of the clk_lane tree.
+Logic outside the block that takes ``flit_*`` must be clocked
 by ``clk_flit_out``, and logic that exchanges ``acknak_*`` by
 ``clk_dec_out``. After ``rst_lane_n`` rises, both divided clocks stay low
 for four clk_lane cycles and then restart together, and no period is ever
@@ -166,7 +166,7 @@ inside the block. Either can be asserted alone, in the middle of traffic.
    * - ``rst_lane_n``
      - clk_lane, clk_flit and clk_dec logic
      - 16 clk_lane cycles
-     - PIPE data is taken from the 24th clk_lane cycle
+     - PIPE data is taken from the 29th clk_lane cycle
    * - ``rst_ring_n``
      - the register ring
      - 8 clk_ring cycles
@@ -181,12 +181,13 @@ Test
 ----
 
 In scan shift, set ``test_mode`` and ``scan_en`` to 1 and clock
-``clk_lane`` and ``clk_ring`` from one source at 100 MHz. The dividers and
-the reset synchronizers are bypassed, and the SRAMs are disabled. There are
+``clk_lane`` and ``clk_ring`` from one source at 100 MHz. Every clock gate
+passes clk_lane, the reset synchronizers are bypassed, and the SRAMs are
+disabled. There are
 24 chains from ``scan_in[n]`` to ``scan_out[n]``. Chains 2L and 2L+1 start
 in lane L and continue through about 161 top flip-flops. Chains 16 to 23
-hold top flip-flops only. In the fourth pass of the top every chain held
-1,280 or 1,281 flip-flops, against a limit of 1,500. A lockup latch (DLLx1)
+hold top flip-flops only. In the fifth pass of the top the longest chain
+held 1,377 flip-flops, against a limit of 1,500. A lockup latch (DLLx1)
 sits at every change of clock along a chain. The scan flop (SDFHx1) has only
 an inverting output, so a bit leaves a chain inverted once for each
 flip-flop that it passes. The stitch writes each chain's length, ends and
@@ -212,28 +213,27 @@ The static drop limit of 3% of the supply is shared between the levels,
      - Run
    * - ``frx_lane``
      - 1.5%
-     - 0.29% (VDD)
-     - the lane's whole sign-off run of its fourth build (Lane to GDS and
-       its whole sign-off run, section Fourth build)
+     - 0.46%
+     - the lane's whole sign-off run of its fifth build (Lane to GDS and
+       its whole sign-off run, section Fixed outline: fifth build)
    * - ``chasm_frx``
      - 1.5%
-     - VDD 1.42%, VSS 1.23%
-     - the top's whole sign-off run of its fourth pass (Top placement,
-       clock tree and routing, section Whole sign-off run of the fourth
-       pass)
+     - VDD 1.54%, VSS 1.65% (over the top's share, open)
+     - the top's whole sign-off run of its fifth pass (Top at the fixed
+       outline with the designed clock distribution, section Detailed
+       routing and the whole sign-off run)
 
-A lane draws 5.01 mW under the sustained workload, at SS, in the same run
-of the lane. The whole block draws 106.4 mW in the top's run.
+A lane draws 5.02 mW under the sustained workload, at SS, in the same run
+of the lane. The whole block draws 111.0 mW in the top's run.
 
 SRAM timing
 -----------
 
 The hold buffer's eight SRAMs have a typical timing view only, which the SDC
 derates by a further 10% either way at every corner. Every figure on a path
-into or out of an SRAM is therefore an estimate. In the top's fourth pass,
-the worst of them was a hold of -131.9 ps at SS into an SRAM's ``wd_in``
-(the flow's own report after fill), and the SRAM clock pins arrived 48.3 ps
-before the clk_flit launch registers at SS, against 60 ps planned.
+into or out of an SRAM is therefore an estimate. In the top's fifth pass
+the SRAM clock pins arrived 27.7 ps before the clk_lane registers' mean at
+SS (the flow's extraction), against 60 ps planned.
 
 Keep-out and layers
 -------------------
@@ -335,44 +335,40 @@ signal pin's name, edge, layer and centre in um, in order along each edge:
 south and north from west to east, east and west from south to north. They
 are written by ``scripts/pin_order.tcl`` from the routed databases with
 ``make pin-order``, and the first line of each names the database it came
-from. The files now in ``doc/`` come from the lane of the previous outline
-and the top's fourth pass, and will be written again from the final
-databases.
+from. The files now in ``doc/`` come from the lane's fifth build and the top's
+fifth pass.
 
 Open items
 ----------
 
-These stand in ``signoff/pending`` with their figures:
+The block is not signed off. The lane reads SIGNOFF PASS; the top's whole
+run of its fifth pass reads SIGNOFF FAIL with 23 checks passed. Every open
+item stands in ``signoff/pending`` with its figure and cause. For the
+integrator the ones that matter are:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - State
-   * - ``frx_lane_cells_limit``
-     - the locked cell limit is 48,000 where the lane synthesizes to 11,245
-   * - ``floorplan_aspect``
-     - the outline built so far is 2.19:1, short of 2.5:1
-   * - ``lane_utilization_pct``, ``top_utilization_pct``
-     - 58.6% in the lane and 55.7% at the top, over their windows
-   * - ``chasm_frx:slack``, ``flat_timing``
-     - setup -189.0 ps at SS on the clk_dec reset tree, hold misses at SS
-       and FF in both modes
-   * - ``forwarded_clock_budgets``
-     - output hold -9.3 ps at FF on ``acknak_data[6]`` against
-       ``clk_dec_out``
-   * - ``chasm_frx:electrical``, ``chasm_frx:clocks``
-     - 1,083 pins over the slew limit, 2 port buffers over capacitance,
-       196 clock pins over the clock slew limit at TT
-   * - ``clock_skew``, ``clock_insertion``, ``crossing_arrival``
-     - clk_flit skew 209.7 ps, clk_lane insertion 644.0 ps, and 201.7 ps
-       between launch and capture clocks at the top, all at SS
-   * - ``top_timing_eco``
-     - the top has no timing ECO, so its hold misses stand unrepaired
+     - Figure on the fifth pass
+   * - Setup and hold
+     - setup -60.7 ps at SS on one scan input; hold -32.1 ps at SS and
+       -114.0 ps at FF, mostly on scan paths, never repaired on the routed
+       database
+   * - Slew and capacitance
+     - 915 pins over the slew limit at SS, one port buffer over its
+       capacitance limit, 50 clock pins over the clock slew limit at TT
+   * - Clocks across the hierarchy
+     - skew up to 197.1 ps (clk_ring) and 179.9 ps (clk_flit), clk_lane
+       insertion 645.8 ps, and 128.8 ps between launch and capture clocks
+       at the top, all at SS
+   * - Static IR drop
+     - VDD 1.54% and VSS 1.65% in the top's grid, against its 1.5% share
 
 The hand-off itself has these open items:
 
-- The views have been built and read back only on the lane of the previous
-  outline and the top's fourth pass, not on the final databases.
+- The read-back check was run on the lane of the previous outline and the
+  top's fourth pass; on the fifth build and pass the views were built
+  (``make handoff``) but not yet read back.
 - The top's read-back fails on its output arcs and forwarded clocks, as
   described under Read-back check.

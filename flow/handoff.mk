@@ -37,7 +37,7 @@ $(HANDOFF_LANE)/manifest.sha256: $(HANDOFF_LANE_IN)/final.odb $(HANDOFF_LANE_IN)
 	cp $(HANDOFF_LANE_IN)/final.gds $(@D)/frx_lane.gds
 	cp $(HANDOFF_LANE_IN)/final.v $(@D)/frx_lane.v
 	DB=$(HANDOFF_LANE_IN)/final.odb OUT=$(@D)/pin_order_frx_lane.csv $(OPENROAD) scripts/pin_order.tcl > $(HANDOFF_LOGS)/frx_lane_pins.log 2>&1
-	cd $(@D) && sha256sum frx_lane* pin_order_frx_lane.csv > manifest.sha256.new && mv manifest.sha256.new manifest.sha256
+	(cd $(@D) && sha256sum frx_lane* pin_order_frx_lane.csv > manifest.sha256.new && mv manifest.sha256.new manifest.sha256)
 	ls -l $(@D)
 
 handoff-lane: $(HANDOFF_LANE)/manifest.sha256
@@ -63,7 +63,7 @@ $(HANDOFF_TOP)/manifest.sha256: $(HANDOFF_TOP_IN)/final.odb $(HANDOFF_TOP_IN)/fi
 	cp $(HANDOFF_TOP_IN)/final.gds $(@D)/chasm_frx.gds
 	cp $(HANDOFF_TOP_IN)/final.v $(@D)/chasm_frx.v
 	DB=$(HANDOFF_TOP_IN)/final.odb OUT=$(@D)/pin_order_chasm_frx.csv $(OPENROAD) scripts/pin_order.tcl > $(HANDOFF_LOGS)/chasm_frx_pins.log 2>&1
-	cd $(@D) && sha256sum chasm_frx* pin_order_chasm_frx.csv > manifest.sha256.new && mv manifest.sha256.new manifest.sha256
+	(cd $(@D) && sha256sum chasm_frx* pin_order_chasm_frx.csv > manifest.sha256.new && mv manifest.sha256.new manifest.sha256)
 	ls -l $(@D)
 
 handoff-top: $(HANDOFF_TOP)/manifest.sha256
