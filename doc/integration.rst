@@ -327,6 +327,11 @@ clocks' arrivals on the routed netlist. Both stand as open items below.
 With the top's corners swapped, 4,458 of the 4,478 arcs differ by more than
 10 ps (up to 538 ps).
 
+On the views of the top's fifth pass (``make handoff-check``) the check
+fails the same way: 295 clock-to-output arcs at SS and 2 at FF differ by
+more than 10 ps, up to 57.5 ps and 23.6 ps (both at ``flit_data[929]``),
+and the four forwarded-clock arcs are on the model's side only.
+
 Pin order
 ---------
 
@@ -367,8 +372,8 @@ integrator the ones that matter are:
 
 The hand-off itself has these open items:
 
-- The read-back check was run on the lane of the previous outline and the
-  top's fourth pass; on the fifth build and pass the views were built
-  (``make handoff``) but not yet read back.
+- The views are built from the lane's fifth build and the top's fifth pass
+  (``make handoff``); the top's read-back fails on its output arcs (up to
+  57.5 ps at SS) and forwarded clocks.
 - The top's read-back fails on its output arcs and forwarded clocks, as
   described under Read-back check.
