@@ -19,7 +19,7 @@ STA := $(PIN) sta -no_init -no_splash -exit
 handoff: handoff-lane handoff-top
 
 # Lane views
-$(HANDOFF_LANE)/manifest.sha256: $(HANDOFF_LANE_IN)/final.odb $(HANDOFF_LANE_IN)/final.gds $(HANDOFF_LANE_IN)/final.v \
+$(HANDOFF_LANE)/manifest.sha256: $(HANDOFF_LANE_IN)/final.gds \
     flow/handoff.tcl scripts/pin_order.tcl constraints/frx_lane.func.sdc constraints/frx_lane.scan_shift.sdc constraints/frx_lane.loads.sdc
 	@echo "handoff: frx_lane from $(HANDOFF_LANE_IN)"
 	mkdir -p $(@D) $(HANDOFF_LOGS)
@@ -43,7 +43,7 @@ $(HANDOFF_LANE)/manifest.sha256: $(HANDOFF_LANE_IN)/final.odb $(HANDOFF_LANE_IN)
 handoff-lane: $(HANDOFF_LANE)/manifest.sha256
 
 # Top views, on the lane's hand-off models
-$(HANDOFF_TOP)/manifest.sha256: $(HANDOFF_TOP_IN)/final.odb $(HANDOFF_TOP_IN)/final.gds $(HANDOFF_TOP_IN)/final.v $(HANDOFF_LANE)/manifest.sha256 \
+$(HANDOFF_TOP)/manifest.sha256: $(HANDOFF_TOP_IN)/final.gds $(HANDOFF_LANE)/manifest.sha256 \
     flow/handoff.tcl scripts/pin_order.tcl constraints/chasm_frx.func.sdc constraints/chasm_frx.scan_shift.sdc
 	@echo "handoff: chasm_frx from $(HANDOFF_TOP_IN)"
 	mkdir -p $(@D) $(HANDOFF_LOGS)
@@ -83,6 +83,6 @@ handoff-check: $(HANDOFF_TOP)/manifest.sha256
 	echo "handoff check: swapped corners failed as expected"
 
 # Pin order files in doc/
-pin-order: $(HANDOFF_LANE_IN)/final.odb $(HANDOFF_TOP_IN)/final.odb
+pin-order: $(HANDOFF_LANE_IN)/final.gds $(HANDOFF_TOP_IN)/final.gds
 	DB=$(HANDOFF_LANE_IN)/final.odb OUT=doc/pin_order_frx_lane.csv $(OPENROAD) scripts/pin_order.tcl
 	DB=$(HANDOFF_TOP_IN)/final.odb OUT=doc/pin_order_chasm_frx.csv $(OPENROAD) scripts/pin_order.tcl
