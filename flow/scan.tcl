@@ -29,6 +29,103 @@ proc scan_clock_root {net} {
   }
 }
 
+# Return the clock region and gate kind that drive a clock net, through
+# buffers and the slot table's entry gates, or an empty list
+proc scan_gate_group {net} {
+  while {1} {
+    set driver [scan_driver $net]
+    if {$driver eq ""} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      if {[regexp {^u_clock_(\w+)\.u_(\w+)_gate\.u_icg$} [$inst getName] -> region kind]} {
+        return [list $region $kind]
+      }
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[string match BUF* $master] || [string match HB* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return {}
+    }
+  }
+}
+
+# Order flops along a serpentine of horizontal bands over a box (x0 y0 x1 y1
+# in database units), sweeping up or down
+proc scan_serpentine {flops upward box} {
+  lassign $box x0 y0 x1 y1
+  set row_height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
+  set band [expr {max($row_height, 2 * sqrt(double($x1 - $x0) * ($y1 - $y0) / max(1, [llength $flops])))}]
+  set bands [expr {int(ceil(($y1 - $y0) / $band))}]
+  set keyed {}
+  foreach flop $flops {
+    set flop_box [$flop getBBox]
+    set row [expr {int((([$flop_box yMin] + [$flop_box yMax]) / 2 - $y0) / $band)}]
+    if {!$upward} {
+      set row [expr {$bands - 1 - $row}]
+    }
+    set x [expr {([$flop_box xMin] + [$flop_box xMax]) / 2}]
+    if {$row % 2} {
+      set x [expr {-$x}]
+    }
+    lappend keyed [list $row $x $flop]
+  }
+  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+}
+
+# Return every order of a list
+proc scan_permutations {items} {
+  if {[llength $items] <= 1} {
+    return [list $items]
+  }
+  set orders {}
+  foreach item $items {
+    foreach rest [scan_permutations [lsearch -all -inline -not -exact $items $item]] {
+      lappend orders [concat [list $item] $rest]
+    }
+  }
+  return $orders
+}
+
+# Choose an order of the gate kinds in each region of a sequence so that as
+# few region changes as can be join different kinds. Each change between
+# kinds across regions is a crossing between regions.
+proc scan_kind_orders {kind_lists} {
+  # Cost and choices so far, keyed by the last kind
+  set best [dict create "" [list 0 {}]]
+  foreach kinds $kind_lists {
+    set next [dict create]
+    dict for {last entry} $best {
+      lassign $entry cost chosen
+      foreach order [scan_permutations $kinds] {
+        set total [expr {$cost + ($last ne "" && [lindex $order 0] ne $last)}]
+        set end [lindex $order end]
+        if {![dict exists $next $end] || $total < [lindex [dict get $next $end] 0]} {
+          dict set next $end [list $total [concat $chosen [list $order]]]
+        }
+      }
+    }
+    set best $next
+  }
+  set result ""
+  dict for {last entry} $best {
+    if {$result eq "" || [lindex $entry 0] < [lindex $result 0]} {
+      set result $entry
+    }
+  }
+  puts "scan stitch: [lindex $result 0] region changes between different gate kinds"
+  return [lindex $result 1]
+}
+
+# Return the bounding box of a list of cells
+proc scan_bounding_box {cells} {
+  set boxes [lmap cell $cells {$cell getBBox}]
+  return [list [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] \
+            [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]]
+}
+
 # Swap flops for scan flops
 # dbInst swapMaster refuses masters with more pins, so each flop is destroyed
 # and created again under its own name. SI takes the flop's own D net, which
@@ -258,9 +355,25 @@ proc scan_stitch {report end_port} {
       lappend own [list $index $chain]
     }
   }
+  # Cut the sequence, which runs west to east, into the west lanes' chains,
+  # the own chains and the east lanes' chains, so that each lane's chain
+  # continues near its lane
+  set core_centre [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2}]
+  set west {}
+  set east {}
+  foreach item $continued {
+    lassign [[[dict get [lindex $item 1] driver] getInst] getLocation] x y
+    lappend [expr {$x < $core_centre ? "west" : "east"}] [list $x [lindex $item 0] [lindex $item 1]]
+  }
   set chains {}
-  foreach item [concat [lsort -integer -index 0 $own] [lsort -integer -index 0 $continued]] {
+  foreach item [lsort -real -index 0 [lsort -integer -index 1 $west]] {
+    lappend chains [lindex $item 2]
+  }
+  foreach item [lsort -integer -index 0 $own] {
     lappend chains [lindex $item 1]
+  }
+  foreach item [lsort -real -index 0 [lsort -integer -index 1 $east]] {
+    lappend chains [lindex $item 2]
   }
 
   # Balance the chains: fill the shortest up to one common length
@@ -303,34 +416,74 @@ proc scan_stitch {report end_port} {
   }
 
   # Order each clock's flops along a serpentine of horizontal bands,
-  # sweeping down and up in turn from the first scan input
+  # sweeping down and up in turn from the first scan input. At the top the
+  # flops are ordered by clock region, west to east, and within a region by
+  # its gates, each gate's flops in a serpentine of their own. A chain then
+  # leaves a region only where the sequence moves on to the next one, on the
+  # same kind of gate where both regions have it, because a scan path
+  # between regions sees the regions' whole difference in clock arrival.
+  set group_of [dict create]
+  foreach flop $flops {
+    dict set group_of $flop [scan_gate_group [[$flop findITerm CLK] getNet]]
+  }
   set core [$block getCoreArea]
-  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
   set first_pin [scan_pin_centre [dict get [lindex $chains 0] in]]
   set upward [expr {![llength $first_pin] || [lindex $first_pin 1] < ([$core yMin] + [$core yMax]) / 2}]
+  set kind_order {lane flit dec flit_out dec_out}
   set sequence {}
   foreach clock $order {
-    set count [dict get $count_of $clock]
-    set band [expr {max($row_height, 2 * sqrt(double([$core dx]) * [$core dy] / $count))}]
-    set bands [expr {int(ceil([$core dy] / $band))}]
-    set keyed {}
+    set members [dict create]
+    set grouped 0
     foreach flop $flops {
       if {[dict get $clock_of $flop] ne $clock} continue
-      set box [$flop getBBox]
-      set row [expr {int((([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $band)}]
-      if {!$upward} {
-        set row [expr {$bands - 1 - $row}]
+      set group [dict get $group_of $flop]
+      if {[llength $group]} {
+        set grouped 1
+      } else {
+        set group {- -}
       }
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      if {$row % 2} {
-        set x [expr {-$x}]
+      dict lappend members [lindex $group 0] [list [lindex $group 1] $flop]
+    }
+    if {!$grouped} {
+      set clock_flops [lmap item [dict get $members -] {lindex $item 1}]
+      lappend sequence {*}[scan_serpentine $clock_flops $upward $core_box]
+      set upward [expr {!$upward}]
+      continue
+    }
+    set regions {}
+    dict for {region items} $members {
+      set sum 0.0
+      foreach item $items {
+        set box [[lindex $item 1] getBBox]
+        set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0}]
       }
-      lappend keyed [list $row $x $flop]
+      lappend regions [list $region [expr {$sum / [llength $items]}]]
     }
-    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-      lappend sequence [lindex $item 2]
+    set region_order [lmap entry [lsort -real -index 1 $regions] {lindex $entry 0}]
+    set kind_lists {}
+    foreach region $region_order {
+      set present [lsort -unique [lmap item [dict get $members $region] {lindex $item 0}]]
+      set kinds {}
+      foreach kind [concat $kind_order $present] {
+        if {$kind in $present && $kind ni $kinds} {
+          lappend kinds $kind
+        }
+      }
+      lappend kind_lists $kinds
     }
-    set upward [expr {!$upward}]
+    foreach region $region_order kinds [scan_kind_orders $kind_lists] {
+      set by_kind [dict create]
+      foreach item [dict get $members $region] {
+        dict lappend by_kind [lindex $item 0] [lindex $item 1]
+      }
+      foreach kind $kinds {
+        set kind_flops [dict get $by_kind $kind]
+        lappend sequence {*}[scan_serpentine $kind_flops $upward [scan_bounding_box $kind_flops]]
+        set upward [expr {!$upward}]
+      }
+      puts "scan stitch:   $clock region $region: [join [lmap kind $kinds {format {%s %d} $kind [llength [dict get $by_kind $kind]]}] {, }]"
+    }
   }
 
   # Give every clock change inside a chain a plain flop before it
@@ -446,22 +599,32 @@ proc scan_stitch {report end_port} {
       if {[lsearch -exact [lmap flop $members {dict get $clock_of $flop}] $end_clock] >= 0} {
         set target $end_clock
       }
+      # Look first in the run of the last flop's gate at the chain's end, so
+      # that the chain stays in its last region
       set pin [scan_pin_centre [dict get $chain out]]
+      set tail_group [dict get $group_of [lindex $members end]]
+      set tail_start [expr {[llength $members] - 1}]
+      while {$tail_start > 0 && [dict get $group_of [lindex $members $tail_start-1]] eq $tail_group} {
+        incr tail_start -1
+      }
       set found -1
-      set nearest ""
-      for {set position [expr {[llength $members] - 1}]} {$position >= 0} {incr position -1} {
-        set flop [lindex $members $position]
-        if {[dict exists $stages $flop] || [dict get $clock_of $flop] ne $target} continue
-        if {![llength $pin]} {
-          set found $position
-          break
+      foreach first [list $tail_start 0] {
+        set nearest ""
+        for {set position [expr {[llength $members] - 1}]} {$position >= $first} {incr position -1} {
+          set flop [lindex $members $position]
+          if {[dict exists $stages $flop] || [dict get $clock_of $flop] ne $target} continue
+          if {![llength $pin]} {
+            set found $position
+            break
+          }
+          lassign [$flop getLocation] x y
+          set distance [expr {abs($x - [lindex $pin 0]) + abs($y - [lindex $pin 1])}]
+          if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+            set found $position
+          }
         }
-        lassign [$flop getLocation] x y
-        set distance [expr {abs($x - [lindex $pin 0]) + abs($y - [lindex $pin 1])}]
-        if {$nearest eq "" || $distance < $nearest} {
-          set nearest $distance
-          set found $position
-        }
+        if {$found >= 0} break
       }
       if {$found < 0} {
         error "scan stitch: chain $index has no flop on $target to end on"
@@ -505,8 +668,15 @@ proc scan_stitch {report end_port} {
     # The latch takes the clock of the flop before it and opens while that
     # clock is low, so the next flop still captures the old bit.
     set changes 0
+    set region_changes 0
+    set previous_group none
     foreach flop $members {
       set clock [dict get $clock_of $flop]
+      set group [dict get $group_of $flop]
+      if {$previous_group ne "none" && [lindex $group 0] ne [lindex $previous_group 0]} {
+        incr region_changes
+      }
+      set previous_group $group
       set clock_net [[$flop findITerm CLK] getNet]
       if {$previous_clock ne "" && $clock ne $previous_clock} {
         incr changes
@@ -569,7 +739,7 @@ proc scan_stitch {report end_port} {
       set last -
       set last_clock [dict get $chain clock]
     }
-    puts "scan chain $index: $length flip-flops ([llength $members] at this level), $changes clock changes, $changes lockups, first $first, last $last on $last_clock"
+    puts "scan chain $index: $length flip-flops ([llength $members] at this level), $changes clock changes, $changes lockups, $region_changes region changes, first $first, last $last on $last_clock"
     puts $report_file [list chain $index scan_in "scan_in\[$index\]" scan_out "scan_out\[$index\]" length $length \
                          flops [llength $members] changes $changes lockups $changes first $first last $last last_clock $last_clock]
   }
