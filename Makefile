@@ -38,7 +38,7 @@ define stamp
 endef
 
 .PHONY: all lane lane-synth lane-floorplan lane-place lane-cts lane-route lane-eco lane-final lane-views lane-early-views top top-synth top-floorplan top-place top-cts top-route top-eco top-final \
-        cells bench model ci floorplan-check utilization scan-shift own-checks own-checks-self-test signoff clean FORCE
+        cells bench model ci floorplan-check utilization scan-shift own-checks own-checks-self-test crossing-report signoff clean FORCE
 
 all: lane top
 
@@ -237,13 +237,17 @@ $(TOP)/route.odb: $(TOP)/route.stamp
 
 top-route: $(TOP)/route.odb
 
-# Top timing ECO on the extracted routed database: slew and hold at SS in
-# one session, with the hold margin covering FF. One corner a session,
-# because with several corners loaded a divided clock takes the slow
-# corner's latency to its divider at the fast one too.
+# Top timing ECO on the extracted routed database: slew, capacitance and
+# hold at SS in one session, with the hold margin covering FF. One corner a
+# session, because with several corners loaded a divided clock takes the
+# slow corner's latency to its divider at the fast one too, and one session
+# only, because the router's first passes go over the whole die after any
+# change. Setup is not repaired here: on the fifth pass the setup repair
+# stopped the session at its first move (GRT-0703, no routed segment at a
+# pin position).
 TOP_ECO_ROUTE := ROUTE_ALLOW_CONGESTION=1 ECO_DROUTE_PASSES=$(TOP_ECO_DROUTE_PASSES) ECO_CONGESTION_ITERATIONS=$(TOP_ECO_CONGESTION_ITERATIONS)
 $(TOP)/eco.stamp: $(TOP)/route.odb FORCE
-	@$(call stamp,$(TOP)/route.odb flow/eco.tcl flow/balance.tcl flow/checks.tcl constraints/chasm_frx.func.sdc $(LANE_VIEWS)/frx_lane_SS.lib,$(PLACE_VT) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_DROUTE_PASSES) $(TOP_ECO_CONGESTION_ITERATIONS) $(TOP_ROUTE_THREADS) $(TOP_ECO_REPAIR))
+	@$(call stamp,$(TOP)/route.odb flow/top_eco.tcl flow/eco.tcl flow/balance.tcl flow/checks.tcl constraints/chasm_frx.func.sdc $(LANE_VIEWS)/frx_lane_SS.lib,$(PLACE_VT) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_DROUTE_PASSES) $(TOP_ECO_CONGESTION_ITERATIONS) $(TOP_ROUTE_THREADS) $(TOP_ECO_REPAIR))
 
 $(TOP)/eco.odb: $(TOP)/eco.stamp
 	@echo "top: timing ECO"
@@ -255,7 +259,7 @@ $(TOP)/eco.odb: $(TOP)/eco.stamp
 	OUT=$(TOP) IN=route SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) ECO_CORNERS=SS ECO_PHASE=extract \
 	  $(OPENROAD) flow/eco.tcl > $(TOP)/eco_extract_SS.log 2>&1
 	OUT=$(TOP) IN=route SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) ECO_CORNERS=SS ECO_TOP=1 ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_ROUTE) \
-	  $(call OPENROAD_AT,$(TOP_ROUTE_THREADS)) flow/eco.tcl > $(TOP)/eco_SS.log 2>&1
+	  $(call OPENROAD_AT,$(TOP_ROUTE_THREADS)) flow/top_eco.tcl > $(TOP)/eco_SS.log 2>&1
 	grep -E "^eco:|violations =" $(TOP)/eco_SS.log | tail -n 10
 
 top-eco: $(TOP)/eco.odb
@@ -343,11 +347,19 @@ own-checks:
 	done
 	echo "own checks: clock arrivals by unit and the SRAM clock offset"
 	$(TOP_GROUPS) $(OPENROAD) scripts/clock_groups.tcl || status=1
+	echo "own checks: static drop at the top's own cells"
+	IR_DIR=$(OWN_TOP_RUN)/ir TOP_NETLIST=$(OWN_TOP_RUN)/layout/final.v python3 scripts/ir_top_cells.py || status=1
 	echo "own checks: decision latency"
 	BENCH_LOG=$(OWN_TOP_RUN)/bench/run.test=workload.log scripts/decision_latency.sh || status=1
 	echo "own checks: four-state reset"
 	scripts/check_reset_x.sh --self-test || status=1
 	exit $$status
+
+# Crossing report from the flat timing of the own checks
+CROSSING_RUN ?= the last whole run
+crossing-report:
+	FLAT_DIR=build/checks/flat RUN="$(CROSSING_RUN)" python3 scripts/crossing_report.py > runs/crossing_report.rst || {
+	  echo "crossing report: the limit is missed, see runs/crossing_report.rst"; exit 1; }
 
 # Each own check must fail on its bad input
 own-checks-self-test:
@@ -360,6 +372,8 @@ own-checks-self-test:
 	fi
 	echo "clock groups: an SRAM offset limit of 0 ps failed as expected"
 	scripts/decision_latency.sh --self-test
+	python3 scripts/crossing_report.py --self-test
+	python3 scripts/ir_top_cells.py --self-test
 	for db in $(wildcard $(LANE)/final.odb $(TOP)/final.odb); do
 	  if DB=$$db BAD=tests/cases/floorplan_bad_edits.tcl $(OPENROAD) scripts/utilization_check.tcl; then
 	    echo "utilization check passed the bad edits on $$db"
@@ -373,7 +387,7 @@ signoff: lane-views top-final
 	status=0
 	signoff run signoff/frx_lane.toml -j $(THREADS) || status=1
 	signoff run signoff/chasm_frx.toml -j $(THREADS) || status=1
-	$(MAKE) scan-shift own-checks-self-test own-checks || status=1
+	$(MAKE) scan-shift own-checks-self-test own-checks crossing-report || status=1
 	exit $$status
 
 # Testbench on the RTL

@@ -84,9 +84,9 @@ LANE_ROUTE_HOLD_MARGIN = 25
 # flat timing across the hierarchy than on the partition alone.
 LANE_ECO_HOLD_MARGIN = 6
 # The top's ECO repairs only when this is 1. Its fourth session on the
-# routed top made setup, hold, slew and routing worse, and the next one
-# waits for the top routed on the rebuilt clock trees.
-TOP_ECO_REPAIR = 0
+# routed top made setup, hold, slew and routing worse, because the resizer
+# gave the nets it made no wire; flow/top_eco.tcl now estimates them.
+TOP_ECO_REPAIR = 1
 # The top's one ECO session repairs hold at SS with a margin that covers FF:
 # in its first whole run, hold on the same paths read 24 ps worse at FF
 # (-148.1 ps) than at SS (-124.5 ps)
