@@ -85,8 +85,11 @@ LANE_ROUTE_HOLD_MARGIN = 25
 LANE_ECO_HOLD_MARGIN = 6
 # The top's ECO repairs only when this is 1. Its fourth session on the
 # routed top made setup, hold, slew and routing worse, because the resizer
-# gave the nets it made no wire; flow/top_eco.tcl now estimates them.
-TOP_ECO_REPAIR = 1
+# gave the nets it made no wire; flow/top_eco.tcl now estimates them. On
+# the sixth pass the ECO's detailed routing stopped at 13,590 markers after
+# its ten passes (40,847 after the first), so the routed database passes
+# unchanged until that is found.
+TOP_ECO_REPAIR = 0
 # The top's one ECO session repairs hold at SS with a margin that covers FF:
 # in its first whole run, hold on the same paths read 24 ps worse at FF
 # (-148.1 ps) than at SS (-124.5 ps)

@@ -92,9 +92,9 @@ reason = "the chains are stitched after placement; the RTL ties scan_out low"
 [[crossing]]
 scheme = "other"
 from = ["rst_lane_n"]
-to = ["u_clock_*.u_lane_gate.u_icg"]
+to = ["u_clock_*.u_lane_gate.u_icg", "clone_*_u_clock_*.u_lane_gate.u_icg"]
 modes = ["func"]
-reason = "while rst_lane_n is low, each region's clk_lane gate passes clk_lane through its test input, so that the held-high register behind it loads 1 from any start state; the gate's enable is already 1 when rst_lane_n rises, so its release changes no clock edge (microarchitecture, Clocks and resets)"
+reason = "while rst_lane_n is low, each region's clk_lane gate passes clk_lane through its test input, so that the held-high register behind it loads 1 from any start state; the gate's enable is already 1 when rst_lane_n rises, so its release changes no clock edge (microarchitecture, Clocks and resets); the timing repair's copies of a gate (clone_*) take the same inputs"
 
 [[crossing]]
 scheme = "reset"
@@ -116,6 +116,13 @@ scheme = "other"
 from = ["u_clock_lane*.rst_lane"]
 to = ["u_lane*.rst_lane"]
 reason = "each lane's reset is registered on its site's clk_lane gate at the top and enters the lane's clk_ring logic through the lane's own two-flip-flop synchronizer (u_registers.u_status_sync), which the lane's own run checks"
+
+# Scan chain end
+[[crossing]]
+scheme = "other"
+from = ["u_top_registers.renak_written[15]"]
+to = ["scan_out"]
+reason = "the last flip-flop of a scan chain drives its scan_out port, which carries data only while the chains shift in scan_shift; chain 0 continues lane 0's chain through the ring node's flip-flops, which lie first in the west-to-east order, and ends on one of them"
 
 # Ring crossings
 [[crossing]]
