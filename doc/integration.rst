@@ -185,9 +185,11 @@ In scan shift, set ``test_mode`` and ``scan_en`` to 1 and clock
 passes clk_lane, the reset synchronizers are bypassed, and the SRAMs are
 disabled. There are
 24 chains from ``scan_in[n]`` to ``scan_out[n]``. Chains 2L and 2L+1 start
-in lane L and continue through about 161 top flip-flops. Chains 16 to 23
-hold top flip-flops only. In the fifth pass of the top the longest chain
-held 1,377 flip-flops, against a limit of 1,500. A lockup latch (DLLx1)
+in lane L and continue through about 257 top flip-flops. Chains 16 to 23
+hold top flip-flops only. The top's flip-flops are ordered by clock region
+from west to east, so a chain leaves a region only between gates of one
+kind. In the sixth pass of the top the longest chain held 1,377
+flip-flops, against a limit of 1,500. A lockup latch (DLLx1)
 sits at every change of clock along a chain. The scan flop (SDFHx1) has only
 an inverting output, so a bit leaves a chain inverted once for each
 flip-flop that it passes. The stitch writes each chain's length, ends and
@@ -218,22 +220,23 @@ The static drop limit of 3% of the supply is shared between the levels,
        its whole sign-off run, section Fixed outline: fifth build)
    * - ``chasm_frx``
      - 1.5%
-     - VDD 1.54%, VSS 1.65% (over the top's share, open)
-     - the top's whole sign-off run of its fifth pass (Top at the fixed
-       outline with the designed clock distribution, section Detailed
-       routing and the whole sign-off run)
+     - VDD 1.54%, VSS 1.65% as sign-off reads them, with each lane's whole
+       current on one node of one lane pin (open as a fault of the
+       command); the top's own cells read 1.16% and 1.23% on the same
+       solution (``scripts/ir_top_cells.py``)
+     - the top's whole sign-off run of its sixth pass (Top, sixth pass)
 
 A lane draws 5.02 mW under the sustained workload, at SS, in the same run
-of the lane. The whole block draws 111.0 mW in the top's run.
+of the lane. The whole block draws 111.1 mW in the top's run.
 
 SRAM timing
 -----------
 
 The hold buffer's eight SRAMs have a typical timing view only, which the SDC
 derates by a further 10% either way at every corner. Every figure on a path
-into or out of an SRAM is therefore an estimate. In the top's fifth pass
-the SRAM clock pins arrived 27.7 ps before the clk_lane registers' mean at
-SS (the flow's extraction), against 60 ps planned.
+into or out of an SRAM is therefore an estimate. In the top's sixth pass
+the SRAM clock pins arrived within 9.5 ps of the clk_lane registers' mean
+at SS (the flow's extraction), against 60 ps planned.
 
 Keep-out and layers
 -------------------
@@ -330,7 +333,13 @@ With the top's corners swapped, 4,458 of the 4,478 arcs differ by more than
 On the views of the top's fifth pass (``make handoff-check``) the check
 fails the same way: 295 clock-to-output arcs at SS and 2 at FF differ by
 more than 10 ps, up to 57.5 ps and 23.6 ps (both at ``flit_data[929]``),
-and the four forwarded-clock arcs are on the model's side only.
+and the four forwarded-clock arcs are on the model's side only. The models
+are written with the SDC's 5% derates, which the flat side leaves out. With
+the derates read on the flat side too (a trial on the fifth pass's views),
+``flit_data[1]`` moves from 735.3 to 772.0 ps against the model's 739.7 ps
+and ``flit_data[929]`` from 728.4 to 764.8 ps against 785.9 ps, and 4,475
+of the 4,478 arcs then differ by more than 10 ps, so the derates do not
+explain the differences.
 
 Pin order
 ---------
@@ -347,7 +356,7 @@ Open items
 ----------
 
 The block is not signed off. The lane reads SIGNOFF PASS; the top's whole
-run of its fifth pass reads SIGNOFF FAIL with 23 checks passed. Every open
+run of its sixth pass reads SIGNOFF FAIL with 23 checks passed. Every open
 item stands in ``signoff/pending`` with its figure and cause. For the
 integrator the ones that matter are:
 
@@ -355,25 +364,26 @@ integrator the ones that matter are:
    :header-rows: 1
 
    * - Item
-     - Figure on the fifth pass
+     - Figure on the sixth pass
    * - Setup and hold
-     - setup -60.7 ps at SS on one scan input; hold -32.1 ps at SS and
-       -114.0 ps at FF, mostly on scan paths, never repaired on the routed
-       database
+     - setup -137.0 ps at SS on a scan path and -369.2 ps at
+       ``scan_out[15]``; hold -36.9 ps at SS and -109.0 ps at FF (PIPE
+       inputs into lane 5 the worst), never repaired on the routed database
    * - Slew and capacitance
-     - 915 pins over the slew limit at SS, one port buffer over its
-       capacitance limit, 50 clock pins over the clock slew limit at TT
+     - 795 pins over the slew limit at SS, one port buffer over its
+       capacitance limit, 61 clock pins over the clock slew limit at TT
    * - Clocks across the hierarchy
-     - skew up to 197.1 ps (clk_ring) and 179.9 ps (clk_flit), clk_lane
-       insertion 645.8 ps, and 128.8 ps between launch and capture clocks
-       at the top, all at SS
+     - skew up to 328.8 ps (clk_lane), clk_lane insertion 744.2 ps, and
+       between launch and capture clocks 132.1 ps at the top and 146.7 ps
+       at lane 5, all at SS (``runs/crossing_report.rst``)
    * - Static IR drop
-     - VDD 1.54% and VSS 1.65% in the top's grid, against its 1.5% share
+     - VDD 1.54% and VSS 1.65% as sign-off reads them, the top's own cells
+       1.16% and 1.23%, against the top's 1.5% share
 
 The hand-off itself has these open items:
 
-- The views are built from the lane's fifth build and the top's fifth pass
-  (``make handoff``); the top's read-back fails on its output arcs (up to
-  57.5 ps at SS) and forwarded clocks.
+- The views in ``build/handoff`` were last built from the lane's fifth
+  build and the top's fifth pass, not yet from the sixth (``make
+  handoff``).
 - The top's read-back fails on its output arcs and forwarded clocks, as
   described under Read-back check.

@@ -216,7 +216,7 @@ of the lane. SLVT is 0% at both levels, the lane's routed utilization is
      - 128.8 / 140.8 ps
    * - Crossing arrival inside the lanes
      - up to 121.4 ps
-     - 29.9 to 48.9 ps
+     - 30.3 to 115.3 ps at SS (lanes 5 and 6 missed), 26.6 to 79.7 ps at FF
    * - Top utilization
      - 55.7%
      - 54.9%
