@@ -87,7 +87,7 @@ LANE_ECO_HOLD_MARGIN = 6
 # routed top made setup, hold, slew and routing worse, because the resizer
 # gave the nets it made no wire; flow/top_eco.tcl now estimates them. On
 # the sixth pass the ECO's detailed routing stopped at 13,590 markers after
-# its ten passes (40,847 after the first), so the routed database passes
+# its eleven passes (40,847 after the first), so the routed database passes
 # unchanged until that is found.
 TOP_ECO_REPAIR = 0
 # The top's one ECO session repairs hold at SS with a margin that covers FF:

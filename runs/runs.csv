@@ -54,5 +54,5 @@ top_place_9,top placement of the sixth pass: scan chains stitched by clock regio
 top_cts_9,top clock tree of the sixth pass: same trunk and balance (SS; hold repaired at FF in its own session to +10.0 ps with 5887 buffers),-17.60,-18.53,10.0,,,55609
 top_gr_9,top global route of the sixth pass (SS; global-route parasitics),-407.01,-822.65,-73.30,11403,,
 top_route_9,top detailed route of the sixth pass (14 threads; 34712 markers after the first pass and none after the seventh in 39 minutes; a first attempt was stopped by the kernel's out-of-memory kill at 80% of its second pass while an ECO trial ran beside it),,,,,0,
-top_eco_9,top timing ECO on the sixth pass's routed database (SS; WNS before the repair and hold after it on estimates; hold and slew only; 118 lane outputs buffered; 3101 nets rerouted; routing stopped at 13590 markers after its ten passes; not used),-391.88,,30.02,,13590,
+top_eco_9,top timing ECO on the sixth pass's routed database (SS; WNS before the repair and hold after it on estimates; hold and slew only; 118 lane outputs buffered; 3101 nets rerouted; routing stopped at 13590 markers after its eleven passes; not used),-391.88,,30.02,,13590,
 top_signoff_9,top whole sign-off run of the sixth pass (SS setup; FF hold; SIGNOFF FAIL with 23 passed; crossings pass alone with two entries added),-137.03,,-108.98,,0,

@@ -121,12 +121,11 @@ Timing ECO
 
 For this pass the top's ECO (``flow/top_eco.tcl``, which runs
 ``flow/eco.tcl``) was switched on, in one session at SS on the routed
-database: slew and capacitance by
-``repair_design`` and by upsizing the drivers of pins still over 288 ps on
-the extracted parasitics, then hold with a margin of 30 ps that covers FF,
-then legalization with every unchanged cell locked and routing of the
-touched nets only. Two faults were found first, each on the fifth pass's
-routed database:
+database: slew and capacitance by ``repair_design`` and by upsizing the
+drivers of pins still over 288 ps on the extracted parasitics, then hold
+with a margin of 30 ps that covers FF, then legalization with every
+unchanged cell locked and routing of the touched nets only. Two faults were
+found first, each on the fifth pass's routed database:
 
 - The resizer gave the nets that it made no wire at all. A trial on the
   lane's routed database, with 2,395 repeaters added by ``repair_design``,
@@ -154,12 +153,12 @@ over 288 ps at the lane's pin (BUFx6f), which takes the routed wire off the
 lane's driver: on the fifth pass 113 nets, and the pins over 288 ps went
 from 2,144 to 1,944 before the repair proper; on the sixth, 118 nets.
 
-The ECO repaired hold to +30.0 ps on its estimates and rerouted 3,101
-nets, but its detailed routing did not converge: 40,847 markers after the
-first pass, 14,739 after the second and 13,590 from the fifth to the tenth
-(7,310 shorts, 3,676 end-of-line keep-outs, 983 cut spacings), spread over
-the centre column (7,182), the lanes and their channels (5,165) and the
-south strip (1,243). A pin without an access point (DRT-1231 at
+The ECO repaired hold to +30.0 ps on its estimates and rerouted 3,101 nets,
+but its detailed routing did not converge: 40,847 markers after the first
+pass, 14,739 after the second and 13,590 from the sixth to the last of its
+eleven (7,310 shorts, 3,676 end-of-line keep-outs, 983 cut spacings),
+spread over the centre column (7,182), the lanes and their channels (5,165)
+and the south strip (1,243). A pin without an access point (DRT-1231 at
 ``u_slot_table.g_entry[90].entry_correction[9]`` SE) had stopped the first
 attempt, and the script took that net's wires off and routed again. The
 cause of the markers is not found. ``TOP_ECO_REPAIR`` is back at 0, the
