@@ -333,8 +333,10 @@ With the top's corners swapped, 4,458 of the 4,478 arcs differ by more than
 On the views of the top's fifth pass (``make handoff-check``) the check
 fails the same way: 295 clock-to-output arcs at SS and 2 at FF differ by
 more than 10 ps, up to 57.5 ps and 23.6 ps (both at ``flit_data[929]``),
-and the four forwarded-clock arcs are on the model's side only. The models
-are written with the SDC's 5% derates, which the flat side leaves out. With
+and the four forwarded-clock arcs are on the model's side only. On the
+sixth pass's views it fails the same way, with 338 arcs at SS and 5 at FF
+over 10 ps, up to 34.3 ps and 14.3 ps (both at ``flit_data[817]``). The
+models are written with the SDC's 5% derates, which the flat side leaves out. With
 the derates read on the flat side too (a trial on the fifth pass's views),
 ``flit_data[1]`` moves from 735.3 to 772.0 ps against the model's 739.7 ps
 and ``flit_data[929]`` from 728.4 to 764.8 ps against 785.9 ps, and 4,475
@@ -350,7 +352,7 @@ south and north from west to east, east and west from south to north. They
 are written by ``scripts/pin_order.tcl`` from the routed databases with
 ``make pin-order``, and the first line of each names the database it came
 from. The files now in ``doc/`` come from the lane's fifth build and the top's
-fifth pass.
+sixth pass.
 
 Open items
 ----------
@@ -382,8 +384,7 @@ integrator the ones that matter are:
 
 The hand-off itself has these open items:
 
-- The views in ``build/handoff`` were last built from the lane's fifth
-  build and the top's fifth pass, not yet from the sixth (``make
-  handoff``).
+- The views are built from the lane's fifth build and the top's sixth
+  pass (``make handoff``).
 - The top's read-back fails on its output arcs and forwarded clocks, as
   described under Read-back check.
