@@ -332,16 +332,16 @@ With the top's corners swapped, 4,458 of the 4,478 arcs differ by more than
 
 On the views of the top's fifth pass (``make handoff-check``) the check
 fails the same way: 295 clock-to-output arcs at SS and 2 at FF differ by
-more than 10 ps, up to 57.5 ps and 23.6 ps (both at ``flit_data[929]``),
-and the four forwarded-clock arcs are on the model's side only. On the
-sixth pass's views it fails the same way, with 338 arcs at SS and 5 at FF
-over 10 ps, up to 34.3 ps and 14.3 ps (both at ``flit_data[817]``). The
-models are written with the SDC's 5% derates, which the flat side leaves out. With
-the derates read on the flat side too (a trial on the fifth pass's views),
+more than 10 ps, up to 57.5 ps and 23.6 ps (both at ``flit_data[929]``), and
+the four forwarded-clock arcs are on the model's side only. On the sixth
+pass's views it fails the same way, with 338 arcs at SS and 5 at FF over 10
+ps, up to 34.3 ps and 14.3 ps (both at ``flit_data[817]``). The models are
+written with the SDC's 5% derates, which the flat side leaves out. With the
+derates read on the flat side too (a trial on the fifth pass's views),
 ``flit_data[1]`` moves from 735.3 to 772.0 ps against the model's 739.7 ps
-and ``flit_data[929]`` from 728.4 to 764.8 ps against 785.9 ps, and 4,475
-of the 4,478 arcs then differ by more than 10 ps, so the derates do not
-explain the differences.
+and ``flit_data[929]`` from 728.4 to 764.8 ps against 785.9 ps, and 4,475 of
+the 4,478 arcs then differ by more than 10 ps, so the derates do not explain
+the differences.
 
 Pin order
 ---------
