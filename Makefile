@@ -103,7 +103,7 @@ lane-route: $(LANE)/route.odb
 
 # Lane timing ECO on the extracted routed database
 $(LANE)/eco.stamp: $(LANE)/route.odb FORCE
-	@$(call stamp,$(LANE)/route.odb flow/eco.tcl flow/checks.tcl constraints/frx_lane.func.sdc constraints/frx_lane.scan_shift.sdc constraints/frx_lane.loads.sdc,$(PLACE_VT) $(LANE_ECO_HOLD_MARGIN) $(LANE_ECO_THREADS))
+	@$(call stamp,$(LANE)/route.odb flow/eco.tcl flow/balance.tcl flow/checks.tcl constraints/frx_lane.func.sdc constraints/frx_lane.scan_shift.sdc constraints/frx_lane.loads.sdc,$(PLACE_VT) $(LANE_ECO_HOLD_MARGIN) $(LANE_ECO_THREADS))
 
 $(LANE)/eco.odb: $(LANE)/eco.stamp
 	@echo "lane: timing ECO"
@@ -194,12 +194,12 @@ top-floorplan: $(TOP)/floorplan.odb
 
 # Top placement
 $(TOP)/place.stamp: $(TOP)/floorplan.odb $(LANE)/place.odb FORCE
-	@$(call stamp,$(TOP)/floorplan.odb flow/place.tcl flow/clock_regions.tcl flow/checks.tcl constraints/chasm_frx.func.sdc flow/spares.tcl flow/scan.tcl $(LANE)/scan_chains.txt $(LANE_VIEWS)/frx_lane_SS.lib,$(TOP_PLACE_DENSITY) $(PLACE_VT) $(TOP_SPARES) $(TOP_SCAN_ENABLE_GROUP) $(TOP_MAX_WIRE_UM))
+	@$(call stamp,$(TOP)/floorplan.odb flow/place.tcl flow/clock_regions.tcl flow/checks.tcl constraints/chasm_frx.func.sdc flow/spares.tcl flow/scan.tcl $(LANE)/scan_chains.txt $(LANE_VIEWS)/frx_lane_SS.lib,$(TOP_PLACE_DENSITY) $(PLACE_VT) $(TOP_SPARES) $(TOP_SCAN_ENABLE_GROUP) $(TOP_SCAN_END_REACH) $(TOP_MAX_WIRE_UM))
 
 $(TOP)/place.odb: $(TOP)/place.stamp
 	@echo "top: placement"
 	OUT=$(TOP) SDC=constraints/chasm_frx.func.sdc MAX_WIRE_UM=$(TOP_MAX_WIRE_UM) CLOCK_REGIONS=1 PLACE_DENSITY=$(TOP_PLACE_DENSITY) FLOW_VT="$(PLACE_VT)" SPARES="$(TOP_SPARES)" TOP_STRIP=$(TOP_STRIP) \
-	  SCAN_LANE_CHAINS=$(LANE)/scan_chains.txt SCAN_ENABLE_GROUP=$(TOP_SCAN_ENABLE_GROUP) \
+	  SCAN_LANE_CHAINS=$(LANE)/scan_chains.txt SCAN_ENABLE_GROUP=$(TOP_SCAN_ENABLE_GROUP) SCAN_END_REACH=$(TOP_SCAN_END_REACH) \
 	  MACROS="fakeram_256x128 frx_lane" LANE_VIEWS=$(LANE_VIEWS) \
 	  $(OPENROAD) flow/place.tcl > $(TOP)/place.log 2>&1
 	grep -E "^(tns|wns|worst slack)|Design area|constraints:|supplies:|macros:" $(TOP)/place.log
@@ -210,7 +210,7 @@ top-place: $(TOP)/place.odb
 TOP_MACROS := MACROS="fakeram_256x128 frx_lane" LANE_VIEWS=$(LANE_VIEWS)
 
 $(TOP)/cts.stamp: $(TOP)/place.odb FORCE
-	@$(call stamp,$(TOP)/place.odb flow/cts.tcl flow/clock_trunk.tcl flow/hold.tcl flow/checks.tcl constraints/chasm_frx.func.sdc $(LANE_VIEWS)/frx_lane_SS.lib $(LANE_VIEWS)/frx_lane_FF.lib,$(PLACE_VT) $(TOP_CTS_TREE_ARGS) $(TOP_MAX_WIRE_UM))
+	@$(call stamp,$(TOP)/place.odb flow/cts.tcl flow/clock_trunk.tcl flow/clock_regions.tcl flow/hold.tcl flow/checks.tcl constraints/chasm_frx.func.sdc $(LANE_VIEWS)/frx_lane_SS.lib $(LANE_VIEWS)/frx_lane_FF.lib,$(PLACE_VT) $(TOP_CTS_TREE_ARGS) $(TOP_MAX_WIRE_UM))
 
 $(TOP)/cts.odb: $(TOP)/cts.stamp
 	@echo "top: clock tree"
@@ -225,32 +225,34 @@ top-cts: $(TOP)/cts.odb
 
 # Top routing on M2 to M7, over the lanes
 $(TOP)/route.stamp: $(TOP)/cts.odb FORCE
-	@$(call stamp,$(TOP)/cts.odb flow/route.tcl flow/checks.tcl constraints/chasm_frx.func.sdc $(LANE_VIEWS)/frx_lane_SS.lib,$(PLACE_VT) $(TOP_MAX_LAYER) $(TOP_CLOCK_LAYERS) $(TOP_ROUTE_THREADS))
+	@$(call stamp,$(TOP)/cts.odb flow/route.tcl flow/top_route.tcl flow/top_vias.tcl flow/checks.tcl constraints/chasm_frx.func.sdc $(LANE_VIEWS)/frx_lane_SS.lib,$(PLACE_VT) $(TOP_MAX_LAYER) $(TOP_CLOCK_LAYERS) $(TOP_ROUTE_THREADS))
 
 $(TOP)/route.odb: $(TOP)/route.stamp
 	@echo "top: routing"
 	OUT=$(TOP) SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) MAX_LAYER=$(TOP_MAX_LAYER) ROUTE_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) HOLD_SESSION=1 ROUTE_ALLOW_CONGESTION=1 ROUTE_CLOCK_NDR=0 ROUTE_PHASE=global \
-	  $(OPENROAD) flow/route.tcl > $(TOP)/global_route.log 2>&1
+	  $(OPENROAD) flow/top_route.tcl > $(TOP)/global_route.log 2>&1
 	OUT=$(TOP) SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) MAX_LAYER=$(TOP_MAX_LAYER) ROUTE_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) HOLD_SESSION=1 ROUTE_ALLOW_CONGESTION=1 ROUTE_PHASE=detail \
-	  $(call OPENROAD_AT,$(TOP_ROUTE_THREADS)) flow/route.tcl > $(TOP)/route.log 2>&1
+	  $(call OPENROAD_AT,$(TOP_ROUTE_THREADS)) flow/top_route.tcl > $(TOP)/route.log 2>&1
 	grep -E "^(tns|wns|worst slack)|Total wire length|violations" $(TOP)/route.log | tail -n 8
 
 top-route: $(TOP)/route.odb
 
-# Top timing ECO on the extracted routed database, in one round for each
-# corner of TOP_ECO_CORNERS, each on the routed and extracted database of
-# the round before. One corner a session, because with several corners
-# loaded a divided clock takes the slow corner's latency to its divider at
-# the fast one too. Each round repairs and routes globally in one session
-# and routes in detail in sessions of their own (flow/top_eco_route.tcl), a
-# new one after each pin without an access point. TOP_ECO_SLEW switches the
-# slew repair. Setup is not repaired here: on the fifth pass the setup
+# Top timing ECO on the extracted routed database, in rounds of one mode
+# and one corner each (TOP_ECO_ROUNDS, as MODE_CORNER), each on the routed
+# and extracted database of the round before. One corner a session, because
+# with several corners loaded a divided clock takes the slow corner's
+# latency to its divider at the fast one too. Each round lists the setup
+# slack at SS in func, repairs and routes globally in one session, and
+# routes in detail in sessions of their own (flow/top_eco_route.tcl), a new
+# one after each pin without an access point. Hold is repaired by delay
+# cells at the failing pins within that setup slack. TOP_ECO_SLEW switches
+# the slew repair. Setup is not repaired here: on the fifth pass the setup
 # repair stopped the session at its first move (GRT-0703, no routed segment
 # at a pin position).
 TOP_ECO_ROUTE := ROUTE_ALLOW_CONGESTION=1 ECO_DROUTE_PASSES=$(TOP_ECO_DROUTE_PASSES) ECO_CONGESTION_ITERATIONS=$(TOP_ECO_CONGESTION_ITERATIONS) \
   MAX_LAYER=$(TOP_MAX_LAYER) ROUTE_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS)
 $(TOP)/eco.stamp: $(TOP)/route.odb FORCE
-	@$(call stamp,$(TOP)/route.odb flow/top_eco.tcl flow/top_eco_route.tcl flow/eco.tcl flow/balance.tcl flow/checks.tcl constraints/chasm_frx.func.sdc $(LANE_VIEWS)/frx_lane_SS.lib $(LANE_VIEWS)/frx_lane_FF.lib,$(PLACE_VT) $(TOP_ECO_CORNERS) $(TOP_ECO_SLEW) $(TOP_ECO_HOLD_MARGIN_SS) $(TOP_ECO_HOLD_MARGIN_FF) $(TOP_ECO_DROUTE_PASSES) $(TOP_ECO_CONGESTION_ITERATIONS) $(TOP_ROUTE_THREADS) $(TOP_ECO_REPAIR) $(TOP_MAX_LAYER) $(TOP_CLOCK_LAYERS))
+	@$(call stamp,$(TOP)/route.odb flow/top_eco.tcl flow/top_vias.tcl flow/top_eco_route.tcl flow/top_setup_slacks.tcl flow/eco.tcl flow/balance.tcl flow/checks.tcl constraints/chasm_frx.func.sdc constraints/chasm_frx.scan_shift.sdc $(LANE_VIEWS)/frx_lane_SS.lib $(LANE_VIEWS)/frx_lane_FF.lib,$(PLACE_VT) $(TOP_ECO_ROUNDS) $(TOP_ECO_SLEW) $(TOP_ECO_HOLD_MARGIN_SS) $(TOP_ECO_HOLD_MARGIN_FF) $(TOP_ECO_DROUTE_PASSES) $(TOP_ECO_CONGESTION_ITERATIONS) $(TOP_ROUTE_THREADS) $(TOP_ECO_REPAIR) $(TOP_MAX_LAYER) $(TOP_CLOCK_LAYERS))
 
 $(TOP)/eco.odb: $(TOP)/eco.stamp
 	@echo "top: timing ECO"
@@ -260,30 +262,37 @@ $(TOP)/eco.odb: $(TOP)/eco.stamp
 	  exit 0
 	fi
 	input=route
-	for corner in $(TOP_ECO_CORNERS); do
+	for round in $(TOP_ECO_ROUNDS); do
+	  mode=$${round%_*}
+	  corner=$${round##*_}
 	  margin=$(TOP_ECO_HOLD_MARGIN_SS)
 	  if [ $$corner = FF ]; then margin=$(TOP_ECO_HOLD_MARGIN_FF); fi
+	  echo "top: ECO round $$round on $$input"
 	  OUT=$(TOP) IN=$$input SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) ECO_CORNERS=SS ECO_PHASE=extract \
-	    $(OPENROAD) flow/eco.tcl > $(TOP)/eco_extract_$$corner.log 2>&1
-	  rm -f $(TOP)/eco_global_route.odb $(TOP)/eco_global_route.guide $(TOP)/eco.odb $(TOP)/eco_$$corner.odb
-	  OUT=$(TOP) IN=$$input SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) ECO_CORNERS=$$corner ECO_TOP=1 ECO_HOLD_MARGIN=$$margin ECO_SLEW=$(TOP_ECO_SLEW) $(TOP_ECO_ROUTE) \
-	    $(call OPENROAD_AT,$(TOP_ROUTE_THREADS)) flow/top_eco.tcl > $(TOP)/eco_$$corner.log 2>&1
-	  grep -E "^eco:" $(TOP)/eco_$$corner.log | grep -v "round\|no larger drive" | tail -n 8
+	    $(OPENROAD) flow/eco.tcl > $(TOP)/eco_extract_$$round.log 2>&1
+	  OUT=$(TOP) IN=$$input SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) \
+	    $(OPENROAD) flow/top_setup_slacks.tcl > $(TOP)/eco_slacks_$$round.log 2>&1
+	  tail -n 1 $(TOP)/eco_slacks_$$round.log
+	  rm -f $(TOP)/eco_global_route.odb $(TOP)/eco_global_route.guide $(TOP)/eco.odb $(TOP)/eco_$$round.odb
+	  OUT=$(TOP) IN=$$input SDC=constraints/chasm_frx.$$mode.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) ECO_CORNERS=$$corner ECO_TOP=1 ECO_HOLD_MARGIN=$$margin ECO_SLEW=$(TOP_ECO_SLEW) \
+	    ECO_SETUP_SLACKS=$(TOP)/$${input}_setup_SS.txt $(TOP_ECO_ROUTE) \
+	    $(call OPENROAD_AT,$(TOP_ROUTE_THREADS)) flow/top_eco.tcl > $(TOP)/eco_$$round.log 2>&1
+	  grep -E "^eco:" $(TOP)/eco_$$round.log | grep -v "round [0-9],\|no larger drive\|hold at .* left at" | tail -n 8
 	  if [ -f $(TOP)/eco.odb ]; then
-	    mv $(TOP)/eco.odb $(TOP)/eco_$$corner.odb
+	    mv $(TOP)/eco.odb $(TOP)/eco_$$round.odb
 	  else
 	    route_in=eco_global_route
 	    for attempt in 1 2 3 4; do
 	      status=0
-	      OUT=$(TOP) IN=$$route_in NAME=eco_$$corner $(TOP_ECO_ROUTE) \
-	        $(call OPENROAD_AT,$(TOP_ROUTE_THREADS)) flow/top_eco_route.tcl > $(TOP)/eco_route_$${corner}_$$attempt.log 2>&1 || status=$$?
-	      grep -E "^eco route:|violations =" $(TOP)/eco_route_$${corner}_$$attempt.log | tail -n 3
+	      OUT=$(TOP) IN=$$route_in NAME=eco_$$round $(TOP_ECO_ROUTE) \
+	        $(call OPENROAD_AT,$(TOP_ROUTE_THREADS)) flow/top_eco_route.tcl > $(TOP)/eco_route_$${round}_$$attempt.log 2>&1 || status=$$?
+	      grep -E "^eco route:|violations =" $(TOP)/eco_route_$${round}_$$attempt.log | tail -n 3
 	      if [ $$status = 0 ]; then break; fi
 	      if [ $$status != 3 ] || [ $$attempt = 4 ]; then exit 1; fi
 	      route_in=eco_retry
 	    done
 	  fi
-	  input=eco_$$corner
+	  input=eco_$$round
 	done
 	cp $(TOP)/$$input.odb $@
 

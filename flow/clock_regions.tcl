@@ -30,6 +30,76 @@ proc stack_cells {cells x y} {
   }
 }
 
+# Move the glue cells of moved region cells with them: a cell that is no
+# register and whose every signal neighbour is a moved cell, a hardened
+# block's pin or a port goes to the centre of its moved neighbours. On the
+# sixth pass an inverter between two registers of the ack/NAK clock site, and
+# one between lane 6's reset register and the lane's pin, stayed where global
+# placement had put them, far from both (326 ps of slew on one). Two rounds
+# take chains of two such cells.
+proc move_glue_cells {cells} {
+  set moved [dict create]
+  foreach inst $cells {
+    dict set moved $inst 1
+  }
+  set glued 0
+  for {set round 0} {$round < 2} {incr round} {
+    set candidates [dict create]
+    dict for {inst -} $moved {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16} continue
+        foreach other [$net getITerms] {
+          set cell [$other getInst]
+          set master [$cell getMaster]
+          if {[dict exists $moved $cell] || [$master isBlock] || [regexp {^(DFF|SDF|DLL|DHL|ICG)} [$master getName]]} continue
+          dict set candidates $cell 1
+        }
+      }
+    }
+    dict for {cell -} $candidates {
+      set xs {}
+      set ys {}
+      set glue 1
+      foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {$neighbour eq $cell || [[$neighbour getMaster] isBlock]} continue
+          if {![dict exists $moved $neighbour]} {
+            set glue 0
+            break
+          }
+          lassign [$neighbour getLocation] x y
+          lappend xs $x
+          lappend ys $y
+        }
+        if {!$glue} break
+      }
+      if {!$glue || ![llength $xs]} continue
+      $cell setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+      $cell setPlacementStatus PLACED
+      dict set moved $cell 1
+      incr glued
+    }
+  }
+  puts "clock regions: $glued glue cells moved with their region cells"
+}
+
+# Keep the clock gates out of the timing repair. At the placement of the
+# sixth pass the setup repair cloned lane 0's clk_lane gate
+# (clone_1_u_clock_lane0.u_lane_gate.u_icg), whose test input the reset then
+# drove as it drives the gate itself, and which the plan does not draw. The
+# top's placement and clock tree stages repair without cloning any gate.
+if {![llength [info commands frx_repair_timing]]} {
+  rename repair_timing frx_repair_timing
+  proc repair_timing {args} {
+    frx_repair_timing -skip_gate_cloning {*}$args
+  }
+}
+
 # Move each lane site into the channel beside its lane's clock pins, the clock
 # entry to the clk_lane pin and the ack/NAK port into the east strip. The
 # global placer keeps out of the channels and strips, whose soft blockages
@@ -39,6 +109,7 @@ proc place_clock_regions {} {
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
   set moved 0
+  set all_cells {}
 
   # Put each lane site at its lane's clk_lane pin, 0.5 um into the channel
   foreach lane_inst [$block getInsts] {
@@ -57,6 +128,7 @@ proc place_clock_regions {} {
     }
     stack_cells $cells $x [expr {$pin_y / double($dbu)}]
     incr moved [llength $cells]
+    lappend all_cells {*}$cells
     puts "clock regions: lane site $lane, [llength $cells] cells at x [format %.2f $x] um"
   }
 
@@ -69,6 +141,7 @@ proc place_clock_regions {} {
     set y [expr {[$core yMin] / double($dbu) + 8.0}]
     stack_cells $cells $x $y
     incr moved [llength $cells]
+    lappend all_cells {*}$cells
     puts "clock regions: clock entry, [llength $cells] cells"
   }
 
@@ -86,9 +159,11 @@ proc place_clock_regions {} {
     set x [expr {[$core xMax] / double($dbu) - $::env(TOP_STRIP) + 0.5}]
     stack_cells $cells $x [expr {$sum / $count / $dbu}]
     incr moved [llength $cells]
+    lappend all_cells {*}$cells
     puts "clock regions: ack/NAK port, [llength $cells] cells at x [format %.2f $x] um"
   }
   puts "clock regions: $moved cells moved"
+  move_glue_cells $all_cells
 }
 
 # Move each SRAM stack's channel logic into the channel between its facing
@@ -103,6 +178,7 @@ proc place_stack_channels {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set halo [expr {round(1.0 * $dbu)}]
+  set all_cells {}
   foreach side {west east} first {0 4} {
     set mirrored_x1 0
     set upright_x0 [[$block getDieArea] xMax]
@@ -151,6 +227,8 @@ proc place_stack_channels {} {
       incr index
     }
     set box_area [expr {double($upright_x0 - $mirrored_x1 - 2 * $halo) * ($y1 - $y0)}]
+    lappend all_cells {*}$cells
     puts "clock regions: $side stack channel, [llength $cells] cells in [format %.2f [expr {($upright_x0 - $mirrored_x1 - 2 * $halo) / double($dbu)}]] um, [format %.0f [expr {100.0 * $area / $box_area}]]% of its area"
   }
+  move_glue_cells $all_cells
 }

@@ -1,4 +1,6 @@
 # clk_lane trunk and region balance
+# The region procedures, and the timing repair without gate cloning
+source flow/clock_regions.tcl
 
 # Clock gates of each region, as a dict of region name to gate instances.
 # A region is one frx_clock_region instance or the clock entry; its gates are

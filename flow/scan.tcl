@@ -486,6 +486,21 @@ proc scan_stitch {report end_port} {
     }
   }
 
+  # The east lanes' chains take the east end of the sequence, which runs west
+  # to east. Run that part from east to west and give its first segments to
+  # the lanes farthest east, so that each lane's chain continues at the top
+  # flops nearest its lane and runs towards the scan ports on the west edge.
+  # A lane's chain end leaves the lane some 430 ps after its clock edge, so a
+  # segment that began at the sequence's far end missed setup at 1 GHz.
+  set east_count [llength $east]
+  if {$east_count} {
+    set first_chain [expr {[llength $chains] - $east_count}]
+    set first_flop [tcl::mathop::+ 0 {*}[lrange $shares 0 [expr {$first_chain - 1}]]]
+    set sequence [concat [lrange $sequence 0 [expr {$first_flop - 1}]] [lreverse [lrange $sequence $first_flop end]]]
+    set chains [concat [lrange $chains 0 [expr {$first_chain - 1}]] [lreverse [lrange $chains $first_chain end]]]
+    set shares [concat [lrange $shares 0 [expr {$first_chain - 1}]] [lreverse [lrange $shares $first_chain end]]]
+  }
+
   # Give every clock change inside a chain a plain flop before it
   # Where a chain holds only crossing stages of a clock, the last of them
   # trades places with the nearest plain flop of that clock in another chain.
@@ -573,6 +588,75 @@ proc scan_stitch {report end_port} {
     set sequence [linsert [lreplace $sequence $best $best] $cut $flop]
     puts "scan stitch: chain [dict get $chain index] starts on $end_clock at [$flop getName]"
     set cut [expr {$last + 1}]
+  }
+
+  # End every chain within reach of its scan_out pin. In func the port is
+  # timed at 1 GHz after the whole clock latency, so a chain whose flops all
+  # lie far from the port (the east lanes' chains, whose ports are on the
+  # west edge) takes as its last flop the nearest plain flop of the port's
+  # clock and of its own tail's gate kind from inside another chain. The long
+  # hop then lies between two flip-flops, which leaves it the clock latency.
+  # Only where the flops have clock regions, and only with SCAN_END_REACH.
+  if {[info exists ::env(SCAN_END_REACH)]} {
+    set reach [expr {round($::env(SCAN_END_REACH) * [$block getDbUnitsPerMicron])}]
+    set moved 0
+    for {set k 0} {$k < [llength $chains]} {incr k} {
+      set cut [tcl::mathop::+ 0 {*}[lrange $shares 0 [expr {$k - 1}]]]
+      set last [expr {$cut + [lindex $shares $k] - 1}]
+      set pin [scan_pin_centre [dict get [lindex $chains $k] out]]
+      if {$last <= $cut || ![llength $pin]} continue
+      set tail [lindex $sequence $last]
+      if {![llength [dict get $group_of $tail]]} continue
+      set kind [lindex [dict get $group_of $tail] 1]
+      set nearest ""
+      for {set position $cut} {$position <= $last} {incr position} {
+        set flop [lindex $sequence $position]
+        if {[dict exists $stages $flop] || [dict get $clock_of $flop] ne $end_clock} continue
+        lassign [$flop getLocation] x y
+        set distance [expr {abs($x - [lindex $pin 0]) + abs($y - [lindex $pin 1])}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      if {$nearest ne "" && $nearest <= $reach} continue
+      # Take the candidate from the inside of another chain
+      set best -1
+      set best_distance 0
+      set other_cut 0
+      for {set owner 0} {$owner < [llength $chains]} {incr owner} {
+        set other_last [expr {$other_cut + [lindex $shares $owner] - 1}]
+        if {$owner != $k} {
+          for {set position [expr {$other_cut + 1}]} {$position < $other_last} {incr position} {
+            set flop [lindex $sequence $position]
+            if {[dict exists $stages $flop] || [dict get $clock_of $flop] ne $end_clock} continue
+            if {[lindex [dict get $group_of $flop] 1] ne $kind} continue
+            lassign [$flop getLocation] x y
+            set distance [expr {abs($x - [lindex $pin 0]) + abs($y - [lindex $pin 1])}]
+            if {$best < 0 || $distance < $best_distance} {
+              set best $position
+              set best_distance $distance
+              set best_owner $owner
+            }
+          }
+        }
+        set other_cut [expr {$other_last + 1}]
+      }
+      if {$best < 0} {
+        puts "scan stitch: chain [dict get [lindex $chains $k] index] ends far from its port and no $kind flop is free to end it"
+        continue
+      }
+      set flop [lindex $sequence $best]
+      set sequence [lreplace $sequence $best $best]
+      if {$best < $last} {
+        incr last -1
+      }
+      set sequence [linsert $sequence [expr {$last + 1}] $flop]
+      lset shares $k [expr {[lindex $shares $k] + 1}]
+      lset shares $best_owner [expr {[lindex $shares $best_owner] - 1}]
+      incr moved
+      puts "scan stitch: chain [dict get [lindex $chains $k] index] ends on [$flop getName], [format %.1f [expr {$best_distance / double([$block getDbUnitsPerMicron])}]] um from its port"
+    }
+    puts "scan stitch: $moved chains given an end flop within reach of the port"
   }
 
   # Scan enable groups, off unless SCAN_ENABLE_GROUP is set

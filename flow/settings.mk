@@ -62,6 +62,12 @@ SCAN_CHAINS_LANE = 2
 # through top flip-flops to their ports
 SCAN_CHAINS_TOP = 24
 SCAN_MAX_LENGTH = 1500
+# Longest Manhattan distance (um) from a top chain's last flip-flop to its
+# scan_out pin. The scan ports are on the west edge, and on the sixth pass a
+# chain that ended in the east strip missed its port budget by 369 ps in func
+# (1,018 ps of wire and repeaters across the die); chains that ended in the
+# centre column met it.
+TOP_SCAN_END_REACH = 200
 # Flops a scan enable buffer drives. At the top, repair stalled on the
 # 12,825-load enable net; in the lane, the repaired net still left 68 SE pins
 # over the slew limit at sign-off.
@@ -83,21 +89,17 @@ LANE_ROUTE_HOLD_MARGIN = 25
 # The lane keeps 6 ps, since hold inside a partition reads a few ps worse in
 # flat timing across the hierarchy than on the partition alone.
 LANE_ECO_HOLD_MARGIN = 6
-# The top's ECO repairs only when this is 1. Its fourth session on the
-# routed top made setup, hold, slew and routing worse, because the resizer
-# gave the nets it made no wire; flow/top_eco.tcl now estimates them. On
-# the sixth pass its detailed routing ran again in the repair session after
-# DRT-1231 and ended on the first routing's 13,590 markers; it now routes
-# in sessions of its own, and routed clean. Its slew repair then made setup
-# and slew worse, and its hold repair at FF stopped in the resizer's own
-# global routing (GRT-0232), so the routed database passes unchanged
+# The top's ECO repairs only when this is 1. Its hold repair puts delay
+# cells at the failing pins, within each pin's setup slack at SS; the
+# resizer's own hold repair legalized every cell between its moves and
+# stopped in its own global routing (GRT-0232) on the sixth pass
 # (runs/top_sixth_pass_eco.rst).
-TOP_ECO_REPAIR = 0
-# Corners of the top's ECO rounds, one round each, and whether they repair
-# slew. Hold at FF alone: a round at SS that repaired slew made setup and
-# slew worse, since its buffers' new nets were routed around the congestion
-# (runs/top_sixth_pass_eco.rst).
-TOP_ECO_CORNERS = FF
+TOP_ECO_REPAIR = 1
+# Rounds of the top's ECO, as MODE_CORNER, one session each, and whether
+# they repair slew. No slew repair: a round at SS that repaired slew made
+# setup and slew worse, since its buffers' new nets were routed around the
+# congestion (runs/top_sixth_pass_eco.rst).
+TOP_ECO_ROUNDS = func_FF scan_shift_FF
 TOP_ECO_SLEW = 0
 # Hold margins (ps) of the top's ECO rounds, at SS and at FF, on the
 # extracted parasitics with the SDC's derates. New nets are timed on

@@ -1,4 +1,5 @@
 # Top timing ECO
+source flow/top_vias.tcl
 
 # Estimate the wires of the nets that the repair makes. The resizer gives a
 # new net no wire at all unless a placement estimate was made in the session
@@ -134,6 +135,83 @@ proc ::global_route {args} {
     puts "eco: no slew upsizing in this round"
   }
   ::frx_plain_global_route {*}$args
+}
+
+# Repair hold with delay cells at the failing pins
+# repair_timing -hold on the routed top legalizes every cell between its
+# moves; at FF on the sixth pass (1,349 endpoints under its margin) it
+# stopped with GRT-0232 in its own update of the global routing. Each
+# failing register, macro or lane input instead gets hold buffers of its
+# own beside the pin, one a round, and only while the pin keeps its setup
+# slack at SS (read from the file that flow/top_setup_slacks.tcl writes on
+# the same parasitics), taken as 2.5 times the delay added here.
+proc read_setup_slacks {} {
+  set slacks [dict create]
+  set file [open $::env(ECO_SETUP_SLACKS)]
+  foreach line [split [read $file] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {[llength $line] != 2 || ![string is double [lindex $line 1]]} {
+      error "eco: setup slack line not understood: $line"
+    }
+    dict set slacks [lindex $line 0] [lindex $line 1]
+  }
+  close $file
+  return $slacks
+}
+
+proc insert_hold_delays {margin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set slacks [read_setup_slacks]
+  set first_slack [dict create]
+  set count 0
+  set held [dict create]
+  for {set round 1} {$round <= 12} {incr round} {
+    set paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin]
+    set inserted 0
+    foreach path $paths {
+      set pin [get_property $path endpoint]
+      set name [get_full_name $pin]
+      set slack [get_property $path slack]
+      if {[llength [get_ports -quiet $name]]} continue
+      if {![dict exists $first_slack $name]} {
+        dict set first_slack $name $slack
+      }
+      set added [expr {max(0.0, $slack - [dict get $first_slack $name])}]
+      set deficit [expr {$margin - $slack}]
+      set cell [expr {$deficit > 12.0 ? "HB4xp67_ASAP7_75t_R" : "HB1xp67_ASAP7_75t_R"}]
+      set step [expr {$deficit > 12.0 ? 25.0 : 12.0}]
+      set setup [expr {[dict exists $slacks $name] ? [dict get $slacks $name] : 300.0}]
+      if {$setup - 2.5 * ($added + $step) < 10.0} {
+        dict set held $name [list $slack $setup]
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      lassign [$iterm getAvgXY] found x y
+      incr count
+      insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name hold_eco_$count -net_name hold_eco_${count}_net
+      incr inserted
+    }
+    puts "eco: hold round $round, [llength $paths] endpoints under [format %.1f $margin] ps, $inserted hold buffers inserted"
+    if {!$inserted} break
+  }
+  puts "eco: $count hold buffers in all, [dict size $held] endpoints left for their setup slack at SS"
+  dict for {name entry} $held {
+    puts "eco: hold at $name left at [format %.1f [lindex $entry 0]] ps, setup at SS [format %.1f [lindex $entry 1]] ps"
+  }
+}
+
+rename ::repair_timing ::frx_plain_repair_timing
+proc ::repair_timing {args} {
+  set at [lsearch -exact $args -hold_margin]
+  if {"-hold" ni $args || ![info exists ::env(ECO_SETUP_SLACKS)] || $at < 0} {
+    ::frx_plain_repair_timing {*}$args
+    return
+  }
+  insert_hold_delays [lindex $args $at+1]
 }
 
 # Route in detail in a session of its own (flow/top_eco_route.tcl)

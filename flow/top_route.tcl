@@ -1,0 +1,3 @@
+# Top routing
+source flow/top_vias.tcl
+source flow/route.tcl
