@@ -245,14 +245,18 @@ top-route: $(TOP)/route.odb
 # slack at SS in func, repairs and routes globally in one session, and
 # routes in detail in sessions of their own (flow/top_eco_route.tcl), a new
 # one after each pin without an access point. Hold is repaired by delay
-# cells at the failing pins within that setup slack. TOP_ECO_SLEW switches
-# the slew repair. Setup is not repaired here: on the fifth pass the setup
+# cells at the failing pins within that setup slack, and slew only in the
+# rounds marked :slew. A round whose input database and settings are
+# unchanged is kept. Setup is not repaired here: on the fifth pass the setup
 # repair stopped the session at its first move (GRT-0703, no routed segment
 # at a pin position).
+TOP_ECO_SETTINGS = $(PLACE_VT) $(TOP_ECO_DROUTE_PASSES) $(TOP_ECO_CONGESTION_ITERATIONS) $(TOP_ROUTE_THREADS) $(TOP_MAX_LAYER) $(TOP_CLOCK_LAYERS) \
+  $(shell cat flow/top_eco.tcl flow/top_vias.tcl flow/top_eco_route.tcl flow/top_setup_slacks.tcl flow/eco.tcl flow/balance.tcl flow/checks.tcl \
+    constraints/chasm_frx.func.sdc constraints/chasm_frx.scan_shift.sdc $(LANE_VIEWS)/frx_lane_SS.lib $(LANE_VIEWS)/frx_lane_FF.lib 2>/dev/null | sha256sum | cut -c1-16)
 TOP_ECO_ROUTE := ROUTE_ALLOW_CONGESTION=1 ECO_DROUTE_PASSES=$(TOP_ECO_DROUTE_PASSES) ECO_CONGESTION_ITERATIONS=$(TOP_ECO_CONGESTION_ITERATIONS) \
   MAX_LAYER=$(TOP_MAX_LAYER) ROUTE_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS)
 $(TOP)/eco.stamp: $(TOP)/route.odb FORCE
-	@$(call stamp,$(TOP)/route.odb flow/top_eco.tcl flow/top_vias.tcl flow/top_eco_route.tcl flow/top_setup_slacks.tcl flow/eco.tcl flow/balance.tcl flow/checks.tcl constraints/chasm_frx.func.sdc constraints/chasm_frx.scan_shift.sdc $(LANE_VIEWS)/frx_lane_SS.lib $(LANE_VIEWS)/frx_lane_FF.lib,$(PLACE_VT) $(TOP_ECO_ROUNDS) $(TOP_ECO_SLEW) $(TOP_ECO_HOLD_MARGIN_SS) $(TOP_ECO_HOLD_MARGIN_FF) $(TOP_ECO_DROUTE_PASSES) $(TOP_ECO_CONGESTION_ITERATIONS) $(TOP_ROUTE_THREADS) $(TOP_ECO_REPAIR) $(TOP_MAX_LAYER) $(TOP_CLOCK_LAYERS))
+	@$(call stamp,$(TOP)/route.odb flow/top_eco.tcl flow/top_vias.tcl flow/top_eco_route.tcl flow/top_setup_slacks.tcl flow/eco.tcl flow/balance.tcl flow/checks.tcl constraints/chasm_frx.func.sdc constraints/chasm_frx.scan_shift.sdc $(LANE_VIEWS)/frx_lane_SS.lib $(LANE_VIEWS)/frx_lane_FF.lib,$(PLACE_VT) $(TOP_ECO_ROUNDS) $(TOP_ECO_HOLD_MARGIN_SS) $(TOP_ECO_HOLD_MARGIN_FF) $(TOP_ECO_DROUTE_PASSES) $(TOP_ECO_CONGESTION_ITERATIONS) $(TOP_ROUTE_THREADS) $(TOP_ECO_REPAIR) $(TOP_MAX_LAYER) $(TOP_CLOCK_LAYERS))
 
 $(TOP)/eco.odb: $(TOP)/eco.stamp
 	@echo "top: timing ECO"
@@ -262,19 +266,33 @@ $(TOP)/eco.odb: $(TOP)/eco.stamp
 	  exit 0
 	fi
 	input=route
-	for round in $(TOP_ECO_ROUNDS); do
-	  mode=$${round%_*}
-	  corner=$${round##*_}
+	count=0
+	for entry in $(TOP_ECO_ROUNDS); do
+	  count=$$((count + 1))
+	  kind=$${entry%%:*}
+	  slew=0
+	  if [ "$$entry" != "$$kind" ]; then slew=1; fi
+	  mode=$${kind%_*}
+	  corner=$${kind##*_}
+	  round=$${count}_$$kind
 	  margin=$(TOP_ECO_HOLD_MARGIN_SS)
 	  if [ $$corner = FF ]; then margin=$(TOP_ECO_HOLD_MARGIN_FF); fi
-	  echo "top: ECO round $$round on $$input"
+	  # Keep a round whose input and settings are unchanged
+	  key=$$({ sha256sum $(TOP)/$$input.odb | cut -d' ' -f1; echo "$$entry $$margin $(TOP_ECO_SETTINGS)"; } | sha256sum | cut -d' ' -f1)
+	  if [ -f $(TOP)/eco_$$round.odb ] && [ "$$(cat $(TOP)/eco_$$round.key 2>/dev/null)" = "$$key" ]; then
+	    echo "top: ECO round $$entry on $$input unchanged"
+	    input=eco_$$round
+	    continue
+	  fi
+	  echo "top: ECO round $$entry on $$input"
+	  rm -f $(TOP)/eco_$$round.key
 	  OUT=$(TOP) IN=$$input SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) ECO_CORNERS=SS ECO_PHASE=extract \
 	    $(OPENROAD) flow/eco.tcl > $(TOP)/eco_extract_$$round.log 2>&1
 	  OUT=$(TOP) IN=$$input SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) \
 	    $(OPENROAD) flow/top_setup_slacks.tcl > $(TOP)/eco_slacks_$$round.log 2>&1
 	  tail -n 1 $(TOP)/eco_slacks_$$round.log
 	  rm -f $(TOP)/eco_global_route.odb $(TOP)/eco_global_route.guide $(TOP)/eco.odb $(TOP)/eco_$$round.odb
-	  OUT=$(TOP) IN=$$input SDC=constraints/chasm_frx.$$mode.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) ECO_CORNERS=$$corner ECO_TOP=1 ECO_HOLD_MARGIN=$$margin ECO_SLEW=$(TOP_ECO_SLEW) \
+	  OUT=$(TOP) IN=$$input SDC=constraints/chasm_frx.$$mode.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) ECO_CORNERS=$$corner ECO_TOP=1 ECO_HOLD_MARGIN=$$margin ECO_SLEW=$$slew \
 	    ECO_SETUP_SLACKS=$(TOP)/$${input}_setup_SS.txt $(TOP_ECO_ROUTE) \
 	    $(call OPENROAD_AT,$(TOP_ROUTE_THREADS)) flow/top_eco.tcl > $(TOP)/eco_$$round.log 2>&1
 	  grep -E "^eco:" $(TOP)/eco_$$round.log | grep -v "round [0-9],\|no larger drive\|hold at .* left at" | tail -n 8
@@ -292,6 +310,7 @@ $(TOP)/eco.odb: $(TOP)/eco.stamp
 	      route_in=eco_retry
 	    done
 	  fi
+	  echo $$key > $(TOP)/eco_$$round.key
 	  input=eco_$$round
 	done
 	cp $(TOP)/$$input.odb $@

@@ -189,11 +189,19 @@ with scan, 527 nets crossed lane 0, the outermost, of which only 14 had a
 lane pin. Repair buffers may still be legalized in the channels. The
 utilization counts only hard blockages (the keep-out).
 
-Over a hardened block the global router keeps about a third of M6's
-tracks: the top's M6 resources rise from 1,244,483 to 1,652,963 when the
-lanes are taken out of the placed database, although the lanes leave M6
-empty. The top's global routing therefore may end with overflow over the
-lanes, which the detailed router, seeing every track, resolves.
+The global router halves a layer's capacity over a macro's obstruction on
+the layer below when the layer's default via is wider than 0.8 of its
+pitch. The kit marks no default via, so the router took VIA67 for M6
+(0.054 um on a 0.064 um pitch), and over each lane, whose M5 is obstructed,
+it kept 3 of the 9 M6 tracks of a gcell. Up to the sixth pass the top's
+global routing therefore ended with about 11,300 overflow, all of it over
+the lanes, and its routes detoured the lane buses and the clock trunk
+around the innermost lanes. ``flow/top_vias.tcl`` marks a default via on
+every other layer while the top routes globally, which leaves M6 without
+one, and takes the marks off before any database is written. On the sixth
+pass's clock tree database the global route then ended with 9 overflow,
+and M6's resources rose from 1,083,605 to 1,555,505, what they are with the
+lanes taken out.
 
 Clock regions
 -------------

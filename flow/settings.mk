@@ -95,12 +95,16 @@ LANE_ECO_HOLD_MARGIN = 6
 # stopped in its own global routing (GRT-0232) on the sixth pass
 # (runs/top_sixth_pass_eco.rst).
 TOP_ECO_REPAIR = 1
-# Rounds of the top's ECO, as MODE_CORNER, one session each, and whether
-# they repair slew. No slew repair: a round at SS that repaired slew made
-# setup and slew worse, since its buffers' new nets were routed around the
-# congestion (runs/top_sixth_pass_eco.rst).
-TOP_ECO_ROUNDS = func_FF scan_shift_FF
-TOP_ECO_SLEW = 0
+# Rounds of the top's ECO, as MODE_CORNER, one session each; a round marked
+# :slew repairs slew and capacitance too. Hold at FF in both modes first,
+# then slew at SS with hold at SS, where a hold miss that comes from clock
+# skew can be worse than at FF, and hold at FF again after the slew repair's
+# resizing. On the seventh pass's routed top 857 of the 1,054 pins over the
+# slew limit at SS were loads of SDFHx1 outputs; with the congestion over
+# the lanes gone, the new nets no longer detour (on the sixth pass a slew
+# round made setup and slew worse through its detoured nets,
+# runs/top_sixth_pass_eco.rst).
+TOP_ECO_ROUNDS = func_FF scan_shift_FF func_SS:slew func_FF
 # Hold margins (ps) of the top's ECO rounds, at SS and at FF, on the
 # extracted parasitics with the SDC's derates. New nets are timed on
 # placement estimates until the next round extracts them.

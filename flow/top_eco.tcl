@@ -202,6 +202,7 @@ proc insert_hold_delays {margin} {
   dict for {name entry} $held {
     puts "eco: hold at $name left at [format %.1f [lindex $entry 0]] ps, setup at SS [format %.1f [lindex $entry 1]] ps"
   }
+  return $count
 }
 
 rename ::repair_timing ::frx_plain_repair_timing
@@ -211,7 +212,17 @@ proc ::repair_timing {args} {
     ::frx_plain_repair_timing {*}$args
     return
   }
-  insert_hold_delays [lindex $args $at+1]
+  set inserted [insert_hold_delays [lindex $args $at+1]]
+  # End a round that changed nothing here, with the database as it was
+  if {!$inserted && ![slew_round]} {
+    foreach mark $::frx_via_marks {
+      odb::dbProperty_destroy $mark
+    }
+    set ::frx_via_marks {}
+    write_db $::env(OUT)/eco.odb
+    puts "eco: nothing to repair in this round"
+    exit 0
+  }
 }
 
 # Route in detail in a session of its own (flow/top_eco_route.tcl)
