@@ -96,15 +96,15 @@ LANE_ECO_HOLD_MARGIN = 6
 # (runs/top_sixth_pass_eco.rst).
 TOP_ECO_REPAIR = 1
 # Rounds of the top's ECO, as MODE_CORNER, one session each; a round marked
-# :slew repairs slew and capacitance too. Hold at FF in both modes first,
-# then slew at SS with hold at SS, where a hold miss that comes from clock
-# skew can be worse than at FF, and hold at FF again after the slew repair's
-# resizing. On the seventh pass's routed top 857 of the 1,054 pins over the
-# slew limit at SS were loads of SDFHx1 outputs; with the congestion over
-# the lanes gone, the new nets no longer detour (on the sixth pass a slew
-# round made setup and slew worse through its detoured nets,
-# runs/top_sixth_pass_eco.rst).
-TOP_ECO_ROUNDS = func_FF scan_shift_FF func_SS:slew func_FF
+# :slew repairs slew and capacitance too. Hold at FF in both modes, then at
+# SS, where a hold miss that comes from clock skew can be worse than at FF,
+# and at FF again. No round repairs slew: on the seventh pass a round at SS
+# that did (func_SS:slew) cut the pins over the slew limit from about 1,050
+# to 404, but the nets of its buffers were routed around the detailed wires
+# that the ECO's global routing counts against its derated capacity (one
+# BUFx2 net of 44 um came out at 60.9 fF), and setup at SS fell from
+# -11.6 ps to -333.0 ps (runs/top_seventh_pass.rst).
+TOP_ECO_ROUNDS = func_FF scan_shift_FF func_SS func_FF
 # Hold margins (ps) of the top's ECO rounds, at SS and at FF, on the
 # extracted parasitics with the SDC's derates. New nets are timed on
 # placement estimates until the next round extracts them.
