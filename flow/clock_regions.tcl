@@ -88,11 +88,11 @@ proc move_glue_cells {cells} {
   puts "clock regions: $glued glue cells moved with their region cells"
 }
 
-# Keep the clock gates out of the timing repair. At the placement of the
-# sixth pass the setup repair cloned lane 0's clk_lane gate
-# (clone_1_u_clock_lane0.u_lane_gate.u_icg), whose test input the reset then
-# drove as it drives the gate itself, and which the plan does not draw. The
-# top's placement and clock tree stages repair without cloning any gate.
+# Keep the clock gates out of the timing repair: the top's placement and
+# clock tree stages repair without cloning any gate, since the plan draws
+# one gate for each region and lane pin. The clock tree builder still copies
+# lane 0's clk_lane gate (clone_1_u_clock_lane0.u_lane_gate.u_icg) to drive
+# the lane's pin apart from the site's registers.
 if {![llength [info commands frx_repair_timing]]} {
   rename repair_timing frx_repair_timing
   proc repair_timing {args} {

@@ -59,3 +59,14 @@ top_signoff_9,top whole sign-off run of the sixth pass (SS setup; FF hold; SIGNO
 top_eco_10,top timing ECO round at SS on the sixth pass's routed database (slew and hold with 10 ps; 745 buffers in 686 nets and 380 cells resized for slew; 105 hold buffers; 2728 nets rerouted; detailed routing in a session of its own after DRT-1231 stopped the first: 32889 markers after its first pass and none after its seventh; WNS before the repair and hold after it on estimates; clock and scan enable nets of resized cells rerouted around the congestion; not used),-391.88,,10.38,,0,
 top_eco_10b,top timing ECO round at SS again with registers latches and clock gates kept at their size and clock drivers left alone (1066 buffers in 724 nets; 78 cells resized; 104 hold buffers; 2309 nets rerouted; 25754 markers after the first pass and none after the fifth; a timing trial on its extraction at FF: setup -317.2 ps through a new BUFx2 net routed at 85 fF and 273 pins over the slew limit; not used),-317.20,,-88.25,,0,
 top_eco_10c,top timing ECO round at FF repairing hold only (1349 endpoints under the 10 ps margin at FF; worst -118.6 ps at u_lane5/pipe_rx_data[36]; the hold repair legalized every cell and stopped with GRT-0232 in its own update of the global routing; twice; not used),7.63,,-118.62,,,
+top_eco_10d,top hold ECO by delay cells at the failing pins on the sixth pass's routed database (FF; 1645 hold buffers in five rounds; 67 PHY inputs of lane 5 left within their setup slack at SS; 2965 nets rerouted globally; detailed routing stopped by hand at 40% of its first pass to free memory for the seventh pass; not used),7.63,,-118.62,,,
+top_gr_trial_11,top global route trials on the sixth pass's clock tree database (SS; M6 without a default via; overflow 11300 as routed and 9 with the change; M6 resources 1083605 and 1555505),,,,9,,
+top_place_11,top placement of the seventh pass: chains continued beside their lanes and ended within 200 um of their ports; glue cells moved with their regions; no gate cloning (SS; ideal clocks),-7.76,-79.46,43.03,,,54474
+top_cts_11,top clock tree of the seventh pass: same trunk and balance (SS; hold repaired at FF in its own session to +10.0 ps with 6067 buffers),0.00,0.00,10.0,,,55604
+top_gr_11,top global route of the seventh pass with M6 left without a default via (SS; repair on placement estimates; global-route parasitics),0.00,0.00,-70.82,16,,
+top_route_11,top detailed route of the seventh pass (14 threads; 23299 markers after the first pass and none after the eighth in 31 minutes; SS on the flow's extraction; hold -102.83 ps at FF; 1054 pins over the slew limit at SS),-8.08,-15.27,-67.23,,0,
+top_eco_11a,top hold ECO round func_FF on the seventh pass's routed database (1533 hold buffers; 2895 nets rerouted; detailed routing 8858 markers after the first pass and none after the sixth in 18 minutes; hold before the repair),63.31,,-102.83,,0,
+top_eco_11b,top hold ECO round scan_shift_FF (96 hold buffers; 164 nets rerouted; 320 markers after the first pass and none after the fourth in 14 minutes; FF hold before the repair),,,-52.42,,0,
+top_eco_11c,top ECO round func_SS with slew repair (144 lane outputs buffered; 1060 repair buffers in 757 nets; 77 resized; 99 upsizes; 2 hold buffers; 2210 nets rerouted; 22527 markers after the first pass and none after the seventh; then a func_FF round with 79 hold buffers; its whole sign-off run read setup -333.0 ps at SS and 404 slew pins; dropped),-333.01,,,,0,
+top_eco_11d,top ECO rounds func_SS and func_FF without slew repair on the round-b database (nothing to repair; SS setup before the round),-11.56,,10.00,,,
+top_signoff_11,top whole sign-off run of the seventh pass (SS setup; worst hold over modes and corners; SIGNOFF OPEN with 24 passed; open: size ir slack clocks electrical),-11.56,-13.44,10.01,,0,

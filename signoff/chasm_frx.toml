@@ -94,7 +94,7 @@ scheme = "other"
 from = ["rst_lane_n"]
 to = ["u_clock_*.u_lane_gate.u_icg", "clone_*_u_clock_*.u_lane_gate.u_icg"]
 modes = ["func"]
-reason = "while rst_lane_n is low, each region's clk_lane gate passes clk_lane through its test input, so that the held-high register behind it loads 1 from any start state; the gate's enable is already 1 when rst_lane_n rises, so its release changes no clock edge (microarchitecture, Clocks and resets); the timing repair's copies of a gate (clone_*) take the same inputs"
+reason = "while rst_lane_n is low, each region's clk_lane gate passes clk_lane through its test input, so that the held-high register behind it loads 1 from any start state; the gate's enable is already 1 when rst_lane_n rises, so its release changes no clock edge (microarchitecture, Clocks and resets); the clock tree builder's copy of a gate (clone_*), which it makes to drive a lane's clock pin apart from the site's registers, takes the same inputs"
 
 [[crossing]]
 scheme = "reset"

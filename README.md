@@ -25,35 +25,42 @@ clocks within one region and each divided domain's reset launched in its
 own domain (`doc/microarchitecture.rst`, Clocks and resets and Clock
 regions; its review is in `doc/design_review.rst`). The trunk is built by
 `flow/clock_trunk.tcl`, which balances every gate to one target
-(`runs/top_clock.rst`). The sixth pass stitches the scan chains by clock
-region (`runs/top_sixth_pass.rst`). `make top-final` builds that top to
-GDS, with the timing ECO on the routed top switched off. The ECO's detailed
-routing now runs in sessions of its own and routes clean. On this pass,
-however, its slew repair made setup and slew worse: the buffers' new nets
-were routed around the congestion. Its hold repair at FF legalized the
-whole design and stopped in its own global routing
-(`runs/top_sixth_pass_eco.rst`). The whole sign-off
-run of the sixth pass reads SIGNOFF FAIL with 23 checks passed, DRC, LVS,
-routing, gatesim, equivalence and the die-area goal among them. The
-crossings check failed on a cloned clock gate and a chain end, and passes
-with both listed. Hold at FF improved to -109.0 ps (549 endpoints, against
--114.0 ps and 821), and the worst scan path's hold to -54.3 ps. Setup got
-worse, -137.0 ps on a lane's chain continuing far from its lane and
--369.2 ps at `scan_out[15]`, whose chain now ends at the east edge. Open
-are also 795 slew pins, clock slew at TT on 61 pins, the size check (52,465
-cells against 51,000) and the static IR drop, which sign-off reads at 1.54%
-and 1.65%. Sign-off puts each hardened lane's whole current on one node of
-one lane pin, so that figure stands open as a fault of the command (a
-`tool:` row in `signoff/pending`), and `scripts/ir_top_cells.py` stands in
-for it: the top's own cells read 1.16% and 1.23% on the same solution.
+(`runs/top_clock.rst`). The seventh pass (`runs/top_seventh_pass.rst`)
+found why every global route of the top had ended with about 11,000
+overflow over the lanes: the router halves M6 over a block's M5 obstruction
+when M6's default via is wide, and the kit marks none, so it took VIA67.
+With M6 left without a default via (`flow/top_vias.tcl`) the overflow fell
+to 16, and the detours of the lane buses and the clock trunk went with it.
+The same pass continues each lane's scan chain beside its lane, ends the
+chains near their ports, and repairs hold on the routed top with delay
+cells at the failing pins, in rounds by mode and corner, each routed in a
+session of its own (`flow/top_eco.tcl`). `make top-final`
+builds that top to GDS. Its whole sign-off run reads SIGNOFF OPEN (not
+signed off) with 24 checks passed, hold in both modes at every corner, DRC, LVS,
+routing, gatesim, crossings and the die-area goal among them. Setup misses
+by 11.6 ps at SS on two inputs of lane 6 (from -137.0 ps and -369.2 ps on
+the sixth pass). Open are also 1,186 pins over the slew limit at SS, two
+hold buffers over their capacitance limit, clock slew at TT on 39 pins,
+the size check (52,465 cells against 51,000) and the static IR drop, which
+sign-off reads at 1.54% and 1.65%. Sign-off puts each hardened lane's
+whole current on one node of one lane pin, so that figure stands open as a
+fault of the command (a `tool:` row in `signoff/pending`), and
+`scripts/ir_top_cells.py` stands in for it: the top's own cells read
+1.01% and 1.25% on the same solution. A slew repair on the routed top
+was tried again and dropped, because the ECO's global routing still detours
+new nets where the detailed router has filled the tracks. Across the
+hierarchy the insertion delays now meet their limits and every lane's
+crossing arrivals stay within 80 ps, while skew (clk_lane 210 ps, clk_flit
+158 ps at SS), the top's crossing arrival (130.5 ps), flat setup (-55.6 ps
+into lane 6) and the top's utilization (55.2%) still miss.
 
 `signoff/pending` lists every open item with its figure and cause.
 
 ## Targets and results
 
 Figures name their run. The lane's fifth build and its sign-off run come
-from the flow and RTL of commit `b770ed6`, and the top's sixth pass from
-commit `8b25ccd` (`runs/top_sixth_pass.rst`). "Flow"
+from the flow and RTL of commit `b770ed6`, and the top's seventh pass from
+the flow of commit `83c03bf` (`runs/top_seventh_pass.rst`). "Flow"
 figures are the flow's own estimates in `build/*/` logs, not sign-off's.
 
 | Target | Limit | Measured | Source |
@@ -61,25 +68,25 @@ figures are the flow's own estimates in `build/*/` logs, not sign-off's.
 | Throughput | 64 GB/s | 64.00 GB/s | bench run `workload` in the lane sign-off run, fifth build, `runs/signoff.csv` |
 | Decision latency | 36 ns | 26 ns (workload), 28 ns worst over all runs | bench runs in the lane sign-off run, fifth build |
 | Lane cells | 24,000 estimated | 11,245 at synthesis (DESKEW_DEPTH 24) | `runs/cells.csv`, `make lane-synth` |
-| Top cells | 17,000 estimated; size check at most 51,000 | 53,802 at synthesis, 52,465 without buffers and ties (over the size check) | `runs/cells.csv`; top sign-off run, sixth pass |
+| Top cells | 17,000 estimated; size check at most 51,000 | 53,802 at synthesis, 52,465 without buffers and ties (over the size check) | `runs/cells.csv`; top sign-off run, seventh pass |
 | Lane utilization | 54% within 2 points | 53.7% routed and filled | `scripts/utilization_check.tcl` on `build/lane/final.odb`, fifth build |
-| Top utilization | 52% within 2 points | 54.9% routed and filled (missed) | `scripts/utilization_check.tcl` on the routed top, sixth pass |
+| Top utilization | 52% within 2 points | 55.2% routed and filled (missed) | `scripts/utilization_check.tcl` on the routed top, seventh pass |
 | Channels between lanes | 12 um at most | 6.048 um | same |
 | Outline | 432 x 172.8 um and 24.0 x 167.4 um, 2% | 432.0 x 172.8 um (74,650 um2), lane 24.0 x 167.4 um (4,017.6 um2); both die-area goals met | sign-off runs of both levels (goals) |
 | Lane setup and hold | 0 | +16.2 ps setup (SS), +6.2 ps hold (scan shift, FF) | lane sign-off run, fifth build |
 | Lane slew, capacitance | Liberty and 320 ps | no pin over | lane sign-off run |
 | Lane static IR drop | 1.5% | 0.46% | lane sign-off run, fifth build |
 | Lane DRC, LVS | clean | clean, LVS passed | lane sign-off run |
-| Top static IR drop | 1.5% | sign-off VDD 1.54%, VSS 1.65%, with each lane's current on one node (tool item); top's own cells 1.16% and 1.23% | top sign-off run, sixth pass; `scripts/ir_top_cells.py` |
-| Top DRC, LVS, routing | clean | clean | same |
-| Top power | | 111.1 mW at the workload | same |
-| Top setup and hold | 0 | no timing ECO: setup -137.0 ps (SS, 6 endpoints) and -369.2 ps at `scan_out[15]`, hold -36.9 ps (SS) and -109.0 ps (FF) | top sign-off run, sixth pass, `runs/top_sixth_pass.rst` |
-| Clock insertion | 600 ps clk_lane, 720 ps divided | lane 154 ps (clk_lane, SS); across the hierarchy at SS clk_lane 744.2 ps (missed), clk_flit 706.3 ps, clk_dec 682.4 ps; all met at FF | lane sign-off run, fifth build; `scripts/flat_checks.sh` on the sixth pass |
-| Skew, crossing arrivals | 100 ps, 80 ps | lane 21 ps skew; across the hierarchy at SS clk_lane 329, clk_flit 186, clk_dec 158, clk_ring 242 ps; crossing arrivals 132.1 ps (SS) and 89.6 ps (FF) at the top, lanes 0 to 4 and 7 within 77.5 ps, lanes 5 and 6 up to 146.7 ps (missed) | same; `runs/crossing_report.rst` |
-| SLVT share | 28% at most | 0% at both levels (LVT and RVT) | `scripts/slvt_share.py` on both whole runs' netlists, sixth pass |
+| Top static IR drop | 1.5% | sign-off VDD 1.54%, VSS 1.65%, with each lane's current on one node (tool item); top's own cells 1.01% and 1.25% | top sign-off run, seventh pass; `scripts/ir_top_cells.py` |
+| Top DRC, LVS, routing | clean | clean | top sign-off run, seventh pass |
+| Top power | | 110.8 mW at the workload | same |
+| Top setup and hold | 0 | setup -11.6 ps (SS, 2 endpoints into lane 6); hold +10.0 ps in both modes at every corner after the hold ECO | top sign-off run, seventh pass, `runs/top_seventh_pass.rst` |
+| Clock insertion | 600 ps clk_lane, 720 ps divided | lane 154 ps (clk_lane, SS); across the hierarchy at SS clk_lane 589.5 ps, clk_flit 667.1 ps, clk_dec 600.9 ps; all met at both corners | lane sign-off run, fifth build; `scripts/flat_checks.sh` on the seventh pass |
+| Skew, crossing arrivals | 100 ps, 80 ps | lane 21 ps skew; across the hierarchy at SS clk_lane 210 (missed), clk_flit 158 (missed), clk_dec 78, clk_ring 70 ps; crossing arrivals 130.5 ps (SS) and 120.7 ps (FF) at the top (missed), every lane instance within 65.7 ps | same; `runs/crossing_report.rst` |
+| SLVT share | 28% at most | 0% at both levels (LVT and RVT) | `scripts/slvt_share.py` on both whole runs' netlists, seventh pass |
 | Coverage | 90% lines and branches | lane 100% and 100%; top 100% and 98.9% | sign-off runs of both levels |
-| SRAM clock offset | 60 ps at SS | 9.5 ps (top, sixth pass, flow's SPEF) | `scripts/clock_groups.tcl` |
-| Scan chains | 1,500 flip-flops at most | lane 2 x 1,119; top 24 chains by clock region, at most 1,377 | shift simulation passed through every chain of both levels' final netlists (`scripts/scan_shift.sh`, sixth pass) |
+| SRAM clock offset | 60 ps at SS | 25.8 ps (top, seventh pass, flow's SPEF) | `scripts/clock_groups.tcl` |
+| Scan chains | 1,500 flip-flops at most | lane 2 x 1,119; top 24 chains by clock region, at most 1,378 | shift simulation passed through every chain of both levels' final netlists (`scripts/scan_shift.sh`, seventh pass) |
 
 ## Using the repository
 
@@ -102,7 +109,7 @@ results between checkouts.
 | `make signoff` | both levels to GDS, `signoff run` on each, the scan shift simulation and the own checks (outside CI, hours) |
 | `make own-checks`, `make own-checks-self-test` | flat timing, skew, insertion and crossing arrivals in sta, SRAM clock offset, SLVT share, utilization and channels, static drop at the top's own cells, decision latency |
 | `make crossing-report` | `runs/crossing_report.rst` from the flat timing of the own checks |
-| `make handoff`, `make handoff-check` | the hand-off views of both levels under `build/handoff/`, and their models read back against the routed netlists (`doc/integration.rst`); on the sixth pass the lane passes and the top fails only on four arcs of its forwarded clocks that the model writer adds |
+| `make handoff`, `make handoff-check` | the hand-off views of both levels under `build/handoff/`, and their models read back against the routed netlists (`doc/integration.rst`); on the seventh pass the lane passes and the top fails only on four arcs of its forwarded clocks that the model writer adds |
 | `make bench` | the testbench runs |
 | `make model` | the Murphi models of the replay rules (outside CI) and the SRAM scan-idle proof (also in CI) |
 | `python3 -m pytest model/tests` | the Python reference model |
