@@ -210,11 +210,11 @@ top-place: $(TOP)/place.odb
 TOP_MACROS := MACROS="fakeram_256x128 frx_lane" LANE_VIEWS=$(LANE_VIEWS)
 
 $(TOP)/cts.stamp: $(TOP)/place.odb FORCE
-	@$(call stamp,$(TOP)/place.odb flow/cts.tcl flow/clock_trunk.tcl flow/clock_regions.tcl flow/hold.tcl flow/checks.tcl constraints/chasm_frx.func.sdc $(LANE_VIEWS)/frx_lane_SS.lib $(LANE_VIEWS)/frx_lane_FF.lib,$(PLACE_VT) $(TOP_CTS_TREE_ARGS) $(TOP_MAX_WIRE_UM))
+	@$(call stamp,$(TOP)/place.odb flow/cts.tcl flow/clock_trunk.tcl flow/clock_regions.tcl flow/hold.tcl flow/checks.tcl constraints/chasm_frx.func.sdc $(LANE_VIEWS)/frx_lane_SS.lib $(LANE_VIEWS)/frx_lane_FF.lib,$(PLACE_VT) $(TOP_CTS_TREE_ARGS) $(TOP_MAX_WIRE_UM) $(TOP_CLOCK_SINK_REACH))
 
 $(TOP)/cts.odb: $(TOP)/cts.stamp
 	@echo "top: clock tree"
-	OUT=$(TOP) SDC=constraints/chasm_frx.func.sdc MAX_WIRE_UM=$(TOP_MAX_WIRE_UM) CLOCK_REGIONS=1 FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) HOLD_SESSION=1 CTS_TREE_ARGS="$(TOP_CTS_TREE_ARGS)" \
+	OUT=$(TOP) SDC=constraints/chasm_frx.func.sdc MAX_WIRE_UM=$(TOP_MAX_WIRE_UM) CLOCK_REGIONS=1 FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) HOLD_SESSION=1 CTS_TREE_ARGS="$(TOP_CTS_TREE_ARGS)" CLOCK_SINK_REACH=$(TOP_CLOCK_SINK_REACH) \
 	  $(OPENROAD) flow/cts.tcl > $(TOP)/cts.log 2>&1
 	OUT=$(TOP) SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) \
 	  $(OPENROAD) flow/hold.tcl > $(TOP)/hold.log 2>&1
@@ -225,13 +225,14 @@ top-cts: $(TOP)/cts.odb
 
 # Top routing on M2 to M7, over the lanes
 $(TOP)/route.stamp: $(TOP)/cts.odb FORCE
-	@$(call stamp,$(TOP)/cts.odb flow/route.tcl flow/top_route.tcl flow/top_vias.tcl flow/checks.tcl constraints/chasm_frx.func.sdc $(LANE_VIEWS)/frx_lane_SS.lib,$(PLACE_VT) $(TOP_MAX_LAYER) $(TOP_CLOCK_LAYERS) $(TOP_ROUTE_THREADS))
+	@$(call stamp,$(TOP)/cts.odb flow/top_route.tcl flow/top_vias.tcl flow/checks.tcl constraints/chasm_frx.func.sdc $(LANE_VIEWS)/frx_lane_SS.lib,$(PLACE_VT) $(TOP_MAX_LAYER) $(TOP_CLOCK_LAYERS) $(TOP_ROUTE_THREADS) $(TOP_ROUTE_SLEW_MARGIN) $(TOP_ROUTE_CAP_MARGIN) $(TOP_ROUTE_REPAIR_ROUNDS))
 
 $(TOP)/route.odb: $(TOP)/route.stamp
 	@echo "top: routing"
-	OUT=$(TOP) SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) MAX_LAYER=$(TOP_MAX_LAYER) ROUTE_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) HOLD_SESSION=1 ROUTE_ALLOW_CONGESTION=1 ROUTE_CLOCK_NDR=0 ROUTE_PHASE=global \
+	OUT=$(TOP) SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) MAX_LAYER=$(TOP_MAX_LAYER) ROUTE_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) ROUTE_PHASE=global \
+	  ROUTE_SLEW_MARGIN=$(TOP_ROUTE_SLEW_MARGIN) ROUTE_CAP_MARGIN=$(TOP_ROUTE_CAP_MARGIN) ROUTE_REPAIR_ROUNDS=$(TOP_ROUTE_REPAIR_ROUNDS) \
 	  $(OPENROAD) flow/top_route.tcl > $(TOP)/global_route.log 2>&1
-	OUT=$(TOP) SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) MAX_LAYER=$(TOP_MAX_LAYER) ROUTE_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) HOLD_SESSION=1 ROUTE_ALLOW_CONGESTION=1 ROUTE_PHASE=detail \
+	OUT=$(TOP) SDC=constraints/chasm_frx.func.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) MAX_LAYER=$(TOP_MAX_LAYER) ROUTE_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) ROUTE_PHASE=detail \
 	  $(call OPENROAD_AT,$(TOP_ROUTE_THREADS)) flow/top_route.tcl > $(TOP)/route.log 2>&1
 	grep -E "^(tns|wns|worst slack)|Total wire length|violations" $(TOP)/route.log | tail -n 8
 

@@ -88,6 +88,125 @@ proc move_glue_cells {cells} {
   puts "clock regions: $glued glue cells moved with their region cells"
 }
 
+# Move each chain of inverters and buffers from a region register to a lane
+# input to the register, and give a chain that also drives other loads a
+# copy of its own. On the seventh pass lane 6's rst_lane and deskew_start
+# each ran from its site register through cells that global placement had
+# put in the centre column, 180 um away and back through four repeaters, and
+# missed setup by 11.6 ps at SS: an inverter with a second load there, and
+# an inverter and a buffer that the glue move left, since each waited for
+# the other. A cell of a copied chain left without a load is removed.
+proc signal_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc signal_inputs {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs $iterm
+    }
+  }
+  return $inputs
+}
+
+proc split_lane_input_chains {cells} {
+  set block [ord::get_db_block]
+  set moved [dict create]
+  foreach inst $cells {
+    dict set moved $inst 1
+  }
+  set split 0
+  set removed 0
+  set moved_chains 0
+  foreach lane [$block getInsts] {
+    if {![[$lane getMaster] isBlock]} continue
+    foreach pin [$lane getITerms] {
+      set net [$pin getNet]
+      if {![$pin isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+
+      # Walk back through single-input cells to a region register
+      set chain {}
+      set shared 0
+      set driver [signal_driver $net]
+      while {$driver ne "NULL" && [llength $chain] < 4} {
+        set inst [$driver getInst]
+        if {[dict exists $moved $inst] || [[$inst getMaster] isBlock]} break
+        set inputs [signal_inputs $inst]
+        if {[[$inst getMaster] isSequential] || [llength $inputs] != 1} {
+          set driver NULL
+          break
+        }
+        if {[llength [[$driver getNet] getITerms]] > 2} {
+          set shared 1
+        }
+        lappend chain $inst
+        set driver [signal_driver [[lindex $inputs 0] getNet]]
+      }
+      if {![llength $chain] || $driver eq "NULL" || ![dict exists $moved [$driver getInst]]} continue
+
+      # Move a chain of its own to the register
+      lassign [[$driver getInst] getLocation] x y
+      if {!$shared} {
+        foreach inst $chain {
+          $inst setLocation $x $y
+          $inst setPlacementStatus PLACED
+          dict set moved $inst 1
+        }
+        incr moved_chains
+        continue
+      }
+
+      # Copy a shared chain from the register to the pin
+      set source [$driver getNet]
+      set index 0
+      foreach inst [lreverse $chain] {
+        set name "lane_input_chain_${split}_$index"
+        set copy [odb::dbInst_create $block [$inst getMaster] $name]
+        set copy_net [odb::dbNet_create $block ${name}_net]
+        foreach iterm [$inst getITerms] {
+          set mterm [[$iterm getMTerm] getName]
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            [$copy findITerm $mterm] connect $source
+          } elseif {[$iterm isOutputSignal]} {
+            [$copy findITerm $mterm] connect $copy_net
+          }
+        }
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        dict set moved $copy 1
+        set source $copy_net
+        incr index
+      }
+      $pin disconnect
+      $pin connect $source
+      puts "clock regions: [$lane getName]/[[$pin getMTerm] getName] given a chain of [llength $chain] cells of its own"
+
+      # Remove the old cells that drive nothing now
+      foreach inst $chain {
+        set output NULL
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set output $iterm
+          }
+        }
+        set out_net [$output getNet]
+        if {[llength [$out_net getITerms]] > 1 || [llength [$out_net getBTerms]]} break
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out_net
+        incr removed
+      }
+      incr split
+    }
+  }
+  puts "clock regions: $moved_chains lane input chains moved to their region registers, $split copied from them, $removed old cells removed"
+}
+
 # Keep the clock gates out of the timing repair: the top's placement and
 # clock tree stages repair without cloning any gate, since the plan draws
 # one gate for each region and lane pin. The clock tree builder still copies
@@ -163,6 +282,7 @@ proc place_clock_regions {} {
     puts "clock regions: ack/NAK port, [llength $cells] cells at x [format %.2f $x] um"
   }
   puts "clock regions: $moved cells moved"
+  split_lane_input_chains $all_cells
   move_glue_cells $all_cells
 }
 

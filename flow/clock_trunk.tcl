@@ -364,6 +364,41 @@ proc balance_gates {regions lane_latency master step rounds} {
   }
 }
 
+# Give each clock sink that lies far from the tree builder's buffer that
+# drives it a buffer beside it. On the seventh pass the builder left a few
+# registers and gates 60 to 135 um from their buffers
+# (u_hold_buffer.capture_data[146] at 121 um, 138.5 ps of clock slew at TT
+# against 60 ps). The trunk and branches built by script are left alone.
+proc buffer_far_sinks {master reach} {
+  set block [ord::get_db_block]
+  set limit [expr {round($reach * [$block getDbUnitsPerMicron])}]
+  set buffer_master [[ord::get_db] findMaster $master]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [signal_driver $net]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || ![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) <= $limit} continue
+      set name "clock_far_sink_$count"
+      set buffer [odb::dbInst_create $block $buffer_master $name]
+      set sink_net [odb::dbNet_create $block ${name}_net]
+      $sink_net setSigType CLOCK
+      $iterm disconnect
+      $iterm connect $sink_net
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $sink_net
+      $buffer setLocation {*}[[$iterm getInst] getLocation]
+      $buffer setPlacementStatus PLACED
+      incr count
+    }
+  }
+  puts "cts: $count clock sinks over $reach um from their driver given a $master"
+}
+
 # Build the top's clock: the trunk, a tree behind every clock gate (the slot
 # table's entry gates too) and the balance of the gates at the slow corner,
 # with the lanes' own trees counted. Listed nets alone get a tree, so the
@@ -389,6 +424,7 @@ proc build_top_clock {buffers} {
   puts "cts: local trees behind [expr {[llength $gate_nets] - 1}] clock gates and on clk_ring"
   clock_tree_synthesis -buf_list $buffers -clk_nets $gate_nets {*}$::env(CTS_TREE_ARGS)
   write_db $::env(OUT)/cts_raw.odb
+  buffer_far_sinks BUFx4_ASAP7_75t_L $::env(CLOCK_SINK_REACH)
 
   set ::clock_tree_built 1
   set_propagated_clock [all_clocks]

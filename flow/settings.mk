@@ -52,6 +52,12 @@ TOP_CTS_TREE_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_l
 LANE_CLOCK_LAYERS = M2-M5
 TOP_CLOCK_LAYERS = M4-M7
 
+# Longest distance (um) from a clock sink of the top to the tree buffer that
+# drives it; a sink further away gets a buffer of its own. On the seventh
+# pass's placement, 18 sinks lay further than 60 um and 208 more beyond
+# 40 um, where a buffer would move each sink's arrival.
+TOP_CLOCK_SINK_REACH = 60
+
 # Spare cells: columns, rows and the box (um) they spread over
 LANE_SPARES = 1 4 1.0 2.0 23.0 165.4
 TOP_SPARES = 2 4 186.0 25.0 246.0 170.0
@@ -84,6 +90,14 @@ TOP_ROUTE_THREADS = 14
 # 15 ps, one scan path read -0.99 ps at FF once extracted; flat timing reads
 # hold inside a block a few picoseconds worse than alone.
 LANE_ROUTE_HOLD_MARGIN = 25
+
+# Slew and capacitance margins (%) of the top's repair after global routing,
+# on global-route parasitics. The routed slews of the seventh pass read about
+# 10% over the global route's on the same pins.
+TOP_ROUTE_SLEW_MARGIN = 20
+TOP_ROUTE_CAP_MARGIN = 20
+# Rounds of that repair, each on the routes that the one before left
+TOP_ROUTE_REPAIR_ROUNDS = 3
 
 # Timing ECO on the routed database: hold margin (ps) on extracted parasitics.
 # The lane keeps 6 ps, since hold inside a partition reads a few ps worse in
