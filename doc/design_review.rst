@@ -226,11 +226,11 @@ widths and the realignment interval, and found them sound.
      - Planned: flat timing at SS and FF in both modes over all eight lane
        instances, crossing arrivals per lane instance at both corners, and
        the arrivals at each lane's two clock pins reported side by side,
-       on the top rebuilt with this clock distribution. On the seventh
-       pass the flat run read every lane instance within 23.8 to 65.7 ps at
-       SS and 26.0 to 41.5 ps at FF, now that each lane's chain continues
-       at the top flip-flops nearest its lane (on the sixth pass lanes 5
-       and 6 read 146.7 and 132.0 ps on those scan paths)
+       on the top rebuilt with this clock distribution. On the eighth
+       pass the flat run read every lane instance within 25.1 to 35.4 ps at
+       SS and 26.1 to 32.2 ps at FF (23.8 to 65.7 ps at SS on the seventh
+       pass; on the sixth lanes 5 and 6 read 146.7 and 132.0 ps on the scan
+       paths that now continue beside their lanes)
        (``runs/crossing_report.rst``); the side-by-side pin report is open.
    * - C2
      - The hold buffer's read crossing, from the SRAM clock (clk_lane) to

@@ -190,7 +190,7 @@ the top flip-flops nearest lane L. Chains 16 to 23 hold top flip-flops only.
 The top's flip-flops are ordered by clock region from west to east, so a
 chain leaves a region only between gates of one kind. A chain whose
 flip-flops all lie more than 200 um from its ``scan_out`` pin on the west
-edge ends on a flip-flop taken from another chain near that pin. In the seventh pass
+edge ends on a flip-flop taken from another chain near that pin. In the eighth pass
 of the top the longest chain held 1,378 flip-flops, against a limit of
 1,500. A lockup latch (DLLx1)
 sits at every change of clock along a chain. The scan flop (SDFHx1) has only
@@ -227,18 +227,18 @@ The static drop limit of 3% of the supply is shared between the levels,
        current on one node of one lane pin (open as a fault of the
        command); the top's own cells read 1.01% and 1.25% on the same
        solution (``scripts/ir_top_cells.py``)
-     - the top's whole sign-off run of its seventh pass (Top, seventh pass)
+     - the top's whole sign-off run of its eighth pass (Top, eighth pass)
 
 A lane draws 5.02 mW under the sustained workload, at SS, in the same run
-of the lane. The whole block draws 110.8 mW in the top's run.
+of the lane. The whole block draws 111.1 mW in the top's run.
 
 SRAM timing
 -----------
 
 The hold buffer's eight SRAMs have a typical timing view only, which the SDC
 derates by a further 10% either way at every corner. Every figure on a path
-into or out of an SRAM is therefore an estimate. In the top's seventh pass
-the SRAM clock pins arrived within 25.8 ps of the clk_lane registers' mean
+into or out of an SRAM is therefore an estimate. In the top's eighth pass
+the SRAM clock pins arrived within 53.3 ps of the clk_lane registers' mean
 at SS (the flow's extraction), against 60 ps planned.
 
 Keep-out and layers
@@ -328,24 +328,24 @@ timer counts into the load, so the model side read every output at twice
 its load. At ``flit_data[817]``, whose pin carries 3.49 fF, the model's
 table gives about 692 ps at 3.49 fF and 726 ps at 6.98 fF, and the check
 read 726.5 ps against 692.2 ps on the routed netlist. The check now leaves the outputs
-unloaded on both sides. On the seventh pass's views all 4,478 arcs that both
+unloaded on both sides. On the eighth pass's views all 4,478 arcs that both
 sides hold then agree within 0.001 ps at SS and at FF, and on the lane's
 fifth build all 920 arcs within 0.001 ps, so the lane passes.
 
 The top still fails on four arcs that only the model holds, two for each
 forwarded clock. The model gives ``clk_flit_out`` and ``clk_dec_out`` a rise
 after the rise of ``clk_lane`` and a fall after its fall, which agree with
-the routed netlist (at SS ``clk_flit_out`` rises 292.3 ps after ``clk_lane``
-rises and falls 314.7 ps after it falls), and also a fall after the rise and
-a rise after the fall (1,071.2 ps and -500.0 ps at SS, read back with a
+the routed netlist (at SS ``clk_flit_out`` rises 292.4 ps after ``clk_lane``
+rises and falls 314.9 ps after it falls), and also a fall after the rise and
+a rise after the fall (1,138.2 ps and -500.0 ps at SS, read back with a
 10 ns clock), which no path of the netlist gives. These come from the model
 writer, which times the clock gate's output as data. Take the forwarded
 clocks from the generated clocks of the SDC, as above, and not from these
-two arcs. With the top's corners swapped, 4,392 of the 4,478 arcs differ by
-more than 10 ps (up to 500.9 ps at ``scan_out[1]``), and the check fails,
+two arcs. With the top's corners swapped, 4,279 of the 4,478 arcs differ by
+more than 10 ps (up to 528.2 ps at ``acknak_data[8]``), and the check fails,
 as it must. These figures come from ``make handoff-check`` on the views of
-the lane's fifth build and the top's seventh pass (on the sixth pass's
-views the same four arcs failed and every shared arc agreed as well).
+the lane's fifth build and the top's eighth pass (on the sixth and seventh
+passes' views the same four arcs failed and every shared arc agreed as well).
 
 Pin order
 ---------
@@ -356,40 +356,42 @@ south and north from west to east, east and west from south to north. They
 are written by ``scripts/pin_order.tcl`` from the routed databases with
 ``make pin-order``, and the first line of each names the database it came
 from. The files now in ``doc/`` come from the lane's fifth build and the top's
-seventh pass.
+eighth pass.
 
 Open items
 ----------
 
 The block is not signed off. The lane reads SIGNOFF PASS; the top's whole
-run of its seventh pass reads SIGNOFF OPEN with 24 checks passed. Every open
-item stands in ``signoff/pending`` with its figure and cause. For the
-integrator the ones that matter are:
+run of its eighth pass reads SIGNOFF OPEN with 25 checks passed, setup and
+hold among them. Every open item stands in ``signoff/pending`` with its
+figure and cause. For the integrator the ones that matter are:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure on the seventh pass
+     - Figure on the eighth pass
    * - Setup and hold
-     - setup -11.6 ps at SS on two inputs of lane 6 (-55.6 ps in flat
-       timing); hold met in both modes at every corner at the top, and
-       -137.5 ps at SS in scan shift inside lanes 4 and 5 in flat timing
+     - met in both modes at every corner at the top, and in func mode in
+       flat timing; -187.0 ps at SS in scan shift inside lanes 4 and 5 in
+       flat timing
    * - Slew and capacitance
-     - 1,186 pins over the slew limit at SS, two hold buffers over their
-       capacitance limit, 39 clock pins over the clock slew limit at TT
+     - 339 pins over the slew limit at SS (202 of them inputs of the hold
+       ECO's delay cells), 24 delay cells over their capacitance limit,
+       21 clock pins over the clock slew limit at TT
    * - Clocks across the hierarchy
-     - skew up to 209.8 ps (clk_lane) and 157.5 ps (clk_flit), and 130.5 ps
-       between launch and capture clocks at the top, all at SS
-       (``runs/crossing_report.rst``); insertion and every lane's crossing
-       arrivals meet their limits
+     - skew up to 247.6 ps (clk_lane) and 193.3 ps (clk_flit), clk_lane
+       insertion 623.4 ps at an SRAM clock pin, and 123.7 ps between launch
+       and capture clocks at the top, all at SS
+       (``runs/crossing_report.rst``); every lane's crossing arrivals meet
+       their limit
    * - Static IR drop
      - VDD 1.54% and VSS 1.65% as sign-off reads them, the top's own cells
-       1.01% and 1.25%, against the top's 1.5% share
+       1.01% and 1.03%, against the top's 1.5% share
 
 The hand-off itself has these open items:
 
-- The views are built from the lane's fifth build and the top's seventh
+- The views are built from the lane's fifth build and the top's eighth
   pass (``make handoff``).
 - The top's read-back fails only on the four arcs of the forwarded clocks
   that the model holds and the netlist does not, as described under

@@ -70,3 +70,11 @@ top_eco_11b,top hold ECO round scan_shift_FF (96 hold buffers; 164 nets rerouted
 top_eco_11c,top ECO round func_SS with slew repair (144 lane outputs buffered; 1060 repair buffers in 757 nets; 77 resized; 99 upsizes; 2 hold buffers; 2210 nets rerouted; 22527 markers after the first pass and none after the seventh; then a func_FF round with 79 hold buffers; its whole sign-off run read setup -333.0 ps at SS and 404 slew pins; dropped),-333.01,,,,0,
 top_eco_11d,top ECO rounds func_SS and func_FF without slew repair on the round-b database (nothing to repair; SS setup before the round),-11.56,,10.00,,,
 top_signoff_11,top whole sign-off run of the seventh pass (SS setup; worst hold over modes and corners; SIGNOFF OPEN with 24 passed; open: size ir slack clocks electrical),-11.56,-13.44,10.01,,0,
+top_place_12,top placement of the eighth pass: lane input chains moved to or copied at their site registers (24 moved; 8 copied) (SS; ideal clocks),-7.76,-79.48,43.03,,,54473
+top_cts_12,top clock tree of the eighth pass: same trunk and balance; 58 sinks over 60 um from their tree buffer given a buffer of their own (SS; hold repaired at FF in its own session to +10.0 ps with 6143 buffers),0.00,0.00,10.0,,,55619
+top_gr_12,top global route of the eighth pass with slew repaired on global-route parasitics in three rounds (733 then 145 then 28 pins over the limit; 674 buffers; 348 resized; 15 pins left) (SS; global-route parasitics),0.00,0.00,-51.62,12,,
+top_route_12,top detailed route of the eighth pass (14 threads; 23909 markers after the first pass and none after the twentieth in 52 minutes; SS setup on the flow's extraction; hold -90.12 ps at FF; 91 pins over the slew limit at SS),23.66,0.00,-90.12,,0,
+top_eco_12a,top hold ECO round func_FF on the eighth pass's routed database (1653 hold buffers; 3109 nets rerouted; 13083 markers after the first pass and none after the sixth in 20 minutes; FF setup and hold before the repair),53.00,,-90.12,,0,
+top_eco_12b,top hold ECO round scan_shift_FF (143 hold buffers; 257 nets rerouted; 473 markers after the first pass and none after the fifth in 15 minutes; FF hold before the repair),,,-65.63,,0,
+top_eco_12c,top ECO rounds func_SS and func_FF on the round-b database (nothing to repair; SS setup and hold before the func_SS round),0.00,,16.41,,,
+top_signoff_12,top whole sign-off run of the eighth pass (SS setup at a borrowing lockup latch; worst hold over modes and corners; SIGNOFF OPEN with 25 passed; open: size ir clocks electrical; a first run on the same database read SIGNOFF FAIL for a pending row with nothing under it),0.00,0.00,10.01,,0,

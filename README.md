@@ -30,37 +30,39 @@ found why every global route of the top had ended with about 11,000
 overflow over the lanes: the router halves M6 over a block's M5 obstruction
 when M6's default via is wide, and the kit marks none, so it took VIA67.
 With M6 left without a default via (`flow/top_vias.tcl`) the overflow fell
-to 16, and the detours of the lane buses and the clock trunk went with it.
-The same pass continues each lane's scan chain beside its lane, ends the
-chains near their ports, and repairs hold on the routed top with delay
+to 16. The same pass continues each lane's scan chain beside its lane, ends
+the chains near their ports, and repairs hold on the routed top with delay
 cells at the failing pins, in rounds by mode and corner, each routed in a
-session of its own (`flow/top_eco.tcl`). `make top-final`
-builds that top to GDS. Its whole sign-off run reads SIGNOFF OPEN (not
-signed off) with 24 checks passed, hold in both modes at every corner, DRC, LVS,
-routing, gatesim, crossings and the die-area goal among them. Setup misses
-by 11.6 ps at SS on two inputs of lane 6 (from -137.0 ps and -369.2 ps on
-the sixth pass). Open are also 1,186 pins over the slew limit at SS, two
-hold buffers over their capacitance limit, clock slew at TT on 39 pins,
-the size check (52,465 cells against 51,000) and the static IR drop, which
-sign-off reads at 1.54% and 1.65%. Sign-off puts each hardened lane's
-whole current on one node of one lane pin, so that figure stands open as a
-fault of the command (a `tool:` row in `signoff/pending`), and
-`scripts/ir_top_cells.py` stands in for it: the top's own cells read
-1.01% and 1.25% on the same solution. A slew repair on the routed top
-was tried again and dropped, because the ECO's global routing still detours
-new nets where the detailed router has filled the tracks. Across the
-hierarchy the insertion delays now meet their limits and every lane's
-crossing arrivals stay within 80 ps, while skew (clk_lane 210 ps, clk_flit
-158 ps at SS), the top's crossing arrival (130.5 ps), flat setup (-55.6 ps
-into lane 6) and the top's utilization (55.2%) still miss.
+session of its own (`flow/top_eco.tcl`). The eighth pass
+(`runs/top_eighth_pass.rst`) repairs slew on global-route parasitics before
+detailed routing (`flow/top_route.tcl`), moves the cells between each lane
+site register and its lane's input to the register, and gives a clock sink
+far from its tree buffer a buffer of its own. `make top-final` builds that
+top to GDS. Its whole sign-off run reads SIGNOFF OPEN (not signed off) with
+25 checks passed: setup and hold in both modes at every corner, DRC, LVS,
+routing, gatesim, crossings and the die-area goal among them. Open are
+339 pins over the slew limit at SS, 202 of them inputs of the hold ECO's
+delay cells at the end of long nets (1,186 on the seventh pass), 24 of
+those cells over their capacitance limit, clock slew at TT on 21 pins
+(worst 105.4 ps), the size check (52,465 cells against 51,000) and the
+static IR drop, which sign-off reads at 1.54% and 1.65%. Sign-off puts each
+hardened lane's whole current on one node of one lane pin, so that figure
+stands open as a fault of the command (a `tool:` row in `signoff/pending`),
+and `scripts/ir_top_cells.py` stands in for it: the top's own cells read
+1.01% and 1.03% on the same solution. Across the hierarchy flat setup and
+func hold now meet at both corners and every lane's crossing arrivals stay
+within 36 ps, while skew (clk_lane 248 ps, clk_flit 193 ps at SS), clk_lane
+insertion (623.4 ps at an SRAM clock pin), the top's crossing arrival
+(123.7 ps), scan-shift hold inside lanes 4 and 5 in flat timing (-187.0 ps)
+and the top's utilization (55.4%) still miss.
 
 `signoff/pending` lists every open item with its figure and cause.
 
 ## Targets and results
 
 Figures name their run. The lane's fifth build and its sign-off run come
-from the flow and RTL of commit `b770ed6`, and the top's seventh pass from
-the flow of commit `83c03bf` (`runs/top_seventh_pass.rst`). "Flow"
+from the flow and RTL of commit `b770ed6`, and the top's eighth pass from
+the flow of commit `aa803b4` (`runs/top_eighth_pass.rst`). "Flow"
 figures are the flow's own estimates in `build/*/` logs, not sign-off's.
 
 | Target | Limit | Measured | Source |
@@ -68,25 +70,25 @@ figures are the flow's own estimates in `build/*/` logs, not sign-off's.
 | Throughput | 64 GB/s | 64.00 GB/s | bench run `workload` in the lane sign-off run, fifth build, `runs/signoff.csv` |
 | Decision latency | 36 ns | 26 ns (workload), 28 ns worst over all runs | bench runs in the lane sign-off run, fifth build |
 | Lane cells | 24,000 estimated | 11,245 at synthesis (DESKEW_DEPTH 24) | `runs/cells.csv`, `make lane-synth` |
-| Top cells | 17,000 estimated; size check at most 51,000 | 53,802 at synthesis, 52,465 without buffers and ties (over the size check) | `runs/cells.csv`; top sign-off run, seventh pass |
+| Top cells | 17,000 estimated; size check at most 51,000 | 53,802 at synthesis, 52,465 without buffers and ties (over the size check) | `runs/cells.csv`; top sign-off run, eighth pass |
 | Lane utilization | 54% within 2 points | 53.7% routed and filled | `scripts/utilization_check.tcl` on `build/lane/final.odb`, fifth build |
-| Top utilization | 52% within 2 points | 55.2% routed and filled (missed) | `scripts/utilization_check.tcl` on the routed top, seventh pass |
+| Top utilization | 52% within 2 points | 55.4% routed and filled (missed) | `scripts/utilization_check.tcl` on the routed top, eighth pass |
 | Channels between lanes | 12 um at most | 6.048 um | same |
 | Outline | 432 x 172.8 um and 24.0 x 167.4 um, 2% | 432.0 x 172.8 um (74,650 um2), lane 24.0 x 167.4 um (4,017.6 um2); both die-area goals met | sign-off runs of both levels (goals) |
 | Lane setup and hold | 0 | +16.2 ps setup (SS), +6.2 ps hold (scan shift, FF) | lane sign-off run, fifth build |
 | Lane slew, capacitance | Liberty and 320 ps | no pin over | lane sign-off run |
 | Lane static IR drop | 1.5% | 0.46% | lane sign-off run, fifth build |
 | Lane DRC, LVS | clean | clean, LVS passed | lane sign-off run |
-| Top static IR drop | 1.5% | sign-off VDD 1.54%, VSS 1.65%, with each lane's current on one node (tool item); top's own cells 1.01% and 1.25% | top sign-off run, seventh pass; `scripts/ir_top_cells.py` |
-| Top DRC, LVS, routing | clean | clean | top sign-off run, seventh pass |
-| Top power | | 110.8 mW at the workload | same |
-| Top setup and hold | 0 | setup -11.6 ps (SS, 2 endpoints into lane 6); hold +10.0 ps in both modes at every corner after the hold ECO | top sign-off run, seventh pass, `runs/top_seventh_pass.rst` |
-| Clock insertion | 600 ps clk_lane, 720 ps divided | lane 154 ps (clk_lane, SS); across the hierarchy at SS clk_lane 589.5 ps, clk_flit 667.1 ps, clk_dec 600.9 ps; all met at both corners | lane sign-off run, fifth build; `scripts/flat_checks.sh` on the seventh pass |
-| Skew, crossing arrivals | 100 ps, 80 ps | lane 21 ps skew; across the hierarchy at SS clk_lane 210 (missed), clk_flit 158 (missed), clk_dec 78, clk_ring 70 ps; crossing arrivals 130.5 ps (SS) and 120.7 ps (FF) at the top (missed), every lane instance within 65.7 ps | same; `runs/crossing_report.rst` |
-| SLVT share | 28% at most | 0% at both levels (LVT and RVT) | `scripts/slvt_share.py` on both whole runs' netlists, seventh pass |
+| Top static IR drop | 1.5% | sign-off VDD 1.54%, VSS 1.65%, with each lane's current on one node (tool item); top's own cells 1.01% and 1.03% | top sign-off run, eighth pass; `scripts/ir_top_cells.py` |
+| Top DRC, LVS, routing | clean | clean | top sign-off run, eighth pass |
+| Top power | | 111.1 mW at the workload | same |
+| Top setup and hold | 0 | met in both modes at every corner: setup 0.0 ps at SS at a scan lockup latch, which borrows; hold +10.0 ps after the hold ECO | top sign-off run, eighth pass, `runs/top_eighth_pass.rst` |
+| Clock insertion | 600 ps clk_lane, 720 ps divided | lane 154 ps (clk_lane, SS); across the hierarchy at SS clk_lane 623.4 ps (missed, at an SRAM clock pin), clk_flit 719.5 ps, clk_dec 644.4 ps; all met at FF | lane sign-off run, fifth build; `scripts/flat_checks.sh` on the eighth pass |
+| Skew, crossing arrivals | 100 ps, 80 ps | lane 21 ps skew; across the hierarchy at SS clk_lane 248 (missed), clk_flit 193 (missed), clk_dec 102 (missed), clk_ring 156 ps (missed); crossing arrivals 123.7 ps (SS) and 133.5 ps (FF) at the top (missed), every lane instance within 35.4 ps | same; `runs/crossing_report.rst` |
+| SLVT share | 28% at most | 0% at both levels (LVT and RVT) | `scripts/slvt_share.py` on both whole runs' netlists, eighth pass |
 | Coverage | 90% lines and branches | lane 100% and 100%; top 100% and 98.9% | sign-off runs of both levels |
-| SRAM clock offset | 60 ps at SS | 25.8 ps (top, seventh pass, flow's SPEF) | `scripts/clock_groups.tcl` |
-| Scan chains | 1,500 flip-flops at most | lane 2 x 1,119; top 24 chains by clock region, at most 1,378 | shift simulation passed through every chain of both levels' final netlists (`scripts/scan_shift.sh`, seventh pass) |
+| SRAM clock offset | 60 ps at SS | 53.3 ps (top, eighth pass, flow's SPEF) | `scripts/clock_groups.tcl` |
+| Scan chains | 1,500 flip-flops at most | lane 2 x 1,119; top 24 chains by clock region, at most 1,378 | shift simulation passed through every chain of both levels' final netlists (`scripts/scan_shift.sh`, eighth pass) |
 
 ## Using the repository
 
@@ -109,7 +111,7 @@ results between checkouts.
 | `make signoff` | both levels to GDS, `signoff run` on each, the scan shift simulation and the own checks (outside CI, hours) |
 | `make own-checks`, `make own-checks-self-test` | flat timing, skew, insertion and crossing arrivals in sta, SRAM clock offset, SLVT share, utilization and channels, static drop at the top's own cells, decision latency |
 | `make crossing-report` | `runs/crossing_report.rst` from the flat timing of the own checks |
-| `make handoff`, `make handoff-check` | the hand-off views of both levels under `build/handoff/`, and their models read back against the routed netlists (`doc/integration.rst`); on the seventh pass the lane passes and the top fails only on four arcs of its forwarded clocks that the model writer adds |
+| `make handoff`, `make handoff-check` | the hand-off views of both levels under `build/handoff/`, and their models read back against the routed netlists (`doc/integration.rst`); on the eighth pass the lane passes and the top fails only on four arcs of its forwarded clocks that the model writer adds |
 | `make bench` | the testbench runs |
 | `make model` | the Murphi models of the replay rules (outside CI) and the SRAM scan-idle proof (also in CI) |
 | `python3 -m pytest model/tests` | the Python reference model |
