@@ -118,7 +118,28 @@ TOP_ECO_REPAIR = 1
 # that the ECO's global routing counts against its derated capacity (one
 # BUFx2 net of 44 um came out at 60.9 fF), and setup at SS fell from
 # -11.6 ps to -333.0 ps (runs/top_seventh_pass.rst).
-TOP_ECO_ROUNDS = func_FF scan_shift_FF func_SS func_FF
+# The first round, at SS, rebalances the region gates' delay pads on the
+# routed clock (:clock) and repairs hold at SS.
+TOP_ECO_ROUNDS = func_SS:clock func_FF scan_shift_FF func_SS func_FF
+# The :clock round takes delay pads out ahead of the top's region gates whose
+# trees came out late, while each endpoint behind the gate keeps the delay
+# taken out and this much more setup slack (ps)
+TOP_ECO_PAD_SETUP = 10
+# Delay (ps at SS) of one BUFx2 clock pad, for the gates that the :clock
+# round pads up to the median; the pads it takes out read 24.6 to 29.4 ps
+TOP_ECO_PAD_DELAY = 25
+# Hold delay cells go to the nearest bin (TOP_ECO_HOLD_BIN um square)
+# within TOP_ECO_HOLD_NEAR um of the load pin with the cell's area and
+# TOP_ECO_HOLD_SPARE um2 more free, else to the first such bin on the way to
+# the driver within TOP_ECO_HOLD_REACH um, else to the pin; a bin of 4.32 um
+# holds 18.7 um2 of rows.
+TOP_ECO_HOLD_BIN = 4.32
+TOP_ECO_HOLD_SPARE = 2.0
+# Both are 0, so every delay cell goes to its pin: with 6 and 12 um, a
+# trial put lane 3's pipe_rx_data[55] delay cell 6 um from the pin, round
+# the lane's corner, and setup at SS on that pin fell to -224.5 ps.
+TOP_ECO_HOLD_NEAR = 0
+TOP_ECO_HOLD_REACH = 0
 # Hold margins (ps) of the top's ECO rounds, at SS and at FF, on the
 # extracted parasitics with the SDC's derates. New nets are timed on
 # placement estimates until the next round extracts them.

@@ -59,6 +59,14 @@ proc slew_round {} {
   return [expr {![info exists ::env(ECO_SLEW)] || $::env(ECO_SLEW)}]
 }
 
+# Clock changes of a round marked :clock (ECO_CLOCK 1):
+# flow/top_eco_clock.tcl
+source flow/top_eco_clock.tcl
+set ::clock_changes 0
+proc clock_round {} {
+  return [expr {[info exists ::env(ECO_CLOCK)] && $::env(ECO_CLOCK)}]
+}
+
 rename ::repair_design ::frx_plain_repair_design
 proc ::repair_design {args} {
   if {![slew_round]} {
@@ -112,6 +120,12 @@ proc ::global_route {args} {
     return
   }
   keep_sequential_sizes
+  # Pads come out before the router follows the changes: taken out after
+  # it, the first stopped the session with GRT-0703 (no routed segment at
+  # a pin position)
+  if {[clock_round]} {
+    remove_region_pads
+  }
   set_routing_layers -signal M2-$::env(MAX_LAYER) -clock $::env(ROUTE_CLOCK_LAYERS)
   set_global_routing_layer_adjustment M2 0.5
   set_global_routing_layer_adjustment M3 0.4
@@ -159,6 +173,134 @@ proc read_setup_slacks {} {
   return $slacks
 }
 
+# Free placement area (um2) in square bins of ECO_HOLD_BIN um: row area
+# less the cells and hard blockages on it, made on the first call
+proc hold_add_box {box sign} {
+  set bin $::hold_bin
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  set y0 [$box yMin]
+  set y1 [$box yMax]
+  for {set bx [expr {$x0 / $bin}]} {$bx * $bin < $x1} {incr bx} {
+    set ix [expr {min($x1, ($bx + 1) * $bin) - max($x0, $bx * $bin)}]
+    if {$ix <= 0} continue
+    for {set by [expr {$y0 / $bin}]} {$by * $bin < $y1} {incr by} {
+      set iy [expr {min($y1, ($by + 1) * $bin) - max($y0, $by * $bin)}]
+      if {$iy <= 0} continue
+      dict incr ::hold_free "$bx,$by" [expr {$sign * $ix * $iy}]
+    }
+  }
+}
+
+proc hold_free_map {} {
+  if {[info exists ::hold_free]} return
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set ::hold_bin [expr {round($::env(ECO_HOLD_BIN) * $dbu)}]
+  set ::hold_free [dict create]
+  set ::hold_targets [dict create]
+  foreach row [$block getRows] {
+    hold_add_box [$row getBBox] 1
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+    hold_add_box [$inst getBBox] -1
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      hold_add_box [$blockage getBBox] -1
+    }
+  }
+}
+
+# Place a hold delay cell where there is room near its load pin. On the
+# eighth pass every delay cell went to its load pin, and the legalizer, with
+# the unchanged cells locked, put 149 of 1,796 more than 10 um from it (up
+# to 47 um): 91 of them stood in the east SRAM stack's 10 um channel, whose
+# bins are 97% full, among the boundary registers that capture the east
+# lanes' data. Each such cell then drove the rest of a long net: 202 of the
+# 339 pins over the slew limit at sign-off and all 24 capacitance misses.
+# The cell now goes to the nearest bin within ECO_HOLD_NEAR um of the pin
+# that has the cell's area and ECO_HOLD_SPARE um2 more free; failing that,
+# to the first such bin on the way to the net's driver within
+# ECO_HOLD_REACH um; failing both, to the pin as before. A trial that took
+# bins on the way to the driver without a reach put delay cells beside the
+# east lanes' output pins, 25 um from their registers across an SRAM, and
+# their routed outputs came to 54 fF against 23 fF. Returns x y in um and
+# the pin's x y in DBU.
+proc hold_bin_room {key need} {
+  return [expr {[dict exists $::hold_free $key] && [dict get $::hold_free $key] >= $need}]
+}
+
+proc hold_site {iterm cell} {
+  hold_free_map
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set bin $::hold_bin
+  set master [[ord::get_db] findMaster $cell]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  set need [expr {$area + $::env(ECO_HOLD_SPARE) * $dbu * $dbu}]
+  lassign [$iterm getAvgXY] found x0 y0
+  set near [expr {$::env(ECO_HOLD_NEAR) * $dbu}]
+  set reach [expr {$::env(ECO_HOLD_REACH) * $dbu}]
+
+  # Nearest bin with room around the pin, at the point of it nearest the pin
+  set best ""
+  set column [expr {$x0 / $bin}]
+  set row [expr {$y0 / $bin}]
+  set span [expr {int(ceil(double($near) / $bin))}]
+  for {set bx [expr {$column - $span}]} {$bx <= $column + $span} {incr bx} {
+    for {set by [expr {$row - $span}]} {$by <= $row + $span} {incr by} {
+      if {![hold_bin_room "$bx,$by" $need]} continue
+      set px [expr {min(max($x0, $bx * $bin + $bin / 10), ($bx + 1) * $bin - $bin / 10)}]
+      set py [expr {min(max($y0, $by * $bin + $bin / 10), ($by + 1) * $bin - $bin / 10)}]
+      set distance [expr {abs($px - $x0) + abs($py - $y0)}]
+      if {$distance > $near} continue
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $px $py "$bx,$by" 1]
+      }
+    }
+  }
+
+  # Else the first bin with room on the way to the driver, within reach
+  if {$best eq ""} {
+    set net [$iterm getNet]
+    set x1 $x0
+    set y1 $y0
+    foreach bterm [$net getBTerms] {
+      lassign [$bterm getFirstPinLocation] found x1 y1
+    }
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        lassign [$other getAvgXY] found x1 y1
+      }
+    }
+    set length [expr {hypot($x1 - $x0, $y1 - $y0)}]
+    set steps [expr {int($length / ($bin / 2.0))}]
+    for {set step 1} {$step <= $steps} {incr step} {
+      set t [expr {double($step) / $steps}]
+      set px [expr {round($x0 + $t * ($x1 - $x0))}]
+      set py [expr {round($y0 + $t * ($y1 - $y0))}]
+      if {abs($px - $x0) + abs($py - $y0) > $reach} break
+      set key "[expr {$px / $bin}],[expr {$py / $bin}]"
+      if {[hold_bin_room $key $need]} {
+        set best [list 0 $px $py $key 2]
+        break
+      }
+    }
+  }
+
+  if {$best eq ""} {
+    set best [list 0 $x0 $y0 "" 0]
+  }
+  lassign $best distance x y key kind
+  if {$key ne ""} {
+    dict incr ::hold_free $key [expr {-round($area)}]
+  }
+  incr ::hold_site_count($kind)
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $x0 $y0]
+}
+
 proc insert_hold_delays {margin} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -188,17 +330,29 @@ proc insert_hold_delays {margin} {
       }
       set iterm [sta::sta_to_db_pin $pin]
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-      lassign [$iterm getAvgXY] found x y
+      lassign [hold_site $iterm $cell] x y pin_x pin_y
       incr count
       insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins [list $pin] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name hold_eco_$count -net_name hold_eco_${count}_net
+        -location [list $x $y] -buffer_name hold_eco_$count -net_name hold_eco_${count}_net
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          dict set ::hold_targets [[$other getInst] getName] [list $pin_x $pin_y [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+        }
+      }
       incr inserted
     }
     puts "eco: hold round $round, [llength $paths] endpoints under [format %.1f $margin] ps, $inserted hold buffers inserted"
     if {!$inserted} break
   }
   puts "eco: $count hold buffers in all, [dict size $held] endpoints left for their setup slack at SS"
+  if {$count} {
+    foreach kind {0 1 2} {
+      if {![info exists ::hold_site_count($kind)]} {
+        set ::hold_site_count($kind) 0
+      }
+    }
+    puts "eco: hold buffers placed in a bin with room within $::env(ECO_HOLD_NEAR) um of the pin: $::hold_site_count(1), on the way to the driver within $::env(ECO_HOLD_REACH) um: $::hold_site_count(2), at the pin for want of room: $::hold_site_count(0)"
+  }
   dict for {name entry} $held {
     puts "eco: hold at $name left at [format %.1f [lindex $entry 0]] ps, setup at SS [format %.1f [lindex $entry 1]] ps"
   }
@@ -214,7 +368,7 @@ proc ::repair_timing {args} {
   }
   set inserted [insert_hold_delays [lindex $args $at+1]]
   # End a round that changed nothing here, with the database as it was
-  if {!$inserted && ![slew_round]} {
+  if {!$inserted && ![slew_round] && !$::clock_changes} {
     foreach mark $::frx_via_marks {
       odb::dbProperty_destroy $mark
     }
@@ -223,6 +377,38 @@ proc ::repair_timing {args} {
     puts "eco: nothing to repair in this round"
     exit 0
   }
+}
+
+# Report how far legalization took the new delay cells from their load pins
+rename ::detailed_placement ::frx_plain_detailed_placement
+proc ::detailed_placement {args} {
+  ::frx_plain_detailed_placement {*}$args
+  if {![info exists ::hold_targets] || ![dict size $::hold_targets]} return
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set far 0
+  set worst 0.0
+  set moved 0
+  set worst_move 0.0
+  dict for {name target} $::hold_targets {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    lassign $target pin_x pin_y site_x site_y
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+    set move [expr {(abs($x - $site_x) + abs($y - $site_y)) / $dbu}]
+    if {$distance > 10.0} {
+      incr far
+    }
+    if {$move > 5.0} {
+      incr moved
+    }
+    set worst [expr {max($worst, $distance)}]
+    set worst_move [expr {max($worst_move, $move)}]
+  }
+  puts "eco: legalized, $far of [dict size $::hold_targets] hold buffers over 10 um from their load pins (farthest [format %.1f $worst] um), $moved over 5 um from the site chosen (farthest [format %.1f $worst_move] um)"
 }
 
 # Route in detail in a session of its own (flow/top_eco_route.tcl)
