@@ -237,9 +237,10 @@ SRAM timing
 
 The hold buffer's eight SRAMs have a typical timing view only, which the SDC
 derates by a further 10% either way at every corner. Every figure on a path
-into or out of an SRAM is therefore an estimate. In the top's eighth pass
-the SRAM clock pins arrived within 53.3 ps of the clk_lane registers' mean
-at SS (the flow's extraction), against 60 ps planned.
+into or out of an SRAM is therefore an estimate. In the top's eighth pass,
+second ECO, the SRAM clock pins arrived within 28.3 ps of the clk_lane
+registers' mean at SS (the flow's extraction; 53.3 ps before that ECO),
+against 60 ps planned.
 
 Keep-out and layers
 -------------------
@@ -346,6 +347,11 @@ more than 10 ps (up to 528.2 ps at ``acknak_data[8]``), and the check fails,
 as it must. These figures come from ``make handoff-check`` on the views of
 the lane's fifth build and the top's eighth pass (on the sixth and seventh
 passes' views the same four arcs failed and every shared arc agreed as well).
+On the views of the eighth pass's second ECO the check reads the same: the
+lane's 920 arcs and the top's 4,478 shared arcs agree within 0.001 ps at SS
+and at FF, the same four arcs stand on the model's side only, and with the
+top's corners swapped 4,288 arcs differ by more than 10 ps (up to 528.6 ps
+at ``acknak_data[8]``).
 
 Pin order
 ---------
@@ -362,27 +368,28 @@ Open items
 ----------
 
 The block is not signed off. The lane reads SIGNOFF PASS; the top's whole
-run of its eighth pass reads SIGNOFF OPEN with 25 checks passed, setup and
-hold among them. Every open item stands in ``signoff/pending`` with its
-figure and cause. For the integrator the ones that matter are:
+run of its eighth pass, second ECO (Top, eighth pass: second ECO) reads
+SIGNOFF OPEN with 25 checks passed, setup and hold among them. Every open
+item stands in ``signoff/pending`` with its figure and cause. For the
+integrator the ones that matter are:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure on the eighth pass
+     - Figure on the eighth pass, second ECO
    * - Setup and hold
      - met in both modes at every corner at the top, and in func mode in
-       flat timing; -187.0 ps at SS in scan shift inside lanes 4 and 5 in
+       flat timing; -186.6 ps at SS in scan shift inside lanes 4 and 5 in
        flat timing
    * - Slew and capacitance
-     - 339 pins over the slew limit at SS (202 of them inputs of the hold
-       ECO's delay cells), 24 delay cells over their capacitance limit,
-       21 clock pins over the clock slew limit at TT
+     - 355 pins over the slew limit at SS (209 of them at the hold ECO's
+       delay cells), 26 delay cells over their capacitance limit, 21 clock
+       pins over the clock slew limit at TT
    * - Clocks across the hierarchy
-     - skew up to 247.6 ps (clk_lane) and 193.3 ps (clk_flit), clk_lane
-       insertion 623.4 ps at an SRAM clock pin, and 123.7 ps between launch
-       and capture clocks at the top, all at SS
+     - clk_lane and clk_dec skew met (79.9 and 68.2 ps); clk_flit skew
+       193.3 ps and clk_ring 156.1 ps, clk_lane insertion 619.4 ps, and
+       143.1 ps between launch and capture clocks at the top, all at SS
        (``runs/crossing_report.rst``); every lane's crossing arrivals meet
        their limit
    * - Static IR drop
@@ -392,7 +399,7 @@ figure and cause. For the integrator the ones that matter are:
 The hand-off itself has these open items:
 
 - The views are built from the lane's fifth build and the top's eighth
-  pass (``make handoff``).
+  pass with its second ECO (``make handoff``).
 - The top's read-back fails only on the four arcs of the forwarded clocks
   that the model holds and the netlist does not, as described under
   Read-back check.

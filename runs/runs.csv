@@ -78,3 +78,8 @@ top_eco_12a,top hold ECO round func_FF on the eighth pass's routed database (165
 top_eco_12b,top hold ECO round scan_shift_FF (143 hold buffers; 257 nets rerouted; 473 markers after the first pass and none after the fifth in 15 minutes; FF hold before the repair),,,-65.63,,0,
 top_eco_12c,top ECO rounds func_SS and func_FF on the round-b database (nothing to repair; SS setup and hold before the func_SS round),0.00,,16.41,,,
 top_signoff_12,top whole sign-off run of the eighth pass (SS setup at a borrowing lockup latch; worst hold over modes and corners; SIGNOFF OPEN with 25 passed; open: size ir clocks electrical; a first run on the same database read SIGNOFF FAIL for a pending row with nothing under it),0.00,0.00,10.01,,0,
+top_eco_13a,top ECO round func_SS:clock on the eighth pass's routed database (flow of commit 188829f; 5 clock pads taken out ahead of the east stack's three gates and the assembly's clk_dec gate; 9 pads ahead of the lockup latches' gate copy; 52 hold buffers; 113 nets rerouted; 638 markers after the first pass and none after the seventh in 18 minutes; SS setup and hold before the repair),0.00,,-54.24,,0,
+top_eco_13b,top hold ECO round func_FF (1655 hold buffers; 3150 nets rerouted; 14307 markers after the first pass and none after the eleventh in 25 minutes; FF setup and hold before the repair),139.86,,-78.08,,0,
+top_eco_13c,top hold ECO round scan_shift_FF (138 hold buffers; 247 nets rerouted; 317 markers after the first pass and none after the fourth in 16 minutes; FF hold before the repair),,,-65.22,,0,
+top_eco_13d,top ECO rounds func_SS (nothing to repair) and func_FF (4 hold buffers; 8 nets rerouted; 11 markers after the first pass and none after the second) on the round-c database (SS setup and hold before the func_SS round),0.00,,19.51,,0,
+top_signoff_13,top whole sign-off run of the eighth pass's second ECO (SS setup at a borrowing lockup latch; worst hold over modes and corners; SIGNOFF OPEN with 25 passed; open: size ir clocks electrical),0.00,0.00,10.01,,0,

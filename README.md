@@ -37,32 +37,43 @@ session of its own (`flow/top_eco.tcl`). The eighth pass
 (`runs/top_eighth_pass.rst`) repairs slew on global-route parasitics before
 detailed routing (`flow/top_route.tcl`), moves the cells between each lane
 site register and its lane's input to the register, and gives a clock sink
-far from its tree buffer a buffer of its own. `make top-final` builds that
-top to GDS. Its whole sign-off run reads SIGNOFF OPEN (not signed off) with
-25 checks passed: setup and hold in both modes at every corner, DRC, LVS,
-routing, gatesim, crossings and the die-area goal among them. Open are
-339 pins over the slew limit at SS, 202 of them inputs of the hold ECO's
-delay cells at the end of long nets (1,186 on the seventh pass), 24 of
-those cells over their capacitance limit, clock slew at TT on 21 pins
-(worst 105.4 ps), the size check (52,465 cells against 51,000) and the
-static IR drop, which sign-off reads at 1.54% and 1.65%. Sign-off puts each
-hardened lane's whole current on one node of one lane pin, so that figure
-stands open as a fault of the command (a `tool:` row in `signoff/pending`),
-and `scripts/ir_top_cells.py` stands in for it: the top's own cells read
-1.01% and 1.03% on the same solution. Across the hierarchy flat setup and
-func hold now meet at both corners and every lane's crossing arrivals stay
-within 36 ps, while skew (clk_lane 248 ps, clk_flit 193 ps at SS), clk_lane
-insertion (623.4 ps at an SRAM clock pin), the top's crossing arrival
-(123.7 ps), scan-shift hold inside lanes 4 and 5 in flat timing (-187.0 ps)
-and the top's utilization (55.4%) still miss.
+far from its tree buffer a buffer of its own. A second ECO on that routed
+database (`runs/top_eighth_pass_eco.rst`) first rebalances the region
+gates' clock pads on the routed clock: the east SRAM stack's gates, which
+routing had made 45 to 75 ps later than the clock stage's estimates, lose
+the pads that the routed wires now replace (its SRAM clock pins from
+615.0 to 623.4 ps down to 587.8 to 596.0 ps at SS), and the copy of lane 0's
+gate that clocks two scan lockup latches, balanced by no stage, gets pads
+up to the other gates' median. `make top-final` builds that top to GDS.
+Its whole sign-off run reads SIGNOFF OPEN (not signed off) with 25 checks
+passed: setup and hold in both modes at every corner, DRC, LVS, routing,
+gatesim, crossings and the die-area goal among them. Open are 355 pins over
+the slew limit at SS, 209 of them at the hold ECO's delay cells (183
+inputs at the end of long lane output nets or beside the east SRAM stack's
+full channel), 26 of those cells over their capacitance limit, clock slew
+at TT on 21 pins (worst 104.7 ps), the size check (52,465 cells against
+51,000) and the static IR drop, which sign-off reads at 1.54% and 1.65%.
+Sign-off puts each hardened lane's whole current on one node of one lane
+pin, so that figure stands open as a fault of the command (a `tool:` row
+in `signoff/pending`), and `scripts/ir_top_cells.py` stands in for it.
+Across the hierarchy flat setup and func hold meet at both corners, clk_lane
+and clk_dec now meet the skew limit (79.9 and 68.2 ps at SS, from 247.6
+and 101.8 ps), the SRAM clock offset is 28.3 ps, and every lane's crossing
+arrivals stay within 36 ps, while clk_flit and clk_ring skew (193.3 and
+156.1 ps), clk_lane insertion (619.4 ps), the top's crossing arrival
+(143.1 ps, worse by 19.4 ps, since the assembly's clk_dec gate lost a
+pad), scan-shift hold inside lanes 4 and 5 in flat timing (-186.6 ps) and
+the top's utilization (55.4%) still miss.
 
 `signoff/pending` lists every open item with its figure and cause.
 
 ## Targets and results
 
 Figures name their run. The lane's fifth build and its sign-off run come
-from the flow and RTL of commit `b770ed6`, and the top's eighth pass from
-the flow of commit `aa803b4` (`runs/top_eighth_pass.rst`). "Flow"
+from the flow and RTL of commit `b770ed6`; the top's eighth pass comes from
+the flow of commit `aa803b4` (`runs/top_eighth_pass.rst`), and its second
+ECO and whole sign-off run from the flow of commit `188829f`
+(`runs/top_eighth_pass_eco.rst`). "Flow"
 figures are the flow's own estimates in `build/*/` logs, not sign-off's.
 
 | Target | Limit | Measured | Source |
@@ -70,24 +81,24 @@ figures are the flow's own estimates in `build/*/` logs, not sign-off's.
 | Throughput | 64 GB/s | 64.00 GB/s | bench run `workload` in the lane sign-off run, fifth build, `runs/signoff.csv` |
 | Decision latency | 36 ns | 26 ns (workload), 28 ns worst over all runs | bench runs in the lane sign-off run, fifth build |
 | Lane cells | 24,000 estimated | 11,245 at synthesis (DESKEW_DEPTH 24) | `runs/cells.csv`, `make lane-synth` |
-| Top cells | 17,000 estimated; size check at most 51,000 | 53,802 at synthesis, 52,465 without buffers and ties (over the size check) | `runs/cells.csv`; top sign-off run, eighth pass |
+| Top cells | 17,000 estimated; size check at most 51,000 | 53,802 at synthesis, 52,465 without buffers and ties (over the size check) | `runs/cells.csv`; top sign-off run, eighth pass, second ECO |
 | Lane utilization | 54% within 2 points | 53.7% routed and filled | `scripts/utilization_check.tcl` on `build/lane/final.odb`, fifth build |
-| Top utilization | 52% within 2 points | 55.4% routed and filled (missed) | `scripts/utilization_check.tcl` on the routed top, eighth pass |
+| Top utilization | 52% within 2 points | 55.4% routed and filled (missed) | `scripts/utilization_check.tcl` on the routed top, eighth pass, second ECO |
 | Channels between lanes | 12 um at most | 6.048 um | same |
 | Outline | 432 x 172.8 um and 24.0 x 167.4 um, 2% | 432.0 x 172.8 um (74,650 um2), lane 24.0 x 167.4 um (4,017.6 um2); both die-area goals met | sign-off runs of both levels (goals) |
 | Lane setup and hold | 0 | +16.2 ps setup (SS), +6.2 ps hold (scan shift, FF) | lane sign-off run, fifth build |
 | Lane slew, capacitance | Liberty and 320 ps | no pin over | lane sign-off run |
 | Lane static IR drop | 1.5% | 0.46% | lane sign-off run, fifth build |
 | Lane DRC, LVS | clean | clean, LVS passed | lane sign-off run |
-| Top static IR drop | 1.5% | sign-off VDD 1.54%, VSS 1.65%, with each lane's current on one node (tool item); top's own cells 1.01% and 1.03% | top sign-off run, eighth pass; `scripts/ir_top_cells.py` |
-| Top DRC, LVS, routing | clean | clean | top sign-off run, eighth pass |
+| Top static IR drop | 1.5% | sign-off VDD 1.54%, VSS 1.65%, with each lane's current on one node (tool item); top's own cells 1.01% and 1.03% | top sign-off run, eighth pass, second ECO; `scripts/ir_top_cells.py` |
+| Top DRC, LVS, routing | clean | clean | top sign-off run, eighth pass, second ECO |
 | Top power | | 111.1 mW at the workload | same |
-| Top setup and hold | 0 | met in both modes at every corner: setup 0.0 ps at SS at a scan lockup latch, which borrows; hold +10.0 ps after the hold ECO | top sign-off run, eighth pass, `runs/top_eighth_pass.rst` |
-| Clock insertion | 600 ps clk_lane, 720 ps divided | lane 154 ps (clk_lane, SS); across the hierarchy at SS clk_lane 623.4 ps (missed, at an SRAM clock pin), clk_flit 719.5 ps, clk_dec 644.4 ps; all met at FF | lane sign-off run, fifth build; `scripts/flat_checks.sh` on the eighth pass |
-| Skew, crossing arrivals | 100 ps, 80 ps | lane 21 ps skew; across the hierarchy at SS clk_lane 248 (missed), clk_flit 193 (missed), clk_dec 102 (missed), clk_ring 156 ps (missed); crossing arrivals 123.7 ps (SS) and 133.5 ps (FF) at the top (missed), every lane instance within 35.4 ps | same; `runs/crossing_report.rst` |
-| SLVT share | 28% at most | 0% at both levels (LVT and RVT) | `scripts/slvt_share.py` on both whole runs' netlists, eighth pass |
+| Top setup and hold | 0 | met in both modes at every corner: setup 0.0 ps at SS at a scan lockup latch, which borrows; hold +10.0 ps at FF and +19.5 ps at SS after the hold ECO | top sign-off run, eighth pass, second ECO, `runs/top_eighth_pass_eco.rst` |
+| Clock insertion | 600 ps clk_lane, 720 ps divided | lane 154 ps (clk_lane, SS); across the hierarchy at SS clk_lane 619.4 ps (missed; 623.4 ps before the second ECO), clk_flit 719.4 ps, clk_dec 612.6 ps; all met at FF | lane sign-off run, fifth build; `scripts/flat_checks.sh` on the eighth pass's second ECO |
+| Skew, crossing arrivals | 100 ps, 80 ps | lane 21 ps skew; across the hierarchy at SS clk_lane 79.9, clk_dec 68.2 ps (both met; 247.6 and 101.8 ps before the second ECO), clk_flit 193.3 (missed), clk_ring 156.1 ps (missed); crossing arrivals 143.1 ps (SS) and 149.9 ps (FF) at the top (missed; 123.7 and 133.5 ps before), every lane instance within 35.4 ps | same; `runs/crossing_report.rst` |
+| SLVT share | 28% at most | 0% at both levels (LVT and RVT) | `scripts/slvt_share.py` on both whole runs' netlists, eighth pass, second ECO |
 | Coverage | 90% lines and branches | lane 100% and 100%; top 100% and 98.9% | sign-off runs of both levels |
-| SRAM clock offset | 60 ps at SS | 53.3 ps (top, eighth pass, flow's SPEF) | `scripts/clock_groups.tcl` |
+| SRAM clock offset | 60 ps at SS | 28.3 ps (top, eighth pass, second ECO, flow's SPEF; 53.3 ps before it) | `scripts/clock_groups.tcl` |
 | Scan chains | 1,500 flip-flops at most | lane 2 x 1,119; top 24 chains by clock region, at most 1,378 | shift simulation passed through every chain of both levels' final netlists (`scripts/scan_shift.sh`, eighth pass) |
 
 ## Using the repository
