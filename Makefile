@@ -38,7 +38,7 @@ define stamp
 endef
 
 .PHONY: all lane lane-synth lane-floorplan lane-place lane-cts lane-route lane-eco lane-final lane-views lane-early-views top top-synth top-floorplan top-place top-cts top-route top-eco top-final \
-        cells bench model ci floorplan-check utilization scan-shift own-checks own-checks-self-test crossing-report signoff clean FORCE
+        cells bench bench-open model ci floorplan-check utilization scan-shift own-checks own-checks-self-test crossing-report signoff clean FORCE
 
 all: lane top
 
@@ -446,12 +446,16 @@ signoff: lane-views top-final
 	status=0
 	signoff run signoff/frx_lane.toml -j $(THREADS) || status=1
 	signoff run signoff/chasm_frx.toml -j $(THREADS) || status=1
-	$(MAKE) scan-shift own-checks-self-test own-checks crossing-report || status=1
+	$(MAKE) scan-shift own-checks-self-test own-checks crossing-report bench-open || status=1
 	exit $$status
 
 # Testbench on the RTL
 bench:
 	signoff run signoff/chasm_frx.toml --only design,bench -j $(THREADS) --out build/signoff/bench
+
+# Bench runs that the design does not pass yet, each a listed miss
+bench-open:
+	JOBS=$(THREADS) bash tb/bad_design.sh --open
 
 # Reference model and protocol models
 model:

@@ -440,6 +440,11 @@ Requests that meet
    * - ring node control
      - a ring write while its datapath domain is in reset
      - refused, done clear
+   * - ring node control
+     - ``rst_lane_n`` falling while a taken ``LANE_CONTROL`` write is
+       crossing
+     - the write is applied once the lane leaves reset, and reads return
+       the written value meanwhile
    * - counter
      - an event in the cycle where the counter is copied
      - the event is in this copy or the next, never lost

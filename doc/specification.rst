@@ -755,7 +755,11 @@ controls to their defaults, and drops ``flit_valid`` and ``acknak_valid``.
 While it is asserted no port takes a transfer: PIPE words are dropped,
 ``acknak_valid`` and ``flit_valid`` are low, and ring writes to datapath
 controls are not served. Frames on the ring are still passed on, and reads
-return the values as reset.
+return the values as reset, with one exception: a ``LANE_CONTROL`` write that
+was taken before ``rst_lane_n`` fell and whose crossing had not completed is
+applied once the lane leaves reset (see ``rst_ring_n``), and reads of
+``LANE_CONTROL`` return that written value from when it is taken, during the
+reset too.
 
 rst_ring_n
 ~~~~~~~~~~

@@ -4,7 +4,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 usage() {
-  echo "usage: tb/bad_design.sh PATCH | --all"
+  echo "usage: tb/bad_design.sh PATCH | --all | --open"
+  echo "  --open runs the bench's open runs on the RTL as it stands, each a listed miss while it fails"
   echo "  JOBS=N sets the build jobs (default 1), BAD_DESIGN_BUILD the folder (default build/bad_design)"
   exit 2
 }
@@ -34,6 +35,28 @@ for file in "${cell_files[@]}"; do
   [ -f "$file" ] || give_up "cell models $file not found"
 done
 
+# Build the bench on the RTL in a folder
+build_bench() {
+  local build=$1
+  local rtl=$2
+  local rtl_files
+  rtl_files=$(python3 flow/design_files.py designs/chasm_frx.json | tr ' ' '\n' | sed "s#^rtl/#$rtl/#" | tr '\n' ' ')
+  local library_options=()
+  for file in "${cell_files[@]}"; do
+    library_options+=(-v "$file")
+  done
+  if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+         -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j "$jobs" \
+         --output-groups "$jobs" -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+         --Mdir "$build/obj" --top-module chasm_frx_tb -o bench \
+         -Itb -I"$rtl/common" -I"$rtl/lane" -I"$rtl/top" \
+         tb/frx_tb_pkg.sv tb/chasm_frx_tb.sv $rtl_files models/fakeram_256x128.v "${library_options[@]}" \
+         > "$build/build.log" 2>&1; then
+    echo "bad_design: build failed, see $build/build.log"
+    return 1
+  fi
+}
+
 # Patch a copy of the RTL, build the bench on it and run the patch's own run
 # Returns 0 when the bench fails on the faulty design, as it must.
 check_patch() {
@@ -58,22 +81,7 @@ check_patch() {
   fi
 
   echo "bad_design: $name: building the bench"
-  local rtl_files
-  rtl_files=$(python3 flow/design_files.py designs/chasm_frx.json | tr ' ' '\n' | sed "s#^#$build/#" | tr '\n' ' ')
-  local library_options=()
-  for file in "${cell_files[@]}"; do
-    library_options+=(-v "$file")
-  done
-  if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-         -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j "$jobs" \
-         --output-groups "$jobs" -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
-         --Mdir "$build/obj" --top-module chasm_frx_tb -o bench \
-         -Itb -I"$build/rtl/common" -I"$build/rtl/lane" -I"$build/rtl/top" \
-         tb/frx_tb_pkg.sv tb/chasm_frx_tb.sv $rtl_files models/fakeram_256x128.v "${library_options[@]}" \
-         > "$build/build.log" 2>&1; then
-    echo "bad_design: $name: build failed, see $build/build.log"
-    return 1
-  fi
+  build_bench "$build" "$build/rtl" || return 1
 
   echo "bad_design: $name: run $plusargs"
   # shellcheck disable=SC2086
@@ -89,6 +97,37 @@ check_patch() {
   fi
   return 1
 }
+
+# Run the open runs on the RTL as it stands
+# A run here checks a rule that the design does not meet yet. It stays out of
+# the bench's sign-off list, which must pass, and is reported as a miss.
+if [ "$1" = "--open" ]; then
+  open_runs=("+test=lane_control_reset")
+  build=$build_root/open
+  rm -rf "$build"
+  mkdir -p "$build"
+  echo "bad_design: building the bench on rtl/ in $build"
+  build_bench "$build" rtl || give_up "bench build"
+  failed=0
+  for plusargs in "${open_runs[@]}"; do
+    echo "bad_design: open run $plusargs"
+    log=$build/run.${plusargs#+test=}.log
+    # shellcheck disable=SC2086
+    timeout 600 "$build/obj/bench" $plusargs +period_ns=1 > "$log" 2>&1
+    if grep -q "^BENCH PASS" "$log"; then
+      echo "bad_design: $plusargs passes"
+    else
+      echo "bad_design: $plusargs MISS, $(grep -c "^ERROR" "$log") errors, the first: $(grep -m 1 "^ERROR" "$log")"
+      failed=$((failed + 1))
+    fi
+  done
+  if [ "$failed" -ne 0 ]; then
+    echo "bad_design: FAIL ($failed of ${#open_runs[@]} open runs fail on the RTL)"
+    exit 1
+  fi
+  echo "bad_design: PASS (${#open_runs[@]} open runs pass on the RTL)"
+  exit 0
+fi
 
 # Run one patch or every patch in tests/cases
 if [ "$1" = "--all" ]; then

@@ -2695,6 +2695,191 @@ module chasm_frx_tb;
       end
   endtask
 
+  // Assert rst_lane_n at rising offsets after a lane node takes a LANE_CONTROL
+  // write, with the control read back in a stream of frames through the reset.
+  // The node refuses a second write while the first is crossing, which gives
+  // the offsets at which rst_lane_n falls before the crossing has completed.
+  task automatic case_lane_control_across_reset();
+    localparam int READS = 14;
+    int lanes [2] = '{1, 6};
+    real lead_ns [2];
+    real busy_ns [2];
+    int kept_count [2];
+    int crossing_count [2];
+    bit done;
+    bit lost;
+    bit served;
+    bit kept;
+    bit crossing;
+    bit [15:0] value;
+    bit read_done [READS];
+    bit read_lost [READS];
+    bit [15:0] read_value [READS];
+    real read_at [READS];
+    real start;
+    real first_at;
+    real free_ns;
+    real taken_at;
+    real fall_at;
+    real rise_at;
+    real settled_at;
+    real offset;
+    int lane;
+    int gap;
+    int first_slot;
+    int reads_in_reset;
+    int wrong;
+    int count;
+    string label;
+    string pattern;
+    string reason;
+    string problem;
+    string first_wrong;
+    string timeline;
+    string outcome;
+    note("LANE_CONTROL written on lanes 1 and 6, then rst_lane_n at rising offsets after the write");
+    set_weights(50, 30, 10, 5, 5, 0, 0, 0, 0);
+    pause_stream(60.0);
+
+    // Find how long each node refuses a second write, and when it takes the first
+    foreach (lanes[index]) begin
+      lane = lanes[index];
+      expect_register(lane, 'h02, 'h0001, 0, "LANE_CONTROL before the reset sweep");
+      busy_ns[index] = 0.0;
+      free_ns = 0.0;
+      served = 0;
+      for (gap = 0; gap < 24 && !served; gap++) begin
+        @(negedge clk_ring);
+        start = $realtime;
+        ring_send(1, lane, 'h02, 16'h0001);
+        repeat (gap) @(negedge clk_ring);
+        ring_send(1, lane, 'h02, 16'h0000);
+        ring_collect(1, lane, 'h02, done, value, lost);
+        first_at = ring_returned_at;
+        if (lost || !done) fail($sformatf("lane %0d: first write of a pair was not served", lane));
+        ring_collect(1, lane, 'h02, done, value, lost);
+        if (lost) fail($sformatf("lane %0d: second write of a pair was lost", lane));
+        served = done;
+        if (gap == 0) lead_ns[index] = first_at - real'(8 - lane) * ring_period - start;
+        if (served) free_ns = ring_returned_at - first_at;
+        else busy_ns[index] = ring_returned_at - first_at;
+        repeat (24) @(negedge clk_ring);
+        if (!served) ring_write(lane, 'h02, 16'h0000);
+      end
+      if (!served) fail($sformatf("lane %0d: second write refused at every gap up to 24 ring cycles", lane));
+      expect_register(lane, 'h02, 'h0001, 0, "LANE_CONTROL after the pairs of writes");
+      note($sformatf("lane %0d: a second write is refused %0.1f ns after the first and served %0.1f ns after it",
+                     lane, busy_ns[index], free_ns));
+      kept_count[index] = 0;
+      crossing_count[index] = 0;
+    end
+
+    count = 0;
+    for (offset = 0.0; offset < 61.0; offset += 3.0) begin
+      foreach (lanes[index]) begin
+        lane = lanes[index];
+
+        // Start the reads so that one passes the node while rst_lane_n is low.
+        // A frame is two words, so reads follow the write every second ring
+        // cycle from the second, and one idle cycle shifts them by one.
+        first_slot = 2;
+        while (real'(first_slot) * ring_period < offset + 1.0) first_slot++;
+        @(negedge clk_ring);
+        fork
+          begin
+            ring_send(1, lane, 'h02, 16'h0001);
+            repeat (first_slot % 2) @(negedge clk_ring);
+            for (int k = 0; k < READS; k++) ring_send(0, lane, 'h02, 0);
+          end
+          begin
+            #(lead_ns[index] + offset);
+            lane_reset(lane_reset_min_ns());
+          end
+        join
+        fall_at = lane_fall_time;
+        rise_at = lane_rise_time;
+
+        // Collect the write and the reads
+        ring_collect(1, lane, 'h02, done, value, lost);
+        taken_at = ring_returned_at - real'(8 - lane) * ring_period;
+        for (int k = 0; k < READS; k++) begin
+          ring_collect(0, lane, 'h02, read_done[k], read_value[k], read_lost[k]);
+          read_at[k] = ring_returned_at - real'(8 - lane) * ring_period;
+          read_value[k] = read_value[k] & 16'h0001;
+        end
+
+        // Read again once the lane runs and every crossing has settled
+        repeat (30) @(negedge clk_ring);
+        ring_read(lane, 'h02, value);
+        kept = value[0];
+        crossing = fall_at - taken_at <= busy_ns[index] - ring_period;
+        label = $sformatf("lane %0d, rst_lane_n %0.1f ns after the write was taken", lane, fall_at - taken_at);
+
+        // Check every read against the outcome of the write. A cleared control
+        // may still read 1 until the reset has crossed to the ring side.
+        settled_at = fall_at + real'(LANE_RESET_ENTRY_CYCLES) * lane_period +
+                     real'(RING_RESET_ENTRY_CYCLES) * ring_period;
+        reads_in_reset = 0;
+        wrong = 0;
+        first_wrong = "";
+        pattern = "";
+        for (int k = 0; k < READS; k++) begin
+          if (read_at[k] >= fall_at && read_at[k] < rise_at) reads_in_reset++;
+          pattern = {pattern, read_lost[k] ? "x" : !read_done[k] ? "-" : read_value[k] ? "1" : "0"};
+          if (read_lost[k]) reason = "was lost";
+          else if (!read_done[k]) reason = "came back with done clear";
+          else if (read_value[k] != 0 && !done) reason = "returns 1 after a refused write";
+          else if (read_value[k] != 1 && done && (kept || read_at[k] < fall_at)) reason = "returns 0";
+          else if (read_value[k] != 0 && done && !kept && read_at[k] >= settled_at) reason = "returns 1";
+          else continue;
+          if (wrong == 0)
+            first_wrong = $sformatf("the read taken %0.1f ns after the write (%0.1f ns after rst_lane_n fell) %s",
+                                    read_at[k] - taken_at, read_at[k] - fall_at, reason);
+          wrong++;
+        end
+        timeline = $sformatf("reads %s from %0.1f ns after rst_lane_n fell, one every %0.1f ns, %0d while it was low",
+                             pattern, read_at[0] - fall_at, 2.0 * ring_period, reads_in_reset);
+        problem = "";
+        if (lost) problem = "the write frame was lost";
+        else if (!done && fall_at - taken_at >= ring_period) problem = "the write came back refused";
+        else if (!done && kept) problem = "a refused write was applied";
+        else if (done && !kept && crossing)
+          problem = "the write was not applied after the release, though the node would still have refused a second write";
+        if (problem != "" && wrong != 0) problem = {problem, ", and "};
+        if (wrong != 0) problem = $sformatf("%s%0d of %0d reads wrong, first %s", problem, wrong, READS, first_wrong);
+        if (problem != "") fail($sformatf("%s: %s (%s)", label, problem, timeline));
+        if (done && crossing) crossing_count[index]++;
+        if (done && kept) kept_count[index]++;
+        if (!done) outcome = "write refused";
+        else if (kept) outcome = "written value kept";
+        else outcome = "reset value";
+        note($sformatf("%s: %s, %s", label, timeline, outcome));
+
+        // Show that the lane runs with the control read back
+        scramble_off[lane] = kept;
+        send_flits(16);
+        if (kept) drain(2000.0, $sformatf("lane %0d descrambler off", lane));
+        else drain(2000.0, $sformatf("lane %0d descrambler on", lane));
+        if (naks_taken != 0)
+          fail($sformatf("%s: %0d NAKs with the link partner's scrambler matching the read-back", label, naks_taken));
+        pause_stream(60.0);
+
+        // Restore the reset value
+        ring_write(lane, 'h02, 16'h0000);
+        scramble_off[lane] = 0;
+        expect_register(lane, 'h02, 'h0001, 0, "LANE_CONTROL written back to 0");
+      end
+      count++;
+    end
+
+    foreach (lanes[index]) begin
+      if (crossing_count[index] == 0)
+        fail($sformatf("lane %0d: no reset of the sweep fell while the node would refuse a second write", lanes[index]));
+      note($sformatf("lane %0d: %0d of %0d resets fell before the crossing had completed, and the write was kept at %0d",
+                     lanes[index], crossing_count[index], count, kept_count[index]));
+    end
+  endtask
+
   task automatic test_resets();
     bit [15:0] value;
     real offset;
@@ -2916,6 +3101,19 @@ module chasm_frx_tb;
     while (tx_budget > 0) @(negedge clk_lane);
     drain(3000.0, "after the reset sweeps");
     print_latency();
+  endtask
+
+  // LANE_CONTROL write still crossing when rst_lane_n falls
+  task automatic test_lane_control_reset();
+    watchdog_ns = 900000.0;
+    skp_interval = 48;
+    tx_explicit_chance = 0.3;
+    set_weights(50, 30, 10, 5, 5, 0, 0, 0, 0);
+    tx_budget = 100;
+    start_link();
+    while (tx_budget > 0) @(negedge clk_lane);
+    drain(3000.0, "before the LANE_CONTROL sweep");
+    case_lane_control_across_reset();
   endtask
 
   // Follow a control write by a second one, one ring cycle later each time,
@@ -3423,6 +3621,7 @@ module chasm_frx_tb;
       "replay": test_replay();
       "skew": test_skew();
       "resets": test_resets();
+      "lane_control_reset": test_lane_control_reset();
       "ring": test_ring();
       "sram": test_sram();
       "backpressure": test_backpressure();
