@@ -331,12 +331,16 @@ twelve back-to-back reads after its release:
      - 0 during the reset and after
      - 0 during the reset and after
 
-Resets, section rst_lane_n, says that reads return the values as reset while
-``rst_lane_n`` is asserted, and gives no time after the release by which a
-write applied then must read back. The mutant meets both, and the present
-RTL does not meet the first in the 18 to 30 ns window, where it returns the
-written value. No test was added. The specification has to say what such a
-read returns before either behaviour can be required.
+Resets, section rst_lane_n, said then that reads return the values as reset
+while ``rst_lane_n`` is asserted, and gave no time after the release by which a
+write applied then must read back. It now says that a ``LANE_CONTROL`` write
+still crossing when ``rst_lane_n`` falls is applied once the lane leaves
+reset, as section rst_ring_n already required, and reads back its written
+value meanwhile. The bench's open run ``lane_control_reset`` checks that on
+lanes 1 and 6 at offsets of 0 to 60 ns and fails on the present RTL: the
+reads return 1 for 20 to 60 ns after the fall, the write is never applied,
+and the control reads 0 after the release. The run stays out of the sign-off
+list until the lane RTL keeps the write, so mutant 102 stays a survivor.
 
 Both mutants were applied by hand to copies of ``rtl/`` in the build folder
 (``read_wrap <= !flush_wrap`` for 28, ``control_busy_last && control_busy``
@@ -374,7 +378,7 @@ The lane was then run as
      - caught by ``skew``, by hand and in ``signoff``
    * - 102 (lane, control)
      - survived
-     - survived, no behaviour that the specification fixes
+     - survived; the open run that would tell it apart fails on the RTL
    * - lane totals
      - 29 of 30 drawn, 19 of 20 control
      - 30 of 30 drawn, 19 of 20 control
