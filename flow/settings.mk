@@ -128,6 +128,14 @@ TOP_ECO_PAD_SETUP = 10
 # Delay (ps at SS) of one BUFx2 clock pad, for the gates that the :clock
 # round pads up to the median; the pads it takes out read 24.6 to 29.4 ps
 TOP_ECO_PAD_DELAY = 25
+# The :clock round also pads each lane's clk_ring pin until it arrives this
+# many ps after the lane's clk_lane pin at SS, the middle of the window that
+# the lane's shift-mode ring crossings leave at both corners once the two
+# pins' trees are derated apart (flow/top_eco_clock.tcl), and pads the top's
+# own clk_ring registers to the lanes'. One BUFx2 pad at a pin counts this
+# many ps at SS: the lanes' gate pads read 19.0 to 23.1 ps.
+TOP_ECO_RING_OFFSET = 30
+TOP_ECO_RING_PAD_DELAY = 20
 # Hold delay cells go to the nearest bin (TOP_ECO_HOLD_BIN um square)
 # within TOP_ECO_HOLD_NEAR um of the load pin with the cell's area and
 # TOP_ECO_HOLD_SPARE um2 more free, else to the first such bin on the way to

@@ -127,10 +127,16 @@ proc ::global_route {args} {
     remove_region_pads
   }
   set_routing_layers -signal M2-$::env(MAX_LAYER) -clock $::env(ROUTE_CLOCK_LAYERS)
-  set_global_routing_layer_adjustment M2 0.5
-  set_global_routing_layer_adjustment M3 0.4
-  set_global_routing_layer_adjustment M4-M5 0.2
-  set_global_routing_layer_adjustment M6-$::env(MAX_LAYER) 0.1
+  # Count the routed wires against the full track capacity. With the route
+  # stage's reserves (0.5 on M2 down to 0.1 on M6 and M7) on top of the wires
+  # already routed, the rounds detoured every net that they routed again:
+  # after the eighth pass's second ECO lane 4's lane_data[608], whose load
+  # had gained a hold delay cell, read 56.1 fF against 5.3 fF before, and 123
+  # lane outputs were more than twice their routed load. Globally routed
+  # again after delay cells at the loads of 80 of lane 4's outputs, those
+  # nets read 14.6 fF of wire on average with the reserves and 7.2 fF
+  # without them.
+  set_global_routing_layer_adjustment M2-$::env(MAX_LAYER) 0.0
   set_macro_extension 2
   # The top's global route ends with overflow. Without this the hold
   # repair's own update of the routing stopped with GRT-0232; with it, the

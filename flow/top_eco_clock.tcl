@@ -14,6 +14,24 @@
 # endpoint behind the gate keeps the delay taken out and ECO_PAD_SETUP ps
 # more of setup slack. The lanes' gates are left, since their sinks are
 # inside the lane.
+# The clock stage's helpers clock_sinks and lane_pin_latency, defined from
+# flow/clock_trunk.tcl alone: that file, sourced whole, also wraps the
+# resizer's repair_timing for the clock stage
+proc source_procs {file names} {
+  set in [open $file]
+  set text [read $in]
+  close $in
+  foreach name $names {
+    set start [string first "\nproc $name \{" $text]
+    set end [string first "\n\}\n" $text $start]
+    if {$start < 0 || $end < 0} {
+      error "eco: no procedure $name in $file"
+    }
+    uplevel #0 [string range $text $start [expr {$end + 2}]]
+  }
+}
+source_procs flow/clock_trunk.tcl {clock_sinks lane_pin_latency}
+
 proc gate_sink_pins {gate} {
   set pins {}
   set nets [list [[$gate findITerm GCLK] getNet]]
@@ -158,6 +176,9 @@ proc remove_region_pads {} {
   set middles [lsort -real [lmap {name entry} $gates {lindex $entry 0}]]
   set target [lindex $middles [expr {[llength $middles] / 2}]]
   puts "eco: median middle latency of [llength $middles] region gates [format %.1f $target] ps"
+  # Time the lanes' gates and clk_ring before any change: the timer's
+  # slack query stopped the session once the netlist had been edited
+  set lanes [lane_clock_arrivals]
   pad_early_gates $target
   set removed 0
   dict for {name entry} $gates {
@@ -181,6 +202,10 @@ proc remove_region_pads {} {
       lappend names [$pad getName]
     }
   }
+  foreach name [remove_lane_pads $lanes $target] {
+    lappend names $name
+  }
+  balance_ring $lanes
   # The resizer takes them out, so that its parasitics stay consistent (the
   # nets taken out by odb left EST-0104 at the next buffer inserted). It
   # strips every buffer when given none, so it is called only with names.
@@ -201,4 +226,214 @@ proc remove_region_pads {} {
   }
   puts "eco: $removed clock pads taken out ahead of the region gates"
   incr ::clock_changes $removed
+}
+
+# Lanes: the pads ahead of each lane's two gates, and clk_ring at its pin
+# A lane's sinks are inside it: the middle of a pin's sinks is the pin's
+# arrival with the lane's own tree (its Liberty view) added. On the eighth
+# pass's routed top the east lanes came out late, lane 4's clk_lane pin at
+# 462.1 ps at SS against 411.4 at lane 0, and lane 4's registers set
+# clk_lane's insertion (619.4 ps against 600).
+proc pad_chain {gate} {
+  set pads {}
+  set iterm [$gate findITerm CLK]
+  while {1} {
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} { set driver $other }
+    }
+    if {$driver eq "" || ![string match clock_pad_* [[$driver getInst] getName]]} break
+    set pad [$driver getInst]
+    set delay [expr {[get_property [db_sta_pin [$pad findITerm Y]] arrival_max_rise] - [get_property [db_sta_pin [$pad findITerm A]] arrival_max_rise]}]
+    lappend pads [list $pad $delay]
+    set iterm [$pad findITerm A]
+  }
+  return $pads
+}
+
+proc lane_clock_arrivals {} {
+  set block [ord::get_db_block]
+  set latency [lane_pin_latency $::env(LANE_VIEWS)/frx_lane_SS.lib]
+  set lanes [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "frx_lane"} continue
+    if {![regexp {(\d+)$} [$inst getName] -> lane]} continue
+    set entry [dict create inst $inst]
+    foreach pin {clk_lane clk_flit clk_ring} {
+      set arrival [get_property [db_sta_pin [$inst findITerm $pin]] arrival_max_rise]
+      if {![string is double -strict $arrival]} {
+        error "eco: no clock arrival at [$inst getName]/$pin"
+      }
+      dict set entry $pin $arrival
+      dict set entry ${pin}_tree [dict get $latency $pin]
+    }
+    foreach kind {lane flit} {
+      set gate [$block findInst "u_clock_lane${lane}.u_${kind}_gate.u_icg"]
+      if {$gate eq "NULL"} {
+        error "eco: no $kind gate for lane $lane"
+      }
+      dict set entry ${kind}_pads [pad_chain $gate]
+    }
+    dict set lanes $lane $entry
+  }
+  # The top's own clk_ring registers and the cell that heads their subtree
+  dict set lanes ring_top [ring_top_tree]
+  return $lanes
+}
+
+# Take pads out ahead of both gates of a lane, one pair at a time, while its
+# clk_lane middle comes nearer the median middle of the region gates. Both
+# gates lose the same number, so the lane's crossings between clk_lane and
+# clk_flit stay as they are.
+proc remove_lane_pads {lanes target} {
+  set names {}
+  dict for {lane entry} $lanes {
+    if {$lane eq "ring_top"} continue
+    set middle [expr {[dict get $entry clk_lane] + [dict get $entry clk_lane_tree]}]
+    set lane_pads [dict get $entry lane_pads]
+    set flit_pads [dict get $entry flit_pads]
+    set taken 0.0
+    set count 0
+    while {$count < [llength $lane_pads] && $count < [llength $flit_pads]} {
+      set delay [lindex $lane_pads $count 1]
+      if {abs($middle - $taken - $delay - $target) >= abs($middle - $taken - $target)} break
+      set taken [expr {$taken + $delay}]
+      lappend names [[lindex $lane_pads $count 0] getName] [[lindex $flit_pads $count 0] getName]
+      incr count
+    }
+    dict set ::lane_pads_taken $lane $taken
+    if {$count} {
+      puts "eco: lane $lane, clk_lane middle [format %.1f $middle] ps: $count pads out ahead of each of its gates, about [format %.1f $taken] ps"
+    }
+  }
+  return $names
+}
+
+# The top's clk_ring registers, by the tree net that drives them: the net,
+# its register pins, their earliest and latest arrivals, and whether the
+# net drives registers only (padded then at its driver's input) or tree
+# buffers too (padded at the register pins). Nets below a lane pin's branch
+# point only.
+proc ring_top_tree {} {
+  set block [ord::get_db_block]
+  set groups {}
+  set nets [list [[$block findBTerm clk_ring] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set pins {}
+    set buffers 0
+    set first ""
+    set last ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {$master eq "frx_lane"} {
+        incr buffers
+        continue
+      }
+      if {[regexp {^(BUF|INV|HB)} $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+        incr buffers
+        continue
+      }
+      set arrival [get_property [db_sta_pin $iterm] arrival_max_rise]
+      if {![string is double -strict $arrival]} {
+        error "eco: no clock arrival at [$inst getName]"
+      }
+      if {$first eq "" || $arrival < $first} { set first $arrival }
+      if {$last eq "" || $arrival > $last} { set last $arrival }
+      lappend pins $iterm
+    }
+    if {![llength $pins]} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {!$buffers && $driver ne "" && [regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      lappend groups [list [list [$driver findITerm A]] $first $last]
+    } else {
+      lappend groups [list $pins $first $last]
+    }
+  }
+  return $groups
+}
+
+# Balance clk_ring against clk_lane at each lane
+# In scan shift the tester drives clk_ring and clk_lane from one source, and
+# inside a lane the ring's crossings (u_registers.u_control_crossing and
+# u_counter_crossing) are timed between them. The lane alone meets their
+# hold with both pins at the same arrival (49.2 and 89.2 ps at SS, 6.2 and
+# 46.3 ps at FF, ring to lane and lane to ring). At the top the ring's own
+# tree reached lane 4's clk_ring pin at 270.2 ps at SS and its gate the
+# clk_lane pin at 462.1 ps, and flat timing read -186.6 ps of shift-mode
+# hold there (-134.2 ps at FF). Each lane's clk_ring pin gets BUFx2 pads
+# until it arrives ECO_RING_OFFSET ps after the lane's clk_lane pin, about
+# the middle of the window that both directions leave at both corners once
+# the two pins' separate trees are derated. The top's own clk_ring
+# registers are then padded, group by group at the tree net that drives
+# them, up to the later of the lanes' middle and the top's latest register,
+# for clk_ring's skew (156.1 ps at SS on the eighth pass: lanes early, and
+# the top's own tree spread from 385.5 to 516.7 ps, its leaves in the centre
+# column early and single far sinks at the lane sites and the clock entry
+# late).
+proc balance_ring {lanes} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master BUFx2_ASAP7_75t_L
+  set offset $::env(ECO_RING_OFFSET)
+  set delay $::env(ECO_RING_PAD_DELAY)
+  set lane_first ""
+  set lane_last ""
+  set count 0
+  dict for {lane entry} $lanes {
+    if {$lane eq "ring_top"} continue
+    set inst [dict get $entry inst]
+    set lane_pin [expr {[dict get $entry clk_lane] - [dict get $::lane_pads_taken $lane]}]
+    set ring_pin [dict get $entry clk_ring]
+    set pads [expr {max(0, int(round(($lane_pin + $offset - $ring_pin) / $delay)))}]
+    set iterm [$inst findITerm clk_ring]
+    lassign [$iterm getAvgXY] found x y
+    set pin [db_sta_pin $iterm]
+    for {set index 0} {$index < $pads} {incr index} {
+      insert_buffer -buffer_cell $master -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clock_ring_pad -net_name clock_ring_pad_net
+      [$iterm getNet] setSigType CLOCK
+    }
+    set ring_tree [expr {$ring_pin + $pads * $delay + [dict get $entry clk_ring_tree]}]
+    if {$lane_first eq "" || $ring_tree < $lane_first} { set lane_first $ring_tree }
+    if {$lane_last eq "" || $ring_tree > $lane_last} { set lane_last $ring_tree }
+    puts "eco: lane $lane, clk_ring pin [format %.1f $ring_pin] ps against clk_lane [format %.1f $lane_pin] ps: $pads pads of about $delay ps"
+    incr count $pads
+  }
+  # Every group of the top's clk_ring registers up to the later of the
+  # lanes' middle and the top's latest register
+  set groups [dict get $lanes ring_top]
+  set target [expr {($lane_first + $lane_last) / 2.0}]
+  foreach group $groups {
+    set target [expr {max($target, [lindex $group 2])}]
+  }
+  set padded 0
+  set top_first ""
+  set top_last ""
+  foreach group $groups {
+    lassign $group iterms first last
+    set pads [expr {max(0, int(round(($target - ($first + $last) / 2.0) / $delay)))}]
+    set pins [lmap iterm $iterms {db_sta_pin $iterm}]
+    lassign [[lindex $iterms 0] getAvgXY] found x y
+    for {set index 0} {$index < $pads} {incr index} {
+      insert_buffer -buffer_cell $master -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clock_ring_pad -net_name clock_ring_pad_net
+      [[lindex $iterms 0] getNet] setSigType CLOCK
+    }
+    if {$pads} { incr padded }
+    incr count $pads
+    set shifted [expr {$first + $pads * $delay}]
+    if {$top_first eq "" || $shifted < $top_first} { set top_first $shifted }
+    set shifted [expr {$last + $pads * $delay}]
+    if {$top_last eq "" || $shifted > $top_last} { set top_last $shifted }
+  }
+  puts "eco: the top's clk_ring registers in [llength $groups] groups padded towards [format %.1f $target] ps, $padded groups padded, about [format %.1f $top_first] to [format %.1f $top_last] ps after; the lanes' at about [format %.1f $lane_first] to [format %.1f $lane_last] ps"
+  incr ::clock_changes $count
 }

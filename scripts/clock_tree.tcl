@@ -34,6 +34,6 @@ foreach {clock limit} {clk_lane 600 clk_flit 720 clk_dec 720 clk_ring ""} {
 
   judge clock_skew_${clock}_${corner_name}_ps [expr {$highest - $earliest}] <= 100
   judge clock_insertion_${clock}_${corner_name}_ps $latest [expr {$limit eq "" ? "" : "<="}] $limit
-  puts [format "  %d sinks, nominal arrival %.1f ps at %s to %.1f ps at %s" [llength $pins] \
-          $earliest [get_full_name $first] $highest [get_full_name $last]]
+  puts [format "  %d sinks, nominal arrival %.1f ps at %s to %.1f ps at %s, latest late arrival %.1f ps at %s" [llength $pins] \
+          $earliest [get_full_name $first] $highest [get_full_name $last] $latest [get_full_name $::latest_sink($clock)]]
 }
