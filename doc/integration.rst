@@ -225,9 +225,10 @@ The static drop limit of 3% of the supply is shared between the levels,
      - 1.5%
      - VDD 1.54%, VSS 1.65% as sign-off reads them, with each lane's whole
        current on one node of one lane pin (open as a fault of the
-       command); the top's own cells read 1.01% and 1.25% on the same
+       command); the top's own cells read 1.01% and 1.03% on the same
        solution (``scripts/ir_top_cells.py``)
-     - the top's whole sign-off run of its eighth pass (Top, eighth pass)
+     - the top's whole sign-off run of its eighth pass, third ECO (Top,
+       eighth pass: third ECO)
 
 A lane draws 5.02 mW under the sustained workload, at SS, in the same run
 of the lane. The whole block draws 111.1 mW in the top's run.
@@ -238,9 +239,8 @@ SRAM timing
 The hold buffer's eight SRAMs have a typical timing view only, which the SDC
 derates by a further 10% either way at every corner. Every figure on a path
 into or out of an SRAM is therefore an estimate. In the top's eighth pass,
-second ECO, the SRAM clock pins arrived within 28.3 ps of the clk_lane
-registers' mean at SS (the flow's extraction; 53.3 ps before that ECO),
-against 60 ps planned.
+third ECO, the SRAM clock pins arrived within 31.5 ps of the clk_lane
+registers' mean at SS (the flow's extraction), against 60 ps planned.
 
 Keep-out and layers
 -------------------
@@ -347,10 +347,10 @@ more than 10 ps (up to 528.2 ps at ``acknak_data[8]``), and the check fails,
 as it must. These figures come from ``make handoff-check`` on the views of
 the lane's fifth build and the top's eighth pass (on the sixth and seventh
 passes' views the same four arcs failed and every shared arc agreed as well).
-On the views of the eighth pass's second ECO the check reads the same: the
+On the views of the eighth pass's third ECO the check reads the same: the
 lane's 920 arcs and the top's 4,478 shared arcs agree within 0.001 ps at SS
 and at FF, the same four arcs stand on the model's side only, and with the
-top's corners swapped 4,288 arcs differ by more than 10 ps (up to 528.6 ps
+top's corners swapped 4,281 arcs differ by more than 10 ps (up to 531.9 ps
 at ``acknak_data[8]``).
 
 Pin order
@@ -368,7 +368,7 @@ Open items
 ----------
 
 The block is not signed off. The lane reads SIGNOFF PASS; the top's whole
-run of its eighth pass, second ECO (Top, eighth pass: second ECO) reads
+run of its eighth pass, third ECO (Top, eighth pass: third ECO) reads
 SIGNOFF OPEN with 25 checks passed, setup and hold among them. Every open
 item stands in ``signoff/pending`` with its figure and cause. For the
 integrator the ones that matter are:
@@ -377,21 +377,26 @@ integrator the ones that matter are:
    :header-rows: 1
 
    * - Item
-     - Figure on the eighth pass, second ECO
+     - Figure on the eighth pass, third ECO
    * - Setup and hold
      - met in both modes at every corner at the top, and in func mode in
-       flat timing; -186.6 ps at SS in scan shift inside lanes 4 and 5 in
-       flat timing
+       flat timing; in scan shift in flat timing -5.6 ps at SS and -35.3 ps
+       at FF on the lanes' ring crossings, whose two clock pins come from
+       separate trees
    * - Slew and capacitance
-     - 355 pins over the slew limit at SS (209 of them at the hold ECO's
-       delay cells), 26 delay cells over their capacitance limit, 21 clock
+     - 282 pins over the slew limit at SS, most of them at the hold ECO's
+       delay cells, 34 delay cells over their capacitance limit, 20 clock
        pins over the clock slew limit at TT
    * - Clocks across the hierarchy
-     - clk_lane and clk_dec skew met (79.9 and 68.2 ps); clk_flit skew
-       193.3 ps and clk_ring 156.1 ps, clk_lane insertion 619.4 ps, and
-       143.1 ps between launch and capture clocks at the top, all at SS
+     - clk_lane, clk_dec and clk_ring skew met (70.0, 68.7 and 70.1 ps);
+       clk_flit skew 191.9 ps, clk_lane insertion 608.4 ps, and 140.5 ps
+       between launch and capture clocks at the top, all at SS
        (``runs/crossing_report.rst``); every lane's crossing arrivals meet
        their limit
+   * - ``LANE_CONTROL`` across ``rst_lane_n``
+     - a write still crossing when ``rst_lane_n`` falls is lost (the
+       bench's open run ``lane_control_reset``); write ``LANE_CONTROL``
+       again after a lane reset
    * - Static IR drop
      - VDD 1.54% and VSS 1.65% as sign-off reads them, the top's own cells
        1.01% and 1.03%, against the top's 1.5% share
@@ -399,7 +404,7 @@ integrator the ones that matter are:
 The hand-off itself has these open items:
 
 - The views are built from the lane's fifth build and the top's eighth
-  pass with its second ECO (``make handoff``).
+  pass with its third ECO (``make handoff``).
 - The top's read-back fails only on the four arcs of the forwarded clocks
   that the model holds and the netlist does not, as described under
   Read-back check.

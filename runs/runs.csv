@@ -83,3 +83,10 @@ top_eco_13b,top hold ECO round func_FF (1655 hold buffers; 3150 nets rerouted; 1
 top_eco_13c,top hold ECO round scan_shift_FF (138 hold buffers; 247 nets rerouted; 317 markers after the first pass and none after the fourth in 16 minutes; FF hold before the repair),,,-65.22,,0,
 top_eco_13d,top ECO rounds func_SS (nothing to repair) and func_FF (4 hold buffers; 8 nets rerouted; 11 markers after the first pass and none after the second) on the round-c database (SS setup and hold before the func_SS round),0.00,,19.51,,0,
 top_signoff_13,top whole sign-off run of the eighth pass's second ECO (SS setup at a borrowing lockup latch; worst hold over modes and corners; SIGNOFF OPEN with 25 passed; open: size ir clocks electrical),0.00,0.00,10.01,,0,
+top_eco_14a,top ECO round func_SS:clock on the eighth pass's routed database (flow of commit 0520fc8; global routing without reserves; 7 clock pads taken out including one pair ahead of lane 4's gates; 200 clk_ring pads at the lanes' pins and the top's ring registers; 52 hold buffers; 321 nets rerouted; 655 markers after the first pass and none after the fifth; SS setup and hold before the repair),0.00,,-54.24,,0,
+top_eco_14b,top hold ECO round func_FF (1725 hold buffers; 192 over 10 um from their pins; 3254 nets rerouted; 12553 markers after the first pass and none after the eighth; FF setup and hold before the repair),140.22,,-79.62,,0,
+top_eco_14c,top hold ECO round scan_shift_FF (258 hold buffers; 514 nets rerouted; 250 markers after the first pass and none after the sixth; FF hold before the repair),,,-49.77,,0,
+top_eco_14d,top ECO rounds func_SS (nothing to repair) and func_FF (2 hold buffers; 4 nets rerouted; 3 markers after the first pass and none after the second) on the round-c database (SS setup and hold before the func_SS round),0.00,,18.51,,0,
+top_signoff_14a,top whole sign-off run of the eighth pass's third ECO before its open nets were routed (2 clk_ring pad nets without wires; SIGNOFF FAIL with 22 passed; failed: routing lvs parasitics; open: size ir clocks electrical),0.00,0.00,9.98,,0,
+top_eco_14e,top ECO last session on the round-d database (flow/top_eco_opens.tcl; 2 clk_ring pad nets without wires given guides over their pins and routed in detail; none left; no marker),,,,,0,
+top_signoff_14,top whole sign-off run of the eighth pass's third ECO (SS setup at a borrowing lockup latch; worst hold over modes and corners; SIGNOFF OPEN with 25 passed; open: size ir clocks electrical),0.00,0.00,9.98,,0,
