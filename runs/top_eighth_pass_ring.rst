@@ -269,4 +269,7 @@ delay cells reach their capacitance limit than before, at lower loads. The
 top's crossing arrival (140.5 ps) stays inside the assembly's own clk_flit
 tree, which spreads over 191.9 ps by itself.
 
-Not rerun on this database: the lane, which is unchanged.
+``make scan-shift`` passed on this database: every one of the top's 24
+chains shifts in the final netlist (715 s in Icarus), and both of the
+lane's, with the lane's two faulty copies failing as they must. The lane
+itself is unchanged and was not run again.

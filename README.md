@@ -107,7 +107,7 @@ estimates in `build/*/` logs, not sign-off's.
 | SLVT share | 28% at most | 0% at both levels (LVT and RVT) | `scripts/slvt_share.py` on both whole runs' netlists, eighth pass, third ECO |
 | Coverage | 90% lines and branches | lane 100% and 100%; top 100% and 98.9% | sign-off runs of both levels |
 | SRAM clock offset | 60 ps at SS | 31.5 ps (top, eighth pass, third ECO, flow's SPEF; 28.3 ps after the second) | `scripts/clock_groups.tcl` |
-| Scan chains | 1,500 flip-flops at most | lane 2 x 1,119; top 24 chains by clock region, at most 1,378 | shift simulation passed through every chain of both levels' final netlists (`scripts/scan_shift.sh`, eighth pass) |
+| Scan chains | 1,500 flip-flops at most | lane 2 x 1,119; top 24 chains by clock region, at most 1,378 | shift simulation passed through every chain of both levels' final netlists (`scripts/scan_shift.sh`, eighth pass, third ECO) |
 
 ## Using the repository
 
