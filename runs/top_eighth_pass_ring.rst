@@ -9,8 +9,8 @@ They aim at three classes that the second ECO left open
 (``runs/top_eighth_pass_eco.rst``): scan-shift hold inside the lanes in
 flat timing, clk_ring's skew, and the slew and capacitance misses on lane
 outputs that the ECO had routed again. The figures are at SS unless a
-corner is named; the rows are ``top_eco_14`` and ``top_signoff_14`` in
-``runs/runs.csv``.
+corner is named; the rows are ``top_eco_14a`` to ``top_eco_14e``,
+``top_signoff_14a`` and ``top_signoff_14`` in ``runs/runs.csv``.
 
 clk_ring against clk_lane at the lanes
 --------------------------------------
@@ -54,7 +54,9 @@ That leaves a window of offsets from about -5 to +45 ps at SS and +15 to
 lane's clk_ring pin with BUFx2 cells until it arrives 30 ps
 (``TOP_ECO_RING_OFFSET``) after the lane's clk_lane pin at SS, which lands
 at about 19 ps at FF, since a pad's delay and the trees both scale by about
-0.62 from SS to FF.
+0.62 from SS to FF. These windows were estimated from lane 4's two worst
+paths before the run; the run found them narrower than that (see
+Results).
 
 The top's own clk_ring registers then sat well before the lanes' and spread
 over 131 ps by themselves, from the centre column's leaves at 385.5 ps to
