@@ -7,6 +7,7 @@
     "rtl/common/frx_clock_gate.sv",
     "rtl/common/frx_clock_hold.sv",
     "rtl/common/frx_handshake.sv",
+    "rtl/common/frx_control_crossing.sv",
     "rtl/common/frx_ring_node.sv",
     "rtl/lane/frx_lane_input.sv",
     "rtl/lane/frx_deskew_fifo.sv",
@@ -74,6 +75,7 @@
       "+test=replay",
       "+test=skew",
       "+test=resets",
+      "+test=control_reset",
       "+test=ring",
       "+test=sram",
       "+test=backpressure",

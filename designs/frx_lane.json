@@ -5,6 +5,7 @@
     "rtl/lane/frx_lane_pkg.sv",
     "rtl/common/frx_sync.sv",
     "rtl/common/frx_handshake.sv",
+    "rtl/common/frx_control_crossing.sv",
     "rtl/common/frx_ring_node.sv",
     "rtl/lane/frx_lane_input.sv",
     "rtl/lane/frx_deskew_fifo.sv",

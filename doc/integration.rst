@@ -393,9 +393,12 @@ integrator the ones that matter are:
        between launch and capture clocks at the top, all at SS
        (``runs/crossing_report.rst``); every lane's crossing arrivals meet
        their limit
-   * - ``LANE_CONTROL`` across ``rst_lane_n``
-     - a write still crossing when ``rst_lane_n`` falls is lost (the
-       bench's open run ``lane_control_reset``); write ``LANE_CONTROL``
+   * - Control writes across ``rst_lane_n``
+     - the RTL keeps a ``LANE_CONTROL``, ``RENAK_TIMEOUT`` or
+       ``DESKEW_TIMEOUT`` write that is still crossing when ``rst_lane_n``
+       falls (bench runs ``lane_control_reset`` and ``top_control_reset``),
+       but the routed top of the eighth pass and the lane's fifth build
+       predate that RTL and lose such a write; on them, write the control
        again after a lane reset
    * - Static IR drop
      - VDD 1.54% and VSS 1.65% as sign-off reads them, the top's own cells

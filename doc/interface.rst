@@ -441,10 +441,12 @@ Requests that meet
      - a ring write while its datapath domain is in reset
      - refused, done clear
    * - ring node control
-     - ``rst_lane_n`` falling while a taken ``LANE_CONTROL`` write is
-       crossing
-     - the write is applied once the lane leaves reset, and reads return
-       the written value meanwhile
+     - ``rst_lane_n`` falling while a taken ``LANE_CONTROL``,
+       ``RENAK_TIMEOUT`` or ``DESKEW_TIMEOUT`` write is crossing, or within
+       6 clk_ring cycles after the crossing completes
+     - applied once the datapath leaves reset, and reads return the written
+       value meanwhile; within the 6 cycles the write may instead be
+       cleared, and reads then return the reset value
    * - counter
      - an event in the cycle where the counter is copied
      - the event is in this copy or the next, never lost

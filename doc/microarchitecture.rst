@@ -36,6 +36,10 @@ Files
      - ``frx_handshake``
      - both
      - four-phase bus crossing with the bus held stable
+   * - ``rtl/common/frx_control_crossing.sv``
+     - ``frx_control_crossing``
+     - both
+     - control write crossing that holds a write across a datapath reset
    * - ``rtl/common/frx_ring_node.sv``
      - ``frx_ring_node``
      - clk_ring
@@ -167,6 +171,20 @@ acknowledge and does not pulse, and an acknowledge that is already high falls
 only when the request falls. Once out of reset it serves a request that is
 still high. ``dst_data`` resets to ``RESET_VALUE`` (default 0).
 
+``frx_control_crossing #(WIDTH, RESET_VALUE)``: ring side ``ring_clk``,
+``ring_rst``, ``write``, ``write_data``, ``datapath_in_reset`` (the datapath
+reset synchronized to clk_ring), ``launch``, ``busy``, ``held``, ``written``;
+datapath side ``datapath_clk``, ``datapath_rst``, ``datapath_valid``,
+``datapath_data``. It carries a control write by one ``frx_handshake``. A
+datapath reset can clear a value that the datapath took just before it, so
+the ring side keeps watching for 5 clk_ring cycles after the handshake
+completes. If ``datapath_in_reset`` rises while the write crosses or within
+those cycles, the written value is held (``held``) and sent again once the
+reset has fallen (``launch`` marks both sends). The 5 cycles cover the 12
+clk_lane cycles that a reset takes to reach the datapath registers and the
+two synchronizer stages. ``busy`` stays high from the write until the last
+send has completed.
+
 ``frx_ring_node``: ports ``clk_ring``, ``rst_ring``, ``node_id[3:0]``,
 ``ring_in_data``, ``ring_in_valid``, ``ring_out_data``, ``ring_out_valid``,
 and the local access ``access_address[7:0]``, ``read_data[15:0]``
@@ -204,14 +222,14 @@ until then the writer treats the FIFO as empty.
 Counters ``SKP_COUNT``, ``OS_DROPPED`` and ``FIFO_OVERFLOWS`` count at
 clk_lane and are copied to the ring domain by one ``frx_handshake`` of 48
 bits; ``LANE_STATUS`` crosses through ``frx_sync``; ``LANE_CONTROL`` crosses
-by a ``frx_handshake`` of 1 bit.
+by a ``frx_control_crossing`` of 1 bit.
 
 The ring side also synchronizes ``rst_lane`` and the ``LANE_CONTROL`` value in
 use, together with the status bits. While the synchronized reset is high,
 control writes are refused and the counter copy reads as zero until a copy
 taken after the reset arrives. A ``LANE_CONTROL`` read returns the written
-value until its handshake has completed, and the synchronized lane value
-after that.
+value until its crossing has completed or while it is held across a lane
+reset, and the synchronized lane value after that.
 
 Top
 ---
@@ -509,8 +527,10 @@ clk_lane values (``DESKEW_MISSING``, ``DESKEW_TIMEOUTS`` and
 ``DESKEW_TIMEOUT``) are copied to the ring by one continuous ``frx_handshake``
 each, with the decision region's clocks and resets. The ring copy is held at
 the reset values while its domain is in reset. A control write crosses by
-its own ``frx_handshake``. Until a copy taken after the write arrives, a read
-of the control returns the written value.
+its own ``frx_control_crossing``. Until a copy taken after the write (or its
+second send) arrives, a read of the control returns the written value. A
+datapath reset that clears the control ends that wait, so that reads return
+the cleared copy.
 
 Clock regions
 ~~~~~~~~~~~~~

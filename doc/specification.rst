@@ -755,11 +755,17 @@ controls to their defaults, and drops ``flit_valid`` and ``acknak_valid``.
 While it is asserted no port takes a transfer: PIPE words are dropped,
 ``acknak_valid`` and ``flit_valid`` are low, and ring writes to datapath
 controls are not served. Frames on the ring are still passed on, and reads
-return the values as reset, with one exception: a ``LANE_CONTROL`` write that
-was taken before ``rst_lane_n`` fell and whose crossing had not completed is
-applied once the lane leaves reset (see ``rst_ring_n``), and reads of
-``LANE_CONTROL`` return that written value from when it is taken, during the
-reset too.
+return the values as reset, with one exception: a control write
+(``LANE_CONTROL``, ``RENAK_TIMEOUT`` or ``DESKEW_TIMEOUT``) that was taken
+before ``rst_lane_n`` fell and whose crossing had not completed is applied
+once the datapath leaves reset (see ``rst_ring_n``), and reads of that
+register return the written value from when it is taken, during the reset
+too. The crossing has completed once the node would take a second write to
+the register. A reset that falls within 6 clk_ring cycles after that may
+still keep the write, since the datapath reset takes that long to reach the
+ring side, and reads then return the written value too. A reset that falls
+later clears the control, and reads return its reset value once the reset
+has reached the ring side.
 
 rst_ring_n
 ~~~~~~~~~~

@@ -127,10 +127,14 @@ reason = "the last flip-flop of a scan chain drives its scan_out port, which car
 # Ring crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_top_registers.u_*.request", "u_top_registers.u_*.acknowledge"]
+from = ["u_top_registers.u_dec_snapshot.request", "u_top_registers.u_dec_snapshot.acknowledge",
+        "u_top_registers.u_lane_snapshot.request", "u_top_registers.u_lane_snapshot.acknowledge",
+        "u_top_registers.u_renak_control.u_crossing.request", "u_top_registers.u_renak_control.u_crossing.acknowledge",
+        "u_top_registers.u_deskew_control.u_crossing.request", "u_top_registers.u_deskew_control.u_crossing.acknowledge"]
 reason = "four-phase handshakes between clk_ring and the datapath clocks, two flip-flops each way"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_top_registers.u_*.held_data"]
+from = ["u_top_registers.u_dec_snapshot.held_data", "u_top_registers.u_lane_snapshot.held_data",
+        "u_top_registers.u_renak_control.u_crossing.held_data", "u_top_registers.u_deskew_control.u_crossing.held_data"]
 reason = "bus held stable from the request until the acknowledge falls, captured on the synchronized request"

@@ -125,12 +125,12 @@ reason = "strap tied to a constant for each instance at the top; it never change
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_registers.u_counter_crossing.request", "u_registers.u_counter_crossing.acknowledge",
-        "u_registers.u_control_crossing.request", "u_registers.u_control_crossing.acknowledge"]
+        "u_registers.u_control_crossing.u_crossing.request", "u_registers.u_control_crossing.u_crossing.acknowledge"]
 reason = "four-phase handshake between clk_lane and clk_ring, two flip-flops each way"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_registers.u_counter_crossing.held_data", "u_registers.u_control_crossing.held_data"]
+from = ["u_registers.u_counter_crossing.held_data", "u_registers.u_control_crossing.u_crossing.held_data"]
 reason = "bus held stable from the request until the acknowledge falls, captured on the synchronized request"
 
 [[crossing]]

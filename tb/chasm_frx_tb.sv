@@ -2706,11 +2706,13 @@ module chasm_frx_tb;
     real busy_ns [2];
     int kept_count [2];
     int crossing_count [2];
+    int stale_count [2];
     bit done;
     bit lost;
     bit served;
     bit kept;
     bit crossing;
+    bit stale;
     bit [15:0] value;
     bit read_done [READS];
     bit read_lost [READS];
@@ -2772,10 +2774,13 @@ module chasm_frx_tb;
                      lane, busy_ns[index], free_ns));
       kept_count[index] = 0;
       crossing_count[index] = 0;
+      stale_count[index] = 0;
     end
 
     count = 0;
-    for (offset = 0.0; offset < 61.0; offset += 3.0) begin
+    // Sweep past the crossing and the guard after it, into resets that must
+    // clear the control
+    for (offset = 0.0; offset < 181.0; offset += 6.0) begin
       foreach (lanes[index]) begin
         lane = lanes[index];
 
@@ -2813,6 +2818,7 @@ module chasm_frx_tb;
         ring_read(lane, 'h02, value);
         kept = value[0];
         crossing = fall_at - taken_at <= busy_ns[index] - ring_period;
+        stale = fall_at - taken_at > busy_ns[index] + real'(LANE_CONTROL_GUARD_CYCLES + 1) * ring_period;
         label = $sformatf("lane %0d, rst_lane_n %0.1f ns after the write was taken", lane, fall_at - taken_at);
 
         // Check every read against the outcome of the write. A cleared control
@@ -2845,24 +2851,31 @@ module chasm_frx_tb;
         else if (!done && kept) problem = "a refused write was applied";
         else if (done && !kept && crossing)
           problem = "the write was not applied after the release, though the node would still have refused a second write";
+        else if (done && kept && stale)
+          problem = $sformatf("the write was applied after the release, though the node had been ready for a second write for more than %0d ring cycles",
+                              LANE_CONTROL_GUARD_CYCLES);
         if (problem != "" && wrong != 0) problem = {problem, ", and "};
         if (wrong != 0) problem = $sformatf("%s%0d of %0d reads wrong, first %s", problem, wrong, READS, first_wrong);
         if (problem != "") fail($sformatf("%s: %s (%s)", label, problem, timeline));
         if (done && crossing) crossing_count[index]++;
+        if (done && stale) stale_count[index]++;
         if (done && kept) kept_count[index]++;
         if (!done) outcome = "write refused";
         else if (kept) outcome = "written value kept";
         else outcome = "reset value";
         note($sformatf("%s: %s, %s", label, timeline, outcome));
 
-        // Show that the lane runs with the control read back
-        scramble_off[lane] = kept;
-        send_flits(16);
-        if (kept) drain(2000.0, $sformatf("lane %0d descrambler off", lane));
-        else drain(2000.0, $sformatf("lane %0d descrambler on", lane));
-        if (naks_taken != 0)
-          fail($sformatf("%s: %0d NAKs with the link partner's scrambler matching the read-back", label, naks_taken));
-        pause_stream(60.0);
+        // Show, at every fourth offset, that the lane runs with the control
+        // read back
+        if (count % 4 == 0) begin
+          scramble_off[lane] = kept;
+          send_flits(16);
+          if (kept) drain(2000.0, $sformatf("lane %0d descrambler off", lane));
+          else drain(2000.0, $sformatf("lane %0d descrambler on", lane));
+          if (naks_taken != 0)
+            fail($sformatf("%s: %0d NAKs with the link partner's scrambler matching the read-back", label, naks_taken));
+          pause_stream(60.0);
+        end
 
         // Restore the reset value
         ring_write(lane, 'h02, 16'h0000);
@@ -2875,8 +2888,322 @@ module chasm_frx_tb;
     foreach (lanes[index]) begin
       if (crossing_count[index] == 0)
         fail($sformatf("lane %0d: no reset of the sweep fell while the node would refuse a second write", lanes[index]));
-      note($sformatf("lane %0d: %0d of %0d resets fell before the crossing had completed, and the write was kept at %0d",
-                     lanes[index], crossing_count[index], count, kept_count[index]));
+      if (stale_count[index] == 0)
+        fail($sformatf("lane %0d: no reset of the sweep fell after the guard that follows the crossing", lanes[index]));
+      note($sformatf("lane %0d: %0d of %0d resets fell before the crossing had completed, %0d after its guard, and the write was kept at %0d",
+                     lanes[index], crossing_count[index], count, stale_count[index], kept_count[index]));
+    end
+  endtask
+
+  // Check that the re-NAK timer runs with the read-back RENAK_TIMEOUT
+  task automatic check_renak_in_use(input bit [15:0] timeout, input string label);
+    real interval;
+    real expected;
+    int first;
+    expected = 4.0 * lane_period * real'(timeout == 0 ? 1 : int'(timeout));
+    tx_explicit_chance = 1.0;
+    first = 8;
+    plan_copy(first, 0, ERR_UNCORRECTABLE);
+    nak_ignore[first] = 1;
+    watch_number = first;
+    watch_times.delete();
+    send_flits(30);
+    drain(4000.0 + 2.0 * expected, $sformatf("%s, re-NAK", label));
+    if (watch_times.size() < 2) begin
+      fail($sformatf("%s: flit %0d was NAKed %0d times, expected 2", label, first, watch_times.size()));
+    end else begin
+      interval = watch_times[1] - watch_times[0];
+      note($sformatf("%s: re-NAK interval %0.1f ns with RENAK_TIMEOUT 0x%04h read back", label, interval, timeout));
+      if (interval < expected - 8.0 * lane_period || interval > expected + 8.0 * lane_period)
+        fail($sformatf("%s: re-NAK interval %0.1f ns, expected %0.1f ns for RENAK_TIMEOUT 0x%04h read back",
+                       label, interval, expected, timeout));
+    end
+    watch_number = -1;
+    tx_explicit_chance = 0.3;
+    pause_stream(60.0);
+  endtask
+
+  // Check that deskew runs with the read-back DESKEW_TIMEOUT
+  // Lane 7 comes 14 ns late, past the skew limit but within what the FIFOs
+  // hold. A timeout of 0x0A forces a start before lane 7 reports, and 0x40
+  // waits for it.
+  task automatic check_deskew_in_use(input bit [15:0] timeout, input string label);
+    localparam int LATE_NS = 14;
+    bit [15:0] timeouts;
+    bit expires;
+    expires = int'(timeout[7:0]) < LATE_NS;
+    for (int lane = 0; lane < 8; lane++) lane_skew[lane] = 0;
+    lane_skew[7] = LATE_NS;
+    max_skew = LATE_NS;
+    unknown_phase = expires;
+    send_flits(16);
+    if (expires) #(300.0);
+    else drain(3000.0, $sformatf("%s, lane 7 %0d ns late", label, LATE_NS));
+    ring_read(8, 'h17, timeouts);
+    note($sformatf("%s: %0d deskew timeouts with lane 7 %0d ns late and DESKEW_TIMEOUT 0x%02h read back",
+                   label, timeouts, LATE_NS, timeout[7:0]));
+    if (expires && timeouts == 0)
+      fail($sformatf("%s: no deskew timeout with lane 7 %0d ns late and DESKEW_TIMEOUT 0x%02h read back",
+                     label, LATE_NS, timeout[7:0]));
+    if (!expires && timeouts != 0)
+      fail($sformatf("%s: %0d deskew timeouts with lane 7 %0d ns late and DESKEW_TIMEOUT 0x%02h read back",
+                     label, timeouts, LATE_NS, timeout[7:0]));
+
+    // Bring lane 7 back and recover at the next SKP
+    if (expires) begin
+      pause_stream(100.0);
+      lane_skew[7] = 0;
+      max_skew = 0;
+      unknown_phase = 0;
+      send_flits(30);
+      drain(8000.0, $sformatf("%s, recovery", label));
+    end
+    lane_skew[7] = 0;
+    max_skew = 0;
+    pause_stream(60.0);
+  endtask
+
+  // Write RENAK_TIMEOUT or DESKEW_TIMEOUT and reset the datapath behind it
+  // The top node refuses a second write while the first is crossing, which
+  // gives the offsets at which rst_lane_n falls before the crossing has
+  // completed. Registers of other domains cross at different speeds, so each
+  // is measured on its own.
+  task automatic case_top_control_across_reset();
+    localparam int READS = 14;
+    int addresses [2] = '{'h01, 'h02};
+    bit [15:0] masks [2] = '{16'hFFFF, 16'h00FF};
+    bit [15:0] reset_values [2] = '{RENAK_TIMEOUT_RESET, DESKEW_TIMEOUT_RESET};
+    bit [15:0] written_values [2] = '{16'h0019, 16'h0040};
+    string names [2] = '{"RENAK_TIMEOUT", "DESKEW_TIMEOUT"};
+    int address;
+    bit [15:0] mask;
+    bit [15:0] reset_value;
+    bit [15:0] written;
+    string name;
+    real lead_ns;
+    real busy_ns;
+    real free_ns;
+    real last_offset;
+    int kept_count;
+    int crossing_count;
+    int stale_count;
+    int held_written;
+    int held_reset;
+    bit done;
+    bit lost;
+    bit served;
+    bit kept;
+    bit crossing;
+    bit stale;
+    bit [15:0] value;
+    bit read_done [READS];
+    bit read_lost [READS];
+    bit [15:0] read_value [READS];
+    real read_at [READS];
+    real start;
+    real first_at;
+    real taken_at;
+    real fall_at;
+    real rise_at;
+    real settled_at;
+    real released_at;
+    real offset;
+    int gap;
+    int first_slot;
+    int reads_in_reset;
+    int wrong;
+    int wrong_released;
+    int count;
+    string label;
+    string pattern;
+    string reason;
+    string problem;
+    string first_wrong;
+    string timeline;
+    string outcome;
+    note("RENAK_TIMEOUT and DESKEW_TIMEOUT written, then rst_lane_n at rising offsets after the write");
+    pause_stream(60.0);
+
+    foreach (addresses[index]) begin
+      address = addresses[index];
+      mask = masks[index];
+      reset_value = reset_values[index] & mask;
+      written = written_values[index] & mask;
+      name = names[index];
+
+      // Find how long the node refuses a second write, and when it takes the first
+      expect_register(8, address, mask, reset_value, $sformatf("%s before the reset sweep", name));
+      busy_ns = 0.0;
+      free_ns = 0.0;
+      lead_ns = 0.0;
+      served = 0;
+      for (gap = 0; gap < 24 && !served; gap++) begin
+        @(negedge clk_ring);
+        start = $realtime;
+        ring_send(1, 8, address, written);
+        repeat (gap) @(negedge clk_ring);
+        ring_send(1, 8, address, reset_value);
+        ring_collect(1, 8, address, done, value, lost);
+        first_at = ring_returned_at;
+        if (lost || !done) fail($sformatf("%s: first write of a pair was not served", name));
+        ring_collect(1, 8, address, done, value, lost);
+        if (lost) fail($sformatf("%s: second write of a pair was lost", name));
+        served = done;
+        if (gap == 0) lead_ns = first_at - start;
+        if (served) free_ns = ring_returned_at - first_at;
+        else busy_ns = ring_returned_at - first_at;
+        repeat (24) @(negedge clk_ring);
+        if (!served) ring_write(8, address, reset_value);
+      end
+      if (!served) fail($sformatf("%s: second write refused at every gap up to 24 ring cycles", name));
+      expect_register(8, address, mask, reset_value, $sformatf("%s after the pairs of writes", name));
+      note($sformatf("%s: a second write is refused %0.1f ns after the first and served %0.1f ns after it",
+                     name, busy_ns, free_ns));
+
+      note($sformatf("%s: a cleared write must read as reset from %0.1f ns after rst_lane_n falls, and a kept one as written from %0.1f ns",
+                     name, real'(LANE_RESET_ENTRY_CYCLES) * lane_period + real'(RING_RESET_ENTRY_CYCLES) * ring_period,
+                     lane_reset_min_ns() + real'(LANE_START_CYCLE) * lane_period +
+                     real'(CONTROL_REFUSED_RING_CYCLES) * ring_period));
+
+      // Sweep from inside the crossing to past its guard
+      kept_count = 0;
+      crossing_count = 0;
+      stale_count = 0;
+      held_written = 0;
+      held_reset = 0;
+      count = 0;
+      last_offset = busy_ns + real'(TOP_CONTROL_GUARD_CYCLES + 3) * ring_period;
+      if (last_offset < 180.0) last_offset = 180.0;
+      for (offset = 0.0; offset < last_offset + 1.0; offset += 6.0) begin
+
+        // Start the reads so that one passes the node while rst_lane_n is low.
+        // A frame is two words, so reads follow the write every second ring
+        // cycle from the second, and one idle cycle shifts them by one.
+        first_slot = 2;
+        while (real'(first_slot) * ring_period < offset + 1.0) first_slot++;
+        @(negedge clk_ring);
+        fork
+          begin
+            ring_send(1, 8, address, written);
+            repeat (first_slot % 2) @(negedge clk_ring);
+            for (int k = 0; k < READS; k++) ring_send(0, 8, address, 0);
+          end
+          begin
+            #(lead_ns + offset);
+            lane_reset(lane_reset_min_ns());
+          end
+        join
+        fall_at = lane_fall_time;
+        rise_at = lane_rise_time;
+
+        // Collect the write and the reads
+        ring_collect(1, 8, address, done, value, lost);
+        taken_at = ring_returned_at;
+        for (int k = 0; k < READS; k++) begin
+          ring_collect(0, 8, address, read_done[k], read_value[k], read_lost[k]);
+          read_at[k] = ring_returned_at;
+          read_value[k] = read_value[k] & mask;
+        end
+
+        // Read again once the datapath runs and every crossing has settled
+        repeat (30) @(negedge clk_ring);
+        ring_read(8, address, value);
+        value = value & mask;
+        kept = value == written;
+        crossing = fall_at - taken_at <= busy_ns - ring_period;
+        stale = fall_at - taken_at > busy_ns + real'(TOP_CONTROL_GUARD_CYCLES + 1) * ring_period;
+        label = $sformatf("%s, rst_lane_n %0.1f ns after the write was taken", name, fall_at - taken_at);
+
+        // Check every read against the outcome of the write. The reset reaches
+        // the ring side through a synchronizer, so a cleared control may read
+        // the written value until settled_at. A kept control may read either
+        // value until the release has crossed to the ring.
+        settled_at = fall_at + real'(LANE_RESET_ENTRY_CYCLES) * lane_period +
+                     real'(RING_RESET_ENTRY_CYCLES) * ring_period;
+        released_at = rise_at + real'(LANE_START_CYCLE) * lane_period +
+                      real'(CONTROL_REFUSED_RING_CYCLES) * ring_period;
+        reads_in_reset = 0;
+        wrong = 0;
+        wrong_released = 0;
+        first_wrong = "";
+        pattern = "";
+        for (int k = 0; k < READS; k++) begin
+          if (read_at[k] >= fall_at && read_at[k] < rise_at) reads_in_reset++;
+          if (read_lost[k]) pattern = {pattern, "x"};
+          else if (!read_done[k]) pattern = {pattern, "-"};
+          else if (read_value[k] == written) pattern = {pattern, "W"};
+          else if (read_value[k] == reset_value) pattern = {pattern, "R"};
+          else pattern = {pattern, "?"};
+          if (done && kept && !read_lost[k] && read_done[k] && read_at[k] >= settled_at && read_at[k] < released_at) begin
+            if (read_value[k] == written) held_written++;
+            else if (read_value[k] == reset_value) held_reset++;
+          end
+          if (read_lost[k]) reason = "was lost";
+          else if (!read_done[k]) reason = "came back with done clear";
+          else if (read_value[k] != written && read_value[k] != reset_value)
+            reason = $sformatf("returns 0x%04h, neither written nor reset value", read_value[k]);
+          else if (!done && read_value[k] != reset_value) reason = "returns the value of a refused write";
+          else if (done && read_at[k] < fall_at && read_value[k] != written) reason = "returns the reset value";
+          else if (done && kept && read_at[k] >= released_at && read_value[k] != written)
+            reason = "returns the reset value after the release had reached the ring";
+          else if (done && !kept && read_at[k] >= released_at && read_value[k] != reset_value)
+            reason = "returns the written value after the release had reached the ring";
+          else if (done && !kept && read_at[k] >= settled_at && read_value[k] != reset_value)
+            reason = "returns the written value after the reset had reached the ring";
+          else continue;
+          if (wrong == 0)
+            first_wrong = $sformatf("the read taken %0.1f ns after the write (%0.1f ns after rst_lane_n fell) %s",
+                                    read_at[k] - taken_at, read_at[k] - fall_at, reason);
+          wrong++;
+          if (read_at[k] >= released_at) wrong_released++;
+        end
+        timeline = $sformatf("reads %s from %0.1f ns after rst_lane_n fell, one every %0.1f ns, %0d while it was low",
+                             pattern, read_at[0] - fall_at, 2.0 * ring_period, reads_in_reset);
+        problem = "";
+        if (lost) problem = "the write frame was lost";
+        else if (value != written && value != reset_value)
+          problem = $sformatf("the control reads 0x%04h after the release, neither written nor reset value", value);
+        else if (!done && fall_at - taken_at >= ring_period) problem = "the write came back refused";
+        else if (!done && kept) problem = "a refused write was applied";
+        else if (done && !kept && crossing)
+          problem = "the write was not applied after the release, though the node would still have refused a second write";
+        else if (done && kept && stale)
+          problem = $sformatf("the write was applied after the release, though the node had been ready for a second write for more than %0d ring cycles",
+                              TOP_CONTROL_GUARD_CYCLES);
+        if (problem != "" && wrong != 0) problem = {problem, ", and "};
+        if (wrong != 0)
+          problem = $sformatf("%s%0d of %0d reads wrong, %0d of them after the release had reached the ring, first %s",
+                              problem, wrong, READS, wrong_released, first_wrong);
+        if (problem != "") fail($sformatf("%s: %s (%s)", label, problem, timeline));
+        if (done && crossing) crossing_count++;
+        if (done && stale) stale_count++;
+        if (done && kept) kept_count++;
+        if (!done) outcome = "write refused";
+        else if (kept) outcome = "written value kept";
+        else outcome = "reset value";
+        note($sformatf("%s: %s, %s", label, timeline, outcome));
+
+        // Show, at every tenth offset, that the datapath runs with the control read back
+        if (count % 10 == 0) begin
+          if (index == 0) check_renak_in_use(value, label);
+          else check_deskew_in_use(value, label);
+        end
+
+        // Restore the reset value
+        ring_write(8, address, reset_value);
+        expect_register(8, address, mask, reset_value, $sformatf("%s written back to its reset value", name));
+        count++;
+      end
+
+      if (crossing_count == 0)
+        fail($sformatf("%s: no reset of the sweep fell while the node would refuse a second write", name));
+      if (stale_count == 0)
+        fail($sformatf("%s: no reset of the sweep fell after the guard that follows the crossing", name));
+      note($sformatf("%s: %0d of %0d resets fell before the crossing had completed, %0d after its guard, and the write was kept at %0d",
+                     name, crossing_count, count, stale_count, kept_count));
+      if (held_written + held_reset != 0)
+        note($sformatf("%s: reads of a kept write between the reset reaching the ring and the release returned the written value %0d times and the reset value %0d times",
+                       name, held_written, held_reset));
     end
   endtask
 
@@ -3103,8 +3430,8 @@ module chasm_frx_tb;
     print_latency();
   endtask
 
-  // LANE_CONTROL write still crossing when rst_lane_n falls
-  task automatic test_lane_control_reset();
+  // Control writes still crossing when rst_lane_n falls
+  task automatic test_control_reset();
     watchdog_ns = 900000.0;
     skp_interval = 48;
     tx_explicit_chance = 0.3;
@@ -3112,8 +3439,9 @@ module chasm_frx_tb;
     tx_budget = 100;
     start_link();
     while (tx_budget > 0) @(negedge clk_lane);
-    drain(3000.0, "before the LANE_CONTROL sweep");
+    drain(3000.0, "before the control sweeps");
     case_lane_control_across_reset();
+    case_top_control_across_reset();
   endtask
 
   // Follow a control write by a second one, one ring cycle later each time,
@@ -3621,7 +3949,7 @@ module chasm_frx_tb;
       "replay": test_replay();
       "skew": test_skew();
       "resets": test_resets();
-      "lane_control_reset": test_lane_control_reset();
+      "control_reset": test_control_reset();
       "ring": test_ring();
       "sram": test_sram();
       "backpressure": test_backpressure();

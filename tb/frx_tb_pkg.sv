@@ -31,6 +31,14 @@ package frx_tb_pkg;
   // plus margin before it checks them.
   localparam int LANE_RESET_ENTRY_CYCLES = 12;
   localparam int RING_RESET_ENTRY_CYCLES = 4;
+  // clk_ring cycles after a LANE_CONTROL crossing completes in which a lane
+  // reset may still keep the write (specification, Resets, rst_lane_n)
+  localparam int LANE_CONTROL_GUARD_CYCLES = 6;
+  // clk_ring cycles after a top control's crossing in which rst_lane_n may still keep the write
+  localparam int TOP_CONTROL_GUARD_CYCLES = 6;
+  // Reset values of the top's controls (Interface, Top node registers)
+  localparam bit [15:0] RENAK_TIMEOUT_RESET = 16'h0100;
+  localparam bit [15:0] DESKEW_TIMEOUT_RESET = 16'h000A;
 
   bit [7:0] gf_exp [512];
   int gf_log [256];

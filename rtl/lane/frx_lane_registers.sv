@@ -49,9 +49,8 @@ module frx_lane_registers
 
   logic        control_write;
   logic        control_busy;
-  logic        control_busy_last;
-  logic        control_pending;
-  logic        control_pending_value;
+  logic        control_held;
+  logic        control_value;
   logic        control_read;
 
   // count lane events
@@ -133,44 +132,31 @@ module frx_lane_registers
     .write_data     (write_data)
   );
 
-  // send LANE_CONTROL writes to clk_lane
+  // Send LANE_CONTROL writes to clk_lane
+  // A read returns the written value while it crosses, and while it is held
+  // across a lane reset, and the lane's own value after that.
   assign control_write = write_valid && access_address == ADDRESS_LANE_CONTROL;
 
-  frx_handshake #(.WIDTH(1)) u_control_crossing (
-    .src_clk   (clk_ring),
-    .src_rst   (rst_ring),
-    .src_valid (control_write),
-    .src_data  (write_data[0]),
-    .src_taken (),
-    .src_busy  (control_busy),
-    .dst_clk   (clk_lane),
-    .dst_rst   (rst_lane),
-    .dst_valid (control_valid),
-    .dst_data  (control_data)
+  frx_control_crossing #(.WIDTH(1)) u_control_crossing (
+    .ring_clk          (clk_ring),
+    .ring_rst          (rst_ring),
+    .write             (control_write),
+    .write_data        (write_data[0]),
+    .datapath_in_reset (lane_reset_ring),
+    .launch            (),
+    .busy              (control_busy),
+    .held              (control_held),
+    .written           (control_value),
+    .datapath_clk      (clk_lane),
+    .datapath_rst      (rst_lane),
+    .datapath_valid    (control_valid),
+    .datapath_data     (control_data)
   );
 
-  // Read back the written value while it crosses and the lane's own value
-  // after, so a read never sees the old value once a write has been served.
-  always_ff @(posedge clk_ring) begin
-    if (rst_ring) begin
-      control_busy_last <= 1'b0;
-      control_pending <= 1'b0;
-      control_pending_value <= 1'b0;
-    end else begin
-      control_busy_last <= control_busy;
-      if (control_write) begin
-        control_pending <= 1'b1;
-        control_pending_value <= write_data[0];
-      end else if (control_busy_last && !control_busy) begin
-        control_pending <= 1'b0;
-      end
-    end
-  end
-
-  assign control_read = control_pending ? control_pending_value : control_ring;
+  assign control_read = control_held ? control_value : control_ring;
 
   // refuse control writes while busy or in lane reset
-  assign write_ready = access_address != ADDRESS_LANE_CONTROL || !(control_busy || control_pending || lane_reset_ring);
+  assign write_ready = access_address != ADDRESS_LANE_CONTROL || !(control_busy || lane_reset_ring);
 
   // select read data
   always_comb begin

@@ -74,12 +74,16 @@ module frx_top_registers (
   logic [LANE_GROUP_WIDTH-1:0] lane_copy;
 
   logic                        renak_write;
+  logic                        renak_launch;
   logic                        renak_busy;
+  logic                        renak_held;
   logic [15:0]                 renak_written;
   logic                        renak_crossing;
   logic                        renak_copy_seen;
   logic                        deskew_write;
+  logic                        deskew_launch;
   logic                        deskew_busy;
+  logic                        deskew_held;
   logic [7:0]                  deskew_written;
   logic                        deskew_crossing;
   logic                        deskew_copy_seen;
@@ -175,42 +179,52 @@ module frx_top_registers (
   end
 
   // Carry the controls to their domains
-  frx_handshake #(.WIDTH(16), .RESET_VALUE(RENAK_TIMEOUT_RESET)) u_renak_control (
-    .src_clk   (clk_ring),
-    .src_rst   (rst_ring),
-    .src_valid (renak_write),
-    .src_data  (write_data),
-    .src_taken (),
-    .src_busy  (renak_busy),
-    .dst_clk   (clk_dec),
-    .dst_rst   (rst_dec),
-    .dst_valid (),
-    .dst_data  (renak_timeout)
+  frx_control_crossing #(.WIDTH(16), .RESET_VALUE(RENAK_TIMEOUT_RESET)) u_renak_control (
+    .ring_clk          (clk_ring),
+    .ring_rst          (rst_ring),
+    .write             (renak_write),
+    .write_data        (write_data),
+    .datapath_in_reset (dec_in_reset),
+    .launch            (renak_launch),
+    .busy              (renak_busy),
+    .held              (renak_held),
+    .written           (renak_written),
+    .datapath_clk      (clk_dec),
+    .datapath_rst      (rst_dec),
+    .datapath_valid    (),
+    .datapath_data     (renak_timeout)
   );
 
-  frx_handshake #(.WIDTH(8), .RESET_VALUE(DESKEW_TIMEOUT_RESET)) u_deskew_control (
-    .src_clk   (clk_ring),
-    .src_rst   (rst_ring),
-    .src_valid (deskew_write),
-    .src_data  (write_data[7:0]),
-    .src_taken (),
-    .src_busy  (deskew_busy),
-    .dst_clk   (clk_lane),
-    .dst_rst   (rst_lane),
-    .dst_valid (),
-    .dst_data  (deskew_timeout)
+  frx_control_crossing #(.WIDTH(8), .RESET_VALUE(DESKEW_TIMEOUT_RESET)) u_deskew_control (
+    .ring_clk          (clk_ring),
+    .ring_rst          (rst_ring),
+    .write             (deskew_write),
+    .write_data        (write_data[7:0]),
+    .datapath_in_reset (lane_in_reset),
+    .launch            (deskew_launch),
+    .busy              (deskew_busy),
+    .held              (deskew_held),
+    .written           (deskew_written),
+    .datapath_clk      (clk_lane),
+    .datapath_rst      (rst_lane),
+    .datapath_valid    (),
+    .datapath_data     (deskew_timeout)
   );
 
   // Show a written control until its domain's own value is in the copy
   // The first copy that completes after the write has crossed may have been
-  // taken before the write was applied, so the second one is awaited.
+  // taken before the write was applied, so the second one is awaited. A
+  // datapath reset that clears the control ends the wait, so that reads
+  // return the cleared copy.
   always_ff @(posedge clk_ring) begin
     if (rst_ring) begin
       renak_crossing <= 1'b0;
       renak_copy_seen <= 1'b0;
-    end else if (renak_write) begin
+    end else if (renak_launch) begin
       renak_crossing <= 1'b1;
       renak_copy_seen <= 1'b0;
+    end else if (dec_in_reset & ~renak_held) begin
+      renak_crossing <= 1'b0;
     end else if (renak_crossing & ~renak_busy & dec_copy_valid) begin
       renak_crossing <= ~renak_copy_seen;
       renak_copy_seen <= 1'b1;
@@ -218,34 +232,26 @@ module frx_top_registers (
   end
 
   always_ff @(posedge clk_ring) begin
-    if (renak_write)
-      renak_written <= write_data;
-  end
-
-  always_ff @(posedge clk_ring) begin
     if (rst_ring) begin
       deskew_crossing <= 1'b0;
       deskew_copy_seen <= 1'b0;
-    end else if (deskew_write) begin
+    end else if (deskew_launch) begin
       deskew_crossing <= 1'b1;
       deskew_copy_seen <= 1'b0;
+    end else if (lane_in_reset & ~deskew_held) begin
+      deskew_crossing <= 1'b0;
     end else if (deskew_crossing & ~deskew_busy & lane_copy_valid) begin
       deskew_crossing <= ~deskew_copy_seen;
       deskew_copy_seen <= 1'b1;
     end
   end
 
-  always_ff @(posedge clk_ring) begin
-    if (deskew_write)
-      deskew_written <= write_data[7:0];
-  end
-
   // Read the registers
   always_comb begin
     case (access_address)
       ADDRESS_TOP_ID:          read_data = TOP_ID;
-      ADDRESS_RENAK_TIMEOUT:   read_data = renak_crossing ? renak_written : dec_copy[179:164];
-      ADDRESS_DESKEW_TIMEOUT:  read_data = {8'h00, deskew_crossing ? deskew_written : lane_copy[31:24]};
+      ADDRESS_RENAK_TIMEOUT:   read_data = renak_held | renak_crossing ? renak_written : dec_copy[179:164];
+      ADDRESS_DESKEW_TIMEOUT:  read_data = {8'h00, deskew_held | deskew_crossing ? deskew_written : lane_copy[31:24]};
       ADDRESS_DECISION_STATUS: read_data = {4'h0, dec_copy[11:0]};
       ADDRESS_DESKEW_MISSING:  read_data = {8'h00, lane_copy[7:0]};
       ADDRESS_OCCUPANCY:       read_data = {8'h00, dec_copy[19:12]};
