@@ -44,13 +44,13 @@ all: lane top
 
 # Lane synthesis
 $(LANE)/synth/inputs.stamp: FORCE
-	@$(call stamp,$(LANE_FILES) flow/synth.tcl,$(SYNTH_VT) $(LANE_SYNTH_PERIOD_PS))
+	@$(call stamp,$(LANE_FILES) flow/synth.tcl,$(SYNTH_VT) $(LANE_SYNTH_PERIOD_PS) $(LANE_SYNTH_FLATTEN))
 
 $(LANE)/synth/synth.v: $(LANE)/synth/inputs.stamp
 	@echo "lane: synthesis"
-	TOP=frx_lane OUT=$(@D) PERIOD_PS=$(LANE_SYNTH_PERIOD_PS) SYNTH_VT="$(SYNTH_VT)" MACROS="" BLACKBOXES="" \
+	TOP=frx_lane OUT=$(@D) PERIOD_PS=$(LANE_SYNTH_PERIOD_PS) FLATTEN=$(LANE_SYNTH_FLATTEN) SYNTH_VT="$(SYNTH_VT)" MACROS="" BLACKBOXES="" \
 	  FILES="$(LANE_FILES)" $(YOSYS) -l $(@D)/synth.log -c flow/synth.tcl
-	grep -A1 "Chip area for top module" $(@D)/synth_stat.txt
+	grep -A1 "Chip area for" $(@D)/synth_stat.txt | tail -n 2
 
 lane-synth: $(LANE)/synth/synth.v
 
@@ -168,13 +168,13 @@ lane: lane-views
 
 # Top synthesis, with the lane as a black box and the SRAM as a macro
 $(TOP)/synth/inputs.stamp: FORCE
-	@$(call stamp,$(TOP_FILES) flow/synth.tcl,$(SYNTH_VT) $(TOP_SYNTH_PERIOD_PS))
+	@$(call stamp,$(TOP_FILES) flow/synth.tcl,$(SYNTH_VT) $(TOP_SYNTH_PERIOD_PS) $(TOP_SYNTH_FLATTEN))
 
 $(TOP)/synth/synth.v: $(TOP)/synth/inputs.stamp
 	@echo "top: synthesis"
-	TOP=chasm_frx OUT=$(@D) PERIOD_PS=$(TOP_SYNTH_PERIOD_PS) SYNTH_VT="$(SYNTH_VT)" MACROS="fakeram_256x128" \
+	TOP=chasm_frx OUT=$(@D) PERIOD_PS=$(TOP_SYNTH_PERIOD_PS) FLATTEN=$(TOP_SYNTH_FLATTEN) SYNTH_VT="$(SYNTH_VT)" MACROS="fakeram_256x128" \
 	  BLACKBOXES="frx_lane" FILES="$(TOP_FILES)" $(YOSYS) -l $(@D)/synth.log -c flow/synth.tcl
-	grep -A1 "Chip area for top module" $(@D)/synth_stat.txt
+	grep -A1 "Chip area for" $(@D)/synth_stat.txt | tail -n 2
 
 top-synth: $(TOP)/synth/synth.v
 
@@ -353,7 +353,7 @@ top: top-final
 
 # Cell counts per unit
 cells: $(LANE)/synth/synth.v
-	python3 scripts/cells.py $(LANE)/synth/cells.json $(wildcard $(TOP)/synth/cells.json) > runs/cells.csv
+	python3 scripts/cells.py $(LANE)/synth $(if $(wildcard $(TOP)/synth/cells.json),$(TOP)/synth) > runs/cells.csv
 	cat runs/cells.csv
 
 # Floorplan and scan targets

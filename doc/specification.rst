@@ -60,7 +60,7 @@ estimates:
      - 24,000 each
      - 48,000
    * - ``chasm_frx``
-     - 48,510 (53,802 with the clock regions)
+     - 48,510 (50,900 with the clock regions, mapped flat)
      - 17,000
      - 34,000
 
@@ -74,8 +74,15 @@ synthesis, and is set at twice the level's estimate. It is not a size target.
 The clock regions added 5,292 cells to the top, nearly all in the hold
 buffer (5,635 to 9,919), whose SRAM stacks now stage their write data and
 capture their read data in their own channels (2,048 registers and their
-drivers). That puts the top at 52,465 cells, buffers and ties aside, over
-the size check's ceiling of 51,000.
+drivers). Mapped with its units kept, that put the top at 52,465 cells,
+buffers and ties aside, over the size check's ceiling of 51,000. The top is
+now mapped flat, so that the inverter that every register needs on its
+output (the kit's flops have QN alone) folds into the logic of the next
+unit, and it comes to 50,900 cells, 50,881 of them logic. Its per-unit
+counts in ``runs/cells.csv`` then give each logic cell to the unit whose
+register or output its cone drives, so logic that reads one unit's
+registers for another (the slot table's read logic for the decision) counts
+in the reader.
 
 Flit format
 -----------

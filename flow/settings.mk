@@ -6,6 +6,10 @@
 SYNTH_VT = RVT LVT
 LANE_SYNTH_PERIOD_PS = 1000
 TOP_SYNTH_PERIOD_PS = 1000
+# Map the top flat. Kept in units, its register inverters at unit boundaries
+# took it over the size check (52,465 cells against 51,000).
+LANE_SYNTH_FLATTEN = 0
+TOP_SYNTH_FLATTEN = 1
 
 # Lane floorplan (um)
 LANE_WIDTH = 24.0

@@ -55,6 +55,13 @@ splitnets
 yosys rename -wire {t:$*DFF*}
 
 # Map flops and logic to the kit
+# The flops have QN alone, so each register gets an inverter on its output.
+# With the hierarchy kept, the inverters at unit boundaries stay (about
+# 1,600 at the top); mapped flat, they fold into the logic beside them.
+if {$::env(FLATTEN)} {
+  flatten
+  opt_clean -purge
+}
 dfflibmap -liberty $flop_lib {*}$dont_use_args
 set liberty_args {}
 foreach lib $cell_libs {
