@@ -12,6 +12,17 @@ create_clock -name clk_ring -period 10000 -waveform {0 5000} [get_ports clk_ring
 set_clock_uncertainty -setup 300 [get_clocks {clk_lane clk_flit clk_ring}]
 set_clock_uncertainty -hold 8 [get_clocks {clk_lane clk_flit clk_ring}]
 
+# Crossings between clk_ring and clk_lane keep 60 ps more hold margin
+# The top drives a lane's clk_ring and clk_lane pins from trees of their own,
+# and in shift every crossing between them is timed as synchronous. In flat
+# timing of the top's eighth pass, the 5% derates on the two trees' separate
+# parts took about 40 ps from each direction's hold slack, and the crossings
+# that the lane alone met by a few picoseconds missed by up to 35.3 ps at FF
+# (LANE_CONTROL's crossing, clk_ring to clk_lane). With 60 ps more here, each
+# direction carries that margin into the top.
+set_clock_uncertainty -hold 68 -from [get_clocks clk_ring] -to [get_clocks clk_lane]
+set_clock_uncertainty -hold 68 -from [get_clocks clk_lane] -to [get_clocks clk_ring]
+
 # Select scan shift
 # The scan enable and test mode are static while the chains shift.
 set_case_analysis 1 [get_ports test_mode]

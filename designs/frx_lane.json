@@ -85,6 +85,7 @@
       "+test=replay",
       "+test=skew",
       "+test=resets",
+      "+test=control_reset",
       "+test=ring",
       "+test=sram",
       "+test=backpressure",

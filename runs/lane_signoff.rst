@@ -397,3 +397,98 @@ The two surviving mutants are ``frx_deskew_fifo.sv`` line 90
 (``flush_wrap`` inverted) and ``frx_lane_registers.sv`` line 164
 (``!control_busy`` inverted in ``control_pending``); no bench test yet
 tells them from the design, and they stand in ``signoff/pending``.
+
+Sixth build: control writes across a reset, hold margin on the ring crossings
+------------------------------------------------------------------------------
+
+The sixth build (``make lane-views``, eight threads, the RTL of commit
+``24d7c08`` and the constraints committed with this record) carries two
+changes.
+
+- ``LANE_CONTROL`` now crosses by ``frx_control_crossing``, which sends a
+  write again after a lane reset that met its crossing (Resets, section
+  rst_lane_n, in the specification; ``tb/README.rst``, Reset cases).
+- In scan shift, the crossings between clk_ring and clk_lane keep 60 ps
+  more hold margin (``constraints/frx_lane.scan_shift.sdc``). The top drives
+  the lane's clk_ring and clk_lane pins from trees of their own. In flat
+  timing of the top's eighth pass, the lane's ``LANE_CONTROL`` crossing
+  missed hold in shift by 35.3 ps at FF, although the lane alone met it.
+
+The hold margin moved the lane's own slack on those crossings as follows,
+read in sta on each build's final database and extraction with the
+scan_shift constraints, with the 60 ps added back to the slack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst hold slack in scan shift
+     - Fifth build
+     - Sixth build
+   * - clk_ring to clk_lane, FF
+     - +6.2 ps
+     - +70.7 ps
+   * - clk_lane to clk_ring, FF
+     - +46.3 ps
+     - +86.3 ps
+   * - clk_ring to clk_lane, SS
+     - +49.2 ps
+     - +193.0 ps
+   * - clk_lane to clk_ring, SS
+     - +89.2 ps
+     - +157.0 ps
+
+The whole sign-off run (``build/signoff/frx_lane_v6``) reads::
+
+  SIGNOFF PASS frx_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Fifth build
+     - Sixth build
+   * - Cells at synthesis
+     - 11,245
+     - 11,306
+   * - Utilization (``scripts/utilization_check.tcl``)
+     - 53.7%
+     - 54.1%
+   * - Setup, SS
+     - +16.2 ps
+     - +19.0 ps
+   * - Hold, worst (scan shift, FF)
+     - +6.2 ps
+     - +10.7 ps (the counter crossing's acknowledge synchronizer)
+   * - Slew pins over the limit
+     - 0
+     - 0
+   * - Static IR drop
+     - 0.46%
+     - 0.82% (VDD at a clk_lane tree buffer), 0.65% (VSS)
+   * - Clock latency and skew, SS
+     - 154 ps, 21 ps
+     - 158 ps, 30 ps
+   * - Power at the workload
+     - 5.02 mW
+     - 5.05 mW
+   * - Mutants caught
+     - 96.7% drawn, 95% control
+     - 93.3% drawn (survivors 14 and 24), 100% control
+
+Both survivors are in ``frx_control_crossing``. Mutant 24 takes the guard
+out of the condition that holds a write, so only a reset seen while the
+write crosses keeps it. The lane's bench list lacked the ``control_reset``
+run, which the top's had, so no run swept a reset across a
+``LANE_CONTROL`` write. The run is now in both lists, and with mutant 24
+applied by hand (``tests/cases/bench_control_guard_reapply.patch``) it
+fails::
+
+  ERROR at 20500.896 ns: lane 1, rst_lane_n 30.0 ns after the write was taken: the write was not applied after the release, though the node would still have refused a second write
+
+Mutant 14 inverts the register that follows the crossing's busy signal, so
+the node frees one ring cycle later. As with mutant 107 of earlier draws,
+the specification gives no number of ring cycles for which a crossing stays
+busy, so no test at the ports tells it apart. The run that repeats the
+sign-off with the lane's new bench list is recorded in ``runs/mutants.rst``.
+The IR drop rose with the denser clock tree and the hold cells of the
+crossings, and stays under the lane's 1.5% share.

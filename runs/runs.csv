@@ -90,3 +90,4 @@ top_eco_14d,top ECO rounds func_SS (nothing to repair) and func_FF (2 hold buffe
 top_signoff_14a,top whole sign-off run of the eighth pass's third ECO before its open nets were routed (2 clk_ring pad nets without wires; SIGNOFF FAIL with 22 passed; failed: routing lvs parasitics; open: size ir clocks electrical),0.00,0.00,9.98,,0,
 top_eco_14e,top ECO last session on the round-d database (flow/top_eco_opens.tcl; 2 clk_ring pad nets without wires given guides over their pins and routed in detail; none left; no marker),,,,,0,
 top_signoff_14,top whole sign-off run of the eighth pass's third ECO (SS setup at a borrowing lockup latch; worst hold over modes and corners; SIGNOFF OPEN with 25 passed; open: size ir clocks electrical),0.00,0.00,9.98,,0,
+lane_signoff_6,lane whole sign-off run of the sixth build (control writes held across a lane reset; 60 ps more hold margin on the ring crossings in scan shift; SIGNOFF PASS; 28 checks),19.0,0.0,10.7,0,0,2062

@@ -2726,6 +2726,7 @@ module chasm_frx_tb;
     real rise_at;
     real settled_at;
     real offset;
+    real offsets [$];
     int lane;
     int gap;
     int first_slot;
@@ -2779,8 +2780,14 @@ module chasm_frx_tb;
 
     count = 0;
     // Sweep past the crossing and the guard after it, into resets that must
-    // clear the control
-    for (offset = 0.0; offset < 181.0; offset += 6.0) begin
+    // clear the control, and in 1 ns steps over the last ring cycle that
+    // must keep the write, where the lane's reset reaches the ring side only
+    // after the crossing has completed
+    for (offset = 0.0; offset < 181.0; offset += 6.0) offsets.push_back(offset);
+    for (offset = busy_ns[0] - 2.0 * ring_period; offset < busy_ns[0] - ring_period; offset += 1.0)
+      offsets.push_back(offset);
+    foreach (offsets[step]) begin
+      offset = offsets[step];
       foreach (lanes[index]) begin
         lane = lanes[index];
 
