@@ -40,16 +40,23 @@ proc trunk_buffer {name master input x y} {
   return $net
 }
 
-# Carry a trunk net from x0, y0 to x1, y1 (DBU), up first and then across,
-# with a repeater every pitch (um) of the way; returns the last net
-proc repeat_wire {name input x0 y0 x1 y1 pitch} {
+# Carry a trunk net from x0, y0 to x1, y1 (DBU), up first and then across
+# unless across is asked for first, with a repeater every pitch (um) of the
+# way; returns the last net
+proc repeat_wire {name input x0 y0 x1 y1 pitch {first up}} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set length [expr {abs($y1 - $y0) + abs($x1 - $x0)}]
   set count [expr {int($length / ($pitch * $dbu))}]
   set net $input
   for {set index 1} {$index <= $count} {incr index} {
     set travel [expr {$index * $length / ($count + 1)}]
-    if {$travel <= abs($y1 - $y0)} {
+    if {$first eq "across" && $travel <= abs($x1 - $x0)} {
+      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $travel}]
+      set y $y0
+    } elseif {$first eq "across"} {
+      set x $x1
+      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($travel - abs($x1 - $x0))}]
+    } elseif {$travel <= abs($y1 - $y0)} {
       set x $x0
       set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * $travel}]
     } else {
@@ -128,12 +135,21 @@ proc update_clock_arrivals {} {
   sta::arrivals_invalid
 }
 
-# Earliest and latest clock arrival (ps) at the sinks behind one gate, with
-# the lane's own tree added at a lane's clock pin
+# Input and output pin of a balance point, a region gate or a zone buffer
+proc point_pins {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return {CLK GCLK}
+  }
+  return {A Y}
+}
+
+# Earliest and latest clock arrival (ps) at the sinks behind one gate or
+# zone buffer, with the lane's own tree added at a lane's clock pin
 proc gate_arrivals {gate lane_latency} {
   set earliest ""
   set latest ""
-  foreach iterm [clock_sinks [[$gate findITerm GCLK] getNet]] {
+  set output [lindex [point_pins $gate] 1]
+  foreach iterm [clock_sinks [[$gate findITerm $output] getNet]] {
     set inst [$iterm getInst]
     set pin_name [[$iterm getMTerm] getName]
     set arrival [get_property [get_pins "[$inst getName]/$pin_name"] arrival_max_rise]
@@ -321,6 +337,7 @@ proc build_trunk {} {
 # puts one delay buffer ahead of every gate that is early by one step.
 proc balance_gates {regions lane_latency master step rounds} {
   set target ""
+  detailed_placement
   for {set round 0} {$round < $rounds} {incr round} {
     update_clock_arrivals
     set latencies [dict create]
@@ -331,7 +348,11 @@ proc balance_gates {regions lane_latency master step rounds} {
         if {$first eq ""} continue
         set latency [expr {($first + $last) / 2.0}]
         dict set latencies $gate $latency
-        set latest [expr {max($latest, $latency)}]
+        # Leave the target to the region gates and pad the zones up to it.
+        # The far zones lie up to 270 um from their gate and would raise it.
+        if {[lindex [point_pins $gate] 0] eq "CLK"} {
+          set latest [expr {max($latest, $latency)}]
+        }
       }
     }
     # Hold the target at the first round's latest middle: a pad that
@@ -343,9 +364,10 @@ proc balance_gates {regions lane_latency master step rounds} {
     set padded 0
     dict for {gate latency} $latencies {
       if {$target - $latency < $step} continue
-      set pin [get_pins "[$gate getName]/CLK"]
+      set input [lindex [point_pins $gate] 0]
+      set pin [get_pins "[$gate getName]/$input"]
       set net [get_nets -of_objects $pin]
-      lassign [[$gate findITerm CLK] getAvgXY] found x y
+      lassign [[$gate findITerm $input] getAvgXY] found x y
       set name "clock_pad_[incr ::clock_pad_count]"
       insert_buffer -buffer_cell $master -net $net -load_pins $pin \
         -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name ${name}_net
@@ -353,6 +375,13 @@ proc balance_gates {regions lane_latency master step rounds} {
     }
     puts "clock trunk: balance round $round, target [format %.1f $target] ps, latest [format %.1f $latest] ps, $padded gates padded"
     if {!$padded} break
+
+    # Legalize the new pads before the next round measures them. A chain of
+    # pads inserted at one point reads about 19 ps a pad, and about 24 ps once
+    # the legalizer has spread it, which on the eighth pass put the
+    # assembly's clk_dec gate, behind 9 pads, 40 ps late at the clock tree
+    # stage's end.
+    detailed_placement
   }
   update_clock_arrivals
   dict for {region gates} $regions {
@@ -399,6 +428,123 @@ proc buffer_far_sinks {master reach} {
   puts "cts: $count clock sinks over $reach um from their driver given a $master"
 }
 
+# Split the sinks of each gate that spread across more than span um into
+# zones on a grid of pitch um. Each zone is driven by a buffer at its centre,
+# fed from the gate by repeaters across and then up or down, gets a tree of
+# its own and is balanced as a gate is. On the eighth pass the assembly's
+# clk_flit gate drove 2,051 registers from x 7 to 425 um (boundary registers
+# in the south strips, the SRAM channels and over the lanes), the tree
+# builder made one tree of 7 levels over them, and its far leaves, each
+# behind a buffer of its own, came out up to 115 ps later than its near ones
+# at SS. Returns each zoned gate with its zone buffers.
+proc zone_wide_gates {regions span pitch} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cell [expr {$pitch * $dbu}]
+  set zones [dict create]
+  dict for {region gates} $regions {
+    if {[string match lane* $region]} continue
+    foreach gate $gates {
+      set net [[$gate findITerm GCLK] getNet]
+      if {$net eq "NULL"} continue
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] < 2} continue
+
+      # Measure the spread of the sinks
+      set x0 1e12
+      set y0 1e12
+      set x1 -1e12
+      set y1 -1e12
+      foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        set x0 [expr {min($x0, $x)}]
+        set y0 [expr {min($y0, $y)}]
+        set x1 [expr {max($x1, $x)}]
+        set y1 [expr {max($y1, $y)}]
+      }
+      if {$x1 - $x0 <= $span * $dbu} continue
+
+      # Group the sinks by grid cell
+      set groups [dict create]
+      foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        dict lappend groups "[expr {int($x / $cell)}] [expr {int($y / $cell)}]" $iterm
+      }
+
+      # Join each group of fewer than 8 sinks to the nearest larger group
+      # within a pitch, and leave a group further out a zone of its own. A
+      # register at 399, 88 um joined to the east strip's zone got a buffer of
+      # its own and came out 42 ps after the next latest sink at SS.
+      set centres [dict create]
+      dict for {key iterms} $groups {
+        dict set centres $key [centre_of_iterms $iterms]
+      }
+      dict for {key iterms} $groups {
+        if {[llength $iterms] >= 8} continue
+        lassign [dict get $centres $key] x y
+        set nearest ""
+        set distance 1e12
+        dict for {other others} $groups {
+          if {$other eq $key || [llength $others] < 8} continue
+          lassign [dict get $centres $other] ox oy
+          if {abs($ox - $x) + abs($oy - $y) < $distance} {
+            set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+            set nearest $other
+          }
+        }
+        if {$nearest eq "" || $distance > $cell} continue
+        dict lappend groups $nearest {*}$iterms
+        dict unset groups $key
+      }
+
+      # Put the gate at the middle of its sinks, where the tree builder puts a
+      # gate whose net it is given
+      set gate_x [expr {round(($x0 + $x1) / 2.0)}]
+      set gate_y [expr {round(($y0 + $y1) / 2.0)}]
+      $gate setLocation $gate_x $gate_y
+      $gate setPlacementStatus PLACED
+
+      # Drive each zone from a buffer at its centre, fed by a head buffer at
+      # the gate and repeaters every 120 um. One root buffer drives the heads,
+      # since the gate alone took 84 ps into 22 of them at SS.
+      set prefix "clock_zone_[regsub -all {[^A-Za-z0-9]+} [$gate getName] _]"
+      set root [trunk_buffer ${prefix}_root BUFx16f_ASAP7_75t_L $net $gate_x $gate_y]
+      set index 0
+      dict for {key iterms} $groups {
+        lassign [centre_of_iterms $iterms] x y
+        set head [trunk_buffer ${prefix}_${index}_head BUFx12_ASAP7_75t_L $root $gate_x $gate_y]
+        set feed [repeat_wire ${prefix}_$index $head $gate_x $gate_y $x $y 120.0 across]
+        set zone_net [trunk_buffer ${prefix}_$index BUFx16f_ASAP7_75t_L $feed $x $y]
+        foreach iterm $iterms {
+          $iterm disconnect
+          $iterm connect $zone_net
+        }
+        dict lappend zones $gate [$block findInst ${prefix}_$index]
+        incr index
+      }
+      puts "clock zones: [$gate getName], [llength $loads] sinks over [format %.0f [expr {($x1 - $x0) / double($dbu)}]] x [format %.0f [expr {($y1 - $y0) / double($dbu)}]] um in $index zones"
+    }
+  }
+  return $zones
+}
+
+# Centre of a list of pins, in DBU
+proc centre_of_iterms {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found px py
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+  }
+  return [list [expr {round($x / [llength $iterms])}] [expr {round($y / [llength $iterms])}]]
+}
+
 # Build the top's clock: the trunk, a tree behind every clock gate (the slot
 # table's entry gates too) and the balance of the gates at the slow corner,
 # with the lanes' own trees counted. Listed nets alone get a tree, so the
@@ -407,6 +553,7 @@ proc buffer_far_sinks {master reach} {
 proc build_top_clock {buffers} {
   set block [ord::get_db_block]
   set regions [build_trunk]
+  set zones [zone_wide_gates $regions 200.0 50.0]
 
   set gate_nets {}
   foreach inst [$block getInsts] {
@@ -415,7 +562,13 @@ proc build_top_clock {buffers} {
     if {$net eq "NULL"} continue
     set name "gated_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]"
     $net rename $name
-    lappend gate_nets $name
+    if {[dict exists $zones $inst]} {
+      foreach buffer [dict get $zones $inst] {
+        lappend gate_nets [[[$buffer findITerm Y] getNet] getName]
+      }
+    } else {
+      lappend gate_nets $name
+    }
   }
   # Give clk_ring, which no gate drives, a tree of its own: left out of the
   # list, its registers lay 71 to 656 ps behind the port at SS
@@ -430,6 +583,18 @@ proc build_top_clock {buffers} {
   set_propagated_clock [all_clocks]
   set lane_latency [lane_pin_latency $::env(LANE_VIEWS)/frx_lane_SS.lib]
   balance_lane_sites $regions $lane_latency BUFx2_ASAP7_75t_L 16 20
-  balance_gates $regions $lane_latency BUFx2_ASAP7_75t_L 16 30
+
+  # Balance each zone buffer in place of its gate
+  set points [dict create]
+  dict for {region gates} $regions {
+    foreach gate $gates {
+      if {[dict exists $zones $gate]} {
+        dict lappend points $region {*}[dict get $zones $gate]
+      } else {
+        dict lappend points $region $gate
+      }
+    }
+  }
+  balance_gates $points $lane_latency BUFx2_ASAP7_75t_L 16 30
   return $regions
 }

@@ -388,3 +388,49 @@ did before, in the overflow recovery that precedes the new case. The ``skew``
 run now simulates 37 us instead of 29 us and takes about 0.3 s more. The
 top's configuration, coverage and the netlist runs were not run with the new
 case.
+
+Control writes across a lane reset
+----------------------------------
+
+The control writes now cross by ``frx_control_crossing``, and the bench's
+``control_reset`` run sweeps ``rst_lane_n`` across a write to every control
+(``tb/README.rst``, Reset cases). Both levels were run again with
+``signoff run`` (the top as ``--only lock,design,bench,coverage,mutants -j
+3``, run ``s11_top_bench``; the lane in its whole run of the sixth build).
+The draws changed with the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Drawn
+     - Control
+     - Survivors
+   * - chasm_frx
+     - 30 of 30 (2 proved equivalent)
+     - 19 of 20
+     - 94 (93 before, ``frx_flit_assembly.sv`` line 147)
+   * - frx_lane, first run of the sixth build
+     - 28 of 30 (1 proved equivalent)
+     - 20 of 20
+     - 14 and 24, both in ``frx_control_crossing``
+   * - frx_lane, whole run with ``control_reset`` in its list
+     - 29 of 30 (1 proved equivalent)
+     - 20 of 20
+     - 14
+
+The lane's own bench list had not held ``control_reset``, so its first run
+left mutant 24, which keeps a write only for a reset seen while it crosses
+and not for one seen in the 5 clk_ring cycles after. The run joined the
+lane's list, and a sweep in 1 ns steps over the crossing's last ring cycle
+was added to it. With mutant 24 applied by hand
+(``tests/cases/bench_control_guard_reapply.patch``) the run fails at a
+reset 30 ns after the write; in the lane's whole run the mutant is caught.
+
+Mutant 14 inverts the register that follows the handshake's busy signal,
+so the node frees one ring cycle later and its guard starts one cycle
+later. The specification gives no number of cycles for which a crossing
+stays busy, so it survives for the reason given for mutant 107 of the
+earlier draws, which the present draws do not hold. Lane mutant 102 of the
+earlier draws is gone with the code that it changed, and the open run that
+would have told it apart is now the passing ``control_reset``.
