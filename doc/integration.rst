@@ -396,7 +396,7 @@ integrator the ones that matter are:
    * - Control writes across ``rst_lane_n``
      - the RTL keeps a ``LANE_CONTROL``, ``RENAK_TIMEOUT`` or
        ``DESKEW_TIMEOUT`` write that is still crossing when ``rst_lane_n``
-       falls (bench runs ``lane_control_reset`` and ``top_control_reset``),
+       falls (bench run ``control_reset``),
        but the routed top of the eighth pass and the lane's fifth build
        predate that RTL and lose such a write; on them, write the control
        again after a lane reset

@@ -140,12 +140,6 @@ TOP_ECO_PAD_DELAY = 25
 # many ps at SS: the lanes' gate pads read 19.0 to 23.1 ps.
 TOP_ECO_RING_OFFSET = 30
 TOP_ECO_RING_PAD_DELAY = 20
-# A register of one clock that drives a clock gate of another and launches
-# more than TOP_ECO_TAP_LIMIT ps after the gate's CLK pin is tapped higher
-# on its tree, at the first buffer within TOP_ECO_TAP_TARGET ps of that pin
-# (ps at SS; the crossing limit is 80 ps)
-TOP_ECO_TAP_LIMIT = 50
-TOP_ECO_TAP_TARGET = 30
 # Hold delay cells go to the nearest bin (TOP_ECO_HOLD_BIN um square)
 # within TOP_ECO_HOLD_NEAR um of the load pin with the cell's area and
 # TOP_ECO_HOLD_SPARE um2 more free, else to the first such bin on the way to

@@ -179,7 +179,6 @@ proc remove_region_pads {} {
   # Time the lanes' gates and clk_ring before any change: the timer's
   # slack query stopped the session once the netlist had been edited
   set lanes [lane_clock_arrivals]
-  set taps [gate_launch_taps $::env(ECO_TAP_LIMIT) $::env(ECO_TAP_TARGET)]
   pad_early_gates $target
   set removed 0
   dict for {name entry} $gates {
@@ -227,90 +226,6 @@ proc remove_region_pads {} {
   }
   puts "eco: $removed clock pads taken out ahead of the region gates"
   incr ::clock_changes $removed
-  apply_launch_taps $taps
-}
-
-# Tap early the launch registers of crossings into clock gates
-# A clock gate takes its enable at its CLK pin, a tree's depth ahead of the
-# registers behind it, so a register of another clock that drives the enable
-# from a leaf of its own tree launches late against it. On the ninth pass at
-# the clock stage the slot table's arrive_first (clk_flit) reached the entry
-# gates 117.6 ps after their clk_dec CLK pins at SS, against 80 ps for a
-# crossing. A register that launches more than ECO_TAP_LIMIT ps after the
-# gate has its clock pin moved up its tree to the input of the nearest
-# buffer that arrives within ECO_TAP_TARGET ps of the gate's CLK pin, or of
-# the buffer nearest its own gate. Arrivals are read before the
-# netlist changes, and the moves are made after the pads have come out.
-proc gate_launch_taps {limit target} {
-  set block [ord::get_db_block]
-  set related {clk_lane clk_flit clk_dec}
-  set worst [dict create]
-  foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set enable [$inst findITerm ENA]
-    if {[$enable getNet] eq "NULL"} continue
-    set clock_pin [db_sta_pin [$inst findITerm CLK]]
-    set capture [get_property $clock_pin arrival_max_rise]
-    if {![string is double -strict $capture]} continue
-    set capture_clocks [lmap clock [get_property $clock_pin clocks] {get_name $clock}]
-    foreach start [get_fanin -to [db_sta_pin $enable] -startpoints_only -flat -trace_arcs enabled] {
-      if {[get_property $start is_port]} continue
-      set launch_clocks [lmap clock [get_property $start clocks] {get_name $clock}]
-      set launch_clock [lindex $launch_clocks 0]
-      if {$launch_clock ni $related || $launch_clock in $capture_clocks} continue
-      set launch [get_property $start arrival_max_rise]
-      if {![string is double -strict $launch]} continue
-      set difference [expr {$launch - $capture}]
-      if {$difference <= $limit} continue
-      set name [get_full_name $start]
-      if {![dict exists $worst $name] || [lindex [dict get $worst $name] 0] < $difference} {
-        dict set worst $name [list $difference $capture [$inst getName]]
-      }
-    }
-  }
-
-  # Walk each late register up its tree
-  set taps {}
-  dict for {name entry} $worst {
-    lassign $entry difference capture gate
-    set register [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
-    if {$register eq "NULL" || ![regexp {^(DFF|SDF)} [[$register getMaster] getName]]} continue
-    set iterm [$register findITerm [string range $name [expr {[string last / $name] + 1}] end]]
-    set chosen ""
-    set arrival ""
-    set net [$iterm getNet]
-    while {1} {
-      set driver ""
-      foreach other [$net getITerms] {
-        if {[$other isOutputSignal]} { set driver [$other getInst] }
-      }
-      if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
-      set chosen [$driver getName]
-      set arrival [get_property [db_sta_pin [$driver findITerm A]] arrival_max_rise]
-      if {$arrival - $capture <= $target} break
-      set net [[$driver findITerm A] getNet]
-    }
-    if {$chosen eq ""} {
-      puts "eco: $name launches [format %.1f $difference] ps after $gate, with no buffer above it"
-      continue
-    }
-    puts "eco: $name launches [format %.1f $difference] ps after $gate; tapped at the input of $chosen, [format %.1f [expr {$arrival - $capture}]] ps after it"
-    lappend taps [list [$register getName] [file tail $name] $chosen]
-  }
-  return $taps
-}
-
-proc apply_launch_taps {taps} {
-  set block [ord::get_db_block]
-  foreach tap $taps {
-    lassign $tap register pin buffer
-    set iterm [[$block findInst $register] findITerm $pin]
-    set net [[[$block findInst $buffer] findITerm A] getNet]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  puts "eco: [llength $taps] crossing launch registers tapped early"
-  incr ::clock_changes [llength $taps]
 }
 
 # Lanes: the pads ahead of each lane's two gates, and clk_ring at its pin
