@@ -190,8 +190,8 @@ the top flip-flops nearest lane L. Chains 16 to 23 hold top flip-flops only.
 The top's flip-flops are ordered by clock region from west to east, so a
 chain leaves a region only between gates of one kind. A chain whose
 flip-flops all lie more than 200 um from its ``scan_out`` pin on the west
-edge ends on a flip-flop taken from another chain near that pin. In the eighth pass
-of the top the longest chain held 1,378 flip-flops, against a limit of
+edge ends on a flip-flop taken from another chain near that pin. In the ninth pass
+of the top the longest chain held 1,379 flip-flops, against a limit of
 1,500. A lockup latch (DLLx1)
 sits at every change of clock along a chain. The scan flop (SDFHx1) has only
 an inverting output, so a bit leaves a chain inverted once for each
@@ -218,29 +218,28 @@ The static drop limit of 3% of the supply is shared between the levels,
      - Run
    * - ``frx_lane``
      - 1.5%
-     - 0.46%
-     - the lane's whole sign-off run of its fifth build (Lane to GDS and
-       its whole sign-off run, section Fixed outline: fifth build)
+     - 0.82%
+     - the lane's whole sign-off run of its sixth build (Lane to GDS and
+       its whole sign-off run, section Sixth build)
    * - ``chasm_frx``
      - 1.5%
-     - VDD 1.54%, VSS 1.65% as sign-off reads them, with each lane's whole
+     - VDD 1.55%, VSS 1.66% as sign-off reads them, with each lane's whole
        current on one node of one lane pin (open as a fault of the
-       command); the top's own cells read 1.01% and 1.03% on the same
+       command); the top's own cells read 0.98% and 1.19% on the same
        solution (``scripts/ir_top_cells.py``)
-     - the top's whole sign-off run of its eighth pass, third ECO (Top,
-       eighth pass: third ECO)
+     - the top's whole sign-off run of its ninth pass (Top, ninth pass)
 
-A lane draws 5.02 mW under the sustained workload, at SS, in the same run
-of the lane. The whole block draws 111.1 mW in the top's run.
+A lane draws 5.05 mW under the sustained workload, at SS, in the same run
+of the lane. The whole block draws 112.0 mW in the top's run.
 
 SRAM timing
 -----------
 
 The hold buffer's eight SRAMs have a typical timing view only, which the SDC
 derates by a further 10% either way at every corner. Every figure on a path
-into or out of an SRAM is therefore an estimate. In the top's eighth pass,
-third ECO, the SRAM clock pins arrived within 31.5 ps of the clk_lane
-registers' mean at SS (the flow's extraction), against 60 ps planned.
+into or out of an SRAM is therefore an estimate. In the top's ninth pass
+the SRAM clock pins arrived within 33.2 ps of the clk_lane registers' mean
+at SS (the flow's extraction), against 60 ps planned.
 
 Keep-out and layers
 -------------------
@@ -351,7 +350,11 @@ On the views of the eighth pass's third ECO the check reads the same: the
 lane's 920 arcs and the top's 4,478 shared arcs agree within 0.001 ps at SS
 and at FF, the same four arcs stand on the model's side only, and with the
 top's corners swapped 4,281 arcs differ by more than 10 ps (up to 531.9 ps
-at ``acknak_data[8]``).
+at ``acknak_data[8]``). On the views of the ninth pass and the lane's sixth
+build it reads the same again: the lane's 920 arcs and the top's 4,478
+shared arcs agree within 0.001 ps, the same four arcs stand on the model's
+side only, and with the top's corners swapped 4,422 arcs differ by more than
+10 ps (up to 496.3 ps at ``acknak_data[2]``).
 
 Pin order
 ---------
@@ -361,53 +364,45 @@ signal pin's name, edge, layer and centre in um, in order along each edge:
 south and north from west to east, east and west from south to north. They
 are written by ``scripts/pin_order.tcl`` from the routed databases with
 ``make pin-order``, and the first line of each names the database it came
-from. The files now in ``doc/`` come from the lane's fifth build and the top's
-eighth pass.
+from. The files now in ``doc/`` come from the lane's sixth build and the top's
+ninth pass.
 
 Open items
 ----------
 
 The block is not signed off. The lane reads SIGNOFF PASS; the top's whole
-run of its eighth pass, third ECO (Top, eighth pass: third ECO) reads
-SIGNOFF OPEN with 25 checks passed, setup and hold among them. Every open
-item stands in ``signoff/pending`` with its figure and cause. For the
-integrator the ones that matter are:
+run of its ninth pass (Top, ninth pass) reads SIGNOFF OPEN with 26 checks
+passed, setup and hold among them. Every open item stands in
+``signoff/pending`` with its figure and cause. For the integrator the ones
+that matter are:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure on the eighth pass, third ECO
+     - Figure on the ninth pass
    * - Setup and hold
-     - met in both modes at every corner at the top, and in func mode in
-       flat timing; in scan shift in flat timing -5.6 ps at SS and -35.3 ps
-       at FF on the lanes' ring crossings, whose two clock pins come from
-       separate trees
+     - met in both modes at every corner at the top, and func hold in flat
+       timing; flat func setup -30.0 ps at SS inside lanes 1 and 2 on the
+       deskew FIFO's clk_flit to clk_lane paths, and flat shift-mode hold
+       -34.3 ps at FF at one lane scan-enable pin
    * - Slew and capacitance
-     - 282 pins over the slew limit at SS, most of them at the hold ECO's
-       delay cells, 34 delay cells over their capacitance limit, 20 clock
-       pins over the clock slew limit at TT
+     - 96 pins over the slew limit at SS, the worst of them the loads of
+       the top's single tie cells, no capacitance miss, 25 clock pins over
+       the clock slew limit at TT
    * - Clocks across the hierarchy
-     - clk_lane, clk_dec and clk_ring skew met (70.0, 68.7 and 70.1 ps);
-       clk_flit skew 191.9 ps, clk_lane insertion 608.4 ps, and 140.5 ps
-       between launch and capture clocks at the top, all at SS
-       (``runs/crossing_report.rst``); every lane's crossing arrivals meet
-       their limit
-   * - Control writes across ``rst_lane_n``
-     - the RTL keeps a ``LANE_CONTROL``, ``RENAK_TIMEOUT`` or
-       ``DESKEW_TIMEOUT`` write that is still crossing when ``rst_lane_n``
-       falls (bench run ``control_reset``),
-       but the routed top of the eighth pass and the lane's fifth build
-       predate that RTL and lose such a write; on them, write the control
-       again after a lane reset
+     - skew of all four clocks and clk_lane insertion met (595.9 ps at SS);
+       115.0 ps between launch and capture clocks at the top at SS, at the
+       slot table's entry gates (``runs/crossing_report.rst``); every
+       lane's crossing arrivals meet their limit
    * - Static IR drop
-     - VDD 1.54% and VSS 1.65% as sign-off reads them, the top's own cells
-       1.01% and 1.03%, against the top's 1.5% share
+     - VDD 1.55% and VSS 1.66% as sign-off reads them, the top's own cells
+       0.98% and 1.19%, against the top's 1.5% share
 
 The hand-off itself has these open items:
 
-- The views are built from the lane's fifth build and the top's eighth
-  pass with its third ECO (``make handoff``).
+- The views are built from the lane's sixth build and the top's ninth pass
+  (``make handoff``).
 - The top's read-back fails only on the four arcs of the forwarded clocks
   that the model holds and the netlist does not, as described under
   Read-back check.

@@ -91,3 +91,13 @@ top_signoff_14a,top whole sign-off run of the eighth pass's third ECO before its
 top_eco_14e,top ECO last session on the round-d database (flow/top_eco_opens.tcl; 2 clk_ring pad nets without wires given guides over their pins and routed in detail; none left; no marker),,,,,0,
 top_signoff_14,top whole sign-off run of the eighth pass's third ECO (SS setup at a borrowing lockup latch; worst hold over modes and corners; SIGNOFF OPEN with 25 passed; open: size ir clocks electrical),0.00,0.00,9.98,,0,
 lane_signoff_6,lane whole sign-off run of the sixth build (control writes held across a lane reset; 60 ps more hold margin on the ring crossings in scan shift; SIGNOFF PASS; 28 checks),19.0,0.0,10.7,0,0,2062
+top_place_13,top placement of the ninth pass: top mapped flat (50881 logic cells at synthesis); sixth lane build's views (SS; ideal clocks),-1.35,-5.22,43.17,,,54243
+top_cts_13,top clock tree of the ninth pass: gates whose sinks span over 200 um fed in 50 um zones (the assembly's clk_flit gate in 27); pads legalized before each balance round (SS; hold repaired at FF in its own session to +10.0 ps with 7107 buffers),0.00,0.00,10.0,,,55549
+top_gr_13,top global route of the ninth pass with slew repaired on global-route parasitics in three rounds (430 then 57 then 35 pins over the limit; 20 pins left) (SS; global-route parasitics),-10.39,-10.39,0.84,31,,
+top_route_13,top detailed route of the ninth pass (14 threads on 11 cores; 24389 markers after the first pass and none at the end in 32 minutes; 1081348 um of wire; SS setup and hold on the ECO's first extraction),0.00,,0.89,,0,
+top_eco_15a,top ECO round func_SS:clock on the ninth pass's routed database (flow of commit 3073915; 64 clk_ring pads at the lanes' pins and 25 groups of the top's ring registers padded; no region gate pad taken out; 9 hold buffers; 247 nets rerouted; 430 markers after the first pass of a second session after a pin without an access point; SS setup and hold before the repair),0.00,,0.89,,0,
+top_eco_15b,top hold ECO round func_FF (716 hold buffers; 13 over 10 um from their pins; 1429 nets rerouted; 2031 markers after the first pass and none at the end; FF setup and hold before the repair),161.60,,-20.00,,0,
+top_eco_15c,top hold ECO round scan_shift_FF (44 hold buffers; 84 nets rerouted; 74 markers after the first pass and none at the end; FF hold before the repair),,,-36.41,,0,
+top_eco_15d,top ECO rounds func_SS and func_FF on the round-c database (nothing to repair; SS setup and hold before the func_SS round) and a last session that routed 5 clk_ring pad nets left without wires,0.00,,20.62,,0,
+top_signoff_15a,top whole sign-off run of the ninth pass before its crossing listing was mended (scan chain 0 ending on a ring node register; no clock tree copy of a lane gate; stopped after the failure was read),0.00,0.00,10.03,,,
+top_signoff_15,top whole sign-off run of the ninth pass (SS setup at a borrowing lockup latch; worst hold over modes and corners; SIGNOFF OPEN with 26 passed; open: ir clocks electrical),0.00,0.00,10.03,,0,

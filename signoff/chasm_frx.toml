@@ -92,9 +92,9 @@ reason = "the chains are stitched after placement; the RTL ties scan_out low"
 [[crossing]]
 scheme = "other"
 from = ["rst_lane_n"]
-to = ["u_clock_*.u_lane_gate.u_icg", "clone_*_u_clock_*.u_lane_gate.u_icg"]
+to = ["u_clock_*.u_lane_gate.u_icg"]
 modes = ["func"]
-reason = "while rst_lane_n is low, each region's clk_lane gate passes clk_lane through its test input, so that the held-high register behind it loads 1 from any start state; the gate's enable is already 1 when rst_lane_n rises, so its release changes no clock edge (microarchitecture, Clocks and resets); the clock tree builder's copy of a gate (clone_*), which it makes to drive a lane's clock pin apart from the site's registers, takes the same inputs"
+reason = "while rst_lane_n is low, each region's clk_lane gate passes clk_lane through its test input, so that the held-high register behind it loads 1 from any start state; the gate's enable is already 1 when rst_lane_n rises, so its release changes no clock edge (microarchitecture, Clocks and resets)"
 
 [[crossing]]
 scheme = "reset"
@@ -120,7 +120,7 @@ reason = "each lane's reset is registered on its site's clk_lane gate at the top
 # Scan chain end
 [[crossing]]
 scheme = "other"
-from = ["u_top_registers.renak_written[15]"]
+from = ["u_top_registers.u_node.ring_out_data[11]"]
 to = ["scan_out"]
 reason = "the last flip-flop of a scan chain drives its scan_out port, which carries data only while the chains shift in scan_shift; chain 0 continues lane 0's chain through the ring node's flip-flops, which lie first in the west-to-east order, and ends on one of them"
 

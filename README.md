@@ -12,11 +12,15 @@ in eight 256 x 128 SRAMs and releases good flits in sequence order.
 
 The outline is fixed at 432 x 172.8 um (2.5:1) with lanes of 24.0 x 167.4 um,
 held by a die-area goal in each level's locked limits (`doc/floorplan.rst`).
-The lane partition is signed off at that outline: its whole sign-off run
-reads SIGNOFF PASS with 27 checks, the die-area goal among them
-(`runs/lane_signoff.rst`, fixed outline, fifth build; `runs/signoff.csv`),
-and `make lane` rebuilds that database. Its outputs are sized for the loads
-of the top's routed nets (`constraints/frx_lane.loads.sdc`, generated).
+The lane partition is signed off at that outline: the whole sign-off run of
+its sixth build reads SIGNOFF PASS with 28 checks, the die-area goal among
+them (`runs/lane_signoff.rst`, sixth build; `runs/signoff.csv`), and
+`make lane` rebuilds that database. Its outputs are sized for the loads of
+the top's routed nets (`constraints/frx_lane.loads.sdc`, generated). The
+sixth build holds a control write across a lane reset
+(`frx_control_crossing`, which the top's controls use too), and in scan
+shift its crossings between clk_ring and clk_lane keep 60 ps more hold
+margin for the top's two separate trees.
 
 The top is not signed off. Its divided clocks come from clock gates at the
 end of one clk_lane tree, one counter's enables reaching 14 clock regions
@@ -24,90 +28,75 @@ through the same number of stages, every crossing among the three related
 clocks within one region and each divided domain's reset launched in its
 own domain (`doc/microarchitecture.rst`, Clocks and resets and Clock
 regions; its review is in `doc/design_review.rst`). The trunk is built by
-`flow/clock_trunk.tcl`, which balances every gate to one target
-(`runs/top_clock.rst`). The seventh pass (`runs/top_seventh_pass.rst`)
-found why every global route of the top had ended with about 11,000
-overflow over the lanes: the router halves M6 over a block's M5 obstruction
-when M6's default via is wide, and the kit marks none, so it took VIA67.
-With M6 left without a default via (`flow/top_vias.tcl`) the overflow fell
-to 16. The same pass continues each lane's scan chain beside its lane, ends
-the chains near their ports, and repairs hold on the routed top with delay
-cells at the failing pins, in rounds by mode and corner, each routed in a
-session of its own (`flow/top_eco.tcl`). The eighth pass
-(`runs/top_eighth_pass.rst`) repairs slew on global-route parasitics before
-detailed routing (`flow/top_route.tcl`), moves the cells between each lane
-site register and its lane's input to the register, and gives a clock sink
-far from its tree buffer a buffer of its own. A second ECO on that routed
-database (`runs/top_eighth_pass_eco.rst`) first rebalances the region
-gates' clock pads on the routed clock: the east SRAM stack's gates, which
-routing had made 45 to 75 ps later than the clock stage's estimates, lose
-the pads that the routed wires now replace (its SRAM clock pins from
-615.0 to 623.4 ps down to 587.8 to 596.0 ps at SS), and the copy of lane 0's
-gate that clocks two scan lockup latches, balanced by no stage, gets pads
-up to the other gates' median. A third ECO on the same database
-(`runs/top_eighth_pass_ring.rst`) balances clk_ring against clk_lane: each
-lane's clk_ring pin gets pads until it arrives 30 ps after its clk_lane
-pin, and the top's own clk_ring registers are padded to the lanes'. It
-also routes the ECO's nets without the route stage's reserves, which had
-detoured every lane output that the ECO routed again, and routes any net
-that the rounds left without wires in a last session. `make top-final`
-builds that top to GDS. Its whole sign-off run reads SIGNOFF OPEN (not
-signed off) with 25 checks passed: setup and hold in both modes at every
-corner, DRC, LVS, routing, gatesim, crossings and the die-area goal among
-them. Open are 282 pins over the slew limit at SS (355 before the third
-ECO), most of them at the hold ECO's delay cells, 34 of those cells over
-their capacitance limit, clock slew at TT on 20 pins (worst 105.6 ps),
-the size check (52,465 cells against 51,000) and the static IR drop, which
-sign-off reads at 1.54% and 1.65%. Sign-off puts each hardened lane's
-whole current on one node of one lane pin, so that figure stands open as
-a fault of the command (a `tool:` row in `signoff/pending`), and
-`scripts/ir_top_cells.py` stands in for it. Across the hierarchy flat
-setup and func hold meet at both corners, clk_lane, clk_dec and now
-clk_ring meet the skew limit (70.0, 68.7 and 70.1 ps at SS), the SRAM
-clock offset is 28.3 ps, and every lane's crossing arrivals stay within
-38 ps, while clk_flit skew (191.9 ps), clk_lane insertion (608.4 ps, from
-619.4), the top's crossing arrival (140.5 ps), scan-shift hold on the
-lanes' ring crossings in flat timing (-5.6 ps at SS and -35.3 ps at FF,
-from -186.6 and -134.2) and the top's utilization still miss. The bench
-has one open run, `lane_control_reset`, which fails: a `LANE_CONTROL`
-write still crossing when `rst_lane_n` falls is lost, where the
-specification says it is applied after the reset (`tb/README.rst`).
+`flow/clock_trunk.tcl` (`runs/top_clock.rst`). The earlier passes
+(`runs/top_seventh_pass.rst`, `runs/top_eighth_pass.rst` and its ECO
+records) found the router's halved M6 over the lanes, continued the lane
+scan chains beside their lanes, repaired hold on the routed top with delay
+cells in rounds by mode and corner, repaired slew on global-route
+parasitics, rebalanced the region gates' pads on the routed clock and
+balanced clk_ring against clk_lane at each lane.
+
+The ninth pass (`runs/top_ninth_pass.rst`) builds the top again from
+synthesis on the lane's sixth build. The top is now mapped flat, which
+folds the register output inverters at unit boundaries into the logic and
+brings it to 50,881 cells at synthesis, under the size check's 51,000. A
+clock gate whose sinks span the die (the flit assembly's clk_flit gate, 2,051
+registers) now feeds 50 um zones, each balanced as a gate: at the clock
+stage the assembly's clk_flit spread fell from 114.6 to 30.7 ps at SS. Its whole sign-off run reads SIGNOFF OPEN (not signed off) with 26 checks
+passed: setup and hold in both modes at every corner, the size check, DRC,
+LVS, routing, gatesim, crossings and the die-area goal among them. Open are
+96 pins over the slew limit at SS (282 on the eighth pass), the worst of
+them the loads of the flat netlist's single tie cells, clock slew at TT on
+25 pins (worst 84.9 ps), and the static IR drop, which sign-off reads at
+1.55% and 1.66%. Sign-off puts each hardened lane's whole current on one
+node of one lane pin, so that figure stands open as a fault of the command
+(a `tool:` row in `signoff/pending`), and `scripts/ir_top_cells.py` stands
+in for it (0.98% and 1.19% at the top's own cells). Across the hierarchy
+the skew of all four clocks, clk_lane insertion (595.9 ps at SS), the SRAM
+clock offset, every lane's crossing arrivals, flat hold in func and the
+shift simulation through every chain meet their limits. Still missed are
+the top's crossing arrival (115.0 ps at SS, the slot table's entry gates),
+flat setup inside two lanes on the deskew FIFO's clk_flit to clk_lane paths
+(-30.0 ps at SS), flat shift-mode hold at one lane scan-enable pin (-34.3 ps
+at FF) and the top's utilization (55.1%).
 
 `signoff/pending` lists every open item with its figure and cause.
 
 ## Targets and results
 
-Figures name their run. The lane's fifth build and its sign-off run come
-from the flow and RTL of commit `b770ed6`; the top's eighth pass comes from
-the flow of commit `aa803b4` (`runs/top_eighth_pass.rst`), and its third
-ECO and whole sign-off run from the flow of commit `0520fc8`
-(`runs/top_eighth_pass_ring.rst`). "Flow" figures are the flow's own
+Figures name their run. The lane's sixth build and its sign-off run come
+from the RTL of commit `24d7c08` and the constraints of commit `2286d3f`;
+the top's ninth pass, its ECO and its whole sign-off run from the flow of
+commit `3073915` (`runs/top_ninth_pass.rst`), with the crossing listing
+mended in the commit that records them. "Flow" figures are the flow's own
 estimates in `build/*/` logs, not sign-off's.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput | 64 GB/s | 64.00 GB/s | bench run `workload` in the lane sign-off run, fifth build, `runs/signoff.csv` |
-| Decision latency | 36 ns | 26 ns (workload), 28 ns worst over all runs | bench runs in the lane sign-off run, fifth build |
-| Lane cells | 24,000 estimated | 11,245 at synthesis (DESKEW_DEPTH 24) | `runs/cells.csv`, `make lane-synth` |
-| Top cells | 17,000 estimated; size check at most 51,000 | 53,802 at synthesis, 52,465 without buffers and ties (over the size check) | `runs/cells.csv`; top sign-off run, eighth pass, third ECO |
-| Lane utilization | 54% within 2 points | 53.7% routed and filled | `scripts/utilization_check.tcl` on `build/lane/final.odb`, fifth build |
-| Top utilization | 52% within 2 points | 55.5% routed and filled (missed) | `scripts/utilization_check.tcl` on the routed top, eighth pass, third ECO |
+| Throughput | 64 GB/s | 64.00 GB/s | bench run `workload` in the lane sign-off run, sixth build, `runs/signoff.csv` |
+| Decision latency | 36 ns | 26 ns (workload), 28 ns worst over all runs | bench runs in the lane sign-off run, sixth build |
+| Lane cells | 24,000 estimated | 11,306 at synthesis (DESKEW_DEPTH 24) | `runs/cells.csv`, `make lane-synth` |
+| Top cells | 17,000 estimated; size check at most 51,000 | 50,900 at synthesis, 50,881 without buffers and ties (met) | `runs/cells.csv`; top sign-off run, ninth pass |
+| Lane utilization | 54% within 2 points | 54.1% routed and filled | `scripts/utilization_check.tcl` on `build/lane/final.odb`, sixth build |
+| Top utilization | 52% within 2 points | 55.1% routed and filled (missed) | `scripts/utilization_check.tcl` on the routed top, ninth pass |
 | Channels between lanes | 12 um at most | 6.048 um | same |
 | Outline | 432 x 172.8 um and 24.0 x 167.4 um, 2% | 432.0 x 172.8 um (74,650 um2), lane 24.0 x 167.4 um (4,017.6 um2); both die-area goals met | sign-off runs of both levels (goals) |
-| Lane setup and hold | 0 | +16.2 ps setup (SS), +6.2 ps hold (scan shift, FF) | lane sign-off run, fifth build |
-| Lane slew, capacitance | Liberty and 320 ps | no pin over | lane sign-off run |
-| Lane static IR drop | 1.5% | 0.46% | lane sign-off run, fifth build |
-| Lane DRC, LVS | clean | clean, LVS passed | lane sign-off run |
-| Top static IR drop | 1.5% | sign-off VDD 1.54%, VSS 1.65%, with each lane's current on one node (tool item); top's own cells 1.01% and 1.03% | top sign-off run, eighth pass, third ECO; `scripts/ir_top_cells.py` |
-| Top DRC, LVS, routing | clean | clean | top sign-off run, eighth pass, third ECO |
-| Top power | | 111.1 mW at the workload | same |
-| Top setup and hold | 0 | met in both modes at every corner: setup 0.0 ps at SS at a scan lockup latch, which borrows; hold +10.0 ps at FF and +18.5 ps at SS after the hold ECO | top sign-off run, eighth pass, third ECO, `runs/top_eighth_pass_ring.rst` |
-| Clock insertion | 600 ps clk_lane, 720 ps divided | lane 154 ps (clk_lane, SS); across the hierarchy at SS clk_lane 608.4 ps (missed; 619.4 ps before the third ECO), clk_flit 716.1 ps, clk_dec 612.7 ps; all met at FF | lane sign-off run, fifth build; `scripts/flat_checks.sh` on the eighth pass's third ECO |
-| Skew, crossing arrivals | 100 ps, 80 ps | lane 21 ps skew; across the hierarchy at SS clk_lane 70.0, clk_dec 68.7, clk_ring 70.1 ps (met; clk_ring 156.1 ps before the third ECO), clk_flit 191.9 ps (missed); crossing arrivals 140.5 ps (SS) and 147.9 ps (FF) at the top (missed), every lane instance within 37.7 ps | same; `runs/crossing_report.rst` |
-| SLVT share | 28% at most | 0% at both levels (LVT and RVT) | `scripts/slvt_share.py` on both whole runs' netlists, eighth pass, third ECO |
+| Lane setup and hold | 0 | +19.0 ps setup (SS), +10.7 ps hold (scan shift, FF) | lane sign-off run, sixth build |
+| Lane slew, capacitance | Liberty and 320 ps | no pin over | lane sign-off run, sixth build |
+| Lane static IR drop | 1.5% | 0.82% | lane sign-off run, sixth build |
+| Lane DRC, LVS | clean | clean, LVS passed | lane sign-off run, sixth build |
+| Top static IR drop | 1.5% | sign-off VDD 1.55%, VSS 1.66%, with each lane's current on one node (tool item); top's own cells 0.98% and 1.19% | top sign-off run, ninth pass; `scripts/ir_top_cells.py` |
+| Top slew, capacitance | Liberty and 320 ps | 96 pins over the slew limit at SS, 20 at TT and FF, worst 764.5 ps at the single tie cells' loads (missed); no capacitance miss | top sign-off run, ninth pass |
+| Top DRC, LVS, routing | clean | clean | top sign-off run, ninth pass |
+| Top power | | 112.0 mW at the workload | same |
+| Top setup and hold | 0 | met in both modes at every corner: setup 0.0 ps at SS at a scan lockup latch, which borrows; hold +10.0 ps at FF and +20.6 ps at SS after the hold ECO | top sign-off run, ninth pass, `runs/top_ninth_pass.rst` |
+| Clock insertion | 600 ps clk_lane, 720 ps divided | lane 158 ps (clk_lane, SS); across the hierarchy at SS clk_lane 595.9 ps, clk_flit 607.8 ps, clk_dec 602.8 ps; all met at FF | lane sign-off run, sixth build; `scripts/flat_checks.sh` on the ninth pass |
+| Skew, crossing arrivals | 100 ps, 80 ps | lane 30 ps skew; across the hierarchy at SS clk_lane 63.4, clk_flit 69.2, clk_dec 57.5, clk_ring 60.2 ps (met); crossing arrivals 115.0 ps (SS, missed) and 59.1 ps (FF) at the top, every lane instance within 47.5 ps | same; `runs/crossing_report.rst` |
+| Flat timing | 0 | func setup -30.0 ps at SS inside lanes 1 and 2 (missed), +160.0 ps at FF; func hold +20.6 ps (SS), +3.6 ps (FF); scan_shift hold -17.0 ps (SS) and -34.3 ps (FF) at one lane scan-enable pin (missed) | `scripts/flat_checks.sh` on the ninth pass |
+| SLVT share | 28% at most | 0% at both levels (LVT and RVT) | `scripts/slvt_share.py` on both whole runs' netlists, ninth pass |
 | Coverage | 90% lines and branches | lane 100% and 100%; top 100% and 98.9% | sign-off runs of both levels |
-| SRAM clock offset | 60 ps at SS | 31.5 ps (top, eighth pass, third ECO, flow's SPEF; 28.3 ps after the second) | `scripts/clock_groups.tcl` |
-| Scan chains | 1,500 flip-flops at most | lane 2 x 1,119; top 24 chains by clock region, at most 1,378 | shift simulation passed through every chain of both levels' final netlists (`scripts/scan_shift.sh`, eighth pass, third ECO) |
+| SRAM clock offset | 60 ps at SS | 33.2 ps | `scripts/clock_groups.tcl` on the ninth pass |
+| Scan chains | 1,500 flip-flops at most | lane 2 x 1,121; top 24 chains by clock region, at most 1,379 | shift simulation passed through every chain of both levels' final netlists (`scripts/scan_shift.sh`, ninth pass) |
 
 ## Using the repository
 
@@ -130,9 +119,9 @@ results between checkouts.
 | `make signoff` | both levels to GDS, `signoff run` on each, the scan shift simulation, the own checks and the bench's open runs (outside CI, hours) |
 | `make own-checks`, `make own-checks-self-test` | flat timing, skew, insertion and crossing arrivals in sta, SRAM clock offset, SLVT share, utilization and channels, static drop at the top's own cells, decision latency |
 | `make crossing-report` | `runs/crossing_report.rst` from the flat timing of the own checks |
-| `make handoff`, `make handoff-check` | the hand-off views of both levels under `build/handoff/`, and their models read back against the routed netlists (`doc/integration.rst`); on the eighth pass the lane passes and the top fails only on four arcs of its forwarded clocks that the model writer adds |
+| `make handoff`, `make handoff-check` | the hand-off views of both levels under `build/handoff/`, and their models read back against the routed netlists (`doc/integration.rst`); on the ninth pass the lane passes and the top fails only on four arcs of its forwarded clocks that the model writer adds |
 | `make bench` | the testbench runs |
-| `make bench-open` | the bench's open runs, which check rules that the design does not meet yet; `lane_control_reset` fails and is listed in `signoff/pending` |
+| `make bench-open` | the bench's open runs, which check rules that the design does not meet yet; there are none now |
 | `make model` | the Murphi models of the replay rules (outside CI) and the SRAM scan-idle proof (also in CI) |
 | `python3 -m pytest model/tests` | the Python reference model |
 | `scripts/check_reset_x.sh --self-test` | four-state reset check |
