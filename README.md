@@ -42,8 +42,9 @@ folds the register output inverters at unit boundaries into the logic and
 brings it to 50,881 cells at synthesis, under the size check's 51,000. A
 clock gate whose sinks span the die (the flit assembly's clk_flit gate, 2,051
 registers) now feeds 50 um zones, each balanced as a gate: at the clock
-stage the assembly's clk_flit spread fell from 114.6 to 30.7 ps at SS. Its whole sign-off run reads SIGNOFF OPEN (not signed off) with 26 checks
-passed: setup and hold in both modes at every corner, the size check, DRC,
+stage the assembly's clk_flit spread fell from 114.6 to 30.7 ps at SS.
+The top's whole sign-off run reads SIGNOFF OPEN (not signed off) with 26
+checks passed: setup and hold in both modes at every corner, the size check, DRC,
 LVS, routing, gatesim, crossings and the die-area goal among them. Open are
 96 pins over the slew limit at SS (282 on the eighth pass), the worst of
 them the loads of the flat netlist's single tie cells, clock slew at TT on
