@@ -23,6 +23,11 @@ set_clock_uncertainty -hold 8 [get_clocks {clk_lane clk_flit clk_ring}]
 set_clock_uncertainty -hold 68 -from [get_clocks clk_ring] -to [get_clocks clk_lane]
 set_clock_uncertainty -hold 68 -from [get_clocks clk_lane] -to [get_clocks clk_ring]
 
+# Paths from clk_lane to clk_flit keep 45 ps more hold margin, since the top
+# delivers a lane's clk_flit pin up to 37.6 ps after its clk_lane pin (see
+# the functional mode's constraints)
+set_clock_uncertainty -hold 53 -from [get_clocks clk_lane] -to [get_clocks clk_flit]
+
 # Select scan shift
 # The scan enable and test mode are static while the chains shift.
 set_case_analysis 1 [get_ports test_mode]

@@ -492,3 +492,61 @@ busy, so no test at the ports tells it apart. The run that repeats the
 sign-off with the lane's new bench list is recorded in ``runs/mutants.rst``.
 The IR drop rose with the denser clock tree and the hold cells of the
 crossings, and stays under the lane's 1.5% share.
+
+Seventh build: the top's clk_flit offset in the lane's constraints
+-------------------------------------------------------------------
+
+Flat timing of the top's ninth pass with the sixth build missed setup by
+30.0 ps at SS inside lanes 1 and 2, on the deskew FIFO's paths from
+``read_pair`` (clk_flit) to ``entry_data`` (clk_lane), which the lane alone
+met with about 20 ps to spare. The top balances the middle of each lane
+pin's sinks with the lane's own tree counted, and the lane's clk_flit tree
+is shorter than its clk_lane tree (101.8 against 139.0 ps at SS, the means
+of the rising tree paths in the sixth build's SS view), so the top delivered
+each lane's clk_flit pin 20 to 38 ps after its clk_lane pin at SS (read on
+the ninth pass's final database with sign-off's SS parasitics), while the
+lane was timed with the two pins at one arrival.
+
+The lane's constraints now carry that offset: paths from clk_flit to
+clk_lane keep 45 ps more setup margin (75 ps of uncertainty in place of 30),
+and paths from clk_lane to clk_flit 45 ps more hold margin (53 ps in place
+of 8), in both modes for hold. The lane was built again (``make
+lane-views``, eight threads) from placement. The ECO's first round read
++30.3 ps of setup and +19.2 ps of hold at SS before repair, and the shift
+round repaired -71.3 ps of hold at FF to +16.9 ps on estimates.
+
+The whole run with ``--record`` (``build/signoff/frx_lane``) reads::
+
+  SIGNOFF PASS frx_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sixth build
+     - Seventh build
+   * - Utilization (``scripts/utilization_check.tcl``)
+     - 54.1%
+     - 55.1% (window 52 to 56)
+   * - Setup, SS
+     - +19.0 ps
+     - +25.3 ps (an output port; +27.5 ps inside, into the FIFO)
+   * - Hold, worst
+     - +10.7 ps
+     - +11.7 ps
+   * - Slew pins over the limit
+     - 0
+     - 0 (worst 298.6 ps at SS)
+   * - Static IR drop
+     - 0.82%, 0.65%
+     - 0.36% (VDD), 0.63% (VSS, at a clk_flit leaf buffer)
+   * - Power at the workload
+     - 5.05 mW
+     - 5.05 mW
+   * - Mutants caught
+     - 93.3% drawn, 100% control
+     - 96.7% drawn (survivor 14), 100% control
+
+The record run rewrote the lane's rows of ``runs/signoff.csv``. The views of
+this build (``build/lane/views``) are the ones that the top's tenth pass is
+built on.

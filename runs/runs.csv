@@ -101,3 +101,4 @@ top_eco_15c,top hold ECO round scan_shift_FF (44 hold buffers; 84 nets rerouted;
 top_eco_15d,top ECO rounds func_SS and func_FF on the round-c database (nothing to repair; SS setup and hold before the func_SS round) and a last session that routed 5 clk_ring pad nets left without wires,0.00,,20.62,,0,
 top_signoff_15a,top whole sign-off run of the ninth pass before its crossing listing was mended (scan chain 0 ending on a ring node register; no clock tree copy of a lane gate; stopped after the failure was read),0.00,0.00,10.03,,,
 top_signoff_15,top whole sign-off run of the ninth pass (SS setup at a borrowing lockup latch; worst hold over modes and corners; SIGNOFF OPEN with 26 passed; open: ir clocks electrical),0.00,0.00,10.03,,0,
+lane_signoff_7,lane whole sign-off run of the seventh build (the top's clk_flit pin offset as 45 ps more setup margin from clk_flit to clk_lane and hold margin from clk_lane to clk_flit; SIGNOFF PASS; 27 checks),25.3,0.0,11.7,0,0,2099
