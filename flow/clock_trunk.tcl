@@ -348,11 +348,13 @@ proc balance_gates {regions lane_latency master step rounds} {
         if {$first eq ""} continue
         set latency [expr {($first + $last) / 2.0}]
         dict set latencies $gate $latency
-        # Leave the target to the region gates and pad the zones up to it.
-        # The far zones lie up to 270 um from their gate and would raise it.
-        if {[lindex [point_pins $gate] 0] eq "CLK"} {
-          set latest [expr {max($latest, $latency)}]
-        }
+        # The target is the latest middle of the region gates and the
+        # zones alike. Left to the region gates, on a trial of this pass
+        # with lane 0's gates back at their site, the target fell to
+        # 494.9 ps at SS, the far zones of the assembly's clk_flit gate,
+        # which lie up to 270 um from it, could not come down to it, and
+        # that gate's sinks spread over 82.5 ps (30.7 on the ninth pass).
+        set latest [expr {max($latest, $latency)}]
       }
     }
     # Hold the target at the first round's latest middle: a pad that
@@ -545,6 +547,213 @@ proc centre_of_iterms {iterms} {
   return [list [expr {round($x / [llength $iterms])}] [expr {round($y / [llength $iterms])}]]
 }
 
+# Crossings into clock gates
+# A clock gate takes its enable at its CLK pin, a tree's depth ahead of the
+# registers behind it, so a register of another related clock that drives
+# the enable from a leaf of its own tree launches late against it. On the
+# ninth pass the slot table's arrive_first and arrive_second (clk_flit)
+# reached the entry gates (clk_dec) 115.0 ps after their CLK pins at SS on
+# sign-off's parasitics, against 80 ps for a crossing. Two changes close it
+# here, each by part, so that neither sets a clock's skew: the launch
+# registers are tapped up their tree by at most a given number of buffers
+# (tapped to the top on a trial of this pass, they led every other clk_flit
+# sink by about 14 ps and the clock's spread read 97.1 ps at this stage),
+# and the gates that still capture too early get delay pads at their CLK
+# pins, which delay their registers by as much. Done here rather than on
+# the routed database, where an emptied leaf buffer stopped the ECO's
+# detailed routing (DRT-0222).
+proc db_sta_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Each crossing into a gate's enable that launches more than limit ps after
+# the gate's CLK pin: {launch pin, gate, difference}
+proc gate_launch_pairs {limit} {
+  set block [ord::get_db_block]
+  set related {clk_lane clk_flit clk_dec}
+  set pairs {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set enable [$inst findITerm ENA]
+    if {[$enable getNet] eq "NULL"} continue
+    set clock_pin [db_sta_pin [$inst findITerm CLK]]
+    set capture [get_property $clock_pin arrival_max_rise]
+    if {![string is double -strict $capture]} continue
+    set capture_clocks [lmap clock [get_property $clock_pin clocks] {get_name $clock}]
+    foreach start [get_fanin -to [db_sta_pin $enable] -startpoints_only -flat -trace_arcs enabled] {
+      if {[get_property $start is_port]} continue
+      set launch_clocks [lmap clock [get_property $start clocks] {get_name $clock}]
+      set launch_clock [lindex $launch_clocks 0]
+      if {$launch_clock ni $related || $launch_clock in $capture_clocks} continue
+      set launch [get_property $start arrival_max_rise]
+      if {![string is double -strict $launch]} continue
+      set difference [expr {$launch - $capture}]
+      if {$difference <= $limit} continue
+      lappend pairs [list [get_full_name $start] $inst $difference]
+    }
+  }
+  return $pairs
+}
+
+proc largest_gate_launch {} {
+  set largest 0.0
+  foreach pair [gate_launch_pairs 0.0] {
+    set largest [expr {max($largest, [lindex $pair 2])}]
+  }
+  return $largest
+}
+
+# Move the clock pin of each late launch register up its tree, by at most
+# levels buffers, to the input of the buffer that many stages above it (or
+# the highest one there is); a buffer left without loads goes, with its
+# net, and so on up the tree
+proc tap_gate_launches {limit levels} {
+  set block [ord::get_db_block]
+  update_clock_arrivals
+  set worst [dict create]
+  foreach pair [gate_launch_pairs $limit] {
+    lassign $pair name gate difference
+    if {![dict exists $worst $name] || [lindex [dict get $worst $name] 0] < $difference} {
+      dict set worst $name [list $difference [$gate getName]]
+    }
+  }
+  set taps {}
+  dict for {name entry} $worst {
+    lassign $entry difference gate
+    set register [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+    if {$register eq "NULL" || ![regexp {^(DFF|SDF)} [[$register getMaster] getName]]} continue
+    set iterm [$register findITerm [string range $name [expr {[string last / $name] + 1}] end]]
+    set chosen ""
+    set net [$iterm getNet]
+    for {set level 0} {$level < $levels} {incr level} {
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { set driver [$other getInst] }
+      }
+      if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
+      set chosen $driver
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$chosen eq ""} {
+      puts "clock taps: $name launches [format %.1f $difference] ps after $gate, with no buffer above it"
+      continue
+    }
+    puts "clock taps: $name launches [format %.1f $difference] ps after $gate; tapped at the input of [$chosen getName]"
+    lappend taps [list $iterm $net]
+  }
+
+  set removed 0
+  foreach tap $taps {
+    lassign $tap iterm net
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    while {$old ne "NULL" && ![llength [$old getBTerms]]} {
+      set loads 0
+      set driver ""
+      foreach other [$old getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        } else {
+          incr loads
+        }
+      }
+      if {$loads || $driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
+      set input [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $old
+      incr removed
+      set old $input
+    }
+  }
+  update_clock_arrivals
+  puts "clock taps: [llength $taps] launch registers tapped, $removed buffers left without loads taken out; largest launch after a gate's CLK pin [format %.1f [largest_gate_launch]] ps"
+}
+
+# Pad the CLK pin of each gate that still captures more than limit ps ahead
+# of a launch into its enable, one pad a round
+proc pad_gate_captures {limit master rounds} {
+  for {set round 0} {$round < $rounds} {incr round} {
+    update_clock_arrivals
+    set gates [dict create]
+    foreach pair [gate_launch_pairs $limit] {
+      dict set gates [lindex $pair 1] 1
+    }
+    if {![dict size $gates]} break
+    foreach gate [dict keys $gates] {
+      set pin [db_sta_pin [$gate findITerm CLK]]
+      lassign [[$gate findITerm CLK] getAvgXY] found x y
+      set name "clock_pad_[incr ::clock_pad_count]"
+      insert_buffer -buffer_cell $master -net [get_nets -of_objects $pin] -load_pins $pin \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name ${name}_net
+    }
+    detailed_placement
+    puts "clock taps: capture round $round, [dict size $gates] gates padded"
+  }
+  update_clock_arrivals
+  puts "clock taps: largest launch after a gate's CLK pin [format %.1f [largest_gate_launch]] ps after the capture pads"
+}
+
+# Clock each scan lockup latch that a lane's chain feeds from the nearest of
+# the top's own clk_lane gates
+# The scan stitch clocks a lockup latch from the clock net of the chain
+# member before it, and after a lane's chain that is the net of the lane's
+# clk_lane gate. The tree builder puts a gate whose net it is given at the
+# middle of its sinks: on the ninth pass the two latches after lane 0's
+# chains, at 172 and 237 um, pulled that gate from the lane's site at 31.5,
+# 83.4 um to 123.4, 118.5 um. Lane 0's clk_lane pin then came out 69 ps
+# after the top's mean clk_lane arrival at FF, behind a 100 um wire, and
+# flat timing read -34.3 ps of shift-mode hold from scan_en into that lane.
+# Any clk_lane gate serves a latch: every gate passes clk_lane while the
+# chains shift, and the latch is on no functional path.
+proc reclock_lane_lockups {reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set top_gates {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^u_clock_([a-z_0-9]+)\.u_lane_gate\.} [$inst getName] -> region]} continue
+    if {[string match lane* $region]} continue
+    lappend top_gates $inst
+  }
+  if {![llength $top_gates]} {
+    error "clock trunk: no clk_lane gate of the top's own regions"
+  }
+  set moved 0
+  foreach latch [$block getInsts] {
+    if {![string match DLL* [[$latch getMaster] getName]]} continue
+    set clock [$latch findITerm CLK]
+    set net [$clock getNet]
+    if {$net eq "NULL"} continue
+    set driver ""
+    set lane_site 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[[[$iterm getInst] getMaster] getName] eq "frx_lane"} {
+        set lane_site 1
+      }
+    }
+    if {!$lane_site || $driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} continue
+    lassign [$clock getAvgXY] found x y
+    lassign [[$driver findITerm GCLK] getAvgXY] found gx gy
+    if {abs($x - $gx) + abs($y - $gy) <= $reach * $dbu} continue
+    set nearest ""
+    set distance 1e12
+    foreach gate $top_gates {
+      lassign [[$gate findITerm GCLK] getAvgXY] found gx gy
+      if {abs($x - $gx) + abs($y - $gy) < $distance} {
+        set distance [expr {abs($x - $gx) + abs($y - $gy)}]
+        set nearest $gate
+      }
+    }
+    $clock disconnect
+    $clock connect [[$nearest findITerm GCLK] getNet]
+    puts "clock trunk: [$latch getName] clocked from [$nearest getName], [format %.1f [expr {$distance / double($dbu)}]] um away, in place of [$driver getName]"
+    incr moved
+  }
+  puts "clock trunk: $moved lockup latches moved off the lanes' clk_lane gates"
+}
+
 # Build the top's clock: the trunk, a tree behind every clock gate (the slot
 # table's entry gates too) and the balance of the gates at the slow corner,
 # with the lanes' own trees counted. Listed nets alone get a tree, so the
@@ -552,6 +761,7 @@ proc centre_of_iterms {iterms} {
 # escaped brackets, so each gate's net takes a plain name after its gate.
 proc build_top_clock {buffers} {
   set block [ord::get_db_block]
+  reclock_lane_lockups 20.0
   set regions [build_trunk]
   set zones [zone_wide_gates $regions 200.0 50.0]
 
@@ -596,5 +806,7 @@ proc build_top_clock {buffers} {
     }
   }
   balance_gates $points $lane_latency BUFx2_ASAP7_75t_L 16 30
+  tap_gate_launches 60.0 1
+  pad_gate_captures 60.0 BUFx2_ASAP7_75t_L 3
   return $regions
 }

@@ -97,8 +97,11 @@ LANE_ROUTE_HOLD_MARGIN = 25
 
 # Slew and capacitance margins (%) of the top's repair after global routing,
 # on global-route parasitics. The routed slews of the seventh pass read about
-# 10% over the global route's on the same pins.
-TOP_ROUTE_SLEW_MARGIN = 20
+# 10% over the global route's on the same pins. With 20% on the ninth pass,
+# 52 pins at SRAM channel and boundary registers read 320 to 347 ps after
+# the hold ECO (up to 8.4% over the limit), mostly flip-flop outputs into a
+# scan input that the ECO had given a delay cell; the slew margin is 30%.
+TOP_ROUTE_SLEW_MARGIN = 30
 TOP_ROUTE_CAP_MARGIN = 20
 # Rounds of that repair, each on the routes that the one before left
 TOP_ROUTE_REPAIR_ROUNDS = 3

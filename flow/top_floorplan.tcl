@@ -194,6 +194,20 @@ for {set x $strap_offset} {$x < $width} {set x [expr {$x + $strap_pitch}]} {
 }
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks {*}$excludes
 
+# Give each load of a constant its own tie cell
+# Mapped flat, the synthesis makes one TIEHI and one TIELO for the whole
+# level. On the ninth pass they drove 12 and 32 loads across the die, and
+# their loads were the 44 worst slew pins (753 ps at SS). The placer puts
+# each new tie cell beside its load.
+foreach {tie port} {TIELOx1_ASAP7_75t_R L TIEHIx1_ASAP7_75t_R H} {
+  set tie_cell [lindex [get_lib_cells */$tie] 0]
+  if {$tie_cell eq ""} {
+    error "top floorplan: no Liberty cell $tie"
+  }
+  set library [get_name [get_property $tie_cell library]]
+  repair_tie_fanout -separation 0 $library/$tie/$port
+}
+
 # Build the grid: M5 over the top's own area, M6 and M7 over the whole die
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
