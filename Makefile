@@ -252,13 +252,13 @@ top-route: $(TOP)/route.odb
 # unchanged is kept. Setup is not repaired here: on the fifth pass the setup
 # repair stopped the session at its first move (GRT-0703, no routed segment
 # at a pin position).
-TOP_ECO_SETTINGS = $(PLACE_VT) $(TOP_ECO_HOLD_BIN) $(TOP_ECO_HOLD_SPARE) $(TOP_ECO_HOLD_NEAR) $(TOP_ECO_HOLD_REACH) $(TOP_ECO_PAD_SETUP) $(TOP_ECO_PAD_DELAY) $(TOP_ECO_RING_OFFSET) $(TOP_ECO_RING_PAD_DELAY) $(TOP_ECO_DROUTE_PASSES) $(TOP_ECO_CONGESTION_ITERATIONS) $(TOP_ROUTE_THREADS) $(TOP_MAX_LAYER) $(TOP_CLOCK_LAYERS) \
+TOP_ECO_SETTINGS = $(PLACE_VT) $(TOP_ECO_HOLD_BIN) $(TOP_ECO_HOLD_SPARE) $(TOP_ECO_HOLD_NEAR) $(TOP_ECO_HOLD_REACH) $(TOP_ECO_PAD_SETUP) $(TOP_ECO_PAD_DELAY) $(TOP_ECO_RING_OFFSET) $(TOP_ECO_RING_PAD_DELAY) $(TOP_ECO_SKEW_SETUP) $(TOP_ECO_SKEW_PAD_DELAY) $(TOP_ECO_DROUTE_PASSES) $(TOP_ECO_CONGESTION_ITERATIONS) $(TOP_ROUTE_THREADS) $(TOP_MAX_LAYER) $(TOP_CLOCK_LAYERS) \
   $(shell cat flow/top_eco.tcl flow/top_eco_clock.tcl flow/clock_trunk.tcl flow/top_vias.tcl flow/top_eco_route.tcl flow/top_setup_slacks.tcl flow/eco.tcl flow/balance.tcl flow/checks.tcl \
     constraints/chasm_frx.func.sdc constraints/chasm_frx.scan_shift.sdc $(LANE_VIEWS)/frx_lane_SS.lib $(LANE_VIEWS)/frx_lane_FF.lib 2>/dev/null | sha256sum | cut -c1-16)
 TOP_ECO_ROUTE := ROUTE_ALLOW_CONGESTION=1 ECO_DROUTE_PASSES=$(TOP_ECO_DROUTE_PASSES) ECO_CONGESTION_ITERATIONS=$(TOP_ECO_CONGESTION_ITERATIONS) \
   MAX_LAYER=$(TOP_MAX_LAYER) ROUTE_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS)
 $(TOP)/eco.stamp: $(TOP)/route.odb FORCE
-	@$(call stamp,$(TOP)/route.odb flow/top_eco.tcl flow/top_eco_clock.tcl flow/clock_trunk.tcl flow/top_vias.tcl flow/top_eco_route.tcl flow/top_eco_opens.tcl flow/top_setup_slacks.tcl flow/eco.tcl flow/balance.tcl flow/checks.tcl constraints/chasm_frx.func.sdc constraints/chasm_frx.scan_shift.sdc $(LANE_VIEWS)/frx_lane_SS.lib $(LANE_VIEWS)/frx_lane_FF.lib,$(PLACE_VT) $(TOP_ECO_ROUNDS) $(TOP_ECO_HOLD_MARGIN_SS) $(TOP_ECO_HOLD_MARGIN_FF) $(TOP_ECO_HOLD_BIN) $(TOP_ECO_HOLD_SPARE) $(TOP_ECO_HOLD_NEAR) $(TOP_ECO_HOLD_REACH) $(TOP_ECO_PAD_SETUP) $(TOP_ECO_PAD_DELAY) $(TOP_ECO_RING_OFFSET) $(TOP_ECO_RING_PAD_DELAY) $(TOP_ECO_DROUTE_PASSES) $(TOP_ECO_CONGESTION_ITERATIONS) $(TOP_ROUTE_THREADS) $(TOP_ECO_REPAIR) $(TOP_MAX_LAYER) $(TOP_CLOCK_LAYERS))
+	@$(call stamp,$(TOP)/route.odb flow/top_eco.tcl flow/top_eco_clock.tcl flow/clock_trunk.tcl flow/top_vias.tcl flow/top_eco_route.tcl flow/top_eco_opens.tcl flow/top_setup_slacks.tcl flow/eco.tcl flow/balance.tcl flow/checks.tcl constraints/chasm_frx.func.sdc constraints/chasm_frx.scan_shift.sdc $(LANE_VIEWS)/frx_lane_SS.lib $(LANE_VIEWS)/frx_lane_FF.lib,$(PLACE_VT) $(TOP_ECO_ROUNDS) $(TOP_ECO_HOLD_MARGIN_SS) $(TOP_ECO_HOLD_MARGIN_FF) $(TOP_ECO_HOLD_BIN) $(TOP_ECO_HOLD_SPARE) $(TOP_ECO_HOLD_NEAR) $(TOP_ECO_HOLD_REACH) $(TOP_ECO_PAD_SETUP) $(TOP_ECO_PAD_DELAY) $(TOP_ECO_RING_OFFSET) $(TOP_ECO_RING_PAD_DELAY) $(TOP_ECO_SKEW_SETUP) $(TOP_ECO_SKEW_PAD_DELAY) $(TOP_ECO_DROUTE_PASSES) $(TOP_ECO_CONGESTION_ITERATIONS) $(TOP_ROUTE_THREADS) $(TOP_ECO_REPAIR) $(TOP_MAX_LAYER) $(TOP_CLOCK_LAYERS))
 
 $(TOP)/eco.odb: $(TOP)/eco.stamp
 	@echo "top: timing ECO"
@@ -298,7 +298,7 @@ $(TOP)/eco.odb: $(TOP)/eco.stamp
 	  rm -f $(TOP)/eco_global_route.odb $(TOP)/eco_global_route.guide $(TOP)/eco.odb $(TOP)/eco_$$round.odb
 	  OUT=$(TOP) IN=$$input SDC=constraints/chasm_frx.$$mode.sdc FLOW_VT="$(PLACE_VT)" $(TOP_MACROS) ECO_CORNERS=$$corner ECO_TOP=1 ECO_HOLD_MARGIN=$$margin ECO_SLEW=$$slew ECO_CLOCK=$$clock \
 	    ECO_HOLD_BIN=$(TOP_ECO_HOLD_BIN) ECO_HOLD_SPARE=$(TOP_ECO_HOLD_SPARE) ECO_HOLD_NEAR=$(TOP_ECO_HOLD_NEAR) ECO_HOLD_REACH=$(TOP_ECO_HOLD_REACH) \
-	    ECO_PAD_SETUP=$(TOP_ECO_PAD_SETUP) ECO_PAD_DELAY=$(TOP_ECO_PAD_DELAY) ECO_RING_OFFSET=$(TOP_ECO_RING_OFFSET) ECO_RING_PAD_DELAY=$(TOP_ECO_RING_PAD_DELAY) \
+	    ECO_PAD_SETUP=$(TOP_ECO_PAD_SETUP) ECO_PAD_DELAY=$(TOP_ECO_PAD_DELAY) ECO_RING_OFFSET=$(TOP_ECO_RING_OFFSET) ECO_RING_PAD_DELAY=$(TOP_ECO_RING_PAD_DELAY) ECO_SKEW_SETUP=$(TOP_ECO_SKEW_SETUP) ECO_SKEW_PAD_DELAY=$(TOP_ECO_SKEW_PAD_DELAY) \
 	    ECO_SETUP_SLACKS=$(TOP)/$${input}_setup_SS.txt $(TOP_ECO_ROUTE) \
 	    $(call OPENROAD_AT,$(TOP_ROUTE_THREADS)) flow/top_eco.tcl > $(TOP)/eco_$$round.log 2>&1
 	  grep -E "^eco:" $(TOP)/eco_$$round.log | grep -v "round [0-9],\|no larger drive\|hold at .* left at" | tail -n 8

@@ -150,6 +150,16 @@ you time a lane on its own views.
      - 400 ps
      - 600 ps
 
+The top balances the middle of each lane pin's sinks, with the lane's own
+tree counted. The lane's clk_flit tree is shorter than its clk_lane tree
+(101.8 against 139.0 ps at SS in its timing view), so the lane's clk_flit
+pin arrives up to about 38 ps after its clk_lane pin. The lane's
+constraints allow for that: paths from clk_flit to clk_lane inside the lane
+keep 45 ps more setup margin, and paths from clk_lane to clk_flit 45 ps more
+hold margin (in scan shift too). A top that delivers the lane's clk_flit pin
+before its clk_lane pin, or more than 45 ps after it, must time the lane
+flat.
+
 Resets
 ------
 

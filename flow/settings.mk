@@ -143,6 +143,13 @@ TOP_ECO_PAD_DELAY = 25
 # many ps at SS: the lanes' gate pads read 19.0 to 23.1 ps.
 TOP_ECO_RING_OFFSET = 30
 TOP_ECO_RING_PAD_DELAY = 20
+# The :clock round also gives each register whose setup slack at SS is under
+# TOP_ECO_SKEW_SETUP ps a later clock, by BUFx2 pads at its CLK pin of
+# about TOP_ECO_SKEW_PAD_DELAY ps each at SS (the lane sites' register pads,
+# each driving one or two clock pins, read 16.8 to 17.2 ps on the tenth
+# pass's routed top)
+TOP_ECO_SKEW_SETUP = 10
+TOP_ECO_SKEW_PAD_DELAY = 17
 # Hold delay cells go to the nearest bin (TOP_ECO_HOLD_BIN um square)
 # within TOP_ECO_HOLD_NEAR um of the load pin with the cell's area and
 # TOP_ECO_HOLD_SPARE um2 more free, else to the first such bin on the way to

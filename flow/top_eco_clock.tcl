@@ -1,5 +1,76 @@
 # Top ECO: clock changes of a :clock round (sourced by flow/top_eco.tcl)
 
+# Useful skew for the last setup misses
+# The routed top's ECO cannot resize or rebuffer (GRT-0703), so a register
+# whose setup slack at SS is under limit ps gets its clock later by BUFx2
+# pads at its CLK pin, as many as cover the shortfall at about delay ps a
+# pad, where the paths that it launches keep limit ps of setup after the
+# delay and its own hold at this corner keeps twice the delay and 10 ps
+# more; the rounds at FF repair hold behind it. On the tenth pass's routed
+# top, lane 0's start_copy, at the lane's site, read -3.2 ps at SS on a
+# 200 um path from the deskew timeout's crossing in the centre, once lane
+# 0's clk_lane gate was back at its site. Slacks are read before the
+# netlist changes, and the pads are put in after the other clock changes.
+proc setup_skew_plan {limit delay} {
+  set plan {}
+  # Each query frees the paths of the one before, so the endpoints are read
+  # out first
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $limit] {
+    lappend ends [list [get_property $path endpoint] [get_property $path slack]]
+  }
+  foreach end $ends {
+    lassign $end pin slack
+    if {[get_property $pin is_port]} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} continue
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      puts "eco: setup at [get_full_name $pin] [format %.1f $slack] ps, not a flip-flop, left"
+      continue
+    }
+    set pads [expr {int(ceil(($limit - $slack) / $delay))}]
+    set clock_pin [get_pins "$name/CLK"]
+    set out [find_timing_paths -path_delay max -from $clock_pin -group_path_count 1]
+    set launch [expr {[llength $out] ? [get_property [lindex $out 0] slack] : 1e6}]
+    set hold 1e6
+    foreach input [get_pins -quiet "$name/D $name/SI $name/SE"] {
+      foreach held [find_timing_paths -path_delay min -to $input -group_path_count 1] {
+        set hold [expr {min($hold, [get_property $held slack])}]
+      }
+    }
+    if {$launch - $pads * $delay < $limit || $hold < $pads * 2.0 * $delay + 10.0} {
+      puts "eco: setup at [get_full_name $pin] [format %.1f $slack] ps left, since its launch slack is [format %.1f $launch] ps and its hold [format %.1f $hold] ps"
+      continue
+    }
+    puts "eco: setup at [get_full_name $pin] [format %.1f $slack] ps: $pads clock pads (launch slack [format %.1f $launch] ps, hold [format %.1f $hold] ps)"
+    lappend plan [list $name $pads]
+  }
+  return $plan
+}
+
+proc apply_setup_skews {plan} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach entry $plan {
+    lassign $entry name pads
+    set inst [$block findInst $name]
+    set pin [get_pins "$name/CLK"]
+    lassign [[$inst findITerm CLK] getAvgXY] found x y
+    for {set index 0} {$index < $pads} {incr index} {
+      set pad "clock_skew_pad_[incr ::clock_skew_count]"
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $pad -net_name ${pad}_net
+      [[$inst findITerm CLK] getNet] setSigType CLOCK
+      incr count
+    }
+  }
+  puts "eco: $count clock pads for setup at [llength $plan] registers"
+  incr ::clock_changes $count
+}
+
 # Take delay pads out ahead of the region gates whose trees came out late
 # The clock stage pads each region gate to a common middle latency on
 # placement estimates (flow/clock_trunk.tcl). Routed, the east of the die
@@ -179,6 +250,7 @@ proc remove_region_pads {} {
   # Time the lanes' gates and clk_ring before any change: the timer's
   # slack query stopped the session once the netlist had been edited
   set lanes [lane_clock_arrivals]
+  set skews [setup_skew_plan $::env(ECO_SKEW_SETUP) $::env(ECO_SKEW_PAD_DELAY)]
   pad_early_gates $target
   set removed 0
   dict for {name entry} $gates {
@@ -206,6 +278,7 @@ proc remove_region_pads {} {
     lappend names $name
   }
   balance_ring $lanes
+  apply_setup_skews $skews
   # The resizer takes them out, so that its parasitics stay consistent (the
   # nets taken out by odb left EST-0104 at the next buffer inserted). It
   # strips every buffer when given none, so it is called only with names.
