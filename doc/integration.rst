@@ -200,7 +200,7 @@ the top flip-flops nearest lane L. Chains 16 to 23 hold top flip-flops only.
 The top's flip-flops are ordered by clock region from west to east, so a
 chain leaves a region only between gates of one kind. A chain whose
 flip-flops all lie more than 200 um from its ``scan_out`` pin on the west
-edge ends on a flip-flop taken from another chain near that pin. In the ninth pass
+edge ends on a flip-flop taken from another chain near that pin. In the tenth pass
 of the top the longest chain held 1,379 flip-flops, against a limit of
 1,500. A lockup latch (DLLx1)
 sits at every change of clock along a chain. The scan flop (SDFHx1) has only
@@ -228,27 +228,27 @@ The static drop limit of 3% of the supply is shared between the levels,
      - Run
    * - ``frx_lane``
      - 1.5%
-     - 0.82%
-     - the lane's whole sign-off run of its sixth build (Lane to GDS and
-       its whole sign-off run, section Sixth build)
+     - 0.63%
+     - the lane's whole sign-off run of its seventh build (Lane to GDS and
+       its whole sign-off run, section Seventh build)
    * - ``chasm_frx``
      - 1.5%
      - VDD 1.55%, VSS 1.66% as sign-off reads them, with each lane's whole
        current on one node of one lane pin (open as a fault of the
-       command); the top's own cells read 0.98% and 1.19% on the same
+       command); the top's own cells read 1.13% and 0.91% on the same
        solution (``scripts/ir_top_cells.py``)
-     - the top's whole sign-off run of its ninth pass (Top, ninth pass)
+     - the top's whole sign-off run of its tenth pass (Top, tenth pass)
 
 A lane draws 5.05 mW under the sustained workload, at SS, in the same run
-of the lane. The whole block draws 112.0 mW in the top's run.
+of the lane. The whole block draws 112.1 mW in the top's run.
 
 SRAM timing
 -----------
 
 The hold buffer's eight SRAMs have a typical timing view only, which the SDC
 derates by a further 10% either way at every corner. Every figure on a path
-into or out of an SRAM is therefore an estimate. In the top's ninth pass
-the SRAM clock pins arrived within 33.2 ps of the clk_lane registers' mean
+into or out of an SRAM is therefore an estimate. In the top's tenth pass
+the SRAM clock pins arrived within 38.5 ps of the clk_lane registers' mean
 at SS (the flow's extraction), against 60 ps planned.
 
 Keep-out and layers
@@ -364,7 +364,11 @@ at ``acknak_data[8]``). On the views of the ninth pass and the lane's sixth
 build it reads the same again: the lane's 920 arcs and the top's 4,478
 shared arcs agree within 0.001 ps, the same four arcs stand on the model's
 side only, and with the top's corners swapped 4,422 arcs differ by more than
-10 ps (up to 496.3 ps at ``acknak_data[2]``).
+10 ps (up to 496.3 ps at ``acknak_data[2]``). On the views of the tenth
+pass and the lane's seventh build the lane's 920 arcs and the top's 4,478
+shared arcs agree within 0.01 ps, the same four arcs stand on the model's
+side only, and with the top's corners swapped 4,415 arcs differ by more than
+10 ps (up to 497.3 ps at ``ring_out_data[11]``).
 
 Pin order
 ---------
@@ -374,14 +378,14 @@ signal pin's name, edge, layer and centre in um, in order along each edge:
 south and north from west to east, east and west from south to north. They
 are written by ``scripts/pin_order.tcl`` from the routed databases with
 ``make pin-order``, and the first line of each names the database it came
-from. The files now in ``doc/`` come from the lane's sixth build and the top's
-ninth pass.
+from. The files now in ``doc/`` come from the lane's seventh build and the
+top's tenth pass.
 
 Open items
 ----------
 
 The block is not signed off. The lane reads SIGNOFF PASS; the top's whole
-run of its ninth pass (Top, ninth pass) reads SIGNOFF OPEN with 26 checks
+run of its tenth pass (Top, tenth pass) reads SIGNOFF OPEN with 26 checks
 passed, setup and hold among them. Every open item stands in
 ``signoff/pending`` with its figure and cause. For the integrator the ones
 that matter are:
@@ -390,28 +394,28 @@ that matter are:
    :header-rows: 1
 
    * - Item
-     - Figure on the ninth pass
+     - Figure on the tenth pass
    * - Setup and hold
-     - met in both modes at every corner at the top, and func hold in flat
-       timing; flat func setup -30.0 ps at SS inside lanes 1 and 2 on the
-       deskew FIFO's clk_flit to clk_lane paths, and flat shift-mode hold
-       -34.3 ps at FF at one lane scan-enable pin
+     - met in both modes at every corner at the top, and func setup and
+       hold in flat timing; flat shift-mode hold -22.5 ps at FF at one lane
+       scan-enable pin
    * - Slew and capacitance
-     - 96 pins over the slew limit at SS, the worst of them the loads of
-       the top's single tie cells, no capacitance miss, 25 clock pins over
-       the clock slew limit at TT
+     - 6 pins over the slew limit at SS (up to 328.7 ps), none at TT and FF,
+       no capacitance miss; 76 clock pins over the clock slew limit at TT
+       (up to 159.4 ps)
    * - Clocks across the hierarchy
-     - skew of all four clocks and clk_lane insertion met (595.9 ps at SS);
-       115.0 ps between launch and capture clocks at the top at SS, at the
-       slot table's entry gates (``runs/crossing_report.rst``); every
-       lane's crossing arrivals meet their limit
+     - skew of clk_lane, clk_flit and clk_ring and clk_lane insertion met
+       (585.1 ps at SS); clk_dec skew 111.9 ps at SS; 98.0 ps between
+       launch and capture clocks at the top at SS, at the slot table's
+       entry registers (``runs/crossing_report.rst``); every lane's
+       crossing arrivals meet their limit
    * - Static IR drop
      - VDD 1.55% and VSS 1.66% as sign-off reads them, the top's own cells
-       0.98% and 1.19%, against the top's 1.5% share
+       1.13% and 0.91%, against the top's 1.5% share
 
 The hand-off itself has these open items:
 
-- The views are built from the lane's sixth build and the top's ninth pass
+- The views are built from the lane's seventh build and the top's tenth pass
   (``make handoff``).
 - The top's read-back fails only on the four arcs of the forwarded clocks
   that the model holds and the netlist does not, as described under

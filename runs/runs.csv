@@ -102,3 +102,12 @@ top_eco_15d,top ECO rounds func_SS and func_FF on the round-c database (nothing 
 top_signoff_15a,top whole sign-off run of the ninth pass before its crossing listing was mended (scan chain 0 ending on a ring node register; no clock tree copy of a lane gate; stopped after the failure was read),0.00,0.00,10.03,,,
 top_signoff_15,top whole sign-off run of the ninth pass (SS setup at a borrowing lockup latch; worst hold over modes and corners; SIGNOFF OPEN with 26 passed; open: ir clocks electrical),0.00,0.00,10.03,,0,
 lane_signoff_7,lane whole sign-off run of the seventh build (the top's clk_flit pin offset as 45 ps more setup margin from clk_flit to clk_lane and hold margin from clk_lane to clk_flit; SIGNOFF PASS; 27 checks),25.3,0.0,11.7,0,0,2099
+top_place_16,top placement of the tenth pass: a tie cell for each constant load (40 TIELO and 12 TIEHI); seventh lane build's views (SS; ideal clocks),-6.93,-72.60,43.46,,,54252
+top_cts_16,top clock tree of the tenth pass: lockup latches after lane chains clocked from top gates; balance target over zones (546.7 ps); one-level launch tap and entry gate CLK pads (crossing into the entry gates 106.9 to 59.8 ps) (SS; hold repaired at FF in its own session to +10.0 ps with 6937 buffers),0.00,0.00,10.00,,,55560
+top_route_16,top detailed route of the tenth pass (14 threads; none at the end; 1084224 um of wire; SS setup and hold on the ECO's first extraction; 30% slew margin in the global-route repair),-3.20,,-31.03,,0,
+top_eco_16a,top ECO round func_SS:clock on the tenth pass's routed database (flow of commit 83068eb; 64 clk_ring pads at the lanes' pins and 24 groups of the top's ring registers padded; no region gate pad taken out; 1 clock pad for setup at lane 0's start_copy; 16 hold buffers; 218 nets rerouted; two routing sessions after scan enable pins without an access point),-3.20,,-31.03,,0,
+top_eco_16b,top hold ECO round func_FF (747 hold buffers; 20 over 10 um from their pins; 1486 nets rerouted; FF setup and hold before the repair),76.28,,-25.58,,0,
+top_eco_16c,top hold ECO round scan_shift_FF (38 hold buffers; 74 nets rerouted; FF hold before the repair),,,-38.47,,0,
+top_eco_16d,top ECO rounds func_SS and func_FF on the round-c database (nothing to repair; SS setup and hold before the func_SS round) and a last session that routed 7 clk_ring pad nets left without wires,0.00,,15.96,,0,
+top_signoff_16a,top whole sign-off run of the tenth pass before its crossing listing was mended (scan chain 0 ending on the RENAK control's acknowledge synchroniser; SIGNOFF FAIL on crossings alone; open: ir clocks electrical),0.00,0.00,10.02,,,
+top_signoff_16,top whole sign-off run of the tenth pass (SS setup at a borrowing lockup latch; worst hold over modes and corners; SIGNOFF OPEN with 26 passed; open: ir clocks electrical),0.00,0.00,10.02,,0,
