@@ -314,10 +314,17 @@ and found sound.
        leaves and one entry gate deeper at the entry registers, about
        135 ps later at SS with ICGx1 gates, against the 80 ps limit.
      - serious
-     - The region's clk_flit tree is balanced to the middle of the
-       arrivals behind the clk_dec gate, and the entry gates are ICGx3.
-     - ``flow/clock_trunk.tcl`` and the crossing-arrival script on the
-       rebuilt top (open).
+     - The region's clk_flit tree was balanced to the middle of the
+       arrivals behind the clk_dec gate, with ICGx3 entry gates (ninth
+       pass: 115.0 ps into the gates at SS); the tenth pass added taps on
+       the launch registers and pads at the gates (98.0 ps into the entry
+       registers at SS). Since the eleventh pass the slot table holds each
+       taken slot in clk_dec registers (``taken_valid``, ``taken_slot``)
+       and marks its entry from them one clk_dec period later, so that
+       ``arrive`` reaches only clk_dec leaves.
+     - Bench on the RTL with the slot table's assertions that no result or
+       release names a taken slot before it is marked; the
+       crossing-arrival script on the eleventh pass (runs/crossing_report.rst).
    * - D4
      - The specification still gave the 24th cycle for the first PIPE
        word, two clk_dec edges after the common rising edge, and a

@@ -681,7 +681,7 @@ register, which adds one cycle of its clock.
      - assembly
      - none
    * - ``half0_taken``, ``boundary_valid`` (clk_flit, ``u_flit_assembly``)
-     - ``alloc_slot`` and the entries through ``arrive`` (clk_dec,
+     - ``alloc_slot`` and ``taken_valid`` through ``arrive`` (clk_dec,
        ``u_slot_table``)
      - decision
      - copies ``u_slot_table.arrive_second`` (of ``boundary_valid``, from
@@ -753,14 +753,20 @@ regions (lane outputs into the boundary registers, ``alloc_slot`` into
 into ``capture_data``) are timed as ordinary paths of that clock.
 
 In the decision region ``arrive_first`` and ``arrive_second`` are captured
-both at the leaves of the clk_dec tree (``alloc_slot`` and the enables of
-the entry gates) and one entry-gate stage deeper, at the entry registers.
-That stage is about 135 ps at SS. The region's clk_flit tree is therefore
-balanced to the midpoint between the CLK pins of the entry gates
-(``u_slot_table.g_entry[i].u_gate.u_icg``, 128 gates) and the entry
-registers, and the clock script sizes or buffers those gates so that half
-the stage stays below the arrival limit of 80 ps less a 10 ps margin, that
-is a stage of at most 140 ps at SS.
+only by registers at the leaves of the region's clk_dec tree,
+``alloc_slot`` and ``taken_valid``. The slot table's entry gates
+(``u_slot_table.g_entry[i].u_gate.u_icg``, 128 gates, ICGx3) and the entry
+registers behind them, one entry-gate stage deeper (about 117 ps at SS on
+the tenth pass), take their enables and data from clk_dec registers only
+(Slot allocation). Until the tenth pass ``arrive`` drove the entry gates'
+enables and the entry registers' data directly; it was then captured at two
+depths of one tree, and neither a balance to the middle of the stage, nor
+taps on the launch registers and pads at the gates, held both within the
+arrival limit of 80 ps on the routed top (115.0 ps into the gates on the
+ninth pass, 98.0 ps into the entry registers on the tenth, at SS). The
+region's clk_dec tree is still balanced to the middle of its registers'
+arrivals, so that the entry stage costs that clock's skew half of its
+depth on either side.
 
 Clock trees
 ~~~~~~~~~~~
@@ -771,8 +777,9 @@ regions, and places each region's gates together at its branch point.
 Behind the gates, each region has a local tree per gate.
 
 Every local tree of every region is built to one common insertion target
-at SS, the arrival at the decision region's entry registers, which is the
-deepest sink of the design. A lane site counts the lane's own tree behind
+at SS, the latest middle of any gate's or zone's register arrivals (the
+decision region's clk_dec gate, whose entry registers are the deepest
+sinks of the design, or one of the assembly's far zones). A lane site counts the lane's own tree behind
 its pins. With every region's local trees ending at one target, the
 skew of each clock across regions is the mismatch of the branches plus the
 error of each local tree against the target. Of the 100 ps skew limit, at
@@ -802,7 +809,14 @@ edge f0 is written to the slot that ``alloc_slot`` holds just after f0.
 ``boundary_valid``) and ``arrive_first`` (``arrive_second`` one clk_flit edge
 later, as ``half0_taken``), so it is high when a half was taken in either
 clk_flit cycle of the current clk_dec period. The slot table sees at edge f2
-that a flit took the slot, marks it undecided and loads the next free slot.
+that a flit took the slot, loads the next free slot, and holds the slot
+taken in ``taken_slot`` with ``taken_valid``, both clk_dec registers. At the
+next clk_dec edge it marks that entry undecided. Until then the taken slot
+is left out of the free slots, so allocation proceeds as if the entry were
+marked at f2; no result or release names it in that period, which two
+assertions in ``frx_slot_table`` check on every bench run. Every entry
+gate's enable and every entry register's data thus come from clk_dec
+registers (Clock regions).
 A misframed flit also takes a slot, so every arrival has exactly one result.
 
 The next value of ``alloc_slot`` is one of two candidates, both formed in

@@ -332,9 +332,10 @@ proc build_trunk {} {
 # Pad each gate's input until the middle of its sinks' arrivals is within
 # the step of the latest such middle of any gate, so that every region's
 # trees meet one insertion target. The middle serves the slot table, whose
-# entry registers sit one entry gate below the region's clk_dec leaves and
-# are captured from the same clk_flit registers as those leaves. Each round
-# puts one delay buffer ahead of every gate that is early by one step.
+# entry registers sit one entry gate below the region's other clk_dec
+# registers: with the middle at the target, the clock's skew takes half of
+# the entry stage on either side. Each round puts one delay buffer ahead of
+# every gate that is early by one step.
 proc balance_gates {regions lane_latency master step rounds} {
   set target ""
   detailed_placement
@@ -553,15 +554,12 @@ proc centre_of_iterms {iterms} {
 # the enable from a leaf of its own tree launches late against it. On the
 # ninth pass the slot table's arrive_first and arrive_second (clk_flit)
 # reached the entry gates (clk_dec) 115.0 ps after their CLK pins at SS on
-# sign-off's parasitics, against 80 ps for a crossing. Two changes close it
-# here, each by part, so that neither sets a clock's skew: the launch
-# registers are tapped up their tree by at most a given number of buffers
-# (tapped to the top on a trial of this pass, they led every other clk_flit
-# sink by about 14 ps and the clock's spread read 97.1 ps at this stage),
-# and the gates that still capture too early get delay pads at their CLK
-# pins, which delay their registers by as much. Done here rather than on
-# the routed database, where an emptied leaf buffer stopped the ECO's
-# detailed routing (DRT-0222).
+# sign-off's parasitics, against 80 ps for a crossing. The tenth pass tapped
+# those launch registers up their tree and padded the gates' CLK pins, and
+# its entry registers then came out 98.0 ps after the launch at SS. Since
+# the eleventh pass the slot table registers each arrival in clk_dec before
+# it reaches an entry gate, so no gate's enable crosses from another clock;
+# the clock stage reports the largest such launch as a check.
 proc db_sta_pin {iterm} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
@@ -601,97 +599,6 @@ proc largest_gate_launch {} {
     set largest [expr {max($largest, [lindex $pair 2])}]
   }
   return $largest
-}
-
-# Move the clock pin of each late launch register up its tree, by at most
-# levels buffers, to the input of the buffer that many stages above it (or
-# the highest one there is); a buffer left without loads goes, with its
-# net, and so on up the tree
-proc tap_gate_launches {limit levels} {
-  set block [ord::get_db_block]
-  update_clock_arrivals
-  set worst [dict create]
-  foreach pair [gate_launch_pairs $limit] {
-    lassign $pair name gate difference
-    if {![dict exists $worst $name] || [lindex [dict get $worst $name] 0] < $difference} {
-      dict set worst $name [list $difference [$gate getName]]
-    }
-  }
-  set taps {}
-  dict for {name entry} $worst {
-    lassign $entry difference gate
-    set register [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
-    if {$register eq "NULL" || ![regexp {^(DFF|SDF)} [[$register getMaster] getName]]} continue
-    set iterm [$register findITerm [string range $name [expr {[string last / $name] + 1}] end]]
-    set chosen ""
-    set net [$iterm getNet]
-    for {set level 0} {$level < $levels} {incr level} {
-      set driver ""
-      foreach other [$net getITerms] {
-        if {[$other isOutputSignal]} { set driver [$other getInst] }
-      }
-      if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
-      set chosen $driver
-      set net [[$driver findITerm A] getNet]
-    }
-    if {$chosen eq ""} {
-      puts "clock taps: $name launches [format %.1f $difference] ps after $gate, with no buffer above it"
-      continue
-    }
-    puts "clock taps: $name launches [format %.1f $difference] ps after $gate; tapped at the input of [$chosen getName]"
-    lappend taps [list $iterm $net]
-  }
-
-  set removed 0
-  foreach tap $taps {
-    lassign $tap iterm net
-    set old [$iterm getNet]
-    $iterm disconnect
-    $iterm connect $net
-    while {$old ne "NULL" && ![llength [$old getBTerms]]} {
-      set loads 0
-      set driver ""
-      foreach other [$old getITerms] {
-        if {[$other isOutputSignal]} {
-          set driver [$other getInst]
-        } else {
-          incr loads
-        }
-      }
-      if {$loads || $driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
-      set input [[$driver findITerm A] getNet]
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $old
-      incr removed
-      set old $input
-    }
-  }
-  update_clock_arrivals
-  puts "clock taps: [llength $taps] launch registers tapped, $removed buffers left without loads taken out; largest launch after a gate's CLK pin [format %.1f [largest_gate_launch]] ps"
-}
-
-# Pad the CLK pin of each gate that still captures more than limit ps ahead
-# of a launch into its enable, one pad a round
-proc pad_gate_captures {limit master rounds} {
-  for {set round 0} {$round < $rounds} {incr round} {
-    update_clock_arrivals
-    set gates [dict create]
-    foreach pair [gate_launch_pairs $limit] {
-      dict set gates [lindex $pair 1] 1
-    }
-    if {![dict size $gates]} break
-    foreach gate [dict keys $gates] {
-      set pin [db_sta_pin [$gate findITerm CLK]]
-      lassign [[$gate findITerm CLK] getAvgXY] found x y
-      set name "clock_pad_[incr ::clock_pad_count]"
-      insert_buffer -buffer_cell $master -net [get_nets -of_objects $pin] -load_pins $pin \
-        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name ${name}_net
-    }
-    detailed_placement
-    puts "clock taps: capture round $round, [dict size $gates] gates padded"
-  }
-  update_clock_arrivals
-  puts "clock taps: largest launch after a gate's CLK pin [format %.1f [largest_gate_launch]] ps after the capture pads"
 }
 
 # Clock each scan lockup latch that a lane's chain feeds from the nearest of
@@ -806,7 +713,7 @@ proc build_top_clock {buffers} {
     }
   }
   balance_gates $points $lane_latency BUFx2_ASAP7_75t_L 16 30
-  tap_gate_launches 60.0 1
-  pad_gate_captures 60.0 BUFx2_ASAP7_75t_L 3
+  update_clock_arrivals
+  puts "clock trunk: largest launch of another clock after a gate's CLK pin [format %.1f [largest_gate_launch]] ps"
   return $regions
 }

@@ -90,6 +90,11 @@ check_patch() {
     echo "bad_design: $name: caught, $(grep -m 1 "^ERROR" "$build/run.log")"
     return 0
   fi
+  # An assertion in the RTL stops the simulation before the bench's verdict
+  if grep -q "Assertion failed" "$build/run.log"; then
+    echo "bad_design: $name: caught by an assertion, $(grep -m 1 "Assertion failed" "$build/run.log")"
+    return 0
+  fi
   if grep -q "^BENCH PASS" "$build/run.log"; then
     echo "bad_design: $name: MISSED, the bench passes on the faulty design"
   else

@@ -66,9 +66,11 @@ module frx_slot_table
   logic               arrive_second;
   logic               arrive_first;
   logic               arrive;
+  logic               taken_valid;
+  logic [6:0]         taken_slot;
+  logic [127:0]       taken_hit;
 
   logic [127:0]       write_enable;
-  logic [127:0]       arrive_hit;
   logic [127:0]       result_hit;
   logic [127:0]       release_hit;
 
@@ -100,13 +102,35 @@ module frx_slot_table
 
   assign arrive = arrive_first | arrive_second;
 
+  // Register each arrival in clk_dec before it marks its entry
+  // The slot that a flit took is held in taken_slot for one clk_dec period
+  // and marked undecided at the next clk_dec edge, so that every entry
+  // gate's enable and every entry register's data come from clk_dec
+  // registers. Driven straight from arrive_first and arrive_second, the
+  // entry gates and the entry registers, which lie one entry gate below
+  // the region's other clk_dec registers, captured clk_flit at two depths of
+  // one tree, and no balance of the region's clk_flit tree met the
+  // crossing arrival limit at both. Until it is marked, the taken slot is
+  // left out of the free slots, so allocation is as if it were marked at
+  // once. No result or release names it in that period, which the
+  // assertions at the end check.
+  always_ff @(posedge clk_dec) begin
+    if (rst_dec) begin
+      taken_valid <= 1'b0;
+      taken_slot <= 7'd0;
+    end else begin
+      taken_valid <= arrive;
+      taken_slot <= alloc_slot;
+    end
+  end
+
   // Decode the writes of this cycle
   // A released slot is freed at the clk_dec edge after its release, so that
   // the hold buffer has read it before another flit can be written there.
-  assign arrive_hit = arrive ? decode(alloc_slot) : '0;
+  assign taken_hit = taken_valid ? decode(taken_slot) : '0;
   assign result_hit = result_valid ? decode(result_slot) : '0;
   assign release_hit = release_valid ? decode(release_slot) : '0;
-  assign write_enable = arrive_hit | result_hit | release_hit | {SLOTS{rst_dec}};
+  assign write_enable = taken_hit | result_hit | release_hit | {SLOTS{rst_dec}};
 
   // Write each entry through its own clock gate
   for (genvar i = 0; i < SLOTS; i++) begin : g_entry
@@ -131,7 +155,7 @@ module frx_slot_table
         entry_undecided <= 1'b0;
         entry_accepted <= 1'b0;
       end else begin
-        entry_undecided <= arrive_hit[i];
+        entry_undecided <= taken_hit[i];
         entry_accepted <= result_hit[i] & accept;
       end
       entry_number <= accept_number;
@@ -149,7 +173,7 @@ module frx_slot_table
   // frees or the one this decision discards at this edge, and the hold buffer
   // reads a released slot before the next flit is written there. The hold
   // buffer's channels select between the two with arrive copies of their own.
-  assign free = ~undecided & ~accepted;
+  assign free = ~undecided & ~accepted & ~taken_hit;
   assign lowest_taken = first_set(free & ~decode(alloc_slot));
   assign lowest_kept = first_set(free);
   assign alloc_next_taken = lowest_taken[7] ? lowest_taken[6:0] : (release_valid ? release_slot : result_slot);
@@ -187,6 +211,9 @@ module frx_slot_table
     end else if (reset_seen) begin
       assert (~arrive | lowest_taken[7] | release_valid | (result_valid & ~accept));
       assert ((match & (match - 128'd1)) == 128'd0);
+      // A taken slot is marked before its result or release can come
+      assert (~taken_valid | ~result_valid | (result_slot != taken_slot));
+      assert (~taken_valid | ~release_valid | (release_slot != taken_slot));
     end
   end
 
