@@ -115,7 +115,7 @@ $(LANE)/eco.odb: $(LANE)/eco.stamp
 	@echo "lane: hold ECO in scan shift"
 	OUT=$(LANE) SDC=constraints/frx_lane.scan_shift.sdc FLOW_VT="$(PLACE_VT)" MACROS="" ECO_CORNERS="SS FF" ECO_PHASE=extract IN=eco \
 	  $(OPENROAD) flow/eco.tcl > $(LANE)/eco_scan_extract.log 2>&1
-	OUT=$(LANE) SDC=constraints/frx_lane.scan_shift.sdc FLOW_VT="$(PLACE_VT)" MACROS="" ECO_CORNERS="SS FF" ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) IN=eco \
+	OUT=$(LANE) SDC=constraints/frx_lane.scan_shift.sdc FLOW_VT="$(PLACE_VT)" MACROS="" ECO_CORNERS="SS FF" ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) ECO_SCAN_ENABLE=sdc IN=eco \
 	  $(call OPENROAD_AT,$(LANE_ECO_THREADS)) flow/eco.tcl > $(LANE)/eco_scan.log 2>&1
 	grep -E "^eco:|violations =" $(LANE)/eco_scan.log | tail -n 6
 

@@ -29,9 +29,17 @@ set_clock_uncertainty -hold 68 -from [get_clocks clk_lane] -to [get_clocks clk_r
 set_clock_uncertainty -hold 53 -from [get_clocks clk_lane] -to [get_clocks clk_flit]
 
 # Select scan shift
-# The scan enable and test mode are static while the chains shift.
+# Test mode is static while the chains shift. The scan enable is timed as
+# an input, as the top times it: held at a case value here, it had no path
+# to the flip-flops' SE pins, so neither this level's repair nor its timing
+# views saw it, and flat timing of the top's tenth pass read a hold slack
+# of -22.5 ps at FF from the top's scan_en port to lane 0's
+# u_registers.os_dropped_count[15] SE pin (-6.1 ps at FF at this level
+# alone, with its seventh build and a minimum input delay of 0). The top's
+# scan enable reaches the lane's pin up to about 30 ps before the mean
+# arrival of the lane's clk_lane registers, so the minimum input delay
+# here is -30 ps.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # Drivers and loads
 if {![info exists ::env(FRX_VIEW)]} {
@@ -50,6 +58,8 @@ set_timing_derate -late 1.05 -net_delay
 
 # Scan ports
 set lane_clock [at_mean_arrival clk_lane]
+set_input_delay {*}$lane_clock -max 4000 [get_ports scan_en]
+set_input_delay {*}$lane_clock -min -30 [get_ports scan_en]
 set_input_delay {*}$lane_clock -max 4000 [get_ports scan_in*]
 set_input_delay {*}$lane_clock -min 0 [get_ports scan_in*]
 set_output_delay {*}$lane_clock -max 4000 [get_ports scan_out*]

@@ -20,7 +20,12 @@ if {$top_level} {
 }
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
-free_scan_enable
+# The lane's scan-shift round takes the scan enable from its SDC, which
+# checks its hold at the flip-flops' SE pins (ECO_SCAN_ENABLE=sdc); the
+# other rounds free it as every flow stage does
+if {![info exists ::env(ECO_SCAN_ENABLE)] || $::env(ECO_SCAN_ENABLE) ne "sdc"} {
+  free_scan_enable
+}
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
