@@ -550,3 +550,62 @@ The whole run with ``--record`` (``build/signoff/frx_lane``) reads::
 The record run rewrote the lane's rows of ``runs/signoff.csv``. The views of
 this build (``build/lane/views``) are the ones that the top's tenth pass is
 built on.
+
+Eighth build: the scan enable timed in scan shift
+-------------------------------------------------
+
+Flat timing of the top's tenth pass read a shift-mode hold slack of
+-22.5 ps at FF (-16.7 ps at SS) from the top's ``scan_en`` port to lane 0's
+``u_registers.os_dropped_count[15]`` SE pin. The lane held ``scan_en`` at a
+case value in both its modes, and every flow stage frees it with no hold
+check, so neither the lane's repair nor its timing views had a path from
+that pin to its flip-flops' SE pins, and the top's ECO, which reads the
+views, could not see the miss. With the seventh build's routed database and
+``scan_en`` given a minimum input delay of 0, the lane alone read -6.1 ps at
+FF at the same pin.
+
+The lane's scan-shift constraints now time ``scan_en`` as an input: a
+maximum delay of 4,000 ps and a minimum of -30 ps against the mean arrival
+of the lane's clk_lane registers, for the top's scan enable reaching the
+lane's pin before that mean. The lane's scan-shift ECO round takes the scan
+enable from those constraints (``ECO_SCAN_ENABLE=sdc``); the other stages
+still free it without a hold check. The lane was built again from its
+routed database (``make lane-views``, eight threads): the functional round
+had nothing to repair, as before, and the shift round found 177 endpoints
+under its hold margin (55 on the seventh build) and placed 60 hold buffers
+(58). On sign-off's FF parasitics the worst hold from ``scan_en`` is now
++33.2 ps in scan shift, at the same SE pin (read by a probe on the final
+database with the scan-shift constraints).
+
+The whole run with ``--record`` (``build/signoff/frx_lane``) reads::
+
+  SIGNOFF PASS frx_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Seventh build
+     - Eighth build
+   * - Setup, SS
+     - +25.3 ps
+     - +25.3 ps
+   * - Hold, worst
+     - +11.7 ps
+     - +11.5 ps (scan shift, FF)
+   * - Timed endpoints
+     - 9,498
+     - 11,740 (the SE pins now timed in scan shift)
+   * - Static IR drop
+     - 0.63%
+     - 0.63%
+   * - Power at the workload
+     - 5.05 mW
+     - 5.05 mW
+   * - Mutants caught
+     - 96.7% drawn (survivor 14), 100% control
+     - 96.7% drawn (survivor 14 again), 100% control
+
+The record run rewrote the lane's rows of ``runs/signoff.csv``. The views of
+this build are the ones that the top's eleventh pass is built on.
+

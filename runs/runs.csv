@@ -102,6 +102,7 @@ top_eco_15d,top ECO rounds func_SS and func_FF on the round-c database (nothing 
 top_signoff_15a,top whole sign-off run of the ninth pass before its crossing listing was mended (scan chain 0 ending on a ring node register; no clock tree copy of a lane gate; stopped after the failure was read),0.00,0.00,10.03,,,
 top_signoff_15,top whole sign-off run of the ninth pass (SS setup at a borrowing lockup latch; worst hold over modes and corners; SIGNOFF OPEN with 26 passed; open: ir clocks electrical),0.00,0.00,10.03,,0,
 lane_signoff_7,lane whole sign-off run of the seventh build (the top's clk_flit pin offset as 45 ps more setup margin from clk_flit to clk_lane and hold margin from clk_lane to clk_flit; SIGNOFF PASS; 27 checks),25.3,0.0,11.7,0,0,2099
+lane_signoff_8,lane whole sign-off run of the eighth build (scan_en timed as an input in scan shift with a minimum delay of -30 ps and repaired in the lane's scan-shift ECO; SIGNOFF PASS; 27 checks),25.3,0.0,11.5,0,0,2100
 top_place_16,top placement of the tenth pass: a tie cell for each constant load (40 TIELO and 12 TIEHI); seventh lane build's views (SS; ideal clocks),-6.93,-72.60,43.46,,,54252
 top_cts_16,top clock tree of the tenth pass: lockup latches after lane chains clocked from top gates; balance target over zones (546.7 ps); one-level launch tap and entry gate CLK pads (crossing into the entry gates 106.9 to 59.8 ps) (SS; hold repaired at FF in its own session to +10.0 ps with 6937 buffers),0.00,0.00,10.00,,,55560
 top_route_16,top detailed route of the tenth pass (14 threads; none at the end; 1084224 um of wire; SS setup and hold on the ECO's first extraction; 30% slew margin in the global-route repair),-3.20,,-31.03,,0,
