@@ -431,6 +431,52 @@ proc buffer_far_sinks {master reach} {
   puts "cts: $count clock sinks over $reach um from their driver given a $master"
 }
 
+# Move each leaf buffer of the tree builder that stands more than reach um
+# from the middle of its sinks to that middle; the next legalization puts it
+# on the nearest free site. The builder puts a leaf buffer at a branch point
+# of its tree, which can lie on the other side of an SRAM stack from the
+# sinks: on the tenth pass a leaf of the flit output's clk_flit zone 4 stood
+# at x = 126.7 um, west of the west stack, with its 14 sinks at 148 to 150 um
+# in the channel east of it, and its sinks read up to 159 ps of clock slew
+# at TT on the routed top against 60 ps. Moved, the long wire is the leaf
+# buffer's input, a single pin. Nets that reach a lane are left alone.
+proc centre_leaf_buffers {reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {$reach * $dbu}]
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [signal_driver $net]
+    if {$driver eq "NULL"} continue
+    set buffer [$driver getInst]
+    if {![string match clkbuf_* [$buffer getName]]} continue
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || ![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [regexp {^(BUF|INV|HB)} [$master getName]]} {
+        set leaf 0
+        break
+      }
+      lappend sinks $iterm
+    }
+    if {!$leaf || ![llength $sinks]} continue
+    lassign [centre_of_iterms $sinks] x y
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance <= $limit} continue
+    set master [$buffer getMaster]
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    puts "cts: [$buffer getName] moved [format %.1f [expr {$distance / double($dbu)}]] um to the middle of its [llength $sinks] sinks"
+    incr moved
+  }
+  puts "cts: $moved leaf buffers over $reach um from the middle of their sinks moved there"
+  detailed_placement
+}
+
 # Split the sinks of each gate that spread across more than span um into
 # zones on a grid of pitch um. Each zone is driven by a buffer at its centre,
 # fed from the gate by repeaters across and then up or down, gets a tree of
@@ -694,6 +740,7 @@ proc build_top_clock {buffers} {
   puts "cts: local trees behind [expr {[llength $gate_nets] - 1}] clock gates and on clk_ring"
   clock_tree_synthesis -buf_list $buffers -clk_nets $gate_nets {*}$::env(CTS_TREE_ARGS)
   write_db $::env(OUT)/cts_raw.odb
+  centre_leaf_buffers 12.0
   buffer_far_sinks BUFx4_ASAP7_75t_L $::env(CLOCK_SINK_REACH)
 
   set ::clock_tree_built 1
