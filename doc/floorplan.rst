@@ -156,8 +156,10 @@ leaves 180.864 - 2 x (1.08 + 43.44) = 91.824 um between the stacks for the
 The first pass had a 390.528 x 178.2 um die (2.19:1) with 21.6 x 172.8 um
 lanes and a 158.592 um centre column, sized from synthesis before the
 clock tree and hold buffers were known. Its top read 53.3% placed and 55.7%
-routed and filled (``runs/top_route.rst``). The top has not been routed at
-the fixed outline yet.
+routed and filled (``runs/top_route.rst``). At the fixed outline the routed
+and filled top of the eleventh pass reads 55.2% (``scripts/utilization_check.tcl``;
+``runs/top_eleventh_pass.rst``) against 52% within 2 points, which it misses,
+and the lane of its eighth build 55.1% against 54% (``runs/lane_signoff.rst``).
 
 A mirrored lane's north and south pins are vertical, on M5, and land on the
 M5 tracks only when the lane's origin sits 0.024 um off the track phase

@@ -193,14 +193,16 @@ Test
 In scan shift, set ``test_mode`` and ``scan_en`` to 1 and clock
 ``clk_lane`` and ``clk_ring`` from one source at 100 MHz. Every clock gate
 passes clk_lane, the reset synchronizers are bypassed, and the SRAMs are
-disabled. There are
+disabled. ``scan_en`` is timed in scan shift as an input of the shift clock
+(minimum input delay 0 ps at the top's mean clk_lane arrival; each lane
+allows its pin up to 30 ps before its own mean). There are
 24 chains from ``scan_in[n]`` to ``scan_out[n]``. Chains 2L and 2L+1 start
 in lane L and continue through about 257 top flip-flops, beginning with
 the top flip-flops nearest lane L. Chains 16 to 23 hold top flip-flops only.
 The top's flip-flops are ordered by clock region from west to east, so a
 chain leaves a region only between gates of one kind. A chain whose
 flip-flops all lie more than 200 um from its ``scan_out`` pin on the west
-edge ends on a flip-flop taken from another chain near that pin. In the tenth pass
+edge ends on a flip-flop taken from another chain near that pin. In the eleventh pass
 of the top the longest chain held 1,379 flip-flops, against a limit of
 1,500. A lockup latch (DLLx1)
 sits at every change of clock along a chain. The scan flop (SDFHx1) has only
@@ -229,15 +231,16 @@ The static drop limit of 3% of the supply is shared between the levels,
    * - ``frx_lane``
      - 1.5%
      - 0.63%
-     - the lane's whole sign-off run of its seventh build (Lane to GDS and
-       its whole sign-off run, section Seventh build)
+     - the lane's whole sign-off run of its eighth build (Lane to GDS and
+       its whole sign-off run, section Eighth build)
    * - ``chasm_frx``
      - 1.5%
      - VDD 1.55%, VSS 1.66% as sign-off reads them, with each lane's whole
        current on one node of one lane pin (open as a fault of the
-       command); the top's own cells read 1.13% and 0.91% on the same
+       command); the top's own cells read 1.20% and 1.09% on the same
        solution (``scripts/ir_top_cells.py``)
-     - the top's whole sign-off run of its tenth pass (Top, tenth pass)
+     - the top's whole sign-off run of its eleventh pass (Top, eleventh
+       pass)
 
 A lane draws 5.05 mW under the sustained workload, at SS, in the same run
 of the lane. The whole block draws 112.1 mW in the top's run.
@@ -247,8 +250,8 @@ SRAM timing
 
 The hold buffer's eight SRAMs have a typical timing view only, which the SDC
 derates by a further 10% either way at every corner. Every figure on a path
-into or out of an SRAM is therefore an estimate. In the top's tenth pass
-the SRAM clock pins arrived within 38.5 ps of the clk_lane registers' mean
+into or out of an SRAM is therefore an estimate. In the top's eleventh pass
+the SRAM clock pins arrived within 19.1 ps of the clk_lane registers' mean
 at SS (the flow's extraction), against 60 ps planned.
 
 Keep-out and layers
@@ -368,7 +371,11 @@ side only, and with the top's corners swapped 4,422 arcs differ by more than
 pass and the lane's seventh build the lane's 920 arcs and the top's 4,478
 shared arcs agree within 0.01 ps, the same four arcs stand on the model's
 side only, and with the top's corners swapped 4,415 arcs differ by more than
-10 ps (up to 497.3 ps at ``ring_out_data[11]``).
+10 ps (up to 497.3 ps at ``ring_out_data[11]``). On the views of the
+eleventh pass and the lane's eighth build the lane's 920 arcs and the top's
+4,478 shared arcs agree within 0.01 ps at SS and at FF, the same four arcs
+stand on the model's side only, and with the top's corners swapped 4,401
+arcs differ by more than 10 ps (up to 497.2 ps at ``ring_out_data[15]``).
 
 Pin order
 ---------
@@ -378,15 +385,15 @@ signal pin's name, edge, layer and centre in um, in order along each edge:
 south and north from west to east, east and west from south to north. They
 are written by ``scripts/pin_order.tcl`` from the routed databases with
 ``make pin-order``, and the first line of each names the database it came
-from. The files now in ``doc/`` come from the lane's seventh build and the
-top's tenth pass.
+from. The files now in ``doc/`` come from the lane's eighth build and the
+top's eleventh pass.
 
 Open items
 ----------
 
 The block is not signed off. The lane reads SIGNOFF PASS; the top's whole
-run of its tenth pass (Top, tenth pass) reads SIGNOFF OPEN with 26 checks
-passed, setup and hold among them. Every open item stands in
+run of its eleventh pass (Top, eleventh pass) reads SIGNOFF OPEN with 26
+checks passed, setup and hold among them. Every open item stands in
 ``signoff/pending`` with its figure and cause. For the integrator the ones
 that matter are:
 
@@ -394,29 +401,29 @@ that matter are:
    :header-rows: 1
 
    * - Item
-     - Figure on the tenth pass
+     - Figure on the eleventh pass
    * - Setup and hold
-     - met in both modes at every corner at the top, and func setup and
-       hold in flat timing; flat shift-mode hold -22.5 ps at FF at one lane
-       scan-enable pin
+     - met in both modes at every corner at the top, and flat hold in both
+       modes; flat func setup -7.5 ps at SS on one path from the
+       ``scan_in[13]`` port to a scan input in lane 6, which carries data
+       only in shift (4.3 ns of slack there)
    * - Slew and capacitance
-     - 6 pins over the slew limit at SS (up to 328.7 ps), none at TT and FF,
-       no capacitance miss; 76 clock pins over the clock slew limit at TT
-       (up to 159.4 ps)
+     - 13 pins over the slew limit at SS (up to 359.4 ps), none at TT and
+       FF, no capacitance miss; 56 clock pins over the clock slew limit at
+       TT (up to 131.2 ps)
    * - Clocks across the hierarchy
-     - skew of clk_lane, clk_flit and clk_ring and clk_lane insertion met
-       (585.1 ps at SS); clk_dec skew 111.9 ps at SS; 98.0 ps between
-       launch and capture clocks at the top at SS, at the slot table's
-       entry registers (``runs/crossing_report.rst``); every lane's
-       crossing arrivals meet their limit
+     - skew of all four clocks and clk_lane insertion met (569.1 ps at
+       SS); every crossing between launch and capture clocks within 80 ps
+       at both corners, at the top (51.5 ps at SS) and in every lane
+       instance (``runs/crossing_report.rst``)
    * - Static IR drop
      - VDD 1.55% and VSS 1.66% as sign-off reads them, the top's own cells
-       1.13% and 0.91%, against the top's 1.5% share
+       1.20% and 1.09%, against the top's 1.5% share
 
 The hand-off itself has these open items:
 
-- The views are built from the lane's seventh build and the top's tenth pass
-  (``make handoff``).
+- The views are built from the lane's eighth build and the top's eleventh
+  pass (``make handoff``).
 - The top's read-back fails only on the four arcs of the forwarded clocks
   that the model holds and the netlist does not, as described under
   Read-back check.

@@ -112,3 +112,12 @@ top_eco_16c,top hold ECO round scan_shift_FF (38 hold buffers; 74 nets rerouted;
 top_eco_16d,top ECO rounds func_SS and func_FF on the round-c database (nothing to repair; SS setup and hold before the func_SS round) and a last session that routed 7 clk_ring pad nets left without wires,0.00,,15.96,,0,
 top_signoff_16a,top whole sign-off run of the tenth pass before its crossing listing was mended (scan chain 0 ending on the RENAK control's acknowledge synchroniser; SIGNOFF FAIL on crossings alone; open: ir clocks electrical),0.00,0.00,10.02,,,
 top_signoff_16,top whole sign-off run of the tenth pass (SS setup at a borrowing lockup latch; worst hold over modes and corners; SIGNOFF OPEN with 26 passed; open: ir clocks electrical),0.00,0.00,10.02,,0,
+top_place_17,top placement of the eleventh pass: the slot table's taken slot held in clk_dec registers (RTL); eighth lane build's views (SS; ideal clocks; the worst paths at SE pins from scan_en),-86.47,-362.70,43.24,,,54263
+top_cts_17,top clock tree of the eleventh pass: no launch taps or entry gate pads; 227 leaf buffers moved to the middle of their sinks; balance target 543.2 ps (SS; hold repaired at FF in its own session to +10.0 ps with 7001 buffers),-14.75,-22.86,10.01,,,55569
+top_route_17,top detailed route of the eleventh pass (14 threads; none at the end; 1085701 um of wire; SS setup and hold on the ECO's first extraction; 30% slew margin in the global-route repair),-4.29,,6.94,,0,
+top_eco_17a,top ECO round func_SS:clock on the eleventh pass's routed database (flow of commit 7b3c1b1; 62 clk_ring pads at the lanes' pins and 26 groups of the top's ring registers padded; 3 clock pads for setup; 2 hold buffers; four detailed routing sessions),-4.29,,6.94,,0,
+top_eco_17b,top hold ECO round func_FF (574 hold buffers; 13 over 10 um from their pins; 1141 nets rerouted; FF setup and hold before the repair),97.82,,-16.99,,0,
+top_eco_17c,top hold ECO round scan_shift_FF (67 hold buffers; FF hold before the repair),,,-25.85,,0,
+top_eco_17d,top ECO round func_SS on the round-c database (nothing to repair; SS setup and hold before it),0.00,,22.80,,0,
+top_eco_17e,top ECO round func_FF on the round-d database (4 hold buffers at 4 endpoints under the 10 ps margin; FF setup and hold before the repair) and a last session that routed 4 clk_ring pad nets left without wires,97.66,,6.14,,0,
+top_signoff_17,top whole sign-off run of the eleventh pass (SS setup at a borrowing lockup latch; worst hold over modes and corners; SIGNOFF OPEN with 26 passed; open: ir clocks electrical),0.00,0.00,9.70,,0,

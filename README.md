@@ -13,8 +13,8 @@ in eight 256 x 128 SRAMs and releases good flits in sequence order.
 The outline is fixed at 432 x 172.8 um (2.5:1) with lanes of 24.0 x 167.4 um,
 held by a die-area goal in each level's locked limits (`doc/floorplan.rst`).
 The lane partition is signed off at that outline: the whole sign-off run of
-its seventh build reads SIGNOFF PASS with 27 checks, the die-area goal among
-them (`runs/lane_signoff.rst`, seventh build; `runs/signoff.csv`), and
+its eighth build reads SIGNOFF PASS with 27 checks, the die-area goal among
+them (`runs/lane_signoff.rst`, eighth build; `runs/signoff.csv`), and
 `make lane` rebuilds that database. Its outputs are sized for the loads of
 the top's routed nets (`constraints/frx_lane.loads.sdc`, generated). The
 lane holds a control write across a lane reset (`frx_control_crossing`,
@@ -22,7 +22,9 @@ which the top's controls use too); in scan shift its crossings between
 clk_ring and clk_lane keep 60 ps more hold margin for the top's two separate
 trees, and since the seventh build its paths from clk_flit to clk_lane keep
 45 ps more setup margin, and those from clk_lane to clk_flit 45 ps more hold
-margin, for the top's delivery of its clk_flit pin after its clk_lane pin.
+margin, for the top's delivery of its clk_flit pin after its clk_lane pin;
+since the eighth build it times its scan enable in scan shift and repairs
+its hold there.
 
 The top is not signed off. Its divided clocks come from clock gates at the
 end of one clk_lane tree, one counter's enables reaching 14 clock regions
@@ -38,71 +40,75 @@ cells in rounds by mode and corner, repaired slew on global-route
 parasitics, rebalanced the region gates' pads on the routed clock and
 balanced clk_ring against clk_lane at each lane.
 
-The ninth pass (`runs/top_ninth_pass.rst`) mapped the top flat (50,881
-cells at synthesis, under the size check's 51,000) and fed a clock gate whose
-sinks span the die in 50 um zones, each balanced as a gate. The tenth pass
-(`runs/top_tenth_pass.rst`) builds the top again from its floorplan on the
-lane's seventh build: a tie cell for each constant load, the lockup latches
-after the lanes' chains clocked from the top's own gates (they had pulled
-lane 0's clk_lane gate 90 um off its site), the balance target taken over
-the zones too, taps and pads for the slot table's crossing into its entry
-gates, and in the ECO a clock pad for the one register under 10 ps of
-setup. The top's whole sign-off run reads SIGNOFF OPEN (not signed off)
+The ninth pass (`runs/top_ninth_pass.rst`) mapped the top flat and fed a
+clock gate whose sinks span the die in 50 um zones, each balanced as a
+gate. The tenth pass (`runs/top_tenth_pass.rst`) gave each constant load a
+tie cell, clocked the lockup latches after the lanes' chains from the top's
+own gates and added a clock pad in the ECO for registers under 10 ps of
+setup. The eleventh pass (`runs/top_eleventh_pass.rst`) builds the top
+again from its synthesis on the lane's eighth build: the slot table now
+holds each taken slot in clk_dec registers and marks its entry from them,
+so that no entry gate or entry register captures clk_flit (an RTL change;
+the tenth pass's taps and pads for that crossing are gone), and the clock
+stage moves each leaf buffer that stands over 12 um from its sinks to their
+middle. The top's whole sign-off run reads SIGNOFF OPEN (not signed off)
 with 26 checks passed: setup and hold in both modes at every corner, the
-size check, DRC, LVS, routing, gatesim, crossings and the die-area goal
-among them. Open are 6 pins over the slew limit at SS (96 on the ninth
-pass; none at TT and FF), clock slew at TT on 76 pins (worst 159.4 ps, at
-zone and entry-tree leaves placed beside full SRAM channels), and the
-static IR drop, which sign-off reads at 1.55% and 1.66%. Sign-off puts each
-hardened lane's whole current on one node of one lane pin, so that figure
-stands open as a fault of the command (a `tool:` row in `signoff/pending`),
-and `scripts/ir_top_cells.py` stands in for it (1.13% and 0.91% at the
-top's own cells). Across the hierarchy the skew of clk_lane, clk_flit and
-clk_ring, clk_lane insertion (585.1 ps at SS), the SRAM clock offset, every
-lane's crossing arrivals, flat setup and hold in func (the lanes' FIFO miss
-of the ninth pass is closed) and the shift simulation through every chain
-meet their limits. Still missed are the top's crossing arrival (98.0 ps at
-SS, the slot table's entry registers), clk_dec's skew (111.9 ps at SS, the
-same registers), flat shift-mode hold at one lane scan-enable pin (-22.5 ps
-at FF) and the top's utilization (55.2%).
+size check (50,951 cells at synthesis against 51,000), DRC, LVS, routing,
+gatesim, crossings and the die-area goal among them. Open are 13 pins over
+the slew limit at SS (6 on the tenth pass; none at TT and FF), clock slew
+at TT on 56 pins (76 on the tenth; worst 131.2 ps, 51 of them on the slot
+table's entry trees), and the static IR drop, which sign-off reads at 1.55%
+and 1.66%. Sign-off puts each hardened lane's whole current on one node of
+one lane pin, so that figure stands open as a fault of the command (a
+`tool:` row in `signoff/pending`), and `scripts/ir_top_cells.py` stands in
+for it (1.20% and 1.09% at the top's own cells). Across the hierarchy the
+skew of all four clocks (clk_dec 79.1 ps at SS, 111.9 ps on the tenth
+pass), clk_lane insertion (569.1 ps at SS), the SRAM clock offset, every
+crossing arrival (51.5 ps at SS at the top, 98.0 ps on the tenth pass; each
+lane instance within 31.9 ps), flat hold in both modes (shift mode +3.8 ps
+at FF, -22.5 ps on the tenth pass), flat func setup at FF and the shift
+simulation through every chain meet their limits. Still missed are flat
+func setup at SS on one scan-in path into lane 6 (-7.5 ps) and the top's
+utilization (55.2%).
 
 `signoff/pending` lists every open item with its figure and cause.
 
 ## Targets and results
 
-Figures name their run. The lane's seventh build and its sign-off run come
-from the RTL of commit `24d7c08` and the constraints of commit `8ea8ab3`;
-the top's tenth pass, its ECO and its whole sign-off run from the flow of
-commit `83068eb` (`runs/top_tenth_pass.rst`), with the crossing listing
+Figures name their run. The lane's eighth build and its sign-off run come
+from the RTL of commit `24d7c08` and the constraints and flow of commit
+`9e268f4`; the top's eleventh pass, its ECO and its whole sign-off run from
+the RTL of commit `522c661` and the flow of commit `7b3c1b1`
+(`runs/top_eleventh_pass.rst`), with the crossing listing's chain end
 mended in the commit that records them. "Flow" figures are the flow's own
 estimates in `build/*/` logs, not sign-off's.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput | 64 GB/s | 64.00 GB/s | bench run `workload` in the lane sign-off run, seventh build, `runs/signoff.csv` |
-| Decision latency | 36 ns | 26 ns (workload), 28 ns worst over all runs | bench runs in the lane sign-off run, seventh build |
+| Throughput | 64 GB/s | 64.00 GB/s | bench run `workload` in the lane sign-off run, eighth build, `runs/signoff.csv` |
+| Decision latency | 36 ns | 26 ns (workload), 28 ns worst over all runs | bench runs in the lane sign-off run, eighth build |
 | Lane cells | 24,000 estimated | 11,306 at synthesis (DESKEW_DEPTH 24) | `runs/cells.csv`, `make lane-synth` |
-| Top cells | 17,000 estimated; size check at most 51,000 | 50,900 at synthesis, 50,881 without buffers and ties (met) | `runs/cells.csv`; top sign-off run, tenth pass |
-| Lane utilization | 54% within 2 points | 55.1% routed and filled | `scripts/utilization_check.tcl` on `build/lane/final.odb`, seventh build |
-| Top utilization | 52% within 2 points | 55.2% routed and filled (missed) | `scripts/utilization_check.tcl` on the routed top, tenth pass |
+| Top cells | 17,000 estimated; size check at most 51,000 | 50,951 at synthesis (met) | `runs/cells.csv`; top sign-off run, eleventh pass |
+| Lane utilization | 54% within 2 points | 55.1% routed and filled | `scripts/utilization_check.tcl` on `build/lane/final.odb`, eighth build |
+| Top utilization | 52% within 2 points | 55.2% routed and filled (missed) | `scripts/utilization_check.tcl` on the routed top, eleventh pass |
 | Channels between lanes | 12 um at most | 6.048 um | same |
 | Outline | 432 x 172.8 um and 24.0 x 167.4 um, 2% | 432.0 x 172.8 um (74,650 um2), lane 24.0 x 167.4 um (4,017.6 um2); both die-area goals met | sign-off runs of both levels (goals) |
-| Lane setup and hold | 0 | +25.3 ps setup (SS), +11.7 ps hold | lane sign-off run, seventh build |
-| Lane slew, capacitance | Liberty and 320 ps | no pin over | lane sign-off run, seventh build |
-| Lane static IR drop | 1.5% | 0.63% | lane sign-off run, seventh build |
-| Lane DRC, LVS | clean | clean, LVS passed | lane sign-off run, seventh build |
-| Top static IR drop | 1.5% | sign-off VDD 1.55%, VSS 1.66%, with each lane's current on one node (tool item); top's own cells 1.13% and 0.91% | top sign-off run, tenth pass; `scripts/ir_top_cells.py` |
-| Top slew, capacitance | Liberty and 320 ps | 6 pins over the slew limit at SS, worst 328.7 ps (missed), none at TT and FF; no capacitance miss | top sign-off run, tenth pass |
-| Top DRC, LVS, routing | clean | clean | top sign-off run, tenth pass |
+| Lane setup and hold | 0 | +25.3 ps setup (SS), +11.5 ps hold | lane sign-off run, eighth build |
+| Lane slew, capacitance | Liberty and 320 ps | no pin over | lane sign-off run, eighth build |
+| Lane static IR drop | 1.5% | 0.63% | lane sign-off run, eighth build |
+| Lane DRC, LVS | clean | clean, LVS passed | lane sign-off run, eighth build |
+| Top static IR drop | 1.5% | sign-off VDD 1.55%, VSS 1.66%, with each lane's current on one node (tool item); top's own cells 1.20% and 1.09% | top sign-off run, eleventh pass; `scripts/ir_top_cells.py` |
+| Top slew, capacitance | Liberty and 320 ps | 13 pins over the slew limit at SS, worst 359.4 ps (missed), none at TT and FF; no capacitance miss | top sign-off run, eleventh pass |
+| Top DRC, LVS, routing | clean | clean | top sign-off run, eleventh pass |
 | Top power | | 112.1 mW at the workload | same |
-| Top setup and hold | 0 | met in both modes at every corner: setup 0.0 ps at SS at a scan lockup latch, which borrows; hold +10.0 ps at FF and +16.0 ps at SS after the hold ECO | top sign-off run, tenth pass, `runs/top_tenth_pass.rst` |
-| Clock insertion | 600 ps clk_lane, 720 ps divided | across the hierarchy at SS clk_lane 585.1 ps, clk_flit 612.6 ps, clk_dec 649.9 ps; all met at FF | `scripts/flat_checks.sh` on the tenth pass |
-| Skew, crossing arrivals | 100 ps, 80 ps | across the hierarchy at SS clk_lane 60.7, clk_flit 90.1, clk_ring 74.5 ps (met), clk_dec 111.9 ps (missed; 78.0 ps at FF); crossing arrivals 98.0 ps (SS, missed) and 79.2 ps (FF) at the top, every lane instance within 30.8 ps | same; `runs/crossing_report.rst` |
-| Flat timing | 0 | func setup 0.0 ps at SS (a borrowing latch), +74.7 ps at FF; func hold +16.0 ps (SS), +2.9 ps (FF); scan_shift hold -16.7 ps (SS) and -22.5 ps (FF) at one lane scan-enable pin (missed) | `scripts/flat_checks.sh` on the tenth pass |
-| SLVT share | 28% at most | 0% at both levels (LVT and RVT) | `scripts/slvt_share.py` on both whole runs' netlists, tenth pass |
+| Top setup and hold | 0 | met in both modes at every corner: setup 0.0 ps at SS at a scan lockup latch, which borrows; hold +9.7 ps at FF and +22.8 ps at SS after the hold ECO | top sign-off run, eleventh pass, `runs/top_eleventh_pass.rst` |
+| Clock insertion | 600 ps clk_lane, 720 ps divided | across the hierarchy at SS clk_lane 569.1 ps, clk_flit 608.6 ps, clk_dec 604.7 ps; all met at FF | `scripts/flat_checks.sh` on the eleventh pass |
+| Skew, crossing arrivals | 100 ps, 80 ps | across the hierarchy at SS clk_lane 40.5, clk_flit 92.5, clk_dec 79.1, clk_ring 70.9 ps (all met, and at FF); crossing arrivals 51.5 ps (SS) and 49.4 ps (FF) at the top, every lane instance within 31.9 ps (met) | same; `runs/crossing_report.rst` |
+| Flat timing | 0 | func setup -7.5 ps at SS on one scan-in path into lane 6 (missed), +95.8 ps at FF; func hold +22.8 ps (SS), +3.8 ps (FF); scan_shift hold +22.8 ps (SS), +3.8 ps (FF) | `scripts/flat_checks.sh` on the eleventh pass |
+| SLVT share | 28% at most | 0% at both levels (LVT and RVT) | `scripts/slvt_share.py` on both whole runs' netlists, eleventh pass |
 | Coverage | 90% lines and branches | lane 100% and 100%; top 100% and 98.9% | sign-off runs of both levels |
-| SRAM clock offset | 60 ps at SS | 38.5 ps | `scripts/clock_groups.tcl` on the tenth pass |
-| Scan chains | 1,500 flip-flops at most | lane 2 x 1,121; top 24 chains by clock region, at most 1,379 | shift simulation passed through every chain of both levels' final netlists (`scripts/scan_shift.sh`, tenth pass) |
+| SRAM clock offset | 60 ps at SS | 19.1 ps | `scripts/clock_groups.tcl` on the eleventh pass |
+| Scan chains | 1,500 flip-flops at most | lane 2 x 1,121; top 24 chains by clock region, at most 1,379 | shift simulation passed through every chain of both levels' final netlists (`scripts/scan_shift.sh`, eleventh pass) |
 
 ## Using the repository
 
@@ -125,7 +131,7 @@ results between checkouts.
 | `make signoff` | both levels to GDS, `signoff run` on each, the scan shift simulation, the own checks and the bench's open runs (outside CI, hours) |
 | `make own-checks`, `make own-checks-self-test` | flat timing, skew, insertion and crossing arrivals in sta, SRAM clock offset, SLVT share, utilization and channels, static drop at the top's own cells, decision latency |
 | `make crossing-report` | `runs/crossing_report.rst` from the flat timing of the own checks |
-| `make handoff`, `make handoff-check` | the hand-off views of both levels under `build/handoff/`, and their models read back against the routed netlists (`doc/integration.rst`); on the tenth pass the lane passes and the top fails only on four arcs of its forwarded clocks that the model writer adds |
+| `make handoff`, `make handoff-check` | the hand-off views of both levels under `build/handoff/`, and their models read back against the routed netlists (`doc/integration.rst`); on the eleventh pass the lane passes and the top fails only on four arcs of its forwarded clocks that the model writer adds |
 | `make bench` | the testbench runs |
 | `make bench-open` | the bench's open runs, which check rules that the design does not meet yet; there are none now |
 | `make model` | the Murphi models of the replay rules (outside CI) and the SRAM scan-idle proof (also in CI) |
