@@ -68,9 +68,16 @@ set_input_delay {*}$lane_clock -max 100 [get_ports lane_index*]
 set_input_delay {*}$lane_clock -min 0 [get_ports lane_index*]
 
 # Deskew loop and resets from the top
-set top_inputs [get_ports {deskew_start rst_lane rst_flit}]
+set top_inputs [get_ports {rst_lane rst_flit}]
 set_input_delay {*}$lane_clock -max 400 $top_inputs
 set_input_delay {*}$lane_clock -min 0 $top_inputs
+
+# The top drives deskew_start from a register at the lane's site on the gate
+# of the lane's clk_lane pin, so it reaches the pin near the time that clock
+# does, well ahead of the lane's own tree. The shorter budget leaves the
+# start's select in the FIFO's read multiplexer the time it needs.
+set_input_delay {*}$lane_clock -max 250 [get_ports deskew_start]
+set_input_delay {*}$lane_clock -min 0 [get_ports deskew_start]
 set_output_delay {*}$lane_clock -max 600 [get_ports lane_skp_seen]
 set_output_delay {*}$lane_clock -min 0 [get_ports lane_skp_seen]
 

@@ -176,7 +176,7 @@ inside the block. Either can be asserted alone, in the middle of traffic.
    * - ``rst_lane_n``
      - clk_lane, clk_flit and clk_dec logic
      - 16 clk_lane cycles
-     - PIPE data is taken from the 29th clk_lane cycle
+     - PIPE words sampled from the 29th rising clk_lane edge are taken
    * - ``rst_ring_n``
      - the register ring
      - 8 clk_ring cycles

@@ -313,8 +313,8 @@ Top node registers
      - read and write
      - clk_dec
      - 0x0100
-     - 15 to 0 clk_dec cycles before missing numbers are NAKed again; 0 acts
-       as 1
+     - 15 to 0 clk_dec cycles before missing numbers are NAKed again, at
+       the earliest once the NAKs due before have been sent; 0 acts as 1
    * - 0x02
      - ``DESKEW_TIMEOUT``
      - read and write
@@ -327,14 +327,15 @@ Top node registers
      - ``DECISION_STATUS``
      - read
      - clk_dec
-     - 0
+     - 0x0400 (0 from the start of ``rst_lane_n`` until 4 clk_ring cycles
+       after the block takes PIPE data again)
      - 9 to 0 E, 10 known, 11 missing set not empty
    * - 0x04
      - ``DESKEW_MISSING``
      - read
      - clk_lane
      - 0
-     - 7 to 0 lanes silent at the last deskew timeout
+     - 7 to 0 lanes silent at the last forced start
    * - 0x05
      - ``OCCUPANCY``
      - read
@@ -352,7 +353,8 @@ Top node registers
      - read
      - clk_dec
      - 0
-     - flits with at least one corrected byte
+     - flits with at least one corrected byte, also when another code is
+       uncorrectable
    * - 0x12
      - ``FEC_FAILS``
      - read
@@ -382,7 +384,8 @@ Top node registers
      - read
      - clk_dec
      - 0
-     - NAK messages taken by the port
+     - NAK messages taken by the transmit side (``acknak_valid`` and
+       ``acknak_ready`` high)
    * - 0x17
      - ``DESKEW_TIMEOUTS``
      - read
@@ -408,7 +411,8 @@ takes PIPE data again, because the reset state crosses to the ring through a
 synchronizer.
 
 Every counter wraps at 16 bits. A read of an address that is not listed
-returns 0 with done set. All counters of a node are copied together, so two
+returns 0 with done set, and a write to one is ignored and comes back with
+done set. All counters of a node are copied together, so two
 counters read from one snapshot are consistent with each other.
 
 Requests that meet
@@ -423,6 +427,14 @@ Requests that meet
    * - ack/NAK port
      - a NAK due and an ack due in one cycle
      - the NAK is presented first, the ack in a later cycle
+   * - ack/NAK port
+     - a re-NAK timeout while a NAK is due or an ack waits
+     - the timeout waits until the due NAKs have been loaded and the waiting
+       ack has been loaded once, then makes every missing number due
+   * - deskew control
+     - a lane's report of its next SKP while a round is still collecting
+     - the round ends with a start for the lanes that had reported, and the
+       report opens the next round
    * - missing set
      - a NAK sent for n in the cycle where n is accepted
      - the NAK is still taken, and the replay is discarded as a duplicate
@@ -436,7 +448,9 @@ Requests that meet
      - never on one clk_lane edge: writes use the even edge, reads the odd
    * - ring node control
      - a ring write while an earlier write to that node is crossing
-     - the later write is refused, done clear
+     - the later write is refused, done clear. Outside a reset, a write
+       whose header comes at least 10 clk_ring cycles after the header of
+       the node's previous write is served.
    * - ring node control
      - a ring write while its datapath domain is in reset
      - refused, done clear
@@ -446,7 +460,9 @@ Requests that meet
        6 clk_ring cycles after the crossing completes
      - applied once the datapath leaves reset, and reads return the written
        value meanwhile; within the 6 cycles the write may instead be
-       cleared, and reads then return the reset value
+       cleared, and reads then return the reset value. When ``rst_ring_n``
+       falls too, the write may be dropped, and reads then return the reset
+       value, which the datapath uses.
    * - counter
      - an event in the cycle where the counter is copied
      - the event is in this copy or the next, never lost

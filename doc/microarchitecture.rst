@@ -157,7 +157,7 @@ Two flip-flops, no reset.
 ``frx_clock_hold``: ports ``clk``, ``enable``. One kit flip-flop
 (``u_flop``, DFFHQNx1) with D tied low, whose QN is the enable.
 
-``frx_handshake #(WIDTH, RESET_VALUE)``: source side ``src_clk``, ``src_rst``,
+``frx_handshake #(WIDTH, RESET_VALUE, SOURCE_CHECK)``: source side ``src_clk``, ``src_rst``,
 ``src_valid`` (a transfer is offered), ``src_data``, ``src_taken`` (pulse, the
 offer was latched and the bus is now held), ``src_busy``; destination side
 ``dst_clk``, ``dst_rst``, ``dst_valid`` (one-cycle pulse), ``dst_data`` (held
@@ -171,7 +171,20 @@ acknowledge and does not pulse, and an acknowledge that is already high falls
 only when the request falls. Once out of reset it serves a request that is
 still high. ``dst_data`` resets to ``RESET_VALUE`` (default 0).
 
-``frx_control_crossing #(WIDTH, RESET_VALUE)``: ring side ``ring_clk``,
+With ``SOURCE_CHECK`` set, the source also drives a toggle register, held at
+0 while ``src_rst`` is high, and the destination counts its changes through
+a ``frx_sync``. A request is served only once four changes have been counted
+since the destination's reset. Until its reset has acted, a source can raise
+a request from its power-up state: the ring side's reset reaches its
+registers at the third clk_ring edge after the clock starts (two synchronizer
+stages and the region register), so such a request lasts three clk_ring
+cycles at most, and the toggle changes at most three times before the reset
+holds it. The fourth change therefore comes from a source out of reset, and
+a request raised before it has been taken down by then. The control
+crossings set it. The counter copies leave it clear, because a stale copy is
+overwritten by the next one.
+
+``frx_control_crossing #(WIDTH, RESET_VALUE, SOURCE_CHECK)``: ring side ``ring_clk``,
 ``ring_rst``, ``write``, ``write_data``, ``datapath_in_reset`` (the datapath
 reset synchronized to clk_ring), ``launch``, ``busy``, ``held``, ``written``;
 datapath side ``datapath_clk``, ``datapath_rst``, ``datapath_valid``,
@@ -194,7 +207,10 @@ now), ``write_valid`` (pulse), ``write_data[15:0]``. The node registers
 every word. It decides done at the header and performs the access at the data
 word, so ``access_address`` follows the incoming header's address in the
 header cycle and holds it in the data cycle. A valid word that does not
-directly follow a header starts a new frame.
+directly follow a header starts a new frame. The node follows this framing
+while ``rst_ring`` is high too, and drops the data word of a frame whose
+header it saw in reset, so a frame cut by the end of the reset is dropped
+whole.
 
 Lane
 ----
@@ -219,6 +235,13 @@ overflow, the writer records the marker position and toggles a flush flag at
 the SKP. The reader moves its pointer there at its next clk_flit edge, and
 until then the writer treats the FIFO as empty.
 
+A reader that samples ``deskew_start`` with a data pair at its pointer looks
+for the first marker among the pairs written ahead of it (a priority search
+over the 12 pairs from the pointer on) and reads that pair at the same edge
+in place of the one at its pointer. The read multiplexer then selects by that
+pair's address, which adds the search to the clk_lane to clk_flit path from
+the write pointer.
+
 Counters ``SKP_COUNT``, ``OS_DROPPED`` and ``FIFO_OVERFLOWS`` count at
 clk_lane and are copied to the ring domain by one ``frx_handshake`` of 48
 bits; ``LANE_STATUS`` crosses through ``frx_sync``; ``LANE_CONTROL`` crosses
@@ -227,7 +250,8 @@ by a ``frx_control_crossing`` of 1 bit.
 The ring side also synchronizes ``rst_lane`` and the ``LANE_CONTROL`` value in
 use, together with the status bits. While the synchronized reset is high,
 control writes are refused and the counter copy reads as zero until a copy
-taken after the reset arrives. A ``LANE_CONTROL`` read returns the written
+taken after the reset arrives. The counter copy runs on while ``rst_ring`` is
+high. A ``LANE_CONTROL`` read returns the written
 value until its crossing has completed or while it is held across a lane
 reset, and the synchronized lane value after that.
 
@@ -512,8 +536,12 @@ Deskew and register node
 
 ``frx_deskew_control`` captures ``lane_skp_seen`` in one boundary register,
 collects sticky flags from the first report, and raises ``deskew_start``
-when all lanes have reported or ``DESKEW_TIMEOUT`` has run out. It uses the
-decision region's ``phase``. The lanes read ``deskew_start`` at clk_flit
+when all lanes have reported, when ``DESKEW_TIMEOUT`` has run out, or when a
+lane that has reported reports again. In the last case the new reports are
+kept as the first ones of the next round. A register holds the lanes of the
+round until its start has been sent, and only those lanes' copies load the
+start. A round that is ready while a start is pending or high waits for it.
+It uses the decision region's ``phase``. The lanes read ``deskew_start`` at clk_flit
 edges, so the register that drives lane k is a copy placed at the lane's
 site (``u_deskew_control.g_lane[k].start_copy``), clocked by the lane's
 clk_lane gate, reset by that site's ``rst_lane``, and loaded from the same
@@ -526,7 +554,8 @@ status, occupancy, the clk_dec counters and ``RENAK_TIMEOUT``) and the
 clk_lane values (``DESKEW_MISSING``, ``DESKEW_TIMEOUTS`` and
 ``DESKEW_TIMEOUT``) are copied to the ring by one continuous ``frx_handshake``
 each, with the decision region's clocks and resets. The ring copy is held at
-the reset values while its domain is in reset. A control write crosses by
+the reset values while its domain is in reset, and goes on while the ring is
+in reset, so that the first read after ``rst_ring_n`` finds a recent copy. A control write crosses by
 its own ``frx_control_crossing``. Until a copy taken after the write (or its
 second send) arrives, a read of the control returns the written value. A
 datapath reset that clears the control ends that wait, so that reads return
@@ -707,11 +736,11 @@ register, which adds one cycle of its clock.
        ``u_flit_assembly``)
      - ``sram_enable``, SRAM ``wd_in`` (clk_lane, ``u_hold_buffer``)
      - each stack
-     - stage ``write_data`` (clk_flit) and copy ``arrive_first`` in the channel
+     - stage ``write_data_n`` (clk_flit) and copy ``arrive_first`` in the channel
    * - SRAM ``rd_out`` (clk_lane, SRAM clock pin)
-     - ``capture_data`` (clk_flit, ``u_hold_buffer``)
+     - ``capture_data_n`` (clk_flit, ``u_hold_buffer``)
      - each stack
-     - stage ``read_data`` (clk_flit) in the channel, ``capture_data`` moves
+     - stage ``read_data`` (clk_flit) in the channel, ``capture_data_n`` moves
        to the flit output region
    * - ``release_valid`` (clk_dec, ``u_decision``)
      - ``read_valid`` (clk_flit, ``u_hold_buffer``)
@@ -750,7 +779,7 @@ stacks and the flit output (clk_lane) into their clk_flit registers, and the
 enable bits of ``u_copy`` into the gates. Paths of one clock between
 regions (lane outputs into the boundary registers, ``alloc_slot`` into
 ``combined_slot``, the release and slot copies' next values, ``read_data``
-into ``capture_data``) are timed as ordinary paths of that clock.
+into ``capture_data_n``) are timed as ordinary paths of that clock.
 
 In the decision region ``arrive_first`` and ``arrive_second`` are captured
 only by registers at the leaves of the region's clk_dec tree,
@@ -849,6 +878,13 @@ low 8), ``result_command[1:0]`` and ``result_sequence[9:0]``. ``frx_decision``
 decides at f8 (stage D3), writes the slot table, and the port registers at
 f10 (stage D4).
 
+``frx_acknak_port`` tells the decision when an ack waits (``ack_waiting``)
+and when it loads one (``ack_loaded``), both combinational in the cycle. The
+decision's register ``ack_served`` notes an ack loaded since the last re-NAK
+timeout. The timeout acts only in a cycle with ``nak_request`` low and either
+``ack_served`` set or no ack waiting, and the timer holds at the timeout until
+then.
+
 Each bit of a half's CRC remainder is one XOR tree over the 512 bits of
 ``boundary_crc``. Its taps are the columns of ``x^(8(7-L)) mod G`` for lane L,
 gathered at elaboration, so every lane is weighted in one step. Half 1's trees
@@ -895,13 +931,13 @@ in clk_lane cycles, a release runs as follows.
      - SRAMs read half 1
    * - 6
      - stacks, flit output
-     - ``read_data`` takes half 1; ``capture_data`` takes half 0 from both
+     - ``read_data`` takes half 1; ``capture_data_n`` takes half 0 from both
        channels and ``class_byte``, ``class_magnitude`` its corrections;
        ``capture_valid`` 1
    * - 8
      - flit output
      - ``flit_data`` takes the corrected half 0, ``flit_valid`` 1,
-       ``flit_half`` 0; ``capture_data`` takes half 1
+       ``flit_half`` 0; ``capture_data_n`` takes half 1
    * - 10
      - flit output
      - ``flit_data`` takes the corrected half 1, ``flit_half`` 1
@@ -909,25 +945,25 @@ in clk_lane cycles, a release runs as follows.
 Half 0 therefore reaches ``flit_data`` at the fourth clk_flit edge after the
 release, one clk_flit cycle later than with the former read capture beside
 the output. The added cycle is the move from the channel's ``read_data`` to
-``capture_data``, a plain clk_flit path of up to about 250 um, which keeps
+``capture_data_n``, a plain clk_flit path of up to about 250 um, which keeps
 the read capture at the SRAM pins and the correction beside the output
 registers. It follows the decision, so the decision latency is unchanged. A
 release in every clk_dec cycle still gives ``flit_valid`` high in every
 clk_flit cycle.
 
 The correction registers are clk_dec registers loaded at edge 4, but the two
-halves now enter ``capture_data`` at edges 6 and 8, on either side of a
+halves now enter ``capture_data_n`` at edges 6 and 8, on either side of a
 clk_dec edge. The code of each byte class is therefore selected into the
 clk_flit registers ``class_byte`` and ``class_magnitude`` (8 bits for each
 of the three classes) at every clk_flit edge, for the half that enters
-``capture_data`` at the same edge. Byte q of half h belongs to code
+``capture_data_n`` at the same edge. Byte q of half h belongs to code
 (q + 2h) mod 3. At edge 8 they still read the correction loaded at edge 4,
 because they sample it before it changes. ``read_half`` is bit 1 of the
 flit output region's ``phase`` at each clk_flit edge, and ``read_valid``,
 ``transfer_valid``, ``capture_valid`` and ``flit_valid`` carry the release
-to the output, with the half beside them. Bus byte q of ``capture_data``
+to the output, with the half beside them. Bus byte q of ``capture_data_n``
 comes from SRAM q mod 8, slot q div 8, which is in the west channel for
-q mod 8 below 4. ``capture_data`` and ``flit_data`` have no enable, so
+q mod 8 below 4. ``capture_data_n`` and ``flit_data`` have no enable, so
 ``flit_data`` holds the last captured word between flits.
 
 SRAM control
@@ -939,10 +975,10 @@ Each stack has its own channel module, ``frx_hold_channel``:
 SRAM instances keep their global index. A channel drives ``addr_in``,
 ``we_in`` and ``ce_in`` of its four SRAMs from its own clk_lane registers
 ``sram_enable``, ``sram_write`` and ``sram_address``, on the gate that also
-clocks the SRAM pins. Its clk_flit registers ``write_data`` (its 512 bits of
-``boundary_data``) and ``write_slot`` are loaded at every clk_flit edge from
+clocks the SRAM pins. Its clk_flit registers ``write_data_n`` (the complement
+of its 512 bits of ``boundary_data``, because its flip-flops have QN alone) and ``write_slot`` are loaded at every clk_flit edge from
 ``boundary_data`` and ``write_slot_copy``. The channel's ``arrive_first``
-holds the valid of the half in ``write_data``, since it is
+holds the valid of the half in ``write_data_n``, since it is
 ``boundary_valid`` one clk_flit edge later.
 
 Edges are numbered from a clk_dec edge, so clk_flit edges are even. At an
@@ -952,7 +988,7 @@ controls are loaded with a pending read, ``ce_in`` from
 performed at the next odd edge. At an odd edge they are loaded with a write,
 ``ce_in`` from ``arrive_first`` and the row ``{write_slot, ~phase[1]}``,
 performed at the next even edge. The half bit of a write is the inverse of
-the former one because the half reaches ``write_data`` one clk_flit cycle
+the former one because the half reaches ``write_data_n`` one clk_flit cycle
 after the boundary. ``ce_in`` is low in cycles without an access and
 whenever ``scan_en`` is high. For a flit whose half 0 is in the boundary
 register from clk_dec edge f0, in slot S:
@@ -965,13 +1001,13 @@ register from clk_dec edge f0, in slot S:
    * - 0 (f0)
      - boundary takes half 0; ``alloc_slot`` and ``write_slot_copy`` hold S
    * - 2 (f1)
-     - ``write_data`` takes half 0, ``arrive_first`` its valid,
+     - ``write_data_n`` takes half 0, ``arrive_first`` its valid,
        ``write_slot`` S;
        boundary takes half 1
    * - 3
      - controls loaded with the write of row ``{S, 0}``
    * - 4 (f2)
-     - SRAMs write half 0; ``write_data`` takes half 1, ``write_slot`` S
+     - SRAMs write half 0; ``write_data_n`` takes half 1, ``write_slot`` S
        again, because it samples ``write_slot_copy`` before its update
    * - 5
      - controls loaded with the write of row ``{S, 1}``

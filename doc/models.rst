@@ -30,9 +30,9 @@ pipeline model.
      - Time (s)
      - Result
    * - ``frx_messages``
-     - 15,447,808
-     - 64,323,563
-     - 68
+     - 18,220,847
+     - 75,270,062
+     - 180
      - no error
    * - ``frx_pipeline``
      - 19,170
@@ -40,17 +40,18 @@ pipeline model.
      - 2
      - no error
    * - ``frx_messages``, ``--broken``
-     - 722
-     - 2,017
+     - 2,275
+     - 6,244
      - 0
      - flit accepted under another number
    * - ``frx_pipeline``, ``--broken``
-     - 2,277
-     - 8,649
+     - 5,706
+     - 32,643
      - 0
      - allocator finds no free slot
 
-The whole script takes about 75 s.
+The times are those of a run of ``formal/run.sh`` with its four threads
+pinned to three cores, which took about 190 s in all.
 
 Sizes
 -----
@@ -182,7 +183,11 @@ Left out
      - ``RENAK_TIMEOUT`` shorter than a round trip, and a partner replay
        timer shorter than a round trip
      - either timer expires only when no flit, NAK or replay is on its way,
-       to keep the state count within the time limit
+       to keep the state count within the time limit (with the re-NAK
+       timeout free to act whenever no NAK is due, the check did not finish
+       in five minutes); the re-NAK timeout also waits for a waiting ack's
+       turn, as in the design, and the testbench's replay run checks
+       ``RENAK_TIMEOUT`` 0, 1 and 3
    * - message
      - more than two failures between idle points
      - state count

@@ -298,7 +298,8 @@ other ordered set means the link is leaving L0, and alignment is restored by
 the next SKP. Data words have ``pipe_rx_ordered_set`` low; ``pipe_rx_start_block``
 marks the first word of each flit and is not checked on data words. The PHY
 presents a valid word in every cycle while the link is up, and ordered sets
-appear only between flits.
+appear only between flits. There is no idle flit, so in L0 every word between
+two SKP ordered sets belongs to a flit.
 
 SKP ordered set
 ~~~~~~~~~~~~~~~
@@ -307,7 +308,8 @@ A SKP ordered set is four words. Words 0 to 2 are all 0x99 bytes
 (0x9999_9999_9999_9999) and word 3 is seven 0x99 bytes followed by 0xE1 in
 byte 7 (0xE199_9999_9999_9999). Ordered sets are not scrambled. An ordered set
 is recognized as SKP only when all 32 bytes match. Any other ordered set is
-dropped and counted in ``OS_DROPPED``.
+dropped and counted in ``OS_DROPPED``. The first words of two consecutive SKP
+ordered sets on a lane are at least 12 clk_lane cycles apart.
 
 Descrambler
 ~~~~~~~~~~~
@@ -357,20 +359,34 @@ register, when it recognizes a SKP.
 
 The reader stops when the entry at its read pointer carries a marker, and
 resumes only when it samples ``deskew_start`` high at a clk_flit edge. It then
-restarts its half count at 0. The top's deskew control collects the eight
-``lane_skp_seen`` pulses. When all eight lanes have reported, it drives
-``deskew_start`` high, from a register, for the two clk_lane cycles that end at
-the next clk_dec rising edge, so that half 0 of the first flit after a SKP
-enters the top in the first clk_flit cycle of a clk_dec period. When the
-reports are complete only in the last of those cycles, ``deskew_start`` is
-high for that cycle alone, which is the one the readers sample.
+restarts its half count at 0. A reader that samples ``deskew_start`` high
+while the entry at its read pointer carries no marker, but a later entry in
+the FIFO does, moves to that marker and restarts there, and the words before
+the marker are dropped. This realigns a lane that holds more words than the
+others because it waited through a timed-out round.
+
+The top's deskew control collects the ``lane_skp_seen`` pulses of a round,
+which begins with the first report. When all eight lanes have reported, it
+drives ``deskew_start`` high, from a register, for the two clk_lane cycles
+that end at the next clk_dec rising edge, so that half 0 of the first flit
+after a SKP enters the top in the first clk_flit cycle of a clk_dec period.
+When the reports are complete only in the last of those cycles,
+``deskew_start`` is high for that cycle alone, which is the one the readers
+sample. Only the lanes that reported in the round receive the start, and a
+round that is ready while the previous round's start is still on its way
+waits for it.
 
 If some lanes have not reported within ``DESKEW_TIMEOUT`` clk_lane cycles of
 the first report, the top drives ``deskew_start`` anyway, counts the event in
 ``DESKEW_TIMEOUTS`` and records the silent lanes in ``DESKEW_MISSING``. A lane
-that did not see the SKP keeps streaming without restarting, its data fails
-FEC or CRC, and the next good SKP realigns it. No lane waits for another
-forever.
+that reports a second time in a round has seen the next SKP, so the round
+ends in the same way at once, without the new reports, which begin the next
+round. A lane that did not see the SKP keeps streaming without restarting,
+its data fails FEC or CRC, and the next good SKP realigns it. When
+``DESKEW_TIMEOUT`` is longer than the time to the next SKP and the lane that
+missed a SKP is ahead of every other lane, its report of the next SKP comes
+first and counts for the current round, and it is realigned by the SKP after
+that. No lane waits for another forever.
 
 The deskew loop (``lane_skp_seen`` out, ``deskew_start`` back) runs at
 clk_lane with one register each way and takes at most six clk_lane cycles
@@ -447,7 +463,8 @@ in the window, 128 to 511 is beyond it, and 512 or more is old. The limit on
 occupancy is ``LIMIT = 128 - 4``, because at most four flits are written and
 undecided at any time. Occupancy counts down when a flit is released, one
 clk_dec edge before its slot is freed, and the allocator's fallback in Hold
-buffer lets every arriving flit find a slot.
+buffer lets every arriving flit find a slot. A decision does not see a
+release made at the same clk_dec edge.
 
 Each flit is decided by the first matching row.
 
@@ -520,8 +537,13 @@ Re-NAK
 
 A re-NAK timer counts clk_dec cycles while the missing set is not empty. It
 restarts when the set becomes empty and whenever a missing number is
-accepted. When it reaches ``RENAK_TIMEOUT``, every missing number becomes due
-again and the timer restarts.
+accepted. Once it has reached ``RENAK_TIMEOUT``, the timeout takes effect in
+the first clk_dec cycle in which no NAK is due and no ack is waiting that has
+not been loaded since the previous timeout. Every missing number then becomes
+due again and the timer restarts. Until then the timer holds. So a timeout
+never starves the ack, and every missing number is NAKed again in each round,
+however short ``RENAK_TIMEOUT`` is. A number discarded at the cap in the cycle
+of a timeout is missing, so it becomes due with the others.
 
 A good flit with an implied number that follows a failed flit is discarded as
 unnumbered and is not NAKed, because its number is not known. It becomes
@@ -555,7 +577,9 @@ number up to and including n. A due flag clears when its NAK is loaded into the 
 a presented message is never withdrawn. The port sends the oldest due NAK first (the
 one with the smallest d), and otherwise an ack of ``E - 1`` when E has moved
 since the last ack was sent. Acks are coalesced, so one ack covers every flit
-accepted since the last one. No request is ever dropped: while the port is
+accepted since the last one. While NAKs keep coming due, a waiting ack goes
+out once the NAKs due at the last re-NAK timeout and those found since have
+been loaded. No request is ever dropped: while the port is
 stalled, dues and the ack point simply wait. A due NAK whose number is
 accepted before it is sent is not sent. No ack is sent before the first flit
 has been accepted after reset. A good flit discarded as old makes the ack of
@@ -648,12 +672,14 @@ datapath domain and are written through a four-phase request and acknowledge
 handshake with the data bus held stable, so a multi-bit control is never seen
 torn. Counters count in their own datapath domain and are copied to the ring
 domain through the same kind of handshake, continuously, so a read returns a
-consistent value at most 16 clk_ring cycles old. Single status bits cross
-through two-flop synchronizers.
+consistent value, copied at most 16 clk_ring cycles before the node inserts
+it into the frame. Single status bits cross through two-flop synchronizers.
 
 A write to a control while its datapath domain is in reset, or while an
 earlier write to the same node is still crossing, is not served and comes
-back with done clear. A write to a read-only address is ignored and comes
+back with done clear. Outside a reset, a second write to a node is served
+when its header comes at least 10 clk_ring cycles after the header of the
+node's previous write. A write to a read-only address is ignored and comes
 back with done set.
 
 Clocks
@@ -732,7 +758,15 @@ There are two asynchronous active-low reset ports. Each is synchronized once
 at the top by two flip-flops and distributed as a registered, active-high
 synchronous reset with the same number of stages to every lane and to the
 top's own logic, so every lane leaves reset on the same edge. No flip-flop has
-an asynchronous reset.
+an asynchronous reset. clk_lane and clk_ring may start in either order; each
+reset is held low for its minimum length once its clock runs.
+
+A control crosses from the ring side, which the ring's reset clears, to its
+datapath domain. Until that reset has acted, the ring side can offer a value
+from its power-up state for up to three clk_ring cycles. The datapath side
+therefore takes a control only once it has seen the ring side run out of
+reset for four clk_ring cycles since the datapath's own reset, and controls
+change only by ring writes that are served.
 
 rst_lane_n
 ~~~~~~~~~~
@@ -751,9 +785,10 @@ clk_flit and clk_dec edge after it.
 
 It must be held low for at least 16 clk_lane cycles. This covers the two
 synchronizer stages, the realignment, the two copy stages and the launch
-registers of every clock, and the handshakes to the ring. The block takes
-PIPE data from the 29th clk_lane cycle after ``rst_lane_n`` rises; each lane
-then waits for its first SKP.
+registers of every clock, and the handshakes to the ring. PIPE words sampled
+from the 29th rising clk_lane edge after ``rst_lane_n`` rises are taken, and
+each lane then waits for its first SKP. The link partner's transmitter is
+reset with ``rst_lane_n`` and starts again from number 0.
 
 A reset of the clk_lane domains alone (``rst_lane_n`` with the ring running)
 empties the FIFOs, clears deskew, the decision state (E = 0, N = 0, known set,
@@ -781,10 +816,14 @@ rst_ring_n
 and the ring side of every handshake. Datapath controls and counters keep
 their values. It must be held low for at least 8 clk_ring cycles. A frame whose
 header arrives within 4 clk_ring cycles after ``rst_ring_n`` rises may be
-dropped; from the 5th cycle every frame is served. A handshake that was
-crossing when either side was reset completes correctly afterwards: a write
-that was taken before a reset of the datapath side is applied once that side
-leaves reset.
+dropped whole; from the 5th cycle every frame is served. Each node keeps
+track of the framing while it is in reset, so a frame cut by the release
+never misframes the frames after it. The counters are copied to the ring
+side while ``rst_ring_n`` is asserted too, so the first read after it
+returns a recent value. A handshake that was crossing when either side was
+reset completes correctly afterwards: a write that was taken before a reset
+of the datapath side is applied once that side leaves reset, unless
+``rst_ring_n`` falls as well, which may drop it.
 
 Latency
 -------

@@ -93,6 +93,7 @@ var
   occupancy: 0..SLOTS;
   accepted_any: boolean;
   ack_pending: boolean;
+  ack_served: boolean;
   port: Message;
 
 function count_slots(state: SlotState): 0..SLOTS;
@@ -374,6 +375,7 @@ begin
   occupancy := 0;
   accepted_any := false;
   ack_pending := false;
+  ack_served := false;
   port.valid := false;
   undefine port.nak;
   undefine port.number;
@@ -509,10 +511,13 @@ begin
 end;
 
 -- Make every missing number due again
--- The timeout is longer than a round trip, so it expires only when every
--- earlier NAK has reached the partner and its replays have left the link.
+-- The timeout acts only once every NAK due before has been loaded and a
+-- waiting ack has been loaded since the last timeout. The model takes it
+-- only when the link and the pipeline are empty, as with a timeout longer
+-- than a round trip; shorter timeouts are left to the testbench.
 rule "re-NAK timeout"
-  no_due() & !port.valid & link_count = 0 & pipeline_count = 0 & no_pending()
+  no_due() & !(ack_pending & !ack_served) & !port.valid & link_count = 0
+    & pipeline_count = 0 & no_pending()
     & exists n: Number do marks[n] = MISSING end
     & !(drain & renak_timeouts = 0)
 ==>
@@ -520,6 +525,7 @@ begin
   if drain then
     renak_timeouts := renak_timeouts - 1;
   end;
+  ack_served := false;
   for n: Number do
     if marks[n] = MISSING then
       due[n] := true;
@@ -551,6 +557,7 @@ begin
     port.nak := false;
     port.number := back_number(expected);
     ack_pending := false;
+    ack_served := true;
   end;
 end;
 

@@ -37,7 +37,7 @@ output_ns = [0.0, 0.60]
 [[timing.port]]
 name = "deskew_start"
 modes = ["func"]
-input_ns = [0.0, 0.40]
+input_ns = [0.0, 0.25]
 
 [[timing.port]]
 name = "lane_*"

@@ -170,6 +170,10 @@ module chasm_frx_tb;
   int os_burst;
   int os_cut;
   bit [7:0] skp_corrupt_lanes;
+  int skp_corrupt_word;
+  int skp_corrupt_byte;
+  int skp_interval_min;
+  int skp_interval_max;
   bit count_skp;
   bit [7:0] scramble_off;
   bit [22:0] tx_lfsr [8];
@@ -190,6 +194,8 @@ module chasm_frx_tb;
   int command_override [int];
   int recipe_weight [11];
   int copies_total;
+  real copy_start [int];
+  real first_copy_start [int];
 
   // expected counters
   int exp_accepted;
@@ -269,6 +275,21 @@ module chasm_frx_tb;
   bit ring_word_pending;
   bit [15:0] ring_header_word;
   bit ring_tolerate;
+  bit ring_log_on;
+  bit ring_log_previous;
+  bit [15:0] ring_log_data [$];
+  bit ring_log_first [$];
+
+  // power-up order
+  int ring_start_cycles;
+  int ring_reset_cycles;
+  real ring_phase;
+  bit ring_clock_enable;
+  bit power_up_check;
+
+  // SKP arrival times on lane 0
+  bit skp_log_on;
+  real skp_pin_times [$];
 
   // ---------------------------------------------------------------------------
   // State reset, at time 0 and whenever rst_lane_n falls
@@ -307,6 +328,8 @@ module chasm_frx_tb;
     copy_position.delete();
     copy_magnitude.delete();
     command_override.delete();
+    copy_start.delete();
+    first_copy_start.delete();
     exp_accepted = 0;
     exp_corrected = 0;
     exp_fec = 0;
@@ -354,13 +377,22 @@ module chasm_frx_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", lane_period));
+    ring_start_cycles = -1;
+    ring_reset_cycles = RING_RESET_MIN_CYCLES;
+    void'($value$plusargs("ring_start=%d", ring_start_cycles));
+    void'($value$plusargs("ring_reset=%d", ring_reset_cycles));
+    ring_phase = 3.3;
+    void'($value$plusargs("ring_phase=%f", ring_phase));
+    power_up_check = ring_start_cycles >= 0 || $test$plusargs("power_up_check");
     ring_period = 10.038;
     clk_lane = 0;
     clk_ring = 0;
     fork
       forever #(lane_period / 2.0) clk_lane = ~clk_lane;
       begin
-        #(3.3);
+        // With +ring_start the power-up sequence starts clk_ring
+        if (ring_start_cycles >= 0) wait (ring_clock_enable);
+        else #(ring_phase);
         forever #(ring_period / 2.0) clk_ring = ~clk_ring;
       end
     join_none
@@ -370,6 +402,13 @@ module chasm_frx_tb;
   always @(posedge clk_lane) begin
     if (rst_lane_n) cycles_since_rise++;
     else cycles_since_rise = 0;
+  end
+
+  // Log the last word of every SKP at lane 0's pins
+  always @(posedge clk_lane) begin
+    if (skp_log_on && pipe_rx_valid[0] && pipe_rx_ordered_set[0] && !pipe_rx_start_block[0] &&
+        pipe_rx_data[63:0] == SKP_LAST_WORD)
+      skp_pin_times.push_back($realtime);
   end
 
   // Check rise-to-rise intervals and phase of the divided clocks
@@ -751,7 +790,7 @@ module chasm_frx_tb;
       for (int w = 0; w < 3; w++) block_data[lane][w] = SKP_WORD;
       block_data[lane][3] = SKP_LAST_WORD;
       if (skp_corrupt_lanes[lane]) begin
-        block_data[lane][3] = SKP_LAST_WORD ^ 64'h0100_0000_0000_0000;
+        block_data[lane][skp_corrupt_word] = block_data[lane][skp_corrupt_word] ^ (64'h01 << (8 * skp_corrupt_byte));
         if (count_skp) exp_os[lane]++;
       end else if (count_skp) begin
         exp_skp[lane]++;
@@ -767,6 +806,7 @@ module chasm_frx_tb;
     need_skp = 0;
     data_since_skp = 0;
     flits_since_skp = 0;
+    if (skp_interval_max > 0) skp_interval = rand_range(skp_interval_min, skp_interval_max);
   endfunction
 
   // os_cut 1 cuts the set after two words with a SKP, os_cut 2 with the next flit's data
@@ -866,6 +906,8 @@ module chasm_frx_tb;
       end
     end
     start = $realtime + (2.5 + real'(max_skew)) * lane_period;
+    copy_start[number] = start;
+    if (!first_copy_start.exists(number)) first_copy_start[number] = start;
     if (trace_messages)
       note($sformatf("send %0d%s command %0d field %0d %s", number, replay ? " (replay)" : "", command, field,
                      pass ? "intact" : "failing"));
@@ -1223,6 +1265,15 @@ module chasm_frx_tb;
       if (!ring_tolerate) fail("ring frame of one word");
       ring_word_pending = 0;
     end
+  end
+
+  // Log every ring output word, marking the first of each burst
+  always @(negedge clk_ring) begin
+    if (ring_log_on && ring_out_valid) begin
+      ring_log_data.push_back(ring_out_data);
+      ring_log_first.push_back(!ring_log_previous);
+    end
+    ring_log_previous = ring_out_valid;
   end
 
   task automatic ring_do_send(input bit write, input int node, input int address, input bit [15:0] data);
@@ -1938,6 +1989,182 @@ module chasm_frx_tb;
     case_lost_ack();
   endtask
 
+  // Fill the link partner's window with flits 100 to 227 whose acks are lost.
+  // Its replay timer resends them from an explicit 100, whose copy fails while
+  // N is known, so 228 is NAKed before it is sent. The replays of 101 on are
+  // duplicates that make the ack of 227 due. With a timeout of one clk_dec
+  // cycle the ack must still get its turn between the NAKs of 228.
+  task automatic case_renak_ack_turn(input int timeout);
+    real bound;
+    real deadline;
+    real ack_launch;
+    int fires;
+    int naks_228;
+    int naks_after;
+    string outcome;
+    note($sformatf("RENAK_TIMEOUT %0d: window full with flits 100 to 227 unacked, replay of 100 fails, 228 NAKed before it is sent",
+                   timeout));
+    pause_stream(60.0);
+    lane_reset(lane_reset_min_ns());
+    set_skews(0, 4, 0);
+    skp_interval = 64;
+    tx_explicit_chance = 0.3;
+    set_weights(50, 40, 10, 0, 0, 0, 0, 0, 0);
+    tx_outstanding_limit = 128;
+    set_renak(timeout);
+    fires = tx_timer_fires;
+
+    // Send flits 0 to 99 acked, then 100 to 227 with every ack lost
+    tx_budget = 100;
+    start_link();
+    while (tx_budget > 0) @(negedge clk_lane);
+    drain(3000.0, "flits 0 to 99");
+    ack_lost = 1;
+    plan_copy(100, 1, ERR_UNCORRECTABLE);
+    tx_budget = 128;
+    while (tx_budget > 0) @(negedge clk_lane);
+    deadline = $realtime + 2000.0;
+    while (last_ack != 227 && $realtime < deadline) @(negedge clk_dec_out);
+    if (last_ack != 227) begin
+      fail($sformatf("flits 100 to 227 were not acked (last ack %0d)", last_ack));
+      return;
+    end
+    ack_lost = 0;
+    tx_budget = 40;
+    start_message_log();
+
+    // Wait for the link partner's timer and the replays
+    deadline = $realtime + 2.0 * tx_replay_timeout_ns;
+    while (!(copies_sent.exists(101) && copies_sent[101] >= 2) && $realtime < deadline) @(negedge clk_lane);
+    if (tx_timer_fires != fires + 1 || copies_sent[101] < 2) begin
+      fail("the link partner's replay timer did not resend flits 100 to 227");
+      return;
+    end
+
+    // Expect the ack within the decision latency limit plus one clk_dec
+    // cycle for the NAK of 228 ahead of it and one of margin
+    bound = copy_start[101] + 36.0 + 8.0 * lane_period;
+    note($sformatf("replay of 101 sent, ack of 227 due by %0.1f ns", bound));
+    deadline = $realtime + 1000.0;
+    ack_launch = -1.0;
+    while (ack_launch < 0.0 && $realtime < deadline) begin
+      @(negedge clk_dec_out);
+      foreach (message_log_number[m])
+        if (!message_log_nak[m] && message_log_number[m] == 227 && ack_launch < 0.0) ack_launch = message_log_time[m];
+    end
+    naks_228 = 0;
+    foreach (message_log_number[m])
+      if (message_log_nak[m] && message_log_number[m] == 228) naks_228++;
+    if (ack_launch < 0.0 || ack_launch > bound) begin
+      if (ack_launch < 0.0)
+        outcome = "not sent within 1 us";
+      else
+        outcome = $sformatf("sent %0.1f ns after the replay of 101, over the %0.1f ns allowed",
+                            ack_launch - copy_start[101], bound - copy_start[101]);
+      fail($sformatf("Re-NAK: with RENAK_TIMEOUT %0d the due ack of 227 was %s, %0d NAKs of 228 meanwhile: a due ack must be sent within a bounded time while NAKs keep coming due",
+                     timeout, outcome, naks_228));
+      message_log_on = 0;
+      pause_stream(60.0);
+      lane_reset(lane_reset_min_ns());
+      tx_outstanding_limit = 200;
+      return;
+    end
+    note($sformatf("ack of 227 presented %0.1f ns after the replay of 101, after %0d NAKs of 228", ack_launch - copy_start[101], naks_228));
+
+    // Check that 228 is NAKed again until it arrives and that the link recovers
+    wait_released(3000.0);
+    message_log_on = 0;
+    naks_228 = 0;
+    naks_after = 0;
+    foreach (message_log_number[m])
+      if (message_log_nak[m] && message_log_number[m] == 228) begin
+        naks_228++;
+        if (message_log_time[m] > ack_launch) naks_after++;
+      end
+    if (naks_228 < 2 || naks_after == 0)
+      fail($sformatf("Re-NAK: 228 was NAKed %0d times, %0d of them after the ack of 227, where every timeout must NAK it again until it arrives",
+                     naks_228, naks_after));
+    if (rel_next != tx_next || tx_acked != tx_next - 1)
+      fail($sformatf("Re-NAK: the link did not recover after the ack of 227 (released %0d, acked up to %0d, %0d sent)",
+                     rel_next, tx_acked, tx_next));
+    else
+      note($sformatf("228 NAKed %0d times, %0d after the ack of 227, and %0d flits released", naks_228, naks_after, tx_next));
+    if (tx_timer_fires != fires + 1)
+      fail($sformatf("link partner replay timer fired %0d times, expected once", tx_timer_fires - fires));
+    tx_outstanding_limit = 200;
+  endtask
+
+  // RENAK_TIMEOUT 3 with flits 30 to 37 failed, so eight numbers are missing
+  // at once. The link partner answers only the seventh NAK of each, so every
+  // round must NAK all eight again, not the three oldest.
+  task automatic case_renak_rounds();
+    localparam int FIRST = 30;
+    localparam int MISSING = 8;
+    localparam int IGNORED = 6;
+    int count [MISSING];
+    int rounds;
+    int fires;
+    real all_missing;
+    real oldest_times [$];
+    bit seen [MISSING];
+    string skipped;
+    note("RENAK_TIMEOUT 3 with flits 30 to 37 failed: every round NAKs all eight again");
+    pause_stream(60.0);
+    lane_reset(lane_reset_min_ns());
+    set_skews(0, 4, 0);
+    skp_interval = 64;
+    tx_explicit_chance = 1.0;
+    set_weights(50, 40, 10, 0, 0, 0, 0, 0, 0);
+    set_renak(3);
+    fires = tx_timer_fires;
+    for (int k = 0; k < MISSING; k++) begin
+      plan_copy(FIRST + k, 0, ERR_UNCORRECTABLE);
+      nak_ignore[FIRST + k] = IGNORED;
+    end
+    start_message_log();
+    tx_budget = 60;
+    start_link();
+    while (tx_budget > 0) @(negedge clk_lane);
+    drain(6000.0, "eight missing numbers");
+    message_log_on = 0;
+
+    // Count the NAKs of each number. Flit 38 makes 31 to 37 missing at once,
+    // so every round from the first NAK of 31 must hold all eight.
+    all_missing = -1.0;
+    foreach (count[k]) count[k] = 0;
+    foreach (message_log_number[m])
+      if (message_log_nak[m] && message_log_number[m] >= FIRST && message_log_number[m] < FIRST + MISSING) begin
+        count[message_log_number[m] - FIRST]++;
+        if (message_log_number[m] == FIRST + 1 && all_missing < 0.0) all_missing = message_log_time[m];
+        if (message_log_number[m] == FIRST && count[0] <= IGNORED + 1) oldest_times.push_back(message_log_time[m]);
+      end
+    foreach (count[k])
+      if (count[k] < IGNORED + 1)
+        fail($sformatf("Re-NAK: %0d was NAKed %0d times while %0d was NAKed %0d times: every re-NAK round must NAK every missing number again",
+                       FIRST + k, count[k], FIRST, count[0]));
+    rounds = 0;
+    for (int r = 0; r + 1 < oldest_times.size(); r++) begin
+      if (all_missing < 0.0 || oldest_times[r] < all_missing) continue;
+      foreach (seen[k]) seen[k] = 0;
+      foreach (message_log_number[m])
+        if (message_log_nak[m] && message_log_time[m] > oldest_times[r] && message_log_time[m] < oldest_times[r + 1] &&
+            message_log_number[m] > FIRST && message_log_number[m] < FIRST + MISSING)
+          seen[message_log_number[m] - FIRST] = 1;
+      skipped = "";
+      for (int k = 1; k < MISSING; k++)
+        if (!seen[k]) skipped = {skipped, $sformatf(" %0d", FIRST + k)};
+      if (skipped != "")
+        fail($sformatf("Re-NAK: the round between the NAKs of %0d at %0.1f and %0.1f ns did not NAK%s, where every round must NAK every missing number again",
+                       FIRST, oldest_times[r], oldest_times[r + 1], skipped));
+      rounds++;
+    end
+    if (rounds == 0) fail("bench: no re-NAK round with all eight numbers missing was seen");
+    note($sformatf("NAKs of 30 to 37: %p, %0d rounds with all eight missing", count, rounds));
+    if (tx_timer_fires != fires)
+      fail("Re-NAK: the link partner's replay timer fired, so a missing number was not NAKed again");
+    set_renak('hFFFF);
+  endtask
+
   task automatic test_replay();
     real interval;
     bit [15:0] value;
@@ -2030,6 +2257,9 @@ module chasm_frx_tb;
     check_counters("replay", 1);
 
     case_cap_fallback();
+    case_renak_ack_turn(0);
+    case_renak_ack_turn(1);
+    case_renak_rounds();
   endtask
 
   // Read the flit failure counters and every lane's FIFO_OVERFLOWS
@@ -2117,6 +2347,168 @@ module chasm_frx_tb;
     skp_interval = 64;
     tx_outstanding_limit = 200;
     set_renak('hFFFF);
+  endtask
+
+  // Wait until every flit sent has been acked and released, or the deadline
+  task automatic wait_released(input real timeout_ns);
+    real deadline;
+    deadline = $realtime + timeout_ns;
+    while (!(tx_budget == 0 && tx_acked == tx_next - 1 && rel_next == tx_next &&
+             replay_queue.size() == 0 && !pending_valid) && $realtime < deadline)
+      @(negedge clk_lane);
+  endtask
+
+  // Lose one SKP on one lane at zero skew with DESKEW_TIMEOUT 10. The other
+  // lanes wait for the forced start while that lane streams on, and the next
+  // good SKP must realign all eight without an overflow.
+  task automatic case_deskew_after_lost_skp();
+    int lanes [3] = '{0, 5, 7};
+    int words [3] = '{3, 0, 2};
+    int bytes [3] = '{7, 0, 4};
+    int lane;
+    int fires;
+    bit [15:0] value;
+    bit [15:0] status;
+    string overflows;
+    note("one SKP lost on one lane at zero skew, DESKEW_TIMEOUT 10");
+    foreach (lanes[k]) begin
+      lane = lanes[k];
+      note($sformatf("SKP, flits 0 to 9, SKP with byte %0d of word %0d corrupted on lane %0d, flits 10 to 15, good SKP, flits 16 to 39",
+                     bytes[k], words[k], lane));
+      pause_stream(60.0);
+      lane_reset(lane_reset_min_ns());
+      set_skews(0, 0, 0);
+      latency_enforce = 0;
+      set_weights(50, 40, 10, 0, 0, 0, 0, 0, 0);
+      tx_explicit_chance = 0.0;
+      command_override[0] = 0;
+      command_override[16] = 16;
+      nak_delay_for[10] = 100.0;
+      fires = tx_timer_fires;
+      start_message_log();
+
+      // Send a SKP and flits 0 to 9
+      skp_interval = 10;
+      tx_budget = 10;
+      start_link();
+      while (tx_budget > 0) @(negedge clk_lane);
+
+      // Send a corrupted SKP and flits 10 to 15
+      skp_corrupt_lanes = 8'(1 << lane);
+      skp_corrupt_word = words[k];
+      skp_corrupt_byte = bytes[k];
+      skp_interval = 6;
+      unknown_phase = 1;
+      tx_budget = 6;
+      while (tx_budget > 0) @(negedge clk_lane);
+
+      // Send a good SKP and 24 flits at full rate, with the replays among them
+      unknown_phase = 0;
+      tx_budget = 24;
+      while (tx_next <= 16) @(negedge clk_lane);
+      skp_interval = 200;
+      while (tx_budget > 0) @(negedge clk_lane);
+      wait_released(1500.0);
+      message_log_on = 0;
+      if (rel_next != tx_next || tx_acked != tx_next - 1)
+        fail($sformatf("Deskew: lane %0d lost one SKP, and the flits after the next good SKP were not all decided and released within 1.5 us (released %0d, acked up to %0d, %0d sent)",
+                       lane, rel_next, tx_acked, tx_next));
+      else
+        note($sformatf("lane %0d: %0d flits released and acked", lane, tx_next));
+      foreach (message_log_number[m])
+        if (message_log_nak[m] && message_log_number[m] >= 16)
+          fail($sformatf("Deskew: flit %0d, sent after the good SKP that follows the SKP lost on lane %0d, was NAKed",
+                         message_log_number[m], lane));
+      if (tx_timer_fires != fires)
+        fail("Deskew: the link partner's replay timer fired after a lost SKP");
+
+      // Check one forced start, no overflow and every lane aligned
+      want(8, 'h17, 'hFFFF, 1, "Deskew: DESKEW_TIMEOUTS after one SKP lost on one lane");
+      want(8, 'h04, 'h00FF, 1 << lane, "Deskew: DESKEW_MISSING after one SKP lost on one lane");
+      want(lane, 'h04, 'hFFFF, 1, "Deskew: OS_DROPPED of the lane whose SKP was corrupted");
+      run_checks();
+      overflows = "";
+      for (int other = 0; other < 8; other++) begin
+        ring_read(other, 'h05, value);
+        ring_read(other, 'h01, status);
+        if (value != 0 || status[1:0] != 2'b01)
+          overflows = {overflows, $sformatf(" lane %0d FIFO_OVERFLOWS %0d LANE_STATUS %0d,", other, value, status[1:0])};
+      end
+      if (overflows != "")
+        fail($sformatf("Deskew: a forced start at zero skew overflowed FIFOs (%s), where every lane must be aligned with no overflow after the next good SKP",
+                       overflows.substr(1, overflows.len() - 2)));
+    end
+    skp_corrupt_word = 3;
+    skp_corrupt_byte = 7;
+    tx_explicit_chance = 0.3;
+    skp_interval = 64;
+  endtask
+
+  // DESKEW_TIMEOUT 40 with SKPs 12 clk_lane cycles apart, the closest spacing
+  // allowed. A lane that misses one SKP reports the next one while the round
+  // of the missed one is still open. The link must not stall.
+  task automatic case_deskew_timeout_past_next_skp();
+    int lanes [2] = '{2, 6};
+    int lane;
+    int fires;
+    int clean_from;
+    note("DESKEW_TIMEOUT 40 with SKPs 12 clk_lane cycles apart, one SKP lost on one lane");
+    foreach (lanes[k]) begin
+      lane = lanes[k];
+      note($sformatf("SKP every 2 flits, the eleventh SKP corrupted on lane %0d", lane));
+      pause_stream(60.0);
+      lane_reset(lane_reset_min_ns());
+      set_skews(0, 0, 0);
+      latency_enforce = 0;
+      set_weights(50, 40, 10, 0, 0, 0, 0, 0, 0);
+      tx_explicit_chance = 1.0;
+      skp_interval = 2;
+      fires = tx_timer_fires;
+      ring_write(8, 'h02, 16'd40);
+      expect_register(8, 'h02, 'h00FF, 40, "DESKEW_TIMEOUT");
+      tx_budget = 20;
+      start_link();
+      while (tx_budget > 0) @(negedge clk_lane);
+
+      // Lose one SKP, and treat the flits of the next eight SKP intervals as unknown
+      skp_corrupt_lanes = 8'(1 << lane);
+      skp_corrupt_word = k;
+      skp_corrupt_byte = 2 + 3 * k;
+      unknown_phase = 1;
+      tx_budget = 16;
+      while (tx_budget > 0) @(negedge clk_lane);
+      unknown_phase = 0;
+      tx_budget = 40;
+      while (tx_budget > 0) @(negedge clk_lane);
+      wait_released(3000.0);
+      if (rel_next != tx_next || tx_acked != tx_next - 1) begin
+        fail($sformatf("Deskew: the link stalled after lane %0d lost one SKP with DESKEW_TIMEOUT 40 and SKPs 12 clk_lane cycles apart (released %0d, acked up to %0d, %0d sent)",
+                       lane, rel_next, tx_acked, tx_next));
+        continue;
+      end
+      note($sformatf("lane %0d: %0d flits released and acked", lane, tx_next));
+
+      // Check that the realigned lanes pass every flit
+      clean_from = tx_next;
+      start_message_log();
+      send_flits(20);
+      wait_released(1500.0);
+      message_log_on = 0;
+      if (rel_next != tx_next)
+        fail($sformatf("Deskew: flits sent after the lanes realigned were not released (released %0d of %0d)",
+                       rel_next, tx_next));
+      foreach (message_log_number[m])
+        if (message_log_nak[m] && message_log_number[m] >= clean_from)
+          fail($sformatf("Deskew: flit %0d failed although every lane had seen several good SKPs since lane %0d lost one",
+                         message_log_number[m], lane));
+      if (tx_timer_fires != fires)
+        fail("Deskew: the link partner's replay timer fired after a lost SKP");
+    end
+    ring_write(8, 'h02, DESKEW_TIMEOUT_RESET);
+    skp_corrupt_word = 3;
+    skp_corrupt_byte = 7;
+    tx_explicit_chance = 0.3;
+    skp_interval = 64;
   endtask
 
   task automatic test_skew();
@@ -2255,6 +2647,8 @@ module chasm_frx_tb;
     drain(4000.0, "skew final");
 
     case_flush_recovery();
+    case_deskew_after_lost_skp();
+    case_deskew_timeout_past_next_skp();
   endtask
 
   // Write a control and hit the write with a reset at a chosen offset
@@ -2695,6 +3089,93 @@ module chasm_frx_tb;
       end
   endtask
 
+  // Read a counter in the first ring cycle allowed after rst_ring_n of 8 to
+  // 60 cycles while SKPs and flits keep arriving. The value must have been
+  // copied at most 16 ring cycles before the node inserts it, and the node
+  // sees the header no sooner than it enters the ring.
+  task automatic case_counter_age_after_ring_reset();
+    int lengths [5] = '{8, 17, 30, 48, 60};
+    bit [15:0] value;
+    bit done;
+    bit lost;
+    int node;
+    int address;
+    int low;
+    int high;
+    real entered;
+    real inserted;
+    real copied_by;
+    string name;
+    note("counters read in the first ring cycle allowed after rst_ring_n of 8 to 60 cycles, with a SKP every 2 to 4 flits");
+    pause_stream(60.0);
+    lane_reset(lane_reset_min_ns());
+    set_skews(0, 6, 1);
+    skp_interval_min = 2;
+    skp_interval_max = 4;
+    skp_interval = 3;
+    tx_explicit_chance = 0.3;
+    set_weights(50, 30, 10, 5, 5, 0, 0, 0, 0);
+    skp_pin_times.delete();
+    skp_log_on = 1;
+    start_message_log();
+    tx_budget = 100000;
+    start_link();
+    repeat (30) @(negedge clk_ring);
+
+    foreach (lengths[k])
+      for (int counter = 0; counter < 2; counter++) begin
+        node = counter == 0 ? 0 : 8;
+        address = counter == 0 ? 'h03 : 'h10;
+        name = counter == 0 ? "SKP_COUNT of lane 0" : "FLITS_ACCEPTED";
+        repeat (8) @(negedge clk_ring);
+        #(0.37 * ring_period * real'(counter));
+        ring_reset(real'(lengths[k]) * ring_period);
+        wait_ring_cycles_after_rise(RING_DROP_CYCLES);
+        entered = $realtime + ring_period / 2.0;
+        ring_send(0, node, address, 0);
+        ring_collect(0, node, address, done, value, lost);
+
+        // Bound the count from the SKPs at the pins or from the acks and
+        // arrivals. The node inserts the value no sooner than one ring cycle
+        // before the frame returns for each node after it, and two more are
+        // allowed for the ring's input and output registers.
+        inserted = ring_returned_at - real'(8 - node + 2) * ring_period;
+        if (inserted < entered) inserted = entered;
+        copied_by = inserted - 16.0 * ring_period;
+        low = 0;
+        high = 0;
+        if (counter == 0) begin
+          foreach (skp_pin_times[i]) begin
+            if (skp_pin_times[i] < copied_by - 10.0 * lane_period) low++;
+            if (skp_pin_times[i] < ring_returned_at) high++;
+          end
+        end else begin
+          foreach (message_log_number[i])
+            if (!message_log_nak[i] && message_log_time[i] <= copied_by && message_log_number[i] + 1 > low)
+              low = message_log_number[i] + 1;
+          foreach (first_copy_start[n])
+            if (first_copy_start[n] < ring_returned_at && n + 1 > high) high = n + 1;
+        end
+        if (lost || !done)
+          fail($sformatf("%s read in the 5th ring cycle after a %0d-cycle rst_ring_n was not served", name, lengths[k]));
+        else if (int'(value) < low)
+          fail($sformatf("Register ring: %s reads %0d in the 5th ring cycle after a %0d-cycle rst_ring_n, but it had reached %0d 16 ring cycles before the node inserted it, so the copy is older than 16 ring cycles",
+                         name, value, lengths[k], low));
+        else if (int'(value) > high)
+          fail($sformatf("Register ring: %s reads %0d in the 5th ring cycle after a %0d-cycle rst_ring_n, more than the %0d that had arrived when the read returned",
+                         name, value, lengths[k], high));
+        else
+          note($sformatf("%s reads %0d after a %0d-cycle rst_ring_n, within %0d to %0d", name, value, lengths[k], low, high));
+      end
+
+    tx_budget = 0;
+    skp_log_on = 0;
+    message_log_on = 0;
+    skp_interval_max = 0;
+    skp_interval = 48;
+    drain(3000.0, "after the counter reads under traffic");
+  endtask
+
   // Assert rst_lane_n at rising offsets after a lane node takes a LANE_CONTROL
   // write, with the control read back in a stream of frames through the reset.
   // The node refuses a second write while the first is crossing, which gives
@@ -2909,7 +3390,7 @@ module chasm_frx_tb;
     int first;
     expected = 4.0 * lane_period * real'(timeout == 0 ? 1 : int'(timeout));
     tx_explicit_chance = 1.0;
-    first = 8;
+    first = tx_next + 8;
     plan_copy(first, 0, ERR_UNCORRECTABLE);
     nak_ignore[first] = 1;
     watch_number = first;
@@ -3392,6 +3873,7 @@ module chasm_frx_tb;
     case_random_controls();
     case_clk_lane_write_sweeps();
     case_counters_after_ring_reset();
+    case_counter_age_after_ring_reset();
     case_short_release();
 
     // Bypass the dividers in test mode while rst_lane_n holds the datapath
@@ -3503,6 +3985,115 @@ module chasm_frx_tb;
       repeat (24) @(negedge clk_ring);
       expect_register(node, address, mask, written, "control after a read-back");
     end
+  endtask
+
+  // Release rst_ring_n just after a clk_ring edge with a TOP_ID read whose
+  // header and data word are sampled in the first cycles after, then six
+  // reads back to back. The early frame may be dropped whole or served,
+  // every later frame must be served, and ring_out must stay in pairs.
+  task automatic case_ring_framing_after_reset();
+    localparam bit [15:0] EARLY_DATA = 16'h2537;
+    int lengths [6] = '{8, 9, 12, 8, 23, 15};
+    int early_edges [6] = '{3, 3, 1, 4, 2, 3};
+    real delays [6] = '{0.4, 2.5, 1.0, 4.2, 0.4, 0.1};
+    int served;
+    int frames;
+    int burst_start;
+    int burst_length;
+    int last_length;
+    bit [15:0] header;
+    bit [15:0] data;
+    bit misframed;
+    string problem;
+    note("frames across the release of rst_ring_n");
+    foreach (lengths[k]) begin
+      note($sformatf("rst_ring_n for %0d cycles released %0.1f ns after a clk_ring edge, TOP_ID read sampled at edges %0d and %0d after it, six reads from edge %0d",
+                     lengths[k], delays[k], early_edges[k], early_edges[k] + 1, early_edges[k] + 3));
+      repeat (10) @(negedge clk_ring);
+      ring_tolerate = 1;
+      @(posedge clk_ring);
+      #(delays[k]);
+      rst_ring_n = 0;
+      ring_fall_time = $realtime;
+      ring_rise_time = 1.0e12;
+      repeat (lengths[k]) @(posedge clk_ring);
+      #(delays[k]);
+      rst_ring_n = 1;
+      ring_rise_time = $realtime;
+      ring_log_data.delete();
+      ring_log_first.delete();
+      ring_log_on = 1;
+
+      // Send the early frame, an idle cycle, then six frames back to back
+      wait_ring_cycles_after_rise(early_edges[k] - 1);
+      ring_send(0, 8, 'h00, EARLY_DATA);
+      @(negedge clk_ring);
+      for (int r = 0; r < 6; r++) ring_send(0, 8, 'h00, 16'(rand32()));
+      repeat (40) @(negedge clk_ring);
+      ring_log_on = 0;
+
+      // Split ring_out into bursts and bursts into frames
+      problem = "";
+      misframed = 0;
+      served = 0;
+      frames = 0;
+      last_length = 0;
+      burst_start = 0;
+      while (burst_start < ring_log_data.size()) begin
+        burst_length = 1;
+        while (burst_start + burst_length < ring_log_data.size() && !ring_log_first[burst_start + burst_length])
+          burst_length++;
+        for (int w = burst_start; w < burst_start + burst_length; w += 2) begin
+          header = ring_log_data[w];
+          if ((header & 16'hBFFF) == (EARLY_DATA & 16'hBFFF)) begin
+            misframed = 1;
+            continue;
+          end
+          if (w + 1 == burst_start + burst_length) continue;
+          data = ring_log_data[w + 1];
+          frames++;
+          if (header != 16'h6000 || data != 16'hF6C0) begin
+            if (problem == "")
+              problem = $sformatf("frame 0x%04h 0x%04h came back where only served TOP_ID reads (0x6000 0xF6C0) may", header, data);
+          end else begin
+            served++;
+          end
+        end
+        if (burst_length % 2 != 0 && problem == "")
+          problem = $sformatf("ring_out carried an odd burst of %0d words, so its words are no longer paired into frames",
+                              burst_length);
+        last_length = burst_length;
+        burst_start += burst_length;
+      end
+      if (misframed && problem != "")
+        problem = $sformatf("the data word 0x%04h of the early frame came back as a header, and %s", EARLY_DATA, problem);
+      else if (misframed)
+        problem = $sformatf("the data word 0x%04h of the early frame came back as a header", EARLY_DATA);
+      if (problem == "" && (last_length != 12 || served < 6 || served > 7 || (served == 7 && frames != 7)))
+        problem = $sformatf("%0d TOP_ID reads served in %0d frames, the last burst %0d words long, where the six later reads must be served back to back",
+                            served, frames, last_length);
+      if (problem != "")
+        fail($sformatf("rst_ring_n: %s (frames whose header comes from the 5th ring cycle after the release must be served, an earlier one dropped whole or served)",
+                       problem));
+      else if (served == 7)
+        note("the early frame and the six later reads served");
+      else
+        note("the early frame dropped whole, the six later reads served");
+      ring_frames_header.delete();
+      ring_frames_data.delete();
+      ring_frames_time.delete();
+      ring_tolerate = 0;
+    end
+
+    // Leave the ring framed for whatever follows
+    ring_tolerate = 1;
+    ring_reset(ring_reset_min_ns());
+    repeat (20) @(negedge clk_ring);
+    ring_frames_header.delete();
+    ring_frames_data.delete();
+    ring_frames_time.delete();
+    ring_tolerate = 0;
+    expect_register(8, 'h00, 'hFFFF, 'hF6C0, "TOP_ID after the framing cases");
   endtask
 
   task automatic test_ring();
@@ -3647,6 +4238,8 @@ module chasm_frx_tb;
     drain(3000.0, "after the ordered sets");
     print_latency();
     check_counters("ring", 1);
+
+    case_ring_framing_after_reset();
   endtask
 
   task automatic test_sram();
@@ -3842,6 +4435,83 @@ module chasm_frx_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Power-up
+
+  // Traffic settings for the first flits after power-up
+  task automatic power_up_traffic();
+    skp_interval = 32;
+    tx_explicit_chance = 0.5;
+    set_weights(50, 30, 10, 5, 5, 0, 0, 0, 0);
+    set_skews(0, 6, 1);
+  endtask
+
+  // Release rst_lane_n at its minimum length with clk_ring stopped, start
+  // traffic, then start clk_ring and hold rst_ring_n once it runs
+  task automatic power_up_ring_late();
+    #(lane_reset_min_ns() + 0.3);
+    rst_lane_n = 1;
+    lane_rise_time = $realtime;
+    power_up_traffic();
+    tx_budget = 200;
+    fork
+      start_link();
+    join_none
+    repeat (ring_start_cycles) @(posedge clk_lane);
+    #(0.2 * lane_period);
+    note($sformatf("clk_ring starts %0d clk_lane cycles after rst_lane_n rose, rst_ring_n held for %0d clk_ring cycles",
+                   ring_start_cycles, ring_reset_cycles));
+    ring_clock_enable = 1;
+    ring_fall_time = $realtime;
+    repeat (ring_reset_cycles) @(posedge clk_ring);
+    #(0.3);
+    rst_ring_n = 1;
+    ring_rise_time = $realtime;
+    clock_checks_on = 1;
+  endtask
+
+  // Every control must hold its reset value, over the ring and in the
+  // datapath, until a ring write is served
+  task automatic case_power_up_controls();
+    note("controls after power-up, before any ring write");
+    want(8, 'h01, 'hFFFF, RENAK_TIMEOUT_RESET, "RENAK_TIMEOUT after power-up, before any write");
+    want(8, 'h02, 'h00FF, DESKEW_TIMEOUT_RESET, "DESKEW_TIMEOUT after power-up, before any write");
+    for (int lane = 0; lane < 8; lane++)
+      want(lane, 'h02, 'h0001, 0, "LANE_CONTROL after power-up, before any write");
+    run_checks();
+
+    // Run traffic through every lane's descrambler
+    if (tx_next == 0 && tx_budget == 0) begin
+      power_up_traffic();
+      tx_budget = 60;
+      start_link();
+    end
+    while (tx_budget > 0) @(negedge clk_lane);
+    drain(3000.0, "traffic after power-up");
+    if (naks_taken != 0)
+      fail($sformatf("%0d NAKs after power-up with no failed flit sent: a control is not at its reset value in the datapath",
+                     naks_taken));
+    check_counters("after power-up", 1);
+
+    // Show that the datapath uses the reset values, unless the link is
+    // already stuck, where these would wait for the watchdog
+    if (rel_next == tx_next && tx_acked == tx_next - 1) begin
+      check_renak_in_use(RENAK_TIMEOUT_RESET, "after power-up");
+      check_deskew_in_use(DESKEW_TIMEOUT_RESET, "after power-up");
+    end
+
+    // Write every control with its reset value and start the run from flit
+    // 0, so that a control that came up wrong does not carry into the run
+    set_renak(RENAK_TIMEOUT_RESET);
+    ring_write(8, 'h02, DESKEW_TIMEOUT_RESET);
+    for (int lane = 0; lane < 8; lane++) ring_write(lane, 'h02, 16'h0000);
+    lane_reset(lane_reset_min_ns());
+    repeat (LANE_START_CYCLE + 8) @(negedge clk_lane);
+
+    // Restart the count of link partner timer replays, which the run's own checks read
+    tx_timer_fires = 0;
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main sequence
 
   initial begin
@@ -3873,6 +4543,9 @@ module chasm_frx_tb;
     idle_words = 0;
     go_back_count = 0;
     skp_interval = 64;
+    skp_interval_max = 0;
+    skp_corrupt_word = 3;
+    skp_corrupt_byte = 7;
     count_skp = 1;
     unknown_phase = 0;
     copies_total = 0;
@@ -3916,9 +4589,12 @@ module chasm_frx_tb;
     note($sformatf("test %s, seed %0d, clk_lane %0.3f ns, clk_ring %0.3f ns", test_name, seed, lane_period, ring_period));
     if (!check_crc_reference()) fail("bench CRC-64 does not give the ECMA-182 check value");
 
-    // Power-on reset of both domains, at the minimum lengths in the resets run,
-    // where it starts from the simulator's random register state
-    if (test_name == "resets") begin
+    // Power-on reset of both domains, at the minimum lengths together in the
+    // resets run and with +power_up_check, or with clk_ring started late
+    // after rst_lane_n with +ring_start
+    if (ring_start_cycles >= 0) begin
+      power_up_ring_late();
+    end else if (test_name == "resets" || power_up_check) begin
       fork
         begin
           #(lane_reset_min_ns() + 0.3);
@@ -3926,7 +4602,7 @@ module chasm_frx_tb;
           lane_rise_time = $realtime;
         end
         begin
-          #(3.3 + ring_reset_min_ns());
+          #(ring_phase + ring_reset_min_ns());
           rst_ring_n = 1;
           ring_rise_time = $realtime;
         end
@@ -3948,6 +4624,7 @@ module chasm_frx_tb;
     ring_frames_data.delete();
     ring_frames_time.delete();
     ring_tolerate = 0;
+    if (power_up_check) case_power_up_controls();
 
     case (test_name)
       "workload": test_workload();

@@ -77,8 +77,11 @@ class Receiver:
     port if it is free, and releases at most one flit. The decision sees the
     occupancy as it stood at the start of the call, and only a flit accepted
     in an earlier call can be released, as with registered state. The timer
-    counts the calls that start with a non-empty missing set, so a number
-    marked in call c is NAKed again in call c + RENAK_TIMEOUT.
+    counts the calls that start with a non-empty missing set and holds at
+    RENAK_TIMEOUT until the call starts with no NAK due and with no ack
+    waiting that has not been loaded since the last timeout. A number marked
+    in call c is therefore NAKed again in call c + RENAK_TIMEOUT when the
+    port keeps up, and later when it does not.
 
     An old duplicate schedules a fresh ack of E - 1, as the specification
     requires, which recovers an ack lost on its way to the partner.
@@ -97,6 +100,7 @@ class Receiver:
         self.due = set()
         self.occupancy = 0
         self.ack_pending = False
+        self.ack_served = False
         self.timer = 0
         self.port = None
         self.held = {}
@@ -199,6 +203,7 @@ class Receiver:
 
         releasable = bool(self.in_order)
         had_missing = "missing" in self.status.values()
+        round_done = not self.due and (self.ack_served or not self.ack_pending)
         decision = None
         missing_accepted = False
         if flit is not None:
@@ -209,10 +214,12 @@ class Receiver:
         if not missing or missing_accepted:
             self.timer = 0
         elif had_missing:
-            self.timer += 1
-            if self.timer >= self.renak_timeout:
+            if self.timer + 1 < self.renak_timeout:
+                self.timer += 1
+            elif round_done:
                 self.due = set(missing)
                 self.timer = 0
+                self.ack_served = False
 
         # port choice, NAK before ack
         if self.port is None:
@@ -222,6 +229,7 @@ class Receiver:
                 self.port = message(MESSAGE_NAK, oldest)
             elif self.ack_pending:
                 self.ack_pending = False
+                self.ack_served = True
                 self.port = message(MESSAGE_ACK, self.expected - 1)
 
         released = None

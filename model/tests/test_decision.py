@@ -209,3 +209,27 @@ def test_no_ack_before_first_accept():
     run.idle(5)
     assert run.taken == [NAK(0)]
 
+
+
+def test_short_renak_leaves_room_for_the_ack():
+    run = Run(renak_timeout=1)
+    run.call(good(0))
+    run.call(good(2))
+    run.idle(3)
+
+    # duplicates of 0 keep asking for the ack while 1 stays missing
+    for _ in range(12):
+        run.call(good(0))
+    acks = [m for m in run.taken if m == ACK(0)]
+    naks = [m for m in run.taken if m == NAK(1)]
+    assert len(acks) >= 4 and len(naks) >= 4
+
+
+def test_every_missing_number_in_each_round():
+    run = Run(renak_timeout=3)
+    run.call(good(0))
+    run.call(good(9))
+    run.idle(40)
+    naks = [m & 0x3FF for m in run.taken if m >> 14 == MESSAGE_NAK]
+    assert naks[:8] == list(range(1, 9))
+    assert naks[8:16] == list(range(1, 9))

@@ -1,7 +1,8 @@
 // Control write crossing
 module frx_control_crossing #(
   parameter int WIDTH = 16,
-  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0,
+  parameter bit SOURCE_CHECK = 1'b0
 ) (
   input  logic             ring_clk,
   input  logic             ring_rst,
@@ -40,7 +41,7 @@ module frx_control_crossing #(
   assign resend = reapply & ~datapath_in_reset & ~crossing_busy;
   assign launch = write | resend;
 
-  frx_handshake #(.WIDTH(WIDTH), .RESET_VALUE(RESET_VALUE)) u_crossing (
+  frx_handshake #(.WIDTH(WIDTH), .RESET_VALUE(RESET_VALUE), .SOURCE_CHECK(SOURCE_CHECK)) u_crossing (
     .src_clk   (ring_clk),
     .src_rst   (ring_rst),
     .src_valid (launch),

@@ -17,6 +17,7 @@ module frx_ring_node (
 );
 
   logic       expect_data;
+  logic       header_in_reset;
   logic       header;
   logic       data_word;
   logic       addressed;
@@ -41,14 +42,22 @@ module frx_ring_node (
 
   always_ff @(posedge clk_ring) begin
     if (rst_ring) begin
-      expect_data <= 1'b0;
       read_pending <= 1'b0;
       write_pending <= 1'b0;
     end else begin
-      expect_data <= header;
       read_pending <= header & header_done & ~header_write;
       write_pending <= header & header_done & header_write;
     end
+  end
+
+  // Follow the framing through reset
+  // A frame is two consecutive valid words, so the framing is kept while
+  // rst_ring is high and any idle cycle sets it. A frame whose header
+  // arrived in reset is dropped whole, or its data word would pass as a
+  // header and misframe every later frame.
+  always_ff @(posedge clk_ring) begin
+    expect_data <= header;
+    header_in_reset <= header & rst_ring;
   end
 
   always_ff @(posedge clk_ring) begin
@@ -66,7 +75,7 @@ module frx_ring_node (
       ring_out_valid <= 1'b0;
       ring_out_data <= '0;
     end else begin
-      ring_out_valid <= ring_in_valid;
+      ring_out_valid <= ring_in_valid & ~(data_word & header_in_reset);
       if (header)
         ring_out_data <= {ring_in_data[15], ring_in_data[14] | header_done, ring_in_data[13:0]};
       else if (data_word & read_pending)

@@ -50,6 +50,22 @@ module frx_deskew_fifo
   logic                 read_now;
   logic [PAIR_BITS-1:0] read_pair_next;
   logic                 read_wrap_next;
+  logic [DESKEW_PAIRS-1:0] pair_started;
+  logic                 marker_ahead;
+  logic [PAIR_BITS-1:0] marker_pair;
+  logic                 marker_wraps;
+  logic                 jump_found;
+  logic [PAIR_BITS-1:0] jump_pair;
+  logic                 jump_wraps;
+  logic [DESKEW_PAIRS-1:0] jump_select;
+  logic [DESKEW_PAIRS-1:0] read_select;
+  logic [DESKEW_PAIRS-1:0] start_select;
+  logic                 jump_ready;
+  logic [DESKEW_PAIRS-1:0] pair_select;
+  logic [127:0]         pair_data;
+  logic                 jump;
+  logic [PAIR_BITS-1:0] read_address;
+  logic                 read_address_wrap;
 
   // A flush moves the reader to the marker position chosen by the writer.
   // Until the reader has taken it, the FIFO counts as empty for the writer.
@@ -118,21 +134,94 @@ module frx_deskew_fifo
   assign head_marker = entry_marker[{read_pair, 1'b0}];
   assign read_now = !flush_pending && pair_available && (!head_marker || deskew_start);
 
-  // advance the read pointer
+  // Mark the pairs ahead of the reader whose first entry is written
+  // The second entry of a marker pair follows one clk_lane cycle later, so
+  // it is in place by the start that the search below serves.
   always_comb begin
-    read_pair_next = read_pair;
-    read_wrap_next = read_wrap;
-    if (read_pair == PAIR_BITS'(DESKEW_PAIRS - 1)) begin
-      read_pair_next = '0;
-      read_wrap_next = !read_wrap;
-    end else begin
-      read_pair_next = read_pair + PAIR_BITS'(1);
+    for (int pair = 0; pair < DESKEW_PAIRS; pair++) begin
+      if (write_wrap != read_wrap)
+        pair_started[pair] = PAIR_BITS'(pair) >= read_pair || PAIR_BITS'(pair) < write_pair || (PAIR_BITS'(pair) == write_pair && write_odd);
+      else
+        pair_started[pair] = PAIR_BITS'(pair) >= read_pair && (PAIR_BITS'(pair) < write_pair || (PAIR_BITS'(pair) == write_pair && write_odd));
     end
   end
 
-  // register the pair at the read pointer
+  // find the first marker behind the head
+  always_comb begin
+    marker_ahead = 1'b0;
+    marker_pair = read_pair;
+    marker_wraps = 1'b0;
+    for (int offset = DESKEW_PAIRS - 1; offset > 0; offset--) begin
+      if (int'(read_pair) + offset < DESKEW_PAIRS) begin
+        if (pair_started[int'(read_pair) + offset] && entry_marker[2 * (int'(read_pair) + offset)]) begin
+          marker_ahead = 1'b1;
+          marker_pair = PAIR_BITS'(int'(read_pair) + offset);
+          marker_wraps = 1'b0;
+        end
+      end else begin
+        if (pair_started[int'(read_pair) + offset - DESKEW_PAIRS] && entry_marker[2 * (int'(read_pair) + offset - DESKEW_PAIRS)]) begin
+          marker_ahead = 1'b1;
+          marker_pair = PAIR_BITS'(int'(read_pair) + offset - DESKEW_PAIRS);
+          marker_wraps = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Register the search at clk_lane
+  // The read pointer moves only at clk_flit edges, so the search taken at
+  // the clk_lane edge between them holds for the next clk_flit edge, and the
+  // read multiplexer selects from a register.
+  always_ff @(posedge clk_lane) begin
+    jump_found <= marker_ahead;
+    jump_pair <= marker_pair;
+    jump_wraps <= marker_wraps;
+    for (int pair = 0; pair < DESKEW_PAIRS; pair++)
+      jump_select[pair] <= marker_ahead && marker_pair == PAIR_BITS'(pair);
+  end
+
+  // Move a started reader that is not at a marker to the next one
+  // A lane that waited through a timed-out round holds more words than the
+  // others, so its marker reaches the head after the start of the next round.
+  // Dropping the words before the marker realigns it with the other lanes.
+  assign jump_ready = !flush_pending && pair_available && !head_marker && jump_found;
+  assign jump = jump_ready && deskew_start;
+  assign read_address = jump ? jump_pair : read_pair;
+  assign read_address_wrap = jump ? read_wrap ^ jump_wraps : read_wrap;
+
+  // advance the read pointer
+  always_comb begin
+    read_pair_next = read_address;
+    read_wrap_next = read_address_wrap;
+    if (read_address == PAIR_BITS'(DESKEW_PAIRS - 1)) begin
+      read_pair_next = '0;
+      read_wrap_next = !read_address_wrap;
+    end else begin
+      read_pair_next = read_address + PAIR_BITS'(1);
+    end
+  end
+
+  // Select the pair at the read address
+  // The select is one-hot and prepared for both values of deskew_start,
+  // which arrives late from the top and only chooses between the two ahead
+  // of the AND-OR multiplexer.
+  always_comb begin
+    for (int pair = 0; pair < DESKEW_PAIRS; pair++) begin
+      read_select[pair] = read_pair == PAIR_BITS'(pair);
+      start_select[pair] = jump_ready ? jump_select[pair] : read_select[pair];
+      pair_select[pair] = deskew_start ? start_select[pair] : read_select[pair];
+    end
+  end
+
+  always_comb begin
+    pair_data = '0;
+    for (int pair = 0; pair < DESKEW_PAIRS; pair++)
+      pair_data = pair_data | ({128{pair_select[pair]}} & {entry_data[2 * pair + 1], entry_data[2 * pair]});
+  end
+
+  // register the pair at the read address
   always_ff @(posedge clk_flit) begin
-    read_data <= {entry_data[{read_pair, 1'b1}], entry_data[{read_pair, 1'b0}]};
+    read_data <= pair_data;
   end
 
   // step the reader
@@ -152,7 +241,7 @@ module frx_deskew_fifo
       end else if (read_now) begin
         read_pair <= read_pair_next;
         read_wrap <= read_wrap_next;
-        read_half <= !head_marker && !read_half;
+        read_half <= !head_marker && !jump && !read_half;
       end
     end
   end

@@ -77,7 +77,9 @@ module frx_lane_registers
       descramble_disable <= control_data;
   end
 
-  // copy counters to the ring continuously
+  // Copy counters to the ring continuously
+  // The copy goes on while rst_ring is high, so that the first read after a
+  // ring reset finds a recent copy.
   frx_handshake #(.WIDTH(48)) u_counter_crossing (
     .src_clk   (clk_lane),
     .src_rst   (rst_lane),
@@ -86,7 +88,7 @@ module frx_lane_registers
     .src_taken (),
     .src_busy  (),
     .dst_clk   (clk_ring),
-    .dst_rst   (rst_ring),
+    .dst_rst   (lane_reset_ring),
     .dst_valid (counter_copy_valid),
     .dst_data  (counter_copy)
   );
@@ -106,7 +108,7 @@ module frx_lane_registers
   // A copy taken before a lane reset is hidden until the next arrives, so
   // reads during and after the reset return the reset values.
   always_ff @(posedge clk_ring) begin
-    if (rst_ring || lane_reset_ring)
+    if (lane_reset_ring)
       counters_present <= 1'b0;
     else if (counter_copy_valid)
       counters_present <= 1'b1;
@@ -137,7 +139,7 @@ module frx_lane_registers
   // across a lane reset, and the lane's own value after that.
   assign control_write = write_valid && access_address == ADDRESS_LANE_CONTROL;
 
-  frx_control_crossing #(.WIDTH(1)) u_control_crossing (
+  frx_control_crossing #(.WIDTH(1), .SOURCE_CHECK(1'b1)) u_control_crossing (
     .ring_clk          (clk_ring),
     .ring_rst          (rst_ring),
     .write             (control_write),

@@ -138,6 +138,8 @@ module chasm_frx (
   logic                 nak_request;
   logic [9:0]           nak_number;
   logic                 nak_taken;
+  logic                 ack_waiting;
+  logic                 ack_loaded;
   logic [9:0]           expected;
   logic                 ack_request;
   logic                 known;
@@ -755,6 +757,8 @@ module chasm_frx (
     .nak_taken          (nak_taken),
     .expected           (expected),
     .ack_request        (ack_request),
+    .ack_waiting        (ack_waiting),
+    .ack_loaded         (ack_loaded),
     .known              (known),
     .missing_any        (missing_any),
     .occupancy          (occupancy),
@@ -798,6 +802,8 @@ module chasm_frx (
     .nak_taken        (nak_taken),
     .expected         (expected),
     .ack_request      (ack_request),
+    .ack_waiting      (ack_waiting),
+    .ack_loaded       (ack_loaded),
     .acknak_data      (acknak_data),
     .acknak_valid     (acknak_valid),
     .acknak_ready     (acknak_ready),

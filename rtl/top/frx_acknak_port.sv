@@ -10,6 +10,8 @@ module frx_acknak_port
   output logic        nak_taken,
   input  logic [9:0]  expected,
   input  logic        ack_request,
+  output logic        ack_waiting,
+  output logic        ack_loaded,
 
   output logic [15:0] acknak_data,
   output logic        acknak_valid,
@@ -29,6 +31,10 @@ module frx_acknak_port
   assign ack_wanted = ack_pending | ack_request;
   assign nak_taken = port_free & nak_request;
   assign ack_load = port_free & ~nak_request & ack_wanted;
+
+  // Tell the re-NAK timer when an ack waits and when it goes
+  assign ack_waiting = ack_wanted;
+  assign ack_loaded = ack_load;
 
   // Hold the message until it is taken
   always_ff @(posedge clk_dec) begin

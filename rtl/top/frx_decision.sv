@@ -32,6 +32,8 @@ module frx_decision
   input  logic        nak_taken,
   output logic [9:0]  expected,
   output logic        ack_request,
+  input  logic        ack_waiting,
+  input  logic        ack_loaded,
 
   output logic        known,
   output logic        missing_any,
@@ -165,6 +167,9 @@ module frx_decision
   logic         missing_accepted;
   logic [15:0]  timeout;
   logic [15:0]  timer_step;
+  logic         timer_reached;
+  logic         ack_served;
+  logic         round_done;
   logic         expire;
 
   logic         release_now;
@@ -232,14 +237,21 @@ module frx_decision
   assign nak_number = expected + {3'b000, oldest - expected_index};
 
   // Run the re-NAK timer
-  // The timer counts cycles that start with the missing set not empty.
+  // The timer counts cycles that start with the missing set not empty, and
+  // holds once it has reached the timeout.
   assign missing_accepted = accept & number_missing;
   assign timeout = (renak_timeout == 16'd0) ? 16'd1 : renak_timeout;
   assign timer_step = renak_timer + 16'd1;
-  assign expire = missing_any & missing_any_next & ~missing_accepted & (timer_step >= timeout);
+  assign timer_reached = timer_step >= timeout;
+
+  // Let a timeout act once the last round is out
+  // Every NAK due from before must have been loaded, and a waiting ack must
+  // have had its turn since the last timeout, so that a short timeout
+  // neither starves the ack nor repeats only the oldest numbers.
+  assign round_done = ~nak_request & (ack_served | ~ack_waiting);
+  assign expire = missing_any & missing_any_next & ~missing_accepted & timer_reached & round_done;
 
   // Update the due flags
-  // A re-NAK sets every missing number due again, also the one the port takes now.
   assign due_next = expire ? missing_next : ((due | mark_due) & ~clear_due & ~(nak_taken ? oldest_onehot : '0));
 
   // Update the decision state
@@ -274,9 +286,17 @@ module frx_decision
       accepted_any <= accepted_any | accept;
       if (~missing_any_next | missing_accepted | expire)
         renak_timer <= 16'd0;
-      else if (missing_any)
+      else if (missing_any & ~timer_reached)
         renak_timer <= timer_step;
     end
+  end
+
+  // Note that an ack went out since the last timeout
+  always_ff @(posedge clk_dec) begin
+    if (rst_dec | expire)
+      ack_served <= 1'b0;
+    else if (ack_loaded)
+      ack_served <= 1'b1;
   end
 
   // Release accepted flits before E

@@ -19,14 +19,19 @@ module frx_deskew_control (
   logic       collecting;
   logic [7:0] elapsed;
   logic [7:0] timeout_limit;
+  logic       second;
+  logic [7:0] members;
   logic       complete;
   logic       expired;
+  logic       busy;
   logic       ready;
   logic       pending;
   logic       request;
   logic       start_window;
   logic       start_next;
   logic       deskew_start;
+  logic [7:0] start_lanes;
+  logic [7:0] start_lanes_next;
 
   // Capture the lane pulses at the boundary
   always_ff @(posedge clk_lane) begin
@@ -38,9 +43,19 @@ module frx_deskew_control (
 
   assign timeout_limit = (deskew_timeout < TIMEOUT_MINIMUM) ? TIMEOUT_MINIMUM : deskew_timeout;
 
-  assign complete = &(seen | reported);
+  // End the round at a lane's next SKP
+  // A lane that reports again has seen the next SKP, so the round ends
+  // without the new reports, which open the next round.
+  assign second = |(seen & reported);
+  assign members = second ? seen : (seen | reported);
+  assign complete = &members;
   assign expired = collecting & (elapsed >= timeout_limit);
-  assign ready = (collecting | (|reported)) & (complete | expired);
+
+  // One start at a time
+  // A round that is ready while the previous start is still on its way
+  // waits for it, so that each start serves one round.
+  assign busy = pending | deskew_start;
+  assign ready = (collecting | (|reported)) & (complete | expired | second) & ~busy;
 
   // Collect the reports from the first one on
   always_ff @(posedge clk_lane) begin
@@ -48,14 +63,19 @@ module frx_deskew_control (
       seen <= '0;
       collecting <= 1'b0;
       elapsed <= '0;
+    end else if (ready & second) begin
+      seen <= reported;
+      collecting <= 1'b1;
+      elapsed <= 8'd1;
     end else if (ready) begin
       seen <= '0;
       collecting <= 1'b0;
       elapsed <= '0;
     end else if (collecting | (|reported)) begin
-      seen <= seen | reported;
+      seen <= members;
       collecting <= 1'b1;
-      elapsed <= elapsed + 8'd1;
+      if (elapsed != 8'hFF)
+        elapsed <= elapsed + 8'd1;
     end
   end
 
@@ -65,7 +85,7 @@ module frx_deskew_control (
       deskew_missing <= '0;
       deskew_timeouts <= '0;
     end else if (ready & ~complete) begin
-      deskew_missing <= ~(seen | reported);
+      deskew_missing <= ~members;
       deskew_timeouts <= deskew_timeouts + 16'd1;
     end
   end
@@ -87,6 +107,16 @@ module frx_deskew_control (
     end
   end
 
+  // Start only the lanes that reported in the round
+  assign start_lanes_next = ready ? members : start_lanes;
+
+  always_ff @(posedge clk_lane) begin
+    if (rst_lane)
+      start_lanes <= '0;
+    else
+      start_lanes <= start_lanes_next;
+  end
+
   // Drive each lane from a copy at its site
   // The lanes read the start at clk_flit, so each copy sits in the lane's
   // own clock region and is loaded from the same next value.
@@ -97,7 +127,7 @@ module frx_deskew_control (
       if (site_rst_lane[k])
         start_copy <= 1'b0;
       else
-        start_copy <= start_next;
+        start_copy <= start_next & start_lanes_next[k];
     end
 
     assign deskew_start_lane[k] = start_copy;

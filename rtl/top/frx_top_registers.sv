@@ -129,7 +129,9 @@ module frx_top_registers (
   };
 
   // Clear the copy while its domain is in reset, so that reads return the reset values
-  assign dec_copy_reset = rst_ring | dec_in_reset;
+  // The copy goes on while rst_ring is high, so that the first read after a
+  // ring reset finds a recent copy.
+  assign dec_copy_reset = dec_in_reset;
 
   frx_handshake #(.WIDTH(DEC_GROUP_WIDTH), .RESET_VALUE(DEC_GROUP_RESET)) u_dec_snapshot (
     .src_clk   (clk_dec),
@@ -147,7 +149,7 @@ module frx_top_registers (
   // Copy the clk_lane counters and control
   assign lane_group = {deskew_timeout, deskew_timeouts, deskew_missing};
 
-  assign lane_copy_reset = rst_ring | lane_in_reset;
+  assign lane_copy_reset = lane_in_reset;
 
   frx_handshake #(.WIDTH(LANE_GROUP_WIDTH), .RESET_VALUE(LANE_GROUP_RESET)) u_lane_snapshot (
     .src_clk   (clk_lane),
@@ -179,7 +181,7 @@ module frx_top_registers (
   end
 
   // Carry the controls to their domains
-  frx_control_crossing #(.WIDTH(16), .RESET_VALUE(RENAK_TIMEOUT_RESET)) u_renak_control (
+  frx_control_crossing #(.WIDTH(16), .RESET_VALUE(RENAK_TIMEOUT_RESET), .SOURCE_CHECK(1'b1)) u_renak_control (
     .ring_clk          (clk_ring),
     .ring_rst          (rst_ring),
     .write             (renak_write),
@@ -195,7 +197,7 @@ module frx_top_registers (
     .datapath_data     (renak_timeout)
   );
 
-  frx_control_crossing #(.WIDTH(8), .RESET_VALUE(DESKEW_TIMEOUT_RESET)) u_deskew_control (
+  frx_control_crossing #(.WIDTH(8), .RESET_VALUE(DESKEW_TIMEOUT_RESET), .SOURCE_CHECK(1'b1)) u_deskew_control (
     .ring_clk          (clk_ring),
     .ring_rst          (rst_ring),
     .write             (deskew_write),
