@@ -63,6 +63,11 @@ if {$::env(FLATTEN)} {
   opt_clean -purge
 }
 dfflibmap -liberty $flop_lib {*}$dont_use_args
+
+# Fold the inverter that a QN flop puts on a register that the RTL keeps
+# inverted, before ABC, which would map the remaining feedthrough to a buffer
+opt_expr
+opt_clean
 set liberty_args {}
 foreach lib $cell_libs {
   lappend liberty_args -liberty $lib

@@ -47,7 +47,7 @@ module frx_hold_buffer (
   logic                 transfer_half;
   logic                 capture_valid;
   logic                 capture_half;
-  logic [1023:0]        capture_data;
+  logic [1023:0]        capture_data_n;
 
   logic [23:0]          correction_byte;
   logic [23:0]          correction_magnitude;
@@ -120,13 +120,15 @@ module frx_hold_buffer (
   end
 
   // Bring both channels' read data to the output
+  // The copy is kept inverted, so that no inverter sits between the two
+  // registers, whose flip-flops have QN alone.
   always_ff @(posedge output_clk_flit) begin
-    capture_data <= read_data;
+    capture_data_n <= ~read_data;
   end
 
   // Hold the released correction for both halves of its flit
   // The register is loaded at the clk_dec edge after the release, and both
-  // halves take their codes from it on their way into capture_data.
+  // halves take their codes from it on their way into capture_data_n.
   for (genvar c = 0; c < 3; c++) begin : g_code
     always_ff @(posedge output_clk_dec) begin
       correction_byte[8 * c +: 8] <= 8'(3 * release_correction[15 * c + 8 +: 7] + c);
@@ -134,7 +136,7 @@ module frx_hold_buffer (
     end
   end
 
-  // Select the code of each byte class for the half entering capture_data
+  // Select the code of each byte class for the half entering capture_data_n
   // Byte q of half h belongs to code (q + 2h) mod 3, so the class q mod 3 names
   // one code in each half. Half 1 enters at a clk_dec edge and still samples
   // the correction of its own flit.
@@ -154,7 +156,7 @@ module frx_hold_buffer (
     logic hit;
 
     assign hit = (class_byte[8 * (q % 3) +: 8] == {capture_half, 7'(q)});
-    assign corrected_data[8 * q +: 8] = capture_data[128 * (q % 8) + 8 * (q / 8) +: 8] ^ ({8{hit}} & class_magnitude[8 * (q % 3) +: 8]);
+    assign corrected_data[8 * q +: 8] = ~capture_data_n[128 * (q % 8) + 8 * (q / 8) +: 8] ^ ({8{hit}} & class_magnitude[8 * (q % 3) +: 8]);
   end
 
   // Register the flit output

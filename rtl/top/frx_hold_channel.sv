@@ -27,7 +27,7 @@ module frx_hold_channel #(
   logic         arrive;
   logic [6:0]   write_slot_copy;
   logic [6:0]   write_slot;
-  logic [511:0] write_data;
+  logic [511:0] write_data_n;
   logic         release_valid_copy;
   logic [6:0]   release_slot_copy;
 
@@ -64,9 +64,12 @@ module frx_hold_channel #(
   end
 
   // Stage the write at clk_flit
+  // The data is kept inverted. The kit's flip-flops have QN alone, so a
+  // register that holds the complement of the one before it needs no
+  // inverter on either side.
   always_ff @(posedge clk_flit) begin
     write_slot <= write_slot_copy;
-    write_data <= boundary_data;
+    write_data_n <= ~boundary_data;
   end
 
   // Load the SRAM controls at clk_lane
@@ -94,7 +97,7 @@ module frx_hold_channel #(
       .chip_enable  (sram_enable),
       .write_enable (sram_write),
       .address      (sram_address),
-      .write_data   (write_data[128 * (k - FIRST_SRAM) +: 128]),
+      .write_data   (~write_data_n[128 * (k - FIRST_SRAM) +: 128]),
       .read_data    (sram_read_data[128 * (k - FIRST_SRAM) +: 128])
     );
   end
