@@ -352,3 +352,117 @@ and found sound.
      - Every region's trees are balanced to one insertion target at SS.
      - ``flow/clock_trunk.tcl``; skew and insertion across the hierarchy
        on the rebuilt top (open).
+
+Review of the receive-path mends
+--------------------------------
+
+Five faults were shown at the top-level ports on a legal input, each against
+a rule of the specification (rows E1 to E6, the second deskew case as E2).
+Their mends were then read by one reviewer who saw only the requirements,
+the specification and the change, and who worked concrete cases in the
+testbench, a unit bench of the re-NAK logic and a placed timing estimate of
+the deskew FIFO. Normal deskew at 0 and 8 ns of skew with SKPs 2, 3 and 64
+flits apart, a lost SKP at ``DESKEW_TIMEOUT`` 4, 10, 40 and 255 on a lane
+level with or behind the others, resets at their minimum lengths from 40
+random starts, clk_ring starting late in 60 runs, writes and reads around
+both resets, re-NAK timeouts of 0, 1 and 3 with one and eight missing
+numbers and a stalled port, and the inverted hold-buffer copies were found
+sound. Rows F1 to F4 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Zero skew, ``DESKEW_TIMEOUT`` 10: one SKP corrupted on one lane. The
+       seven lanes that waited for the forced start hold about 10 words more
+       than the eighth, reach their markers after the next round's start and
+       wait for ever; their FIFOs overflow and no flit is decided again.
+     - serious
+     - A reader that samples ``deskew_start`` away from a marker moves to the
+       next marker in its FIFO and restarts there. Only the lanes that
+       reported in a round get its start.
+     - ``skew`` run, ``case_deskew_after_lost_skp`` (three lanes and byte
+       positions)
+   * - E2
+     - ``DESKEW_TIMEOUT`` longer than the time to the next SKP: a lane that
+       missed a SKP reports the next one, which counts for the current round,
+       and gets no start for it.
+     - serious
+     - A lane that reports again ends the round; its new report opens the
+       next round, which waits for the previous start.
+     - ``skew`` run, ``case_deskew_timeout_past_next_skp``
+   * - E3
+     - A frame whose header arrives while a node is in reset and whose data
+       word arrives after it: the data word is taken as a header and every
+       later frame is misframed.
+     - serious
+     - The node follows the framing through reset and drops that data word.
+     - ``ring`` run, ``case_ring_framing_after_reset``
+   * - E4
+     - Random power-up state, both resets at their minimum lengths, or
+       clk_ring starting after ``rst_lane_n`` is released: the datapath side
+       of a control handshake takes a request from a ring side that has not
+       been reset, and a control takes a value nobody wrote.
+     - serious
+     - The destination serves a control only after four changes of a toggle
+       that the ring side drives out of reset.
+     - five runs from random register state (``resets``, ``positions``,
+       ``control_reset``, ``sram``, ``backpressure``)
+   * - E5
+     - A counter read in the 5th clk_ring cycle after a 48-cycle ring reset
+       returns the count from when the reset began.
+     - minor
+     - The counter copies run on while ``rst_ring_n`` is low.
+     - ``resets`` run, ``case_counter_age_after_ring_reset``
+   * - E6
+     - ``RENAK_TIMEOUT`` 0 or 1 with one number missing and an ack due: the
+       NAK is due again in every cycle and the ack is never sent; with R or
+       more missing numbers only the R oldest are NAKed again.
+     - serious
+     - A timeout acts only once no NAK is due and a waiting ack has been
+       loaded since the previous timeout.
+     - ``replay`` run, ``case_renak_ack_turn`` and ``case_renak_rounds``;
+       reference model tests
+   * - F1
+     - Lane 3 ahead of the others by 4 ns, SKPs 12 clk_lane cycles apart,
+       ``DESKEW_TIMEOUT`` 10, one SKP lost on lane 3: lane 3's report of the
+       next SKP comes 8 cycles into the round of the lost one and counts for
+       it, and every later round pairs lane 3's SKP with the others'
+       previous one (72 of 76 flits fail).
+     - serious
+     - None yet. The specification states the case and its condition
+       (Deskew). Telling the two SKPs' reports apart needs the top to know
+       each lane's arrival offset, or the lane to report the SKP that it
+       lost.
+     - Open
+   * - F2
+     - clk_lane starts after clk_ring: the ring side reads the datapath
+       reset from the datapath's own reset registers, frozen at power-up
+       values, so reads return those values and control writes are served.
+     - minor
+     - The integration notes ask for no ring access to datapath registers
+       before clk_lane has run with ``rst_lane_n`` low for its minimum
+       length.
+     - Open: no test starts clk_lane late.
+   * - F3
+     - The marker search of E1 in the read path: about 25 stages from the
+       write pointer to ``read_data`` in 1 ns (-73.6 ps on a placed FIFO).
+     - serious
+     - The search is registered at the clk_lane edge between clk_flit edges,
+       the read select is one-hot, and ``deskew_start`` chooses last; its
+       budget into the lane is 250 ps.
+     - The lane's whole sign-off run (``runs/lane_signoff.rst``)
+   * - F4
+     - ``ring_in_valid`` high in every cycle from power-up through
+       ``rst_ring_n``: a node powered up expecting a data word takes every
+       data word as a header.
+     - minor
+     - The specification and interface require ``ring_in_valid`` low for at
+       least one cycle while ``rst_ring_n`` is low.
+     - The four-state reset check holds it low.

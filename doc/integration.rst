@@ -187,6 +187,13 @@ PIPE words are dropped and the ring refuses writes to datapath controls.
 Frames on the ring are still passed on. After release, each lane waits for
 its first SKP ordered set before it delivers data.
 
+The clocks may start in either order. Hold ``ring_in_valid`` low for at least
+one clk_ring cycle while ``rst_ring_n`` is low, so that every node finds the
+frame boundary. The ring side learns of a datapath reset from the datapath's
+own reset registers, so while clk_lane is stopped it cannot see
+``rst_lane_n``. Do not read or write datapath registers over the ring before
+clk_lane has run with ``rst_lane_n`` low for its minimum length.
+
 Test
 ----
 

@@ -112,7 +112,8 @@ Top ports
      - 1
      - asynchronous
      - west
-     - reset of the ring, low for at least 8 clk_ring cycles
+     - reset of the ring, low for at least 8 clk_ring cycles, with
+       ``ring_in_valid`` low for at least one of them
    * - ``ring_in_data``, ``ring_in_valid``
      - in
      - 16, 1

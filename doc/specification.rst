@@ -382,11 +382,19 @@ the first report, the top drives ``deskew_start`` anyway, counts the event in
 that reports a second time in a round has seen the next SKP, so the round
 ends in the same way at once, without the new reports, which begin the next
 round. A lane that did not see the SKP keeps streaming without restarting,
-its data fails FEC or CRC, and the next good SKP realigns it. When
-``DESKEW_TIMEOUT`` is longer than the time to the next SKP and the lane that
-missed a SKP is ahead of every other lane, its report of the next SKP comes
-first and counts for the current round, and it is realigned by the SKP after
-that. No lane waits for another forever.
+its data fails FEC or CRC, and the next good SKP realigns it. No lane waits
+for another forever.
+
+One case is not realigned by the next SKP. A lane that misses a SKP while it
+is ahead of every other lane reports the next SKP one SKP spacing, less its
+lead, after the round of the lost SKP has begun. When that time is shorter
+than ``DESKEW_TIMEOUT``, the report counts for the current round, the lane
+restarts one SKP ahead of the others, and every later round pairs them the
+same way while the SKPs keep their spacing. Only a pause in traffic long
+enough to empty the FIFOs, or ``rst_lane_n``, realigns the lane. With SKPs 12
+clk_lane cycles apart this needs a lead of more than 2 ns at the reset value
+of ``DESKEW_TIMEOUT`` (10); with SKPs more than ``DESKEW_TIMEOUT`` plus 8
+cycles apart it cannot occur.
 
 The deskew loop (``lane_skp_seen`` out, ``deskew_start`` back) runs at
 clk_lane with one register each way and takes at most six clk_lane cycles
@@ -816,9 +824,10 @@ rst_ring_n
 and the ring side of every handshake. Datapath controls and counters keep
 their values. It must be held low for at least 8 clk_ring cycles. A frame whose
 header arrives within 4 clk_ring cycles after ``rst_ring_n`` rises may be
-dropped whole; from the 5th cycle every frame is served. Each node keeps
-track of the framing while it is in reset, so a frame cut by the release
-never misframes the frames after it. The counters are copied to the ring
+dropped whole; from the 5th cycle every frame is served. ``ring_in_valid``
+must be low for at least one clk_ring cycle while ``rst_ring_n`` is low.
+Each node keeps track of the framing while it is in reset, and any idle cycle
+sets it, so a frame cut by the release never misframes the frames after it. The counters are copied to the ring
 side while ``rst_ring_n`` is asserted too, so the first read after it
 returns a recent value. A handshake that was crossing when either side was
 reset completes correctly afterwards: a write that was taken before a reset
