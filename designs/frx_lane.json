@@ -80,15 +80,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=positions",
+      "+test=positions +power_up_check +ring_phase=9.5 +verilator+rand+reset+2 +verilator+seed+14",
       "+test=errors",
       "+test=replay",
       "+test=skew",
-      "+test=resets",
-      "+test=control_reset",
+      "+test=resets +power_up_check +ring_phase=6.5 +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=control_reset +ring_start=16 +ring_reset=8 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=ring",
-      "+test=sram",
-      "+test=backpressure",
+      "+test=sram +ring_start=60 +ring_reset=15 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=backpressure +ring_start=37 +ring_reset=11 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],

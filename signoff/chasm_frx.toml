@@ -134,6 +134,12 @@ from = ["u_top_registers.u_dec_snapshot.request", "u_top_registers.u_dec_snapsho
 reason = "four-phase handshakes between clk_ring and the datapath clocks, two flip-flops each way"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_top_registers.u_renak_control.u_crossing.g_source_check.toggle",
+        "u_top_registers.u_deskew_control.u_crossing.g_source_check.toggle"]
+reason = "the ring side's toggles, whose changes the control crossings count before they serve a write, through two-flip-flop synchronizers into clk_dec and clk_lane"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_top_registers.u_dec_snapshot.held_data", "u_top_registers.u_lane_snapshot.held_data",
         "u_top_registers.u_renak_control.u_crossing.held_data", "u_top_registers.u_deskew_control.u_crossing.held_data"]

@@ -96,6 +96,12 @@ load_ff = 5.0
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.v"]
 
+# Unit bench of the lane alone
+[[extra_bench]]
+top = "frx_lane_tb"
+files = ["tb/frx_tb_pkg.sv", "tb/frx_lane_tb.sv"]
+plusargs = ["+lane=0 +seed=1", "+lane=3 +seed=2 +wide_start", "+lane=6 +seed=3"]
+
 # Test mode
 [[allow]]
 what = "unread_input"
@@ -127,6 +133,11 @@ scheme = "synchroniser"
 from = ["u_registers.u_counter_crossing.request", "u_registers.u_counter_crossing.acknowledge",
         "u_registers.u_control_crossing.u_crossing.request", "u_registers.u_control_crossing.u_crossing.acknowledge"]
 reason = "four-phase handshake between clk_lane and clk_ring, two flip-flops each way"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.u_control_crossing.u_crossing.g_source_check.toggle"]
+reason = "the ring side's toggle, whose changes the control crossing counts before it serves a write, through a two-flip-flop synchronizer into clk_lane"
 
 [[crossing]]
 scheme = "qualified"

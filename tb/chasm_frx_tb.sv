@@ -2444,6 +2444,132 @@ module chasm_frx_tb;
     skp_interval = 64;
   endtask
 
+  // Lose one SKP on one lane, then realign all eight at the next good SKP.
+  // The flit counts before and between the two SKPs place the markers in the
+  // FIFO, and the timeout and skews set how far each stalled reader must move
+  // to reach its marker.
+  task automatic lost_skp_trial(input int lane, input int flits_before, input int flits_between, input int timeout,
+                                input int skews [8]);
+    int first_after;
+    int fires;
+    bit [15:0] value;
+    string overflows;
+    first_after = flits_before + flits_between;
+    pause_stream(60.0);
+    lane_reset(lane_reset_min_ns());
+    lane_skew = skews;
+    max_skew = 0;
+    foreach (skews[other])
+      if (skews[other] > max_skew) max_skew = skews[other];
+    latency_enforce = 0;
+    set_weights(1, 0, 0, 0, 0, 0, 0, 0, 0);
+    tx_explicit_chance = 0.0;
+    command_override[0] = 0;
+    command_override[first_after] = first_after;
+    nak_delay_for[flits_before] = 100.0;
+    fires = tx_timer_fires;
+
+    // Set the timeout before the first SKP
+    ring_write(8, 'h02, 16'(timeout));
+    start_message_log();
+
+    // Send a SKP and the flits before the lost SKP
+    skp_interval = 200;
+    tx_budget = flits_before;
+    start_link();
+    while (tx_budget > 0) @(negedge clk_lane);
+
+    // Send the SKP that the lane loses and the flits after it
+    skp_corrupt_lanes = 8'(1 << lane);
+    skp_corrupt_word = (lane + flits_before) % 4;
+    skp_corrupt_byte = (3 * lane + flits_between) % 8;
+    need_skp = 1;
+    unknown_phase = 1;
+    tx_budget = flits_between;
+    while (tx_budget > 0) @(negedge clk_lane);
+
+    // Send a good SKP and 16 flits at full rate
+    unknown_phase = 0;
+    need_skp = 1;
+    tx_budget = 16;
+    while (tx_budget > 0) @(negedge clk_lane);
+    wait_released(1500.0);
+    message_log_on = 0;
+    if (rel_next != tx_next || tx_acked != tx_next - 1)
+      fail($sformatf("Deskew: lane %0d lost the SKP after %0d flits, the good SKP followed %0d flits later with DESKEW_TIMEOUT %0d, and the flits after it were not all released and acked within 1.5 us (released %0d, acked up to %0d, %0d sent)",
+                     lane, flits_before, flits_between, timeout, rel_next, tx_acked, tx_next));
+    foreach (message_log_number[m])
+      if (message_log_nak[m] && message_log_number[m] >= first_after)
+        fail($sformatf("Deskew: flit %0d, sent after the good SKP, was NAKed (lane %0d lost the SKP after %0d flits, good SKP %0d flits later, DESKEW_TIMEOUT %0d)",
+                       message_log_number[m], lane, flits_before, flits_between, timeout));
+    if (tx_timer_fires != fires)
+      fail("Deskew: the link partner's replay timer fired after a lost SKP");
+
+    // Check one forced start and no overflow
+    want(8, 'h17, 'hFFFF, 1, "Deskew: DESKEW_TIMEOUTS after one SKP lost on one lane");
+    want(8, 'h04, 'h00FF, 1 << lane, "Deskew: DESKEW_MISSING after one SKP lost on one lane");
+    run_checks();
+    overflows = "";
+    for (int other = 0; other < 8; other++) begin
+      ring_read(other, 'h05, value);
+      if (value != 0) overflows = {overflows, $sformatf(" lane %0d %0d,", other, value)};
+    end
+    if (overflows != "")
+      fail($sformatf("Deskew: FIFO_OVERFLOWS after a lost SKP with skew within the limit (%s)",
+                     overflows.substr(1, overflows.len() - 2)));
+  endtask
+
+  // Repeat the lost-SKP realignment over every marker position in the FIFO,
+  // with stalled readers that lie on either side of the FIFO's end from their marker
+  task automatic case_deskew_realign_positions();
+    int skews [8];
+    int lane;
+    int flits_before;
+    int flits_between;
+    int timeout;
+    note("lost SKP at every marker position of the deskew FIFO, DESKEW_TIMEOUT 9 to 17");
+    for (int trial = 0; trial < 27; trial++) begin
+      lane = (3 * trial + 1) % 8;
+      flits_before = 2 + trial % 6;
+      flits_between = 4 + (trial / 6 + trial) % 6;
+      timeout = 9 + (trial * 5) % 7;
+
+      // Give the other lanes up to 4 ns of skew in half of the trials, with the lost lane latest
+      foreach (skews[other]) skews[other] = trial % 2 ? rand_range(0, 4) : 0;
+      skews[lane] = trial % 2 ? 4 : 0;
+
+      // Stall the other lanes longest in the last trials, so that their readers lie farthest from the next marker
+      if (trial >= 24) begin
+        flits_between = 6;
+        flits_before = trial == 26 ? 7 : trial - 22;
+        timeout = 17;
+        foreach (skews[other]) skews[other] = 0;
+      end
+      note($sformatf("trial %0d: lane %0d loses the SKP after %0d flits, good SKP %0d flits later, DESKEW_TIMEOUT %0d, skews %p",
+                     trial, lane, flits_before, flits_between, timeout, skews));
+      lost_skp_trial(lane, flits_before, flits_between, timeout, skews);
+    end
+
+    // Repeat with short timeouts, so that the held lanes' readers stop one to
+    // three pairs short of the next marker, on both sides of the FIFO's end
+    note("lost SKP with DESKEW_TIMEOUT 4 to 8 at every marker position");
+    foreach (skews[other]) skews[other] = 0;
+    for (int trial = 0; trial < 30; trial++) begin
+      lane = (5 * trial + 2) % 8;
+      flits_before = 2 + trial % 6;
+      flits_between = 4 + (trial / 6) % 5;
+      timeout = 4 + trial % 5;
+      note($sformatf("short trial %0d: lane %0d loses the SKP after %0d flits, good SKP %0d flits later, DESKEW_TIMEOUT %0d",
+                     trial, lane, flits_before, flits_between, timeout));
+      lost_skp_trial(lane, flits_before, flits_between, timeout, skews);
+    end
+    ring_write(8, 'h02, DESKEW_TIMEOUT_RESET);
+    skp_corrupt_word = 3;
+    skp_corrupt_byte = 7;
+    tx_explicit_chance = 0.3;
+    skp_interval = 64;
+  endtask
+
   // DESKEW_TIMEOUT 40 with SKPs 12 clk_lane cycles apart, the closest spacing
   // allowed. A lane that misses one SKP reports the next one while the round
   // of the missed one is still open. The link must not stall.
@@ -2648,6 +2774,7 @@ module chasm_frx_tb;
 
     case_flush_recovery();
     case_deskew_after_lost_skp();
+    case_deskew_realign_positions();
     case_deskew_timeout_past_next_skp();
   endtask
 
