@@ -159,7 +159,7 @@ clock tree and hold buffers were known. Its top read 53.3% placed and 55.7%
 routed and filled (``runs/top_route.rst``). At the fixed outline the routed
 and filled top of the eleventh pass reads 55.2% (``scripts/utilization_check.tcl``;
 ``runs/top_eleventh_pass.rst``) against 52% within 2 points, which it misses,
-and the lane of its eighth build 55.1% against 54% (``runs/lane_signoff.rst``).
+and the lane of its ninth build 55.7% against 54% (``runs/lane_signoff.rst``).
 
 A mirrored lane's north and south pins are vertical, on M5, and land on the
 M5 tracks only when the lane's origin sits 0.024 um off the track phase

@@ -128,7 +128,11 @@ you time a lane on its own views.
      - clk_lane
      - 100 ps
      -
-   * - ``deskew_start``, ``rst_lane``, ``rst_flit``
+   * - ``deskew_start``
+     - clk_lane
+     - 250 ps
+     -
+   * - ``rst_lane``, ``rst_flit``
      - clk_lane
      - 400 ps
      -
@@ -237,9 +241,9 @@ The static drop limit of 3% of the supply is shared between the levels,
      - Run
    * - ``frx_lane``
      - 1.5%
-     - 0.63%
-     - the lane's whole sign-off run of its eighth build (Lane to GDS and
-       its whole sign-off run, section Eighth build)
+     - 0.44%
+     - the lane's whole sign-off run of its ninth build (Lane to GDS and
+       its whole sign-off run, section Ninth build)
    * - ``chasm_frx``
      - 1.5%
      - VDD 1.55%, VSS 1.66% as sign-off reads them, with each lane's whole
@@ -392,7 +396,7 @@ signal pin's name, edge, layer and centre in um, in order along each edge:
 south and north from west to east, east and west from south to north. They
 are written by ``scripts/pin_order.tcl`` from the routed databases with
 ``make pin-order``, and the first line of each names the database it came
-from. The files now in ``doc/`` come from the lane's eighth build and the
+from. The files now in ``doc/`` come from the lane's ninth build and the
 top's eleventh pass.
 
 Open items

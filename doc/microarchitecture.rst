@@ -235,12 +235,16 @@ overflow, the writer records the marker position and toggles a flush flag at
 the SKP. The reader moves its pointer there at its next clk_flit edge, and
 until then the writer treats the FIFO as empty.
 
-A reader that samples ``deskew_start`` with a data pair at its pointer looks
-for the first marker among the pairs written ahead of it (a priority search
-over the 12 pairs from the pointer on) and reads that pair at the same edge
-in place of the one at its pointer. The read multiplexer then selects by that
-pair's address, which adds the search to the clk_lane to clk_flit path from
-the write pointer.
+A reader that samples ``deskew_start`` with a data pair at its pointer
+reads, at the same edge, the first marker pair written ahead of it in place
+of the pair at its pointer, and goes on from there. The search (a priority
+search over the pairs from the pointer on, counting a pair whose first entry
+is written) is registered at every clk_lane edge, so the value taken at the
+edge between two clk_flit edges, where the read pointer already stands,
+serves the next clk_flit edge. The marker's second entry is written by then.
+The read multiplexer is an AND-OR of the 12 pairs under a one-hot select,
+prepared from registers for both values of ``deskew_start``, which arrives
+last from the top (250 ps budget) and only chooses between the two.
 
 Counters ``SKP_COUNT``, ``OS_DROPPED`` and ``FIFO_OVERFLOWS`` count at
 clk_lane and are copied to the ring domain by one ``frx_handshake`` of 48

@@ -1,16 +1,16 @@
 level,unit,cells,area_um2
 frx_lane,(top level),3,0.2
-frx_lane,u_deskew_fifo,6865,964.9
+frx_lane,u_deskew_fifo,6487,966.2
 frx_lane,u_input,766,116.1
-frx_lane,u_partials,2748,443.4
-frx_lane,u_registers,945,120.7
-frx_lane,total,11327,1645.3
-chasm_frx,(top level),1093,48.2
-chasm_frx,u_acknak_port,736,76.7
+frx_lane,u_partials,2738,441.8
+frx_lane,u_registers,1001,126.3
+frx_lane,total,10995,1650.6
+chasm_frx,(top level),1091,48.1
+chasm_frx,u_acknak_port,716,75.2
 chasm_frx,u_clock_acknak,13,2.3
 chasm_frx,u_clock_assembly,16,2.9
 chasm_frx,u_clock_decision,24,4.3
-chasm_frx,u_clock_east_stack,21,3.9
+chasm_frx,u_clock_east_stack,21,3.8
 chasm_frx,u_clock_entry,92,19.2
 chasm_frx,u_clock_flit_output,19,3.5
 chasm_frx,u_clock_lane0,13,2.5
@@ -21,12 +21,12 @@ chasm_frx,u_clock_lane4,13,2.5
 chasm_frx,u_clock_lane5,13,2.5
 chasm_frx,u_clock_lane6,13,2.5
 chasm_frx,u_clock_lane7,13,2.5
-chasm_frx,u_clock_west_stack,21,3.9
-chasm_frx,u_decision,10187,1286.9
-chasm_frx,u_deskew_control,205,30.9
-chasm_frx,u_flit_assembly,8247,1601.8
-chasm_frx,u_flit_check,9213,1044.3
-chasm_frx,u_hold_buffer,10549,1734.7
-chasm_frx,u_slot_table,8380,2202.4
-chasm_frx,u_top_registers,2031,309.7
-chasm_frx,total,50951,8395.9
+chasm_frx,u_clock_west_stack,21,3.8
+chasm_frx,u_decision,10230,1291.7
+chasm_frx,u_deskew_control,269,38.2
+chasm_frx,u_flit_assembly,8240,1604.2
+chasm_frx,u_flit_check,9196,1046.8
+chasm_frx,u_hold_buffer,7384,1591.7
+chasm_frx,u_slot_table,8481,2207.6
+chasm_frx,u_top_registers,2075,315.7
+chasm_frx,total,47992,8279.4

@@ -609,3 +609,85 @@ The whole run with ``--record`` (``build/signoff/frx_lane``) reads::
 The record run rewrote the lane's rows of ``runs/signoff.csv``. The views of
 this build are the ones that the top's eleventh pass is built on.
 
+
+Ninth build: the deskew FIFO's restart at the next marker
+---------------------------------------------------------
+
+The RTL of the receive-path mends changes the lane in four places: the deskew
+FIFO's reader moves to the next marker when it samples ``deskew_start`` away
+from one, the ring node follows its framing through reset, the control
+crossing serves a write only after the ring side has run out of reset, and
+the counter copy runs on through ``rst_ring`` (``doc/microarchitecture.rst``,
+Lane). The synthesis script now folds the inverters that QN flip-flops leave
+on registers kept inverted, which also changed the lane's mapping (11,974 to
+11,847 cells at synthesis with the RTL of the mends).
+
+The first build with the marker search written as combinational logic into
+the read multiplexer missed setup by 466.9 ps at placement, from
+``deskew_start`` and the write pointer into ``read_data``::
+
+  u_deskew_fifo.read_data[54]$_DFF_P_/D  1886.89 2353.81 -466.92 (VIOLATED)
+
+Two changes followed, each read at placement. The search is registered at
+the clk_lane edge between clk_flit edges, with a one-hot read select
+(-12.7 ps), and the select is prepared for both values of ``deskew_start``,
+which chooses last, with its budget into the lane at 250 ps in place of the
+400 ps it shared with the resets (-4.5 ps at placement, -3.2 ps after the
+clock tree, +4.8 ps before the ECO). The top drives ``deskew_start`` from a
+register at the lane's site on the gate of the lane's clk_lane pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off, ``build/signoff/frx_lane``)
+     - Eighth build
+     - Ninth build
+   * - Setup, SS
+     - +25.3 ps
+     - +12.3 ps
+   * - Hold, worst
+     - +11.5 ps (scan shift, FF)
+     - +5.0 ps (scan shift, FF); +6.3 ps in func at FF
+   * - Timed endpoints
+     - 11,740
+     - 11,868
+   * - Cells at synthesis (sign-off's count)
+     - 11,306
+     - 10,974
+   * - Mutants caught, drawn and control
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20 (with the lane unit bench)
+   * - Static IR drop
+     - 0.63%
+     - 0.44%
+   * - Power at the workload
+     - 5.05 mW
+     - 5.01 mW
+   * - Utilization (``scripts/utilization_check.tcl``)
+     - 55.1%
+     - 55.7%
+
+The first whole run of this build (``taskset -c 8-14``, seven jobs) failed
+two checks. Crossings listed the control crossing's new toggle synchronizer
+as unlisted; it now has its ``[[crossing]]`` entry. Mutants caught 24 of 30
+drawn (80%, at least 85% needed) and 15 of 20 in control logic: the draw
+now holds expressions of the marker search, which the top-level bench
+reaches only with readers a whole number of flits short of their marker.
+The top-level bench gained lost-SKP trials at every marker position, and
+the lane's configuration gained the top's runs from random register state
+and a unit bench of the lane (``tb/frx_lane_tb.sv``, an ``[[extra_bench]]``)
+that starts the reader 1 to 10 pairs short of a marker at every position,
+with no marker ahead and after an overflow (``tb/README.rst``).
+
+The whole run with ``--record`` after those changes (six jobs) reads::
+
+  SIGNOFF PASS frx_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Mutants now catch 29 of 30 drawn and 20 of 20 in control logic. The survivor
+is the control crossing's ``crossing_busy_last`` inverted, which frees the
+node one ring cycle later, a busy time that the specification does not
+state. At a release only the design's own bench counts, and the top-level
+bench alone catches 25 of 30. Coverage reads 100% of lines and branches,
+the bench's simulation 23.3 s, decision latency 26 ns (28 ns worst) and
+throughput 64 GB/s. The views of this build are the ones that the top's
+twelfth pass is built on.

@@ -121,3 +121,15 @@ top_eco_17c,top hold ECO round scan_shift_FF (67 hold buffers; FF hold before th
 top_eco_17d,top ECO round func_SS on the round-c database (nothing to repair; SS setup and hold before it),0.00,,22.80,,0,
 top_eco_17e,top ECO round func_FF on the round-d database (4 hold buffers at 4 endpoints under the 10 ps margin; FF setup and hold before the repair) and a last session that routed 4 clk_ring pad nets left without wires,97.66,,6.14,,0,
 top_signoff_17,top whole sign-off run of the eleventh pass (SS setup at a borrowing lockup latch; worst hold over modes and corners; SIGNOFF OPEN with 26 passed; open: ir clocks electrical),0.00,0.00,9.70,,0,
+lane_place_9a,lane placement with the marker search of the receive-path mends written into the read multiplexer (deskew_start budget 400 ps; build stopped),-466.92,-110045.10,36.33,,,2053
+lane_place_9b,lane placement with the search registered at clk_lane and a binary read select (build stopped),-216.97,-16635.05,37.93,,,2043
+lane_place_9c,lane placement with the search registered at clk_lane and a one-hot read select (build stopped),-12.66,-130.81,49.19,,,1973
+lane_place_9,lane placement of the ninth build: one-hot select prepared for both values of deskew_start and its budget 250 ps,-4.45,-40.14,39.69,,,1959
+lane_cts_9,lane clock tree of the ninth build,-3.16,-31.66,2.32,,,2049
+lane_eco_9,lane timing ECO of the ninth build (SS setup and hold before the repair; 42 nets routed again in scan shift),4.79,,5.18,,0,
+lane_signoff_9a,lane whole sign-off run of the ninth build (SIGNOFF FAIL: crossings listed the toggle synchronizer; mutants 24 of 30 drawn),12.3,0.0,5.0,0,0,2121
+lane_signoff_9,lane whole sign-off run of the ninth build with the lane unit bench and the crossing entry (SIGNOFF PASS; 27 checks; mutants 29 of 30 and 20 of 20),12.3,0.0,5.0,0,0,2121
+top_place_18,top placement of the twelfth pass: RTL of the receive-path mends with the SRAM channels' copies inverted; ninth lane build's views (SS; ideal clocks),-27.72,-394.46,42.14,,,54186
+top_cts_18,top clock tree of the twelfth pass: 238 leaf buffers moved to the middle of their sinks (SS; hold repaired at FF in its own session to +10.0 ps with 6954 buffers),-0.32,-0.32,10.00,,,55482
+top_groute_18,top global route of the twelfth pass after three slew repair rounds (521; 138 and 42 pins; 21 left; global-route parasitics),-14.11,,-1.77,,,
+top_route_18,top detailed route of the twelfth pass (14 threads; none at the end; 1116107 um of wire; SS setup and hold on the ECO's first extraction; setup at lane 1's deskew start copy),-20.41,,-11.92,,0,

@@ -13,20 +13,32 @@ in eight 256 x 128 SRAMs and releases good flits in sequence order.
 The outline is fixed at 432 x 172.8 um (2.5:1) with lanes of 24.0 x 167.4 um,
 held by a die-area goal in each level's locked limits (`doc/floorplan.rst`).
 The lane partition is signed off at that outline: the whole sign-off run of
-its eighth build reads SIGNOFF PASS with 27 checks, the die-area goal among
-them (`runs/lane_signoff.rst`, eighth build; `runs/signoff.csv`), and
+its ninth build reads SIGNOFF PASS with 27 checks, the die-area goal among
+them (`runs/lane_signoff.rst`, ninth build; `runs/signoff.csv`), and
 `make lane` rebuilds that database. Its outputs are sized for the loads of
 the top's routed nets (`constraints/frx_lane.loads.sdc`, generated). The
 lane holds a control write across a lane reset (`frx_control_crossing`,
 which the top's controls use too); in scan shift its crossings between
 clk_ring and clk_lane keep 60 ps more hold margin for the top's two separate
-trees, and since the seventh build its paths from clk_flit to clk_lane keep
-45 ps more setup margin, and those from clk_lane to clk_flit 45 ps more hold
-margin, for the top's delivery of its clk_flit pin after its clk_lane pin;
-since the eighth build it times its scan enable in scan shift and repairs
-its hold there.
+trees, its paths from clk_flit to clk_lane keep 45 ps more setup margin, and
+those from clk_lane to clk_flit 45 ps more hold margin, for the top's
+delivery of its clk_flit pin after its clk_lane pin, and it times its scan
+enable in scan shift and repairs its hold there. The ninth build carries the
+receive-path mends of the specification's Deskew, rst_ring_n and Resets
+sections: its deskew FIFO restarts a reader that is started away from a
+marker at the next marker, from a search registered at clk_lane, and its
+`deskew_start` budget is 250 ps.
 
-The top is not signed off. Its divided clocks come from clock gates at the
+The top is not signed off, and its last whole run (the eleventh pass) is of
+the RTL before the receive-path mends. Its twelfth pass, on the present RTL
+and the lane's ninth build, was routed (0 violations) but not taken through
+its ECO and sign-off (`runs/top_twelfth_pass.rst`). On that routed database
+the flow reads setup -20.4 ps at SS into lane 1's deskew start copy, a path
+that the start's new mask of the round's lanes lengthened, so the next pass
+needs that path shortened. The figures below that name the eleventh pass are
+that pass's. The present RTL synthesizes to 48,008 cells,
+since the SRAM channels' copies are kept inverted and the QN flip-flops'
+inverters are folded before mapping. Its divided clocks come from clock gates at the
 end of one clk_lane tree, one counter's enables reaching 14 clock regions
 through the same number of stages, every crossing among the three related
 clocks within one region and each divided domain's reset launched in its
@@ -75,9 +87,10 @@ utilization (55.2%).
 
 ## Targets and results
 
-Figures name their run. The lane's eighth build and its sign-off run come
-from the RTL of commit `24d7c08` and the constraints and flow of commit
-`9e268f4`; the top's eleventh pass, its ECO and its whole sign-off run from
+Figures name their run. The lane's ninth build comes from the RTL and
+constraints of commit `85726ea` and the flow of commit `af7b238`, and its
+sign-off run from the benches and configuration of commit `6b9fc78`; the
+top's eleventh pass, its ECO and its whole sign-off run from
 the RTL of commit `522c661` and the flow of commit `7b3c1b1`
 (`runs/top_eleventh_pass.rst`), with the crossing listing's chain end
 mended in the commit that records them. "Flow" figures are the flow's own
@@ -85,18 +98,18 @@ estimates in `build/*/` logs, not sign-off's.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput | 64 GB/s | 64.00 GB/s | bench run `workload` in the lane sign-off run, eighth build, `runs/signoff.csv` |
-| Decision latency | 36 ns | 26 ns (workload), 28 ns worst over all runs | bench runs in the lane sign-off run, eighth build |
-| Lane cells | 24,000 estimated | 11,306 at synthesis (DESKEW_DEPTH 24) | `runs/cells.csv`, `make lane-synth` |
-| Top cells | 17,000 estimated; size check at most 51,000 | 50,951 at synthesis (met) | `runs/cells.csv`; top sign-off run, eleventh pass |
-| Lane utilization | 54% within 2 points | 55.1% routed and filled | `scripts/utilization_check.tcl` on `build/lane/final.odb`, eighth build |
+| Throughput | 64 GB/s | 64.00 GB/s | bench run `workload` in the lane sign-off run, ninth build, `runs/signoff.csv` |
+| Decision latency | 36 ns | 26 ns (workload), 28 ns worst over all runs | bench runs in the lane sign-off run, ninth build |
+| Lane cells | 24,000 estimated | 10,995 at synthesis (DESKEW_DEPTH 24) | `runs/cells.csv`, `make lane-synth` |
+| Top cells | 17,000 estimated; size check at most 51,000 | 48,008 at synthesis on the present RTL; 50,951 on the eleventh pass (met) | `runs/cells.csv`, `make top-synth`; top sign-off run, eleventh pass |
+| Lane utilization | 54% within 2 points | 55.7% routed and filled | `scripts/utilization_check.tcl` on `build/lane/final.odb`, ninth build |
 | Top utilization | 52% within 2 points | 55.2% routed and filled (missed) | `scripts/utilization_check.tcl` on the routed top, eleventh pass |
 | Channels between lanes | 12 um at most | 6.048 um | same |
 | Outline | 432 x 172.8 um and 24.0 x 167.4 um, 2% | 432.0 x 172.8 um (74,650 um2), lane 24.0 x 167.4 um (4,017.6 um2); both die-area goals met | sign-off runs of both levels (goals) |
-| Lane setup and hold | 0 | +25.3 ps setup (SS), +11.5 ps hold | lane sign-off run, eighth build |
-| Lane slew, capacitance | Liberty and 320 ps | no pin over | lane sign-off run, eighth build |
-| Lane static IR drop | 1.5% | 0.63% | lane sign-off run, eighth build |
-| Lane DRC, LVS | clean | clean, LVS passed | lane sign-off run, eighth build |
+| Lane setup and hold | 0 | +12.3 ps setup (SS), +5.0 ps hold (scan shift, FF) | lane sign-off run, ninth build |
+| Lane slew, capacitance | Liberty and 320 ps | no pin over | lane sign-off run, ninth build |
+| Lane static IR drop | 1.5% | 0.44% | lane sign-off run, ninth build |
+| Lane DRC, LVS | clean | clean, LVS passed | lane sign-off run, ninth build |
 | Top static IR drop | 1.5% | sign-off VDD 1.55%, VSS 1.66%, with each lane's current on one node (tool item); top's own cells 1.20% and 1.09% | top sign-off run, eleventh pass; `scripts/ir_top_cells.py` |
 | Top slew, capacitance | Liberty and 320 ps | 13 pins over the slew limit at SS, worst 359.4 ps (missed), none at TT and FF; no capacitance miss | top sign-off run, eleventh pass |
 | Top DRC, LVS, routing | clean | clean | top sign-off run, eleventh pass |
@@ -106,9 +119,9 @@ estimates in `build/*/` logs, not sign-off's.
 | Skew, crossing arrivals | 100 ps, 80 ps | across the hierarchy at SS clk_lane 40.5, clk_flit 92.5, clk_dec 79.1, clk_ring 70.9 ps (all met, and at FF); crossing arrivals 51.5 ps (SS) and 49.4 ps (FF) at the top, every lane instance within 31.9 ps (met) | same; `runs/crossing_report.rst` |
 | Flat timing | 0 | func setup -7.5 ps at SS on one scan-in path into lane 6 (missed), +95.8 ps at FF; func hold +22.8 ps (SS), +3.8 ps (FF); scan_shift hold +22.8 ps (SS), +3.8 ps (FF) | `scripts/flat_checks.sh` on the eleventh pass |
 | SLVT share | 28% at most | 0% at both levels (LVT and RVT) | `scripts/slvt_share.py` on both whole runs' netlists, eleventh pass |
-| Coverage | 90% lines and branches | lane 100% and 100%; top 100% and 98.9% | sign-off runs of both levels |
+| Coverage | 90% lines and branches | lane 100% and 100% (ninth build's sign-off run); top 100% and 98.7% on the present RTL | lane sign-off run; the CI run of commit `6b9fc78` for the top |
 | SRAM clock offset | 60 ps at SS | 19.1 ps | `scripts/clock_groups.tcl` on the eleventh pass |
-| Scan chains | 1,500 flip-flops at most | lane 2 x 1,121; top 24 chains by clock region, at most 1,379 | shift simulation passed through every chain of both levels' final netlists (`scripts/scan_shift.sh`, eleventh pass) |
+| Scan chains | 1,500 flip-flops at most | lane 2 x 1,134 (ninth build); top 24 chains by clock region, at most 1,379 (eleventh pass) | shift simulation passed through every chain of each level's final netlist (`scripts/scan_shift.sh`) |
 
 ## Using the repository
 
