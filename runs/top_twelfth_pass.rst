@@ -100,6 +100,8 @@ The ECO rounds (hold at FF in both modes, then the checking rounds), fill,
 extraction, GDS and the whole sign-off run of this pass were not completed
 for this record: the ECO's first round was still routing when the record
 was written. With the start copies' setup miss the pass could not sign off
-setup in any case. The next pass needs that path shortened in the deskew
-control, for example by loading the copies from a registered mask, within
-the deskew loop's six cycles.
+setup in any case. After this pass the copies' next value was written as one
+sum of products, in which ``ready`` enters a single term and selects
+nothing, since a ready round has no start pending or high; the path from the
+reports to the copies is then no deeper than to ``start_next``, as before
+the mends (bench 16 of 16 on that RTL). It has not been laid out.

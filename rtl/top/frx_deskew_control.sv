@@ -119,15 +119,23 @@ module frx_deskew_control (
 
   // Drive each lane from a copy at its site
   // The lanes read the start at clk_flit, so each copy sits in the lane's
-  // own clock region and is loaded from the same next value.
+  // own clock region. Its next value is start_next for the lanes of the
+  // round, written as one sum of products: a ready round has no start
+  // pending or high, so ready enters one term and selects nothing, and the
+  // path from the reports to the copies is no deeper than to start_next.
   for (genvar k = 0; k < 8; k++) begin : g_lane
     logic start_copy;
+    logic start_copy_next;
+
+    assign start_copy_next = (ready & start_window & members[k])
+                           | (pending & start_window & start_lanes[k])
+                           | (deskew_start & (phase == 2'd2) & start_lanes[k]);
 
     always_ff @(posedge site_clk_lane[k]) begin
       if (site_rst_lane[k])
         start_copy <= 1'b0;
       else
-        start_copy <= start_next & start_lanes_next[k];
+        start_copy <= start_copy_next;
     end
 
     assign deskew_start_lane[k] = start_copy;

@@ -34,8 +34,9 @@ the RTL before the receive-path mends. Its twelfth pass, on the present RTL
 and the lane's ninth build, was routed (0 violations) but not taken through
 its ECO and sign-off (`runs/top_twelfth_pass.rst`). On that routed database
 the flow reads setup -20.4 ps at SS into lane 1's deskew start copy, a path
-that the start's new mask of the round's lanes lengthened, so the next pass
-needs that path shortened. The figures below that name the eleventh pass are
+that the start's new mask of the round's lanes lengthened; the copies' next
+value has since been written as one sum of products, which is not yet laid
+out. The figures below that name the eleventh pass are
 that pass's. The present RTL synthesizes to 48,008 cells,
 since the SRAM channels' copies are kept inverted and the QN flip-flops'
 inverters are folded before mapping. Its divided clocks come from clock gates at the
