@@ -6,7 +6,7 @@ frx_lane,u_partials,2738,441.8
 frx_lane,u_registers,1001,126.3
 frx_lane,total,10995,1650.6
 chasm_frx,(top level),1091,48.1
-chasm_frx,u_acknak_port,716,75.2
+chasm_frx,u_acknak_port,748,75.8
 chasm_frx,u_clock_acknak,13,2.3
 chasm_frx,u_clock_assembly,16,2.9
 chasm_frx,u_clock_decision,24,4.3
@@ -22,11 +22,11 @@ chasm_frx,u_clock_lane5,13,2.5
 chasm_frx,u_clock_lane6,13,2.5
 chasm_frx,u_clock_lane7,13,2.5
 chasm_frx,u_clock_west_stack,21,3.8
-chasm_frx,u_decision,10230,1291.7
-chasm_frx,u_deskew_control,269,38.2
-chasm_frx,u_flit_assembly,8240,1604.2
-chasm_frx,u_flit_check,9196,1046.8
-chasm_frx,u_hold_buffer,7384,1591.7
-chasm_frx,u_slot_table,8481,2207.6
-chasm_frx,u_top_registers,2075,315.7
-chasm_frx,total,47992,8279.4
+chasm_frx,u_decision,10171,1287.8
+chasm_frx,u_deskew_control,267,38.6
+chasm_frx,u_flit_assembly,8243,1601.6
+chasm_frx,u_flit_check,9156,1037.6
+chasm_frx,u_hold_buffer,7408,1594.6
+chasm_frx,u_slot_table,8435,2206.1
+chasm_frx,u_top_registers,2087,316.1
+chasm_frx,total,47916,8266.5

@@ -30,14 +30,14 @@ marker at the next marker, from a search registered at clk_lane, and its
 `deskew_start` budget is 250 ps.
 
 The top is not signed off, and its last whole run (the eleventh pass) is of
-the RTL before the receive-path mends. Its twelfth pass, on the present RTL
-and the lane's ninth build, was routed (0 violations) but not taken through
+the RTL before the receive-path mends. Its twelfth pass, on the RTL and flow
+of commit `af7b238` and the lane's ninth build, was routed (0 violations) but not taken through
 its ECO and sign-off (`runs/top_twelfth_pass.rst`). On that routed database
 the flow reads setup -20.4 ps at SS into lane 1's deskew start copy, a path
 that the start's new mask of the round's lanes lengthened; the copies' next
 value has since been written as one sum of products, which is not yet laid
 out. The figures below that name the eleventh pass are
-that pass's. The present RTL synthesizes to 48,008 cells,
+that pass's. That RTL synthesizes to 48,008 cells,
 since the SRAM channels' copies are kept inverted and the QN flip-flops'
 inverters are folded before mapping. Its divided clocks come from clock gates at the
 end of one clk_lane tree, one counter's enables reaching 14 clock regions
@@ -102,7 +102,7 @@ estimates in `build/*/` logs, not sign-off's.
 | Throughput | 64 GB/s | 64.00 GB/s | bench run `workload` in the lane sign-off run, ninth build, `runs/signoff.csv` |
 | Decision latency | 36 ns | 26 ns (workload), 28 ns worst over all runs | bench runs in the lane sign-off run, ninth build |
 | Lane cells | 24,000 estimated | 10,995 at synthesis (DESKEW_DEPTH 24) | `runs/cells.csv`, `make lane-synth` |
-| Top cells | 17,000 estimated; size check at most 51,000 | 48,008 at synthesis on the present RTL; 50,951 on the eleventh pass (met) | `runs/cells.csv`, `make top-synth`; top sign-off run, eleventh pass |
+| Top cells | 17,000 estimated; size check at most 51,000 | 47,932 at synthesis on the present RTL (48,008 on the twelfth pass's); 50,951 on the eleventh pass (met) | `runs/cells.csv`, `make top-synth`; top sign-off run, eleventh pass |
 | Lane utilization | 54% within 2 points | 55.7% routed and filled | `scripts/utilization_check.tcl` on `build/lane/final.odb`, ninth build |
 | Top utilization | 52% within 2 points | 55.2% routed and filled (missed) | `scripts/utilization_check.tcl` on the routed top, eleventh pass |
 | Channels between lanes | 12 um at most | 6.048 um | same |
