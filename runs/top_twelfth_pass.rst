@@ -97,9 +97,9 @@ Not done
 --------
 
 The ECO rounds (hold at FF in both modes, then the checking rounds), fill,
-extraction, GDS and the whole sign-off run of this pass were not completed
-for this record: the ECO's first round was still routing when the record
-was written. With the start copies' setup miss the pass could not sign off
+extraction, GDS and the whole sign-off run of this pass were not done: the
+run was stopped in the detailed routing of the ECO's first round, once the
+start copies' RTL had changed. With the start copies' setup miss the pass could not sign off
 setup in any case. After this pass the copies' next value was written as one
 sum of products, in which ``ready`` enters a single term and selects
 nothing, since a ready round has no start pending or high; the path from the
