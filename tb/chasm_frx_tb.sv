@@ -170,6 +170,8 @@ module chasm_frx_tb;
   int os_burst;
   int os_cut;
   bit [7:0] skp_corrupt_lanes;
+  int drop_pending [8];
+  int drop_words [8];
   int skp_corrupt_word;
   int skp_corrupt_byte;
   int skp_interval_min;
@@ -316,6 +318,8 @@ module chasm_frx_tb;
     os_burst = 0;
     os_cut = 0;
     skp_corrupt_lanes = 0;
+    drop_pending = '{default: 0};
+    drop_words = '{default: 0};
     scramble_off = 0;
     pending_valid = 0;
     payload_of.delete();
@@ -796,6 +800,8 @@ module chasm_frx_tb;
         exp_skp[lane]++;
       end
       tx_lfsr[lane] = lane_seed(lane);
+      drop_words[lane] = drop_pending[lane];
+      drop_pending[lane] = 0;
     end
     if (skp_corrupt_lanes != 0) classify_exact = 0;
     skp_corrupt_lanes = 0;
@@ -1000,6 +1006,14 @@ module chasm_frx_tb;
     for (int lane = 0; lane < 8; lane++) begin
       history_data[lane][index] = block_data[lane][block_pos];
       history_flags[lane][index] = block_flags[block_pos];
+
+      // Drop a requested data word with valid low, from the second flit after a SKP on
+      // and never the first word of a flit. A word dropped beside a marker would leave
+      // the marker pair incomplete when deskew_start arrives.
+      if (drop_words[lane] > 0 && block_flags[block_pos] == 3'b100 && flits_since_skp >= 2) begin
+        history_flags[lane][index] = 3'b000;
+        drop_words[lane]--;
+      end
     end
     block_pos++;
     block_left--;
@@ -2447,9 +2461,10 @@ module chasm_frx_tb;
   // Lose one SKP on one lane, then realign all eight at the next good SKP.
   // The flit counts before and between the two SKPs place the markers in the
   // FIFO, and the timeout and skews set how far each stalled reader must move
-  // to reach its marker.
+  // to reach its marker. Words dropped on a lane before or after the lost SKP
+  // move that lane's later markers by a pair when two or three are dropped.
   task automatic lost_skp_trial(input int lane, input int flits_before, input int flits_between, input int timeout,
-                                input int skews [8]);
+                                input int skews [8], input int drops_before [8], input int drops_between [8]);
     int first_after;
     int fires;
     bit [15:0] value;
@@ -2473,13 +2488,17 @@ module chasm_frx_tb;
     ring_write(8, 'h02, 16'(timeout));
     start_message_log();
 
-    // Send a SKP and the flits before the lost SKP
+    // Send a SKP and the flits before the lost SKP, dropping words in the second of them
     skp_interval = 200;
+    drop_pending = drops_before;
+    foreach (drops_before[other])
+      if (drops_before[other] != 0) unknown_phase = 1;
     tx_budget = flits_before;
     start_link();
     while (tx_budget > 0) @(negedge clk_lane);
 
     // Send the SKP that the lane loses and the flits after it
+    drop_pending = drops_between;
     skp_corrupt_lanes = 8'(1 << lane);
     skp_corrupt_word = (lane + flits_before) % 4;
     skp_corrupt_byte = (3 * lane + flits_between) % 8;
@@ -2527,6 +2546,9 @@ module chasm_frx_tb;
     int flits_before;
     int flits_between;
     int timeout;
+    int no_drops [8] = '{default: 0};
+    int drops_before [8];
+    int drops_between [8];
     note("lost SKP at every marker position of the deskew FIFO, DESKEW_TIMEOUT 9 to 17");
     for (int trial = 0; trial < 27; trial++) begin
       lane = (3 * trial + 1) % 8;
@@ -2547,7 +2569,7 @@ module chasm_frx_tb;
       end
       note($sformatf("trial %0d: lane %0d loses the SKP after %0d flits, good SKP %0d flits later, DESKEW_TIMEOUT %0d, skews %p",
                      trial, lane, flits_before, flits_between, timeout, skews));
-      lost_skp_trial(lane, flits_before, flits_between, timeout, skews);
+      lost_skp_trial(lane, flits_before, flits_between, timeout, skews, no_drops, no_drops);
     end
 
     // Repeat with short timeouts, so that the held lanes' readers stop one to
@@ -2561,7 +2583,30 @@ module chasm_frx_tb;
       timeout = 4 + trial % 5;
       note($sformatf("short trial %0d: lane %0d loses the SKP after %0d flits, good SKP %0d flits later, DESKEW_TIMEOUT %0d",
                      trial, lane, flits_before, flits_between, timeout));
-      lost_skp_trial(lane, flits_before, flits_between, timeout, skews);
+      lost_skp_trial(lane, flits_before, flits_between, timeout, skews, no_drops, no_drops);
+    end
+
+    // Repeat with 0 to 3 data words dropped on each lane in the second flit
+    // before and after the lost SKP. Two or three dropped words put a lane's
+    // later markers on odd pairs, so the held readers start from odd pairs or
+    // stop an odd number of pairs short of the next marker.
+    note("lost SKP with words dropped on every lane, markers on odd pairs, DESKEW_TIMEOUT 4 to 17");
+    for (int trial = 0; trial < 28; trial++) begin
+      lane = (3 * trial + 6) % 8;
+      flits_before = 2 + trial % 6;
+      flits_between = 4 + (trial / 6 + trial) % 6;
+      timeout = 4 + trial % 14;
+      for (int other = 0; other < 8; other++) begin
+        drops_before[other] = (other + trial) % 4;
+        drops_between[other] = (3 * other + trial / 2) % 4;
+      end
+
+      // Skew the other lanes by up to 4 ns in odd trials with short timeouts, with the lost lane latest
+      foreach (skews[other]) skews[other] = trial % 2 && timeout <= 12 ? rand_range(0, 4) : 0;
+      skews[lane] = trial % 2 && timeout <= 12 ? 4 : 0;
+      note($sformatf("drop trial %0d: lane %0d loses the SKP after %0d flits, good SKP %0d flits later, DESKEW_TIMEOUT %0d, skews %p, words dropped %p and %p",
+                     trial, lane, flits_before, flits_between, timeout, skews, drops_before, drops_between));
+      lost_skp_trial(lane, flits_before, flits_between, timeout, skews, drops_before, drops_between);
     end
     ring_write(8, 'h02, DESKEW_TIMEOUT_RESET);
     skp_corrupt_word = 3;
@@ -4442,6 +4487,57 @@ module chasm_frx_tb;
     check_counters("sram", 1);
   endtask
 
+  // Hold acknak_ready low for longer than the 16-bit range of the re-NAK
+  // timer while one flit is missing and its NAK waits behind an ack. The timer
+  // must hold once it has reached RENAK_TIMEOUT, so the second NAK follows the
+  // first as soon as the port runs again.
+  task automatic case_renak_long_stall();
+    int failed;
+    int fires;
+    real nak_times [$];
+    real ready_time;
+    real partner_timeout;
+    note("acknak_ready low for 65,536 + 512 clk_dec cycles with one flit missing, RENAK_TIMEOUT 1024");
+    pause_stream(60.0);
+    set_renak(1024);
+    set_weights(1, 0, 0, 0, 0, 0, 0, 0, 0);
+    tx_explicit_chance = 1.0;
+
+    // Keep the link partner's timer out of the stall, and let it ignore the first NAK
+    partner_timeout = tx_replay_timeout_ns;
+    tx_replay_timeout_ns = 1.0e9;
+    fires = tx_timer_fires;
+    failed = tx_next + 6;
+    plan_copy(failed, 0, ERR_UNCORRECTABLE);
+    nak_ignore[failed] = 1;
+
+    // Send six good flits, the failing one and three more with the port stalled
+    ready_mode = 1;
+    send_flits(10);
+    #(copy_start[failed] + real'(65536 + 512) * 4.0 * lane_period - $realtime);
+
+    // Run the port again and collect the NAKs
+    start_message_log();
+    ready_mode = 0;
+    ready_time = $realtime;
+    repeat (32) @(negedge clk_dec_out);
+    message_log_on = 0;
+    foreach (message_log_number[k])
+      if (message_log_nak[k] && message_log_number[k] == failed) nak_times.push_back(message_log_time[k]);
+    if (nak_times.size() < 2)
+      fail($sformatf("Re-NAK: flit %0d was NAKed %0d times in the 32 clk_dec cycles after a stall of 66,048 cycles, expected its NAK and the re-NAK of the timeout reached during the stall",
+                     failed, nak_times.size()));
+    else if (nak_times[1] - ready_time > 16.0 * 4.0 * lane_period)
+      fail($sformatf("Re-NAK: the second NAK of flit %0d came %0.1f ns after acknak_ready rose, although RENAK_TIMEOUT had been reached during the stall",
+                     failed, nak_times[1] - ready_time));
+    else
+      note($sformatf("NAKs of flit %0d at %0.1f and %0.1f ns after acknak_ready rose", failed,
+                     nak_times[0] - ready_time, nak_times[1] - ready_time));
+    drain(3000.0, "re-NAK after a long stall");
+    tx_replay_timeout_ns = partner_timeout;
+    if (tx_timer_fires != fires) fail("Re-NAK: the link partner's replay timer fired after the long stall");
+  endtask
+
   task automatic test_backpressure();
     int first_number;
     int acks_before;
@@ -4527,6 +4623,9 @@ module chasm_frx_tb;
     ready_mode = 0;
     drain(6000.0, "random ready");
     check_counters("backpressure", 1);
+
+    watchdog_ns = 900000.0;
+    case_renak_long_stall();
   endtask
 
   task automatic test_random();
