@@ -439,7 +439,14 @@ sound. Rows F1 to F4 are its findings.
      - None yet. The specification states the case and its condition
        (Deskew). Telling the two SKPs' reports apart needs the top to know
        each lane's arrival offset, or the lane to report the SKP that it
-       lost.
+       lost. With SKPs at least 12 clk_lane cycles apart, a report of the
+       next SKP comes at least 12 cycles after the lane's offset in the last
+       round in which all eight lanes reported, so the top could keep those
+       offsets and end a round, as for a second report, at a report more
+       than 8 cycles after its offset. A SKP lost before the first such
+       round after ``rst_lane_n`` would still pair the lanes wrongly, and
+       the logic must stay off the path from the reports to the start
+       copies, the deskew control's tightest.
      - Open
    * - F2
      - clk_lane starts after clk_ring: the ring side reads the datapath

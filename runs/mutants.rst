@@ -434,3 +434,61 @@ stays busy, so it survives for the reason given for mutant 107 of the
 earlier draws, which the present draws do not hold. Lane mutant 102 of the
 earlier draws is gone with the code that it changed, and the open run that
 would have told it apart is now the passing ``control_reset``.
+
+Lost SKPs with dropped words
+----------------------------
+
+With every data word valid, markers sit on even pairs and a held reader
+stands a whole number of flits from its marker, so the top-level bench
+reached the marker search only at even distances. The ``skew`` run's lost-SKP
+trials now also drop 0 to 3 data words on each lane away from the SKPs
+(``tb/README.rst``, Link cases), which puts markers on odd pairs. The
+``backpressure`` run ends with a stall longer than the re-NAK timer's 16-bit
+range. Both levels were run with the bench of commit ``0b207f8``: the lane
+as ``signoff run signoff/frx_lane.toml --only lock,design,bench,mutants -j
+1`` on one otherwise idle core, the top in a CI run (``.ci/run``) of that commit on a
+clean clone, which ran both levels' mutants again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Drawn
+     - Control
+     - Survivors
+   * - chasm_frx
+     - 29 of 30 (2 proved equivalent; 5, 13 and 18 caught by hanging)
+     - 17 of 20 (15 before)
+     - 28 (lane 6's read pointer bit 3 in the search), 91 and 93 (the
+       search in lanes 5 and 4), 100 (``frx_flit_assembly.sv`` line 147)
+   * - frx_lane
+     - 29 of 30 (1 proved equivalent)
+     - 20 of 20
+     - 18 (``crossing_busy_last``)
+
+The lane's mutant 10 is now caught by the ``skew`` run, so the design's own
+bench catches 26 of the 30 drawn (25 before) and 19 of the 20 in control,
+which meets the bars at a release, where the unit bench does not count. The
+CI run reads it so::
+
+  note: all: 86.7% by the design's own bench alone, which is what binds at a release
+  note: control: 95.0% by the design's own bench alone, which is what binds at a release
+ The mutants' list names the first run that caught each one: 14, 21
+and 27 and control mutant 108 were caught by the unit bench. The top's 94
+(the re-NAK timer's hold at the timeout) and 95 and 109 are now caught.
+
+The bench's runs took 55 s together in the lane's run (79 s in the top's,
+on a machine that the top's ECO loaded), against the 40 s that sign-off advises; the stall
+adds about 10 s to the ``backpressure`` run. That CI run took
+2,137 s while the top's ECO held 14 cores.
+
+``tb/bad_design.sh --all`` on the RTL of commit ``204c7ab``, with the bench
+before these cases, caught 9 of its 11 faulty designs. ``bench_fifo_no_flush``
+(no flush after an overflow) passed the ``skew`` run: a reader that is
+started away from its marker now moves to the next marker, which realigns
+the overflowed lanes without the flush. ``bench_handshake_busy_early``
+passed its ``ring`` run, as before. The two patches added with the new cases
+were each caught when run alone::
+
+  bad_design: bench_renak_timer_no_hold: caught, ERROR at 300334.000 ns: Re-NAK: flit 1116 was NAKed 1 times in the 32 clk_dec cycles after a stall of 66,048 cycles, ...
+  bad_design: bench_marker_wrap_even: caught, ERROR at 169157.000 ns: Deskew: lane 2 lost the SKP after 2 flits, the good SKP followed 6 flits later with DESKEW_TIMEOUT 16, ...

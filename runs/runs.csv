@@ -133,3 +133,6 @@ top_place_18,top placement of the twelfth pass: RTL of the receive-path mends wi
 top_cts_18,top clock tree of the twelfth pass: 238 leaf buffers moved to the middle of their sinks (SS; hold repaired at FF in its own session to +10.0 ps with 6954 buffers),-0.32,-0.32,10.00,,,55482
 top_groute_18,top global route of the twelfth pass after three slew repair rounds (521; 138 and 42 pins; 21 left; global-route parasitics),-14.11,,-1.77,,,
 top_route_18,top detailed route of the twelfth pass (14 threads; none at the end; 1116107 um of wire; SS setup and hold on the ECO's first extraction; setup at lane 1's deskew start copy),-20.41,,-11.92,,0,
+top_place_19,top placement of the thirteenth pass: the deskew start copies loaded from one sum of products (RTL); ninth lane build's views, the lane built again from an empty build folder (SS; ideal clocks),-4.95,-4.95,49.20,,,54146
+top_cts_19,top clock tree of the thirteenth pass: 183 leaf buffers moved to the middle of their sinks; balance target 527.8 ps (SS; hold repaired at FF in its own session to +10.0 ps with 6631 buffers),0.00,0.00,10.00,,,55385
+top_route_19,top detailed route of the thirteenth pass (14 threads; none at the end; 1091772 um of wire; 23 edges of global-route overflow before it; SS setup and hold on the ECO's first extraction; setup at lane 7's scan_in pin from the scan_in[14] port; start copies +32.5 ps),-17.59,,-4.88,23,0,

@@ -1,0 +1,120 @@
+Top, thirteenth pass
+====================
+
+The thirteenth pass builds the top again from its synthesis, with the RTL of
+commit 204c7ab, in which each lane's deskew start copy loads from one sum of
+products (``runs/top_twelfth_pass.rst``), and on the lane's ninth build. The
+flow is that of the twelfth pass. Both levels were built from an empty build
+folder, so the lane's ninth build was made again first (``make lane``, four
+threads, routing at eight and ECO at six as the settings pin them). It gave
+the ninth build's figures again at every stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane stage (``build/lane/*.log``, SS)
+     - Ninth build
+     - Built again
+   * - Placement, setup and hold
+     - -4.45 ps, +39.69 ps
+     - -4.45 ps, +39.69 ps
+   * - Clock tree, setup and hold
+     - -3.16 ps, +2.32 ps
+     - -3.16 ps, +2.32 ps
+   * - ECO, before repair
+     - +4.79 ps, +5.18 ps
+     - +4.79 ps, +5.18 ps
+
+Synthesis and placement
+-----------------------
+
+The top synthesized to 47,932 cells and 8,266.5 um2 (53.5% sequential),
+against 48,008 cells on the twelfth pass's RTL. The flow's figures
+(``build/top/*.log``), at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Twelfth pass
+     - Thirteenth pass
+   * - Placement
+     - 54,186 um2; setup -27.7 ps on ideal clocks; hold +42.1 ps
+     - 54,146 um2; setup -5.0 ps on ideal clocks; hold +49.2 ps
+   * - Clock stage
+     - 55,482 um2 after 6,954 hold buffers; setup -0.3 ps; 238 leaf
+       buffers moved
+     - 55,385 um2 after 6,631 hold buffers (the worst hold before them
+       -52.3 ps); setup 0.0 ps; 183 leaf buffers moved; balance target
+       527.8 ps
+   * - Global route
+     - repair rounds: 521, 138 and 42 pins, 21 left; setup -14.1 ps, hold
+       -1.8 ps on global-route parasitics
+     - 23 edges of overflow left after the extra iterations (2 horizontal
+       and 3 vertical at most on one edge); repair rounds: 482, 32 and 33
+       pins, 29 left; setup -8.8 ps, hold -9.2 ps on global-route parasitics
+
+The start copies no longer lead the placement's worst paths: setup on ideal
+clocks improved from -27.7 to -5.0 ps. Scan chain 0 now ends on bit 11 of
+the ``RENAK_TIMEOUT`` crossing's held data, so the crossing listing's entry
+for the chain's end names that register (``signoff/chasm_frx.toml``).
+
+Routing
+-------
+
+Detailed routing (14 threads) ended with 0 violations and 1,091,772 um of
+wire in 96 minutes, after 13 optimization passes (24,949, 4,149, 3,135, 215,
+82, 71, 71, 18, 18, 8, 8, 3, 3, 0 violations). The global route's 23
+overflowed edges left no violation.
+
+The ECO's first extraction of the routed database reads at SS::
+
+  eco: before setup -17.59 ps, hold -4.88 ps
+  eco: setup at u_lane7/scan_in[0] -17.6 ps, not a flip-flop, left
+  eco: setup at u_lane6/scan_in[0] 10.0 ps, not a flip-flop, left
+
+The start copies meet setup. A timing probe on the routed database with the
+route stage's extraction (SS, the ECO's constraints) read lane 1's copy at
++32.5 ps (-20.4 ps on the twelfth pass) and the eight copies at +32.5 to
++247.2 ps. The miss is the class that flat timing read on
+the eleventh pass (-7.5 ps into lane 6): a scan input, timed in func because
+the flip-flop's SI check does not depend on SE. The ``scan_in[14]`` port's
+200 ps input budget is followed by its input buffer and four wire buffers
+(450 ps) to lane 7's pin, where the lane's view asks 131.7 ps before its
+clk_flit pin::
+
+  200.0 1721.5 v input external delay
+   68.3 1792.8 v input615/Y (BUFx2_ASAP7_75t_R)
+   ...
+   59.9 2159.0 v wire7857/Y (BUFx6f_ASAP7_75t_R)
+   15.0 2174.1 v u_lane7/scan_in[0] (frx_lane)
+ -131.7 2156.5   library setup time
+         -17.6   slack (VIOLATED)
+
+The ECO adds clock pads only at the top's own flip-flops, so it leaves this
+pin. A false path from the ``scan_in`` ports in func, which carry data only
+while the chains shift and are timed in scan_shift, or the lanes' scan-in
+ports placed nearer their lanes, would answer it. Either changes the route
+stage's inputs, so it waits for the next pass.
+
+The ECO's first round (func_SS:clock) placed 6 to 8 clk_ring pads at each
+lane's pin, padded 25 of the top's 26 groups of clk_ring registers towards
+597.2 ps, gave no register a clock pad for setup and placed 57 hold buffers
+(1 of them 13.0 um from its pin). Its first detailed routing session stopped
+on a slot-table entry's SE pin without an access point, as on the eleventh
+pass, and the next session routed that scan-enable net again.
+
+Not done
+--------
+
+The ECO's remaining rounds, fill, extraction, GDS, the whole sign-off run of
+the top and the own checks of this pass were not done: the run was still in
+the ECO's first round when this record was written. The top's last whole
+run is that of the eleventh pass (``runs/top_eleventh_pass.rst``).
+
+The lane's rebuilt database was checked by a whole sign-off run started
+beside the top's routing at the lowest priority. All its checks that
+finished passed but gatesim, whose runs timed out for want of CPU time, and
+the mutant check, which was stopped. Gatesim was run again alone on one core
+(below), and the mutants with the bench of commit ``0b207f8``
+(``runs/mutants.rst``).

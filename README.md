@@ -15,7 +15,8 @@ held by a die-area goal in each level's locked limits (`doc/floorplan.rst`).
 The lane partition is signed off at that outline: the whole sign-off run of
 its ninth build reads SIGNOFF PASS with 27 checks, the die-area goal among
 them (`runs/lane_signoff.rst`, ninth build; `runs/signoff.csv`), and
-`make lane` rebuilds that database. Its outputs are sized for the loads of
+`make lane` rebuilds that database (built again from an empty build folder
+for the thirteenth pass, with the same figures at every stage). Its outputs are sized for the loads of
 the top's routed nets (`constraints/frx_lane.loads.sdc`, generated). The
 lane holds a control write across a lane reset (`frx_control_crossing`,
 which the top's controls use too); in scan shift its crossings between
@@ -30,14 +31,17 @@ marker at the next marker, from a search registered at clk_lane, and its
 `deskew_start` budget is 250 ps.
 
 The top is not signed off, and its last whole run (the eleventh pass) is of
-the RTL before the receive-path mends. Its twelfth pass, on the RTL and flow
-of commit `af7b238` and the lane's ninth build, was routed (0 violations) but not taken through
-its ECO and sign-off (`runs/top_twelfth_pass.rst`). On that routed database
-the flow reads setup -20.4 ps at SS into lane 1's deskew start copy, a path
-that the start's new mask of the round's lanes lengthened; the copies' next
-value has since been written as one sum of products, which is not yet laid
-out. The figures below that name the eleventh pass are
-that pass's. That RTL synthesizes to 48,008 cells,
+the RTL before the receive-path mends. Its thirteenth pass, on the present
+RTL (commit `204c7ab`, whose deskew start copies load from one sum of
+products) and the lane's ninth build, was routed with 0 violations and was
+in the first round of its ECO when this record was made
+(`runs/top_thirteenth_pass.rst`). On that routed database the start copies
+meet setup at SS (+32.5 ps at the worst, -20.4 ps on the twelfth pass,
+`runs/top_twelfth_pass.rst`), and the flow reads one setup miss, -17.6 ps at
+SS at lane 7's `scan_in` pin from the `scan_in[14]` port, which only a
+change to the route stage's inputs can answer. The figures below that name
+the eleventh pass are that pass's. The present RTL synthesizes to 47,932
+cells (48,008 on the twelfth pass's),
 since the SRAM channels' copies are kept inverted and the QN flip-flops'
 inverters are folded before mapping. Its divided clocks come from clock gates at the
 end of one clk_lane tree, one counter's enables reaching 14 clock regions
