@@ -65,7 +65,9 @@ Routing
 Detailed routing (14 threads) ended with 0 violations and 1,091,772 um of
 wire in 96 minutes, after 13 optimization passes (24,949, 4,149, 3,135, 215,
 82, 71, 71, 18, 18, 8, 8, 3, 3, 0 violations). The global route's 23
-overflowed edges left no violation.
+overflowed edges left no violation. ``runs/top_thirteenth_routed.png`` shows
+the routed database before the ECO (``flow/picture.py`` on its DEF, with the
+SRAM and lane abstracts).
 
 The ECO's first extraction of the routed database reads at SS::
 
