@@ -106,17 +106,26 @@ lane's pin, padded 25 of the top's 26 groups of clk_ring registers towards
 on a slot-table entry's SE pin without an access point, as on the eleventh
 pass, and the next session routed that scan-enable net again.
 
+The second round (func_FF) read hold -26.8 ps at FF before its repair
+(-17.0 ps on the eleventh pass) and placed 886 hold buffers in four rounds
+(574 on the eleventh pass), with setup at FF +125.7 ps::
+
+  eco: before setup 125.74 ps, hold -26.76 ps
+  eco: 886 hold buffers in all, 0 endpoints left for their setup slack at SS
+
 Not done
 --------
 
-The ECO's remaining rounds, fill, extraction, GDS, the whole sign-off run of
-the top and the own checks of this pass were not done: the run was still in
-the ECO's first round when this record was written. The top's last whole
+The detailed routing of the ECO's second round, its remaining rounds, fill,
+extraction, GDS, the whole sign-off run of the top and the own checks of
+this pass were not done: the run was still in the second round's detailed
+routing when this record was written. The top's last whole
 run is that of the eleventh pass (``runs/top_eleventh_pass.rst``).
 
 The lane's rebuilt database was checked by a whole sign-off run started
 beside the top's routing at the lowest priority. All its checks that
 finished passed but gatesim, whose runs timed out for want of CPU time, and
-the mutant check, which was stopped. Gatesim was run again alone on one core
-(below), and the mutants with the bench of commit ``0b207f8``
-(``runs/mutants.rst``).
+the mutant check, which was stopped. Gatesim was started again alone on one core
+with the bench of commit ``0b207f8`` and had not finished when this record
+was written (its ``resets`` runs take about 8 minutes each on the netlists).
+The mutants were run with that bench (``runs/mutants.rst``).
