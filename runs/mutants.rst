@@ -446,8 +446,8 @@ trials now also drop 0 to 3 data words on each lane away from the SKPs
 ``backpressure`` run ends with a stall longer than the re-NAK timer's 16-bit
 range. Both levels were run with the bench of commit ``0b207f8``: the lane
 as ``signoff run signoff/frx_lane.toml --only lock,design,bench,mutants -j
-1`` on one otherwise idle core, the top in a CI run (``.ci/run``) of that commit on a
-clean clone, which ran both levels' mutants again.
+1`` on one otherwise idle core, the top in a CI run (``.ci/run``) of that
+commit on a clean clone, which ran both levels' mutants again.
 
 .. list-table::
    :header-rows: 1
@@ -473,13 +473,14 @@ CI run reads it so::
 
   note: all: 86.7% by the design's own bench alone, which is what binds at a release
   note: control: 95.0% by the design's own bench alone, which is what binds at a release
- The mutants' list names the first run that caught each one: 14, 21
-and 27 and control mutant 108 were caught by the unit bench. The top's 94
+
+The mutants' list names the first run that caught each one: 14, 21 and 27
+and control mutant 108 were caught by the unit bench. The top's 94
 (the re-NAK timer's hold at the timeout) and 95 and 109 are now caught.
 
 The bench's runs took 55 s together in the lane's run (79 s in the top's,
-on a machine that the top's ECO loaded), against the 40 s that sign-off advises; the stall
-adds about 10 s to the ``backpressure`` run. That CI run took
+on a machine that the top's ECO loaded), against the 40 s that sign-off
+advises. The stall adds about 10 s to the ``backpressure`` run. That CI run took
 2,137 s while the top's ECO held 14 cores.
 
 ``tb/bad_design.sh --all`` on the RTL of commit ``204c7ab``, with the bench
