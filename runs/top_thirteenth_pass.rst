@@ -94,10 +94,11 @@ clk_flit pin::
          -17.6   slack (VIOLATED)
 
 The ECO adds clock pads only at the top's own flip-flops, so it leaves this
-pin. A false path from the ``scan_in`` ports in func, which carry data only
-while the chains shift and are timed in scan_shift, or the lanes' scan-in
-ports placed nearer their lanes, would answer it. Either changes the route
-stage's inputs, so it waits for the next pass.
+pin. The ``scan_in`` ports carry data only while the chains shift, which
+scan_shift times. Scan-in ports placed nearer lanes 6 and 7, or a bound in
+func that keeps the port constrained in place of the full cycle, would
+answer it. Either changes the inputs of the route stage or an earlier one,
+so it waits for the next pass.
 
 The ECO's first round (func_SS:clock) placed 6 to 8 clk_ring pads at each
 lane's pin, padded 25 of the top's 26 groups of clk_ring registers towards
