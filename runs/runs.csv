@@ -137,3 +137,4 @@ top_place_19,top placement of the thirteenth pass: the deskew start copies loade
 top_cts_19,top clock tree of the thirteenth pass: 183 leaf buffers moved to the middle of their sinks; balance target 527.8 ps (SS; hold repaired at FF in its own session to +10.0 ps with 6631 buffers),0.00,0.00,10.00,,,55385
 top_route_19,top detailed route of the thirteenth pass (14 threads; none at the end; 1091772 um of wire; 23 edges of global-route overflow before it; SS setup and hold on the ECO's first extraction; setup at lane 7's scan_in pin from the scan_in[14] port; start copies +32.5 ps),-17.59,,-4.88,23,0,
 top_eco_19a,top ECO round func_SS:clock on the thirteenth pass's routed database (6 to 8 clk_ring pads at each lane's pin; 25 of the top's 26 groups of ring registers padded; no clock pad for setup; 57 hold buffers; two detailed routing sessions after a scan enable pin without an access point; SS setup and hold before the repair; setup at lane 7's scan_in pin left),-17.59,,-4.88,,0,
+top_eco_19b,top hold ECO round func_FF on the thirteenth pass (886 hold buffers; 47 over 10 um from their pins; 1731 nets rerouted in one detailed routing session; FF setup and hold before the repair),125.74,,-26.76,,0,

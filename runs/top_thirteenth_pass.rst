@@ -114,13 +114,17 @@ The second round (func_FF) read hold -26.8 ps at FF before its repair
   eco: before setup 125.74 ps, hold -26.76 ps
   eco: 886 hold buffers in all, 0 endpoints left for their setup slack at SS
 
+47 of the 886 stand over 10 um from their load pins (farthest 25.0 um; 13 of
+574 on the eleventh pass). The round routed 1,731 nets again in one detailed
+routing session, to 0 violations.
+
 Not done
 --------
 
-The detailed routing of the ECO's second round, its remaining rounds, fill,
+The ECO's last three rounds (scan_shift_FF, func_SS, func_FF), fill,
 extraction, GDS, the whole sign-off run of the top and the own checks of
-this pass were not done: the run was still in the second round's detailed
-routing when this record was written. The top's last whole
+this pass were not done: the run had begun the third round when this record
+was written. The top's last whole
 run is that of the eleventh pass (``runs/top_eleventh_pass.rst``).
 
 The lane's rebuilt database was checked by a whole sign-off run started

@@ -34,7 +34,7 @@ The top is not signed off, and its last whole run (the eleventh pass) is of
 the RTL before the receive-path mends. Its thirteenth pass, on the present
 RTL (commit `204c7ab`, whose deskew start copies load from one sum of
 products) and the lane's ninth build, was routed with 0 violations and was
-in the second round of its ECO when this record was made
+in the third of its five ECO rounds when this record was made
 (`runs/top_thirteenth_pass.rst`). On that routed database the start copies
 meet setup at SS (+32.5 ps at the worst, -20.4 ps on the twelfth pass,
 `runs/top_twelfth_pass.rst`), and the flow reads one setup miss, -17.6 ps at
