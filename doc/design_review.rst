@@ -367,7 +367,8 @@ level with or behind the others, resets at their minimum lengths from 40
 random starts, clk_ring starting late in 60 runs, writes and reads around
 both resets, re-NAK timeouts of 0, 1 and 3 with one and eight missing
 numbers and a stalled port, and the inverted hold-buffer copies were found
-sound. Rows F1 to F4 are its findings.
+sound. Rows F1 to F4 are its findings. Row F5, a later case of the same
+cause as F1, was shown at the top-level ports.
 
 .. list-table::
    :header-rows: 1
@@ -436,18 +437,15 @@ sound. Rows F1 to F4 are its findings.
        it, and every later round pairs lane 3's SKP with the others'
        previous one (72 of 76 flits fail).
      - serious
-     - None yet. The specification states the case and its condition
-       (Deskew). Telling the two SKPs' reports apart needs the top to know
-       each lane's arrival offset, or the lane to report the SKP that it
-       lost. With SKPs at least 12 clk_lane cycles apart, a report of the
-       next SKP comes at least 12 cycles after the lane's offset in the last
-       round in which all eight lanes reported, so the top could keep those
-       offsets and end a round, as for a second report, at a report more
-       than 8 cycles after its offset. A SKP lost before the first such
-       round after ``rst_lane_n`` would still pair the lanes wrongly, and
-       the logic must stay off the path from the reports to the start
-       copies, the deskew control's tightest.
-     - Open
+     - The top keeps each lane's arrival offset from the last round in
+       which all eight lanes reported within 9 cycles, and a report 6 or
+       more cycles after the lane's offset, counted from the round's base,
+       ends the round as a second report. The offsets are forgotten after
+       ``rst_lane_n``, two incomplete rounds in a row or 32 idle cycles. The
+       late mask is a register, so the path to the start copies gains one
+       AND gate. A SKP lost before the first complete round after a reset
+       or pause is still paired wrongly (specification, Deskew).
+     - ``skew`` run, ``case_deskew_leading_lane_lost_skp``
    * - F2
      - clk_lane starts after clk_ring: the ring side reads the datapath
        reset from the datapath's own reset registers, frozen at power-up
@@ -473,3 +471,14 @@ sound. Rows F1 to F4 are its findings.
      - The specification and interface require ``ring_in_valid`` low for at
        least one cycle while ``rst_ring_n`` is low.
      - The four-state reset check holds it low.
+   * - F5
+     - Zero skew, ``DESKEW_TIMEOUT`` 255, one SKP lost on lane 3 and the
+       next 84 cycles later: the seven waiting lanes overflow and empty their
+       FIFOs at the next SKP, take the lost SKP's start at the new marker
+       and run four words ahead of lane 3 (24 of 24 flits fail).
+     - serious
+     - A lane whose reader stands at a marker when the flush comes keeps
+       that marker's pair and drops only the words behind it, so the owed
+       start restarts it at the old marker and the next round's start at
+       the new one, as in a lane without overflow.
+     - ``skew`` run, ``case_deskew_overflow_before_next_skp``

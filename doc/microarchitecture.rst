@@ -233,7 +233,11 @@ The reader compares its pair pointer directly with the write pointer, since
 clk_flit and clk_lane are timed as synchronous. To empty the FIFO after an
 overflow, the writer records the marker position and toggles a flush flag at
 the SKP. The reader moves its pointer there at its next clk_flit edge, and
-until then the writer treats the FIFO as empty.
+until then the writer treats the FIFO as empty. When the reader stands at a
+marker pair at that SKP, the writer instead moves its own pointer to the pair
+after the reader's, so that the marker pair stays and the new marker follows
+it. The read pointer then does not move, and a start sampled at the same edge
+leaves the reader at an empty FIFO in front of the new marker.
 
 A reader that samples ``deskew_start`` with a data pair at its pointer
 reads, at the same edge, the first marker pair written ahead of it in place
@@ -552,6 +556,15 @@ clk_lane gate, reset by that site's ``rst_lane``, and loaded from the same
 next value as ``deskew_start`` itself, which stays in the decision region
 for the controller's own feedback. The loop keeps one register each way and
 its latency is unchanged.
+
+A complete round stores each lane's arrival cycle as a 4-bit offset. At each
+clk_lane edge the controller registers a late mask, one bit a lane, from the
+next cycle's elapsed count, the round's base and the offsets, and a report
+under the mask counts as a second report. The mask is a register, so the path
+from the reports to the start copies gains one AND gate. Reports that end a
+round while its start is pending or high are held in a register and open the
+next round. The assembly's ``lanes_active`` (any lane's valid at its
+boundary register) drives the idle count that forgets the offsets.
 
 ``frx_top_registers`` holds the top ring node. The clk_dec values (decision
 status, occupancy, the clk_dec counters and ``RENAK_TIMEOUT``) and the

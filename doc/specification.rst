@@ -385,16 +385,23 @@ round. A lane that did not see the SKP keeps streaming without restarting,
 its data fails FEC or CRC, and the next good SKP realigns it. No lane waits
 for another forever.
 
-One case is not realigned by the next SKP. A lane that misses a SKP while it
-is ahead of every other lane reports the next SKP one SKP spacing, less its
-lead, after the round of the lost SKP has begun. When that time is shorter
-than ``DESKEW_TIMEOUT``, the report counts for the current round, the lane
-restarts one SKP ahead of the others, and every later round pairs them the
-same way while the SKPs keep their spacing. Only a pause in traffic long
-enough to empty the FIFOs, or ``rst_lane_n``, realigns the lane. With SKPs 12
-clk_lane cycles apart this needs a lead of more than 2 ns at the reset value
-of ``DESKEW_TIMEOUT`` (10); with SKPs more than ``DESKEW_TIMEOUT`` plus 8
-cycles apart it cannot occur.
+A lane that leads the others and misses a SKP reports the next SKP one SKP
+spacing, less its lead, after the round of the lost SKP has begun, which can
+be within the skew limit. To tell this report from a late lane's report of
+the current SKP, the top keeps each lane's offset, the cycle of its report
+counted from the first report, from the last round in which all eight lanes
+reported within 9 cycles. The first report of a round fixes the round's base
+as the smallest offset among the lanes that open it. A report that comes 6 or
+more cycles after the lane's offset, measured from that base, is taken as the
+next SKP, and it ends the round as a second report does. The offsets are
+forgotten after ``rst_lane_n``, after two rounds in a row that end without
+every lane, and when no lane has delivered a half for 32 clk_lane cycles,
+because the skew can change while the traffic pauses. Without offsets every
+report within the round counts for it. A SKP lost by a leading lane is
+therefore realigned by the next good SKP except when it is lost before the
+first complete round after a reset or pause, or in the third incomplete round
+in a row. A change of skew by 6 or more cycles without a pause costs the
+flits up to the second SKP after it.
 
 The deskew loop (``lane_skp_seen`` out, ``deskew_start`` back) runs at
 clk_lane with one register each way and takes at most six clk_lane cycles
@@ -409,7 +416,11 @@ that brings the lane nearest the requirements' estimate of 24,000 cells,
 although every valid depth gives far fewer (see Levels). A write to a full FIFO is dropped,
 counted in ``FIFO_OVERFLOWS`` and sets the sticky status bit ``overflow``. A
 lane with ``overflow`` set empties its FIFO at its next SKP, before writing the
-marker. Skew beyond 8 ns can overflow the earliest lane's FIFO; the flits
+marker. If its reader is then stopped at a marker, the pair that carries that
+marker stays, because the round of that SKP still owes the lane a start. The
+start restarts the reader at the old marker, and the new marker follows
+directly, so the lane then waits for the next round as a lane without overflow
+would. Skew beyond 8 ns can overflow the earliest lane's FIFO; the flits
 concerned then fail FEC or CRC and are NAKed.
 
 Lane outputs

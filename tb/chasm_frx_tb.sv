@@ -2682,6 +2682,199 @@ module chasm_frx_tb;
     skp_interval = 64;
   endtask
 
+  // Lose a SKP on a lane that leads the others by more than 2 ns, with
+  // DESKEW_TIMEOUT 10 and SKPs 12 clk_lane cycles apart. That lane reports the
+  // next SKP while the round of the lost one is still open, and the next good
+  // SKP must still realign it with the others.
+  task automatic case_deskew_leading_lane_lost_skp();
+    int lanes [3] = '{3, 3, 6};
+    int leads [3] = '{4, 8, 4};
+    int saved_skews [8];
+    int saved_max_skew;
+    int lane;
+    int fires;
+    bit [15:0] failures;
+    saved_skews = lane_skew;
+    saved_max_skew = max_skew;
+    note("SKP lost on the leading lane, DESKEW_TIMEOUT 10, SKPs 12 clk_lane cycles apart");
+    foreach (lanes[k]) begin
+      lane = lanes[k];
+      note($sformatf("lane %0d leads by %0d ns: flits 0 to 3 with flit 3 failing, SKP corrupted on lane %0d, flits 4 and 5, four SKPs with flits 6 to 13, SKP, flits 14 to 33",
+                     lane, leads[k], lane));
+      pause_stream(60.0);
+      lane_reset(lane_reset_min_ns());
+      foreach (lane_skew[other]) lane_skew[other] = leads[k];
+      lane_skew[lane] = 0;
+      max_skew = leads[k];
+      latency_enforce = 0;
+      set_weights(50, 40, 10, 0, 0, 0, 0, 0, 0);
+      tx_explicit_chance = 0.0;
+      command_override[0] = 0;
+      command_override[6] = 6;
+      plan_copy(3, 0, ERR_UNCORRECTABLE);
+
+      // Hold the replay of flit 3 until after the fifth good SKP, so that
+      // every SKP before it is followed by exactly two new flits
+      nak_delay_for[3] = 40.0;
+      fires = tx_timer_fires;
+      start_message_log();
+
+      // Send flits 0 to 3 in pairs after SKPs
+      skp_interval = 2;
+      tx_budget = 4;
+      start_link();
+      while (tx_budget > 0) @(negedge clk_lane);
+
+      // Lose the next SKP on the leading lane
+      skp_corrupt_lanes = 8'(1 << lane);
+      skp_corrupt_word = k;
+      skp_corrupt_byte = 1 + 3 * k;
+      unknown_phase = 1;
+      tx_budget = 2;
+      while (tx_budget > 0) @(negedge clk_lane);
+
+      // Send four good SKPs with two flits each, then a SKP and 20 flits
+      unknown_phase = 0;
+      tx_budget = 28;
+      while (tx_next <= 14) @(negedge clk_lane);
+      skp_interval = 200;
+      while (tx_budget > 0) @(negedge clk_lane);
+      wait_released(1000.0);
+      message_log_on = 0;
+
+      // Check the flits after the first good SKP
+      if (rel_next != tx_next || tx_acked != tx_next - 1) begin
+        ring_read(8, 'h12, failures);
+        fail($sformatf("Deskew: lane %0d lost a SKP while leading the others by %0d ns, and the flits from 6 on, after the next good SKP, were not all released and acked within 1 us (released %0d, acked up to %0d, %0d sent, FEC_FAILS %0d)",
+                       lane, leads[k], rel_next, tx_acked, tx_next, failures));
+      end else begin
+        note($sformatf("lane %0d: %0d flits released and acked", lane, tx_next));
+      end
+      foreach (message_log_number[m])
+        if (message_log_nak[m] && message_log_number[m] >= 6)
+          fail($sformatf("Deskew: flit %0d, sent after the good SKP that follows the SKP lost on leading lane %0d, was NAKed",
+                         message_log_number[m], lane));
+      if (tx_timer_fires != fires)
+        fail("Deskew: the link partner's replay timer fired after a SKP lost on the leading lane");
+      want(8, 'h17, 'hFFFF, 1, "Deskew: DESKEW_TIMEOUTS after a SKP lost on the leading lane");
+      want(8, 'h04, 'h00FF, 1 << lane, "Deskew: DESKEW_MISSING after a SKP lost on the leading lane");
+      run_checks();
+    end
+    lane_skew = saved_skews;
+    max_skew = saved_max_skew;
+    skp_corrupt_lanes = 0;
+    skp_corrupt_word = 3;
+    skp_corrupt_byte = 7;
+    tx_explicit_chance = 0.3;
+    skp_interval = 64;
+  endtask
+
+  // Lose a SKP on lane 3 with a long DESKEW_TIMEOUT, so that the other seven
+  // lanes overflow while held at their marker and are emptied at the next SKP.
+  // That SKP ends their round, and they must start together with lane 3 at
+  // its marker and not at the start of the round that ended.
+  task automatic case_deskew_overflow_before_next_skp();
+    int timeouts [3] = '{255, 255, 40};
+    int lane_3_lag [3] = '{0, 4, 0};
+    int spacing [3] = '{20, 20, 8};
+    int saved_skews [8];
+    int saved_max_skew;
+    int first_after;
+    int fires;
+    bit [15:0] failures;
+    bit [15:0] value;
+    string overflows;
+    saved_skews = lane_skew;
+    saved_max_skew = max_skew;
+    note("SKP lost on lane 3 while the other lanes overflow at their marker");
+    foreach (timeouts[k]) begin
+      first_after = 4 + spacing[k];
+      note($sformatf("DESKEW_TIMEOUT %0d, lane 3 %0d ns late: flits 0 to 3 with flit 3 failing, SKP corrupted on lane 3, flits 4 to %0d, good SKP %0d clk_lane cycles after it, flits %0d to %0d",
+                     timeouts[k], lane_3_lag[k], first_after - 1, 4 + 4 * spacing[k], first_after, first_after + 23));
+      pause_stream(60.0);
+      lane_reset(lane_reset_min_ns());
+      foreach (lane_skew[other]) lane_skew[other] = 0;
+      lane_skew[3] = lane_3_lag[k];
+      max_skew = lane_3_lag[k];
+      latency_enforce = 0;
+      set_weights(50, 40, 10, 0, 0, 0, 0, 0, 0);
+      tx_explicit_chance = 0.0;
+      command_override[0] = 0;
+      command_override[first_after] = first_after;
+      plan_copy(3, 0, ERR_UNCORRECTABLE);
+
+      // Hold the replay of flit 3 until after the good SKP, which must follow
+      // exactly spacing[k] flits
+      nak_delay_for[3] = 4.0 * real'(spacing[k]) + 40.0;
+      fires = tx_timer_fires;
+      ring_write(8, 'h02, 16'(timeouts[k]));
+      expect_register(8, 'h02, 'h00FF, timeouts[k], "DESKEW_TIMEOUT");
+      start_message_log();
+
+      // Send a SKP and flits 0 to 3
+      skp_interval = 200;
+      tx_budget = 4;
+      start_link();
+      while (tx_budget > 0) @(negedge clk_lane);
+
+      // Lose the next SKP on lane 3 and hold the others at their marker
+      skp_corrupt_lanes = 8'h08;
+      skp_corrupt_word = (2 * k + 1) % 4;
+      skp_corrupt_byte = 6 - k;
+      need_skp = 1;
+      skp_interval = spacing[k];
+      unknown_phase = 1;
+      tx_budget = spacing[k];
+      while (tx_budget > 0) @(negedge clk_lane);
+
+      // Send a good SKP and 24 flits
+      unknown_phase = 0;
+      tx_budget = 24;
+      while (tx_next <= first_after) @(negedge clk_lane);
+      skp_interval = 200;
+      while (tx_budget > 0) @(negedge clk_lane);
+      wait_released(1000.0);
+      message_log_on = 0;
+
+      // Check the flits after the good SKP
+      if (rel_next != tx_next || tx_acked != tx_next - 1) begin
+        ring_read(8, 'h12, failures);
+        fail($sformatf("Deskew: lanes emptied at the SKP after their overflow did not start with lane 3 (DESKEW_TIMEOUT %0d, lane 3 %0d ns late), and the flits from %0d on were not all released and acked within 1 us (released %0d, acked up to %0d, %0d sent, FEC_FAILS %0d)",
+                       timeouts[k], lane_3_lag[k], first_after, rel_next, tx_acked, tx_next, failures));
+      end else begin
+        note($sformatf("DESKEW_TIMEOUT %0d: %0d flits released and acked", timeouts[k], tx_next));
+      end
+      foreach (message_log_number[m])
+        if (message_log_nak[m] && message_log_number[m] >= first_after)
+          fail($sformatf("Deskew: flit %0d, sent after the SKP that emptied the overflowed FIFOs, was NAKed (DESKEW_TIMEOUT %0d)",
+                         message_log_number[m], timeouts[k]));
+      if (tx_timer_fires != fires)
+        fail("Deskew: the link partner's replay timer fired after an overflow at a lost SKP");
+
+      // Check one forced start and an overflow on every lane but lane 3
+      want(8, 'h17, 'hFFFF, 1, "Deskew: DESKEW_TIMEOUTS after lane 3 lost a SKP and the others overflowed");
+      want(8, 'h04, 'h00FF, 'h08, "Deskew: DESKEW_MISSING after lane 3 lost a SKP and the others overflowed");
+      run_checks();
+      overflows = "";
+      for (int other = 0; other < 8; other++) begin
+        ring_read(other, 'h05, value);
+        if ((other == 3) != (value == 0))
+          overflows = {overflows, $sformatf(" lane %0d %0d,", other, value)};
+      end
+      if (overflows != "")
+        fail($sformatf("Deskew: FIFO_OVERFLOWS after lane 3 lost a SKP (%s), expected a count on every lane but lane 3",
+                       overflows.substr(1, overflows.len() - 2)));
+    end
+    lane_skew = saved_skews;
+    max_skew = saved_max_skew;
+    ring_write(8, 'h02, DESKEW_TIMEOUT_RESET);
+    skp_corrupt_lanes = 0;
+    skp_corrupt_word = 3;
+    skp_corrupt_byte = 7;
+    tx_explicit_chance = 0.3;
+    skp_interval = 64;
+  endtask
+
   task automatic test_skew();
     bit [15:0] value;
     bit [15:0] overflows [8];
@@ -2821,6 +3014,8 @@ module chasm_frx_tb;
     case_deskew_after_lost_skp();
     case_deskew_realign_positions();
     case_deskew_timeout_past_next_skp();
+    case_deskew_leading_lane_lost_skp();
+    case_deskew_overflow_before_next_skp();
   endtask
 
   // Write a control and hit the write with a reset at a chosen offset

@@ -39,6 +39,9 @@ module frx_deskew_fifo
   logic                 flush_seen;
 
   logic                 flush_pending;
+  logic                 head_waiting;
+  logic [PAIR_BITS-1:0] kept_pair_next;
+  logic                 kept_wrap_next;
   logic                 full;
   logic                 pad;
   logic                 write_entry;
@@ -102,6 +105,15 @@ module frx_deskew_fifo
     end
   end
 
+  // Keep a marker pair that waits for its start at the head
+  // The round of that marker still owes the lane a start, so the flush drops
+  // only the words behind the pair. The start then restarts the reader at
+  // the old marker, as in a lane that did not overflow, and the new marker
+  // follows directly behind it.
+  assign head_waiting = !flush_pending && pair_available && head_marker;
+  assign kept_pair_next = (read_pair == PAIR_BITS'(DESKEW_PAIRS - 1)) ? '0 : read_pair + PAIR_BITS'(1);
+  assign kept_wrap_next = (read_pair == PAIR_BITS'(DESKEW_PAIRS - 1)) ? !read_wrap : read_wrap;
+
   // update write pointer, overflow and flush
   always_ff @(posedge clk_lane) begin
     if (rst_lane) begin
@@ -118,7 +130,12 @@ module frx_deskew_fifo
       write_odd <= write_odd_next;
       write_wrap <= write_wrap_next;
       overflow_event <= word_write && full;
-      if (word_skp && overflow) begin
+      if (word_skp && overflow && head_waiting) begin
+        overflow <= 1'b0;
+        write_pair <= kept_pair_next;
+        write_odd <= 1'b0;
+        write_wrap <= kept_wrap_next;
+      end else if (word_skp && overflow) begin
         overflow <= 1'b0;
         flush_toggle <= !flush_toggle;
         flush_pair <= write_pair_next;

@@ -105,6 +105,7 @@ module chasm_frx (
   logic [6:0]           alloc_next_taken;
   logic [6:0]           alloc_next_kept;
   logic [1023:0]        boundary_data;
+  logic                 lanes_active;
   logic                 combined_valid;
   logic [23:0]          combined_syndrome0;
   logic [23:0]          combined_syndrome1;
@@ -678,6 +679,7 @@ module chasm_frx (
     .site_clk_lane     (site_clk_lane),
     .site_rst_lane     (site_rst_lane),
     .lane_skp_seen     (lane_skp_seen),
+    .lanes_active      (lanes_active),
     .deskew_timeout    (deskew_timeout),
     .deskew_start_lane (deskew_start),
     .deskew_missing    (deskew_missing),
@@ -697,6 +699,7 @@ module chasm_frx (
     .lane_half          (lane_half),
     .alloc_slot         (alloc_slot),
     .boundary_data      (boundary_data),
+    .lanes_active       (lanes_active),
     .combined_valid     (combined_valid),
     .combined_syndrome0 (combined_syndrome0),
     .combined_syndrome1 (combined_syndrome1),

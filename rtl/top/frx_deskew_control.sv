@@ -6,6 +6,7 @@ module frx_deskew_control (
   input  logic [7:0]  site_clk_lane,
   input  logic [7:0]  site_rst_lane,
   input  logic [7:0]  lane_skp_seen,
+  input  logic        lanes_active,
   input  logic [7:0]  deskew_timeout,
   output logic [7:0]  deskew_start_lane,
   output logic [7:0]  deskew_missing,
@@ -13,12 +14,18 @@ module frx_deskew_control (
 );
 
   localparam logic [7:0] TIMEOUT_MINIMUM = 8'd4;
+  localparam logic [3:0] OFFSET_LIMIT = 4'd9;
+  localparam logic [8:0] LATE_MARGIN = 9'd6;
+  localparam logic [5:0] IDLE_LIMIT = 6'd32;
 
   logic [7:0] reported;
   logic [7:0] seen;
+  logic [7:0] held;
+  logic [7:0] late;
   logic       collecting;
   logic [7:0] elapsed;
   logic [7:0] timeout_limit;
+  logic [7:0] current;
   logic       second;
   logic [7:0] members;
   logic       complete;
@@ -33,6 +40,24 @@ module frx_deskew_control (
   logic [7:0] start_lanes;
   logic [7:0] start_lanes_next;
 
+  logic [3:0] offset [8];
+  logic [3:0] arrival [8];
+  logic       offsets_known;
+  logic [1:0] misses;
+  logic       active;
+  logic [5:0] idle;
+  logic [3:0] base;
+  logic [7:0] opening_lanes;
+  logic [3:0] opening_base;
+  logic [7:0] seen_next;
+  logic [7:0] held_next;
+  logic       collecting_next;
+  logic [7:0] elapsed_next;
+  logic [3:0] base_next;
+  logic [3:0] learned [8];
+  logic       learned_fit;
+  logic       known_next;
+
   // Capture the lane pulses at the boundary
   always_ff @(posedge clk_lane) begin
     if (rst_lane)
@@ -43,11 +68,13 @@ module frx_deskew_control (
 
   assign timeout_limit = (deskew_timeout < TIMEOUT_MINIMUM) ? TIMEOUT_MINIMUM : deskew_timeout;
 
-  // End the round at a lane's next SKP
-  // A lane that reports again has seen the next SKP, so the round ends
-  // without the new reports, which open the next round.
-  assign second = |(seen & reported);
-  assign members = second ? seen : (seen | reported);
+  // Sort the reports into this round and the next
+  // A lane that reports again has seen the next SKP. So has a lane whose
+  // report comes well after its offset in the last complete round, which
+  // tells a leading lane's next SKP from a late lane's current one.
+  assign current = reported & ~late;
+  assign second = |(reported & (seen | late)) | (|held);
+  assign members = second ? seen : (seen | current);
   assign complete = &members;
   assign expired = collecting & (elapsed >= timeout_limit);
 
@@ -57,26 +84,134 @@ module frx_deskew_control (
   assign busy = pending | deskew_start;
   assign ready = (collecting | (|reported)) & (complete | expired | second) & ~busy;
 
+  // Take the opening lanes' earliest offset as the round's base
+  assign opening_lanes = (ready & second) ? (reported | held) : reported;
+
+  always_comb begin
+    opening_base = OFFSET_LIMIT;
+    for (int lane = 0; lane < 8; lane++)
+      if (opening_lanes[lane] && offset[lane] < opening_base)
+        opening_base = offset[lane];
+  end
+
   // Collect the reports from the first one on
+  // Reports that end a round while its start waits are held for the next.
+  always_comb begin
+    seen_next = seen;
+    held_next = held;
+    collecting_next = collecting;
+    elapsed_next = elapsed;
+    base_next = base;
+    if (ready & second) begin
+      seen_next = reported | held;
+      held_next = '0;
+      collecting_next = 1'b1;
+      elapsed_next = 8'd1;
+      base_next = opening_base;
+    end else if (ready) begin
+      seen_next = '0;
+      held_next = '0;
+      collecting_next = 1'b0;
+      elapsed_next = '0;
+    end else if (collecting | (|reported)) begin
+      if (second)
+        held_next = held | reported;
+      else
+        seen_next = members;
+      if (!collecting)
+        base_next = opening_base;
+      collecting_next = 1'b1;
+      if (elapsed != 8'hFF)
+        elapsed_next = elapsed + 8'd1;
+    end
+  end
+
   always_ff @(posedge clk_lane) begin
     if (rst_lane) begin
       seen <= '0;
+      held <= '0;
       collecting <= 1'b0;
       elapsed <= '0;
-    end else if (ready & second) begin
-      seen <= reported;
-      collecting <= 1'b1;
-      elapsed <= 8'd1;
-    end else if (ready) begin
-      seen <= '0;
-      collecting <= 1'b0;
-      elapsed <= '0;
-    end else if (collecting | (|reported)) begin
-      seen <= members;
-      collecting <= 1'b1;
-      if (elapsed != 8'hFF)
-        elapsed <= elapsed + 8'd1;
+      base <= '0;
+    end else begin
+      seen <= seen_next;
+      held <= held_next;
+      collecting <= collecting_next;
+      elapsed <= elapsed_next;
+      base <= base_next;
     end
+  end
+
+  // Mark the lanes whose report would be of the next SKP
+  always_ff @(posedge clk_lane) begin
+    if (rst_lane)
+      late <= '0;
+    else
+      for (int lane = 0; lane < 8; lane++)
+        late[lane] <= offsets_known & collecting_next
+                    & ({1'b0, elapsed_next} + {5'd0, base_next} >= {5'd0, offset[lane]} + LATE_MARGIN);
+  end
+
+  // Record each lane's arrival within the round
+  always_ff @(posedge clk_lane) begin
+    for (int lane = 0; lane < 8; lane++)
+      if (rst_lane)
+        arrival[lane] <= '0;
+      else if (ready & second)
+        arrival[lane] <= '0;
+      else if (current[lane] & ~seen[lane])
+        arrival[lane] <= (elapsed > 8'd15) ? 4'd15 : elapsed[3:0];
+  end
+
+  // Learn the offsets from a complete round
+  always_comb begin
+    learned_fit = 1'b1;
+    for (int lane = 0; lane < 8; lane++) begin
+      learned[lane] = seen[lane] ? arrival[lane] : ((elapsed > 8'd15) ? 4'd15 : elapsed[3:0]);
+      if (learned[lane] > OFFSET_LIMIT)
+        learned_fit = 1'b0;
+    end
+  end
+
+  // Forget the offsets after two incomplete rounds in a row or a pause
+  // Skew can change while the traffic pauses, and stale offsets would take
+  // a lane's current SKP for its next.
+  always_ff @(posedge clk_lane) begin
+    if (rst_lane) begin
+      active <= 1'b0;
+      idle <= '0;
+    end else begin
+      active <= lanes_active;
+      if (active)
+        idle <= '0;
+      else if (idle != IDLE_LIMIT)
+        idle <= idle + 6'd1;
+    end
+  end
+
+  assign known_next = (ready & complete) ? learned_fit
+                    : (ready & (misses == 2'd1)) ? 1'b0
+                    : offsets_known;
+
+  always_ff @(posedge clk_lane) begin
+    if (rst_lane) begin
+      offsets_known <= 1'b0;
+      misses <= '0;
+    end else begin
+      offsets_known <= known_next & (idle != IDLE_LIMIT);
+      if (ready & complete)
+        misses <= '0;
+      else if (ready & (misses != 2'd2))
+        misses <= misses + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk_lane) begin
+    for (int lane = 0; lane < 8; lane++)
+      if (rst_lane)
+        offset[lane] <= '0;
+      else if (ready & complete)
+        offset[lane] <= learned[lane];
   end
 
   // Record a forced start
