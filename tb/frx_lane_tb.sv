@@ -146,6 +146,9 @@ module frx_lane_tb;
   bit overflow;
   bit flush_pending;
   longint flush_pair;
+  longint kept_pair;
+  longint kept_edge;
+  longint flush_edge;
   int os_count;
   bit os_match;
   bit skp_flag;
@@ -179,6 +182,7 @@ module frx_lane_tb;
   int open_starts [2];
   int open_starts_stale;
   int empty_starts;
+  int kept_pairs;
   int flushes;
   int halves_checked;
   int skp_sent;
@@ -228,8 +232,14 @@ module frx_lane_tb;
     target = read_pair;
     if (head_marker) begin
       result.half = 1'b0;
-      result.rule = flushed ? "Deskew: a start after an overflowed lane's next SKP delivers that SKP's marker pair, with the words before it emptied"
-                            : "Deskew: a start at a marker delivers the marker's pair with half 0";
+      if (flushed)
+        result.rule = "Deskew: a start after an overflowed lane's next SKP delivers that SKP's marker pair, with the words before it emptied";
+      else if (read_pair == kept_pair)
+        result.rule = "Deskew: a reader stopped at a marker at an overflowed lane's next SKP keeps that marker's pair for the start it is owed";
+      else if (read_pair == kept_pair + 1)
+        result.rule = "Deskew: the marker of an overflowed lane's next SKP follows its kept marker pair directly and waits for the next start";
+      else
+        result.rule = "Deskew: a start at a marker delivers the marker's pair with half 0";
       flushed = 1'b0;
       marker_starts++;
       for (longint q = read_pair + 1; pair_written(q); q++)
@@ -293,8 +303,10 @@ module frx_lane_tb;
   endfunction
 
   // Step the writer at a clk_lane edge
-  // The full check uses the reader as it stood before this edge.
+  // The full check and the choice between keeping the head pair and a flush
+  // use the reader as it stood before this edge.
   function automatic void writer_step(longint reader_before, bit flush_before);
+    bit head_waiting;
     skp_flag = 1'b0;
     if (!in_valid)
       return;
@@ -316,12 +328,22 @@ module frx_lane_tb;
           skp_flag = 1'b1;
           aligned = 1'b1;
           marker_next = 1'b1;
+          head_waiting = !flush_before && pair_written(reader_before) && slot_marker[slot_of(2 * reader_before)];
           if (write_entry % 2 == 1)
             write_slot('0, 1'b0, 1'b0, -1);
-          if (overflow) begin
+
+          // Keep the marker pair that waits for its start, drop the rest
+          if (overflow && head_waiting) begin
+            overflow = 1'b0;
+            write_entry = 2 * (reader_before + 1);
+            kept_pair = reader_before;
+            kept_edge = lane_edges;
+            kept_pairs++;
+          end else if (overflow) begin
             overflow = 1'b0;
             flush_pending = 1'b1;
             flush_pair = write_entry / 2;
+            flush_edge = lane_edges;
             flushes++;
           end
         end
@@ -357,6 +379,7 @@ module frx_lane_tb;
         read_pair = 0;
         last_half = 1'b0;
         flushed = 1'b0;
+        kept_pair = -1;
       end else begin
         read_register = reader_step();
       end
@@ -368,6 +391,7 @@ module frx_lane_tb;
       marker_next = 1'b0;
       overflow = 1'b0;
       flush_pending = 1'b0;
+      kept_pair = -1;
       os_count = 0;
       skp_flag = 1'b0;
     end else begin
@@ -445,6 +469,36 @@ module frx_lane_tb;
       fail($sformatf("Lane partials: lane_crc 0x%016h, expected 0x%016h for the delivered half", lane_crc, half_crc(lane_data, expected.half)));
   endfunction
 
+  // Halves seen at the pins while a case watches
+  typedef struct {
+    longint lane_edge;
+    int low_word;
+    int high_word;
+    bit half;
+  } seen_t;
+
+  bit watching;
+  seen_t seen [$];
+
+  function automatic void watch_outputs();
+    seen_t entry;
+    if (!watching || lane_edges % 2 != 0 || lane_valid !== 1'b1)
+      return;
+    entry.lane_edge = lane_edges;
+    entry.low_word = int'(lane_data[31:0]);
+    entry.high_word = int'(lane_data[95:64]);
+    entry.half = lane_half;
+    seen.push_back(entry);
+  endfunction
+
+  // Find the first half seen at or after a clk_lane edge
+  function automatic int seen_from(longint from_edge);
+    foreach (seen[i])
+      if (seen[i].lane_edge >= from_edge)
+        return i;
+    return -1;
+  endfunction
+
   // Start scheduling
   // A start is planned for a clk_flit edge. With +wide_start it is also
   // high in the clk_lane cycle before, as the top drives it.
@@ -480,6 +534,7 @@ module frx_lane_tb;
     @(negedge clk_lane);
     model_edge();
     check_outputs();
+    watch_outputs();
     plan_auto_start();
   endtask
 
@@ -666,25 +721,109 @@ module frx_lane_tb;
       fail($sformatf("bench: start with no marker ahead at pair %0d was not placed", slot));
   endtask
 
-  // Overflow a stalled reader's FIFO, then flush it at the next SKP
-  task automatic run_flush_case(int slot);
+  // Check that a start delivered a marker's pair as the half seen at index
+  function automatic void check_start_half(int index, longint start_edge, int marker, string rule);
+    if (index < 0 || index >= seen.size()) begin
+      fail($sformatf("%s: no half after the start, expected words %0d and %0d", rule, marker, marker + 1));
+      return;
+    end
+    if (seen[index].lane_edge != start_edge + 2 || seen[index].low_word != marker || seen[index].high_word != marker + 1 || seen[index].half)
+      fail($sformatf("%s: the half holds words %0d and %0d with half %b, %0d clk_flit cycles after the start, expected words %0d and %0d with half 0 one cycle after it",
+                     rule, seen[index].low_word, seen[index].high_word, seen[index].half, (seen[index].lane_edge - start_edge) / 2, marker, marker + 1));
+  endfunction
+
+  // Overflow the FIFO behind a reader at a marker, then send the next SKP
+  task automatic run_flush_case(int slot, bit streaming, bit start_at_skp);
+    int kept_before;
     int flushes_before;
+    int old_marker;
+    int last_old;
+    int new_marker;
+    longint first_start;
+    longint second_start;
+    int index;
+    kept_before = kept_pairs;
     flushes_before = flushes;
     move_writer(slot);
+    seen.delete();
+    watching = 1'b1;
+
+    // Fill the FIFO past full behind the old marker
     send_skp(1'b1);
+    old_marker = words_sent;
     send_data(DEPTH + 1 + int'($urandom % 6));
+
+    // Start the reader, so that it streams through the old words at the SKP
+    if (streaming) begin
+      align_to_flit();
+      first_start = lane_edges + 2;
+      plan_start(first_start);
+      send_data(int'($urandom % 10));
+    end
+
+    // Sample the owed start at the SKP's recognition
+    // The lane recognizes a SKP five clk_lane edges after its first word is
+    // driven, so the SKP must begin after an odd edge to meet a clk_flit edge.
+    if (start_at_skp) begin
+      if (lane_edges % 2 == 0)
+        idle(1);
+      first_start = lane_edges + 5;
+      plan_start(first_start);
+    end
+
+    // Send the next SKP and the new marker
+    last_old = words_sent - 1;
     send_skp(1'b1);
     idle($urandom % 4);
+    new_marker = words_sent;
     send_data(2 * (1 + int'($urandom % 6)));
     idle(4);
     align_to_flit();
     if (!reader_at_marker())
-      fail("bench: reader not at the marker after the flush");
-    plan_start(lane_edges + 2 + 2 * longint'($urandom % 3));
-    idle(10);
+      fail("bench: reader not at a marker after the overflowed lane's next SKP");
+
+    // Plan the owed start and the next round's start
+    if (!streaming && !start_at_skp) begin
+      first_start = lane_edges + 2 + 2 * longint'($urandom % 3);
+      plan_start(first_start);
+      second_start = first_start + 2 + 2 * longint'($urandom % 3);
+    end else begin
+      second_start = lane_edges + 2 + 2 * longint'($urandom % 3);
+    end
+    plan_start(second_start);
+    idle(int'(second_start - lane_edges));
     drain();
-    if (flushes != flushes_before + 1)
-      fail("bench: overflow case did not flush");
+    watching = 1'b0;
+
+    // Check the model's choice at the SKP
+    if (streaming && (flushes != flushes_before + 1 || kept_pairs != kept_before))
+      fail("bench: overflow behind a streaming reader did not empty the FIFO");
+    if (!streaming && (kept_pairs != kept_before + 1 || flushes != flushes_before))
+      fail("bench: overflow behind a stopped reader did not keep its marker pair");
+    if (start_at_skp && kept_edge != first_start)
+      fail("bench: the owed start was not sampled at the SKP's recognition");
+
+    // Check the halves of the starts at the pins
+    if (!streaming) begin
+      check_start_half(0, first_start, old_marker,
+                       "Deskew: the start owed to an overflowed lane stopped at a marker delivers that marker's kept pair");
+      check_start_half(1, second_start, new_marker,
+                       "Deskew: the next start delivers the new SKP's marker pair, directly after the kept pair");
+      note($sformatf("pair %0d: marker pair kept at the SKP, starts %0d and %0d clk_flit cycles after it",
+                     slot, (first_start - kept_edge) / 2, (second_start - kept_edge) / 2));
+    end else begin
+      index = seen_from(second_start + 2);
+      check_start_half(index, second_start, new_marker,
+                       "Deskew: a start after an overflowed lane's next SKP delivers that SKP's marker pair");
+      if (index < 1)
+        fail("Deskew: an overflowed lane empties its FIFO at its next SKP: no half of the old words was seen");
+      else if (seen[index - 1].low_word >= last_old - 1 || seen[index - 1].lane_edge > flush_edge + 2)
+        fail($sformatf("Deskew: an overflowed lane empties its FIFO at its next SKP: the half before the new marker's pair holds word %0d, %0d clk_lane cycles after the SKP, expected a word before %0d no later than 2 cycles after it",
+                       seen[index - 1].low_word, seen[index - 1].lane_edge - flush_edge, last_old - 1));
+      else
+        note($sformatf("pair %0d: FIFO emptied at a SKP recognized %0s, %0d words dropped",
+                       slot, flush_edge % 2 == 0 ? "at a clk_flit edge" : "between clk_flit edges", last_old - seen[index - 1].high_word));
+    end
   endtask
 
   // Run summary
@@ -701,10 +840,15 @@ module frx_lane_tb;
       fail("bench: starts with no marker ahead were not reached on both sides of the FIFO's end");
     if (marker_starts_ahead == 0)
       fail("bench: no start at a marker with a second marker written ahead");
+    if (kept_pairs == 0)
+      fail("bench: no overflowed lane kept the marker pair that its reader waited at");
+    if (flushes == 0)
+      fail("bench: no overflowed lane emptied its FIFO at its next SKP");
 
     note($sformatf("%0d halves checked, %0d SKPs sent (%0d corrupted), %0d data words", halves_checked, skp_sent, skp_corrupted, words_sent));
-    note($sformatf("starts: %0d at a marker (%0d with another marker ahead), %0d short of a marker, %0d with no marker ahead (%0d within the FIFO, %0d across its end, %0d with a stale marker beyond the writer), %0d with nothing to read, %0d flushes",
-                   marker_starts, marker_starts_ahead, jumps, open_starts[0] + open_starts[1], open_starts[0], open_starts[1], open_starts_stale, empty_starts, flushes));
+    note($sformatf("starts: %0d at a marker (%0d with another marker ahead), %0d short of a marker, %0d with no marker ahead (%0d within the FIFO, %0d across its end, %0d with a stale marker beyond the writer), %0d with nothing to read",
+                   marker_starts, marker_starts_ahead, jumps, open_starts[0] + open_starts[1], open_starts[0], open_starts[1], open_starts_stale, empty_starts));
+    note($sformatf("overflows: %0d marker pairs kept, %0d FIFOs emptied", kept_pairs, flushes));
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -778,10 +922,18 @@ module frx_lane_tb;
       run_open_case(slot, 7 + int'($urandom % 6));
     end
 
-    // Overflow and flush
-    note("overflow of a stalled reader and flush at the next SKP");
+    // Overflow behind a stopped reader
+    // The first case puts the old marker in the last pair, so that the
+    // writer wraps to the new marker's pair.
+    note("overflow behind a reader stopped at a marker, marker pair kept at the next SKP");
+    run_flush_case(PAIRS - 1, 1'b0, 1'b0);
+    run_flush_case(int'($urandom % PAIRS), 1'b0, 1'b1);
+    run_flush_case(int'($urandom % PAIRS), 1'b0, 1'b0);
+
+    // Overflow behind a streaming reader
+    note("overflow with the reader streaming, FIFO emptied at the next SKP");
     for (int i = 0; i < 3; i++)
-      run_flush_case(int'($urandom % PAIRS));
+      run_flush_case(int'($urandom % PAIRS), 1'b1, 1'b0);
 
     // Normal traffic again
     note("streaming flits after the cases");
