@@ -103,19 +103,22 @@ lane-route: $(LANE)/route.odb
 
 # Lane timing ECO on the extracted routed database
 $(LANE)/eco.stamp: $(LANE)/route.odb FORCE
-	@$(call stamp,$(LANE)/route.odb flow/eco.tcl flow/balance.tcl flow/checks.tcl constraints/frx_lane.func.sdc constraints/frx_lane.scan_shift.sdc constraints/frx_lane.loads.sdc,$(PLACE_VT) $(LANE_ECO_HOLD_MARGIN) $(LANE_ECO_THREADS))
+	@$(call stamp,$(LANE)/route.odb flow/eco.tcl flow/balance.tcl flow/checks.tcl flow/top_setup_slacks.tcl constraints/frx_lane.func.sdc constraints/frx_lane.scan_shift.sdc constraints/frx_lane.loads.sdc,$(PLACE_VT) $(LANE_ECO_HOLD_MARGIN) $(LANE_ECO_SETUP) $(LANE_ECO_THREADS))
 
 $(LANE)/eco.odb: $(LANE)/eco.stamp
 	@echo "lane: timing ECO"
 	OUT=$(LANE) SDC=constraints/frx_lane.func.sdc FLOW_VT="$(PLACE_VT)" MACROS="" ECO_CORNERS="SS FF" ECO_PHASE=extract \
 	  $(OPENROAD) flow/eco.tcl > $(LANE)/eco_extract.log 2>&1
-	OUT=$(LANE) SDC=constraints/frx_lane.func.sdc FLOW_VT="$(PLACE_VT)" MACROS="" ECO_CORNERS="SS FF" ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) \
+	OUT=$(LANE) SDC=constraints/frx_lane.func.sdc FLOW_VT="$(PLACE_VT)" MACROS="" ECO_CORNERS="SS FF" ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) ECO_SETUP=$(LANE_ECO_SETUP) \
 	  $(call OPENROAD_AT,$(LANE_ECO_THREADS)) flow/eco.tcl > $(LANE)/eco.log 2>&1
 	grep -E "^eco:|violations =" $(LANE)/eco.log | tail -n 6
 	@echo "lane: hold ECO in scan shift"
 	OUT=$(LANE) SDC=constraints/frx_lane.scan_shift.sdc FLOW_VT="$(PLACE_VT)" MACROS="" ECO_CORNERS="SS FF" ECO_PHASE=extract IN=eco \
 	  $(OPENROAD) flow/eco.tcl > $(LANE)/eco_scan_extract.log 2>&1
+	OUT=$(LANE) SDC=constraints/frx_lane.func.sdc FLOW_VT="$(PLACE_VT)" MACROS="" IN=eco \
+	  $(OPENROAD) flow/top_setup_slacks.tcl > $(LANE)/eco_setup_slacks.log 2>&1
 	OUT=$(LANE) SDC=constraints/frx_lane.scan_shift.sdc FLOW_VT="$(PLACE_VT)" MACROS="" ECO_CORNERS="SS FF" ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) ECO_SCAN_ENABLE=sdc IN=eco \
+	  ECO_SETUP_SLACKS=$(LANE)/eco_setup_SS.txt \
 	  $(call OPENROAD_AT,$(LANE_ECO_THREADS)) flow/eco.tcl > $(LANE)/eco_scan.log 2>&1
 	grep -E "^eco:|violations =" $(LANE)/eco_scan.log | tail -n 6
 

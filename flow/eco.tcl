@@ -181,10 +181,99 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 upsize_slew_drivers 0.9
 if {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP)} {
+  # Setup repair needs wire values for its new buffers' nets
+  if {!$top_level} {
+    source $platform_dir/setRC.tcl
+  }
   repair_timing -setup -setup_margin 0 -max_buffer_percent 2 -skip_gate_cloning
   puts "eco: after setup repair, setup [format %.2f [eco_slack max]] ps"
 }
+# Keep the scan-shift round's hold buffers off the functional input cones
+# This session times only scan shift, where setup has 100 ns. A delay cell
+# that it put on rst_lane's port net to gain 3 ps at one synchroniser
+# delayed every reset path and missed func setup at SS by 52 ps, and on the
+# net after the port's buffer by 211 ps. The nets from the functional input
+# ports to the first flip-flops are left alone, and the endpoints that they
+# leave short get a delay cell at the pin, within the pin's func setup slack
+# at SS (ECO_SETUP_SLACKS).
+set scan_round [expr {[info exists ::env(ECO_SCAN_ENABLE)] && $::env(ECO_SCAN_ENABLE) eq "sdc"}]
+if {$scan_round} {
+  set cone [dict create]
+  set queue {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || [string match scan_* $name] || [string match clk_* $name]} continue
+    if {[$bterm getNet] ne "NULL"} {
+      lappend queue [$bterm getNet]
+    }
+  }
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $cone [$net getName]]} continue
+    dict set cone [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isSequential] || [regexp {^(DFF|SDF|DLL|DHL|ICG)} [$master getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  dict for {name flag} $cone {
+    set_dont_touch [get_nets $name]
+  }
+  puts "eco: [dict size $cone] nets from the functional inputs to the first flip-flops kept free of hold buffers"
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+if {$scan_round} {
+  set slacks [dict create]
+  set file [open $::env(ECO_SETUP_SLACKS)]
+  foreach line [split [read $file] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {[llength $line] != 2 || ![string is double [lindex $line 1]]} {
+      error "eco: setup slack line not understood: $line"
+    }
+    dict set slacks [lindex $line 0] [lindex $line 1]
+  }
+  close $file
+  dict for {name flag} $cone {
+    unset_dont_touch [get_nets $name]
+  }
+  set count 0
+  set held [dict create]
+  set added [dict create]
+  for {set round 1} {$round <= 6} {incr round} {
+    set inserted 0
+    foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $hold_margin] {
+      set pin [get_property $path endpoint]
+      set name [get_full_name $pin]
+      if {[llength [get_ports -quiet $name]]} continue
+      set setup [expr {[dict exists $slacks $name] ? [dict get $slacks $name] : 300.0}]
+      set spent [expr {[dict exists $added $name] ? [dict get $added $name] : 0.0}]
+      # A delay cell takes at most 40 ps at SS
+      if {$setup - $spent - 40.0 < 10.0} {
+        dict set held $name [list [get_property $path slack] $setup]
+        continue
+      }
+      incr count
+      insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+        -buffer_name hold_pin_$count -net_name hold_pin_${count}_net
+      dict set added $name [expr {$spent + 40.0}]
+      incr inserted
+    }
+    puts "eco: pin hold round $round, $inserted delay cells"
+    if {!$inserted} break
+  }
+  puts "eco: $count delay cells at endpoint pins, [dict size $held] endpoints left for their setup slack at SS"
+  dict for {name entry} $held {
+    puts "eco: hold at $name left at [format %.1f [lindex $entry 0]] ps, setup at SS [format %.1f [lindex $entry 1]] ps"
+  }
+}
 puts "eco: after repair, setup [format %.2f [eco_slack max]] ps, hold [format %.2f [eco_slack min]] ps (changed nets on wire-load estimates)"
 
 # Legalize the new and resized cells. At the top every unchanged cell is

@@ -110,6 +110,10 @@ TOP_ROUTE_REPAIR_ROUNDS = 3
 # The lane keeps 6 ps, since hold inside a partition reads a few ps worse in
 # flat timing across the hierarchy than on the partition alone.
 LANE_ECO_HOLD_MARGIN = 6
+# The lane's func round also repairs setup. The tenth build's route left
+# -2.2 ps at SS on the flow's extraction and -1.3 ps at sign-off, on two
+# FIFO write paths from the read pointer.
+LANE_ECO_SETUP = 1
 # The top's ECO repairs only when this is 1. Its hold repair puts delay
 # cells at the failing pins, within each pin's setup slack at SS; the
 # resizer's own hold repair legalized every cell between its moves and

@@ -1,6 +1,7 @@
-# Setup slack at SS of the top's endpoints
-# The top's hold ECO at FF keeps each pin's hold buffers within the setup
-# slack that the pin has here, on the same extracted parasitics.
+# Setup slack at SS of the endpoints
+# The top's hold ECO at FF and the lane's scan-shift round keep each pin's
+# delay cells within the setup slack that the pin has here, on the same
+# extracted parasitics.
 source flow/platform.tcl
 source flow/checks.tcl
 read_corners SS
