@@ -735,6 +735,69 @@ proc scan_stitch {report end_port} {
       }
     }
 
+    # Retime the scan input ahead of a hardened block
+    # In func the port is timed at 1 GHz from its input budget, and a block's
+    # scan input adds the block's own setup. A port wired straight across the
+    # core into an east lane's chain missed setup, so the plain end_clock
+    # flop of the chain nearest the port takes the port and drives the block.
+    set driver [dict get $chain driver]
+    set entry ""
+    if {$driver ne "" && [llength $members] > 1} {
+      set port_net [dict get $chain start]
+      set block_input ""
+      foreach iterm [$port_net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          set block_input $iterm
+        }
+      }
+      if {$block_input eq ""} {
+        error "scan stitch: scan_in\[$index\] reaches no hardened block"
+      }
+      set port [scan_pin_centre [dict get $chain in]]
+      set best -1
+      set best_distance 0
+      for {set position 0} {$position < [llength $members] - 1} {incr position} {
+        set flop [lindex $members $position]
+        if {[dict exists $stages $flop] || [dict get $clock_of $flop] ne $end_clock} continue
+        if {[dict get $clock_of [lindex $members $position+1]] ne $end_clock} continue
+        set plain 0
+        for {set member [expr {$position - 1}]} {$member >= 0 && [dict get $clock_of [lindex $members $member]] eq $end_clock} {incr member -1} {
+          if {![dict exists $stages [lindex $members $member]]} {
+            set plain 1
+          }
+        }
+        for {set member [expr {$position + 1}]} {$member < [llength $members] && [dict get $clock_of [lindex $members $member]] eq $end_clock} {incr member} {
+          if {![dict exists $stages [lindex $members $member]]} {
+            set plain 1
+          }
+        }
+        if {!$plain} continue
+        set box [$flop getBBox]
+        set distance 0
+        if {[llength $port]} {
+          set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - [lindex $port 0]) + abs(([$box yMin] + [$box yMax]) / 2 - [lindex $port 1])}]
+        }
+        if {$best < 0 || $distance < $best_distance} {
+          set best $position
+          set best_distance $distance
+        }
+      }
+      if {$best < 0} {
+        error "scan stitch: chain $index has no plain $end_clock flop to spare for its scan input"
+      }
+      set entry [lindex $members $best]
+      set members [lreplace $members $best $best]
+      [$entry findITerm SI] disconnect
+      [$entry findITerm SI] connect $port_net
+      set output [$entry findITerm QN]
+      if {[$output getNet] eq "NULL"} {
+        $output connect [odb::dbNet_create $block "scan_[$entry getName]_qn"]
+      }
+      $block_input disconnect
+      $block_input connect [$output getNet]
+      puts "scan stitch: chain $index enters [[$block_input getInst] getName] from [$entry getName], [format %.1f [expr {$best_distance / double([$block getDbUnitsPerMicron])}]] um from its port"
+    }
+
     # Continue a hardened block's chain on a net of its own
     set previous_net [dict get $chain start]
     set previous_clock [dict get $chain clock]
@@ -813,7 +876,8 @@ proc scan_stitch {report end_port} {
       scan_drive_port [dict get $chain out] $previous_net "scan_out_buffer_$index"
     }
 
-    set length [expr {[dict get $chain offset] + [llength $members]}]
+    set own_count [expr {[llength $members] + ($entry ne "" ? 1 : 0)}]
+    set length [expr {[dict get $chain offset] + $own_count}]
     if {[llength $members]} {
       set first [[lindex $members 0] getName]
       set last [[lindex $members end] getName]
@@ -823,9 +887,9 @@ proc scan_stitch {report end_port} {
       set last -
       set last_clock [dict get $chain clock]
     }
-    puts "scan chain $index: $length flip-flops ([llength $members] at this level), $changes clock changes, $changes lockups, $region_changes region changes, first $first, last $last on $last_clock"
+    puts "scan chain $index: $length flip-flops ($own_count at this level), $changes clock changes, $changes lockups, $region_changes region changes, first $first, last $last on $last_clock"
     puts $report_file [list chain $index scan_in "scan_in\[$index\]" scan_out "scan_out\[$index\]" length $length \
-                         flops [llength $members] changes $changes lockups $changes first $first last $last last_clock $last_clock]
+                         flops $own_count changes $changes lockups $changes first $first last $last last_clock $last_clock]
   }
   close $report_file
   puts "scan stitch: [llength $chains] chains, $all_lockups lockup latches, report in $report"
