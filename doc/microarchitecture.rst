@@ -557,11 +557,16 @@ next value as ``deskew_start`` itself, which stays in the decision region
 for the controller's own feedback. The loop keeps one register each way and
 its latency is unchanged.
 
-A complete round stores each lane's arrival cycle as a 4-bit offset. At each
-clk_lane edge the controller registers a late mask, one bit a lane, from the
-next cycle's elapsed count, the round's base and the offsets, and a report
-under the mask counts as a second report. The mask is a register, so the path
-from the reports to the start copies gains one AND gate. Reports that end a
+A complete round stores each lane's arrival cycle as a 4-bit offset. The
+controller registers the lanes that open a round, takes their smallest
+offset as the base one cycle later, and registers a late mask, one bit a
+lane, from the elapsed count, the base and the offsets at every clk_lane
+edge. The mask lags the count by one cycle and is used from the round's
+third cycle on, when it has settled, and a report under it counts as a
+second report. The mask is a register, so the path from the reports to the
+start copies gains one AND gate. Computed from the next cycle's count and
+base instead, the mask's input path was 510 ps over the clk_lane period at
+placement. Reports that end a
 round while its start is pending or high are held in a register and open the
 next round. The assembly's ``lanes_active`` (any lane's valid at its
 boundary register) drives the idle count that forgets the offsets.

@@ -391,9 +391,12 @@ be within the skew limit. To tell this report from a late lane's report of
 the current SKP, the top keeps each lane's offset, the cycle of its report
 counted from the first report, from the last round in which all eight lanes
 reported within 9 cycles. The first report of a round fixes the round's base
-as the smallest offset among the lanes that open it. A report that comes 6 or
-more cycles after the lane's offset, measured from that base, is taken as the
-next SKP, and it ends the round as a second report does. The offsets are
+as the smallest offset among the lanes that open it. From the third cycle of
+the round on, a report that comes 6 or more cycles after the lane's offset,
+measured from that base, is taken as the next SKP, and it ends the round as a
+second report does. A report of the next SKP comes at least 4 cycles into
+the round, because the SKPs are at least 12 cycles apart and the skew at
+most 8. The offsets are
 forgotten after ``rst_lane_n``, after two rounds in a row that end without
 every lane, and when no lane has delivered a half for 32 clk_lane cycles,
 because the skew can change while the traffic pauses. Without offsets every

@@ -740,6 +740,8 @@ proc scan_stitch {report end_port} {
     # scan input adds the block's own setup. A port wired straight across the
     # core into an east lane's chain missed setup, so the plain end_clock
     # flop of the chain nearest the port takes the port and drives the block.
+    # Chain 0, whose own flops are the ring registers, has none to spare; its
+    # lane stands at the west edge beside the port.
     set driver [dict get $chain driver]
     set entry ""
     if {$driver ne "" && [llength $members] > 1} {
@@ -783,19 +785,20 @@ proc scan_stitch {report end_port} {
         }
       }
       if {$best < 0} {
-        error "scan stitch: chain $index has no plain $end_clock flop to spare for its scan input"
+        puts "scan stitch: chain $index has no plain $end_clock flop to spare, and its port drives [[$block_input getInst] getName] directly"
+      } else {
+        set entry [lindex $members $best]
+        set members [lreplace $members $best $best]
+        [$entry findITerm SI] disconnect
+        [$entry findITerm SI] connect $port_net
+        set output [$entry findITerm QN]
+        if {[$output getNet] eq "NULL"} {
+          $output connect [odb::dbNet_create $block "scan_[$entry getName]_qn"]
+        }
+        $block_input disconnect
+        $block_input connect [$output getNet]
+        puts "scan stitch: chain $index enters [[$block_input getInst] getName] from [$entry getName], [format %.1f [expr {$best_distance / double([$block getDbUnitsPerMicron])}]] um from its port"
       }
-      set entry [lindex $members $best]
-      set members [lreplace $members $best $best]
-      [$entry findITerm SI] disconnect
-      [$entry findITerm SI] connect $port_net
-      set output [$entry findITerm QN]
-      if {[$output getNet] eq "NULL"} {
-        $output connect [odb::dbNet_create $block "scan_[$entry getName]_qn"]
-      }
-      $block_input disconnect
-      $block_input connect [$output getNet]
-      puts "scan stitch: chain $index enters [[$block_input getInst] getName] from [$entry getName], [format %.1f [expr {$best_distance / double([$block getDbUnitsPerMicron])}]] um from its port"
     }
 
     # Continue a hardened block's chain on a net of its own

@@ -15,13 +15,17 @@ module frx_deskew_control (
 
   localparam logic [7:0] TIMEOUT_MINIMUM = 8'd4;
   localparam logic [3:0] OFFSET_LIMIT = 4'd9;
-  localparam logic [8:0] LATE_MARGIN = 9'd6;
+  localparam logic [8:0] LATE_MARGIN = 9'd5;
   localparam logic [5:0] IDLE_LIMIT = 6'd32;
 
   logic [7:0] reported;
   logic [7:0] seen;
   logic [7:0] held;
+  logic [7:0] late_mask;
   logic [7:0] late;
+  logic       settled;
+  logic       opened;
+  logic [7:0] opened_lanes;
   logic       collecting;
   logic [7:0] elapsed;
   logic [7:0] timeout_limit;
@@ -47,13 +51,12 @@ module frx_deskew_control (
   logic       active;
   logic [5:0] idle;
   logic [3:0] base;
-  logic [7:0] opening_lanes;
-  logic [3:0] opening_base;
+  logic [3:0] opened_base;
+  logic [9:0] base_found;
   logic [7:0] seen_next;
   logic [7:0] held_next;
   logic       collecting_next;
   logic [7:0] elapsed_next;
-  logic [3:0] base_next;
   logic [3:0] learned [8];
   logic       learned_fit;
   logic       known_next;
@@ -84,16 +87,6 @@ module frx_deskew_control (
   assign busy = pending | deskew_start;
   assign ready = (collecting | (|reported)) & (complete | expired | second) & ~busy;
 
-  // Take the opening lanes' earliest offset as the round's base
-  assign opening_lanes = (ready & second) ? (reported | held) : reported;
-
-  always_comb begin
-    opening_base = OFFSET_LIMIT;
-    for (int lane = 0; lane < 8; lane++)
-      if (opening_lanes[lane] && offset[lane] < opening_base)
-        opening_base = offset[lane];
-  end
-
   // Collect the reports from the first one on
   // Reports that end a round while its start waits are held for the next.
   always_comb begin
@@ -101,13 +94,11 @@ module frx_deskew_control (
     held_next = held;
     collecting_next = collecting;
     elapsed_next = elapsed;
-    base_next = base;
     if (ready & second) begin
       seen_next = reported | held;
       held_next = '0;
       collecting_next = 1'b1;
       elapsed_next = 8'd1;
-      base_next = opening_base;
     end else if (ready) begin
       seen_next = '0;
       held_next = '0;
@@ -118,8 +109,6 @@ module frx_deskew_control (
         held_next = held | reported;
       else
         seen_next = members;
-      if (!collecting)
-        base_next = opening_base;
       collecting_next = 1'b1;
       if (elapsed != 8'hFF)
         elapsed_next = elapsed + 8'd1;
@@ -132,25 +121,61 @@ module frx_deskew_control (
       held <= '0;
       collecting <= 1'b0;
       elapsed <= '0;
-      base <= '0;
     end else begin
       seen <= seen_next;
       held <= held_next;
       collecting <= collecting_next;
       elapsed <= elapsed_next;
-      base <= base_next;
     end
   end
 
-  // Mark the lanes whose report would be of the next SKP
+  // Take the opening lanes' earliest offset as the round's base
+  // The base and the late mask settle over the round's first cycles, off
+  // the path from the reports to the start copies. A report of a next SKP
+  // comes at least 4 cycles into a round, and the mask is used from the
+  // third.
+  always_ff @(posedge clk_lane) begin
+    if (rst_lane) begin
+      opened <= 1'b0;
+      opened_lanes <= '0;
+    end else begin
+      opened <= collecting_next & (~collecting | (ready & second));
+      opened_lanes <= reported | held;
+    end
+  end
+
+  always_comb begin
+    for (int value = 0; value < 10; value++) begin
+      base_found[value] = 1'b0;
+      for (int lane = 0; lane < 8; lane++)
+        base_found[value] = base_found[value] | (opened_lanes[lane] & (offset[lane] == 4'(value)));
+    end
+    opened_base = OFFSET_LIMIT;
+    for (int value = 9; value >= 0; value--)
+      if (base_found[value])
+        opened_base = 4'(value);
+  end
+
   always_ff @(posedge clk_lane) begin
     if (rst_lane)
-      late <= '0;
+      base <= '0;
+    else if (opened)
+      base <= opened_base;
+  end
+
+  // Mark the lanes whose report would be of the next SKP
+  // The mask lags the elapsed count by one cycle, so the margin is one less.
+  always_ff @(posedge clk_lane) begin
+    if (rst_lane)
+      late_mask <= '0;
     else
       for (int lane = 0; lane < 8; lane++)
-        late[lane] <= offsets_known & collecting_next
-                    & ({1'b0, elapsed_next} + {5'd0, base_next} >= {5'd0, offset[lane]} + LATE_MARGIN);
+        late_mask[lane] <= offsets_known
+                         & ({1'b0, elapsed} + {5'd0, base} >= {5'd0, offset[lane]} + LATE_MARGIN);
   end
+
+  assign settled = collecting & (elapsed >= 8'd3);
+  assign late = late_mask & {8{settled}};
 
   // Record each lane's arrival within the round
   always_ff @(posedge clk_lane) begin
