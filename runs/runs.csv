@@ -138,3 +138,10 @@ top_cts_19,top clock tree of the thirteenth pass: 183 leaf buffers moved to the 
 top_route_19,top detailed route of the thirteenth pass (14 threads; none at the end; 1091772 um of wire; 23 edges of global-route overflow before it; SS setup and hold on the ECO's first extraction; setup at lane 7's scan_in pin from the scan_in[14] port; start copies +32.5 ps),-17.59,,-4.88,23,0,
 top_eco_19a,top ECO round func_SS:clock on the thirteenth pass's routed database (6 to 8 clk_ring pads at each lane's pin; 25 of the top's 26 groups of ring registers padded; no clock pad for setup; 57 hold buffers; two detailed routing sessions after a scan enable pin without an access point; SS setup and hold before the repair; setup at lane 7's scan_in pin left),-17.59,,-4.88,,0,
 top_eco_19b,top hold ECO round func_FF on the thirteenth pass (886 hold buffers; 47 over 10 um from their pins; 1731 nets rerouted in one detailed routing session; FF setup and hold before the repair),125.74,,-26.76,,0,
+lane_place_10,lane placement of the tenth build: the deskew FIFO keeps a waiting marker pair at an overflow flush (RTL),-4.93,-40.62,40.96,,,1960
+lane_cts_10,lane clock tree of the tenth build,-5.03,-13.26,5.85,,,2048
+lane_signoff_10a,lane whole sign-off run of the tenth build (SIGNOFF FAIL: func setup from rst_lane through a scan-shift hold cell on its port net; unit bench on the old flush model),-51.8,,7.2,0,0,2123
+lane_eco_10,lane timing ECO of the tenth build with the functional input cones kept from the scan-shift hold repair and setup repaired in func (SS setup and hold before the repair; 10 nets for setup; 1 delay cell at a pin in scan shift),-2.19,,6.31,,0,
+lane_signoff_10,lane whole sign-off run of the tenth build (SIGNOFF PASS; 27 checks; mutants 29 of 30 and 20 of 20; 25 of 30 by the design's own bench),5.6,0.0,7.2,0,0,2123
+top_place_20a,top placement of the fourteenth pass with the late mask loaded from the next cycle's count and base (build stopped; SS; ideal clocks),-509.72,-5254.47,36.67,,,54237
+top_place_20,top placement of the fourteenth pass: learned deskew offsets with the base and late mask settled over a round's first cycles (RTL); tenth lane build's views; each lane chain entered from a top flop (SS; ideal clocks),-13.87,-13.87,39.46,,,54247

@@ -118,19 +118,15 @@ The second round (func_FF) read hold -26.8 ps at FF before its repair
 574 on the eleventh pass). The round routed 1,731 nets again in one detailed
 routing session, to 0 violations.
 
-Not done
---------
+Stopped
+-------
 
-The ECO's last three rounds (scan_shift_FF, func_SS, func_FF), fill,
-extraction, GDS, the whole sign-off run of the top and the own checks of
-this pass were not done: the run had begun the third round when this record
-was written. The top's last whole
-run is that of the eleventh pass (``runs/top_eleventh_pass.rst``).
-
-The lane's rebuilt database was checked by a whole sign-off run started
-beside the top's routing at the lowest priority. All its checks that
-finished passed but gatesim, whose runs timed out for want of CPU time, and
-the mutant check, which was stopped. Gatesim was started again alone on one core
-with the bench of commit ``0b207f8`` and had not finished when this record
-was written (its ``resets`` runs take about 8 minutes each on the netlists).
-The mutants were run with that bench (``runs/mutants.rst``).
+The pass was stopped in the ECO's third round (scan_shift_FF), after 466
+hold buffers had been placed and routed globally, because the RTL changed:
+the deskew control learns each lane's arrival offset and the lane's FIFO
+keeps a waiting marker pair at an overflow flush (``runs/top_fourteenth_pass.rst``).
+That round's detailed routing, the last two rounds, fill, GDS, the whole
+sign-off run and the own checks were not done. The top's last whole run is that of the eleventh pass
+(``runs/top_eleventh_pass.rst``). The fourteenth pass puts a top flop ahead of
+each lane's chain for the scan-in miss above, and its routed database will
+show whether that closes it.

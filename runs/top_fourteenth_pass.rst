@@ -1,0 +1,56 @@
+Top, fourteenth pass
+====================
+
+The fourteenth pass builds both levels again for the deskew mends of the
+specification's Deskew section. A leading lane that misses a SKP reports the
+next one within the skew window of the lost SKP's round, and a round that
+waited past the next SKP gave its start to lanes emptied at that SKP. The
+deskew control now keeps each lane's arrival offset from the last complete
+round and ends a round at a report 6 or more cycles after its offset, and
+the lane's FIFO keeps the marker pair at which a stopped reader waits when
+an overflow flush comes (design review rows F1 and F5). The lane's tenth
+build carries the FIFO change and is signed off (``runs/lane_signoff.rst``).
+
+The scan stitch now takes each lane chain's scan input into a top flop of
+the chain's own share, the plain clk_lane flop nearest the port, which then
+drives the lane's ``scan_in`` pin. On the thirteenth pass the ``scan_in[14]``
+port drove lane 7's pin across the core and missed func setup at SS by
+17.6 ps. Chain 0, whose share is the ring registers, has no plain clk_lane
+flop to spare and keeps its port wired to lane 0, which stands at the west
+edge beside the port.
+
+Synthesis and placement
+-----------------------
+
+The first placement read setup -509.7 ps at SS into the deskew control's
+late mask, which was loaded from the next cycle's elapsed count and base,
+behind the round's ready logic, a serial minimum over eight offsets, an
+adder and a comparator. The base and the mask now settle over a round's
+first cycles from registers (commit ``96dbbd8``), and the mask is used from
+the round's third cycle on. The second placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (``build/top/*.log``, SS)
+     - Thirteenth pass
+     - Fourteenth pass
+   * - Synthesis
+     - 8,266.5 um2
+     - 8,361.3 um2 (53.3% sequential)
+   * - Placement
+     - 54,146 um2; setup -5.0 ps on ideal clocks; hold +49.2 ps
+     - 54,247 um2; setup -13.9 ps on ideal clocks, at a boundary
+       register's scan enable; hold +39.5 ps
+
+No path of the deskew control is among the placement's worst. Chains 1 to
+15 enter their lanes from a top flop 117 to 397 um from their ports (lane 7's
+two chains from flops of the east SRAM channel, 280 and 310 um from theirs).
+
+Not done
+--------
+
+The clock stage had begun when this record was written. Routing, the ECO,
+fill, GDS, the whole sign-off run of the top and the own checks of this pass
+are not done. The top's last whole run is still that of the eleventh pass
+(``runs/top_eleventh_pass.rst``).

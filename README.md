@@ -13,10 +13,9 @@ in eight 256 x 128 SRAMs and releases good flits in sequence order.
 The outline is fixed at 432 x 172.8 um (2.5:1) with lanes of 24.0 x 167.4 um,
 held by a die-area goal in each level's locked limits (`doc/floorplan.rst`).
 The lane partition is signed off at that outline: the whole sign-off run of
-its ninth build reads SIGNOFF PASS with 27 checks, the die-area goal among
-them (`runs/lane_signoff.rst`, ninth build; `runs/signoff.csv`), and
-`make lane` rebuilds that database (built again from an empty build folder
-for the thirteenth pass, with the same figures at every stage). Its outputs are sized for the loads of
+its tenth build reads SIGNOFF PASS with 27 checks, the die-area goal among
+them (`runs/lane_signoff.rst`, tenth build; `runs/signoff.csv`), and
+`make lane` rebuilds that database. Its outputs are sized for the loads of
 the top's routed nets (`constraints/frx_lane.loads.sdc`, generated). The
 lane holds a control write across a lane reset (`frx_control_crossing`,
 which the top's controls use too); in scan shift its crossings between
@@ -24,26 +23,31 @@ clk_ring and clk_lane keep 60 ps more hold margin for the top's two separate
 trees, its paths from clk_flit to clk_lane keep 45 ps more setup margin, and
 those from clk_lane to clk_flit 45 ps more hold margin, for the top's
 delivery of its clk_flit pin after its clk_lane pin, and it times its scan
-enable in scan shift and repairs its hold there. The ninth build carries the
-receive-path mends of the specification's Deskew, rst_ring_n and Resets
-sections: its deskew FIFO restarts a reader that is started away from a
-marker at the next marker, from a search registered at clk_lane, and its
-`deskew_start` budget is 250 ps.
+enable in scan shift and repairs its hold there, away from the functional
+input cones. The tenth build carries the deskew mends of the
+specification's Deskew section: its FIFO restarts a reader that is started
+away from a marker at the next marker, from a search registered at
+clk_lane, with a `deskew_start` budget of 250 ps, and it keeps the marker
+pair at which a stopped reader waits when an overflow flush comes. At a
+release only the design's own bench counts for the mutant check, and it
+catches 25 of the 30 drawn mutants (83.3%, under the 85% asked); the lane's
+unit bench catches four of the five others (`signoff/pending`).
 
 The top is not signed off, and its last whole run (the eleventh pass) is of
-the RTL before the receive-path mends. Its thirteenth pass, on the present
-RTL (commit `204c7ab`, whose deskew start copies load from one sum of
-products) and the lane's ninth build, was routed with 0 violations and was
-in the third of its five ECO rounds when this record was made
-(`runs/top_thirteenth_pass.rst`). On that routed database the start copies
-meet setup at SS (+32.5 ps at the worst, -20.4 ps on the twelfth pass,
-`runs/top_twelfth_pass.rst`), and the flow reads one setup miss, -17.6 ps at
-SS at lane 7's `scan_in` pin from the `scan_in[14]` port, which only a
-change to the route stage's inputs can answer. The figures below that name
-the eleventh pass are that pass's. The present RTL synthesizes to 47,932
-cells (48,008 on the twelfth pass's),
-since the SRAM channels' copies are kept inverted and the QN flip-flops'
-inverters are folded before mapping. Its divided clocks come from clock gates at the
+the RTL before the receive-path mends. Its fourteenth pass, on the present
+RTL (commit `96dbbd8`, whose deskew control learns each lane's arrival
+offset from complete rounds and tells a leading lane's next SKP by it) and
+the lane's tenth build, was placed with setup -13.9 ps on ideal clocks at a
+boundary register's scan enable and was in its clock stage when this record
+was made (`runs/top_fourteenth_pass.rst`). Its scan stitch takes each lane
+chain's scan input into a top flop, for the thirteenth pass's setup miss of
+-17.6 ps at SS from the `scan_in[14]` port into lane 7's pin
+(`runs/top_thirteenth_pass.rst`, stopped in its ECO when the RTL changed).
+The figures below that name the eleventh pass are that pass's. The present
+RTL synthesizes to 48,672 cells (`runs/cells.csv`; 47,916 on the thirteenth
+pass's RTL, 678 of the difference in the deskew control's offsets), with the
+SRAM channels' copies kept inverted and the QN flip-flops' inverters folded
+before mapping. Its divided clocks come from clock gates at the
 end of one clk_lane tree, one counter's enables reaching 14 clock regions
 through the same number of stages, every crossing among the three related
 clocks within one region and each divided domain's reset launched in its
@@ -92,9 +96,9 @@ utilization (55.2%).
 
 ## Targets and results
 
-Figures name their run. The lane's ninth build comes from the RTL and
-constraints of commit `85726ea` and the flow of commit `af7b238`, and its
-sign-off run from the benches and configuration of commit `6b9fc78`; the
+Figures name their run. The lane's tenth build comes from the RTL of commit
+`98b7c0a` and the flow of commit `412780d`, and its sign-off run from the
+benches of commit `33965a5`; the
 top's eleventh pass, its ECO and its whole sign-off run from
 the RTL of commit `522c661` and the flow of commit `7b3c1b1`
 (`runs/top_eleventh_pass.rst`), with the crossing listing's chain end
@@ -103,18 +107,18 @@ estimates in `build/*/` logs, not sign-off's.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput | 64 GB/s | 64.00 GB/s | bench run `workload` in the lane sign-off run, ninth build, `runs/signoff.csv` |
-| Decision latency | 36 ns | 26 ns (workload), 28 ns worst over all runs | bench runs in the lane sign-off run, ninth build |
-| Lane cells | 24,000 estimated | 10,995 at synthesis (DESKEW_DEPTH 24) | `runs/cells.csv`, `make lane-synth` |
-| Top cells | 17,000 estimated; size check at most 51,000 | 47,932 at synthesis on the present RTL (48,008 on the twelfth pass's); 50,951 on the eleventh pass (met) | `runs/cells.csv`, `make top-synth`; top sign-off run, eleventh pass |
-| Lane utilization | 54% within 2 points | 55.7% routed and filled | `scripts/utilization_check.tcl` on `build/lane/final.odb`, ninth build |
+| Throughput | 64 GB/s | 64.00 GB/s | bench run `workload` in the lane sign-off run, tenth build, `runs/signoff.csv` |
+| Decision latency | 36 ns | 26 ns (workload) | bench run `workload` in the lane sign-off run, tenth build |
+| Lane cells | 24,000 estimated | 11,021 at synthesis (DESKEW_DEPTH 24) | `runs/cells.csv`, `make lane-synth` |
+| Top cells | 17,000 estimated; size check at most 51,000 | 48,672 at synthesis on the present RTL (47,916 on the thirteenth pass's); 50,951 on the eleventh pass (met) | `runs/cells.csv`, `make top-synth`; top sign-off run, eleventh pass |
+| Lane utilization | 54% within 2 points | 55.7% routed and filled | `scripts/utilization_check.tcl` on `build/lane/final.odb`, ninth build (not run on the tenth) |
 | Top utilization | 52% within 2 points | 55.2% routed and filled (missed) | `scripts/utilization_check.tcl` on the routed top, eleventh pass |
 | Channels between lanes | 12 um at most | 6.048 um | same |
 | Outline | 432 x 172.8 um and 24.0 x 167.4 um, 2% | 432.0 x 172.8 um (74,650 um2), lane 24.0 x 167.4 um (4,017.6 um2); both die-area goals met | sign-off runs of both levels (goals) |
-| Lane setup and hold | 0 | +12.3 ps setup (SS), +5.0 ps hold (scan shift, FF) | lane sign-off run, ninth build |
-| Lane slew, capacitance | Liberty and 320 ps | no pin over | lane sign-off run, ninth build |
-| Lane static IR drop | 1.5% | 0.44% | lane sign-off run, ninth build |
-| Lane DRC, LVS | clean | clean, LVS passed | lane sign-off run, ninth build |
+| Lane setup and hold | 0 | +5.6 ps setup (SS), +7.2 ps hold | lane sign-off run, tenth build |
+| Lane slew, capacitance | Liberty and 320 ps | no pin over | lane sign-off run, tenth build |
+| Lane static IR drop | 1.5% | 0.37% | lane sign-off run, tenth build |
+| Lane DRC, LVS | clean | clean, LVS passed | lane sign-off run, tenth build |
 | Top static IR drop | 1.5% | sign-off VDD 1.55%, VSS 1.66%, with each lane's current on one node (tool item); top's own cells 1.20% and 1.09% | top sign-off run, eleventh pass; `scripts/ir_top_cells.py` |
 | Top slew, capacitance | Liberty and 320 ps | 13 pins over the slew limit at SS, worst 359.4 ps (missed), none at TT and FF; no capacitance miss | top sign-off run, eleventh pass |
 | Top DRC, LVS, routing | clean | clean | top sign-off run, eleventh pass |
@@ -124,9 +128,9 @@ estimates in `build/*/` logs, not sign-off's.
 | Skew, crossing arrivals | 100 ps, 80 ps | across the hierarchy at SS clk_lane 40.5, clk_flit 92.5, clk_dec 79.1, clk_ring 70.9 ps (all met, and at FF); crossing arrivals 51.5 ps (SS) and 49.4 ps (FF) at the top, every lane instance within 31.9 ps (met) | same; `runs/crossing_report.rst` |
 | Flat timing | 0 | func setup -7.5 ps at SS on one scan-in path into lane 6 (missed), +95.8 ps at FF; func hold +22.8 ps (SS), +3.8 ps (FF); scan_shift hold +22.8 ps (SS), +3.8 ps (FF) | `scripts/flat_checks.sh` on the eleventh pass |
 | SLVT share | 28% at most | 0% at both levels (LVT and RVT) | `scripts/slvt_share.py` on both whole runs' netlists, eleventh pass |
-| Coverage | 90% lines and branches | lane 100% and 100% (ninth build's sign-off run); top 100% and 98.7% on the present RTL | lane sign-off run; the CI run of commit `6b9fc78` for the top |
+| Coverage | 90% lines and branches | lane 100% and 100% (tenth build's sign-off run); top 100% and 98.7% on the RTL of commit `6b9fc78` | lane sign-off run; the CI run of commit `6b9fc78` for the top |
 | SRAM clock offset | 60 ps at SS | 19.1 ps | `scripts/clock_groups.tcl` on the eleventh pass |
-| Scan chains | 1,500 flip-flops at most | lane 2 x 1,134 (ninth build); top 24 chains by clock region, at most 1,379 (eleventh pass) | shift simulation passed through every chain of each level's final netlist (`scripts/scan_shift.sh`) |
+| Scan chains | 1,500 flip-flops at most | lane 2 x 1,134 (ninth build; not run on the tenth); top 24 chains by clock region, at most 1,379 (eleventh pass) | shift simulation passed through every chain of each level's final netlist (`scripts/scan_shift.sh`) |
 
 ## Using the repository
 
