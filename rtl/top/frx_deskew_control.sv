@@ -34,6 +34,7 @@ module frx_deskew_control (
   logic [7:0] members;
   logic       complete;
   logic       expired;
+  logic       expire_due;
   logic       busy;
   logic       ready;
   logic       pending;
@@ -79,7 +80,18 @@ module frx_deskew_control (
   assign second = |(reported & (seen | late)) | (|held);
   assign members = second ? seen : (seen | current);
   assign complete = &members;
-  assign expired = collecting & (elapsed >= timeout_limit);
+  assign expired = expire_due & settled;
+
+  // Compare the elapsed count with the timeout a cycle ahead
+  // The comparison stays off the path from the reports to the start copies.
+  // It holds for a round that goes on, and the round's first three cycles,
+  // where the count was just restarted, are below every timeout.
+  always_ff @(posedge clk_lane) begin
+    if (rst_lane)
+      expire_due <= 1'b0;
+    else
+      expire_due <= {1'b0, elapsed} + 9'd1 >= {1'b0, timeout_limit};
+  end
 
   // One start at a time
   // A round that is ready while the previous start is still on its way
