@@ -493,3 +493,45 @@ were each caught when run alone::
 
   bad_design: bench_renak_timer_no_hold: caught, ERROR at 300334.000 ns: Re-NAK: flit 1116 was NAKed 1 times in the 32 clk_dec cycles after a stall of 66,048 cycles, ...
   bad_design: bench_marker_wrap_even: caught, ERROR at 169157.000 ns: Deskew: lane 2 lost the SKP after 2 flits, the good SKP followed 6 flits later with DESKEW_TIMEOUT 16, ...
+
+Deskew offsets and kept marker pair
+-----------------------------------
+
+The lane's whole sign-off run of its tenth build (RTL of commit ``98b7c0a``,
+benches of commit ``33965a5``) drew a new set, since the FIFO's lines moved::
+
+  PASS  mutants      2 of 2 items passed, 3231 s
+        note: all: 83.3% by the design's own bench alone, which is what binds at a release
+        note: survivor 19 (all): rtl/common/frx_control_crossing.sv:61: u_registers.u_control_crossing.crossing_busy_last inverted
+        note: control: 95.0% by the design's own bench alone, which is what binds at a release
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Caught
+     - By the unit bench alone
+     - Survivors
+   * - all (30)
+     - 29
+     - 10, 15, 22, 28
+     - 19 (``crossing_busy_last``)
+   * - control (20)
+     - 20
+     - 108
+     -
+
+Mutant 10 inverts the new keep-or-flush condition for ``flush_wrap`` alone,
+and 108 holds ``flush_toggle`` at 0, so a streaming reader is never moved
+at an overflow flush. The top-level bench does not see either, because the
+reader of a lane that misses the flush reaches the new marker at the next
+start and only halves of flits that fail anyway differ. With 25 of 30 the
+design's own bench is under the 85% that binds at a release
+(``signoff/pending``, ``mutant_survivors``).
+
+``tb/bad_design.sh --all`` (five build jobs), run while the deskew control
+changed from commit ``98b7c0a`` to ``96dbbd8``, which no patch touches,
+caught 11 of 13 faulty designs. ``bench_fifo_no_flush`` and
+``bench_handshake_busy_early`` pass their runs, as on commit ``204c7ab``::
+
+  bad_design: FAIL (2 of 13 faulty designs not caught)
