@@ -27,7 +27,12 @@ late mask, which was loaded from the next cycle's elapsed count and base,
 behind the round's ready logic, a serial minimum over eight offsets, an
 adder and a comparator. The base and the mask now settle over a round's
 first cycles from registers (commit ``96dbbd8``), and the mask is used from
-the round's third cycle on. The second placement:
+the round's third cycle on. The second placement read -13.9 ps, and its
+clock stage read lane 0's start copy at -41.8 ps at SS on placement
+parasitics, on a path from the elapsed count through the timeout comparator
+and the round's ready logic to a 181 ps AND at the lane's site, whose clock
+comes 80 ps before the control's. The comparison is now registered a cycle
+ahead (commit ``16d9dff``), and both stages were run again:
 
 .. list-table::
    :header-rows: 1
@@ -36,16 +41,19 @@ the round's third cycle on. The second placement:
      - Thirteenth pass
      - Fourteenth pass
    * - Synthesis
-     - 8,266.5 um2
-     - 8,361.3 um2 (53.3% sequential)
+     - 47,916 cells, 8,266.5 um2
+     - 48,719 cells, 8,367.3 um2 (53.2% sequential); the deskew control
+       954 cells (267 before)
    * - Placement
      - 54,146 um2; setup -5.0 ps on ideal clocks; hold +49.2 ps
-     - 54,247 um2; setup -13.9 ps on ideal clocks, at a boundary
-       register's scan enable; hold +39.5 ps
+     - 54,240 um2; setup -10.8 ps on ideal clocks, at a boundary
+       register's scan enable, and -7.3 ps at lane 0's start copy; hold
+       +41.1 ps
 
-No path of the deskew control is among the placement's worst. Chains 1 to
-15 enter their lanes from a top flop 117 to 397 um from their ports (lane 7's
-two chains from flops of the east SRAM channel, 280 and 310 um from theirs).
+Chains 1 to 15 enter their lanes from a top flop 68 to 397 um from their
+ports (lane 7's two chains from flops of the east SRAM channel, 280 and
+310 um from theirs). Chain 0 ends on the decision snapshot's request
+synchroniser's second stage, and the crossing listing names it.
 
 Not done
 --------
