@@ -566,7 +566,9 @@ third cycle on, when it has settled, and a report under it counts as a
 second report. The mask is a register, so the path from the reports to the
 start copies gains one AND gate. Computed from the next cycle's count and
 base instead, the mask's input path was 510 ps over the clk_lane period at
-placement. Reports that end a
+placement. For the same path the timeout comparison is registered a cycle
+ahead (``expire_due``) and counts from the round's third cycle on, since
+every limit is at least 4. Reports that end a
 round while its start is pending or high are held in a register and open the
 next round. The assembly's ``lanes_active`` (any lane's valid at its
 boundary register) drives the idle count that forgets the offsets.
