@@ -133,11 +133,13 @@ module frx_deskew_control (
       held <= '0;
       collecting <= 1'b0;
       elapsed <= '0;
+      settled <= 1'b0;
     end else begin
       seen <= seen_next;
       held <= held_next;
       collecting <= collecting_next;
       elapsed <= elapsed_next;
+      settled <= collecting_next & (elapsed_next >= 8'd3);
     end
   end
 
@@ -186,7 +188,6 @@ module frx_deskew_control (
                          & ({1'b0, elapsed} + {5'd0, base} >= {5'd0, offset[lane]} + LATE_MARGIN);
   end
 
-  assign settled = collecting & (elapsed >= 8'd3);
   assign late = late_mask & {8{settled}};
 
   // Record each lane's arrival within the round
