@@ -2685,13 +2685,19 @@ module chasm_frx_tb;
   // Lose a SKP on a lane that leads the others by more than 2 ns, with
   // DESKEW_TIMEOUT 10 and SKPs 12 clk_lane cycles apart. That lane reports the
   // next SKP while the round of the lost one is still open, and the next good
-  // SKP must still realign it with the others.
+  // SKP must still realign it with the others. In the last trial flits 2 to 15
+  // follow one SKP, so the lanes deliver halves for 56 clk_lane cycles before
+  // the lost SKP, and the offsets must be kept through them.
   task automatic case_deskew_leading_lane_lost_skp();
-    int lanes [3] = '{3, 3, 6};
-    int leads [3] = '{4, 8, 4};
+    int lanes [4] = '{3, 3, 6, 3};
+    int leads [4] = '{4, 8, 4, 4};
+    int stretches [4] = '{0, 0, 0, 12};
     int saved_skews [8];
     int saved_max_skew;
     int lane;
+    int failing;
+    int first_good;
+    string stretch;
     int fires;
     bit [15:0] failures;
     saved_skews = lane_skew;
@@ -2699,8 +2705,12 @@ module chasm_frx_tb;
     note("SKP lost on the leading lane, DESKEW_TIMEOUT 10, SKPs 12 clk_lane cycles apart");
     foreach (lanes[k]) begin
       lane = lanes[k];
-      note($sformatf("lane %0d leads by %0d ns: flits 0 to 3 with flit 3 failing, SKP corrupted on lane %0d, flits 4 and 5, four SKPs with flits 6 to 13, SKP, flits 14 to 33",
-                     lane, leads[k], lane));
+      failing = 3 + stretches[k];
+      first_good = failing + 3;
+      stretch = stretches[k] > 0 ? $sformatf(" and no SKP from flit 2 to flit %0d", failing) : "";
+      note($sformatf("lane %0d leads by %0d ns: flits 0 to %0d with flit %0d failing%s, SKP corrupted on lane %0d, flits %0d and %0d, four SKPs with flits %0d to %0d, SKP, flits %0d to %0d",
+                     lane, leads[k], failing, failing, stretch, lane,
+                     failing + 1, failing + 2, first_good, first_good + 7, first_good + 8, first_good + 27));
       pause_stream(60.0);
       lane_reset(lane_reset_min_ns());
       foreach (lane_skew[other]) lane_skew[other] = leads[k];
@@ -2710,12 +2720,12 @@ module chasm_frx_tb;
       set_weights(50, 40, 10, 0, 0, 0, 0, 0, 0);
       tx_explicit_chance = 0.0;
       command_override[0] = 0;
-      command_override[6] = 6;
-      plan_copy(3, 0, ERR_UNCORRECTABLE);
+      command_override[first_good] = first_good;
+      plan_copy(failing, 0, ERR_UNCORRECTABLE);
 
-      // Hold the replay of flit 3 until after the fifth good SKP, so that
-      // every SKP before it is followed by exactly two new flits
-      nak_delay_for[3] = 40.0;
+      // Hold the replay of the failing flit until after the fifth good SKP,
+      // so that every SKP before it is followed by exactly two new flits
+      nak_delay_for[failing] = 40.0;
       fires = tx_timer_fires;
       start_message_log();
 
@@ -2725,10 +2735,18 @@ module chasm_frx_tb;
       start_link();
       while (tx_budget > 0) @(negedge clk_lane);
 
+      // Send the flits without a SKP
+      if (stretches[k] > 0) begin
+        skp_interval = 200;
+        tx_budget = stretches[k];
+        while (tx_budget > 0) @(negedge clk_lane);
+        skp_interval = 2;
+      end
+
       // Lose the next SKP on the leading lane
       skp_corrupt_lanes = 8'(1 << lane);
       skp_corrupt_word = k;
-      skp_corrupt_byte = 1 + 3 * k;
+      skp_corrupt_byte = (1 + 3 * k) % 8;
       unknown_phase = 1;
       tx_budget = 2;
       while (tx_budget > 0) @(negedge clk_lane);
@@ -2736,7 +2754,7 @@ module chasm_frx_tb;
       // Send four good SKPs with two flits each, then a SKP and 20 flits
       unknown_phase = 0;
       tx_budget = 28;
-      while (tx_next <= 14) @(negedge clk_lane);
+      while (tx_next <= first_good + 8) @(negedge clk_lane);
       skp_interval = 200;
       while (tx_budget > 0) @(negedge clk_lane);
       wait_released(1000.0);
@@ -2745,13 +2763,13 @@ module chasm_frx_tb;
       // Check the flits after the first good SKP
       if (rel_next != tx_next || tx_acked != tx_next - 1) begin
         ring_read(8, 'h12, failures);
-        fail($sformatf("Deskew: lane %0d lost a SKP while leading the others by %0d ns, and the flits from 6 on, after the next good SKP, were not all released and acked within 1 us (released %0d, acked up to %0d, %0d sent, FEC_FAILS %0d)",
-                       lane, leads[k], rel_next, tx_acked, tx_next, failures));
+        fail($sformatf("Deskew: lane %0d lost a SKP while leading the others by %0d ns%s, and the flits from %0d on, after the next good SKP, were not all released and acked within 1 us (released %0d, acked up to %0d, %0d sent, FEC_FAILS %0d)",
+                       lane, leads[k], stretch, first_good, rel_next, tx_acked, tx_next, failures));
       end else begin
         note($sformatf("lane %0d: %0d flits released and acked", lane, tx_next));
       end
       foreach (message_log_number[m])
-        if (message_log_nak[m] && message_log_number[m] >= 6)
+        if (message_log_nak[m] && message_log_number[m] >= first_good)
           fail($sformatf("Deskew: flit %0d, sent after the good SKP that follows the SKP lost on leading lane %0d, was NAKed",
                          message_log_number[m], lane));
       if (tx_timer_fires != fires)
