@@ -568,7 +568,8 @@ start copies gains one AND gate. Computed from the next cycle's count and
 base instead, the mask's input path was 510 ps over the clk_lane period at
 placement. For the same path the timeout comparison is registered a cycle
 ahead (``expire_due``) and counts from the round's third cycle on, since
-every limit is at least 4. Reports that end a
+every limit is at least 4. The flag that marks the third cycle
+(``settled``) is a register, loaded from the next cycle's round state. Reports that end a
 round while its start is pending or high are held in a register and open the
 next round. The assembly's ``lanes_active`` (any lane's valid at its
 boundary register) drives the idle count that forgets the offsets.

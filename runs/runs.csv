@@ -145,4 +145,5 @@ lane_eco_10,lane timing ECO of the tenth build with the functional input cones k
 lane_signoff_10,lane whole sign-off run of the tenth build (SIGNOFF PASS; 27 checks; mutants 29 of 30 and 20 of 20; 25 of 30 by the design's own bench),5.6,0.0,7.2,0,0,2123
 top_place_20a,top placement of the fourteenth pass with the late mask loaded from the next cycle's count and base (build stopped; SS; ideal clocks),-509.72,-5254.47,36.67,,,54237
 top_place_20b,top placement of the fourteenth pass: learned deskew offsets with the base and late mask settled over a round's first cycles (RTL); tenth lane build's views; each lane chain entered from a top flop (clock stage then read lane 0's start copy at -41.8 ps; build stopped; SS; ideal clocks),-13.87,-13.87,39.46,,,54247
-top_place_20,top placement of the fourteenth pass: the timeout comparison registered a cycle ahead (RTL); tenth lane build's views; each lane chain entered from a top flop (SS; ideal clocks; -7.3 ps at lane 0's start copy),-10.81,-42.31,41.10,,,54240
+top_place_20c,top placement of the fourteenth pass: the timeout comparison registered a cycle ahead (RTL); tenth lane build's views; each lane chain entered from a top flop (clock stage then read lane 0's start copy at -17.5 ps through the settled flag; build stopped; SS; ideal clocks; -7.3 ps at lane 0's start copy),-10.81,-42.31,41.10,,,54240
+top_place_20,top placement of the fourteenth pass: the round's settled flag registered (RTL 4cbde8c); tenth lane build's views; each lane chain but chain 0 entered from a top flop (SS; ideal clocks; worst at scan enables),-1.58,-13.25,38.81,,,54237

@@ -32,7 +32,11 @@ clock stage read lane 0's start copy at -41.8 ps at SS on placement
 parasitics, on a path from the elapsed count through the timeout comparator
 and the round's ready logic to a 181 ps AND at the lane's site, whose clock
 comes 80 ps before the control's. The comparison is now registered a cycle
-ahead (commit ``16d9dff``), and both stages were run again:
+ahead (commit ``16d9dff``). That placement read -10.8 ps (-7.3 ps at lane
+0's copy), and its clock stage -17.5 ps at lane 0's copy, now through the
+flag that marks a round's third cycle, which gates the late mask and the
+timeout. The flag is now a register too (commit ``4cbde8c``), and the
+pass was started again from synthesis:
 
 .. list-table::
    :header-rows: 1
@@ -42,18 +46,16 @@ ahead (commit ``16d9dff``), and both stages were run again:
      - Fourteenth pass
    * - Synthesis
      - 47,916 cells, 8,266.5 um2
-     - 48,719 cells, 8,367.3 um2 (53.2% sequential); the deskew control
-       954 cells (267 before)
+     - 48,628 cells, 8,360.7 um2; the deskew control 947 cells (267
+       before)
    * - Placement
      - 54,146 um2; setup -5.0 ps on ideal clocks; hold +49.2 ps
-     - 54,240 um2; setup -10.8 ps on ideal clocks, at a boundary
-       register's scan enable, and -7.3 ps at lane 0's start copy; hold
-       +41.1 ps
+     - 54,237 um2; setup -1.6 ps on ideal clocks, at scan enables
+       (``u_acknak_port.naks_sent[9]``, a boundary register); hold +38.8 ps
 
-Chains 1 to 15 enter their lanes from a top flop 68 to 397 um from their
-ports (lane 7's two chains from flops of the east SRAM channel, 280 and
-310 um from theirs). Chain 0 ends on the decision snapshot's request
-synchroniser's second stage, and the crossing listing names it.
+Chains 1 to 15 enter their lanes from a top flop 75 to 397 um from their
+ports (lane 7's two chains 280 and 310 um from theirs). Chain 0 ends on the
+ring node register ``ring_out_data[12]``, and the crossing listing names it.
 
 Not done
 --------

@@ -35,17 +35,16 @@ unit bench catches four of the five others (`signoff/pending`).
 
 The top is not signed off, and its last whole run (the eleventh pass) is of
 the RTL before the receive-path mends. Its fourteenth pass, on the present
-RTL (commit `16d9dff`, whose deskew control learns each lane's arrival
+RTL (commit `4cbde8c`, whose deskew control learns each lane's arrival
 offset from complete rounds and tells a leading lane's next SKP by it) and
-the lane's tenth build, was placed with setup -10.8 ps on ideal clocks at a
-boundary register's scan enable (-7.3 ps at lane 0's deskew start copy) and
-was in its clock stage when this record was made (`runs/top_fourteenth_pass.rst`). Its scan stitch takes each lane
+the lane's tenth build, was placed with setup -1.6 ps on ideal clocks at
+scan enables and was in its clock stage when this record was made (`runs/top_fourteenth_pass.rst`). Its scan stitch takes each lane
 chain's scan input into a top flop, for the thirteenth pass's setup miss of
 -17.6 ps at SS from the `scan_in[14]` port into lane 7's pin
 (`runs/top_thirteenth_pass.rst`, stopped in its ECO when the RTL changed).
 The figures below that name the eleventh pass are that pass's. The present
-RTL synthesizes to 48,719 cells (`runs/cells.csv`; 47,916 on the thirteenth
-pass's RTL, 687 of the difference in the deskew control's offsets), with the
+RTL synthesizes to 48,628 cells (`runs/cells.csv`; 47,916 on the thirteenth
+pass's RTL, 680 of the difference in the deskew control's offsets), with the
 SRAM channels' copies kept inverted and the QN flip-flops' inverters folded
 before mapping. Its divided clocks come from clock gates at the
 end of one clk_lane tree, one counter's enables reaching 14 clock regions
@@ -110,7 +109,7 @@ estimates in `build/*/` logs, not sign-off's.
 | Throughput | 64 GB/s | 64.00 GB/s | bench run `workload` in the lane sign-off run, tenth build, `runs/signoff.csv` |
 | Decision latency | 36 ns | 26 ns (workload) | bench run `workload` in the lane sign-off run, tenth build |
 | Lane cells | 24,000 estimated | 11,021 at synthesis (DESKEW_DEPTH 24) | `runs/cells.csv`, `make lane-synth` |
-| Top cells | 17,000 estimated; size check at most 51,000 | 48,719 at synthesis on the present RTL (47,916 on the thirteenth pass's); 50,951 on the eleventh pass (met) | `runs/cells.csv`, `make top-synth`; top sign-off run, eleventh pass |
+| Top cells | 17,000 estimated; size check at most 51,000 | 48,628 at synthesis on the present RTL (47,916 on the thirteenth pass's); 50,951 on the eleventh pass (met) | `runs/cells.csv`, `make top-synth`; top sign-off run, eleventh pass |
 | Lane utilization | 54% within 2 points | 55.7% routed and filled | `scripts/utilization_check.tcl` on `build/lane/final.odb`, ninth build (not run on the tenth) |
 | Top utilization | 52% within 2 points | 55.2% routed and filled (missed) | `scripts/utilization_check.tcl` on the routed top, eleventh pass |
 | Channels between lanes | 12 um at most | 6.048 um | same |
