@@ -53,6 +53,14 @@ pass was started again from synthesis:
      - 54,237 um2; setup -1.6 ps on ideal clocks, at scan enables
        (``u_acknak_port.naks_sent[9]``, a boundary register); hold +38.8 ps
 
+The clock stage moved 197 leaf buffers to the middle of their sinks and
+read setup 0.0 ps at SS (a scan lockup latch, which borrows) and hold
+-56.3 ps at SS. The hold session read -75.7 ps at FF and placed 7,466 hold
+buffers (6,631 on the thirteenth pass) for +10.0 ps, with 55,591 um2. A timing probe
+on the clock stage's database (SS, placement parasitics, the route stage's
+constraints) reads the eight deskew start copies at +0.6 ps (lane 0) to
++241.8 ps, where the first try of this pass read -41.8 ps.
+
 Chains 1 to 15 enter their lanes from a top flop 75 to 397 um from their
 ports (lane 7's two chains 280 and 310 um from theirs). Chain 0 ends on the
 ring node register ``ring_out_data[12]``, and the crossing listing names it.
@@ -60,7 +68,7 @@ ring node register ``ring_out_data[12]``, and the crossing listing names it.
 Not done
 --------
 
-The clock stage had begun when this record was written. Routing, the ECO,
+Global routing had begun when this record was written. Routing, the ECO,
 fill, GDS, the whole sign-off run of the top and the own checks of this pass
 are not done. The top's last whole run is still that of the eleventh pass
 (``runs/top_eleventh_pass.rst``).

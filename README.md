@@ -38,7 +38,9 @@ the RTL before the receive-path mends. Its fourteenth pass, on the present
 RTL (commit `4cbde8c`, whose deskew control learns each lane's arrival
 offset from complete rounds and tells a leading lane's next SKP by it) and
 the lane's tenth build, was placed with setup -1.6 ps on ideal clocks at
-scan enables and was in its clock stage when this record was made (`runs/top_fourteenth_pass.rst`). Its scan stitch takes each lane
+scan enables, and its clock stage reads setup 0.0 ps, hold +10.0 ps at FF
+after 7,466 hold buffers and the deskew start copies at +0.6 ps or more on
+placement parasitics. It was in global routing when this record was made (`runs/top_fourteenth_pass.rst`). Its scan stitch takes each lane
 chain's scan input into a top flop, for the thirteenth pass's setup miss of
 -17.6 ps at SS from the `scan_in[14]` port into lane 7's pin
 (`runs/top_thirteenth_pass.rst`, stopped in its ECO when the RTL changed).
