@@ -529,6 +529,14 @@ start and only halves of flits that fail anyway differ. With 25 of 30 the
 design's own bench is under the 85% that binds at a release
 (``signoff/pending``, ``mutant_survivors``).
 
+The top's draw in a CI run of a clean clone of commit ``16d9dff`` left mutant
+6 (the deskew control's pause test inverted, so that the offsets are
+forgotten while lanes deliver halves) beside 28, 91, 93 and 100. The
+leading-lane case gained a trial with 56 cycles of flits before the lost
+SKP, which fails on that mutant, and the CI run of commit ``c60667e``
+catches 29 of 30 and 17 of 20; 28 (a read-pointer bit of the marker search
+in lane 6), 91 and 93 (the search in lanes 5 and 4) and 100 survive.
+
 ``tb/bad_design.sh --all`` (five build jobs), run while the deskew control
 changed from commit ``98b7c0a`` to ``96dbbd8``, which no patch touches,
 caught 11 of 13 faulty designs. ``bench_fifo_no_flush`` and
