@@ -148,3 +148,4 @@ top_place_20b,top placement of the fourteenth pass: learned deskew offsets with 
 top_place_20c,top placement of the fourteenth pass: the timeout comparison registered a cycle ahead (RTL); tenth lane build's views; each lane chain entered from a top flop (clock stage then read lane 0's start copy at -17.5 ps through the settled flag; build stopped; SS; ideal clocks; -7.3 ps at lane 0's start copy),-10.81,-42.31,41.10,,,54240
 top_place_20,top placement of the fourteenth pass: the round's settled flag registered (RTL 4cbde8c); tenth lane build's views; each lane chain but chain 0 entered from a top flop (SS; ideal clocks; worst at scan enables),-1.58,-13.25,38.81,,,54237
 top_cts_20,top clock tree of the fourteenth pass: 197 leaf buffers moved to the middle of their sinks; start copies +0.6 to +241.8 ps on placement parasitics (SS; hold repaired at FF in its own session to +10.0 ps with 7466 buffers),0.00,0.00,10.00,,,55591
+top_groute_20,top global route of the fourteenth pass (17 overflowed edges after the extra iterations; repair rounds of 425 35 and 18 pins with 11 left; SS setup and hold on global-route parasitics),-7.23,-7.23,-7.82,17,,

@@ -61,6 +61,12 @@ on the clock stage's database (SS, placement parasitics, the route stage's
 constraints) reads the eight deskew start copies at +0.6 ps (lane 0) to
 +241.8 ps, where the first try of this pass read -41.8 ps.
 
+Global routing left 17 overflowed edges after its extra iterations (23 on
+the thirteenth pass; 11 of them on M6, at most one track over on an edge),
+and the route stage's slew and capacitance repair took 425, 35 and 18 pins
+in three rounds and left 11, with setup -7.2 ps and hold -7.8 ps on
+global-route parasitics (-8.8 and -9.2 ps on the thirteenth pass).
+
 Chains 1 to 15 enter their lanes from a top flop 75 to 397 um from their
 ports (lane 7's two chains 280 and 310 um from theirs). Chain 0 ends on the
 ring node register ``ring_out_data[12]``, and the crossing listing names it.
@@ -68,7 +74,7 @@ ring node register ``ring_out_data[12]``, and the crossing listing names it.
 Not done
 --------
 
-Global routing had begun when this record was written. Routing, the ECO,
+Detailed routing had begun when this record was written. Its result, the ECO,
 fill, GDS, the whole sign-off run of the top and the own checks of this pass
 are not done. The top's last whole run is still that of the eleventh pass
 (``runs/top_eleventh_pass.rst``).

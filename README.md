@@ -40,7 +40,9 @@ offset from complete rounds and tells a leading lane's next SKP by it) and
 the lane's tenth build, was placed with setup -1.6 ps on ideal clocks at
 scan enables, and its clock stage reads setup 0.0 ps, hold +10.0 ps at FF
 after 7,466 hold buffers and the deskew start copies at +0.6 ps or more on
-placement parasitics. It was in global routing when this record was made (`runs/top_fourteenth_pass.rst`). Its scan stitch takes each lane
+placement parasitics. Global routing left 17 overflowed edges and setup
+-7.2 ps, hold -7.8 ps on its parasitics, and the pass was in detailed
+routing when this record was made (`runs/top_fourteenth_pass.rst`). Its scan stitch takes each lane
 chain's scan input into a top flop, for the thirteenth pass's setup miss of
 -17.6 ps at SS from the `scan_in[14]` port into lane 7's pin
 (`runs/top_thirteenth_pass.rst`, stopped in its ECO when the RTL changed).
