@@ -47,6 +47,9 @@ if {![info exists ::env(FRX_VIEW)]} {
 # driver is sized for the wire to the centre column (lane 0 and lane 7 lie
 # about 110 um away), not for a default load.
 source [file join [file dirname [info script]] frx_lane.loads.sdc]
+# The routed top that gave those loads had no lane_skp_lost net. It runs
+# beside lane_skp_seen to the deskew control, so it takes that net's load.
+set_load 21.7 [get_ports lane_skp_lost]
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay
@@ -78,8 +81,8 @@ set_input_delay {*}$lane_clock -min 0 $top_inputs
 # start's select in the FIFO's read multiplexer the time it needs.
 set_input_delay {*}$lane_clock -max 250 [get_ports deskew_start]
 set_input_delay {*}$lane_clock -min 0 [get_ports deskew_start]
-set_output_delay {*}$lane_clock -max 600 [get_ports lane_skp_seen]
-set_output_delay {*}$lane_clock -min 0 [get_ports lane_skp_seen]
+set_output_delay {*}$lane_clock -max 600 [get_ports {lane_skp_seen lane_skp_lost}]
+set_output_delay {*}$lane_clock -min 0 [get_ports {lane_skp_seen lane_skp_lost}]
 
 # Lane outputs to the top's boundary registers
 set flit_clock [at_mean_arrival clk_flit]

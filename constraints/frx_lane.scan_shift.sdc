@@ -49,6 +49,9 @@ if {![info exists ::env(FRX_VIEW)]} {
 # driver is sized for the wire to the centre column (lane 0 and lane 7 lie
 # about 110 um away), not for a default load.
 source [file join [file dirname [info script]] frx_lane.loads.sdc]
+# The routed top that gave those loads had no lane_skp_lost net. It runs
+# beside lane_skp_seen to the deskew control, so it takes that net's load.
+set_load 21.7 [get_ports lane_skp_lost]
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay
@@ -69,8 +72,8 @@ set_output_delay {*}$lane_clock -min 0 [get_ports scan_out*]
 set lane_inputs [get_ports {pipe_rx_data* pipe_rx_valid pipe_rx_start_block pipe_rx_ordered_set lane_index* deskew_start rst_lane rst_flit}]
 set_input_delay {*}$lane_clock -max 4000 $lane_inputs
 set_input_delay {*}$lane_clock -min 0 $lane_inputs
-set_output_delay {*}$lane_clock -max 4000 [get_ports lane_skp_seen]
-set_output_delay {*}$lane_clock -min 0 [get_ports lane_skp_seen]
+set_output_delay {*}$lane_clock -max 4000 [get_ports {lane_skp_seen lane_skp_lost}]
+set_output_delay {*}$lane_clock -min 0 [get_ports {lane_skp_seen lane_skp_lost}]
 
 # Lane outputs
 set flit_clock [at_mean_arrival clk_flit]

@@ -437,14 +437,11 @@ cause as F1, was shown at the top-level ports.
        it, and every later round pairs lane 3's SKP with the others'
        previous one (72 of 76 flits fail).
      - serious
-     - The top keeps each lane's arrival offset from the last round in
-       which all eight lanes reported within 9 cycles, and a report 6 or
-       more cycles after the lane's offset, counted from the round's base,
-       ends the round as a second report. The offsets are forgotten after
-       ``rst_lane_n``, two incomplete rounds in a row or 32 idle cycles. The
-       late mask is a register, so the path to the start copies gains one
-       AND gate. A SKP lost before the first complete round after a reset
-       or pause is still paired wrongly (specification, Deskew).
+     - The lane flags an ordered set other than SKP that is followed
+       directly by a data word, which can only be a corrupted SKP
+       (``lane_skp_lost``). The top takes the flag as the lane's part in
+       the round without a start, so the lane's next report ends the round
+       as a second report, from the first round after a reset or pause on.
      - ``skew`` run, ``case_deskew_leading_lane_lost_skp``
    * - F2
      - clk_lane starts after clk_ring: the ring side reads the datapath

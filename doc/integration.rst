@@ -136,7 +136,7 @@ you time a lane on its own views.
      - clk_lane
      - 400 ps
      -
-   * - ``lane_skp_seen``
+   * - ``lane_skp_seen``, ``lane_skp_lost``
      - clk_lane
      -
      - 600 ps

@@ -195,9 +195,9 @@ Lane partition ports
      - 1, 1
      - clk_flit
      - east
-   * - ``lane_skp_seen``
+   * - ``lane_skp_seen``, ``lane_skp_lost``
      - out
-     - 1
+     - 1, 1
      - clk_lane
      - east
    * - ``deskew_start``
@@ -236,7 +236,7 @@ lane's site on the same gates as the lane's ``clk_lane`` and ``clk_flit``
 pins, so ``rst_flit`` is a clk_flit register output and changes only in a
 cycle that begins at a clk_flit rising edge. Both fall at the same edge,
 and ``deskew_start`` comes from a clk_lane register at the same site. Lane outputs are
-registered; ``lane_skp_seen`` is a one-cycle pulse.
+registered; ``lane_skp_seen`` and ``lane_skp_lost`` are one-cycle pulses.
 
 Registers
 ---------

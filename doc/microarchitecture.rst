@@ -219,7 +219,9 @@ Lane
 ``frx_lane_partials`` and ``frx_lane_registers``. Stage timing at clk_lane:
 input register at cycle 1, then at cycle 2 the descrambled word is written
 into the FIFO and the SKP flag register (which drives ``lane_skp_seen``) is
-set. The FIFO entry is the descrambled-word register because the top can
+set. A register marks a complete ordered set other than SKP, and when the
+next valid word is a data word the lost flag register (which drives
+``lane_skp_lost``) is set a cycle later than the SKP flag would have been. The FIFO entry is the descrambled-word register because the top can
 sample ``deskew_start`` at the third clk_lane edge after ``lane_skp_seen``
 rises, and by then the first pair after the SKP must be complete. The reader
 reads a pair at a clk_flit edge into the read register, and the partials are
@@ -542,10 +544,11 @@ The ring exceptions are unchanged.
 Deskew and register node
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-``frx_deskew_control`` captures ``lane_skp_seen`` in one boundary register,
-collects sticky flags from the first report, and raises ``deskew_start``
-when all lanes have reported, when ``DESKEW_TIMEOUT`` has run out, or when a
-lane that has reported reports again. In the last case the new reports are
+``frx_deskew_control`` captures ``lane_skp_seen`` and ``lane_skp_lost`` in
+boundary registers, collects sticky flags from the first pulse (``seen`` for
+reports, ``missed`` for lost SKPs), and raises ``deskew_start`` when all
+lanes have reported, when ``DESKEW_TIMEOUT`` has run out, or when a lane that
+has reported or lost the round's SKP reports again. In the last case the new reports are
 kept as the first ones of the next round. A register holds the lanes of the
 round until its start has been sent, and only those lanes' copies load the
 start. A round that is ready while a start is pending or high waits for it.
@@ -557,22 +560,12 @@ next value as ``deskew_start`` itself, which stays in the decision region
 for the controller's own feedback. The loop keeps one register each way and
 its latency is unchanged.
 
-A complete round stores each lane's arrival cycle as a 4-bit offset. The
-controller registers the lanes that open a round, takes their smallest
-offset as the base one cycle later, and registers a late mask, one bit a
-lane, from the elapsed count, the base and the offsets at every clk_lane
-edge. The mask lags the count by one cycle and is used from the round's
-third cycle on, when it has settled, and a report under it counts as a
-second report. The mask is a register, so the path from the reports to the
-start copies gains one AND gate. Computed from the next cycle's count and
-base instead, the mask's input path was 510 ps over the clk_lane period at
-placement. For the same path the timeout comparison is registered a cycle
-ahead (``expire_due``) and counts from the round's third cycle on, since
-every limit is at least 4. The flag that marks the third cycle
-(``settled``) is a register, loaded from the next cycle's round state. Reports that end a
-round while its start is pending or high are held in a register and open the
-next round. The assembly's ``lanes_active`` (any lane's valid at its
-boundary register) drives the idle count that forgets the offsets.
+The timeout comparison is registered a cycle ahead (``expire_due``), off the
+path from the reports to the start copies, and counts from the round's third
+cycle on, since every limit is at least 4. The flag that marks the third
+cycle (``settled``) is a register, loaded from the next cycle's round state.
+Reports that end a round while its start is pending or high are held in
+registers and open the next round.
 
 ``frx_top_registers`` holds the top ring node. The clk_dec values (decision
 status, occupancy, the clk_dec counters and ``RENAK_TIMEOUT``) and the

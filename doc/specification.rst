@@ -295,7 +295,9 @@ with valid low is dropped. Every ordered set is four words long, with
 ``pipe_rx_ordered_set`` high on all four and ``pipe_rx_start_block`` high on the
 first. While the link is up, the only ordered set between flits is SKP; any
 other ordered set means the link is leaving L0, and alignment is restored by
-the next SKP. Data words have ``pipe_rx_ordered_set`` low; ``pipe_rx_start_block``
+the next SKP. The skew between lanes changes only while the link is out of
+L0, with the first word of the next SKP on any lane at least 48 clk_lane
+cycles after the last flit word on any lane. Data words have ``pipe_rx_ordered_set`` low; ``pipe_rx_start_block``
 marks the first word of each flit and is not checked on data words. The PHY
 presents a valid word in every cycle while the link is up, and ordered sets
 appear only between flits. There is no idle flit, so in L0 every word between
@@ -355,7 +357,12 @@ two lanes. Each lane writes its descrambled data words into a FIFO of
 cycle as one 128-bit half. Words received before the lane's first SKP after
 reset are dropped. The first data word after each SKP is written with a
 marker. The lane pulses ``lane_skp_seen`` for one clk_lane cycle, from a
-register, when it recognizes a SKP.
+register, when it recognizes a SKP. Under the rules above, an ordered set
+other than SKP whose next valid word is a data word can only be a SKP whose
+bytes were corrupted. The lane then pulses ``lane_skp_lost`` for one
+clk_lane cycle, from a register, one cycle later than ``lane_skp_seen`` would
+have come. The ordered set is still dropped, writes no marker and does not
+load the seed.
 
 The reader stops when the entry at its read pointer carries a marker, and
 resumes only when it samples ``deskew_start`` high at a clk_flit edge. It then
@@ -365,10 +372,10 @@ the FIFO does, moves to that marker and restarts there, and the words before
 the marker are dropped. This realigns a lane that holds more words than the
 others because it waited through a timed-out round.
 
-The top's deskew control collects the ``lane_skp_seen`` pulses of a round,
-which begins with the first report. When all eight lanes have reported, it
-drives ``deskew_start`` high, from a register, for the two clk_lane cycles
-that end at the next clk_dec rising edge, so that half 0 of the first flit
+The top's deskew control collects the ``lane_skp_seen`` and
+``lane_skp_lost`` pulses of a round, which begins with the first of them.
+When all eight lanes have reported, it drives ``deskew_start`` high, from a
+register, for the two clk_lane cycles that end at the next clk_dec rising edge, so that half 0 of the first flit
 after a SKP enters the top in the first clk_flit cycle of a clk_dec period.
 When the reports are complete only in the last of those cycles,
 ``deskew_start`` is high for that cycle alone, which is the one the readers
@@ -378,33 +385,16 @@ waits for it.
 
 If some lanes have not reported within ``DESKEW_TIMEOUT`` clk_lane cycles of
 the first report, the top drives ``deskew_start`` anyway, counts the event in
-``DESKEW_TIMEOUTS`` and records the silent lanes in ``DESKEW_MISSING``. A lane
-that reports a second time in a round has seen the next SKP, so the round
-ends in the same way at once, without the new reports, which begin the next
-round. A lane that did not see the SKP keeps streaming without restarting,
+``DESKEW_TIMEOUTS`` and records the silent lanes in ``DESKEW_MISSING``. A
+lane that reports a second time in a round has seen the next SKP, so the
+round ends in the same way at once, without the new reports, which begin the
+next round. A ``lane_skp_lost`` pulse takes part in the round as the lane's
+report of its lost SKP, but the lane receives no start and counts as silent.
+The lane's next report is therefore a second report, also when the lane leads
+the others and that report comes within the skew limit of the round's first
+report. A lane that did not see the SKP keeps streaming without restarting,
 its data fails FEC or CRC, and the next good SKP realigns it. No lane waits
 for another forever.
-
-A lane that leads the others and misses a SKP reports the next SKP one SKP
-spacing, less its lead, after the round of the lost SKP has begun, which can
-be within the skew limit. To tell this report from a late lane's report of
-the current SKP, the top keeps each lane's offset, the cycle of its report
-counted from the first report, from the last round in which all eight lanes
-reported within 9 cycles. The first report of a round fixes the round's base
-as the smallest offset among the lanes that open it. From the third cycle of
-the round on, a report that comes 6 or more cycles after the lane's offset,
-measured from that base, is taken as the next SKP, and it ends the round as a
-second report does. A report of the next SKP comes at least 4 cycles into
-the round, because the SKPs are at least 12 cycles apart and the skew at
-most 8. The offsets are
-forgotten after ``rst_lane_n``, after two rounds in a row that end without
-every lane, and when no lane has delivered a half for 32 clk_lane cycles,
-because the skew can change while the traffic pauses. Without offsets every
-report within the round counts for it. A SKP lost by a leading lane is
-therefore realigned by the next good SKP except when it is lost before the
-first complete round after a reset or pause, or in the third incomplete round
-in a row. A change of skew by 6 or more cycles without a pause costs the
-flits up to the second SKP after it.
 
 The deskew loop (``lane_skp_seen`` out, ``deskew_start`` back) runs at
 clk_lane with one register each way and takes at most six clk_lane cycles
@@ -441,7 +431,7 @@ Assembly
 ~~~~~~~~
 
 The top registers all 1,936 lane output bits and the eight ``lane_skp_seen``
-bits at its boundary. A half is taken when ``lane_valid`` of lane 0 is high. If
+and eight ``lane_skp_lost`` bits at its boundary. A half is taken when ``lane_valid`` of lane 0 is high. If
 the eight lanes disagree in ``lane_valid`` or ``lane_half``, or half 0 does not
 fall in the first clk_flit cycle of a clk_dec period, the flit is marked as
 failed (framing) and counted in ``FRAMING_ERRORS``. A flit is the half-0 half

@@ -27,7 +27,7 @@ foreach port [get_ports {lane_data[*] lane_syndrome[*] lane_crc[*] lane_valid la
 set outputs [lsort -dictionary $outputs]
 set middle [expr {[llength $outputs] / 2}]
 set east [concat [lrange $outputs 0 [expr {$middle - 1}]] \
-                 {lane_skp_seen deskew_start clk_lane clk_flit clk_ring rst_lane rst_flit rst_ring} \
+                 {lane_skp_seen lane_skp_lost deskew_start clk_lane clk_flit clk_ring rst_lane rst_flit rst_ring} \
                  [lrange $outputs $middle end]]
 # M4 tracks start at 0.012 um with a 0.048 um pitch
 set track_pitch 0.048

@@ -71,10 +71,12 @@ Chains 1 to 15 enter their lanes from a top flop 75 to 397 um from their
 ports (lane 7's two chains 280 and 310 um from theirs). Chain 0 ends on the
 ring node register ``ring_out_data[12]``, and the crossing listing names it.
 
-Not done
---------
+Stopped
+-------
 
-Detailed routing had begun when this record was written. Its result, the ECO,
-fill, GDS, the whole sign-off run of the top and the own checks of this pass
-are not done. The top's last whole run is still that of the eleventh pass
-(``runs/top_eleventh_pass.rst``).
+Detailed routing ran for 12 minutes after the global route was saved, and
+was stopped in its first iteration when the deskew mend changed again: the
+lane now flags a lost SKP on a port of its own (``lane_skp_lost``), and the
+deskew control no longer keeps offsets. Both levels are built again
+(``runs/top_fifteenth_pass.rst``). The ECO, fill, GDS, the whole sign-off
+run and the own checks of this pass were not run.

@@ -30,7 +30,7 @@ modes = ["func"]
 input_ns = [0.0, 0.10]
 
 [[timing.port]]
-name = "lane_skp_seen"
+name = "lane_skp_*"
 modes = ["func"]
 output_ns = [0.0, 0.60]
 

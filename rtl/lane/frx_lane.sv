@@ -12,6 +12,7 @@ module frx_lane (
   output logic         lane_valid,
   output logic         lane_half,
   output logic         lane_skp_seen,
+  output logic         lane_skp_lost,
   input  logic         deskew_start,
 
   input  logic         clk_lane,
@@ -37,6 +38,7 @@ module frx_lane (
   logic         word_marker;
   logic         word_skp;
   logic         skp_seen;
+  logic         skp_lost;
   logic         os_dropped;
   logic         aligned;
   logic         descramble_disable;
@@ -51,6 +53,7 @@ module frx_lane (
   assign scan_out = 2'b00;
 
   assign lane_skp_seen = skp_seen;
+  assign lane_skp_lost = skp_lost;
 
   frx_lane_input u_input (
     .clk_lane            (clk_lane),
@@ -66,6 +69,7 @@ module frx_lane (
     .word_marker         (word_marker),
     .word_skp            (word_skp),
     .skp_seen            (skp_seen),
+    .skp_lost            (skp_lost),
     .os_dropped          (os_dropped),
     .aligned             (aligned)
   );

@@ -17,6 +17,7 @@ module frx_lane_input
   output logic        word_marker,
   output logic        word_skp,
   output logic        skp_seen,
+  output logic        skp_lost,
   output logic        os_dropped,
   output logic        aligned
 );
@@ -32,6 +33,7 @@ module frx_lane_input
   logic [1:0]  os_count;
   logic        os_match;
   logic        marker_pending;
+  logic        os_other;
   logic [22:0] lfsr_state;
 
   logic        data_word;
@@ -43,6 +45,7 @@ module frx_lane_input
   logic        match_last;
   logic        skp_now;
   logic        os_drop_now;
+  logic        os_other_now;
   logic [63:0] keystream;
   logic [22:0] lfsr_advanced;
   logic [22:0] lfsr_seed;
@@ -75,7 +78,8 @@ module frx_lane_input
   assign match_body = input_data == SKP_BODY;
   assign match_last = input_data == SKP_LAST;
   assign skp_now = os_complete && os_match && match_last;
-  assign os_drop_now = (os_complete && !(os_match && match_last)) || os_interrupted;
+  assign os_other_now = os_complete && !(os_match && match_last);
+  assign os_drop_now = os_other_now || os_interrupted;
 
   // track ordered-set words
   always_ff @(posedge clk_lane) begin
@@ -123,14 +127,23 @@ module frx_lane_input
   assign word_skp = skp_now;
 
   // flag SKP and mark the next data word
+  // An ordered set other than SKP that is followed directly by a data word
+  // can only be a SKP with corrupted bytes, so it is flagged as lost.
   always_ff @(posedge clk_lane) begin
     if (rst_lane) begin
       skp_seen <= 1'b0;
+      skp_lost <= 1'b0;
+      os_other <= 1'b0;
       os_dropped <= 1'b0;
       aligned <= 1'b0;
       marker_pending <= 1'b0;
     end else begin
       skp_seen <= skp_now;
+      skp_lost <= os_other && data_word;
+      if (os_other_now)
+        os_other <= 1'b1;
+      else if (input_valid)
+        os_other <= 1'b0;
       os_dropped <= os_drop_now;
       aligned <= aligned || skp_now;
       if (skp_now)

@@ -93,6 +93,7 @@ module chasm_frx (
   logic [7:0]           lane_valid;
   logic [7:0]           lane_half;
   logic [7:0]           lane_skp_seen;
+  logic [7:0]           lane_skp_lost;
   logic [7:0]           deskew_start;
   logic [7:0][15:0]     ring_lane_data;
   logic [7:0]           ring_lane_valid;
@@ -105,7 +106,6 @@ module chasm_frx (
   logic [6:0]           alloc_next_taken;
   logic [6:0]           alloc_next_kept;
   logic [1023:0]        boundary_data;
-  logic                 lanes_active;
   logic                 combined_valid;
   logic [23:0]          combined_syndrome0;
   logic [23:0]          combined_syndrome1;
@@ -448,6 +448,7 @@ module chasm_frx (
     .lane_valid          (lane_valid[0]),
     .lane_half           (lane_half[0]),
     .lane_skp_seen       (lane_skp_seen[0]),
+    .lane_skp_lost       (lane_skp_lost[0]),
     .deskew_start        (deskew_start[0]),
     .clk_lane            (site_clk_lane[0]),
     .clk_flit            (site_clk_flit[0]),
@@ -477,6 +478,7 @@ module chasm_frx (
     .lane_valid          (lane_valid[1]),
     .lane_half           (lane_half[1]),
     .lane_skp_seen       (lane_skp_seen[1]),
+    .lane_skp_lost       (lane_skp_lost[1]),
     .deskew_start        (deskew_start[1]),
     .clk_lane            (site_clk_lane[1]),
     .clk_flit            (site_clk_flit[1]),
@@ -506,6 +508,7 @@ module chasm_frx (
     .lane_valid          (lane_valid[2]),
     .lane_half           (lane_half[2]),
     .lane_skp_seen       (lane_skp_seen[2]),
+    .lane_skp_lost       (lane_skp_lost[2]),
     .deskew_start        (deskew_start[2]),
     .clk_lane            (site_clk_lane[2]),
     .clk_flit            (site_clk_flit[2]),
@@ -535,6 +538,7 @@ module chasm_frx (
     .lane_valid          (lane_valid[3]),
     .lane_half           (lane_half[3]),
     .lane_skp_seen       (lane_skp_seen[3]),
+    .lane_skp_lost       (lane_skp_lost[3]),
     .deskew_start        (deskew_start[3]),
     .clk_lane            (site_clk_lane[3]),
     .clk_flit            (site_clk_flit[3]),
@@ -564,6 +568,7 @@ module chasm_frx (
     .lane_valid          (lane_valid[4]),
     .lane_half           (lane_half[4]),
     .lane_skp_seen       (lane_skp_seen[4]),
+    .lane_skp_lost       (lane_skp_lost[4]),
     .deskew_start        (deskew_start[4]),
     .clk_lane            (site_clk_lane[4]),
     .clk_flit            (site_clk_flit[4]),
@@ -593,6 +598,7 @@ module chasm_frx (
     .lane_valid          (lane_valid[5]),
     .lane_half           (lane_half[5]),
     .lane_skp_seen       (lane_skp_seen[5]),
+    .lane_skp_lost       (lane_skp_lost[5]),
     .deskew_start        (deskew_start[5]),
     .clk_lane            (site_clk_lane[5]),
     .clk_flit            (site_clk_flit[5]),
@@ -622,6 +628,7 @@ module chasm_frx (
     .lane_valid          (lane_valid[6]),
     .lane_half           (lane_half[6]),
     .lane_skp_seen       (lane_skp_seen[6]),
+    .lane_skp_lost       (lane_skp_lost[6]),
     .deskew_start        (deskew_start[6]),
     .clk_lane            (site_clk_lane[6]),
     .clk_flit            (site_clk_flit[6]),
@@ -651,6 +658,7 @@ module chasm_frx (
     .lane_valid          (lane_valid[7]),
     .lane_half           (lane_half[7]),
     .lane_skp_seen       (lane_skp_seen[7]),
+    .lane_skp_lost       (lane_skp_lost[7]),
     .deskew_start        (deskew_start[7]),
     .clk_lane            (site_clk_lane[7]),
     .clk_flit            (site_clk_flit[7]),
@@ -679,7 +687,7 @@ module chasm_frx (
     .site_clk_lane     (site_clk_lane),
     .site_rst_lane     (site_rst_lane),
     .lane_skp_seen     (lane_skp_seen),
-    .lanes_active      (lanes_active),
+    .lane_skp_lost     (lane_skp_lost),
     .deskew_timeout    (deskew_timeout),
     .deskew_start_lane (deskew_start),
     .deskew_missing    (deskew_missing),
@@ -699,7 +707,6 @@ module chasm_frx (
     .lane_half          (lane_half),
     .alloc_slot         (alloc_slot),
     .boundary_data      (boundary_data),
-    .lanes_active       (lanes_active),
     .combined_valid     (combined_valid),
     .combined_syndrome0 (combined_syndrome0),
     .combined_syndrome1 (combined_syndrome1),

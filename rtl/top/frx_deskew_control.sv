@@ -6,7 +6,7 @@ module frx_deskew_control (
   input  logic [7:0]  site_clk_lane,
   input  logic [7:0]  site_rst_lane,
   input  logic [7:0]  lane_skp_seen,
-  input  logic        lanes_active,
+  input  logic [7:0]  lane_skp_lost,
   input  logic [7:0]  deskew_timeout,
   output logic [7:0]  deskew_start_lane,
   output logic [7:0]  deskew_missing,
@@ -14,22 +14,18 @@ module frx_deskew_control (
 );
 
   localparam logic [7:0] TIMEOUT_MINIMUM = 8'd4;
-  localparam logic [3:0] OFFSET_LIMIT = 4'd9;
-  localparam logic [8:0] LATE_MARGIN = 9'd5;
-  localparam logic [5:0] IDLE_LIMIT = 6'd32;
 
   logic [7:0] reported;
+  logic [7:0] lost;
+  logic [7:0] events;
   logic [7:0] seen;
-  logic [7:0] held;
-  logic [7:0] late_mask;
-  logic [7:0] late;
+  logic [7:0] missed;
+  logic [7:0] held_seen;
+  logic [7:0] held_lost;
   logic       settled;
-  logic       opened;
-  logic [7:0] opened_lanes;
   logic       collecting;
   logic [7:0] elapsed;
   logic [7:0] timeout_limit;
-  logic [7:0] current;
   logic       second;
   logic [7:0] members;
   logic       complete;
@@ -45,40 +41,32 @@ module frx_deskew_control (
   logic [7:0] start_lanes;
   logic [7:0] start_lanes_next;
 
-  logic [3:0] offset [8];
-  logic [3:0] arrival [8];
-  logic       offsets_known;
-  logic [1:0] misses;
-  logic       active;
-  logic [5:0] idle;
-  logic [3:0] base;
-  logic [3:0] opened_base;
-  logic [9:0] base_found;
   logic [7:0] seen_next;
-  logic [7:0] held_next;
+  logic [7:0] missed_next;
+  logic [7:0] held_seen_next;
+  logic [7:0] held_lost_next;
   logic       collecting_next;
   logic [7:0] elapsed_next;
-  logic [3:0] learned [8];
-  logic       learned_fit;
-  logic       known_next;
 
   // Capture the lane pulses at the boundary
   always_ff @(posedge clk_lane) begin
-    if (rst_lane)
+    if (rst_lane) begin
       reported <= '0;
-    else
+      lost <= '0;
+    end else begin
       reported <= lane_skp_seen;
+      lost <= lane_skp_lost;
+    end
   end
 
   assign timeout_limit = (deskew_timeout < TIMEOUT_MINIMUM) ? TIMEOUT_MINIMUM : deskew_timeout;
 
   // Sort the reports into this round and the next
-  // A lane that reports again has seen the next SKP. So has a lane whose
-  // report comes well after its offset in the last complete round, which
-  // tells a leading lane's next SKP from a late lane's current one.
-  assign current = reported & ~late;
-  assign second = |(reported & (seen | late)) | (|held);
-  assign members = second ? seen : (seen | current);
+  // A lane that lost the round's SKP takes part without a start, so its
+  // next report, like any lane's second, belongs to the next SKP.
+  assign events = reported | lost;
+  assign second = |(events & (seen | missed)) | (|held_seen) | (|held_lost);
+  assign members = second ? seen : (seen | reported);
   assign complete = &members;
   assign expired = expire_due & settled;
 
@@ -97,30 +85,39 @@ module frx_deskew_control (
   // A round that is ready while the previous start is still on its way
   // waits for it, so that each start serves one round.
   assign busy = pending | deskew_start;
-  assign ready = (collecting | (|reported)) & (complete | expired | second) & ~busy;
+  assign ready = (collecting | (|events)) & (complete | expired | second) & ~busy;
 
   // Collect the reports from the first one on
   // Reports that end a round while its start waits are held for the next.
   always_comb begin
     seen_next = seen;
-    held_next = held;
+    missed_next = missed;
+    held_seen_next = held_seen;
+    held_lost_next = held_lost;
     collecting_next = collecting;
     elapsed_next = elapsed;
     if (ready & second) begin
-      seen_next = reported | held;
-      held_next = '0;
+      seen_next = reported | held_seen;
+      missed_next = lost | held_lost;
+      held_seen_next = '0;
+      held_lost_next = '0;
       collecting_next = 1'b1;
       elapsed_next = 8'd1;
     end else if (ready) begin
       seen_next = '0;
-      held_next = '0;
+      missed_next = '0;
+      held_seen_next = '0;
+      held_lost_next = '0;
       collecting_next = 1'b0;
       elapsed_next = '0;
-    end else if (collecting | (|reported)) begin
-      if (second)
-        held_next = held | reported;
-      else
+    end else if (collecting | (|events)) begin
+      if (second) begin
+        held_seen_next = held_seen | reported;
+        held_lost_next = held_lost | lost;
+      end else begin
         seen_next = members;
+        missed_next = missed | lost;
+      end
       collecting_next = 1'b1;
       if (elapsed != 8'hFF)
         elapsed_next = elapsed + 8'd1;
@@ -130,126 +127,21 @@ module frx_deskew_control (
   always_ff @(posedge clk_lane) begin
     if (rst_lane) begin
       seen <= '0;
-      held <= '0;
+      missed <= '0;
+      held_seen <= '0;
+      held_lost <= '0;
       collecting <= 1'b0;
       elapsed <= '0;
       settled <= 1'b0;
     end else begin
       seen <= seen_next;
-      held <= held_next;
+      missed <= missed_next;
+      held_seen <= held_seen_next;
+      held_lost <= held_lost_next;
       collecting <= collecting_next;
       elapsed <= elapsed_next;
       settled <= collecting_next & (elapsed_next >= 8'd3);
     end
-  end
-
-  // Take the opening lanes' earliest offset as the round's base
-  // The base and the late mask settle over the round's first cycles, off
-  // the path from the reports to the start copies. A report of a next SKP
-  // comes at least 4 cycles into a round, and the mask is used from the
-  // third.
-  always_ff @(posedge clk_lane) begin
-    if (rst_lane) begin
-      opened <= 1'b0;
-      opened_lanes <= '0;
-    end else begin
-      opened <= collecting_next & (~collecting | (ready & second));
-      opened_lanes <= reported | held;
-    end
-  end
-
-  always_comb begin
-    for (int value = 0; value < 10; value++) begin
-      base_found[value] = 1'b0;
-      for (int lane = 0; lane < 8; lane++)
-        base_found[value] = base_found[value] | (opened_lanes[lane] & (offset[lane] == 4'(value)));
-    end
-    opened_base = OFFSET_LIMIT;
-    for (int value = 9; value >= 0; value--)
-      if (base_found[value])
-        opened_base = 4'(value);
-  end
-
-  always_ff @(posedge clk_lane) begin
-    if (rst_lane)
-      base <= '0;
-    else if (opened)
-      base <= opened_base;
-  end
-
-  // Mark the lanes whose report would be of the next SKP
-  // The mask lags the elapsed count by one cycle, so the margin is one less.
-  always_ff @(posedge clk_lane) begin
-    if (rst_lane)
-      late_mask <= '0;
-    else
-      for (int lane = 0; lane < 8; lane++)
-        late_mask[lane] <= offsets_known
-                         & ({1'b0, elapsed} + {5'd0, base} >= {5'd0, offset[lane]} + LATE_MARGIN);
-  end
-
-  assign late = late_mask & {8{settled}};
-
-  // Record each lane's arrival within the round
-  always_ff @(posedge clk_lane) begin
-    for (int lane = 0; lane < 8; lane++)
-      if (rst_lane)
-        arrival[lane] <= '0;
-      else if (ready & second)
-        arrival[lane] <= '0;
-      else if (current[lane] & ~seen[lane])
-        arrival[lane] <= (elapsed > 8'd15) ? 4'd15 : elapsed[3:0];
-  end
-
-  // Learn the offsets from a complete round
-  always_comb begin
-    learned_fit = 1'b1;
-    for (int lane = 0; lane < 8; lane++) begin
-      learned[lane] = seen[lane] ? arrival[lane] : ((elapsed > 8'd15) ? 4'd15 : elapsed[3:0]);
-      if (learned[lane] > OFFSET_LIMIT)
-        learned_fit = 1'b0;
-    end
-  end
-
-  // Forget the offsets after two incomplete rounds in a row or a pause
-  // Skew can change while the traffic pauses, and stale offsets would take
-  // a lane's current SKP for its next.
-  always_ff @(posedge clk_lane) begin
-    if (rst_lane) begin
-      active <= 1'b0;
-      idle <= '0;
-    end else begin
-      active <= lanes_active;
-      if (active)
-        idle <= '0;
-      else if (idle != IDLE_LIMIT)
-        idle <= idle + 6'd1;
-    end
-  end
-
-  assign known_next = (ready & complete) ? learned_fit
-                    : (ready & (misses == 2'd1)) ? 1'b0
-                    : offsets_known;
-
-  always_ff @(posedge clk_lane) begin
-    if (rst_lane) begin
-      offsets_known <= 1'b0;
-      misses <= '0;
-    end else begin
-      offsets_known <= known_next & (idle != IDLE_LIMIT);
-      if (ready & complete)
-        misses <= '0;
-      else if (ready & (misses != 2'd2))
-        misses <= misses + 2'd1;
-    end
-  end
-
-  always_ff @(posedge clk_lane) begin
-    for (int lane = 0; lane < 8; lane++)
-      if (rst_lane)
-        offset[lane] <= '0;
-      else if (ready & complete)
-        offset[lane] <= learned[lane];
   end
 
   // Record a forced start

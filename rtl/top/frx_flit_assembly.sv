@@ -16,7 +16,6 @@ module frx_flit_assembly
   input  logic [6:0]    alloc_slot,
 
   output logic [1023:0] boundary_data,
-  output logic          lanes_active,
 
   output logic          combined_valid,
   output logic [23:0]   combined_syndrome0,
@@ -114,7 +113,6 @@ module frx_flit_assembly
   end
 
   assign boundary_data = boundary_lane_data;
-  assign lanes_active = |boundary_lane_valid;
   assign boundary_valid = boundary_lane_valid[0];
 
   // Check that the lanes agree
