@@ -793,3 +793,93 @@ halves of flits that fail anyway, because the reader reaches the new marker
 at the next start (``tb/README.rst``, survivors). Gatesim passed all 24 runs
 on both netlists, and coverage reads 100% of lines and branches. The
 utilization script was not run on this build.
+
+Eleventh build: signed off
+--------------------------
+
+The eleventh build adds the lost-SKP flag of the specification's Deskew
+section: ``frx_lane_input`` marks a complete ordered set other than SKP and
+pulses ``lane_skp_lost`` from a register when the next valid word is a data
+word (RTL of commit ``69f9bb2``). The port's pin sits beside
+``lane_skp_seen`` on the east edge, with that port's output budget and load.
+It was built from an empty build folder with ``make lane THREADS=4`` (four
+threads, routing at eight and ECO at six) and the flow of the tenth build
+(``build/lane/*.log``, SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Tenth build
+     - Eleventh build
+   * - Placement, setup and hold
+     - -4.93 ps, +40.96 ps
+     - -11.77 ps, +39.75 ps (a descrambler path into a FIFO entry)
+   * - Clock tree, setup and hold
+     - -5.03 ps, +5.85 ps
+     - -5.23 ps, +3.67 ps
+   * - ECO, before repair
+     - -2.19 ps, +6.31 ps
+     - +13.22 ps, +2.36 ps
+   * - Detailed routing
+     - no violation
+     - no violation
+
+The whole run with ``--record`` (``taskset -c 4-11``, eight jobs, beside the
+top's clock stage, in a clean worktree of commit ``69f9bb2`` with the
+benches of that commit) reads::
+
+  SIGNOFF PASS frx_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off, ``build/signoff/frx_lane``)
+     - Tenth build
+     - Eleventh build
+   * - Setup, SS
+     - +5.6 ps
+     - +13.6 ps
+   * - Hold, worst
+     - +7.2 ps
+     - +6.3 ps
+   * - Timed endpoints
+     - 11,870
+     - 11,880
+   * - Cells at synthesis (sign-off's count)
+     - 11,000
+     - 10,990
+   * - Mutants caught, drawn and control
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+   * - The same, by the design's own bench
+     - 25 of 30 (83.3%), 19 of 20 (95.0%)
+     - 25 of 30 (83.3%), 19 of 20 (95.0%)
+   * - Static IR drop
+     - 0.37%
+     - 0.44% (VSS; VDD 0.35%)
+   * - Power at the workload
+     - 5.02 mW
+     - 5.01 mW
+
+The draw differs from the tenth build's because the RTL changed. Survivor 19
+is ``crossing_busy_last`` inverted again, and the unit bench alone catches
+10, 15, 22 and 28 (the flush condition and the marker search), so at a
+release the design's own bench stays under the 85% asked. Mutant 29
+(``os_other`` stuck at 1, the new flag's mark) is caught by the top's
+``workload`` run. The benches of this run predate the cases written for the
+lost-SKP flag (``tb/README.rst``); the bench, coverage and mutant checks of
+both levels run again in CI on the commit that adds them. Gatesim passed all
+24 runs, and coverage reads 100% of lines and branches. DRC ran 258 rules
+on 36 of the die's 51 windows with no marker outside the 12 rules that
+stock blocks break too (9,238 markers there).
+
+The project's own checks on ``build/lane/final.odb`` and its netlist::
+
+  lane_utilization_pct 55.9  target 54, window 52 to 56  ok
+  scan_shift: chain 0: 1135 flip-flops, inverted, 64 bits checked, 0 wrong
+  scan_shift: chain 1: 1135 flip-flops, inverted, 64 bits checked, 0 wrong
+  scan_shift: PASS (every chain shifts, broken chains caught)
+
+The shift simulation ran with its self-test, whose broken chain and broken
+scan enable both failed as they must.

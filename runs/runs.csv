@@ -149,3 +149,7 @@ top_place_20c,top placement of the fourteenth pass: the timeout comparison regis
 top_place_20,top placement of the fourteenth pass: the round's settled flag registered (RTL 4cbde8c); tenth lane build's views; each lane chain but chain 0 entered from a top flop (SS; ideal clocks; worst at scan enables),-1.58,-13.25,38.81,,,54237
 top_cts_20,top clock tree of the fourteenth pass: 197 leaf buffers moved to the middle of their sinks; start copies +0.6 to +241.8 ps on placement parasitics (SS; hold repaired at FF in its own session to +10.0 ps with 7466 buffers),0.00,0.00,10.00,,,55591
 top_groute_20,top global route of the fourteenth pass (17 overflowed edges after the extra iterations; repair rounds of 425 35 and 18 pins with 11 left; SS setup and hold on global-route parasitics),-7.23,-7.23,-7.82,17,,
+lane_place_11,lane placement of the eleventh build: the lane flags a corrupted SKP on lane_skp_lost (RTL),-11.77,-331.69,39.75,,,1954
+lane_cts_11,lane clock tree of the eleventh build,-5.23,-7.52,3.67,,,2044
+lane_eco_11,lane timing ECO of the eleventh build (SS setup and hold before the repair; no delay cell at a pin in scan shift),13.22,,2.36,,0,
+lane_signoff_11,lane whole sign-off run of the eleventh build (SIGNOFF PASS; 27 checks; mutants 29 of 30 and 20 of 20; 25 of 30 by the design's own bench),13.6,0.0,6.3,0,0,2130

@@ -18,16 +18,16 @@ chasm_frx,wire_length_um,1.08705e+06
 frx_lane,bench_cycles,8324
 frx_lane,bench_decision_latency_ns,26
 frx_lane,bench_throughput_gbyte_s,64
-frx_lane,cell_area_um2,2123.39
+frx_lane,cell_area_um2,2130.25
 frx_lane,core_area_um2,3808.06
 frx_lane,die_area_um2,4017.6
 frx_lane,excepted_endpoints,132
 frx_lane,exceptions,7
-frx_lane,hold_slack_ns,0.007173
+frx_lane,hold_slack_ns,0.006329
 frx_lane,max_delays_ns,1
 frx_lane,period_ns,1
-frx_lane,power_mw,5.01946
-frx_lane,setup_slack_ns,0.005563
-frx_lane,synth_cells,11000
-frx_lane,timed_endpoints,11870
-frx_lane,wire_length_um,79947.8
+frx_lane,power_mw,5.00909
+frx_lane,setup_slack_ns,0.013553
+frx_lane,synth_cells,10990
+frx_lane,timed_endpoints,11880
+frx_lane,wire_length_um,80232.3
