@@ -442,7 +442,10 @@ cause as F1, was shown at the top-level ports.
        (``lane_skp_lost``). The top takes the flag as the lane's part in
        the round without a start, so the lane's next report ends the round
        as a second report, from the first round after a reset or pause on.
-     - ``skew`` run, ``case_deskew_leading_lane_lost_skp``
+     - ``skew`` run (``case_deskew_leading_lane_lost_skp``,
+       ``case_deskew_lost_skp_after_pause``,
+       ``case_deskew_lost_skp_third_round``) and the lane unit bench's lost
+       SKP case
    * - F2
      - clk_lane starts after clk_ring: the ring side reads the datapath
        reset from the datapath's own reset registers, frozen at power-up

@@ -1032,6 +1032,174 @@ module chasm_frx_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // PIPE word rules at the pins, for the cases that rely on them
+
+  bit pipe_rules_on;
+  longint rule_cycle;
+  int rule_skew [8];
+  bit rule_skew_moved;
+  longint rule_flit_at_move;
+  longint rule_last_flit;
+  bit rule_synced [8];
+  bit rule_await_skp [8];
+  int rule_os_word [8];
+  int rule_os_bytes [8];
+  longint rule_os_start [8];
+  longint rule_last_skp [8];
+  int rule_flit_words [8];
+  bit rule_gap [8];
+  int rule_idle_run [8];
+  int rule_idle_before [8];
+  longint rule_reset_cycle;
+  int rule_skps;
+  int rule_moves;
+
+  // Ordered sets seen on each lane: SKP, corrupted SKP or another set
+  typedef enum int {OS_SKP, OS_SKP_CORRUPTED, OS_OTHER} os_kind_t;
+  typedef struct {
+    longint start;
+    os_kind_t kind;
+    int idle_before;
+  } os_seen_t;
+  os_seen_t rule_log [8][$];
+
+  function automatic int skp_bytes(bit [63:0] word, bit last);
+    bit [63:0] pattern;
+    int count;
+    pattern = last ? SKP_LAST_WORD : SKP_WORD;
+    count = 0;
+    for (int b = 0; b < 8; b++)
+      if (word[8 * b +: 8] == pattern[8 * b +: 8]) count++;
+    return count;
+  endfunction
+
+  // Start checking, with each lane synced at its first idle word or ordered set
+  function automatic void start_pipe_rules();
+    rule_skew = lane_skew;
+    rule_skew_moved = 0;
+    rule_last_flit = rule_cycle;
+    rule_synced = '{default: 0};
+    rule_await_skp = '{default: 0};
+    rule_os_word = '{default: 0};
+    rule_last_skp = '{default: -1000};
+    rule_flit_words = '{default: 0};
+    rule_gap = '{default: 0};
+    rule_idle_run = '{default: 0};
+    rule_idle_before = '{default: 0};
+    rule_reset_cycle = -1;
+    foreach (rule_log[lane]) rule_log[lane].delete();
+    rule_skps = 0;
+    rule_moves = 0;
+    pipe_rules_on = 1;
+  endfunction
+
+  function automatic void pipe_rule_fail(int lane, string message);
+    fail($sformatf("bench: PIPE words: lane %0d, clk_lane cycle %0d: %s", lane, rule_cycle, message));
+  endfunction
+
+  always @(posedge clk_lane) begin
+    int low;
+    int high;
+    bit [63:0] word;
+    rule_cycle++;
+    if (pipe_rules_on) begin
+      // Hold the skew within 8 cycles and note each change
+      low = lane_skew[0];
+      high = lane_skew[0];
+      foreach (lane_skew[lane]) begin
+        if (lane_skew[lane] < low) low = lane_skew[lane];
+        if (lane_skew[lane] > high) high = lane_skew[lane];
+      end
+      if (high - low > 8)
+        pipe_rule_fail(0, $sformatf("skew of %0d clk_lane cycles between lanes", high - low));
+      if (lane_skew != rule_skew) begin
+        rule_skew = lane_skew;
+        rule_skew_moved = 1;
+        rule_flit_at_move = rule_last_flit;
+        rule_await_skp = '{default: 1};
+        rule_moves++;
+      end
+
+      for (int lane = 0; lane < 8; lane++) begin
+        word = pipe_rx_data[64 * lane +: 64];
+        if (!rst_lane_n) begin
+          rule_reset_cycle = rule_cycle;
+          rule_log[lane].delete();
+          rule_os_word[lane] = 0;
+          rule_flit_words[lane] = 0;
+          rule_gap[lane] = 0;
+          rule_synced[lane] = 1;
+        end
+
+        // Idle word
+        if (!pipe_rx_valid[lane]) begin
+          if (rule_synced[lane] && rule_os_word[lane] != 0)
+            pipe_rule_fail(lane, "idle word inside an ordered set");
+          if (rule_synced[lane] && rule_flit_words[lane] % 4 != 0)
+            pipe_rule_fail(lane, "idle word inside a flit");
+          if (rule_flit_words[lane] != 0)
+            rule_gap[lane] = 1;
+          rule_flit_words[lane] = 0;
+          rule_idle_run[lane]++;
+          rule_synced[lane] = 1;
+
+        // Ordered-set word
+        end else if (pipe_rx_ordered_set[lane]) begin
+          if (pipe_rx_start_block[lane]) begin
+            if (rule_synced[lane] && rule_os_word[lane] != 0)
+              pipe_rule_fail(lane, "ordered set cut short by another");
+            if (rule_synced[lane] && rule_flit_words[lane] % 4 != 0)
+              pipe_rule_fail(lane, "ordered set inside a flit");
+            rule_synced[lane] = 1;
+            rule_os_word[lane] = 1;
+            rule_os_bytes[lane] = skp_bytes(word, 0);
+            rule_os_start[lane] = rule_cycle;
+            rule_idle_before[lane] = rule_idle_run[lane];
+          end else if (rule_synced[lane] && rule_os_word[lane] == 0) begin
+            pipe_rule_fail(lane, "ordered-set word without pipe_rx_start_block on its first word");
+          end else if (rule_synced[lane]) begin
+            rule_os_word[lane]++;
+            rule_os_bytes[lane] += skp_bytes(word, rule_os_word[lane] == 4);
+          end
+          rule_flit_words[lane] = 0;
+          rule_gap[lane] = 0;
+          rule_idle_run[lane] = 0;
+
+          // Take a set within four bytes of SKP as a SKP, corrupted or not
+          if (rule_os_word[lane] == 4) begin
+            rule_os_word[lane] = 0;
+            if (rule_os_bytes[lane] >= 28) begin
+              if (rule_os_start[lane] - rule_last_skp[lane] < 12)
+                pipe_rule_fail(lane, $sformatf("SKP %0d clk_lane cycles after the one before", rule_os_start[lane] - rule_last_skp[lane]));
+              if (rule_skew_moved && rule_os_start[lane] - rule_flit_at_move < 48)
+                pipe_rule_fail(lane, $sformatf("first SKP after a change of skew %0d clk_lane cycles after the last flit word",
+                                               rule_os_start[lane] - rule_flit_at_move));
+              rule_skew_moved = 0;
+              rule_last_skp[lane] = rule_os_start[lane];
+              rule_await_skp[lane] = 0;
+              rule_skps++;
+            end
+            rule_log[lane].push_back('{start: rule_os_start[lane], idle_before: rule_idle_before[lane],
+                                       kind: rule_os_bytes[lane] == 32 ? OS_SKP : rule_os_bytes[lane] >= 28 ? OS_SKP_CORRUPTED : OS_OTHER});
+          end
+
+        // Flit word
+        end else begin
+          if (rule_os_word[lane] != 0)
+            pipe_rule_fail(lane, "ordered set cut short by flit data");
+          if (rule_await_skp[lane])
+            pipe_rule_fail(lane, "flit data after a change of skew before the lane's next SKP");
+          if (rule_gap[lane])
+            pipe_rule_fail(lane, "idle words between flit words with no ordered set between");
+          rule_flit_words[lane]++;
+          rule_last_flit = rule_cycle;
+          rule_idle_run[lane] = 0;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Ack/NAK port monitor and link-partner receiver
 
   function automatic bit in_lane_guard();
@@ -2687,7 +2855,7 @@ module chasm_frx_tb;
   // next SKP while the round of the lost one is still open, and the next good
   // SKP must still realign it with the others. In the last trial flits 2 to 15
   // follow one SKP, so the lanes deliver halves for 56 clk_lane cycles before
-  // the lost SKP, and the offsets must be kept through them.
+  // the lost SKP.
   task automatic case_deskew_leading_lane_lost_skp();
     int lanes [4] = '{3, 3, 6, 3};
     int leads [4] = '{4, 8, 4, 4};
@@ -2893,6 +3061,259 @@ module chasm_frx_tb;
     skp_interval = 64;
   endtask
 
+  // Confirm at the pins that the lost SKP falls where the trial means it to
+  // The skew stays fixed from the reset on, so the n-th ordered set of every
+  // lane is the same set of the stream.
+  function automatic void check_lost_skp_shape(int leader, int trailer, bit after_pause, string label);
+    int rounds;
+    int lost;
+    int losses;
+    int pause;
+    bit shape;
+    string where;
+    rounds = rule_log[leader].size();
+    foreach (rule_log[lane])
+      if (rule_log[lane].size() != rounds) begin
+        fail($sformatf("bench: %s: lane %0d took %0d ordered sets after the reset and lane %0d took %0d",
+                       label, lane, rule_log[lane].size(), leader, rounds));
+        return;
+      end
+
+    // Find the leading lane's lost SKP
+    lost = -1;
+    losses = 0;
+    for (int r = 0; r < rounds; r++)
+      if (rule_log[leader][r].kind == OS_SKP_CORRUPTED) begin
+        lost = r;
+        losses++;
+      end
+    if (losses != 1 || lost < 3 || rounds - lost < 6) begin
+      fail($sformatf("bench: %s: lane %0d lost %0d SKPs at the pins, the last at ordered set %0d of %0d",
+                     label, leader, losses, lost, rounds));
+      return;
+    end
+
+    // Check the rounds before it and after it
+    shape = 1;
+    pause = rule_log[leader][lost].idle_before;
+    foreach (rule_log[lane]) begin
+      if (lane != leader && rule_log[lane][lost].kind != OS_SKP) shape = 0;
+      for (int r = lost + 1; r < rounds; r++)
+        if (rule_log[lane][r].kind != OS_SKP) shape = 0;
+      if (after_pause) begin
+        if (rule_log[lane][lost - 1].kind != OS_OTHER || rule_log[lane][lost - 2].kind != OS_SKP) shape = 0;
+        if (rule_log[lane][lost].idle_before < pause) pause = rule_log[lane][lost].idle_before;
+      end else begin
+        for (int r = lost - 2; r < lost; r++)
+          if (rule_log[lane][r].kind != (lane == trailer ? OS_SKP_CORRUPTED : OS_SKP)) shape = 0;
+        if (rule_log[lane][lost - 3].kind != OS_SKP) shape = 0;
+        for (int r = lost - 2; r <= lost; r++)
+          if (rule_log[lane][r].idle_before != 0) shape = 0;
+      end
+    end
+    if (after_pause && (pause < 60 || rule_reset_cycle >= rule_log[leader][lost - 1].start)) shape = 0;
+    where = after_pause
+      ? $sformatf("a complete round, another ordered set and %0d idle words on every lane, then the SKP lost on lane %0d alone", pause, leader)
+      : $sformatf("a complete round, two SKPs lost on lane %0d alone, then one lost on lane %0d alone, with no idle word between", trailer, leader);
+    if (!shape)
+      fail($sformatf("bench: %s: the ordered sets at the pins do not give %s, followed by good SKPs", label, where));
+    else
+      note($sformatf("pins: %s, then %0d good SKPs; %0d SKPs met the PIPE word rules", where, rounds - lost - 1, rule_skps));
+  endfunction
+
+  // Lose a SKP on the leading lane. With after_pause the link leaves L0 for
+  // 60 idle cycles before the lost SKP. Otherwise two SKPs lost on a trailing
+  // lane come first, so that the lost SKP falls in the third incomplete round
+  // in a row. The flit after the complete rounds carries its number and the
+  // next fails its CRC, so that the receiver's next number is unknown until
+  // the first good SKP.
+  task automatic leading_lost_skp_trial(input int skews [8], input int timeout, input int pair_flits,
+                                        input bit after_pause, input int trailer);
+    int leader;
+    int spacing;
+    int failing;
+    int first_good;
+    int fires;
+    int idle_before;
+    string skew_text;
+    string label;
+    string loss;
+    bit [15:0] failures;
+
+    // Find the leading lane
+    leader = 0;
+    skew_text = "";
+    foreach (skews[lane]) begin
+      if (skews[lane] < skews[leader]) leader = lane;
+      skew_text = {skew_text, $sformatf(" %0d", skews[lane])};
+    end
+    spacing = 4 * (pair_flits + 1);
+    failing = 7 + 3 * pair_flits;
+    first_good = failing + 1 + (after_pause ? 1 : 3) * pair_flits;
+    label = $sformatf("lane %0d leading, skews%0s ns, DESKEW_TIMEOUT %0d, SKPs %0d clk_lane cycles apart",
+                      leader, skew_text, timeout, spacing);
+    loss = after_pause ? "after a pause" : "in the third incomplete round in a row";
+    if (after_pause)
+      note($sformatf("%s: rounds complete, ordered set and 60 idle cycles, SKP corrupted on lane %0d, flits from %0d after the next good SKP",
+                     label, leader, first_good));
+    else
+      note($sformatf("%s: rounds complete, two SKPs corrupted on lane %0d, then one on lane %0d, flits from %0d after the next good SKP",
+                     label, trailer, leader, first_good));
+
+    start_pipe_rules();
+    pause_stream(60.0);
+    lane_reset(lane_reset_min_ns());
+    lane_skew = skews;
+    max_skew = 0;
+    foreach (skews[lane])
+      if (skews[lane] > max_skew) max_skew = skews[lane];
+    latency_enforce = 0;
+    set_weights(50, 40, 10, 0, 0, 0, 0, 0, 0);
+    tx_explicit_chance = 0.0;
+    command_override[0] = 0;
+    command_override[failing - 1] = failing - 1;
+    command_override[first_good] = first_good;
+    plan_copy(failing, 0, ERR_BAD_CRC);
+
+    // Hold the replay of the failing flit until after the fifth good SKP,
+    // so that only new flits follow the SKPs before it
+    nak_delay_for[failing] = real'(8 * spacing + 80);
+    fires = tx_timer_fires;
+
+    // Keep the reset value of DESKEW_TIMEOUT when the trial asks for it
+    if (timeout != DESKEW_TIMEOUT_RESET) begin
+      ring_write(8, 'h02, 16'(timeout));
+      expect_register(8, 'h02, 'h00FF, timeout, "DESKEW_TIMEOUT");
+    end
+    start_message_log();
+
+    // Send a SKP and six flits, then three SKPs with their flits
+    skp_interval = 6;
+    tx_budget = 6;
+    start_link();
+    while (tx_budget > 0) @(negedge clk_lane);
+    skp_interval = pair_flits;
+    tx_budget = 3 * pair_flits;
+    while (tx_budget > 0) @(negedge clk_lane);
+
+    // Send a flit with its number and one with a CRC error
+    skp_interval = 200;
+    tx_budget = 2;
+    while (tx_budget > 0) @(negedge clk_lane);
+    skp_interval = pair_flits;
+    skp_corrupt_word = (leader + pair_flits) % 4;
+    skp_corrupt_byte = (3 * leader + timeout) % 8;
+    unknown_phase = 1;
+
+    if (after_pause) begin
+      // Leave L0 with another ordered set, then idle every lane for 60 cycles
+      os_burst = 1;
+      tx_enable = 0;
+      while (os_burst > 0) @(negedge clk_lane);
+      idle_before = idle_words;
+      while (idle_words - idle_before < 60) @(negedge clk_lane);
+    end else begin
+      // Lose two SKPs on a trailing lane
+      for (int loss = 0; loss < 2; loss++) begin
+        skp_corrupt_lanes = 8'(1 << trailer);
+        tx_budget = pair_flits;
+        while (tx_budget > 0) @(negedge clk_lane);
+      end
+    end
+
+    // Lose the next SKP on the leading lane
+    skp_corrupt_lanes = 8'(1 << leader);
+    tx_budget = pair_flits;
+    tx_enable = 1;
+    while (tx_budget > 0) @(negedge clk_lane);
+
+    // Send four good SKPs with their flits, then a SKP and 20 flits
+    unknown_phase = 0;
+    tx_budget = 4 * pair_flits + 20;
+    while (tx_next <= first_good + 4 * pair_flits) @(negedge clk_lane);
+    skp_interval = 200;
+    while (tx_budget > 0) @(negedge clk_lane);
+    wait_released(1000.0);
+    message_log_on = 0;
+
+    // Check the flits after the first good SKP
+    if (rel_next != tx_next || tx_acked != tx_next - 1) begin
+      ring_read(8, 'h12, failures);
+      fail($sformatf("Deskew: %s, lane %0d lost a SKP %s, and the flits from %0d on, after the next good SKP, were not all released and acked within 1 us (released %0d, acked up to %0d, %0d sent, FEC_FAILS %0d)",
+                     label, leader, loss, first_good, rel_next, tx_acked, tx_next, failures));
+    end else begin
+      note($sformatf("lane %0d: %0d flits released and acked", leader, tx_next));
+    end
+    foreach (message_log_number[m])
+      if (message_log_nak[m] && message_log_number[m] >= first_good)
+        fail($sformatf("Deskew: flit %0d, sent after the good SKP that follows the SKP lost on leading lane %0d, was NAKed (%s)",
+                       message_log_number[m], leader, label));
+    if (tx_timer_fires != fires)
+      fail($sformatf("Deskew: the link partner's replay timer fired after a SKP lost on the leading lane (%s)", label));
+
+    // Check the forced starts and the ordered-set counts
+    // A lane that loses its SKP counts as silent in that round, and so does
+    // the trailing lane in the two rounds before.
+    want(8, 'h17, 'hFFFF, after_pause ? 1 : 3, "Deskew: DESKEW_TIMEOUTS after a SKP lost on the leading lane");
+    want(8, 'h04, 'h00FF, 1 << leader, "Deskew: DESKEW_MISSING after a SKP lost on the leading lane");
+    for (int lane = 0; lane < 8; lane++) begin
+      want(lane, 'h03, 'hFFFF, exp_skp[lane], "SKP ordered set: SKP_COUNT after a SKP lost on the leading lane");
+      want(lane, 'h04, 'hFFFF, exp_os[lane], "SKP ordered set: OS_DROPPED after a SKP lost on the leading lane");
+    end
+    run_checks();
+    check_lost_skp_shape(leader, trailer, after_pause, label);
+    pipe_rules_on = 0;
+  endtask
+
+  // Lose a SKP on the leading lane after the link leaves L0 for 60 idle
+  // cycles, with the skew unchanged, so that no round has been complete since
+  task automatic case_deskew_lost_skp_after_pause();
+    int skews [4][8] = '{'{7, 8, 7, 8, 7, 7, 7, 0}, '{6, 6, 6, 6, 6, 6, 6, 0},
+                         '{3, 3, 0, 3, 3, 3, 3, 3}, '{8, 7, 8, 8, 7, 8, 7, 0}};
+    int timeouts [4] = '{15, 10, 20, 27};
+    int pairs [4] = '{2, 2, 3, 4};
+    int saved_skews [8];
+    int saved_max_skew;
+    saved_skews = lane_skew;
+    saved_max_skew = max_skew;
+    note("SKP lost on the leading lane after a pause out of L0");
+    foreach (timeouts[k])
+      leading_lost_skp_trial(skews[k], timeouts[k], pairs[k], 1'b1, 0);
+    lane_skew = saved_skews;
+    max_skew = saved_max_skew;
+    ring_write(8, 'h02, DESKEW_TIMEOUT_RESET);
+    skp_corrupt_lanes = 0;
+    skp_corrupt_word = 3;
+    skp_corrupt_byte = 7;
+    tx_explicit_chance = 0.3;
+    skp_interval = 64;
+  endtask
+
+  // Lose two SKPs on a trailing lane and then one on the leading lane, so
+  // that the leading lane's loss falls in the third incomplete round in a row
+  task automatic case_deskew_lost_skp_third_round();
+    int skews [3][8] = '{'{7, 8, 7, 8, 7, 7, 7, 0}, '{6, 6, 6, 6, 6, 6, 6, 0},
+                         '{4, 0, 4, 4, 4, 4, 4, 4}};
+    int timeouts [3] = '{15, 10, 20};
+    int pairs [3] = '{2, 2, 3};
+    int trailers [3] = '{3, 1, 6};
+    int saved_skews [8];
+    int saved_max_skew;
+    saved_skews = lane_skew;
+    saved_max_skew = max_skew;
+    note("SKP lost on the leading lane in the third incomplete round in a row");
+    foreach (timeouts[k])
+      leading_lost_skp_trial(skews[k], timeouts[k], pairs[k], 1'b0, trailers[k]);
+    lane_skew = saved_skews;
+    max_skew = saved_max_skew;
+    ring_write(8, 'h02, DESKEW_TIMEOUT_RESET);
+    skp_corrupt_lanes = 0;
+    skp_corrupt_word = 3;
+    skp_corrupt_byte = 7;
+    tx_explicit_chance = 0.3;
+    skp_interval = 64;
+  endtask
+
   task automatic test_skew();
     bit [15:0] value;
     bit [15:0] overflows [8];
@@ -3034,6 +3455,8 @@ module chasm_frx_tb;
     case_deskew_timeout_past_next_skp();
     case_deskew_leading_lane_lost_skp();
     case_deskew_overflow_before_next_skp();
+    case_deskew_lost_skp_after_pause();
+    case_deskew_lost_skp_third_round();
   endtask
 
   // Write a control and hit the write with a reset at a chosen offset

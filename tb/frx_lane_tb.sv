@@ -32,6 +32,7 @@ module frx_lane_tb;
   wire lane_valid;
   wire lane_half;
   wire lane_skp_seen;
+  wire lane_skp_lost;
   logic deskew_start;
   logic clk_lane;
   logic clk_flit;
@@ -60,6 +61,7 @@ module frx_lane_tb;
     .lane_valid          (lane_valid),
     .lane_half           (lane_half),
     .lane_skp_seen       (lane_skp_seen),
+    .lane_skp_lost       (lane_skp_lost),
     .deskew_start        (deskew_start),
     .clk_lane            (clk_lane),
     .clk_flit            (clk_flit),
@@ -152,6 +154,8 @@ module frx_lane_tb;
   int os_count;
   bit os_match;
   bit skp_flag;
+  bit other_complete;
+  bit lost_flag;
 
   // Input register model
   bit in_valid;
@@ -187,6 +191,9 @@ module frx_lane_tb;
   int halves_checked;
   int skp_sent;
   int skp_corrupted;
+  int other_sent;
+  int lost_due;
+  int lost_pulses;
 
   function automatic int slot_of(longint entry);
     return int'(entry % DEPTH);
@@ -308,8 +315,14 @@ module frx_lane_tb;
   function automatic void writer_step(longint reader_before, bit flush_before);
     bit head_waiting;
     skp_flag = 1'b0;
+    lost_flag = 1'b0;
     if (!in_valid)
       return;
+
+    // Flag a data word that follows an ordered set other than SKP
+    if (!in_ordered_set)
+      lost_flag = other_complete;
+    other_complete = 1'b0;
 
     if (in_ordered_set) begin
       if (in_start_block) begin
@@ -324,6 +337,7 @@ module frx_lane_tb;
       end
       if (os_count == 4) begin
         os_count = 0;
+        other_complete = !os_match;
         if (os_match) begin
           skp_flag = 1'b1;
           aligned = 1'b1;
@@ -394,6 +408,8 @@ module frx_lane_tb;
       kept_pair = -1;
       os_count = 0;
       skp_flag = 1'b0;
+      other_complete = 1'b0;
+      lost_flag = 1'b0;
     end else begin
       writer_step(reader_before, flush_before);
     end
@@ -433,6 +449,10 @@ module frx_lane_tb;
 
   // Compare the lane's outputs with the model
   bit checking;
+  bit ring_busy;
+  bit pulse_log;
+  longint seen_edges [$];
+  longint lost_edges [$];
 
   function automatic void check_outputs();
     half_t expected;
@@ -441,7 +461,16 @@ module frx_lane_tb;
 
     if (lane_skp_seen !== skp_flag)
       fail($sformatf("SKP ordered set: lane_skp_seen is %b, expected %b (one clk_lane pulse for every recognized SKP)", lane_skp_seen, skp_flag));
-    if (ring_out_valid !== 1'b0)
+    if (lane_skp_lost !== lost_flag)
+      fail($sformatf("Deskew: lane_skp_lost is %b, expected %b (one clk_lane pulse, a cycle after lane_skp_seen would have come, for an ordered set other than SKP followed directly by a data word)",
+                     lane_skp_lost, lost_flag));
+    if (lane_skp_lost === 1'b1)
+      lost_pulses++;
+    if (pulse_log && lane_skp_seen === 1'b1)
+      seen_edges.push_back(lane_edges);
+    if (pulse_log && lane_skp_lost === 1'b1)
+      lost_edges.push_back(lane_edges);
+    if (!ring_busy && ring_out_valid !== 1'b0)
       fail("Register ring: ring_out_valid rose with the ring input idle");
 
     if (lane_edges % 2 != 0)
@@ -543,6 +572,8 @@ module frx_lane_tb;
   int words_sent;
   longint cycles;
   longint last_skp_cycle;
+  longint os_edge;
+  bit other_last;
 
   task automatic drive_idle();
     pipe_rx_valid = 1'b0;
@@ -563,6 +594,10 @@ module frx_lane_tb;
 
   task automatic send_data(int count);
     bit [63:0] plain;
+    if (other_last && count > 0)
+      lost_due++;
+    if (count > 0)
+      other_last = 1'b0;
     repeat (count) begin
       plain = {32'($urandom), 32'(words_sent)};
       pipe_rx_valid = 1'b1;
@@ -579,14 +614,17 @@ module frx_lane_tb;
   endtask
 
   // Send a SKP ordered set, corrupted in one byte when asked
-  task automatic send_skp(bit good);
+  task automatic send_skp(bit good, int corrupt_word = -1);
     int bad_word;
     int bad_byte;
     if (cycles - last_skp_cycle < SKP_SPACING)
       idle(int'(SKP_SPACING - (cycles - last_skp_cycle)));
     last_skp_cycle = cycles;
+    os_edge = lane_edges;
     bad_word = $urandom % 4;
     bad_byte = $urandom % 8;
+    if (corrupt_word >= 0)
+      bad_word = corrupt_word;
     for (int w = 0; w < 4; w++) begin
       pipe_rx_valid = 1'b1;
       pipe_rx_ordered_set = 1'b1;
@@ -605,6 +643,25 @@ module frx_lane_tb;
     skp_sent++;
     if (!good)
       skp_corrupted++;
+    other_last = !good;
+  endtask
+
+  // Send an ordered set other than SKP, as when the link leaves L0
+  task automatic send_other_os();
+    os_edge = lane_edges;
+    for (int w = 0; w < 4; w++) begin
+      pipe_rx_valid = 1'b1;
+      pipe_rx_ordered_set = 1'b1;
+      pipe_rx_start_block = w == 0;
+      pipe_rx_data = 64'h1E2D_3C4B_5A69_7887 ^ (64'(w) << 8 * lane);
+      pipe_plain = '0;
+      pipe_word = -1;
+      tick();
+      cycles++;
+    end
+    drive_idle();
+    other_sent++;
+    other_last = 1'b1;
   endtask
 
   // Idle until every word is read and the reader waits at the writer
@@ -826,6 +883,144 @@ module frx_lane_tb;
     end
   endtask
 
+  // Read a register of the lane's ring node
+  // The read runs beside the lane clocks, so that the model follows every
+  // clk_lane edge while the frame goes round.
+  bit [15:0] ring_value;
+  bit ring_served;
+  bit ring_finished;
+
+  task automatic ring_read_frame(int address);
+    bit [15:0] header;
+    bit have_header;
+    bit have_data;
+    header = {2'b00, 4'(lane), 2'b00, 8'(address)};
+    have_header = 1'b0;
+    have_data = 1'b0;
+    ring_served = 1'b0;
+    @(negedge clk_ring);
+    ring_in_valid = 1'b1;
+    ring_in_data = header;
+    for (int k = 0; k < 12 && !have_data; k++) begin
+      @(negedge clk_ring);
+      ring_in_data = '0;
+      if (k == 1)
+        ring_in_valid = 1'b0;
+      if (have_header) begin
+        ring_value = ring_out_data;
+        have_data = 1'b1;
+      end else if (ring_out_valid === 1'b1 && ring_out_data[13:0] == header[13:0]) begin
+        have_header = 1'b1;
+        ring_served = ring_out_data[14];
+      end
+    end
+    ring_finished = 1'b1;
+  endtask
+
+  task automatic read_lane_register(int address, string name, int expected);
+    ring_busy = 1'b1;
+    ring_finished = 1'b0;
+    fork
+      ring_read_frame(address);
+    join_none
+    while (!ring_finished)
+      idle(1);
+    idle(12);
+    ring_busy = 1'b0;
+    if (!ring_served)
+      fail($sformatf("Register ring: the read of %0s came back without done", name));
+    else if (int'(ring_value) != expected)
+      fail($sformatf("Lane node registers: %0s reads %0d, expected %0d", name, ring_value, expected));
+  endtask
+
+  // Check the SKP pulses logged since the last ordered set began
+  function automatic void check_pulses(int seen_offset, int lost_offset, string what);
+    string seen_text;
+    string lost_text;
+    seen_text = "";
+    lost_text = "";
+    foreach (seen_edges[i])
+      seen_text = {seen_text, $sformatf(" %0d", seen_edges[i] - os_edge)};
+    foreach (lost_edges[i])
+      lost_text = {lost_text, $sformatf(" %0d", lost_edges[i] - os_edge)};
+    if (seen_edges.size() != (seen_offset >= 0) || (seen_offset >= 0 && seen_edges[0] != os_edge + seen_offset))
+      fail($sformatf("%0s: lane_skp_seen pulsed at cycles {%0s } of the ordered set, expected {%0s }",
+                     what, seen_text, seen_offset >= 0 ? $sformatf(" %0d", seen_offset) : ""));
+    if (lost_edges.size() != (lost_offset >= 0) || (lost_offset >= 0 && lost_edges[0] != os_edge + lost_offset))
+      fail($sformatf("%0s: lane_skp_lost pulsed at cycles {%0s } of the ordered set, expected {%0s }",
+                     what, lost_text, lost_offset >= 0 ? $sformatf(" %0d", lost_offset) : ""));
+    seen_edges.delete();
+    lost_edges.delete();
+  endfunction
+
+  // Send corrupted SKPs and other ordered sets, each followed by data, by
+  // idle words and a SKP, or directly by another ordered set
+  task automatic run_lost_case();
+    int seen_offset;
+    int gaps [3] = '{1, 7, 48};
+
+    // Time lane_skp_seen after a good SKP
+    auto_start = 1'b1;
+    drain();
+    seen_edges.delete();
+    lost_edges.delete();
+    pulse_log = 1'b1;
+    send_skp(1'b1);
+    send_data(8);
+    if (seen_edges.size() != 1) begin
+      fail($sformatf("SKP ordered set: lane_skp_seen pulsed %0d times for one SKP", seen_edges.size()));
+      seen_offset = 5;
+    end else begin
+      seen_offset = int'(seen_edges[0] - os_edge);
+    end
+    check_pulses(seen_offset, -1, "Deskew: a good SKP followed by data");
+    drain();
+
+    // Corrupt each word of a SKP in turn, with the reader streaming and no start
+    auto_start = 1'b0;
+    for (int word = 0; word < 4; word++) begin
+      seen.delete();
+      watching = 1'b1;
+      send_skp(1'b0, word);
+      send_data(6 + 2 * word);
+      check_pulses(-1, seen_offset + 1, $sformatf("Deskew: a SKP corrupted in word %0d and followed by data", word));
+      drain();
+      watching = 1'b0;
+      if (seen.size() == 0 || seen[seen.size() - 1].high_word != words_sent - 1)
+        fail($sformatf("Deskew: the words after a SKP corrupted in word %0d were not all delivered without a start, so a marker was written", word));
+    end
+    auto_start = 1'b1;
+
+    // Leave L0 with another ordered set, idle words and a SKP
+    foreach (gaps[k]) begin
+      send_other_os();
+      idle(gaps[k]);
+      check_pulses(-1, -1, $sformatf("Deskew: an ordered set other than SKP followed by %0d idle words", gaps[k]));
+      send_skp(1'b1);
+      send_data(8);
+      check_pulses(seen_offset, -1, $sformatf("Deskew: the SKP after %0d idle words", gaps[k]));
+      drain();
+    end
+
+    // Follow a corrupted SKP and another ordered set directly by ordered sets
+    send_skp(1'b0);
+    send_other_os();
+    send_other_os();
+    send_skp(1'b1);
+    send_data(8);
+    check_pulses(seen_offset, -1, "Deskew: a corrupted SKP and two other ordered sets, each followed directly by an ordered set");
+    drain();
+    pulse_log = 1'b0;
+    auto_start = 1'b0;
+
+    // Read the ordered-set counts
+    idle(200);
+    read_lane_register('h03, "SKP_COUNT", skp_sent - skp_corrupted);
+    read_lane_register('h04, "OS_DROPPED", skp_corrupted + other_sent);
+    note($sformatf("lane_skp_seen %0d clk_lane cycles after a SKP's first word is driven, lane_skp_lost one later; %0d lost pulses so far",
+                   seen_offset, lost_pulses));
+  endtask
+
   // Run summary
   task automatic finish_run();
     int missing;
@@ -844,8 +1039,11 @@ module frx_lane_tb;
       fail("bench: no overflowed lane kept the marker pair that its reader waited at");
     if (flushes == 0)
       fail("bench: no overflowed lane emptied its FIFO at its next SKP");
+    if (lost_pulses != lost_due)
+      fail($sformatf("Deskew: lane_skp_lost pulsed %0d times for %0d ordered sets other than SKP followed directly by data", lost_pulses, lost_due));
 
-    note($sformatf("%0d halves checked, %0d SKPs sent (%0d corrupted), %0d data words", halves_checked, skp_sent, skp_corrupted, words_sent));
+    note($sformatf("%0d halves checked, %0d SKPs sent (%0d corrupted), %0d other ordered sets, %0d data words", halves_checked, skp_sent, skp_corrupted, other_sent, words_sent));
+    note($sformatf("%0d lane_skp_lost pulses", lost_pulses));
     note($sformatf("starts: %0d at a marker (%0d with another marker ahead), %0d short of a marker, %0d with no marker ahead (%0d within the FIFO, %0d across its end, %0d with a stale marker beyond the writer), %0d with nothing to read",
                    marker_starts, marker_starts_ahead, jumps, open_starts[0] + open_starts[1], open_starts[0], open_starts[1], open_starts_stale, empty_starts));
     note($sformatf("overflows: %0d marker pairs kept, %0d FIFOs emptied", kept_pairs, flushes));
@@ -904,8 +1102,23 @@ module frx_lane_tb;
     idle(3);
     if (write_entry != 0)
       fail("bench: words before the first SKP were written");
+
+    // Lose a SKP before the first one seen
+    note("corrupted SKP followed by data before the first SKP");
+    send_skp(1'b0);
+    send_data(6);
+    idle(3);
+    if (write_entry != 0)
+      fail("Deskew: words after a corrupted SKP were written before the lane's first SKP");
+    if (lost_pulses != 1)
+      fail($sformatf("Deskew: lane_skp_lost pulsed %0d times for a corrupted SKP followed by data before the lane's first SKP, expected once", lost_pulses));
+
     note("streaming flits with SKPs, one corrupted");
     run_stream(40);
+
+    // Lost SKP pulses
+    note("corrupted SKPs followed by data, other ordered sets followed by idle words or ordered sets");
+    run_lost_case();
 
     // Starts short of a marker
     note("starts 1 to 10 pairs short of a marker at every pair of the FIFO");
