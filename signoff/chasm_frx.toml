@@ -120,9 +120,9 @@ reason = "each lane's reset is registered on its site's clk_lane gate at the top
 # Scan chain end
 [[crossing]]
 scheme = "other"
-from = ["u_top_registers.u_node.ring_out_data[12]"]
+from = ["u_top_registers.u_renak_control.written[15]"]
 to = ["scan_out"]
-reason = "the last flip-flop of a scan chain drives its scan_out port, which carries data only while the chains shift in scan_shift; chain 0 continues lane 0's chain through the top registers' clk_ring flip-flops, which lie first in the west-to-east order, and ends on one of them, which one following the placement (a ring node register on the ninth pass, the RENAK control's acknowledge synchroniser's second stage on the tenth, ring node register ring_out_data[13] on the eleventh, bit 11 of the RENAK control crossing's held data on the thirteenth, ring node register ring_out_data[12] on the fourteenth)"
+reason = "the last flip-flop of a scan chain drives its scan_out port, which carries data only while the chains shift in scan_shift; chain 0 continues lane 0's chain through the top registers' clk_ring flip-flops, which lie first in the west-to-east order, and ends on one of them, which one following the placement (a ring node register on the ninth pass, the RENAK control's acknowledge synchroniser's second stage on the tenth, ring node register ring_out_data[13] on the eleventh, bit 11 of the RENAK control crossing's held data on the thirteenth, ring node register ring_out_data[12] on the fourteenth, bit 15 of the RENAK control's written value on the fifteenth)"
 
 # Ring crossings
 [[crossing]]

@@ -1,0 +1,47 @@
+Top, fifteenth pass
+===================
+
+The fifteenth pass builds the top from the RTL of commit ``69f9bb2`` on the
+lane's eleventh build (``runs/lane_signoff.rst``). The lane now pulses
+``lane_skp_lost`` when an ordered set other than SKP is followed directly by
+a data word, and the deskew control takes that pulse as the lane's silent
+part in the round. The control no longer keeps arrival offsets, a base or a
+late mask, so it shrinks from 947 cells to 430. The flow is that of the
+fourteenth pass (``runs/top_fourteenth_pass.rst``), and the pass was built
+from an empty build folder with ``make top-final THREADS=4``, beside the
+lane's whole sign-off run and the bench work.
+
+Synthesis and placement
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (``build/top/*.log``, SS)
+     - Fourteenth pass
+     - Fifteenth pass
+   * - Synthesis
+     - 48,628 cells, 8,360.7 um2; the deskew control 947 cells
+     - 48,200 cells, 8,302.8 um2; the deskew control 430 cells
+   * - Placement
+     - 54,237 um2; setup -1.6 ps on ideal clocks, at scan enables; hold
+       +38.8 ps
+     - 54,193 um2; setup -4.35 ps on ideal clocks at
+       ``u_deskew_control.deskew_timeouts[15]`` (the only endpoint under
+       0 ps, the carry of the ``DESKEW_TIMEOUTS`` counter); hold +37.4 ps
+
+The worst clk_dec endpoint is a scan enable at ``u_acknak_port.naks_sent[9]``
+(+8.1 ps), and the worst clk_flit endpoint a scan enable at the flit
+assembly's boundary (+24.7 ps). Chain 0 now ends on
+``u_top_registers.u_renak_control.written[15]``, and the crossing listing
+names it.
+
+Clock tree
+----------
+
+The clock stage moved 230 leaf buffers to the middle of their sinks (197 on
+the fourteenth pass) and read setup 0.0 ps at SS and hold -43.1 ps at SS.
+The hold session read -53.1 ps at FF, worst at the west stack's SRAM write
+data (``u_hold_buffer.u_west_channel.g_sram[0].u_sram.u_macro/wd_in[44]``),
+and placed 7,426 hold buffers (7,466 on the fourteenth pass) for +10.0 ps,
+with 55,560 um2.
