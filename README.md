@@ -12,116 +12,99 @@ in eight 256 x 128 SRAMs and releases good flits in sequence order.
 
 The outline is fixed at 432 x 172.8 um (2.5:1) with lanes of 24.0 x 167.4 um,
 held by a die-area goal in each level's locked limits (`doc/floorplan.rst`).
-The lane partition is signed off at that outline: the whole sign-off run of
-its tenth build reads SIGNOFF PASS with 27 checks, the die-area goal among
-them (`runs/lane_signoff.rst`, tenth build; `runs/signoff.csv`), and
-`make lane` rebuilds that database. Its outputs are sized for the loads of
-the top's routed nets (`constraints/frx_lane.loads.sdc`, generated). The
-lane holds a control write across a lane reset (`frx_control_crossing`,
-which the top's controls use too); in scan shift its crossings between
-clk_ring and clk_lane keep 60 ps more hold margin for the top's two separate
-trees, its paths from clk_flit to clk_lane keep 45 ps more setup margin, and
-those from clk_lane to clk_flit 45 ps more hold margin, for the top's
-delivery of its clk_flit pin after its clk_lane pin, and it times its scan
-enable in scan shift and repairs its hold there, away from the functional
-input cones. The tenth build carries the deskew mends of the
-specification's Deskew section: its FIFO restarts a reader that is started
-away from a marker at the next marker, from a search registered at
-clk_lane, with a `deskew_start` budget of 250 ps, and it keeps the marker
-pair at which a stopped reader waits when an overflow flush comes. At a
-release only the design's own bench counts for the mutant check, and it
-catches 25 of the 30 drawn mutants (83.3%, under the 85% asked); the lane's
-unit bench catches four of the five others (`signoff/pending`).
 
-The top is not signed off, and its last whole run (the eleventh pass) is of
-the RTL before the receive-path mends. Its fourteenth pass, on the present
-RTL (commit `4cbde8c`, whose deskew control learns each lane's arrival
-offset from complete rounds and tells a leading lane's next SKP by it) and
-the lane's tenth build, was placed with setup -1.6 ps on ideal clocks at
-scan enables, and its clock stage reads setup 0.0 ps, hold +10.0 ps at FF
-after 7,466 hold buffers and the deskew start copies at +0.6 ps or more on
-placement parasitics. Global routing left 17 overflowed edges and setup
--7.2 ps, hold -7.8 ps on its parasitics, and the pass was in detailed
-routing when this record was made (`runs/top_fourteenth_pass.rst`). Its scan stitch takes each lane
-chain's scan input into a top flop, for the thirteenth pass's setup miss of
--17.6 ps at SS from the `scan_in[14]` port into lane 7's pin
-(`runs/top_thirteenth_pass.rst`, stopped in its ECO when the RTL changed).
-The figures below that name the eleventh pass are that pass's. The present
-RTL synthesizes to 48,628 cells (`runs/cells.csv`; 47,916 on the thirteenth
-pass's RTL, 680 of the difference in the deskew control's offsets), with the
-SRAM channels' copies kept inverted and the QN flip-flops' inverters folded
-before mapping. Its divided clocks come from clock gates at the
-end of one clk_lane tree, one counter's enables reaching 14 clock regions
-through the same number of stages, every crossing among the three related
-clocks within one region and each divided domain's reset launched in its
-own domain (`doc/microarchitecture.rst`, Clocks and resets and Clock
-regions; its review is in `doc/design_review.rst`). The trunk is built by
-`flow/clock_trunk.tcl` (`runs/top_clock.rst`). The earlier passes
-(`runs/top_seventh_pass.rst`, `runs/top_eighth_pass.rst` and its ECO
-records) found the router's halved M6 over the lanes, continued the lane
-scan chains beside their lanes, repaired hold on the routed top with delay
-cells in rounds by mode and corner, repaired slew on global-route
-parasitics, rebalanced the region gates' pads on the routed clock and
-balanced clk_ring against clk_lane at each lane.
+The lane partition is signed off at that outline on the present RTL (commit
+`69f9bb2`): the whole sign-off run of its eleventh build reads SIGNOFF PASS
+with 27 checks, the die-area goal among them (`runs/lane_signoff.rst`,
+eleventh build; `runs/signoff.csv`), and `make lane` rebuilds that database.
+The build carries every mend of the specification's Deskew section. Its FIFO
+restarts a reader that is started away from a marker at the next marker,
+from a search registered at clk_lane, and keeps the marker pair at which a
+stopped reader waits when an overflow flush comes. Its input stage pulses
+`lane_skp_lost` when an ordered set other than SKP is followed directly by a
+data word, so that the top's deskew control counts a lane whose SKP was
+corrupted as silent in that round. The lane's outputs are sized for the loads
+of the top's routed nets (`constraints/frx_lane.loads.sdc`, generated). In
+scan shift its crossings between clk_ring and clk_lane keep 60 ps more hold
+margin for the top's two separate trees, its paths from clk_flit to
+clk_lane keep 45 ps more setup margin, and those from clk_lane to clk_flit
+45 ps more hold margin, for the top's delivery of its clk_flit pin after its
+clk_lane pin. At a release only the design's own bench counts for the
+mutant check, and it catches 25 of the lane's 30 drawn mutants (83.3%, under
+the 85% asked); the lane's unit bench catches four of the five others
+(`signoff/pending`).
 
-The ninth pass (`runs/top_ninth_pass.rst`) mapped the top flat and fed a
-clock gate whose sinks span the die in 50 um zones, each balanced as a
-gate. The tenth pass (`runs/top_tenth_pass.rst`) gave each constant load a
-tie cell, clocked the lockup latches after the lanes' chains from the top's
-own gates and added a clock pad in the ECO for registers under 10 ps of
-setup. The eleventh pass (`runs/top_eleventh_pass.rst`) builds the top
-again from its synthesis on the lane's eighth build: the slot table now
-holds each taken slot in clk_dec registers and marks its entry from them,
-so that no entry gate or entry register captures clk_flit (an RTL change;
-the tenth pass's taps and pads for that crossing are gone), and the clock
-stage moves each leaf buffer that stands over 12 um from its sinks to their
-middle. The top's whole sign-off run reads SIGNOFF OPEN (not signed off)
+The top is not signed off. Its last layout that finished is the
+eleventh pass (RTL of commit `522c661`, flow of commit `7b3c1b1`, on the
+lane's eighth build), and the figures below that name the eleventh pass are
+that layout's. It lacks every receive-path mend of the present RTL: the
+deskew mends above and the deskew control that takes `lane_skp_lost`
+(specification, Deskew), the control handshake that holds every control at
+its reset value until a ring write is served (Resets), the ring node's
+framing through `rst_ring_n`, the re-NAK rule under which a timeout never
+starves the ack (Re-NAK), and the cleared request of a counter copy at a
+ring reset, so that a read after it returns the present count. The present
+RTL synthesizes to 48,200 cells (`runs/cells.csv`). Its layout, the
+fifteenth pass on the lane's eleventh build (`runs/top_fifteenth_pass.rst`),
+has been placed (setup -4.35 ps on ideal clocks at SS) and its clock tree
+built (setup 0.0 ps at SS, hold +10.0 ps at FF after 7,426 hold buffers);
+its routing, ECO, fill, GDS and whole sign-off run have not finished.
+
+The eleventh pass's whole sign-off run reads SIGNOFF OPEN (not signed off)
 with 26 checks passed: setup and hold in both modes at every corner, the
 size check (50,951 cells at synthesis against 51,000), DRC, LVS, routing,
 gatesim, crossings and the die-area goal among them. Open are 13 pins over
-the slew limit at SS (6 on the tenth pass; none at TT and FF), clock slew
-at TT on 56 pins (76 on the tenth; worst 131.2 ps, 51 of them on the slot
-table's entry trees), and the static IR drop, which sign-off reads at 1.55%
-and 1.66%. Sign-off puts each hardened lane's whole current on one node of
-one lane pin, so that figure stands open as a fault of the command (a
-`tool:` row in `signoff/pending`), and `scripts/ir_top_cells.py` stands in
-for it (1.20% and 1.09% at the top's own cells). Across the hierarchy the
-skew of all four clocks (clk_dec 79.1 ps at SS, 111.9 ps on the tenth
-pass), clk_lane insertion (569.1 ps at SS), the SRAM clock offset, every
-crossing arrival (51.5 ps at SS at the top, 98.0 ps on the tenth pass; each
-lane instance within 31.9 ps), flat hold in both modes (shift mode +3.8 ps
-at FF, -22.5 ps on the tenth pass), flat func setup at FF and the shift
-simulation through every chain meet their limits. Still missed are flat
-func setup at SS on one scan-in path into lane 6 (-7.5 ps) and the top's
-utilization (55.2%).
+the slew limit at SS (none at TT and FF), clock slew at TT on 56 pins
+(worst 131.2 ps, 51 of them on the slot table's entry trees), and the
+static IR drop, which sign-off reads at 1.55% and 1.66%. Sign-off puts each
+hardened lane's whole current on one node of one lane pin, so that figure
+stands open as a fault of the command (a `tool:` row in `signoff/pending`),
+and `scripts/ir_top_cells.py` stands in for it (1.20% and 1.09% at the
+top's own cells). Across the hierarchy the skew of all four clocks (clk_dec
+79.1 ps at SS), clk_lane insertion (569.1 ps at SS), the SRAM clock offset,
+every crossing arrival (51.5 ps at SS at the top; each lane instance within
+31.9 ps), flat hold in both modes, flat func setup at FF and the shift
+simulation through every chain meet their limits on that pass. Still missed
+there are flat func setup at SS on one scan-in path into lane 6 (-7.5 ps)
+and the top's utilization (55.2%).
+
+The top's divided clocks come from clock gates at the end of one clk_lane
+tree, one counter's enables reaching 14 clock regions through the same
+number of stages, every crossing among the three related clocks within one
+region and each divided domain's reset launched in its own domain
+(`doc/microarchitecture.rst`, Clocks and resets and Clock regions; its
+review is in `doc/design_review.rst`). The trunk is built by
+`flow/clock_trunk.tcl` (`runs/top_clock.rst`). The routed top's hold is
+repaired with delay cells in ECO rounds by mode and corner, which also
+rebalance the region gates' pads on the routed clock and balance clk_ring
+against clk_lane at each lane (`flow/top_eco.tcl`).
 
 `signoff/pending` lists every open item with its figure and cause.
 
 ## Targets and results
 
-Figures name their run. The lane's tenth build comes from the RTL of commit
-`98b7c0a` and the flow of commit `412780d`, and its sign-off run from the
-benches of commit `33965a5`; the
-top's eleventh pass, its ECO and its whole sign-off run from
-the RTL of commit `522c661` and the flow of commit `7b3c1b1`
-(`runs/top_eleventh_pass.rst`), with the crossing listing's chain end
-mended in the commit that records them. "Flow" figures are the flow's own
+Figures name their run. The lane's eleventh build and its whole sign-off
+run come from the RTL, flow and benches of commit `69f9bb2`
+(`runs/lane_signoff.rst`). The top's eleventh pass, its ECO and its whole
+sign-off run come from the RTL of commit `522c661` and the flow of commit
+`7b3c1b1` (`runs/top_eleventh_pass.rst`), with the crossing listing's chain
+end mended in the commit that records them. "Flow" figures are the flow's own
 estimates in `build/*/` logs, not sign-off's.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput | 64 GB/s | 64.00 GB/s | bench run `workload` in the lane sign-off run, tenth build, `runs/signoff.csv` |
-| Decision latency | 36 ns | 26 ns (workload) | bench run `workload` in the lane sign-off run, tenth build |
-| Lane cells | 24,000 estimated | 11,021 at synthesis (DESKEW_DEPTH 24) | `runs/cells.csv`, `make lane-synth` |
-| Top cells | 17,000 estimated; size check at most 51,000 | 48,628 at synthesis on the present RTL (47,916 on the thirteenth pass's); 50,951 on the eleventh pass (met) | `runs/cells.csv`, `make top-synth`; top sign-off run, eleventh pass |
-| Lane utilization | 54% within 2 points | 55.7% routed and filled | `scripts/utilization_check.tcl` on `build/lane/final.odb`, ninth build (not run on the tenth) |
+| Throughput | 64 GB/s | 64.00 GB/s | bench run `workload` in the lane sign-off run, eleventh build, `runs/signoff.csv` |
+| Decision latency | 36 ns | 26 ns (workload) | bench run `workload` in the lane sign-off run, eleventh build |
+| Lane cells | 24,000 estimated | 11,011 at synthesis (DESKEW_DEPTH 24) | `runs/cells.csv`, `make lane-synth` |
+| Top cells | 17,000 estimated; size check at most 51,000 | 48,200 at synthesis on the present RTL; 50,951 on the eleventh pass (met) | `runs/cells.csv`, `make top-synth`; top sign-off run, eleventh pass |
+| Lane utilization | 54% within 2 points | 55.9% routed and filled | `scripts/utilization_check.tcl` on `build/lane/final.odb`, eleventh build |
 | Top utilization | 52% within 2 points | 55.2% routed and filled (missed) | `scripts/utilization_check.tcl` on the routed top, eleventh pass |
 | Channels between lanes | 12 um at most | 6.048 um | same |
 | Outline | 432 x 172.8 um and 24.0 x 167.4 um, 2% | 432.0 x 172.8 um (74,650 um2), lane 24.0 x 167.4 um (4,017.6 um2); both die-area goals met | sign-off runs of both levels (goals) |
-| Lane setup and hold | 0 | +5.6 ps setup (SS), +7.2 ps hold | lane sign-off run, tenth build |
-| Lane slew, capacitance | Liberty and 320 ps | no pin over | lane sign-off run, tenth build |
-| Lane static IR drop | 1.5% | 0.37% | lane sign-off run, tenth build |
-| Lane DRC, LVS | clean | clean, LVS passed | lane sign-off run, tenth build |
+| Lane setup and hold | 0 | +13.6 ps setup (SS), +6.3 ps hold | lane sign-off run, eleventh build |
+| Lane slew, capacitance | Liberty and 320 ps | no pin over | lane sign-off run, eleventh build |
+| Lane static IR drop | 1.5% | 0.44% (VSS; VDD 0.35%) | lane sign-off run, eleventh build |
+| Lane DRC, LVS | clean | clean, LVS passed | lane sign-off run, eleventh build |
 | Top static IR drop | 1.5% | sign-off VDD 1.55%, VSS 1.66%, with each lane's current on one node (tool item); top's own cells 1.20% and 1.09% | top sign-off run, eleventh pass; `scripts/ir_top_cells.py` |
 | Top slew, capacitance | Liberty and 320 ps | 13 pins over the slew limit at SS, worst 359.4 ps (missed), none at TT and FF; no capacitance miss | top sign-off run, eleventh pass |
 | Top DRC, LVS, routing | clean | clean | top sign-off run, eleventh pass |
@@ -131,9 +114,9 @@ estimates in `build/*/` logs, not sign-off's.
 | Skew, crossing arrivals | 100 ps, 80 ps | across the hierarchy at SS clk_lane 40.5, clk_flit 92.5, clk_dec 79.1, clk_ring 70.9 ps (all met, and at FF); crossing arrivals 51.5 ps (SS) and 49.4 ps (FF) at the top, every lane instance within 31.9 ps (met) | same; `runs/crossing_report.rst` |
 | Flat timing | 0 | func setup -7.5 ps at SS on one scan-in path into lane 6 (missed), +95.8 ps at FF; func hold +22.8 ps (SS), +3.8 ps (FF); scan_shift hold +22.8 ps (SS), +3.8 ps (FF) | `scripts/flat_checks.sh` on the eleventh pass |
 | SLVT share | 28% at most | 0% at both levels (LVT and RVT) | `scripts/slvt_share.py` on both whole runs' netlists, eleventh pass |
-| Coverage | 90% lines and branches | lane 100% and 100% (tenth build's sign-off run); top 100% and 98.7% on the RTL of commit `6b9fc78` | lane sign-off run; the CI run of commit `6b9fc78` for the top |
+| Coverage | 90% lines and branches | lane 100% and 100% (eleventh build's sign-off run); top 100% and 98.7% on the RTL of commit `6b9fc78` | lane sign-off run; the CI run of commit `6b9fc78` for the top |
 | SRAM clock offset | 60 ps at SS | 19.1 ps | `scripts/clock_groups.tcl` on the eleventh pass |
-| Scan chains | 1,500 flip-flops at most | lane 2 x 1,134 (ninth build; not run on the tenth); top 24 chains by clock region, at most 1,379 (eleventh pass) | shift simulation passed through every chain of each level's final netlist (`scripts/scan_shift.sh`) |
+| Scan chains | 1,500 flip-flops at most | lane 2 x 1,135 (eleventh build); top 24 chains by clock region, at most 1,379 (eleventh pass) | shift simulation passed through every chain of each level's final netlist (`scripts/scan_shift.sh`) |
 
 ## Using the repository
 
