@@ -883,3 +883,19 @@ The project's own checks on ``build/lane/final.odb`` and its netlist::
 
 The shift simulation ran with its self-test, whose broken chain and broken
 scan enable both failed as they must.
+
+The eleventh build was made again from an empty build folder on a new
+machine, with ``make lane THREADS=4 CPUS=0-11`` on commit ``aa38c62`` (the
+same RTL and flow), and its stages read the figures of the table above. The
+whole run without ``--record`` (``taskset -c 5-12``, eight jobs,
+``build/signoff/lane_s21``), with the benches that hold the lost-SKP cases,
+reads::
+
+  SIGNOFF PASS frx_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+with setup +13.6 ps at SS, hold +6.3 ps at FF, 11,880 timed endpoints,
+10,990 cells, static IR drop 0.44% and 5.01 mW, as in the recorded run. The
+record check compares the figures with ``runs/signoff.csv`` and passes. The
+mutant draw is the same: 29 of 30 and 20 of 20, and 25 of 30 (83.3%) and
+19 of 20 (95.0%) by the design's own bench, so the new cases catch none of
+the survivors.
