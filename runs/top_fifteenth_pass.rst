@@ -45,3 +45,32 @@ The hold session read -53.1 ps at FF, worst at the west stack's SRAM write
 data (``u_hold_buffer.u_west_channel.g_sram[0].u_sram.u_macro/wd_in[44]``),
 and placed 7,426 hold buffers (7,466 on the fourteenth pass) for +10.0 ps,
 with 55,560 um2.
+
+The pass was made again from an empty build folder on a new machine, on
+the lane's eleventh build made again there (``runs/lane_signoff.rst``),
+with ``make top-final THREADS=4 CPUS=0-14`` on commit ``aa38c62`` (the same
+RTL and flow). Synthesis, placement and the clock stage read the figures
+above.
+
+Global route
+------------
+
+Global routing left 28 overflowed edges after its extra iterations (17 on
+the fourteenth pass): 14 on M4, 13 on M6 and one on M7, at most two tracks
+over on an edge, with 1,250,406 um of guides. The route stage's slew and
+capacitance repair took 525, 130 and 5 pins in three rounds (425, 35 and 18
+on the fourteenth pass) and left 8, with setup -9.5 ps and hold -4.2 ps on
+global-route parasitics (-7.2 and -7.8 ps on the fourteenth pass).
+
+A timing probe on the global route's database and its parasitics
+(``global_route_repair.spef``, written before the last repair round, so 38
+of its nets name pins that the round moved; the func constraints with the
+scan enable held by case analysis) reads setup at SS of 0.0 ps at a lockup
+latch that borrows, +1.4 ps at ``u_deskew_control.deskew_timeouts[15]`` and
++1.7 ps at lane 1's start copy. It reads hold at SS down to -3.4 ps at
+``u_hold_buffer.correction_byte[20]`` and to -1.6 ps at the west SRAM
+channel's ``write_data_n``, and at FF down to -27.0 ps at the flit
+assembly's boundary registers' SI pins, -19.6 ps at the hold buffer's
+capture registers, -19.1 ps at the slot table's entry registers and
+-11.3 ps at the west stack's first SRAM write data. The ECO's FF rounds
+repair hold on the routed and extracted database.
