@@ -6,11 +6,16 @@
 # pads at its CLK pin, as many as cover the shortfall at about delay ps a
 # pad, where the paths that it launches keep limit ps of setup after the
 # delay and its own hold at this corner keeps twice the delay and 10 ps
-# more; the rounds at FF repair hold behind it. On the tenth pass's routed
-# top, lane 0's start_copy, at the lane's site, read -3.2 ps at SS on a
-# 200 um path from the deskew timeout's crossing in the centre, once lane
-# 0's clk_lane gate was back at its site. Slacks are read before the
-# netlist changes, and the pads are put in after the other clock changes.
+# more; the rounds at FF repair hold behind it. Where the launch or hold
+# slack allows fewer pads than the limit asks, the register gets as many as
+# they allow, if those meet setup: on the fifteenth pass's routed top, lane
+# 1's start copy read -9.6 ps at SS with a hold slack of 65.2 ps, which
+# allows one pad and not the two that 10 ps of slack would take. On the
+# tenth pass's routed top, lane 0's start_copy, at the lane's site, read
+# -3.2 ps at SS on a 200 um path from the deskew timeout's crossing in the
+# centre, once lane 0's clk_lane gate was back at its site. Slacks are read
+# before the netlist changes, and the pads are put in after the other clock
+# changes.
 proc setup_skew_plan {limit delay} {
   set plan {}
   # Each query frees the paths of the one before, so the endpoints are read
@@ -39,6 +44,12 @@ proc setup_skew_plan {limit delay} {
       foreach held [find_timing_paths -path_delay min -to $input -group_path_count 1] {
         set hold [expr {min($hold, [get_property $held slack])}]
       }
+    }
+    # Fewer pads, down to the count that still meets setup, where the
+    # launch or hold slack does not allow the whole limit
+    set least [expr {$slack < 0 ? int(ceil(-$slack / $delay)) : 1}]
+    while {$pads > $least && ($launch - $pads * $delay < $limit || $hold < $pads * 2.0 * $delay + 10.0)} {
+      incr pads -1
     }
     if {$launch - $pads * $delay < $limit || $hold < $pads * 2.0 * $delay + 10.0} {
       puts "eco: setup at [get_full_name $pin] [format %.1f $slack] ps left, since its launch slack is [format %.1f $launch] ps and its hold [format %.1f $hold] ps"
