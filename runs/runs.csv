@@ -156,3 +156,4 @@ lane_signoff_11,lane whole sign-off run of the eleventh build (SIGNOFF PASS; 27 
 top_place_21,top placement of the fifteenth pass: the lane flags a corrupted SKP on lane_skp_lost and the deskew control keeps no offsets (RTL 69f9bb2); eleventh lane build's views (SS; ideal clocks; worst at the DESKEW_TIMEOUTS counter),-4.35,-4.35,37.35,,,54193
 top_cts_21,top clock tree of the fifteenth pass: 230 leaf buffers moved to the middle of their sinks (SS; hold repaired at FF in its own session to +10.0 ps with 7426 buffers),0.00,0.00,10.00,,,55560
 top_groute_21,top global route of the fifteenth pass (28 overflowed edges after the extra iterations; repair rounds of 525 130 and 5 pins with 8 left; SS setup and hold on global-route parasitics),-9.54,-16.83,-4.20,28,,
+top_route_21,top detailed route of the fifteenth pass (0 violations; 1102868 um of wire; SS setup and hold on the ECO's first extraction),-9.60,,-5.96,,0,

@@ -74,3 +74,24 @@ assembly's boundary registers' SI pins, -19.6 ps at the hold buffer's
 capture registers, -19.1 ps at the slot table's entry registers and
 -11.3 ps at the west stack's first SRAM write data. The ECO's FF rounds
 repair hold on the routed and extracted database.
+
+Routing
+-------
+
+Detailed routing (14 threads, on 15 cores) ended with 0 violations and
+1,102,868 um of wire in 40 minutes (peak 32.5 GB), after 12 passes
+(23,415, 4,255, 2,905, 141, 33, 30, 18, 18, 1, 1, 1, 0 violations). The
+global route's 28 overflowed edges left no violation.
+
+The ECO's first extraction of the routed database reads at SS::
+
+  eco: before setup -9.60 ps, hold -5.96 ps
+  eco: setup at u_deskew_control.g_lane[1].start_copy$_SDFF_PP0_/D -9.6 ps left, since its launch slack is 217.2 ps and its hold 65.2 ps
+  eco: setup at u_deskew_control.deskew_timeouts[15]$_SDFFE_PP0P_/D 3.9 ps: 1 clock pads (launch slack 784.5 ps, hold 80.8 ps)
+
+Lane 1's start copy, at the lane's site, would have taken two clock pads of
+about 17 ps for 10 ps of setup slack, which its hold slack of 65.2 ps does
+not allow (twice the delay and 10 ps more), so the first ECO round left it.
+The round was stopped in its detailed routing, and the ``:clock`` round now
+gives a register as many pads as its launch and hold slacks allow, if those
+meet setup (``flow/top_eco_clock.tcl``): one pad here.
