@@ -114,7 +114,7 @@ estimates in `build/*/` logs, not sign-off's.
 | Skew, crossing arrivals | 100 ps, 80 ps | across the hierarchy at SS clk_lane 40.5, clk_flit 92.5, clk_dec 79.1, clk_ring 70.9 ps (all met, and at FF); crossing arrivals 51.5 ps (SS) and 49.4 ps (FF) at the top, every lane instance within 31.9 ps (met) | same; `runs/crossing_report.rst` |
 | Flat timing | 0 | func setup -7.5 ps at SS on one scan-in path into lane 6 (missed), +95.8 ps at FF; func hold +22.8 ps (SS), +3.8 ps (FF); scan_shift hold +22.8 ps (SS), +3.8 ps (FF) | `scripts/flat_checks.sh` on the eleventh pass |
 | SLVT share | 28% at most | 0% at both levels (LVT and RVT) | `scripts/slvt_share.py` on both whole runs' netlists, eleventh pass |
-| Coverage | 90% lines and branches | lane 100% and 100% (eleventh build's sign-off run); top 100% and 98.7% on the RTL of commit `6b9fc78` | lane sign-off run; the CI run of commit `6b9fc78` for the top |
+| Coverage | 90% lines and branches | lane 100% and 100% (eleventh build's sign-off run); top 100% and 98.7% on the present RTL | lane sign-off run; the CI run of commit `aa38c62` for the top |
 | SRAM clock offset | 60 ps at SS | 19.1 ps | `scripts/clock_groups.tcl` on the eleventh pass |
 | Scan chains | 1,500 flip-flops at most | lane 2 x 1,135 (eleventh build); top 24 chains by clock region, at most 1,379 (eleventh pass) | shift simulation passed through every chain of each level's final netlist (`scripts/scan_shift.sh`) |
 
