@@ -537,6 +537,23 @@ SKP, which fails on that mutant, and the CI run of commit ``c60667e``
 catches 29 of 30 and 17 of 20; 28 (a read-pointer bit of the marker search
 in lane 6), 91 and 93 (the search in lanes 5 and 4) and 100 survive.
 
+On the present RTL (commit ``69f9bb2``, whose deskew control takes the
+lanes' ``lane_skp_lost`` and keeps no offsets), with the benches that hold
+the two lost-SKP cases of the leading lane, the CI dry run of a clean clone
+of commit ``aa38c62`` drew::
+
+  PASS  mutants      2 of 2 items passed, 417 s
+        note: survivor 28 (all): rtl/lane/frx_deskew_fifo.sv:172: u_lane6.u_deskew_fifo.read_pair[3] inverted in 'int'(read_pair) + offset', in the logic of u_lane6.u_deskew_fifo.marker_ahead (Yosys's $add, pin A, bit 3 of 4)
+        note: survivor 90 (control): rtl/lane/frx_deskew_fifo.sv:179: 'entry_marker[2 * (int'(read_pair) + offset - DESKEW_PAIRS)]' stuck at 1 in ...
+        note: survivor 92 (control): rtl/lane/frx_deskew_fifo.sv:173: bit 0 of a constant inverted in ...
+        note: survivor 99 (control): rtl/top/frx_flit_assembly.sv:147: 'boundary_valid & boundary_half[0]' stuck at 0 in ...
+
+29 of 30 (2 more proved equivalent) and 17 of 20: the survivors are the
+classes of the draw of ``c60667e`` (the marker search, and the boundary
+half that lane 0's reader never presents in both clk_flit cycles of one
+clk_dec period). The lane's draw in the same run equals its eleventh
+build's (``runs/lane_signoff.rst``).
+
 ``tb/bad_design.sh --all`` (five build jobs), run while the deskew control
 changed from commit ``98b7c0a`` to ``96dbbd8``, which no patch touches,
 caught 11 of 13 faulty designs. ``bench_fifo_no_flush`` and
