@@ -157,3 +157,8 @@ top_place_21,top placement of the fifteenth pass: the lane flags a corrupted SKP
 top_cts_21,top clock tree of the fifteenth pass: 230 leaf buffers moved to the middle of their sinks (SS; hold repaired at FF in its own session to +10.0 ps with 7426 buffers),0.00,0.00,10.00,,,55560
 top_groute_21,top global route of the fifteenth pass (28 overflowed edges after the extra iterations; repair rounds of 525 130 and 5 pins with 8 left; SS setup and hold on global-route parasitics),-9.54,-16.83,-4.20,28,,
 top_route_21,top detailed route of the fifteenth pass (0 violations; 1102868 um of wire; SS setup and hold on the ECO's first extraction),-9.60,,-5.96,,0,
+top_eco_21a,top ECO round func_SS:clock on the fifteenth pass's routed database (third build; 45 clk_ring pads at the lanes' pins and 24 of 25 groups of the top's ring registers padded; 2 clock pads for setup; 26 hold buffers; two detailed routing sessions; SS setup and hold before the repair),-9.60,,-5.96,,0,
+top_eco_21b,top hold ECO round func_FF on the fifteenth pass (third build; 750 hold buffers; 26 over 10 um from their pins; 1484 nets rerouted; FF setup and hold before the repair),74.44,,-26.15,,0,
+top_eco_21c,top hold ECO round scan_shift_FF on the fifteenth pass (third build; 229 hold buffers; 457 nets rerouted; FF hold before the repair),,,-30.38,,0,
+top_eco_21d,top ECO round func_SS on the round-c database (third build; nothing to repair; SS setup and hold before it),0.00,,12.47,,0,
+top_eco_21e,top ECO round func_FF on the round-d database (third build; 2 hold buffers; stopped in its detailed routing; FF setup and hold before the repair),74.31,,8.69,,,

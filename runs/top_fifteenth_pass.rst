@@ -95,3 +95,81 @@ not allow (twice the delay and 10 ps more), so the first ECO round left it.
 The round was stopped in its detailed routing, and the ``:clock`` round now
 gives a register as many pads as its launch and hold slacks allow, if those
 meet setup (``flow/top_eco_clock.tcl``): one pad here.
+
+ECO
+---
+
+The ECO runs five rounds on the routed database, each on the extraction of
+the round before (``build/top/eco_*.log``). The second build ran all five
+rounds and the session that routes the nets left without wires, and then
+fill, extraction and GDS: ``make top-final`` ended without error and wrote
+``build/top/final.gds``. That build folder was lost with its machine, so
+its logs are gone. The third build (below) read the same figures in every
+round that it reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Fifteenth pass
+   * - func_SS:clock
+     - setup -9.6 ps, hold -6.0 ps before; 45 clk_ring pads at the lanes'
+       pins (4 to 8 a lane), the top's ring registers padded in 24 of 25
+       groups, one pad taken out ahead of each of two region gates, one
+       clock pad for setup at lane 1's start copy and one at
+       ``deskew_timeouts[15]`` (+3.9 ps), 26 hold buffers; two detailed
+       routing sessions (the SE pin of ``u_decision.missing[14]`` without
+       an access point, then 0 violations)
+   * - func_FF
+     - hold -26.2 ps before; 750 hold buffers in two rounds, 26 of them
+       over 10 um from their pins (farthest 24.5 um); 1,484 nets routed
+       again, to 0 violations
+   * - scan_shift_FF
+     - hold -30.4 ps before; 229 hold buffers, none over 10 um from its
+       pin; 457 nets routed again, to 0 violations
+   * - func_SS
+     - nothing to repair (setup 0.0 ps at a borrowing lockup latch, hold
+       +12.5 ps)
+   * - func_FF
+     - hold +8.7 ps before, under the 10 ps margin; 2 hold buffers; then 7
+       pad nets left without wires routed
+
+The ECO placed 1,007 delay cells in all (647 on the eleventh pass).
+
+With the SS and FF corners loaded in one session, the final stage's own report
+(``flow/finish.tcl``) of the second build read hold misses of -120.3 ps at
+SS and -194.0 ps at FF at registers of the divided clocks, and setup
++4.2 ps at FF. That is the mixing of the corners' latencies on a divided
+clock that sign-off, one corner at a time, does not have, and it was not
+probed further.
+
+A whole sign-off run on the second build's GDS (``signoff run
+signoff/chasm_frx.toml -j 14 --record``) did not finish, so it gave no
+verdict and recorded no figures. Before it stopped, lock, size, placement,
+structure, grid, design, crossings (12 of 12 items), bench (16 of 16),
+coverage, macros, parasitics, corners and slack (36 of 36, setup and hold
+in both modes at every corner) had passed, and electrical had 4 of its 13
+items open. The checks that take longest at the top, DRC, LVS, gatesim,
+mutants, power, routing and IR drop among them, had not ended.
+
+Third build
+-----------
+
+The pass was made a third time from an empty build folder on another new
+machine, with ``make lane THREADS=4 CPUS=0-11`` and ``make top-final
+THREADS=4 CPUS=0-14`` on commit ``618cb8a`` (the same RTL and flow as the
+second build). The lane's stages and its whole run without ``--record``
+(``build/signoff/frx_lane``) read the eleventh build's figures again
+(``runs/lane_signoff.rst``), and the top's synthesis, placement, clock
+stage, global route and detailed route read the figures above, to the
+violation count of each routing pass. On this machine detailed routing
+took 67 minutes (40 on the second build's), and each of the ECO's routing
+sessions 28 to 45 minutes, because the router's first two iterations cover
+the whole die however few nets changed.
+
+In the third build the first four rounds read the table's figures
+(``eco_1`` to ``eco_4`` kept with their keys), and the last func_FF round
+read hold +8.7 ps before its repair and placed its 2 hold buffers. The
+build was stopped in that round's detailed routing, so it has no fill, GDS
+or whole run. ``runs/top_routed.png`` is the second build's final layout
+(``flow/picture.py`` on its ``final.def``).

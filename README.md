@@ -34,21 +34,27 @@ mutant check, and it catches 25 of the lane's 30 drawn mutants (83.3%, under
 the 85% asked); the lane's unit bench catches four of the five others
 (`signoff/pending`).
 
-The top is not signed off. Its last layout that finished is the
-eleventh pass (RTL of commit `522c661`, flow of commit `7b3c1b1`, on the
-lane's eighth build), and the figures below that name the eleventh pass are
-that layout's. It lacks every receive-path mend of the present RTL: the
-deskew mends above and the deskew control that takes `lane_skp_lost`
-(specification, Deskew), the control handshake that holds every control at
-its reset value until a ring write is served (Resets), the ring node's
-framing through `rst_ring_n`, the re-NAK rule under which a timeout never
-starves the ack (Re-NAK), and the cleared request of a counter copy at a
-ring reset, so that a read after it returns the present count. The present
-RTL synthesizes to 48,200 cells (`runs/cells.csv`). Its layout, the
+The top is not signed off. Its last layout that finished with a whole
+sign-off run is the eleventh pass (RTL of commit `522c661`, flow of commit
+`7b3c1b1`, on the lane's eighth build), and the figures below that name the
+eleventh pass are that layout's. It lacks every receive-path mend of the
+present RTL: the deskew mends above and the deskew control that takes
+`lane_skp_lost` (specification, Deskew), the control handshake that holds
+every control at its reset value until a ring write is served (Resets), the
+ring node's framing through `rst_ring_n`, the re-NAK rule under which a
+timeout never starves the ack (Re-NAK), and the cleared request of a counter
+copy at a ring reset, so that a read after it returns the present count. The
+present RTL synthesizes to 48,200 cells (`runs/cells.csv`). Its layout, the
 fifteenth pass on the lane's eleventh build (`runs/top_fifteenth_pass.rst`),
-has been placed (setup -4.35 ps on ideal clocks at SS) and its clock tree
-built (setup 0.0 ps at SS, hold +10.0 ps at FF after 7,426 hold buffers);
-its routing, ECO, fill, GDS and whole sign-off run have not finished.
+has been placed (setup -4.35 ps on ideal clocks at SS), given its clock tree
+(setup 0.0 ps at SS, hold +10.0 ps at FF after 7,426 hold buffers) and
+routed with 0 violations. One build of it ran the whole ECO (1,007 delay
+cells), fill and GDS, and its whole sign-off run did not finish; that build
+folder is gone. The build made again from an empty folder, which reads the
+same figures at every stage that it reached, stopped in the ECO's
+last func_FF round, after four rounds. The fifteenth pass therefore has no whole sign-off run, no
+own checks across the hierarchy, no crossing report and no hand-off views of
+the top.
 
 The eleventh pass's whole sign-off run reads SIGNOFF OPEN (not signed off)
 with 26 checks passed: setup and hold in both modes at every corner, the
