@@ -12,7 +12,7 @@ chasm_frx,max_delays_ns,1
 chasm_frx,period_ns,1
 chasm_frx,power_mw,112.051
 chasm_frx,setup_slack_ns,0
-chasm_frx,synth_cells,50951
+chasm_frx,synth_cells,48200
 chasm_frx,timed_endpoints,82003
 chasm_frx,wire_length_um,1.08705e+06
 frx_lane,bench_cycles,8324
