@@ -162,3 +162,4 @@ top_eco_21b,top hold ECO round func_FF on the fifteenth pass (third build; 750 h
 top_eco_21c,top hold ECO round scan_shift_FF on the fifteenth pass (third build; 229 hold buffers; 457 nets rerouted; FF hold before the repair),,,-30.38,,0,
 top_eco_21d,top ECO round func_SS on the round-c database (third build; nothing to repair; SS setup and hold before it),0.00,,12.47,,0,
 top_eco_21e,top ECO round func_FF on the round-d database (third build; 2 hold buffers; stopped in its detailed routing; FF setup and hold before the repair),74.31,,8.69,,,
+top_route_22,top detailed route of the fifteenth pass (fourth build from an empty folder; 1102868 um; the ECO stopped in its second round),,,,,0,

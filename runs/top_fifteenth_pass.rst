@@ -173,3 +173,43 @@ read hold +8.7 ps before its repair and placed its 2 hold buffers. The
 build was stopped in that round's detailed routing, so it has no fill, GDS
 or whole run. ``runs/top_routed.png`` is the second build's final layout
 (``flow/picture.py`` on its ``final.def``).
+
+Equivalence and record
+----------------------
+
+A fourth build from an empty folder (``make lane THREADS=4 CPUS=0-11``,
+``make top-final THREADS=4 CPUS=0-14`` on commit ``0ae3028``) read the
+lane's figures, the top's 48,200 cells at synthesis, setup -4.35 ps at
+placement and 1,102,868 um of wire with 0 violations after detailed
+routing again. It was stopped in the ECO's second round, so it has no
+final database either.
+
+``signoff run --only size --record`` on its synthesis wrote the top's
+``synth_cells`` of 48,200 into ``runs/signoff.csv`` (50,951 from the
+eleventh pass). The other top figures there are still the eleventh pass's,
+so a run on this pass reads its wire length and its excepted endpoints
+against those, and both items are listed in ``signoff/pending``. On the
+routed database, ``signoff run --only exceptions`` reads::
+
+  figures: exceptions=11 excepted_endpoints=1654 max_delays_ns=1
+
+against 1,650 recorded, with every exception's reason and paths passing.
+
+``signoff run --only equiv`` on a configuration that names the placed
+database (the chains are stitched at placement) reads::
+
+  FAIL  equiv        5 of 6 items passed, 83 s
+        pass outputs: 1062 of 1062 outputs proved equal to the synthesised netlist
+        pass registers: 15222 of 15222 registers' next states proved equal to the synthesised netlist
+        fail macros: 15 of 1912 macro inputs differ from the synthesised netlist: u_lane7/scan_in[0], u_lane7/scan_in[1], u_lane6/scan_in[0], u_lane6/scan_in[1], u_lane5/scan_in[0] and 10 more
+
+The 15 points in ``points.txt`` are the scan_in pins of lanes 1 to 7 and
+``u_lane0/scan_in[1]``: the scan stitch drives each from the QN of the top
+flip-flop that retimes its chain's port, and only lane 0's first chain,
+whose own flops are the ring registers, keeps its port. Naming
+``u_lane*/scan_in*`` under ``[[inserted]]`` ports stops the check (``error
+run: [[inserted]] ports: u_lane*/scan_in* matches no port of the final
+netlist``), so the item is a ``tool:`` row. ``scripts/scan_shift.sh`` on
+the same placed netlist with the lane's final netlist traced 24 chains
+(1,391 flip-flops in each continued lane chain, 256 of them at the top)
+and passed (every chain shifts) in 723 s of simulation.

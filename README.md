@@ -56,6 +56,18 @@ last func_FF round, after four rounds. The fifteenth pass therefore has no whole
 own checks across the hierarchy, no crossing report and no hand-off views of
 the top.
 
+Sign-off's record of the top (`runs/signoff.csv`) holds the eleventh pass's
+figures, except the synthesized cells, which come from the present RTL
+(48,200, `signoff run --only size --record`). A run on the fifteenth pass
+therefore reads its wire length and the endpoints that its exceptions cover
+against the eleventh pass's figures, and both items stand in
+`signoff/pending` until a whole run of that pass records them. Its
+equivalence check finds 15 of the lanes' scan inputs driven from the top
+flip-flops that retime the scan ports. Sign-off can be told of rewired
+inputs only at the top's own ports, so that item stands as a `tool:` row,
+and the shift simulation through every chain (`scripts/scan_shift.sh`)
+stands in for it.
+
 The eleventh pass's whole sign-off run reads SIGNOFF OPEN (not signed off)
 with 26 checks passed: setup and hold in both modes at every corner, the
 size check (50,951 cells at synthesis against 51,000), DRC, LVS, routing,
