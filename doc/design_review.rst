@@ -324,7 +324,7 @@ and found sound.
        ``arrive`` reaches only clk_dec leaves.
      - Bench on the RTL with the slot table's assertions that no result or
        release names a taken slot before it is marked; the
-       crossing-arrival script on the eleventh pass (runs/crossing_report.rst).
+       crossing-arrival script on the fifteenth pass (runs/crossing_report.rst).
    * - D4
      - The specification still gave the 24th cycle for the first PIPE
        word, two clk_dec edges after the common rising edge, and a

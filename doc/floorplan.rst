@@ -157,9 +157,9 @@ The first pass had a 390.528 x 178.2 um die (2.19:1) with 21.6 x 172.8 um
 lanes and a 158.592 um centre column, sized from synthesis before the
 clock tree and hold buffers were known. Its top read 53.3% placed and 55.7%
 routed and filled (``runs/top_route.rst``). At the fixed outline the routed
-and filled top of the eleventh pass reads 55.2% (``scripts/utilization_check.tcl``;
-``runs/top_eleventh_pass.rst``) against 52% within 2 points, which it misses,
-and the lane of its ninth build 55.7% against 54% (``runs/lane_signoff.rst``).
+and filled top of the fifteenth pass reads 55.2% (``scripts/utilization_check.tcl``;
+``runs/top_fifteenth_pass.rst``) against 52% within 2 points, which it misses,
+and the lane of its eleventh build 55.9% against 54% (``runs/lane_signoff.rst``).
 
 A mirrored lane's north and south pins are vertical, on M5, and land on the
 M5 tracks only when the lane's origin sits 0.024 um off the track phase

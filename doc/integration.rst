@@ -213,8 +213,8 @@ the top flip-flops nearest lane L. Chains 16 to 23 hold top flip-flops only.
 The top's flip-flops are ordered by clock region from west to east, so a
 chain leaves a region only between gates of one kind. A chain whose
 flip-flops all lie more than 200 um from its ``scan_out`` pin on the west
-edge ends on a flip-flop taken from another chain near that pin. In the eleventh pass
-of the top the longest chain held 1,379 flip-flops, against a limit of
+edge ends on a flip-flop taken from another chain near that pin. In the fifteenth pass
+of the top the longest chain holds 1,391 flip-flops, against a limit of
 1,500. A lockup latch (DLLx1)
 sits at every change of clock along a chain. The scan flop (SDFHx1) has only
 an inverting output, so a bit leaves a chain inverted once for each
@@ -242,15 +242,15 @@ The static drop limit of 3% of the supply is shared between the levels,
    * - ``frx_lane``
      - 1.5%
      - 0.44%
-     - the lane's whole sign-off run of its ninth build (Lane to GDS and
-       its whole sign-off run, section Ninth build)
+     - the lane's whole sign-off run of its eleventh build (Lane to GDS
+       and its whole sign-off run)
    * - ``chasm_frx``
      - 1.5%
-     - VDD 1.55%, VSS 1.66% as sign-off reads them, with each lane's whole
+     - VDD 1.54%, VSS 1.64% as sign-off reads them, with each lane's whole
        current on one node of one lane pin (open as a fault of the
-       command); the top's own cells read 1.20% and 1.09% on the same
+       command); the top's own cells read 1.09% and 0.88% on the same
        solution (``scripts/ir_top_cells.py``)
-     - the top's whole sign-off run of its eleventh pass (Top, eleventh
+     - the top's whole sign-off run of its fifteenth pass (Top, fifteenth
        pass)
 
 A lane draws 5.05 mW under the sustained workload, at SS, in the same run
@@ -261,8 +261,8 @@ SRAM timing
 
 The hold buffer's eight SRAMs have a typical timing view only, which the SDC
 derates by a further 10% either way at every corner. Every figure on a path
-into or out of an SRAM is therefore an estimate. In the top's eleventh pass
-the SRAM clock pins arrived within 19.1 ps of the clk_lane registers' mean
+into or out of an SRAM is therefore an estimate. In the top's fifteenth pass
+the SRAM clock pins arrive within 25.2 ps of the clk_lane registers' mean
 at SS (the flow's extraction), against 60 ps planned.
 
 Keep-out and layers
@@ -351,42 +351,24 @@ holds as the capacitance of the port's net inside the block and which the
 timer counts into the load, so the model side read every output at twice
 its load. At ``flit_data[817]``, whose pin carries 3.49 fF, the model's
 table gives about 692 ps at 3.49 fF and 726 ps at 6.98 fF, and the check
-read 726.5 ps against 692.2 ps on the routed netlist. The check now leaves the outputs
-unloaded on both sides. On the eighth pass's views all 4,478 arcs that both
-sides hold then agree within 0.001 ps at SS and at FF, and on the lane's
-fifth build all 920 arcs within 0.001 ps, so the lane passes.
+read 726.5 ps against 692.2 ps on the routed netlist. The check leaves the outputs
+unloaded on both sides, because the model already holds each output's net
+inside the block as the pin's capacitance.
 
-The top still fails on four arcs that only the model holds, two for each
-forwarded clock. The model gives ``clk_flit_out`` and ``clk_dec_out`` a rise
-after the rise of ``clk_lane`` and a fall after its fall, which agree with
-the routed netlist (at SS ``clk_flit_out`` rises 292.4 ps after ``clk_lane``
-rises and falls 314.9 ps after it falls), and also a fall after the rise and
-a rise after the fall (1,138.2 ps and -500.0 ps at SS, read back with a
+On the views of the top's fifteenth pass and the lane's eleventh build the
+lane's 922 arcs agree within 0.01 ps at SS and at FF, so the lane passes.
+The top's 4,478 arcs that both sides hold agree within 0.01 ps at both
+corners, and the top fails only on four arcs that the model alone holds, two
+for each forwarded clock. The model gives ``clk_flit_out`` and
+``clk_dec_out`` a rise after the rise of ``clk_lane`` and a fall after its
+fall, which agree with the routed netlist, and also a fall after the rise
+and a rise after the fall (923.9 ps and -500.0 ps at SS, read back with a
 10 ns clock), which no path of the netlist gives. These come from the model
 writer, which times the clock gate's output as data. Take the forwarded
 clocks from the generated clocks of the SDC, as above, and not from these
-two arcs. With the top's corners swapped, 4,279 of the 4,478 arcs differ by
-more than 10 ps (up to 528.2 ps at ``acknak_data[8]``), and the check fails,
-as it must. These figures come from ``make handoff-check`` on the views of
-the lane's fifth build and the top's eighth pass (on the sixth and seventh
-passes' views the same four arcs failed and every shared arc agreed as well).
-On the views of the eighth pass's third ECO the check reads the same: the
-lane's 920 arcs and the top's 4,478 shared arcs agree within 0.001 ps at SS
-and at FF, the same four arcs stand on the model's side only, and with the
-top's corners swapped 4,281 arcs differ by more than 10 ps (up to 531.9 ps
-at ``acknak_data[8]``). On the views of the ninth pass and the lane's sixth
-build it reads the same again: the lane's 920 arcs and the top's 4,478
-shared arcs agree within 0.001 ps, the same four arcs stand on the model's
-side only, and with the top's corners swapped 4,422 arcs differ by more than
-10 ps (up to 496.3 ps at ``acknak_data[2]``). On the views of the tenth
-pass and the lane's seventh build the lane's 920 arcs and the top's 4,478
-shared arcs agree within 0.01 ps, the same four arcs stand on the model's
-side only, and with the top's corners swapped 4,415 arcs differ by more than
-10 ps (up to 497.3 ps at ``ring_out_data[11]``). On the views of the
-eleventh pass and the lane's eighth build the lane's 920 arcs and the top's
-4,478 shared arcs agree within 0.01 ps at SS and at FF, the same four arcs
-stand on the model's side only, and with the top's corners swapped 4,401
-arcs differ by more than 10 ps (up to 497.2 ps at ``ring_out_data[15]``).
+two arcs. With the top's corners swapped, 4,342 of the 4,478 arcs differ by
+more than 10 ps (up to 502.0 ps at ``scan_out[17]``), and the check fails,
+as it must.
 
 Pin order
 ---------
@@ -396,45 +378,49 @@ signal pin's name, edge, layer and centre in um, in order along each edge:
 south and north from west to east, east and west from south to north. They
 are written by ``scripts/pin_order.tcl`` from the routed databases with
 ``make pin-order``, and the first line of each names the database it came
-from. The files now in ``doc/`` come from the lane's ninth build and the
-top's eleventh pass.
+from. The files now in ``doc/`` come from the lane's eleventh build and the
+top's fifteenth pass.
 
 Open items
 ----------
 
-The block is not signed off. The lane reads SIGNOFF PASS; the top's whole
-run of its eleventh pass (Top, eleventh pass) reads SIGNOFF OPEN with 26
-checks passed, setup and hold among them. Every open item stands in
-``signoff/pending`` with its figure and cause. For the integrator the ones
-that matter are:
+The block is not signed off. The lane reads SIGNOFF PASS. The top's whole
+run of its fifteenth pass (Top, fifteenth pass) passes 24 checks, setup and
+hold among them, and fails the rtl check on items that are now listed.
+Every open item stands in ``signoff/pending`` with its figure and cause.
+For the integrator the ones that matter are:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure on the eleventh pass
+     - Figure on the fifteenth pass
    * - Setup and hold
-     - met in both modes at every corner at the top, and flat hold in both
-       modes; flat func setup -7.5 ps at SS on one path from the
-       ``scan_in[13]`` port to a scan input in lane 6, which carries data
-       only in shift (4.3 ns of slack there)
+     - met in both modes at every corner at the top, and flat setup and
+       hold in both modes at SS and FF
    * - Slew and capacitance
-     - 13 pins over the slew limit at SS (up to 359.4 ps), none at TT and
-       FF, no capacitance miss; 56 clock pins over the clock slew limit at
-       TT (up to 131.2 ps)
+     - 35 pins over the slew limit at SS (up to 571.9 ps) and 7 at TT,
+       none at FF, no capacitance miss; 45 clock pins over the clock slew
+       limit at TT (up to 90.1 ps)
    * - Clocks across the hierarchy
-     - skew of all four clocks and clk_lane insertion met (569.1 ps at
-       SS); every crossing between launch and capture clocks within 80 ps
-       at both corners, at the top (51.5 ps at SS) and in every lane
-       instance (``runs/crossing_report.rst``)
+     - clk_dec skew 100.0 ps at SS, just over its 100 ps limit; the other
+       clocks' skew and clk_lane insertion met (571.5 ps at SS); every
+       crossing between launch and capture clocks within 80 ps at both
+       corners, at the top (69.9 ps at SS) and in every lane instance
+       (``runs/crossing_report.rst``)
    * - Static IR drop
-     - VDD 1.55% and VSS 1.66% as sign-off reads them, the top's own cells
-       1.20% and 1.09%, against the top's 1.5% share
+     - VDD 1.54% and VSS 1.64% as sign-off reads them, the top's own cells
+       1.09% and 0.88%, against the top's 1.5% share
+   * - Netlist against the RTL
+     - the clock entry's ``flit_enable`` merged by synthesis with
+       ``count[0]``, which takes the same next state, so that 13 enable
+       copies are unmatched; the lanes' scan inputs driven from the top's
+       retiming flip-flops
 
 The hand-off itself has these open items:
 
-- The views are built from the lane's eighth build and the top's eleventh
-  pass (``make handoff``).
+- The views are built from the lane's eleventh build and the top's
+  fifteenth pass (``make handoff``).
 - The top's read-back fails only on the four arcs of the forwarded clocks
   that the model holds and the netlist does not, as described under
   Read-back check.

@@ -899,3 +899,13 @@ record check compares the figures with ``runs/signoff.csv`` and passes. The
 mutant draw is the same: 29 of 30 and 20 of 20, and 25 of 30 (83.3%) and
 19 of 20 (95.0%) by the design's own bench, so the new cases catch none of
 the survivors.
+
+The build made from an empty folder on commit ``0ae3028`` (the same RTL and
+flow) was run whole again without ``--record`` (``taskset -c 12-14``, three
+jobs, ``build/signoff/frx_lane``), beside the top's ECO, and reads::
+
+  SIGNOFF PASS frx_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+with the recorded figures (setup +13.6 ps, hold +6.3 ps, 10,990 cells,
+80,232 um of wire, 5.01 mW) and the same mutant draw. The top's fifteenth
+pass and its own checks use this run.

@@ -163,3 +163,5 @@ top_eco_21c,top hold ECO round scan_shift_FF on the fifteenth pass (third build;
 top_eco_21d,top ECO round func_SS on the round-c database (third build; nothing to repair; SS setup and hold before it),0.00,,12.47,,0,
 top_eco_21e,top ECO round func_FF on the round-d database (third build; 2 hold buffers; stopped in its detailed routing; FF setup and hold before the repair),74.31,,8.69,,,
 top_route_22,top detailed route of the fifteenth pass (fourth build from an empty folder; 1102868 um; the ECO stopped in its second round),,,,,0,
+top_eco_22,top ECO of the fifteenth pass (fourth build resumed from its first round; four more rounds with 981 delay cells; 1007 in all; seven pad nets routed),74.31,,8.69,,0,
+top_signoff_22,top whole sign-off run of the fifteenth pass (fourth build; SIGNOFF FAIL on rtl and record with 24 passed; record written; setup at a borrowing lockup latch; hold at FF in scan shift),0.00,,4.70,,0,11838

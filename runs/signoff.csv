@@ -2,19 +2,19 @@ name,figure,value
 chasm_frx,bench_cycles,8324
 chasm_frx,bench_decision_latency_ns,26
 chasm_frx,bench_throughput_gbyte_s,64
-chasm_frx,cell_area_um2,11821.3
+chasm_frx,cell_area_um2,11838.3
 chasm_frx,core_area_um2,74533
 chasm_frx,die_area_um2,74649.6
-chasm_frx,excepted_endpoints,1650
+chasm_frx,excepted_endpoints,1654
 chasm_frx,exceptions,11
-chasm_frx,hold_slack_ns,0.009696
+chasm_frx,hold_slack_ns,0.004696
 chasm_frx,max_delays_ns,1
 chasm_frx,period_ns,1
-chasm_frx,power_mw,112.051
+chasm_frx,power_mw,112.141
 chasm_frx,setup_slack_ns,0
 chasm_frx,synth_cells,48200
-chasm_frx,timed_endpoints,82003
-chasm_frx,wire_length_um,1.08705e+06
+chasm_frx,timed_endpoints,82293
+chasm_frx,wire_length_um,1.11198e+06
 frx_lane,bench_cycles,8324
 frx_lane,bench_decision_latency_ns,26
 frx_lane,bench_throughput_gbyte_s,64

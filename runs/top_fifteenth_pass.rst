@@ -171,8 +171,7 @@ In the third build the first four rounds read the table's figures
 (``eco_1`` to ``eco_4`` kept with their keys), and the last func_FF round
 read hold +8.7 ps before its repair and placed its 2 hold buffers. The
 build was stopped in that round's detailed routing, so it has no fill, GDS
-or whole run. ``runs/top_routed.png`` is the second build's final layout
-(``flow/picture.py`` on its ``final.def``).
+or whole run.
 
 Equivalence and record
 ----------------------
@@ -181,8 +180,8 @@ A fourth build from an empty folder (``make lane THREADS=4 CPUS=0-11``,
 ``make top-final THREADS=4 CPUS=0-14`` on commit ``0ae3028``) read the
 lane's figures, the top's 48,200 cells at synthesis, setup -4.35 ps at
 placement and 1,102,868 um of wire with 0 violations after detailed
-routing again. It was stopped in the ECO's second round, so it has no
-final database either.
+routing again. It was stopped in the ECO's second round and resumed from
+its first round's database in a later session (below).
 
 ``signoff run --only size --record`` on its synthesis wrote the top's
 ``synth_cells`` of 48,200 into ``runs/signoff.csv`` (50,951 from the
@@ -213,3 +212,138 @@ netlist``), so the item is a ``tool:`` row. ``scripts/scan_shift.sh`` on
 the same placed netlist with the lane's final netlist traced 24 chains
 (1,391 flip-flops in each continued lane chain, 256 of them at the top)
 and passed (every chain shifts) in 723 s of simulation.
+
+Fourth build to GDS and its whole run
+-------------------------------------
+
+The fourth build was resumed from its first ECO round's database with
+``make top-final THREADS=4 CPUS=0-14`` on commit ``8ae7ad5`` (the same RTL
+and flow). The four later rounds read the table's figures again (hold
+-26.15, -30.38, +12.47 and +8.69 ps before them; 750, 229, 0 and 2 delay
+cells), each routed to 0 violations, and the session for the nets left
+without wires routed the seven pad nets to 0 violations. Fill, extraction
+and GDS followed. Each ECO routing session took 35 to 40 minutes. The
+picture at the top of the README is this build's ``final.def``
+(``flow/picture.py``, 1500 x 600).
+
+The whole run (``taskset -c 0-11 signoff run signoff/chasm_frx.toml -j 12
+--record``, 53 minutes, beside the lane's whole run of the same build in
+``runs/lane_signoff.rst``) reads::
+
+  SIGNOFF FAIL chasm_frx (not signed off): 24 passed; failed: rtl, record; open: equiv, ir, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+  figures: ... synth_cells=48200 ... cell_area_um2=11838 wire_length_um=1.112e+06 power_mw=112.14 period_ns=1 setup_slack_ns=0 hold_slack_ns=0.004696 timed_endpoints=82293 exceptions=11 excepted_endpoints=1654 max_delays_ns=1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Eleventh pass
+     - Fifteenth pass
+   * - slack (36 items)
+     - setup 0.0 ps at SS at a borrowing lockup latch, hold +9.7 ps at
+       FF
+     - setup 0.0 ps at SS at a borrowing lockup latch (+74.3 ps at FF),
+       hold +4.7 ps at FF in scan shift (``scan_en`` to a flit assembly
+       SE pin), +10.0 ps at FF in func, +12.5 ps at SS
+   * - electrical
+     - 13 slew pins at SS, none at TT, worst 359.4 ps
+     - 35 slew pins at SS and 7 at TT, worst 571.9 ps at ``_46799_/A``
+       (a 64.6 um net from ``capture_data_n[967]``, an SDFHx1 QN, which
+       also carries the scan chain); 15 of the 35 at the ECO's delay
+       cells
+   * - clocks
+     - 56 clock pins over 60 ps at TT, worst 131.2 ps
+     - 45 of 15,205, worst 90.1 ps at a slot table entry register
+   * - ir
+     - VDD 1.548%, VSS 1.658%
+     - VDD 1.536%, VSS 1.645% (each lane's current on one node)
+   * - equiv
+     - passed
+     - 15 of 1,912 macro inputs, the lanes' retimed scan inputs
+   * - rtl
+     - passed
+     - the same 15 macro inputs, and 13 of 15,229 registers unmatched
+   * - mutants
+     - not compared here
+     - 29 of 30 (2 proved equivalent), 17 of 20; survivors 28, 90, 92
+       and 99
+   * - coverage
+     - not compared here
+     - 100% lines, 98.7% branches
+   * - power
+     - 112.1 mW
+     - 112.1 mW at the workload
+   * - DRC, LVS, routing, gatesim, crossings, bench, goals
+     - passed
+     - passed
+
+The record check failed only on the two pending rows for the wire length
+and the excepted endpoints, under which nothing failed once the run wrote
+its 16 figures into ``runs/signoff.csv``. Both rows are removed.
+
+The rtl check compares the final netlist with the RTL. Thirteen of its
+points are bit 0 of the clock enable copies in ``u_clock_entry``, and the
+RTL's ``flit_enable`` has no partner in the netlist. ``flit_enable`` and
+``count[0]`` take the same next state (0 in realign, otherwise the inverse
+of ``count[0]``), and the synthesis of this pass merged the two flip-flops,
+so the copies load ``count[0]``. The eleventh pass, synthesized before the
+QN inverter fold in ``flow/synth.tcl``, passed this check, and no later
+synthesis had been checked against the RTL until this run. The equiv check,
+which compares the final netlist with the synthesized one, proves every
+register. The item is listed in ``signoff/pending``; closing it needs the
+register taken out of the RTL or kept in synthesis, and a new layout. The
+other 15 points are the lanes' scan inputs of the equiv row, listed as a
+``tool:`` row under rtl too. A run of ``--only rtl,equiv,record`` with the
+new rows reads both checks OPEN (its record item has no figure to compare
+in that selection and errs).
+
+Own checks on this run (``make own-checks``, ``make
+own-checks-self-test``, ``make scan-shift``, ``make handoff-check``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Eleventh pass
+     - Fifteenth pass
+   * - Flat func setup at SS
+     - -7.5 ps (a scan input into lane 6)
+     - 0.0 ps at a borrowing lockup latch; +72.6 ps at FF
+   * - Flat hold, func and scan_shift
+     - +22.8 ps (SS), +3.8 ps (FF)
+     - +12.5 ps (SS), +3.1 ps (FF)
+   * - Skew at SS (clk_lane, clk_flit, clk_dec, clk_ring)
+     - 40.5, 92.5, 79.1, 70.9 ps
+     - 69.7, 98.8, 100.0 (missed), 83.7 ps
+   * - Insertion at SS (clk_lane, clk_flit, clk_dec)
+     - 569.1, 608.6, 604.7 ps
+     - 571.5, 607.1, 583.8 ps
+   * - Crossing arrivals, SS and FF
+     - 51.5 and 49.4 ps at the top, lanes within 31.9 ps
+     - 69.9 and 66.5 ps at the top, lanes within 61.2 ps
+   * - SRAM clock offset at SS
+     - 19.1 ps
+     - 25.2 ps
+   * - Top utilization
+     - 55.2%
+     - 55.2% (missed), channels 6.048 um
+   * - Static drop at the top's own cells
+     - VDD 1.20%, VSS 1.09%
+     - VDD 1.09%, VSS 0.88%
+   * - SLVT share, decision latency, four-state reset
+     - 0%, 26 ns, passed
+     - 0%, 26 ns, passed
+   * - Shift through every chain (final netlist)
+     - passed, chains up to 1,379
+     - passed, 24 chains up to 1,391 (911 s of simulation)
+   * - Hand-off read-back
+     - four forwarded-clock arcs on the model's side only
+     - the same four; 4,478 shared arcs within 0.01 ps at SS and FF,
+       the lane's 922 too; corners swapped, 4,342 arcs over 10 ps
+
+The clk_dec skew at SS is just over its limit: the earliest clk_dec sink is
+``u_decision.flits_accepted[7]`` at 440.8 ps and the latest a slot table
+entry register at 540.9 ps. That was not traced further, and it stands in
+``signoff/pending`` with the top's utilization. Each own check's self-test
+failed on its bad input as it must, and the bench's open runs
+(``make bench-open``) are none.
